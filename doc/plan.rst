@@ -1,0 +1,605 @@
+Kotka-Reacq specification
+=========================
+
+Kotka-Reacq is the reacquisition engine of a flight-safety GNSS receiver. Four
+antenna front-ends deliver 2-bit I/Q samples, each on its own forwarded clock.
+The engine brings the four streams into one core clock, aligns them on their
+1 ms frame marks, keeps a 2 ms snapshot per antenna, searches code phase and
+Doppler around the predicted state of one satellite on all four antennas at
+once, picks the strongest antenna and hands the result to the tracking
+channels, propagated to their next 1 ms epoch. It is built in IHP SG13G2 and
+closes at 115 MHz at the slow corner (1.08 V, 125 C).
+
+The ports and registers are specified in the interface specification
+(``interface.rst``). This document gives the structure, the arithmetic of each
+unit, the clocks, resets, floorplan and budgets.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells, estimate
+     - SRAMs
+   * - lane partition
+     - ``reacq_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 17,000
+     - 4
+   * - top
+     - ``reacq_top``
+     - 1
+     - 15,000
+     - 2
+
+The lane is hardened once and placed four times in the same orientation, so
+one LEF and one set of timing views serve all four copies. The lane parameter
+``HYPOTHESES`` is the number of code-phase hypotheses searched in parallel.
+It is 16, chosen after the first synthesis (see the run records), and any
+value from 8 to 24 keeps the arithmetic below.
+
+Lane units, in the order of the data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - ``lane_capture``
+     - ``lane_clk``
+     - pin registers, write side of the 32-entry elastic buffer
+   * - ``elastic_read``
+     - ``core_clk``
+     - read side, seek and hold of the frame mark, pop, watchdog
+   * - ``if_mixer``
+     - ``core_clk``
+     - IF removal, 8:1 integrate and dump, requantization, packing
+   * - ``snapshot``
+     - ``core_clk``
+     - 1,024-word look-back buffer in two 512x32 SRAMs, dwell reads
+   * - ``code_generator``
+     - ``core_clk``
+     - C/A code replica, two chips a cycle
+   * - ``carrier_wipeoff``
+     - ``core_clk``
+     - Doppler NCO and rotation of eight samples a cycle
+   * - ``correlator_array``
+     - ``core_clk``
+     - ``HYPOTHESES`` correlators, segment sums, shadow bank
+   * - ``partial_buffer``
+     - ``core_clk``
+     - in-place block store in the 256x32 two-port SRAM
+   * - ``fft16``
+     - ``core_clk``
+     - 16-point transform of each hypothesis
+   * - ``power_accumulator``
+     - ``core_clk``
+     - magnitude sums over a dwell in the 256x16 two-port SRAM
+   * - ``peak_detect``
+     - ``core_clk``
+     - largest cell of a dwell
+
+Top units: ``axi_regs`` (``ctl_clk``), ``aiding_port``, ``satellite_store``,
+``window_planner``, ``search_scheduler``, ``deskew_control``, ``peak_select``,
+``handover``, ``result_queue`` and ``clock_reset``. SRAMs, clock gates, clock
+multiplexers and synchronizers are instantiated only through the wrappers
+``sram_1p_512x32``, ``sram_2p_256x32``, ``sram_2p_256x16``,
+``sram_1p_256x64``, ``sram_1p_64x64``, ``clock_gate``, ``clock_mux`` and
+``sync_cell``. The SRAM delay inputs (``A_DLY``, ``B_DLY``) are tied to 1 and
+the BIST inputs are tied inactive.
+
+Sample formats
+--------------
+
+Every 2-bit sample (the front-end's I and Q, and the decimated samples in the
+snapshot) is sign and magnitude: bit 1 is the sign (1 for negative) and bit 0
+the magnitude (1 for 3, 0 for 1), so the values are +1, +3, -1 and -3.
+
+Signed quantities are two's complement. ``>>>`` is an arithmetic shift, and
+``mod`` always gives a result in ``[0, m)``.
+
+Lane data path
+--------------
+
+Capture and elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lane_i``, ``lane_q`` and ``lane_frame`` are registered at the west pins on
+the rising edge of ``lane_clk``. Every lane cycle the registered word
+``{frame, i[1:0], q[1:0]}`` is written into a 32-entry flip-flop buffer at
+the write pointer, unless the buffer is full, in which case the word is lost
+and the sticky overflow flag of the lane is set. Both pointers are six bits
+(five bits of address and a wrap bit) and cross in Gray code through
+two-stage ``sync_cell`` synchronizers placed next to their source registers.
+The occupancy seen by the core side is the synchronized write pointer less
+the read pointer.
+
+The core side, ``elastic_read``, is controlled per lane by ``dsk_mode`` and
+``dsk_pop`` from ``deskew_control``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dsk_mode``
+     - name
+     - behaviour
+   * - 0
+     - run
+     - each ``dsk_pop`` removes the head word and sends it to the mixer
+   * - 1
+     - seek
+     - the lane removes and discards head words by itself, one a cycle,
+       until a word with the frame bit is at the head; it then holds it
+       and raises ``dsk_held``; pops are ignored
+   * - 2
+     - stop
+     - pops remove and send head words as in run, but a head word with the
+       frame bit is not removed; the lane holds it and raises ``dsk_held``
+   * - 3
+     - flush
+     - the lane discards the head word, marked or not, once a cycle while
+       a word is present, and clears ``dsk_held``
+
+A pop in run mode with an empty buffer sets the sticky underflow flag and
+sends nothing. Leaving seek or stop for run with ``dsk_pop`` in the same
+cycle sends the held mark. Before it releases lanes, ``deskew_control``
+writes the timestamp that the released mark will take into each lane's
+release-time register (configuration address 4). A released lane loads its
+16-bit sample count from it with the mark, and counts every popped word
+after that, so its decimation phase, packing slot and snapshot address
+agree with the running lanes from the first sample.
+
+The lane reports ``dsk_level`` (occupancy, 0 to 32), ``dsk_held`` and
+``dsk_alive``. ``dsk_alive`` falls when the synchronized write pointer has
+not moved for 64 core cycles (a lane clock at 32.736 MHz moves it every 3.5
+cycles) and rises again on the next move.
+
+Alignment (``deskew_control``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps the block-wide timestamp, a 32-bit count of samples popped
+since alignment, and the set of enabled lanes (``CONTROL.lane_enable`` and
+``dsk_alive``). Alignment runs as follows:
+
+1. Every enabled lane is put in seek. When the first one holds, a window of
+   96 core cycles (27 samples) opens. If every enabled lane holds within it,
+   all of them are set to run and popped in the same cycle, so the four
+   marks leave in the same core cycle, and the timestamp restarts at zero.
+   If not, every enabled lane is flushed and put back in seek, which
+   discards the marks that did not match (design review entry 10).
+2. In run, all enabled lanes are popped together once every third cycle at
+   most, while each lane's reported level covers the pops still in flight.
+   The level therefore stays between 3 and about 20 words with up to 16
+   samples of skew.
+3. A lane whose ``dsk_alive`` falls is dropped from the set and flagged in
+   ``STATUS.lane_dead``; the others run on.
+4. A lane that rejoins (after its own reset, or when its clock returns) is put
+   in seek, and the running lanes are put in stop, so they halt at their
+   next mark while their buffers absorb the wait (at most 16 samples plus
+   latency). When every lane holds, all are released together and the
+   rejoining lane takes the release time (design review entry 11). If the
+   rejoining lane does not hold within the window after the running lanes
+   do, the running lanes are released without it and it is flushed and
+   seeks again.
+5. A lane that seeks for more than two frames (``FRAME_PERIOD`` samples
+   each, counted in core cycles as 2 x 3.52 x ``FRAME_PERIOD``) without
+   holding is dropped and flagged in ``STATUS.lane_nomark``.
+
+Mixer, decimation and packing (``if_mixer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sample ``t`` (the timestamp of the popped word) has the I and Q values
+``I, Q`` in +-1, +-3. The IF NCO is a 32-bit phase accumulator that starts
+at zero when the lane is released and adds ``IF_STEP`` after each sample.
+Its top three bits ``p`` select the rotation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``p``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``c``
+     - 3
+     - 2
+     - 0
+     - -2
+     - -3
+     - -2
+     - 0
+     - 2
+   * - ``s``
+     - 0
+     - 2
+     - 3
+     - 2
+     - 0
+     - -2
+     - -3
+     - -2
+
+The mixed sample is ``I' = I*c + Q*s`` and ``Q' = Q*c - I*s``. Eight mixed
+samples are summed, starting at a sample with ``t mod 8 = 0`` and dumped
+after the sample with ``t mod 8 = 7``. A lane released at another phase sums
+only the samples it has until the dump. Each sum ``S`` is requantized to the
+sample format: the sign bit is ``S < 0`` and the magnitude bit is
+``|S| >= QUANT.threshold``. Decimated sample ``d = t div 8`` goes into slot
+``d mod 8`` of a 32-bit word, bits ``4*slot+3`` down to ``4*slot`` holding
+``{I[1:0], Q[1:0]}``. The word is complete after slot 7 and is written to
+snapshot word ``(t div 64) mod 1024``. A word whose earlier slots were not
+filled since the release holds zeros there.
+
+Snapshot
+~~~~~~~~
+
+The snapshot is a look-back buffer of 1,024 words (8,192 decimated samples,
+2.002 ms). Word ``w`` is held at address ``w div 2`` of ``u_snapshot_even``
+when ``w`` is even and of ``u_snapshot_odd`` when it is odd. While
+``snap_hold`` is low every completed word is written. The top freezes the
+buffer by raising ``snap_hold`` together with ``snap_end``, the word number
+``E`` (modulo 1,024) that is to be the window's last word. It chooses ``E``
+two words after the word being packed, so the lanes still write it. A lane
+writes words up to and including ``E``, then writes nothing until
+``snap_hold`` falls, and raises ``st_frozen`` from the cycle after word
+``E`` is written. The window is the ``L = snap_length`` words that end at
+``E``, so it starts at word ``E - L + 1`` and its first sample has the
+timestamp ``64 * (E - L + 1)``; the top keeps the absolute word number in
+``SNAP_END``. ``L`` is a multiple of 16 from 16 to 1,024. This is the
+look-back buffer of the reference documents: a trigger at a known time
+selects a window of fixed length behind it, and a block-wide timestamp
+names every sample (GlueX electronics overview, section 4; DHCAL readout
+conceptual design, sections 4.2 and 5.1).
+
+A dwell reads 1,024 words, one a cycle: read ``k`` reads window word
+``k mod L``. Because ``L`` is even, reads alternate between the two macros,
+and each macro is read at most every second cycle. Its data is captured two
+cycles after the read by a register at its pins (a two-cycle path that an
+assertion guards). The scheduler freezes the snapshot before the first dwell
+of a satellite, waits for ``st_frozen`` from every enabled lane, and keeps
+``snap_hold`` until the last dwell of that satellite has read its data.
+
+Inside the lane, ``code_generator`` holds the pending command and raises
+``dwell_start`` for one cycle when a dwell begins, with the dwell's
+parameters. ``snapshot`` then delivers the 1,024 words of the dwell on
+consecutive cycles, the first exactly four cycles after ``dwell_start``,
+with ``snap_word_valid`` and ``snap_word_last`` (on word 1,023).
+
+Dwell commands
+~~~~~~~~~~~~~~
+
+Each lane holds one running dwell and one pending command. A command
+(four beats on the ``cmd_`` pins with the PRN, code phase, Doppler step and
+tag) is taken only while ``st_cmd_free`` is high. The code generator
+is then stepped to the command's code phase, at one chip a cycle, while the
+current dwell runs. A dwell starts in the cycle after the previous one ends,
+or at once if the lane is idle, as soon as the pending command's stepping is
+done; with commands issued at the start of each dwell, dwells run back to
+back every 1,024 cycles. All four lanes take the same commands in the same
+cycle and run in lock step.
+
+Code replica (``code_generator``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The C/A code of PRN ``n`` (1 to 32) is ``G1 xor G2``, with ``G1`` from
+``1 + x^3 + x^10`` and ``G2`` from ``1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10``,
+both started at all ones, and ``G2`` taken from the two phase-select taps of
+PRN ``n`` in the GPS interface specification's code phase table. Chip ``m``
+(0 to 1,022) is the code's value ``m`` chips after the all-ones state. A chip
+value 0 counts as +1 and 1 as -1.
+
+A command's code phase is ``P`` in samples (0 to 4,091, four samples a
+chip). The replica of hypothesis ``h`` at dwell sample ``n`` (0 to 8,191, in
+read order) is chip ``((n - P - 2h) mod 4092) div 4``. Hypothesis ``h``
+therefore matches a signal whose chip 0 starts at sample ``P + 2h``, and the
+hypotheses are half a chip apart.
+
+Carrier wipe-off
+~~~~~~~~~~~~~~~~
+
+The Doppler NCO is a 32-bit phase that is zero at dwell sample 0 and adds
+the command's Doppler step ``D`` (signed) after each sample, so sample ``n``
+has phase ``(n * D) mod 2^32``. Its top four bits ``p`` select:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``p``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - ``c``
+     - 4
+     - 4
+     - 3
+     - 2
+     - 0
+     - -2
+     - -3
+     - -4
+     - -4
+     - -4
+     - -3
+     - -2
+     - 0
+     - 2
+     - 3
+     - 4
+   * - ``s``
+     - 0
+     - 2
+     - 3
+     - 4
+     - 4
+     - 4
+     - 3
+     - 2
+     - 0
+     - -2
+     - -3
+     - -4
+     - -4
+     - -4
+     - -3
+     - -2
+
+and the wiped sample is ``I' = I*c + Q*s``, ``Q' = Q*c - I*s``, in -24 to 24.
+
+Correlation
+~~~~~~~~~~~
+
+The product of hypothesis ``h`` at sample ``n`` is ``r*I'`` and ``r*Q'``,
+``r`` being the replica value +-1. Segment ``g`` (0 to 31) is samples
+``256g`` to ``256g + 255``, that is 32 cycles of eight samples. Its partial
+sums ``x_h[g] = (sum r*I', sum r*Q')`` are exact (at most 6,144 in
+magnitude) and are stored as 16-bit I in bits 31:16 and 16-bit Q in bits
+15:0 of the partial buffer. Block ``b`` (0 or 1) is segments ``16b`` to
+``16b + 15``.
+
+Partial buffer order
+~~~~~~~~~~~~~~~~~~~~
+
+A block has ``N = 16 * HYPOTHESES`` partial sums. The writer's step
+``k = s * HYPOTHESES + h`` holds segment ``s`` (0 to 15 within the block) of
+hypothesis ``h``. The transform
+reads them hypothesis by hypothesis. Both use the same buffer in place: the
+writer's step ``k`` of the ``b``-th block since reset goes to address
+``k * HYPOTHESES^b mod (N - 1)``, with step ``N - 1`` always at address
+``N - 1``, and the reader's step ``k`` of that block reads address
+``k * HYPOTHESES^(b+1) mod (N - 1)``. Each address is then read for a block
+before the next block writes it, for any ``HYPOTHESES`` from 8 to 24,
+provided the reader starts within 32 cycles of the block's last write
+(design review entry 1). An assertion checks that no address is written for
+block ``b + 1`` before block ``b`` has read it.
+
+Transform (``fft16``)
+~~~~~~~~~~~~~~~~~~~~~
+
+For each hypothesis the 16 partial sums ``x[0..15]`` of a block give 16 bins.
+The result is defined as the radix-4 by radix-4 decomposition with exact
+inner sums and quantized twiddles:
+
+``Y[n2][k1] = sum over n1 of (-j)^(n1*k1) * x[4*n1 + n2]``
+
+``Z[n2][k1] = T[n2*k1] * Y[n2][k1]``
+
+``X[k1 + 4*k2] = sum over n2 of (-j)^(n2*k2) * Z[n2][k1]``
+
+with ``T[m] = round(128 * cos(2 pi m / 16)) - j * round(128 * sin(2 pi m / 16))``
+for ``m`` = 0 to 9. All products and sums are exact (no rounding), so ``X``
+equals 128 times the ideal transform up to the twiddle quantization, and any
+implementation that keeps exact values gives the same integers. The rounded
+cosines are 128, 118, 91, 49, 0 for ``m`` = 0 to 4. Bin ``k`` (0 to 15)
+stands for the Doppler offset ``k_s * 999 Hz``, with ``k_s = k`` for
+``k < 8`` and ``k - 16`` otherwise.
+
+Power and peak
+~~~~~~~~~~~~~~
+
+The magnitude of a bin is ``M = min(65535, (|Re X| + |Im X|) >> MAG.shift)``.
+Cell ``(h, k)`` lives at address ``16h + k`` of the 256x16 power RAM. Block 0
+writes ``M``, and block 1 reads it and forms ``A = min(65535, M0 + M1)``. The
+lane's peak of the dwell is the cell with the largest ``A``; between equal
+values the smaller ``16h + k`` wins. The peak is reported with
+``pk_valid``, ``pk_power = A``, ``pk_phase = h`` and ``pk_bin = k``, three
+cycles after the power RAM read of the dwell's last cell: ``peak_detect``
+registers its result two cycles after that read, and the lane's pin
+register adds the third. Peaks leave in the order of the commands, so the
+top matches them to its dwell contexts by order.
+
+Lane streams
+~~~~~~~~~~~~
+
+The units of a lane meet on these internal streams. Each moves one item a
+cycle while its valid is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - from, to
+     - signals
+   * - dwell start
+     - ``code_generator`` to ``snapshot``, ``carrier_wipeoff``,
+       ``correlator_array``
+     - ``dwell_start``, ``dwell_prn[5:0]``, ``dwell_code_phase[11:0]``,
+       ``dwell_doppler[31:0]``, ``dwell_tag[7:0]``
+   * - snapshot words
+     - ``snapshot`` to ``carrier_wipeoff``
+     - ``snap_word_valid``, ``snap_word[31:0]``, ``snap_word_last``; 1,024
+       words on consecutive cycles from exactly four cycles after
+       ``dwell_start``
+   * - partial sums
+     - ``partial_buffer`` to ``fft16``
+     - ``pb_valid``, ``pb_data[31:0]``, ``pb_hyp[4:0]``, ``pb_seg[3:0]``,
+       ``pb_block``, ``pb_tag[7:0]``; hypothesis by hypothesis, segments 0
+       to 15 of each on consecutive cycles
+   * - bins
+     - ``fft16`` to ``power_accumulator``
+     - ``bin_valid``, ``bin_re``, ``bin_im``, ``bin_hyp[4:0]``,
+       ``bin_k[3:0]``, ``bin_block``, ``bin_tag[7:0]``
+
+Top
+---
+
+The top units, the satellite store, the window plan, the scheduler, peak
+selection, handover and result queue are specified with their unit sections
+below. The registers and records are in the interface specification.
+
+.. include:: units/top_control.rst
+
+.. include:: units/handover.rst
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - chip clock unit
+     - 8.695 ns
+     - lanes after the elastic buffer, top core logic, all 18 SRAMs
+   * - ``ctl_clk``
+     - ``core_clk`` divided by 2 outside the block, edge-aligned
+     - 17.39 ns
+     - AXI slave and register file
+   * - ``lane0_clk`` to ``lane3_clk``
+     - forwarded by each front-end
+     - 30.547 ns
+     - capture and elastic-buffer write side of one lane
+   * - ``scan_clk``
+     - tester
+     - 40 ns
+     - every flip-flop, shift only
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps.
+``ctl_clk`` is declared as a clock generated from ``core_clk`` divided by 2,
+and paths between the two are timed as synchronous. A ctl-domain pulse spans
+two core cycles, so core logic that takes one detects its edge; a core
+event is never sent to ``ctl_clk`` as a one-cycle pulse, and event counters
+and sticky flags live in ``core_clk`` (design review entry 7). Lane clocks
+are asynchronous to each other and to ``core_clk``, and only the elastic
+buffer crosses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``ctl_clk``, four lane clocks
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on every tree
+
+In shift mode ``clock_reset`` puts ``scan_clk`` on the core and ctl roots in
+the top strip and on each lane clock through a multiplexer in the top's west
+margin. The lane has no clock multiplexer of its own, so both of its clock
+pins carry ``scan_clk`` in shift mode and one timing view for each corner
+serves both modes. Scan chains stay in one functional clock domain and never
+end on the first stage of a synchronizer.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port: ``core_rst_n``,
+``ctl_rst_n`` and ``lane0_rst_n`` to ``lane3_rst_n``. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain, one for each domain in each partition. In test mode the synchronizers
+are bypassed, so the reset ports hold every flip-flop during shift.
+
+A reset clears only its own domain asynchronously. Logic of another domain
+that samples it is cleared synchronously, in its own clock, from a copy of
+the reset synchronized into that domain (design review entry 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+     - minimum length
+   * - ``laneN_rst_n``
+     - lane capture registers and the write side cleared at once; the core
+       side of that lane's elastic buffer is cleared in ``core_clk`` two to
+       three core cycles later and kept clear until three core cycles after
+       the write side leaves reset; the lane's alignment is lost and
+       ``deskew_control`` rejoins it at the next frame mark
+     - 4 lane clock cycles (123 ns)
+   * - ``core_rst_n``
+     - all core logic of the top and the lanes cleared; each lane's write
+       side is cleared in ``lane_clk`` within three lane cycles; the credit
+       count is zero and ``ho_ready`` is low until the reset has been
+       released; registers of ``ctl_clk`` keep their values
+     - 4 lane clock cycles (123 ns), so every write side sees it
+   * - ``ctl_rst_n``
+     - the register file returns to its reset values; the core side holds
+       the configuration it had, and a command or clear from the register
+       file is ignored until the reset is released
+     - 3 ctl clock cycles (52 ns)
+
+No port accepts a transfer while the logic behind it is in reset:
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while
+``ctl_rst_n`` is in effect, ``aid_ready`` and ``ho_ready`` are low while
+``core_rst_n`` is in effect, and lane samples are discarded while either
+side of the lane's buffer is in reset.
+
+.. include:: units/floorplan.rst
+
+Budgets
+-------
+
+- Gray pointers, six bits each way: write pointer into ``core_clk`` at most
+  6.95 ns a bit (0.8 of 8.695 ns), read pointer into the lane clock at most
+  24.4 ns a bit (0.8 of 30.547 ns), each bus within 1.0 ns of spread. The
+  elastic buffer's data words are read at least two core cycles after the
+  pointer that covers them is synchronized, so they carry the same bound.
+- Elastic buffer occupancy: up to 16 samples of deskew, about 2 samples of
+  synchronizer latency and 2 of the pop round trip (about 6 core cycles).
+  Peak use is about 20 to 23 of 32 words.
+- Handover, from the last power RAM read to the record at the port with a
+  credit available: read 0, data registered 1, add and compare 2, lane peak
+  and pin register 3, top input register 4, cross-lane compare 5 and 6,
+  propagation multiply 7 to 10, wrap and pack 11, port register 12. That is
+  12 of the 14 cycles allowed.
+- Throughput: one dwell every 1,024 core cycles in each lane, 16 phases by
+  16 bins on a 2 ms snapshot.
+- Clock insertion for ``core_clk``: at most 2.6 ns from the port to the lane
+  pins, matched across the four lanes within 0.2 ns, and at most 2.3 ns
+  inside a lane. Skew 0.3 ns inside a lane and 0.3 ns between the top's own
+  sinks and the lanes'. ``ctl_clk`` follows the core tree. A lane clock has
+  at most 2.3 ns inside the lane. Skew and insertion are nominal propagated
+  arrivals at every sink, flat, at each corner.
+- Static IR drop 2.0% inside a lane and 1.0% in the top grid.
