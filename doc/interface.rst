@@ -273,7 +273,8 @@ back what was written. Fields not listed read 0.
      - RW1C
      - 0
      - 3:0 ``overflow`` per lane; 7:4 ``underflow`` per lane;
-       8 ``queue_overflow``; 9 ``credit_overflow``
+       8 ``queue_overflow``; 9 ``credit_overflow``; 10 ``record_dropped``
+       (a detection that could not be handed over, see the handover section)
    * - 0x010
      - ``IF_STEP``
      - RW
@@ -478,11 +479,11 @@ their count (see the floorplan).
      - 1, 16, 5, 4
      - north
      - the lane's peak of each dwell
-   * - ``st_cmd_free``, ``st_busy``, ``st_frozen``
+   * - ``st_cmd_free``, ``st_frozen``
      - out
      - 1
      - north
-     - command slot free, dwell running, snapshot writes stopped
+     - command slot free, snapshot writes stopped
    * - ``st_overflow``, ``st_underflow``
      - out
      - 1

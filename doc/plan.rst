@@ -39,8 +39,12 @@ Structure
 The lane is hardened once and placed four times in the same orientation, so
 one LEF and one set of timing views serve all four copies. The lane parameter
 ``HYPOTHESES`` is the number of code-phase hypotheses searched in parallel.
-It is 16, chosen after the first synthesis (see the run records), and any
-value from 8 to 24 keeps the arithmetic below.
+It is 12, chosen after the first synthesis to bring the lane nearest its
+estimate of 17,000 cells (17,101 logic cells at 12, 17,828 at 14 and 18,429
+at 16; see the run records), and any value from 8 to 24 keeps the arithmetic
+below. A dwell therefore covers 12 code phases by 16 Doppler bins on the
+2 ms snapshot in 1,024 core cycles, the throughput in proportion to the
+hypotheses that the requirements accept.
 
 Lane units, in the order of the data:
 
@@ -156,8 +160,9 @@ agree with the running lanes from the first sample.
 
 The lane reports ``dsk_level`` (occupancy, 0 to 32), ``dsk_held`` and
 ``dsk_alive``. ``dsk_alive`` falls when the synchronized write pointer has
-not moved for 64 core cycles (a lane clock at 32.736 MHz moves it every 3.5
-cycles) and rises again on the next move.
+not moved for 16 core cycles (a lane clock at 32.736 MHz moves it every 3.5
+cycles) and rises again on the next move. A longer watchdog lets the other
+lanes overflow while a stopped lane still blocks the common pop.
 
 Alignment (``deskew_control``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,7 +172,8 @@ since alignment, and the set of enabled lanes (``CONTROL.lane_enable`` and
 ``dsk_alive``). Alignment runs as follows:
 
 1. Every enabled lane is put in seek. When the first one holds, a window of
-   96 core cycles (27 samples) opens. If every enabled lane holds within it,
+   72 core cycles (20.5 samples) opens; it also closes early when a holding
+   lane's level reaches 22 words. If every enabled lane holds within it,
    all of them are set to run and popped in the same cycle, so the four
    marks leave in the same core cycle, and the timestamp restarts at zero.
    If not, every enabled lane is flushed and put back in seek, which
@@ -592,10 +598,11 @@ Budgets
 - Handover, from the last power RAM read to the record at the port with a
   credit available: read 0, data registered 1, add and compare 2, lane peak
   and pin register 3, top input register 4, cross-lane compare 5 and 6,
-  propagation multiply 7 to 10, wrap and pack 11, port register 12. That is
-  12 of the 14 cycles allowed.
-- Throughput: one dwell every 1,024 core cycles in each lane, 16 phases by
-  16 bins on a 2 ms snapshot.
+  propagation multiply 7 and 8, wrap and pack 9, port register 10. That is
+  10 of the 14 cycles allowed; the cycle-by-cycle account is in the
+  handover section.
+- Throughput: one dwell every 1,024 core cycles in each lane,
+  ``HYPOTHESES`` (12) phases by 16 bins on a 2 ms snapshot.
 - Clock insertion for ``core_clk``: at most 2.6 ns from the port to the lane
   pins, matched across the four lanes within 0.2 ns, and at most 2.3 ns
   inside a lane. Skew 0.3 ns inside a lane and 0.3 ns between the top's own

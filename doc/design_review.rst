@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Entries 1 to 9 come from that review and
+entries 10 to 15 from a second reading of the plan. Each row holds a case
+that failed on the plan as written, the fix now in the specification, and the
+test or run that must show the fix. Where the test column names a run of the
+testbench, the run is listed in the test plan (``units/verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - Row-major and column-major alternation in the partial buffer loses sums
+       for any ``HYPOTHESES`` other than 8 or 16: at 24, block n+1 writes
+       address 16 about 35 cycles in, while block n reads it about 258
+       cycles in.
+     - high
+     - Step k of block b uses address ``k * H^b mod (N - 1)``, last word
+       fixed; the reader starts within 32 cycles of the block's last write.
+       Above 16 hypotheses the 512-word two-port macros are used.
+     - RTL assertion that no address is written for block b+1 before block
+       b reads it; unit test at 16 and 8 hypotheses; workload run against
+       the model.
+   * - 2
+     - A pop common to all lanes cannot align the marks, realign one lane or
+       leave a dead lane out: the marked word has left before the top can
+       stop, so a 9-sample offset at start-up is kept, and a stopped lane
+       clock underflows its lane or overflows the others in 367 ns.
+     - high
+     - A pop for each lane, lane-local seek and hold, one common release,
+       a watchdog that drops a stopped lane, a rejoining lane released with
+       the running lanes' mark and the block-wide timestamp.
+     - Alignment run; lane reset alone in mid-traffic; lane clock stopped
+       and restarted.
+   * - 3
+     - A clock multiplexer inside the hardened lane needs a timing view for
+       each mode, but the macro takes one view per corner.
+     - high
+     - The lane clock test multiplexers sit in the top's west margin; both
+       lane clock pins carry ``scan_clk`` in shift; views are written with
+       ``scan_en`` free.
+     - Top sign-off timing in both modes with one lane view per corner.
+   * - 4
+     - The lane's grid and pins on TopMetal1, with an abstract that blocks
+       the layer, leave the top no way north for lanes 1 to 3.
+     - high
+     - The lane's TopMetal1 straps leave a corridor above its north-edge
+       pins, and the abstract keeps it open (see entry 15 for its width).
+     - Top global route over the stacked lanes with no overflow.
+   * - 5
+     - A record propagated with the epoch fetched at dwell start names a
+       passed epoch about once in 86 dwells, and dwell n+1 overwrites dwell
+       n's context before its multiply.
+     - medium
+     - Three dwell contexts; a live epoch counter picks the epoch just before
+       the multiply; records name their epoch and advance while held.
+     - Handover run with ``trk_epoch`` swept over the processing window and
+       a credit stall across epochs, checked against the model.
+   * - 6
+     - After ``core_rst_n`` alone a credit count restarting at 4 sends four
+       records into a full receiver.
+     - medium
+     - The count starts at zero; the tracking side returns one credit for
+       each free entry (see entry 13 for when).
+     - Core reset with records outstanding, then the first handover.
+   * - 7
+     - A ctl-side counter of one-cycle core events counts all dwells or none,
+       because ctl_clk samples every second core edge.
+     - medium
+     - Event counters and sticky flags live in ``core_clk`` and are read over
+       the synchronous path.
+     - Workload's dwell count equals the dwells issued; a one-cycle error
+       read back over AXI.
+   * - 8
+     - The lane outline gave 48.5% utilization, not 56%, and the top strip
+       was sized by another rule.
+     - medium
+     - One definition for both levels (standard cells over core less macros
+       and halos); outlines derived from the first synthesis.
+     - The project's utilization check on the placed lane and top strip.
+   * - 9
+     - A derated skew report adds OCV and uncertainty to a 0.8 ns nominal
+       spread and reads 1.46 ns.
+     - medium
+     - Skew and insertion are nominal propagated arrivals at every sink,
+       flat, at each corner.
+     - The project's flat skew and insertion script at both corners.
+   * - 10
+     - Alignment that starts between the lanes' marks: lane 0 has missed its
+       mark and seeks the next one 1 ms later, while lane 3 holds its mark,
+       fills its 32 words and overflows for almost 1 ms; the later release
+       then pairs marks of different frames. A lane with a running clock and
+       no marks blocks the others the same way.
+     - high
+     - If the enabled lanes do not all hold within 72 core cycles (20.5
+       samples) of the first hold, or before a holding lane reaches 22
+       words, all are flushed and seek again; a lane
+       that seeks for two frames without a mark is dropped and flagged.
+     - Testbench case: marks at samples 0 and 16, reset released at sample
+       8; no overflow, realignment at the next frame.
+   * - 11
+     - The latest lane can never rejoin after its own reset: the running
+       lanes drain their skew margin, so their mark of the same timestamp
+       has always left when the late lane's mark arrives.
+     - high
+     - While a lane rejoins, the running lanes stop at their next mark and
+       wait in their buffers until the rejoining lane holds, then all are
+       released together.
+     - Testbench case: lanes 0 to 2 at sample 0, lane 3 at 16, reset of
+       lane 3 alone; lane 3 back in the active set.
+   * - 12
+     - A record whose target epoch passes while it is in the pipeline (epoch
+       chosen at cycle 6, strobe at cycle 8) reaches the port naming a past
+       epoch, since only held records were advanced.
+     - medium
+     - The strobe is watched until the record leaves, and every epoch that
+       passes after the choice advances it by the one-epoch increment.
+     - Handover run with the strobe swept over every cycle of the pipeline.
+   * - 13
+     - After a core reset of this block alone, the tracking side never
+       learns that credits must be returned, and no record leaves again;
+       credits returned during the reset synchronizer's delay are lost.
+     - medium
+     - New output ``ho_ready``, low in reset; the tracking side sends one
+       credit for each free entry after it rises, and none while it is low.
+     - Core reset with records outstanding; credits sent while
+       ``ho_ready`` is low are not counted.
+   * - 14
+     - A reset of one domain asserted asynchronously clears registers that a
+       running domain samples (a lane reset clears the core side's pointer
+       and occupancy at an arbitrary time), which can go metastable and
+       steer the common pop.
+     - high
+     - Each reset clears only its own domain asynchronously; logic of other
+       domains is cleared synchronously from a synchronized copy, and both
+       sides release only after both have cleared.
+     - Reset runs with the reset edge swept over a lane clock period, each
+       reset alone in mid-traffic.
+   * - 15
+     - The TopMetal1 corridor of 200 tracks at 2.28 um holds only about 100
+       of the planned 170 nets, because TopMetal1 wires need a 3.28 um pitch
+       (1.64 um width and space).
+     - high
+     - Configuration and commands cross as 16-bit beats and the peak report
+       carries no tag, so about 200 nets cross lane 0 (150 for three lanes'
+       own pins and 50 broadcast); the corridor is at least 215 wires at
+       3.28 um (about 710 um), and the lane's IR drop is checked with it.
+     - Top global route with no overflow over lane 0; lane sign-off IR drop
+       with the corridor.

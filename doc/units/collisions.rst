@@ -1,0 +1,101 @@
+Where two requests can meet on one address or resource, the outcome is
+fixed as below. Cycles are ``core_clk`` cycles unless a ``ctl_clk`` cycle is
+named.
+
+Satellite store accesses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The store serves one request a cycle in the order aiding, scheduler,
+software, and a request that loses is served later (see the store's
+arbitration in the specification). On one word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests in one cycle
+     - outcome
+   * - aiding write and scheduler read
+     - the write goes first, and the read returns the new value
+   * - aiding write and ``SAT_CMD`` read
+     - the write goes first, and ``SAT_RDATA`` gets the new value
+   * - aiding write and ``SAT_CMD`` write
+     - the aiding write goes first, so the word keeps the software value
+   * - scheduler read and ``SAT_CMD`` write
+     - the read goes first and returns the old value
+   * - ``SAT_CMD`` write and read together
+     - the write goes first, and ``SAT_RDATA`` gets the written value
+   * - ``SAT_CMD`` command while ``SAT_CMD.busy``
+     - ignored
+   * - ``SAT_ADDR`` or ``SAT_WDATA`` written while ``SAT_CMD.busy``
+     - no effect on the command in progress, which took them when it
+       arrived
+
+The scheduler reads words 0, 1 and 2 of a satellite in separate cycles, and
+an aiding write can fall between them, so the three words it uses may come
+from two messages. Words written after the reads are used at the satellite's
+next visit.
+
+Result queue push and pop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests in one cycle
+     - outcome
+   * - push and pop, queue neither empty nor full
+     - both act, the count is unchanged
+   * - push and pop, queue full
+     - both act, the record is kept, no overflow
+   * - push and pop, queue empty
+     - the pop does nothing, the record is pushed
+   * - push, queue full
+     - the record is dropped, ``ERROR.queue_overflow`` is set
+   * - read of ``RESULT_HI``, queue empty
+     - returns 0, nothing is removed
+
+A push and the head read that follows a pop never use the RAM in one cycle:
+the push goes first and the read follows in the next cycle without a push.
+
+Registers and the core
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A register written over AXI changes its core copy one core cycle after the
+  ``ctl_clk`` edge of the write. A read registered at the same ``ctl_clk``
+  edge as a write to that register returns the old value.
+- The scheduler samples ``SCHED_MASK`` when it chooses a satellite,
+  ``WINDOW``, ``GROWTH`` and ``EPOCH_COUNT`` when it plans one, and
+  ``SNAP_LENGTH`` when it freezes the snapshot. Clearing
+  ``CONTROL.search_enable`` stops the commands at once, and the dwells
+  already sent are completed.
+- ``IF_STEP``, ``QUANT`` and ``SNAP_LENGTH`` are sent to the lanes within a
+  few cycles of a write, also during a dwell, which then gives an undefined
+  result. Software changes them while ``STATUS.search_busy`` is low.
+- An ``ERROR`` clear and a set of the same flag in one cycle leave the flag
+  set.
+- A command from the register file (``CONTROL.align``, ``SAT_CMD``, the pop
+  by a ``RESULT_HI`` read, the ``ERROR`` clear) acts once. One that starts
+  while ``core_rst_n`` is in effect is dropped, and none leaves the register
+  file while ``ctl_rst_n`` is in effect.
+- An AXI transfer in progress when ``ctl_rst_n`` is asserted is lost. The
+  core keeps its configuration through a ctl reset, except for a register
+  whose load strobe is high when the reset is asserted (the two core cycles
+  after its write, or the first cycle after a core reset). Its copy may then
+  take its old value, its new value or a mix of either with the reset
+  value, because the reset reaches the register and its strobe at the same
+  time and not in step with ``core_clk``.
+
+Lane buses
+~~~~~~~~~~
+
+- A release-time request and a configuration write of the scheduler in one
+  cycle: the release time is sent first, and the configuration write in the
+  next free cycle.
+- A ``dwell_done`` pulse in the cycle in which a command is sent: both are
+  counted, and the number of outstanding dwells is unchanged.
+
+Handover credits
+~~~~~~~~~~~~~~~~
+
+A credit returned in the cycle in which a record leaves: see the handover
+section of the specification.
