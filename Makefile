@@ -1,0 +1,157 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place top-synth abstract ci-flow check-floorplan check-floorplan-cases equivalence FORCE
+
+BUILD := build
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+         RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+         RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+liberty = $(PLATFORM)/lib/sg13g2_stdcell_$(1).lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(2).lib)
+SLOW_LIBERTY := $(call liberty,slow_1p08V_125C,slow_1p08V_125C)
+
+all: place
+
+# CONTENT STAMPS
+# A stage runs again only when the content of one of its inputs changes: its
+# stamp lists their hashes and is rewritten only when that list changes.
+# $(call stamp,files,settings)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# LEVELS
+LANE := reacq_lane
+TOP := reacq_top
+LANE_SOURCES ?= rtl/$(LANE).sv $(wildcard rtl/lane/*.sv) $(wildcard rtl/common/*.sv)
+TOP_SOURCES ?= rtl/$(TOP).sv $(wildcard rtl/top/*.sv) $(wildcard rtl/common/*.sv)
+LANE_ABSTRACT := $(BUILD)/$(LANE)/abstract
+LANE_VIEWS := $(LANE_ABSTRACT)/$(LANE).lef $(foreach corner,slow typ fast,$(LANE_ABSTRACT)/$(LANE)_$(corner).lib)
+
+# SYNTHESIS
+$(BUILD)/$(LANE)/synth.sum: FORCE
+	$(call stamp,$(LANE_SOURCES) constraints/$(LANE).func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+
+$(BUILD)/$(LANE)/synth.v: $(BUILD)/$(LANE)/synth.sum
+	$(call synthesize,$(LANE),$(LANE_SOURCES),$(SLOW_LIBERTY),constraints/$(LANE).func.sdc,$@,$(@D)/synth)
+
+$(BUILD)/$(TOP)/synth.sum: FORCE $(LANE_VIEWS)
+	$(call stamp,$(TOP_SOURCES) constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk $(LANE_VIEWS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+
+$(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.sum
+	$(call synthesize,$(TOP),$(TOP_SOURCES),$(SLOW_LIBERTY) $(LANE_ABSTRACT)/$(LANE)_slow.lib,constraints/$(TOP).func.sdc,$@,$(@D)/synth)
+
+# LAYOUT STAGES
+# Every stage script of a level is run alike, from flow/<folder>/<stage>.tcl,
+# with its inputs in FLOW_* variables, and reads the database of the level's
+# previous stage that has a script. The top also reads the lane's views.
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+STAGES := floorplan place cts grt route eco finish
+level_stages = $(foreach stage,$(STAGES),$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage)))
+position = $(words $(call upto,$(1),$(2)))
+upto = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) $(call upto,$(1),$(wordlist 2,$(words $(2)),$(2))))
+
+# $(call stage_rules,level,folder,stage,input,extra inputs,extra variables)
+define stage_rules
+$(BUILD)/$(1)/$(3).sum: FORCE $(4) $(5)
+	$$(call stamp,$(4) flow/$(2)/$(3).tcl $(wildcard flow/$(2)/settings.tcl) $(FLOW_COMMON) constraints/$(1).func.sdc $(5),$(THREADS))
+
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).sum
+	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) $(if $(filter %.v,$(4)),FLOW_NETLIST,FLOW_IN)=$(4) FLOW_SDC=constraints/$(1).func.sdc \
+	FLOW_OUT=$$@ FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_THREADS=$(THREADS) $(6) \
+	$$(call layout,flow/$(2)/$(3).tcl,$(BUILD)/$(1)/$(3).log)
+
+endef
+
+# $(call level_rules,level,folder,extra inputs,extra variables)
+define level_rules
+$(foreach stage,$(call level_stages,$(2)),$(call stage_rules,$(1),$(2),$(stage),$(if $(filter floorplan,$(stage)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(word $(call position,$(stage),$(call level_stages,$(2))),x $(call level_stages,$(2))).odb),$(3),$(4)))
+endef
+
+$(eval $(call level_rules,$(LANE),lane))
+$(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS),FLOW_LANE_LEF=$(LANE_ABSTRACT)/$(LANE).lef FLOW_LANE_LIB=$(LANE_ABSTRACT)/$(LANE)_slow.lib))
+
+synth: $(BUILD)/$(LANE)/synth.v
+floorplan: $(BUILD)/$(LANE)/floorplan.odb
+place: $(BUILD)/$(LANE)/place.odb
+top-synth: $(BUILD)/$(TOP)/synth.v
+top-%: $(BUILD)/$(TOP)/%.odb ;
+
+# LANE ABSTRACT
+# A trial of the placed lane for the top: one LEF with the TopMetal1 corridor
+# open, and one Liberty view for each corner, each written in a session of
+# its own from constraints without port drivers.
+$(BUILD)/$(LANE)/abstract.sum: FORCE $(BUILD)/$(LANE)/place.odb
+	$(call stamp,$(BUILD)/$(LANE)/place.odb flow/lane/abstract.tcl flow/lane/settings.tcl $(FLOW_COMMON) constraints/$(LANE).func.sdc,)
+
+$(LANE_ABSTRACT)/$(LANE).lef: $(BUILD)/$(LANE)/abstract.sum
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/$(LANE).func.sdc > $(@D)/views.sdc
+	for corner in slow typ fast; do \
+	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/place.odb FLOW_SDC=$(@D)/views.sdc \
+	    FLOW_OUT=$(@D) FLOW_CORNER=$$corner FLOW_REPORTS=$(BUILD)/$(LANE)/reports FLOW_THREADS=$(THREADS) \
+	    $(call layout,flow/lane/abstract.tcl,$(@D)/$$corner.log) || exit 1; \
+	done
+
+$(filter %.lib,$(LANE_VIEWS)): $(LANE_ABSTRACT)/$(LANE).lef
+abstract: $(LANE_VIEWS)
+
+# EQUIVALENCE
+# The placed netlist, scan chains stitched and scan outputs taken off, against
+# the RTL with scan_en held low.
+EQUIV_DIR := $(BUILD)/$(LANE)/equivalence
+$(EQUIV_DIR)/in/reference.v: $(BUILD)/$(LANE)/synth.sum
+	@mkdir -p $(@D)
+	$(call reference,$(LANE),$(LANE_SOURCES),$(SLOW_LIBERTY),$@,scan_out)
+
+$(EQUIV_DIR)/in/netlist.v: $(BUILD)/$(LANE)/place.odb
+	@mkdir -p $(@D)
+	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$< FLOW_SDC=constraints/$(LANE).func.sdc FLOW_OUT=$@ \
+	FLOW_REPORTS=$(BUILD)/$(LANE)/reports FLOW_THREADS=$(THREADS) \
+	$(call layout,flow/common/netlist.tcl,$(EQUIV_DIR)/netlist.log)
+
+$(EQUIV_DIR)/equivalence.log: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/netlist.v
+	rm -rf $(EQUIV_DIR)/in/stages && cp -r $(BUILD)/$(LANE)/synth/stages $(EQUIV_DIR)/in/stages
+	$(call equivalence,$(EQUIV_DIR),$(LANE),core_clk lane_clk,$(SLOW_LIBERTY))
+
+equivalence: $(EQUIV_DIR)/equivalence.log
+
+# FLOORPLAN CHECK
+FLOORPLAN_CHECK = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_DEF=$(BUILD)/$(LANE)/place.def \
+	FLOW_SDC=constraints/$(LANE).func.sdc FLOW_SETTINGS=flow/lane/settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/$(LANE)/place.odb
+	$(FLOORPLAN_CHECK) > $(BUILD)/$(LANE)/reports/check_floorplan.txt 2>&1 || { cat $(BUILD)/$(LANE)/reports/check_floorplan.txt; exit 1; }
+	grep -E '^(PASS|FAIL|FLOORPLAN)' $(BUILD)/$(LANE)/reports/check_floorplan.txt
+
+# Each case changes the placed lane or its settings in one way, and the check
+# must fail on the item that the case's name begins with.
+check-floorplan-cases: $(BUILD)/$(LANE)/place.odb
+	@for case in tests/cases/floorplan/*.tcl; do \
+	    name=$$(basename $$case .tcl); report=$(BUILD)/$(LANE)/reports/case_$$name.txt; \
+	    if FLOW_CASE=$$case $(FLOORPLAN_CHECK) > $$report 2>&1; then \
+	        echo "$$case: the check passed a bad input"; exit 1; \
+	    fi; \
+	    grep -m1 "^FAIL $${name%%_*}:" $$report || { echo "$$case: no failure of $${name%%_*}"; tail -5 $$report; exit 1; }; \
+	done
+
+# CI FLOW
+# The lane through placement, held in both modes to its constraints, and to
+# its supplies and macro legality, then proved equal to the RTL and held to
+# the floorplan targets.
+ci-flow: $(BUILD)/$(LANE)/place.odb
+	for mode in func shift; do \
+	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/place.odb FLOW_SDC=constraints/$(LANE).$$mode.sdc \
+	    FLOW_REPORTS=$(BUILD)/$(LANE)/reports FLOW_THREADS=$(THREADS) \
+	    $(call layout,flow/common/check_stage.tcl,$(BUILD)/$(LANE)/check_$$mode.log) || exit 1; \
+	    ! grep -E $(LAYOUT_UNMATCHED) $(BUILD)/$(LANE)/check_$$mode.log || exit 1; \
+	done
+	$(MAKE) equivalence check-floorplan

@@ -1,0 +1,31 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# In shift mode the top drives scan_clk into both clock pins of the lane.
+create_clock -name scan_clk -period 40.0 [get_ports {core_clk lane_clk}]
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
+
+# MODE
+# Shift with the reset synchronizers bypassed; the reset ports hold every
+# flip-flop out of reset.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {core_rst_n lane_rst_n}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# PORTS
+set outside [at_mean_arrival scan_clk]
+set inputs [get_ports {scan_in[*] lane_i[*] lane_q[*] lane_frame cfg_* cmd_* snap_* dsk_mode[*] dsk_pop}]
+set_input_delay {*}$outside -max 16.0 $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max 16.0 [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]
