@@ -1,0 +1,25 @@
+SIM_TOOL ?= poppy
+
+# Every simulation runs in four states, on two threads at most. Registers
+# start at X unless the testbench sets them.
+SIM_THREADS ?= 2
+SIM_FLAGS := --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --error-exit 1 --timescale 1ns/1ps
+
+# Gate-level runs drop the cells' specify blocks, because the kit's path
+# delays are zero and its timing checks would only add notifier noise.
+SIM_NETLIST_FLAGS := -nospecify
+
+# $(call simulation,file list,top,seed,extra options,log)
+define simulation
+	$(SIM_TOOL) sim $(SIM_FLAGS) -f $(1) --top $(2) --seed $(3) $(4) > $(5) 2>&1
+endef
+
+# Cell and SRAM models of the kit, read where they lie. A -v file gives
+# modules that are never taken as tops.
+SIM_LIBRARY_OPTION := -v
+
+# RTL runs drop the timing checks of the SRAM models, whose zero-delay
+# clock and data edges meet in one time step and would only raise notifiers.
+SIM_RTL_FLAGS := -notimingchecks
+
+SIM_DEFINE := -D
