@@ -1,0 +1,109 @@
+include tools/sim.mk
+
+.PHONY: sims sim-cases sim-reset sim-reset-cases sim-scan sim-scan-cases sim-handover sim-handover-cases
+
+SIM_DIR := $(BUILD)/sims
+SIM_SEED ?= 1
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(foreach sram,$(SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_MODELS)/sg13g2_sram/verilog/$(sram).v)
+
+# $(call file_list,list,sources)
+define file_list
+	@mkdir -p $(dir $(1))
+	@for model in $(SIM_MODELS); do test -f $$model || { echo "FAIL: no model $$model"; exit 1; }; echo "$(SIM_LIBRARY_OPTION) $$model"; done > $(1)
+	@for source in $(2); do echo $$source; done >> $(1)
+endef
+
+# $(call run_check,list,top,log,options): runs, shows the result lines, and
+# fails unless the run passed and said so.
+define run_check
+	$(call simulation,$(1),$(2),$(SIM_SEED),$(4),$(3)) || { grep -E '^(FIGURE|PASS|FAIL|scan chain)|rror' $(3) | head -40; echo "FAIL: $(2), see $(3)"; exit 1; }
+	@grep -E '^(FIGURE|PASS|FAIL|scan chain)' $(3)
+	@grep -q '^PASS' $(3)
+endef
+
+sims: sim-reset sim-scan sim-handover
+sim-cases: sim-reset-cases sim-scan-cases sim-handover-cases
+
+# FOUR-STATE RESET
+# The RTL of each level from X, every reset port asserted for its minimum
+# length with the clocks running, then every control output must be known.
+RESET_DIR := $(SIM_DIR)/reset
+RESET_RTL = $(abspath $(LANE_SOURCES) $(filter-out $(LANE_SOURCES),$(TOP_SOURCES)))
+
+sim-reset:
+	$(call file_list,$(RESET_DIR)/lane.f,$(abspath $(LANE_SOURCES)) $(abspath tests/reset/reset_lane_tb.sv))
+	$(call run_check,$(RESET_DIR)/lane.f,reset_lane_tb,$(RESET_DIR)/lane.log,$(SIM_RTL_FLAGS))
+	$(call file_list,$(RESET_DIR)/top.f,$(RESET_RTL) $(abspath tests/reset/reset_top_tb.sv))
+	$(call run_check,$(RESET_DIR)/top.f,reset_top_tb,$(RESET_DIR)/top.log,$(SIM_RTL_FLAGS))
+
+# Each patch removes a reset from a control register of a copy of the RTL,
+# and the top's run must then fail on an unknown output.
+sim-reset-cases: sim-reset
+	@for patch in tests/cases/reset_x/*.patch; do \
+	    name=$$(basename $$patch .patch); copy=$(RESET_DIR)/case_$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
+	    sed "s|$(CURDIR)/rtl/|$(abspath $(RESET_DIR))/case_$$name/rtl/|" $(RESET_DIR)/top.f > $$copy/top.f; \
+	    if $(call simulation,$$copy/top.f,reset_top_tb,$(SIM_SEED),$(SIM_RTL_FLAGS),$$copy/top.log); then \
+	        echo "FAIL: $$patch passed the reset check"; exit 1; fi; \
+	    echo "$$name:"; grep -m3 '^unknown' $$copy/top.log; \
+	    grep '^FAIL reset_top' $$copy/top.log || { echo "FAIL: $$patch did not fail on an unknown output"; exit 1; }; \
+	done
+
+# SCAN SHIFT
+# The chains of each level's netlist are traced, then a pattern is shifted
+# through all of them at once. The top's run takes the lane's netlist into
+# its four lane instances, so chains 0 to 15 run through the lanes.
+SCAN_DIR := $(SIM_DIR)/scan
+SCAN_STAGE ?= place
+SCAN_LANE_NETLIST ?= $(BUILD)/$(LANE)/$(SCAN_STAGE).v
+SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP)/$(SCAN_STAGE).v
+SCAN_DEPENDENCIES ?= $(BUILD)/$(LANE)/$(SCAN_STAGE).odb $(BUILD)/$(TOP)/$(SCAN_STAGE).odb
+
+sim-scan: $(SCAN_DEPENDENCIES)
+	@mkdir -p $(SCAN_DIR)
+	@for netlist in $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST); do test -f $$netlist || { echo "FAIL: no netlist $$netlist"; exit 1; }; done
+	tclsh tests/scan/scan_chains.tcl $(SCAN_DIR)/lane_chains.txt $(LANE) $(SCAN_LANE_NETLIST) > $(SCAN_DIR)/lane_trace.log || { cat $(SCAN_DIR)/lane_trace.log; exit 1; }
+	$(call file_list,$(SCAN_DIR)/lane.f,$(abspath $(SCAN_LANE_NETLIST) tests/scan/scan_shift_tb.sv))
+	$(call run_check,$(SCAN_DIR)/lane.f,scan_shift_tb,$(SCAN_DIR)/lane.log,$(SIM_NETLIST_FLAGS) +chains=$(abspath $(SCAN_DIR)/lane_chains.txt))
+	tclsh tests/scan/scan_chains.tcl $(SCAN_DIR)/top_chains.txt $(TOP) $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) > $(SCAN_DIR)/top_trace.log || { cat $(SCAN_DIR)/top_trace.log; exit 1; }
+	$(call file_list,$(SCAN_DIR)/top.f,$(abspath $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) tests/scan/scan_shift_tb.sv))
+	$(call run_check,$(SCAN_DIR)/top.f,scan_shift_tb,$(SCAN_DIR)/top.log,$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)SCAN_TOP +chains=$(abspath $(SCAN_DIR)/top_chains.txt))
+
+# Each case changes a copy of the lane's netlist. The shift run against the
+# good netlist's chain table must fail, and the trace of the copy is shown.
+sim-scan-cases: sim-scan
+	@for case in tests/cases/scan_shift/*.tcl; do \
+	    name=$$(basename $$case .tcl); copy=$(SCAN_DIR)/case_$$name; mkdir -p $$copy; \
+	    tclsh tests/scan/scan_case.tcl $$case $(SCAN_LANE_NETLIST) $$copy/netlist.v || exit 1; \
+	    tclsh tests/scan/scan_chains.tcl $$copy/chains.txt $(LANE) $$copy/netlist.v > $$copy/trace.log; \
+	    echo "$$name: trace: $$(head -1 $$copy/trace.log)"; \
+	    sed "s|$(abspath $(SCAN_LANE_NETLIST))|$(abspath $(SCAN_DIR))/case_$$name/netlist.v|" $(SCAN_DIR)/lane.f > $$copy/lane.f; \
+	    if $(call simulation,$$copy/lane.f,scan_shift_tb,$(SIM_SEED),$(SIM_NETLIST_FLAGS) +chains=$(abspath $(SCAN_DIR)/lane_chains.txt),$$copy/lane.log); then \
+	        echo "FAIL: $$case passed the scan check"; exit 1; fi; \
+	    grep -E 'MISS$$' $$copy/lane.log; \
+	    grep '^FAIL scan_' $$copy/lane.log || { echo "FAIL: $$case did not fail on a chain"; exit 1; }; \
+	done
+
+# HANDOVER LATENCY
+# One detection through the whole top, from the lane's last power RAM read
+# to the record at the port, with credits counted and the queue empty.
+HANDOVER_DIR := $(SIM_DIR)/handover
+
+sim-handover:
+	$(call file_list,$(HANDOVER_DIR)/top.f,$(RESET_RTL) $(abspath tests/handover/handover_latency_tb.sv))
+	$(call run_check,$(HANDOVER_DIR)/top.f,handover_latency_tb,$(HANDOVER_DIR)/top.log,$(SIM_RTL_FLAGS))
+
+# Each patch lengthens the path in a copy of the RTL, and the run must then
+# fail on the figure.
+sim-handover-cases: sim-handover
+	@for patch in tests/cases/handover_latency/*.patch; do \
+	    name=$$(basename $$patch .patch); copy=$(HANDOVER_DIR)/case_$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
+	    sed "s|$(CURDIR)/rtl/|$(abspath $(HANDOVER_DIR))/case_$$name/rtl/|" $(HANDOVER_DIR)/top.f > $$copy/top.f; \
+	    if $(call simulation,$$copy/top.f,handover_latency_tb,$(SIM_SEED),$(SIM_RTL_FLAGS),$$copy/top.log); then \
+	        echo "FAIL: $$patch passed the latency check"; exit 1; fi; \
+	    echo "$$name:"; grep -E '^(events|cycles|FIGURE)' $$copy/top.log; \
+	    grep '^FAIL handover_latency: [0-9]' $$copy/top.log || { echo "FAIL: $$patch did not fail on the figure"; exit 1; }; \
+	done
