@@ -24,7 +24,8 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        cycles in.
      - high
      - Step k of block b uses address ``k * H^b mod (N - 1)``, last word
-       fixed; the reader starts within 32 cycles of the block's last write.
+       fixed; the reader starts within 32 - H cycles of the block's last write
+       (one cycle in the design).
        Above 16 hypotheses the 512-word two-port macros are used.
      - RTL assertion that no address is written for block b+1 before block
        b reads it; unit test at 16 and 8 hypotheses; workload run against

@@ -287,7 +287,7 @@ Dwell commands
 Each lane holds one running dwell and one pending command. A command
 (four beats on the ``cmd_`` pins with the PRN, code phase, Doppler step and
 tag) is taken only while ``st_cmd_free`` is high. The code generator
-is then stepped to the command's code phase, at one chip a cycle, while the
+is then stepped to the command's code phase, at two chips a cycle, while the
 current dwell runs. A dwell starts in the cycle after the previous one ends,
 or at once if the lane is idle, as soon as the pending command's stepping is
 done; with commands issued at the start of each dwell, dwells run back to
@@ -397,7 +397,7 @@ writer's step ``k`` of the ``b``-th block since reset goes to address
 ``N - 1``, and the reader's step ``k`` of that block reads address
 ``k * HYPOTHESES^(b+1) mod (N - 1)``. Each address is then read for a block
 before the next block writes it, for any ``HYPOTHESES`` from 8 to 24,
-provided the reader starts within 32 cycles of the block's last write
+provided the reader starts within ``32 - HYPOTHESES`` cycles of the block's last write
 (design review entry 1). An assertion checks that no address is written for
 block ``b + 1`` before block ``b`` has read it.
 
@@ -431,9 +431,9 @@ writes ``M``, and block 1 reads it and forms ``A = min(65535, M0 + M1)``. The
 lane's peak of the dwell is the cell with the largest ``A``; between equal
 values the smaller ``16h + k`` wins. The peak is reported with
 ``pk_valid``, ``pk_power = A``, ``pk_phase = h`` and ``pk_bin = k``, three
-cycles after the power RAM read of the dwell's last cell: ``peak_detect``
-registers its result two cycles after that read, and the lane's pin
-register adds the third. Peaks leave in the order of the commands, so the
+cycles after the power RAM data of the dwell's last cell is captured at the
+RAM's pins: ``peak_detect`` registers its result one cycle after that
+capture, and the lane's pin register adds the next. Peaks leave in the order of the commands, so the
 top matches them to its dwell contexts by order.
 
 Lane streams
@@ -584,6 +584,11 @@ side of the lane's buffer is in reset.
 
 .. include:: units/floorplan.rst
 
+.. include:: units/alignment.rst
+
+.. include:: units/search_front.rst
+
+
 Budgets
 -------
 
@@ -596,11 +601,12 @@ Budgets
   synchronizer latency and 2 of the pop round trip (about 6 core cycles).
   Peak use is about 20 to 23 of 32 words.
 - Handover, from the last power RAM read to the record at the port with a
-  credit available: read 0, data registered 1, add and compare 2, lane peak
-  and pin register 3, top input register 4, cross-lane compare 5 and 6,
-  propagation multiply 7 and 8, wrap and pack 9, port register 10. That is
-  10 of the 14 cycles allowed; the cycle-by-cycle account is in the
-  handover section.
+  credit available: read 0, data captured at the RAM's pins 2, add and
+  compare 3, lane peak at its pin register 4, top input register 5,
+  cross-lane compare 6 and 7 (detection in 7), propagation multiply 8 and 9,
+  wrap and pack 10, port register 11. That is 11 of the 14 cycles allowed;
+  the handover section gives the account inside the top, and the project's
+  latency simulation measures it at the ports.
 - Throughput: one dwell every 1,024 core cycles in each lane,
   ``HYPOTHESES`` (12) phases by 16 bins on a 2 ms snapshot.
 - Clock insertion for ``core_clk``: at most 2.6 ns from the port to the lane

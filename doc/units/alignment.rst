@@ -1,5 +1,5 @@
 Capture, alignment and snapshot
-===============================
+-------------------------------
 
 These notes cover ``lane_capture``, ``elastic_read``, ``if_mixer`` and
 ``snapshot`` in the lane, ``deskew_control`` and ``clock_reset`` in the top,
@@ -8,7 +8,7 @@ and the wrappers ``sync_cell``, ``reset_sync``, ``clock_gate``,
 leaves to the units, and the places where we had to depart from it.
 
 Elastic buffer
---------------
+~~~~~~~~~~~~~~
 
 ``lane_capture`` registers the west pins and writes ``{frame, i, q}`` into
 32 five-bit flip-flop words every lane cycle. The buffer words leave the
@@ -28,7 +28,7 @@ Each side has a run flag, ``write_run`` in the lane clock and
 ``write_run`` is high and popped only while ``read_run`` is high.
 
 Reset sequencing
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 Each reset clears its own side's control registers asynchronously. The
 pointers are not cleared by a reset. A side clears its pointer, in its own
@@ -83,7 +83,7 @@ The overflow flag of the lane clock is a level that is cleared whenever
 An overflow less than two core cycles before a lane reset can be lost.
 
 Read side modes
----------------
+~~~~~~~~~~~~~~~
 
 ``elastic_read`` follows the mode table of the specification. Its pin
 registers take ``dsk_mode`` and ``dsk_pop``, its ``held`` register drives
@@ -105,7 +105,7 @@ synchronized pointer moves every three or four core cycles while the lane
 clock runs, so 16 cycles never trip on a live lane.
 
 Alignment control
------------------
+~~~~~~~~~~~~~~~~~
 
 ``deskew_control`` holds the top's input registers for ``dsk_held``,
 ``dsk_level`` and ``dsk_alive`` and drives ``dsk_mode`` and ``dsk_pop``
@@ -185,7 +185,7 @@ A lane's held report is ignored for 6 cycles after it was last flushed or
 released, because it lags the mode.
 
 Timestamp
-~~~~~~~~~
+^^^^^^^^^
 
 ``timestamp`` counts pops that executed. A pop is counted when it leaves a
 four-cycle history. When the first stopped lane reports its hold, every pop
@@ -196,7 +196,7 @@ is 0. At a rejoin the release time is ``timestamp[15:0]`` once the history
 is empty, which is the time of the held marks.
 
 Release time beat
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 ``release_cfg_valid`` is held with ``release_cfg_data`` until
 ``release_cfg_ready``. The release pop follows 8 cycles after the accepted
@@ -205,7 +205,7 @@ within 6 cycles of acceptance, so that the lane register (written in the
 cycle after ``cfg_valid``) is set before the pop reaches the lane.
 
 Mixer
------
+~~~~~
 
 ``if_mixer`` has four stages: the sample values, the mix with the NCO phase,
 the integrate-and-dump sums, and requantization with packing.
@@ -220,7 +220,7 @@ The configuration registers of the mixer are ``IF_STEP`` (addresses 0 and
 held here.
 
 Snapshot
---------
+~~~~~~~~
 
 ``snapshot`` does not instantiate its SRAMs. It exposes one
 ``sram_1p_512x32`` port set for each macro (``even_*`` and ``odd_*``), and
@@ -242,7 +242,7 @@ dropped until ``snap_hold`` falls. If word ``snap_end`` never arrives (a
 lane that is not running), ``st_frozen`` never rises.
 
 Clocks and wrappers
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``clock_reset`` puts ``scan_clk`` on the core and ctl roots and on each lane
 clock through ``clock_mux`` when ``test_mode`` is high, and holds the core
@@ -269,7 +269,7 @@ lane.
        on writes, and ``rdata`` registered at ``A_DOUT`` every cycle
 
 Verification
-------------
+~~~~~~~~~~~~
 
 The unit testbenches run in Verilator (``--binary --timing --assert``).
 

@@ -24,9 +24,9 @@ module correlator_array #(
   output logic [7:0]                 sum_tag
 );
 
-  localparam int CHIPS  = HYPOTHESES / 2 + 3;
-  localparam int OLDEST = (HYPOTHESES + 2) / 2;   // chip offset of code_chips[0] is -OLDEST
-  localparam int EVEN_LOW = OLDEST - 1 - (HYPOTHESES - 1) / 2;
+  localparam int CHIPS    = HYPOTHESES / 2 + 3;
+  localparam int OLDEST   = (HYPOTHESES + 2) / 2;                 // chip offset of code_chips[0] is -OLDEST
+  localparam int EVEN_LOW = OLDEST - 1 - (HYPOTHESES - 1) / 2;    // oldest chip an even hypothesis uses
 
   // RUN SUMS
   // Within one word the replica of every hypothesis changes only at chip
@@ -70,24 +70,24 @@ module correlator_array #(
             run_middle + run_head + run_tail};
   endfunction
 
-  pattern_t [3:0]    even_i;
-  pattern_t [3:0]    even_q;
-  pattern_t [3:0]    odd_i;
-  pattern_t [3:0]    odd_q;
+  pattern_t [3:0]           even_i;
+  pattern_t [3:0]           even_q;
+  pattern_t [3:0]           odd_i;
+  pattern_t [3:0]           odd_q;
   logic [CHIPS-1:EVEN_LOW]  even_chips;
-  logic [CHIPS-1:1]  odd_chips;        // odd family sits one chip later when P mod 4 >= 2
-  logic              stage_valid;
-  logic              stage_first;
-  logic [7:0]        stage_tag;
+  logic [CHIPS-1:1]         odd_chips;     // one chip later when P mod 4 >= 2
+  logic                     stage_valid;
+  logic                     stage_first;
+  logic [7:0]               stage_tag;
 
   always_ff @(posedge clk) begin
-    even_i    <= patterns(wipe_i, code_sample_phase);
-    even_q    <= patterns(wipe_q, code_sample_phase);
-    odd_i     <= patterns(wipe_i, code_sample_phase ^ 2'd2);
-    odd_q     <= patterns(wipe_q, code_sample_phase ^ 2'd2);
+    even_i     <= patterns(wipe_i, code_sample_phase);
+    even_q     <= patterns(wipe_q, code_sample_phase);
+    odd_i      <= patterns(wipe_i, code_sample_phase ^ 2'd2);
+    odd_q      <= patterns(wipe_q, code_sample_phase ^ 2'd2);
     even_chips <= code_chips[CHIPS-1:EVEN_LOW];
     odd_chips  <= code_sample_phase[1] ? code_chips[CHIPS-2:0] : code_chips[CHIPS-1:1];
-    stage_tag <= code_tag;
+    stage_tag  <= code_tag;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -279,6 +279,10 @@ module partial_buffer_tb;
       started = started + 1;
     end
     for (int d = 0; d < started; d++) begin
+      if ((cycle == dwells[d].start + 4 && st_cmd_free) || (cycle == dwells[d].start + 5 && !st_cmd_free)) begin
+        $error("command slot of dwell %0d not freed exactly five cycles after dwell_start", d);
+        errors++;
+      end
       if (cycle >= dwells[d].start + 4 && cycle < dwells[d].start + 4 + 1024) begin
         snap_word_valid <= 1'b1;
         snap_word       <= dwells[d].words[cycle - dwells[d].start - 4];
@@ -310,6 +314,11 @@ module partial_buffer_tb;
         errors++;
       end else if (pb_data != expected) begin
         $error("dwell %0d block %0d hyp %0d seg %0d: %h, expected %h", d, b, h, s, pb_data, expected);
+        errors++;
+      end
+      if (item == 0 && cycle != dwells[d].start + 521 + 512 * b + HYPOTHESES) begin
+        $error("block %0d began %0d cycles after dwell_start, expected %0d", block, cycle - dwells[d].start,
+               521 + 512 * b + HYPOTHESES);
         errors++;
       end
       if (item > 0 && cycle != last_valid + 1) begin

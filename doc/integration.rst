@@ -1,0 +1,100 @@
+Integration notes
+=================
+
+Kotka-Reacq is delivered as one hard block, ``reacq_top``, that contains four
+copies of the hardened lane partition ``reacq_lane``. These notes list what
+the chip needs to provide and what it gets. Ports and registers are in the
+interface specification; structure, budgets and resets in the
+specification.
+
+Views
+-----
+
+``make`` builds every view from the repository. Each is written for both
+levels, the lane because chip-level timing reads the block flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - lane
+     - block
+   * - GDS
+     - ``build/reacq_lane/final.gds``
+     - ``build/reacq_top/final.gds``
+   * - LEF
+     - ``build/reacq_lane/abstract/reacq_lane.lef``
+     - ``build/reacq_top/abstract/reacq_top.lef``
+   * - Liberty, slow, typical, fast
+     - ``build/reacq_lane/abstract/reacq_lane_{slow,typ,fast}.lib``
+     - ``build/reacq_top/abstract/reacq_top_{slow,typ,fast}.lib``
+   * - netlist
+     - ``build/reacq_lane/final.v``
+     - ``build/reacq_top/final.v``
+   * - SPEF, slow and fast
+     - ``build/reacq_lane/final_{slow,fast}.spef``
+     - ``build/reacq_top/final_{slow,fast}.spef``
+   * - SDC, functional and shift
+     - ``constraints/reacq_lane.{func,shift}.sdc``
+     - ``constraints/reacq_top.{func,shift}.sdc``
+
+The Liberty views are written one corner per session, from the mode's SDC
+without its driving cells, so the block's arcs hold no port driver. Note
+that the block's own views hide the paths inside the lanes: chip timing of
+the block's internals is the project's flat run, not the block's Liberty.
+
+Clocks
+------
+
+- ``core_clk`` (115 MHz) and ``ctl_clk`` (57.5 MHz) come from the chip clock
+  unit. ``ctl_clk`` must be ``core_clk`` divided by 2 with rising edges
+  aligned, because the register file and the core exchange data as
+  synchronous paths. The block's SDC declares it as a generated clock of
+  ``core_clk``; the chip's SDC must do the same.
+- ``lane0_clk`` to ``lane3_clk`` come with the front-ends' data and are
+  asynchronous to everything else. Each enters on the west edge beside its
+  lane.
+- ``scan_clk`` (25 MHz) is used only in shift mode, with ``test_mode`` and
+  ``scan_en`` both high.
+
+Resets
+------
+
+Each reset port is active low, asserted asynchronously and released inside
+the block through a two-stage synchronizer. The chip may release resets in
+any order. The minimum lengths are 4 lane clock cycles (123 ns) for
+``laneN_rst_n`` and ``core_rst_n``, and 3 ctl clock cycles (52 ns) for
+``ctl_rst_n``, with the clocks running. In shift mode the synchronizers are
+bypassed, so the reset ports must be held high during shift.
+
+Handover credits
+----------------
+
+The tracking side must hold back credits while ``ho_ready`` is low. After
+``ho_ready`` rises it returns one ``ho_credit`` pulse for each free entry of
+its receive queue, and one more for each entry that it frees later. The
+block sends a record only against a credit, so the receive queue never
+overflows. A core reset of the block alone drops ``ho_ready``, and the
+tracking side then repeats its credits for all free entries once it rises
+again.
+
+Floorplan and power
+-------------------
+
+The lane ports are on the west edge in lane order, the AXI, aiding, clock,
+reset and test ports on the north edge, and the handover and epoch ports on
+the east edge beside the top strip. The block's supply pins are its
+TopMetal2 straps. TopMetal2 lines wider than 5 um keep 5 um apart where they
+run side by side for more than 50 um (the kit's TM2.bR), which the chip's
+own straps over or beside the block must respect too. The block's static IR
+drop budget is 3% a rail in all, of which 2.0% is spent inside a lane and
+1.0% in the top grid; the chip grid's own drop comes on top.
+
+Test
+----
+
+The block has 19 scan chains (``scan_in[18:0]`` to ``scan_out[18:0]``):
+chains 0 to 15 run through the lanes, four a lane (three in ``core_clk``
+and one in the lane clock), and chains 16 to 18 through the top's own
+logic. Every chain stays in one functional clock domain. The SRAMs' BIST
+ports are tied off; the memories are not tested through scan.
