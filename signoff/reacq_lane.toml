@@ -22,3 +22,86 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Port budgets of the partition. The lane's data pins keep the front-end's
+# window; every core-domain pin is registered next to it on both levels, so
+# the lane takes 5.5 ns of the core period outside its pin register and the
+# top's wire and register take the rest.
+[[timing.port]]
+name = "lane_i"
+modes = ["func"]
+input_ns = [3.0, 14.0]
+against = "pin"
+
+[[timing.port]]
+name = "lane_q"
+modes = ["func"]
+input_ns = [3.0, 14.0]
+against = "pin"
+
+[[timing.port]]
+name = "lane_frame"
+modes = ["func"]
+input_ns = [3.0, 14.0]
+against = "pin"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# The lane is tested inside the top's bench, whose own SRAMs need their
+# models here too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Scan flip-flops are swapped in after the floorplan and stitched after a
+# first placement, so the netlists are compared with the scan enable low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the router's session swaps in the scan flip-flops and stitches the chains after synthesis"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.overflow", "u_capture.write_gray", "u_capture.write_run", "u_elastic.read_gray", "u_elastic.read_run"]
+reason = "Gray pointers of the elastic buffer, its run flags and the sticky overflow flag, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.words"]
+reason = "elastic buffer words, read in core_clk only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset.u_release.sync_stage"]
+reason = "lane reset port, asserted asynchronously and released through the lane clock's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_release.sync_stage"]
+reason = "core reset port, asserted asynchronously and released through the core clock's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_release.sync_stage[1]"]
+reason = "the core reset clears the write side of the elastic buffer through its own synchronizer in the lane clock"
