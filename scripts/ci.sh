@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Steps of the continuous integration run, each counted as passed or failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+out=build/ci
+mkdir -p "$out"
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+        tail -3 "$out/$name.log"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name"
+        tail -30 "$out/$name.log"
+    fi
+}
+
+# sign-off verdicts that accept PARTIAL or OPEN, and only those
+verdict() {
+    local log=$1
+    grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"
+}
+
+signoff_function() {
+    local level=$1
+    signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/signoff_$level" \
+        | tee "$out/signoff_$level.txt"
+    verdict "$out/signoff_$level.txt"
+}
+
+signoff_early() {
+    local level=$1
+    local input=$2
+    signoff run "signoff/$level.toml" --early "$input" --out "$out/early_$level" \
+        | tee "$out/early_$level.txt"
+    verdict "$out/early_$level.txt"
+}
+
+# TOOLS
+step tools bash -c 'for tool in signoff make verilator openroad klayout; do command -v $tool || exit 1; done'
+
+# FUNCTION
+step function_lane signoff_function reacq_lane
+step function_top signoff_function reacq_top
+
+# LAYOUT THROUGH PLACEMENT, EQUIVALENCE AND FLOORPLAN
+step flow_lane make ci-flow
+step floorplan_cases make check-floorplan-cases
+
+# EARLY SIGN-OFF
+step early_lane signoff_early reacq_lane build/reacq_lane/place.def
+step synth_top make top-synth
+step early_top signoff_early reacq_top build/reacq_top/synth.v
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
