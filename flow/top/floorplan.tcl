@@ -16,6 +16,7 @@ proc snap_down {value step} {
 
 # MACROS
 set planned {}
+set orientation {}
 foreach {master pattern place orient} $macro_plan {
     set found {}
     foreach cell [get_cells -quiet -filter "ref_name =~ $master" $pattern] {
@@ -25,6 +26,7 @@ foreach {master pattern place orient} $macro_plan {
         error "macro plan: $pattern of $master matches [llength $found] instances"
     }
     dict set planned $place [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+    dict set orientation $place $orient
 }
 set lanes [dict get $planned stack]
 set satellite_ram [dict get $planned strip_north]
@@ -37,17 +39,13 @@ set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
 
 # SCAN FLIP-FLOPS
-# Swapped first, so that the strip is sized with them and the power grid
-# never sees the plain flip-flops.
+# Swapped before the strip is sized, since they are larger.
 puts "scan flip-flops: [scan_replace scan_en]"
 
 # OUTLINE
-# The die is the lane's width and the two margins. The lanes are stacked from
-# the south, each on a row boundary, so that every channel is at most 20 um
-# and holds whole rows. The strip above them takes the top's own cells, with
-# what placement adds, at 56% of the area left by its SRAMs and their halos.
 set die_width [snap_up [expr {$west_margin + $lane_width + $edge_margin}] $site_width]
 
+# Strip
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -66,6 +64,9 @@ foreach sram [list $satellite_ram $result_ram] {
 set strip_height [expr {max(($cell_area * $placement_growth / $strip_utilization + $sram_area) / $die_width, $sram_stack)}]
 set strip_height [snap_up $strip_height $row_height]
 
+# Lane stack
+# Each lane starts on a row boundary, so that a channel is at most 20 um and
+# holds whole rows.
 set lane_bottom {}
 set bottom [snap_up $edge_margin $row_height]
 foreach lane [lreverse $lanes] {
@@ -80,7 +81,6 @@ initialize_floorplan -site CoreSite \
     -core_area [list 0 0 $die_width $die_height]
 
 # TRACKS
-# The kit's cells sit on a 0.48 um grid across and 0.42 um along the rows.
 # TopMetal1 wires are 1.64 um wide at 1.64 um spacing, so its tracks at 3.28 um
 # give the global router the true capacity of the corridor over the lanes.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -91,9 +91,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal [join $signal_layers -]
 
 # PLACING THE MACROS
-# The corridor is the gap in the lane's TopMetal1 that holds its north pins.
-# The strip's SRAMs go to the side away from it, so that the strip's lane
-# logic sits over the corridor.
+# Corridor: the gap in the lane's TopMetal1 that holds its north pins
 set north_low $lane_width
 set north_high 0.0
 set supply_boxes {}
@@ -133,6 +131,8 @@ foreach box $supply_boxes {
 set corridor_low [expr {$west_margin + $corridor_low}]
 set corridor_high [expr {$west_margin + $corridor_high}]
 
+# The strip's SRAMs go to the side away from the corridor, so that the strip's
+# lane logic sits over it.
 set sram_width [microns [[$satellite_ram getMaster] getWidth]]
 if {$corridor_low + $corridor_high > $die_width} {
     set sram_x [snap_up $edge_margin $site_width]
@@ -141,14 +141,18 @@ if {$corridor_low + $corridor_high > $die_width} {
 }
 set satellite_y [expr {floor(($die_height - $edge_margin - [microns [[$satellite_ram getMaster] getHeight]]) * 200) / 200}]
 
-place_macro -macro_name [$satellite_ram getName] -location [list $sram_x $satellite_y] -orientation R0 -exact
-place_macro -macro_name [$result_ram getName] -location [list $sram_x $strip_bottom] -orientation MX -exact
+place_macro -macro_name [$satellite_ram getName] -location [list $sram_x $satellite_y] \
+    -orientation [dict get $orientation strip_north] -exact
+place_macro -macro_name [$result_ram getName] -location [list $sram_x $strip_bottom] \
+    -orientation [dict get $orientation strip_south] -exact
 foreach lane $lanes {
-    place_macro -macro_name [$lane getName] -location [list $west_margin [dict get $lane_bottom $lane]] -orientation R0 -exact
+    place_macro -macro_name [$lane getName] -location [list $west_margin [dict get $lane_bottom $lane]] \
+        -orientation [dict get $orientation stack] -exact
 }
+
+# Halos and blockages
 foreach {master pattern place orient} $macro_plan {
     foreach inst [dict get $planned $place] {
-        if {[$inst getOrient] ne $orient} { error "[$inst getName] is [$inst getOrient], planned $orient" }
         set halo [expr {round(($place eq "stack" ? $lane_halo : $macro_halo) * $dbu)}]
         $inst setHalo $halo $halo $halo $halo
         $inst setPlacementStatus FIRM
@@ -157,9 +161,8 @@ foreach {master pattern place orient} $macro_plan {
 cut_rows
 
 # The top's registers belong in the strip. The west margin and the channels
-# are left to port buffers, repeaters and clock buffers, so they get a soft
-# blockage that global placement keeps out of. The east and south margins take
-# no cells.
+# are left to port buffers, repeaters and clock buffers, which legalization
+# may put under the soft blockage. The east and south margins take no cells.
 create_blockage -soft -region [list 0 0 $die_width $strip_bottom]
 set lane_east [microns [[[lindex $lanes 0] getBBox] xMax]]
 create_blockage -region [list $lane_east 0 $die_width $strip_bottom]
@@ -187,9 +190,7 @@ foreach lane $lanes {
 }
 
 # PINS
-# West: each lane's ports beside its west pins, in lane order. East: the
-# handover and epoch ports beside the strip. North: the rest, clear of the
-# satellite RAM.
+# West
 set lane_ports {}
 foreach lane $lanes {
     regexp {(\d+)$} [$lane getName] -> index
@@ -207,10 +208,12 @@ foreach lane $lanes {
     lappend lane_ports {*}$ports
 }
 
+# East
 set east_names [lmap port [get_ports $east_ports] {get_full_name $port}]
 set_io_pin_constraint -region right:[expr {$strip_bottom + $macro_halo}]-[expr {$die_height - $edge_margin}] \
     -pin_names $east_names
 
+# North, clear of the satellite RAM
 set north_names {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
@@ -225,11 +228,6 @@ set_io_pin_constraint -region top:$north_region -pin_names $north_names
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 
 # POWER GRID
-# Rails rise to TopMetal1 pairs in the strip and the margins, and TopMetal2
-# pairs cross the whole die, joining the lanes' TopMetal1 straps. The TopMetal2
-# pitch divides the lane pitch, so that one pair runs along every channel and
-# feeds the channel rows. Over the SRAMs, Metal5 straps cross their supply pins,
-# which stand upright on Metal4.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD -pin_pattern {^VDD!$} -power
@@ -238,6 +236,8 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The TopMetal2 pitch divides the lane pitch, so that one pair runs along every
+# channel and feeds the channel rows.
 set lane_pitch [expr {[dict get $lane_bottom [lindex $lanes 2]] - [dict get $lane_bottom [lindex $lanes 3]]}]
 set topmetal2_pitch [expr {round($lane_pitch / round($lane_pitch / $topmetal1_pitch) * 200) / 200.0}]
 set channel_middle [expr {([dict get $lane_bottom [lindex $lanes 3]] + $lane_height + [dict get $lane_bottom [lindex $lanes 2]]) / 2}]
@@ -252,6 +252,7 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $topmetal2_width -spacing $topm
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
+# Lanes and SRAMs
 define_pdn_grid -macro -name lanes -cells [$lane_master getName] -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
@@ -263,9 +264,8 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 # The strip's TopMetal1 straps would run on over the lanes, which own that
 # layer, and through the corridor. Obstructions hold them off while pdngen
-# runs and are then removed, so the router keeps the corridor. In the
-# channels they leave one pair in the middle of the corridor, which feeds the
-# channel rows there.
+# runs and are then removed, so the router keeps the corridor. In the channels
+# they leave one pair in the middle of the corridor for the rows there.
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 set middle [expr {($corridor_low + $corridor_high) / 2}]
 set pair_x [expr {$topmetal1_offset + $topmetal1_pitch * round(($middle - $topmetal1_offset) / $topmetal1_pitch)}]

@@ -21,8 +21,8 @@ write_guides [file rootname $::env(FLOW_OUT)].guide
 estimate_parasitics -global_routing
 
 # RESULTS
-# Congested gcells are counted over the lanes, where the top has only the
-# TopMetal1 corridor, and elsewhere.
+# Gcells over their capacity are counted over the lanes, where the top has
+# only TopMetal1, and elsewhere (strip, channels and margins).
 set block [ord::get_db_block]
 set lanes {}
 foreach cell [get_cells -filter "ref_name == $lane_cell" *] {
@@ -34,12 +34,14 @@ set elsewhere 0
 if {[file exists $congestion]} {
     set channel [open $congestion]
     foreach line [split [read $channel] \n] {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} continue
         if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} continue
-        set x [expr {($x0 + $x1) / 2 * $dbu}]
-        set y [expr {($y0 + $y1) / 2 * $dbu}]
+        if {$usage <= $capacity} continue
         set inside 0
         foreach box $lanes {
-            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set inside 1 }
+            if {$x0 * $dbu >= [$box xMin] && $x1 * $dbu <= [$box xMax] && $y0 * $dbu >= [$box yMin] && $y1 * $dbu <= [$box yMax]} {
+                set inside 1
+            }
         }
         if {$inside} { incr over_lanes } else { incr elsewhere }
     }
@@ -48,8 +50,8 @@ if {[file exists $congestion]} {
 
 set lines {}
 lappend lines "stage grt"
-lappend lines "congested_gcells_over_lanes $over_lanes"
-lappend lines "congested_gcells_elsewhere $elsewhere"
+lappend lines "gcells_over_capacity_over_lanes $over_lanes"
+lappend lines "gcells_over_capacity_elsewhere $elsewhere"
 set worst [worst_slack -max]
 lappend lines [format "wns_ns %.3f" [expr {min(0.0, $worst)}]]
 lappend lines [format "tns_ns %.3f" [total_negative_slack -max]]

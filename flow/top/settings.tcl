@@ -10,9 +10,9 @@ set logic_band_least 60.0            ;# between the strip's two SRAMs
 
 # MACROS
 # Each entry: master pattern, instance pattern, place and orientation. The
-# lanes are stacked from the north in name order. The SRAM pins are on the
-# bottom edge of the LEF, so the north SRAM stays R0 (N) and the south one is
-# mirrored (MX, FS) to face the strip's logic band.
+# lanes are stacked with u_lane0 at the north. The SRAM pins are on the bottom
+# edge of the LEF, so the north SRAM stays R0 (N) and the south one is mirrored
+# (MX, FS) to face the strip's logic band.
 set macro_plan {
     reacq_lane             u_lane*            stack       R0
     RM_IHPSG13_1P_256x64_* u_satellite_ram/*  strip_north R0
@@ -45,7 +45,7 @@ set topmetal1_offset 13.6            ;# puts one pair in the west margin
 set topmetal2_width 4.0              ;# under 5 um, so TM2.bR never binds
 set topmetal2_spacing 4.0
 set sram_metal5_width 2.2
-set sram_metal5_pitch 15.12               ;# a VDD strap crosses every VDDARRAY! pin
+set sram_metal5_pitch 15.12          ;# a VDD strap crosses every VDDARRAY! pin
 
 # SCAN
 # The lanes' chains run straight to scan ports 0 to 15; the top's own take the
@@ -55,4 +55,6 @@ set first_scan_port 16
 
 # PLACEMENT
 set placement_density 0.62
-set held_net_terminals 8             ;# a broadcast bus reaches four lanes
+set lane_wire_buffer sg13g2_buf_8   ;# drives a wire of up to 3.4 mm to four lanes
+set lane_wire_terminals 8            ;# nets of more loads are left to repair
+set lane_clock_pins {lane_clk core_clk}
