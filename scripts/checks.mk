@@ -1,0 +1,189 @@
+.PHONY: checks check-views-lane check-views-top check-gray check-clock check-clock-lane check-clock-flat \
+        check-clock-slew check-clock-slew-lane check-clock-slew-flat check-flat-timing check-utilization check-tm2 \
+        check-cases check-cases-lane check-cases-flat
+
+# INPUTS
+# The final layout of each level, as sign-off reads it.
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_LANE_LAYOUT ?= $(BUILD)/$(LANE)/final.def
+CHECK_TOP_LAYOUT ?= $(BUILD)/$(TOP)/final.def
+CHECK_LANE_GDS ?= $(BUILD)/$(LANE)/final.gds
+CHECK_TOP_GDS ?= $(BUILD)/$(TOP)/final.gds
+CHECK_LANE_LEF ?= $(firstword $(wildcard $(BUILD)/$(LANE)/views/$(LANE).lef) $(BUILD)/$(LANE)/abstract/$(LANE).lef)
+CHECK_FLAT_SDC_DIR ?= constraints
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_CORNERS := slow fast
+CHECK_MODES := func shift
+
+LANE_CHECK_VIEWS := $(CHECKS_DIR)/$(LANE)
+TOP_CHECK_VIEWS := $(CHECKS_DIR)/$(TOP)
+CHECK_TOP_NAMES = $(firstword $(wildcard $(TOP_CHECK_VIEWS)/$(TOP).v) $(BUILD)/$(TOP)/synth.v)
+CHECK_LANE_LEVELS = CHECK_LANE_NETLIST=$(LANE_CHECK_VIEWS)/$(LANE).v CHECK_LANE_SPEF=$(LANE_CHECK_VIEWS)/$(LANE)_$$corner.spef
+CHECK_BOTH_LEVELS = $(CHECK_LANE_LEVELS) CHECK_TOP_NETLIST=$(TOP_CHECK_VIEWS)/$(TOP).v CHECK_TOP_SPEF=$(TOP_CHECK_VIEWS)/$(TOP)_$$corner.spef
+
+# $(call check_session,script,log,variables)
+# One session of a check. Its PASS, FAIL and NOTE lines are shown, and the
+# shell's failed is set unless the session ends with its verdict.
+check_session = mkdir -p $(dir $(2)); \
+	if ( $(3) CHECK_THREADS=$(THREADS) $(call layout,scripts/$(1),$(2)) ) > /dev/null 2>&1 \
+	    && grep -Eq '^[A-Z0-9 ]+ CHECK (PASSED|NOT JUDGED)$$' $(2); then :; else failed=1; fi; \
+	grep -E '^(corner|bit|copy|clock|lane|top|boundary|strip|region|PASS|FAIL|NOTE) |^[A-Z0-9 ]+ CHECK ' $(2) || tail -5 $(2)
+
+# $(call check_case,script,log,variables)
+# A bad input: the session must fail, and on the item that the case's file
+# name begins with.
+check_case = name=$$(basename $$case); name=$${name%.*}; item=$${name%%_*}; log=$(2)/$$name.log; mkdir -p $(2); \
+	if ( $(3) CHECK_THREADS=$(THREADS) $(call layout,scripts/$(1),$$log) ) > /dev/null 2>&1; then \
+	    echo "$$case: the check passed a bad input"; failed=1; \
+	elif ! grep -m1 "^FAIL $$item:" $$log; then \
+	    echo "$$case: no failure of $$item"; tail -5 $$log; failed=1; \
+	fi
+
+# VIEWS
+# Each level's netlist and its parasitics at both corners, taken afresh from
+# the final layout on every run.
+check-views-lane:
+	@mkdir -p $(LANE_CHECK_VIEWS)
+	@CHECK_LEVEL=$(LANE) CHECK_LAYOUT=$(CHECK_LANE_LAYOUT) CHECK_VIEWS=$(LANE_CHECK_VIEWS) CHECK_THREADS=$(THREADS) \
+	    $(call layout,scripts/check_views.tcl,$(LANE_CHECK_VIEWS)/views.log)
+
+check-views-top:
+	@mkdir -p $(TOP_CHECK_VIEWS)
+	@CHECK_LEVEL=$(TOP) CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) CHECK_LANE_LEF=$(CHECK_LANE_LEF) CHECK_VIEWS=$(TOP_CHECK_VIEWS) \
+	    CHECK_THREADS=$(THREADS) $(call layout,scripts/check_views.tcl,$(TOP_CHECK_VIEWS)/views.log)
+
+# GRAY POINTERS
+check-gray: check-views-lane
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_$$corner.log,CHECK_CORNER=$$corner \
+	        CHECK_LAYOUT=$(CHECK_LANE_LAYOUT) CHECK_SDC=constraints/$(LANE).func.sdc \
+	        CHECK_SPEF=$(LANE_CHECK_VIEWS)/$(LANE)_$$corner.spef CHECK_TOP_NETLIST=$(CHECK_TOP_NAMES)); \
+	done; \
+	exit $$failed
+
+# CLOCK TREES
+# The lane alone against its share of the budget, then the top and its lanes
+# flat against the whole budget.
+check-clock: check-clock-lane check-clock-flat
+
+check-clock-lane: check-views-lane
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(call check_session,clock_report.tcl,$(CHECKS_DIR)/clock_lane_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=lane \
+	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	done; \
+	exit $$failed
+
+check-clock-flat: check-views-lane check-views-top
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(call check_session,clock_report.tcl,$(CHECKS_DIR)/clock_flat_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=flat \
+	        CHECK_SDC=constraints/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
+	done; \
+	exit $$failed
+
+check-clock-slew: check-clock-slew-lane check-clock-slew-flat
+
+check-clock-slew-lane: check-views-lane
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    for mode in $(CHECK_MODES); do \
+	        $(call check_session,clock_slew.tcl,$(CHECKS_DIR)/clock_slew_lane_$${mode}_$$corner.log,CHECK_CORNER=$$corner \
+	            CHECK_SCOPE=lane CHECK_SDC=constraints/$(LANE).$$mode.sdc $(CHECK_LANE_LEVELS)); \
+	    done; \
+	done; \
+	exit $$failed
+
+check-clock-slew-flat: check-views-lane check-views-top
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    for mode in $(CHECK_MODES); do \
+	        $(call check_session,clock_slew.tcl,$(CHECKS_DIR)/clock_slew_flat_$${mode}_$$corner.log,CHECK_CORNER=$$corner \
+	            CHECK_SCOPE=flat CHECK_SDC=constraints/$(TOP).$$mode.sdc $(CHECK_BOTH_LEVELS)); \
+	    done; \
+	done; \
+	exit $$failed
+
+# FLAT TIMING
+# The top's constraints see each lane as one cell, so the exceptions inside
+# the lanes (clock crossings, multicycle reads) are added for the flat run
+# from constraints/<top>.<mode>.flat.sdc where that file exists.
+check-flat-timing: check-views-lane check-views-top
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    for mode in $(CHECK_MODES); do \
+	        flat=$$(ls $(CHECK_FLAT_SDC_DIR)/$(TOP).$$mode.flat.sdc 2>/dev/null); \
+	        [ -n "$$flat" ] || echo "NOTE constraints: no $(CHECK_FLAT_SDC_DIR)/$(TOP).$$mode.flat.sdc, so the lanes' own exceptions are not applied"; \
+	        $(call check_session,flat_timing.tcl,$(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log,CHECK_CORNER=$$corner \
+	            CHECK_MODE=$$mode CHECK_SDC="constraints/$(TOP).$$mode.sdc $$flat" $(CHECK_BOTH_LEVELS) \
+	            CHECK_REPORT=$(CHECKS_DIR)/flat_timing_$${mode}_$$corner.paths); \
+	    done; \
+	done; \
+	exit $$failed
+
+# UTILIZATION
+check-utilization:
+	@failed=0; \
+	$(call check_session,utilization.tcl,$(CHECKS_DIR)/utilization_lane.log,CHECK_LEVEL=$(LANE) CHECK_LAYOUT=$(CHECK_LANE_LAYOUT)); \
+	$(call check_session,utilization.tcl,$(CHECKS_DIR)/utilization_top.log,CHECK_LEVEL=$(TOP) CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) \
+	    CHECK_LANE_LEF=$(CHECK_LANE_LEF)); \
+	exit $$failed
+
+# TOPMETAL2 SPACING
+# The lane's grid ends on TopMetal1, so its GDS must hold no TopMetal2.
+check-tm2:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	$(CHECK_PYTHON) scripts/tm2_spacing.py $(CHECK_TOP_GDS) > $(CHECKS_DIR)/tm2_top.log 2>&1 || failed=1; \
+	$(CHECK_PYTHON) scripts/tm2_spacing.py $(CHECK_LANE_GDS) --expect-none > $(CHECKS_DIR)/tm2_lane.log 2>&1 || failed=1; \
+	grep -Eh '^(PASS|FAIL|pair) |TopMetal2 shapes,|CHECK ' $(CHECKS_DIR)/tm2_top.log $(CHECKS_DIR)/tm2_lane.log || tail -5 $(CHECKS_DIR)/tm2_*.log; \
+	exit $$failed
+
+checks: check-gray check-clock check-clock-slew check-flat-timing check-utilization check-tm2
+
+# BAD INPUTS
+# Every case in tests/cases/<check>/ is run at the slow corner and must fail
+# as its name says. The flat ones need the top's final layout.
+check-cases: check-cases-lane check-cases-flat
+
+check-cases-lane: check-views-lane
+	@failed=0; corner=slow; \
+	for case in tests/cases/gray/*.tcl; do \
+	    $(call check_case,gray_report.tcl,$(CHECKS_DIR)/cases/gray,CHECK_CORNER=slow CHECK_CASE=$$case \
+	        CHECK_LAYOUT=$(CHECK_LANE_LAYOUT) CHECK_SDC=constraints/$(LANE).func.sdc CHECK_SPEF=$(LANE_CHECK_VIEWS)/$(LANE)_slow.spef); \
+	done; \
+	for case in tests/cases/clock/*.tcl; do \
+	    $(call check_case,clock_report.tcl,$(CHECKS_DIR)/cases/clock,CHECK_CORNER=slow CHECK_SCOPE=lane CHECK_CASE=$$case \
+	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	done; \
+	for case in tests/cases/clock_slew/*.sdc; do \
+	    $(call check_case,clock_slew.tcl,$(CHECKS_DIR)/cases/clock_slew,CHECK_CORNER=slow CHECK_SCOPE=lane \
+	        CHECK_SDC="constraints/$(LANE).func.sdc $$case" $(CHECK_LANE_LEVELS)); \
+	done; \
+	for case in tests/cases/utilization/*.tcl; do \
+	    $(call check_case,utilization.tcl,$(CHECKS_DIR)/cases/utilization,CHECK_LEVEL=$(LANE) CHECK_CASE=$$case \
+	        CHECK_LAYOUT=$(CHECK_LANE_LAYOUT)); \
+	done; \
+	for case in tests/cases/tm2_spacing/*.txt; do \
+	    name=$$(basename $$case .txt); log=$(CHECKS_DIR)/cases/tm2_spacing/$$name.log; mkdir -p $$(dirname $$log); \
+	    if $(CHECK_PYTHON) scripts/tm2_spacing.py $(CHECK_LANE_GDS) --case $$case > $$log 2>&1; then \
+	        echo "$$case: the check passed a bad input"; failed=1; \
+	    elif ! grep -m1 "^FAIL $${name%%_*}:" $$log; then \
+	        echo "$$case: no failure of $${name%%_*}"; tail -5 $$log; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+check-cases-flat: check-views-lane check-views-top
+	@failed=0; corner=slow; \
+	for case in tests/cases/clock_flat/*.tcl; do \
+	    $(call check_case,clock_report.tcl,$(CHECKS_DIR)/cases/clock_flat,CHECK_CORNER=slow CHECK_SCOPE=flat CHECK_CASE=$$case \
+	        CHECK_SDC=constraints/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
+	done; \
+	for case in tests/cases/flat_timing/*.tcl; do \
+	    flat=$$(ls $(CHECK_FLAT_SDC_DIR)/$(TOP).func.flat.sdc 2>/dev/null); \
+	    $(call check_case,flat_timing.tcl,$(CHECKS_DIR)/cases/flat_timing,CHECK_CORNER=slow CHECK_MODE=func CHECK_CASE=$$case \
+	        CHECK_SDC="constraints/$(TOP).func.sdc $$flat" $(CHECK_BOTH_LEVELS)); \
+	done; \
+	exit $$failed
