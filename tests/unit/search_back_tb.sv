@@ -11,7 +11,7 @@ module search_back_tb;
 
   // CLOCK AND DUT
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n;
 
   always #4.3475 clk = ~clk;
 
@@ -207,7 +207,7 @@ module search_back_tb;
   longint peak_power [DWELLS];
   int     peak_phase [DWELLS];
   int     peak_bin [DWELLS];
-  int     dwell_shift [DWELLS];
+  int     dwell_shift [DWELLS] = '{8, 0, 7, 9, 7, 9, 15, 6, 7, 7, 9, 5};
   int     bins_seen [int];
   int     peaks_seen [DWELLS];
   int     errors = 0;
@@ -452,9 +452,8 @@ module search_back_tb;
 
   // SEQUENCE
   initial begin
-    int shifts [DWELLS] = '{8, 0, 7, 9, 7, 9, 15, 6, 7, 7, 9, 5};
+    rst_n = 1'b0;
     void'($urandom(SEED));
-    dwell_shift = shifts;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
