@@ -3,7 +3,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place top-synth abstract ci-flow check-floorplan check-floorplan-cases equivalence FORCE
+.PHONY: all synth floorplan place route finish gds views handoff signoff-lane top-synth abstract ci-flow check-floorplan \
+        check-floorplan-cases equivalence FORCE
 
 BUILD := build
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -82,6 +83,8 @@ $(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS),FLOW_LANE_LEF=$(LANE_ABSTRACT
 synth: $(BUILD)/$(LANE)/synth.v
 floorplan: $(BUILD)/$(LANE)/floorplan.odb
 place: $(BUILD)/$(LANE)/place.odb
+route: $(BUILD)/$(LANE)/route.odb
+finish: $(BUILD)/$(LANE)/finish.odb
 top-synth: $(BUILD)/$(TOP)/synth.v
 top-%: $(BUILD)/$(TOP)/%.odb ;
 
@@ -103,6 +106,53 @@ $(LANE_ABSTRACT)/$(LANE).lef: $(BUILD)/$(LANE)/abstract.sum
 
 $(filter %.lib,$(LANE_VIEWS)): $(LANE_ABSTRACT)/$(LANE).lef
 abstract: $(LANE_VIEWS)
+
+# LANE LAYOUT
+# The finish stage also writes the final DEF, netlist and SPEF beside its
+# database. The GDS is streamed from the DEF with the kit's cell layouts.
+LANE_FINAL := $(BUILD)/$(LANE)/final
+LANE_SRAMS := $(foreach sram,$(SRAMS),$(if $(wildcard $(SRAM_DIR)/gds/$(sram).gds),$(sram)))
+$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(BUILD)/$(LANE)/finish.odb ;
+
+$(LANE_FINAL).gds: $(LANE_FINAL).def flow/common/stream.py
+	klayout -zz -r flow/common/stream.py -rd def_file=$< -rd top=$(LANE) \
+	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)' \
+	    -rd gds='$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)' \
+	    -rd out=$@ > $(BUILD)/$(LANE)/stream.log 2>&1 || { tail -20 $(BUILD)/$(LANE)/stream.log; exit 1; }
+
+gds: $(LANE_FINAL).gds
+
+# LANE VIEWS
+# The routed lane for the top: one LEF with the TopMetal1 corridor open, and
+# one Liberty view for each corner, each written in a session of its own from
+# the functional constraints without port drivers and with scan_en free, so
+# that the views keep both the functional and the scan arcs.
+LANE_HANDOFF := $(BUILD)/$(LANE)/views
+$(BUILD)/$(LANE)/views.sum: FORCE $(BUILD)/$(LANE)/finish.odb
+	$(call stamp,$(BUILD)/$(LANE)/finish.odb $(LANE_FINAL).spef flow/lane/views.tcl flow/lane/settings.tcl $(FLOW_COMMON) constraints/$(LANE).func.sdc,)
+
+$(LANE_HANDOFF)/$(LANE).lef: $(BUILD)/$(LANE)/views.sum
+	@mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e 'get_ports scan_en' constraints/$(LANE).func.sdc > $(@D)/views.sdc
+	for corner in slow typ fast; do \
+	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/finish.odb FLOW_SDC=$(@D)/views.sdc \
+	    FLOW_OUT=$(@D) FLOW_CORNER=$$corner FLOW_REPORTS=$(BUILD)/$(LANE)/reports FLOW_THREADS=$(THREADS) \
+	    $(call layout,flow/lane/views.tcl,$(@D)/$$corner.log) || exit 1; \
+	done
+
+$(foreach corner,slow typ fast,$(LANE_HANDOFF)/$(LANE)_$(corner).lib): $(LANE_HANDOFF)/$(LANE).lef
+views: $(LANE_HANDOFF)/$(LANE).lef
+
+# HAND-OFF
+# Everything that the top takes of the lane, in one folder.
+handoff: $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
+	for kind in gds v spef def; do cp $(LANE_FINAL).$$kind $(LANE_HANDOFF)/$(LANE).$$kind; done
+	cp constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc $(LANE_HANDOFF)/
+
+# LANE SIGN-OFF
+SIGNOFF_LANE_OUT ?= $(BUILD)/so_lane
+signoff-lane: $(LANE_FINAL).gds
+	nice signoff run signoff/$(LANE).toml --out $(SIGNOFF_LANE_OUT)
 
 # EQUIVALENCE
 # The placed netlist, scan chains stitched and scan outputs taken off, against
@@ -155,3 +205,55 @@ ci-flow: $(BUILD)/$(LANE)/place.odb
 	    ! grep -E $(LAYOUT_UNMATCHED) $(BUILD)/$(LANE)/check_$$mode.log || exit 1; \
 	done
 	$(MAKE) equivalence check-floorplan
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# SIMULATIONS OF OUR OWN
+include tests/sims.mk
+
+# CHECKS OF OUR OWN
+include scripts/checks.mk
+
+# TOP LAYOUT AND HAND-OFF
+# The top's GDS is streamed from its final DEF with the kit's cell layouts,
+# and the routed lane's GDS stands in each of the four lanes. The top's LEF
+# and one Liberty view a corner are each written in a session of their own,
+# from the functional constraints without port drivers and with scan_en free.
+TOP_FINAL := $(BUILD)/$(TOP)/final
+TOP_HANDOFF := $(BUILD)/$(TOP)/views
+$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL)_slow.spef $(TOP_FINAL)_fast.spef: $(BUILD)/$(TOP)/finish.odb ;
+
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(LANE_FINAL).gds flow/common/stream.py
+	klayout -zz -r flow/common/stream.py -rd def_file=$< -rd top=$(TOP) \
+	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(abspath $(LANE_ABSTRACT)/$(LANE).lef)' \
+	    -rd gds='$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(abspath $(LANE_FINAL).gds)' \
+	    -rd out=$@ > $(BUILD)/$(TOP)/stream.log 2>&1 || { tail -20 $(BUILD)/$(TOP)/stream.log; exit 1; }
+
+$(BUILD)/$(TOP)/views.sum: FORCE $(BUILD)/$(TOP)/finish.odb
+	$(call stamp,$(BUILD)/$(TOP)/finish.odb $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) constraints/$(TOP).func.sdc $(LANE_VIEWS),)
+
+$(TOP_HANDOFF)/$(TOP).lef: $(BUILD)/$(TOP)/views.sum
+	@mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e 'get_ports scan_en' constraints/$(TOP).func.sdc > $(@D)/views.sdc
+	for corner in slow typ fast; do \
+	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(TOP) FLOW_IN=$(BUILD)/$(TOP)/finish.odb FLOW_SDC=$(@D)/views.sdc \
+	    FLOW_OUT=$(@D) FLOW_CORNER=$$corner FLOW_REPORTS=$(BUILD)/$(TOP)/reports FLOW_THREADS=$(THREADS) \
+	    FLOW_LANE_LEF=$(LANE_ABSTRACT)/$(LANE).lef FLOW_LANE_LIB=$(LANE_ABSTRACT)/$(LANE)_slow.lib \
+	    $(call layout,flow/top/views.tcl,$(@D)/$$corner.log) || exit 1; \
+	done
+
+$(foreach corner,slow typ fast,$(TOP_HANDOFF)/$(TOP)_$(corner).lib): $(TOP_HANDOFF)/$(TOP).lef
+
+.PHONY: top-gds top-views top-handoff signoff-top
+top-gds: $(TOP_FINAL).gds
+top-views: $(TOP_HANDOFF)/$(TOP).lef
+top-handoff: $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
+	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).def $(TOP_FINAL)_slow.spef $(TOP_FINAL)_fast.spef $(TOP_HANDOFF)/
+	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(TOP_HANDOFF)/
+
+SIGNOFF_TOP_OUT ?= $(BUILD)/so_top
+signoff-top: $(TOP_FINAL).gds
+	nice signoff run signoff/$(TOP).toml --out $(SIGNOFF_TOP_OUT)

@@ -1,7 +1,7 @@
 Floorplan
 ---------
 
-The lane is a rectangle of 1,303.68 x 801.36 um that spans the width of the
+The lane is a rectangle of 1,303.68 x 763.56 um that spans the width of the
 block. Its four SRAMs lie in two strips along the north and south edges with
 their pins facing a central logic band. The snapshot pair takes the two
 north corners, with the core pins between them, and the partial and power
@@ -24,12 +24,12 @@ We fixed the width first and derived the height from the first synthesis:
   of macros and their halos, and the block is about 1.3 mm wide for the top
   strip, so every partition spans the same width.
 - The macros and halos take 339,761 um2 of the core (table below).
-- Synthesis gave 319,063 um2 of standard cells. The scan flip-flops add
-  14.5 um2 to each of the 3,418 registers, and repair at placement added
-  another 5%, so 386,000 um2 is placed.
-- At 56%, that needs 689,600 um2 of placeable area, so the core is
-  1,029,300 um2, or 792 um high at the fixed width. We round up to 210 rows
-  of 3.78 um (793.80 um).
+- Synthesis at 12 hypotheses gave 296,677 um2 of standard cells. The scan
+  flip-flops add 14.5 um2 to each of the 3,186 registers, and repair at
+  placement added another 4%, so 357,569 um2 is placed.
+- At 56%, that needs 638,500 um2 of placeable area, so the core is
+  978,300 um2, or 753 um high at the fixed width. We round up to 200 rows
+  of 3.78 um (756.00 um).
 
 .. list-table::
    :header-rows: 1
@@ -37,17 +37,19 @@ We fixed the width first and derived the height from the first synthesis:
    * - item
      - value
    * - die
-     - 1,303.68 x 801.36 um
+     - 1,303.68 x 763.56 um
    * - core
-     - 1,299.84 x 793.80 um at (1.92, 3.78)
+     - 1,299.84 x 756.00 um at (1.92, 3.78)
    * - core area
-     - 1,031,813 um2
+     - 982,679 um2
    * - macros and halos inside the core
      - 339,761 um2
    * - placeable area
-     - 692,052 um2
+     - 642,918 um2
    * - standard cells at placement
-     - 386,006 um2 (55.8%)
+     - 357,569 um2 (55.6%)
+   * - standard cells routed, fill excluded
+     - 370,920 um2 (57.7%)
 
 The margin between core and die is one row at the north and south edges and
 four sites at the east and west edges. The channels between partitions
@@ -95,7 +97,7 @@ Each macro is pushed into its corner of the core and has a halo of 10 um on
 every side. Rows are cut at the halos. This leaves three channels for
 logic:
 
-- the band between the strips, 445.5 um high across the whole lane,
+- the band between the strips, about 408 um high across the whole lane,
 - a gap of 446 um between the snapshot macros, which holds the core pins and
   their registers,
 - a gap of 157 um between the south macros, which carries the partial sums
@@ -121,7 +123,7 @@ the lane.
      - edge
      - pins
    * - ``lane_clk``, ``lane_rst_n``, ``lane_i``, ``lane_q``, ``lane_frame``
-     - west, y 381 to 402 um
+     - west, y 361 to 382 um
      - 7
    * - ``core_rst_n``, ``test_mode``, ``scan_en``
      - north
@@ -176,9 +178,12 @@ the lane, and its abstract leaves that layer open there.
 
 TopMetal1 wires are 1.64 um wide at 1.64 um spacing, a pitch of 3.28 um.
 With 5% spare, 211 wires need 692 um, and we keep 720 um (219 tracks), from
-x 291.84 to 1,011.84 um. The platform's TopMetal1 tracks are 2.28 um apart,
-which is below that pitch, so the top has to make its own TopMetal1 tracks at
-3.28 um to use the corridor fully.
+x 291.84 to 1,011.84 um. The nearest straps of the lane stand at x 282.42
+and 1,016.34 um, so 733.9 um of TopMetal1 is free in the routed lane, and
+its LEF leaves that layer open apart from the straps, which are pins. The
+platform's TopMetal1 tracks are 2.28 um apart, which is below that pitch, so
+the top has to make its own TopMetal1 tracks at 3.28 um to use the corridor
+fully.
 
 Power grid
 ~~~~~~~~~~
@@ -238,10 +243,121 @@ one clock domain and never ends on the first stage of a synchronizer.
      - flip-flops
    * - 0, 1, 2
      - ``core_clk``
-     - 1,073 each
+     - 996, 996 and 995
    * - 3
      - ``lane_clk``
      - 199
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built after placement, with leaf clusters of at most 8 sinks
+because the kit's fanout limit of 8 holds on clock nets too. The tree
+builder takes the SRAM clock pins into the register tree, so they are
+balanced with the flip-flops. Before the tree every port that switches gets
+a buffer of its own, and ``test_mode``, which the port buffering skips under
+case analysis, gets one by hand.
+
+The figures below are nominal propagated arrivals at every sink, flip-flops
+and SRAM clock pins, without derates, measured on the routed lane with its
+extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - buffers
+     - insertion, slow / fast (ns)
+     - skew, slow / fast (ns)
+     - budget (ns)
+   * - ``core_clk``
+     - 2,993
+     - 777
+     - 0.82 / 0.33
+     - 0.24 / 0.09
+     - 2.3 insertion, 0.3 skew
+   * - ``lane_clk``
+     - 199
+     - 32
+     - 0.43 / 0.17
+     - 0.07 / 0.03
+     - 2.3 insertion, 0.5 skew
+
+In shift mode both clock pins carry ``scan_clk``, so the lane clock tree and
+the core tree meet on the Gray pointer bits, whose synchronizers sit next to
+their source registers. With the core tree 0.4 ns later than the lane tree
+these short paths missed hold by up to 60 ps in shift mode at the fast
+corner. From the clock tree on, the flow therefore times and repairs both
+modes at the slow and the fast corner together, with ``scan_en`` free in
+the functional mode so that the scan paths are repaired too.
+
+Routing
+~~~~~~~
+
+Signals use Metal1 to Metal5. Global routing keeps 20% of Metal1, 35% of
+Metal2, 50% of Metal3 and 85% of Metal4 and Metal5, since the lower layers
+carry the rails and the pin access. Hold is padded to 0.1 ns at the clock
+tree and at global routing, which the SRAM data inputs need at the fast
+corner, and antenna diodes are placed after global routing. The detailed
+route cures the remaining antenna faults with metal jumpers. An ECO stage
+then reads the routed lane with its extracted wires, repairs what is left
+against a setup margin of 0.1 ns and a hold margin of 0.05 ns, and routes
+only the nets that it changed. Fill cells go in last, plain fill only,
+because the kit's decap cells break Metal1 spacing.
+
+Results
+~~~~~~~
+
+The routed lane at sign-off, with extracted parasitics (maximum RC at the
+slow corner, minimum at the fast one), 5% OCV and the clock uncertainties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - func
+     - shift
+   * - worst setup slack, slow (ns)
+     - +1.32
+     - +21.65
+   * - worst hold slack, fast (ns)
+     - +0.076
+     - +0.076
+   * - worst hold slack, typical (ns)
+     - +0.17
+     - +0.16
+   * - router violations, antenna faults
+     - 0, 0
+     -
+   * - DRC markers, LVS faults
+     - 0, 0
+     -
+   * - utilization, fill excluded
+     - 57.7%
+     -
+
+Static IR drop was not measured at sign-off, because the workload that gives
+the activity does not pass yet. A vectorless estimate at the typical corner
+(96 mW, inputs switching at 0.2 a cycle) gives 3.5% on each rail, against
+the lane's 2.0%. The drop is worst in the middle of the TopMetal1 corridor,
+where the supply runs 367 um sideways on Metal5 and reaches the rails only
+through the Metal4 straps. In a trial build, Metal4 straps every 30 um and
+Metal5 straps of 4.4 um brought the estimate to 1.7% with the same timing.
+Those straps are the planned change of the grid. The layout above still has
+the straps of the table in the power grid section.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` collects what the top takes of the routed lane in
+``build/reacq_lane/views``: the GDS, the final netlist, DEF and SPEF, the
+constraints of both modes, one LEF and a Liberty view at each of the slow,
+typical and fast corners. Each view is written in a session of its own from
+the routed parasitics and from the functional constraints without port
+drivers and with ``scan_en`` free, so one view for each corner keeps both
+the functional and the scan arcs. The LEF closes Metal1 to Metal5 over the
+whole lane and leaves TopMetal1 open apart from the supply straps.
 
 Checks
 ~~~~~~
@@ -253,6 +369,6 @@ It is run by ``make check-floorplan``, and ``make check-floorplan-cases``
 shows it failing on each case in ``tests/cases/floorplan``.
 
 At placement, with scan flip-flops, ideal clocks, 5% OCV and the clock
-uncertainties, the worst setup slack at the slow corner is +1.55 ns and the
+uncertainties, the worst setup slack at the slow corner is +1.19 ns and the
 total negative slack is 0. The figures rest on placement estimates of the
 wires.

@@ -49,8 +49,8 @@ set supply_pin_layer TopMetal1
 # POWER GRID
 set rail_width 0.44
 set metal4_width 1.8
-set metal4_pitch 60.0
-set metal5_width 2.2
+set metal4_pitch 30.0
+set metal5_width 4.4
 set metal5_pitch 30.24               ;# eight rows
 set topmetal1_width 6.0
 set topmetal1_pitch 60.0

@@ -1,0 +1,40 @@
+set ::clock_tree_built 0
+source $::env(FLOW_ROOT)/flow/common/corners.tcl
+source $::env(FLOW_ROOT)/flow/lane/settings.tcl
+set_routing_layers -signal [join $signal_layers -]
+
+# PORT BUFFERS
+# Every port that switches gets its own buffer. The test mode input is held
+# by case analysis, which the port buffering skips, so it gets one by hand.
+buffer_ports -inputs -outputs
+insert_buffer -net [get_name [get_nets -of_objects [get_ports test_mode]]] -buffer_cell sg13g2_buf_2 \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCK TREES
+# The kit's fanout limit of 8 holds on clock nets too, so the leaf clusters
+# stay at 8 sinks.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2
+report_cts -out_file $reports/cts_tree.txt
+
+# CONSTRAINTS WITH THE TREE
+# Port delays now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 0.1
+
+# Hold is padded to 0.1 ns, which the SRAM inputs need at the fast corner.
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# RESULTS
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+estimate_parasitics -placement
+source $::env(FLOW_ROOT)/flow/common/summary.tcl
