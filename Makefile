@@ -257,3 +257,6 @@ top-handoff: $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 SIGNOFF_TOP_OUT ?= $(BUILD)/so_top
 signoff-top: $(TOP_FINAL).gds
 	nice signoff run signoff/$(TOP).toml --out $(SIGNOFF_TOP_OUT)
+
+# UNIT TESTBENCHES
+include tests/units.mk

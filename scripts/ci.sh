@@ -49,6 +49,9 @@ signoff_early() {
 # TOOLS
 step tools bash -c 'for tool in signoff make verilator openroad klayout; do command -v $tool || exit 1; done'
 
+# UNIT TESTBENCHES
+step unit_tests make unit-tests THREADS=4
+
 # FUNCTION
 step function_lane signoff_function reacq_lane
 step function_top signoff_function reacq_top

@@ -46,8 +46,8 @@ module axi_regs_tb;
   logic        sat_write_request;
   logic        sat_read_request;
   logic        result_pop;
-  logic [9:0]  error_clear;
-  logic [9:0]  clears_seen = '0;
+  logic [10:0] error_clear;
+  logic [10:0] clears_seen = '0;
   int          clear_pulses = 0;
   logic [7:0]  sat_addr;
   logic [63:0] sat_wdata;
@@ -71,6 +71,7 @@ module axi_regs_tb;
   logic [63:0] sat_rdata = 64'hFEDC_BA98_7654_3210;
   logic [4:0]  ho_credits = 5'd7;
   logic        credit_overflow = 1'b0;
+  logic        record_dropped = 1'b0;
   logic [31:0] epoch_count = 32'd77;
   logic [31:0] ho_count = 32'd5;
   logic [31:0] timestamp = 32'hDEAD_BEEF;
@@ -100,7 +101,7 @@ module axi_regs_tb;
     pulses_read <= pulses_read + int'(sat_read_request);
     pulses_pop <= pulses_pop + int'(result_pop);
     pulses_align <= pulses_align + int'(align_restart);
-    if (error_clear != 10'd0) begin
+    if (error_clear != 11'd0) begin
       clears_seen <= error_clear;
       clear_pulses <= clear_pulses + 1;
     end
@@ -311,11 +312,17 @@ module axi_regs_tb;
     expect_read(12'h00C, 32'h0000_0140, 2'b00);
     expect_write(12'h00C, 32'h0000_0140, 4'b0011, 0, 2'b00);
     expect_read(12'h00C, 32'h0000_0000, 2'b00);
-    check("error_clear bits", {54'd0, clears_seen}, 64'h140);
+    check("error_clear bits", {53'd0, clears_seen}, 64'h140);
     check("error_clear pulses", clear_pulses, 1);
     credit_overflow = 1'b1;
     expect_write(12'h00C, 32'h0000_0200, 4'hF, 0, 2'b00);
     credit_overflow = 1'b0;
+    expect_read(12'h00C, 32'h0000_0200, 2'b00);
+    record_dropped = 1'b1;
+    @(negedge core_clk);
+    record_dropped = 1'b0;
+    expect_read(12'h00C, 32'h0000_0600, 2'b00);
+    expect_write(12'h00C, 32'h0000_0400, 4'hF, 0, 2'b00);
     expect_read(12'h00C, 32'h0000_0200, 2'b00);
 
     // WRITE REACHES THE CORE WITHIN FOUR CORE CYCLES

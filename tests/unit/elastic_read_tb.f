@@ -1,0 +1,5 @@
+rtl/lane/lane_capture.sv
+rtl/lane/elastic_read.sv
+rtl/common/sync_cell.sv
+rtl/common/reset_sync.sv
+tests/unit/elastic_read_tb.sv
