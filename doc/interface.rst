@@ -274,7 +274,10 @@ back what was written. Fields not listed read 0.
      - 0
      - 3:0 ``overflow`` per lane; 7:4 ``underflow`` per lane;
        8 ``queue_overflow``; 9 ``credit_overflow``; 10 ``record_dropped``
-       (a detection that could not be handed over, see the handover section)
+       (a detection that could not be handed over, see the handover section).
+       A bit is set when its source rises. A lane keeps its own overflow and
+       underflow flags until core reset, so once cleared here, bits 0 to 7
+       are not set again by that lane before the next core reset.
    * - 0x010
      - ``IF_STEP``
      - RW

@@ -579,7 +579,7 @@ module reacq_top (
     .ctx_code_phase   (ctx_code_phase),
     .ctx_doppler      (ctx_doppler),
     .ctx_tag          (ctx_tag),
-    .ctx_window_start (ctx_window_start[31:3]),
+    .ctx_window_start (ctx_window_start[28:0]),
     .dwell_done       (dwell_done),
     .rq_push          (rq_push),
     .rq_data          (rq_data),

@@ -55,8 +55,9 @@ at least four cycles apart.
        ``ctx_doppler``, ``ctx_tag``, ``ctx_window_start``
      - in
      - 1, 4, 6, 12, 32, 8, 29
-     - dwell context, one with each command, with bits 31:3 of the
-       input-sample timestamp of the window's first sample
+     - dwell context, one with each command, with ``t_w``, the window's
+       first sample in decimated samples (29 bits of the scheduler's
+       ``ctx_window_start``)
    * - ``dwell_done``, ``rq_push``
      - out
      - 1
@@ -77,7 +78,7 @@ at least four cycles apart.
    * - ``det_window_start``
      - out
      - 29
-     - window start divided by 8, in decimated samples
+     - window start ``t_w``, in decimated samples
 
 Handover (``handover``)
 ~~~~~~~~~~~~~~~~~~~~~~~

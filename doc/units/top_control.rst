@@ -368,18 +368,21 @@ Commands
 A command is a ``ctl_clk`` register that is high for one ``ctl_clk`` cycle:
 ``align`` (write of ``CONTROL`` with bit 8 set), the ``SAT_CMD`` write and
 read (bits 0 and 1), the result pop (a read of ``RESULT_HI``) and the
-``ERROR`` clear (with its ten-bit mask held beside it). The core side keeps
+``ERROR`` clear (with its eleven-bit mask held beside it). The core side keeps
 the previous value of each and acts in the first core cycle in which the
 command is high and was low before, so each acts once. These edge registers
 reset to 1 in core reset, so a command that starts while ``core_rst_n`` is
 in effect is dropped. The command registers are cleared by ``ctl_rst_n``, so
 no command leaves the register file while it is in reset.
 
-``ERROR`` is kept by the register file in ``core_clk``. A flag is set in every
-cycle in which its source is high: ``st_overflow`` and ``st_underflow`` of the
-lane, ``queue_overflow`` and ``credit_overflow``. The lane flags are sticky
-in the lane until core reset, so a clear of them holds only once the lane is
-reset. A clear and a set of one flag in the same cycle leave it set. The
+``ERROR`` is kept by the register file in ``core_clk``. A flag is set in the
+cycle after its source rises: ``st_overflow`` and ``st_underflow`` of the
+lane, ``queue_overflow``, ``credit_overflow`` and ``record_dropped``. The
+sources that are sticky of their own (the lane flags until core reset, the
+handover's credit overflow until its clear) would otherwise set the flag
+again right after a clear. A cleared lane flag is therefore not set again by
+the same lane before the next core reset. A clear and a set of one flag in
+the same cycle leave it set. The
 clear is also given out as ``error_clear``, the ``ERROR`` bits written with
 1, high for one core cycle, so that a unit that keeps its own sticky flag
 (the handover's credit overflow) clears it in the same cycle.

@@ -170,6 +170,8 @@ module axi_regs (
   logic        core_reload;
   logic [4:0]  command_seen;
   logic [10:0] error_flags;
+  logic [10:0] error_sources;
+  logic [10:0] error_sources_seen;
   logic        clear_event;
   logic [8:0]  copy_load;
 
@@ -477,11 +479,18 @@ module axi_regs (
   assign error_clear = clear_mask & {11{clear_event}};
 
   // ERROR FLAGS
+  // The lanes and the handover keep sticky flags of their own, so a flag is
+  // set here on its source's rising edge; a level would set it again in the
+  // cycle after a clear.
+  assign error_sources = {record_dropped, credit_overflow, queue_overflow, st_underflow, st_overflow};
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       error_flags <= '0;
+      error_sources_seen <= '0;
     end else begin
-      error_flags <= (error_flags & ~error_clear) | {record_dropped, credit_overflow, queue_overflow, st_underflow, st_overflow};
+      error_flags <= (error_flags & ~error_clear) | (error_sources & ~error_sources_seen);
+      error_sources_seen <= error_sources;
     end
   end
 

@@ -315,15 +315,17 @@ module axi_regs_tb;
     check("error_clear bits", {53'd0, clears_seen}, 64'h140);
     check("error_clear pulses", clear_pulses, 1);
     credit_overflow = 1'b1;
-    expect_write(12'h00C, 32'h0000_0200, 4'hF, 0, 2'b00);
-    credit_overflow = 1'b0;
+    @(negedge core_clk);
     expect_read(12'h00C, 32'h0000_0200, 2'b00);
+    expect_write(12'h00C, 32'h0000_0200, 4'hF, 0, 2'b00);
+    expect_read(12'h00C, 32'h0000_0000, 2'b00);
+    credit_overflow = 1'b0;
     record_dropped = 1'b1;
     @(negedge core_clk);
     record_dropped = 1'b0;
-    expect_read(12'h00C, 32'h0000_0600, 2'b00);
+    expect_read(12'h00C, 32'h0000_0400, 2'b00);
     expect_write(12'h00C, 32'h0000_0400, 4'hF, 0, 2'b00);
-    expect_read(12'h00C, 32'h0000_0200, 2'b00);
+    expect_read(12'h00C, 32'h0000_0000, 2'b00);
 
     // WRITE REACHES THE CORE WITHIN FOUR CORE CYCLES
     fork
