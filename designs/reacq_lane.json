@@ -71,7 +71,15 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=align +seed=1",
+   "+test=align +seed=2",
+   "+test=align +seed=3",
+   "+test=resets",
+   "+test=lane_stop",
+   "+test=handover",
+   "+test=traffic",
+   "+test=review"
   ],
   "instance": "dut.u_lane0"
  },
