@@ -36,6 +36,10 @@ LANE_SOURCES ?= rtl/$(LANE).sv $(wildcard rtl/lane/*.sv) $(wildcard rtl/common/*
 TOP_SOURCES ?= rtl/$(TOP).sv $(wildcard rtl/top/*.sv) $(wildcard rtl/common/*.sv)
 LANE_ABSTRACT := $(BUILD)/$(LANE)/abstract
 LANE_VIEWS := $(LANE_ABSTRACT)/$(LANE).lef $(foreach corner,slow typ fast,$(LANE_ABSTRACT)/$(LANE)_$(corner).lib)
+# The top is built on the routed lane's views. CI's early check of the top's
+# netlist may take the placed lane's trial abstract instead.
+TOP_LANE_DIR ?= $(BUILD)/$(LANE)/views
+TOP_LANE_VIEWS := $(TOP_LANE_DIR)/$(LANE).lef $(foreach corner,slow typ fast,$(TOP_LANE_DIR)/$(LANE)_$(corner).lib)
 
 # SYNTHESIS
 $(BUILD)/$(LANE)/synth.sum: FORCE
@@ -44,11 +48,11 @@ $(BUILD)/$(LANE)/synth.sum: FORCE
 $(BUILD)/$(LANE)/synth.v: $(BUILD)/$(LANE)/synth.sum
 	$(call synthesize,$(LANE),$(LANE_SOURCES),$(SLOW_LIBERTY),constraints/$(LANE).func.sdc,$@,$(@D)/synth)
 
-$(BUILD)/$(TOP)/synth.sum: FORCE $(LANE_VIEWS)
-	$(call stamp,$(TOP_SOURCES) constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk $(LANE_VIEWS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+$(BUILD)/$(TOP)/synth.sum: FORCE $(TOP_LANE_VIEWS)
+	$(call stamp,$(TOP_SOURCES) constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk $(TOP_LANE_VIEWS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
 $(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.sum
-	$(call synthesize,$(TOP),$(TOP_SOURCES),$(SLOW_LIBERTY) $(LANE_ABSTRACT)/$(LANE)_slow.lib,constraints/$(TOP).func.sdc,$@,$(@D)/synth)
+	$(call synthesize,$(TOP),$(TOP_SOURCES),$(SLOW_LIBERTY) $(TOP_LANE_DIR)/$(LANE)_slow.lib,constraints/$(TOP).func.sdc,$@,$(@D)/synth)
 
 # LAYOUT STAGES
 # Every stage script of a level is run alike, from flow/<folder>/<stage>.tcl,
@@ -78,7 +82,7 @@ $(foreach stage,$(call level_stages,$(2)),$(call stage_rules,$(1),$(2),$(stage),
 endef
 
 $(eval $(call level_rules,$(LANE),lane))
-$(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS),FLOW_LANE_LEF=$(LANE_ABSTRACT)/$(LANE).lef FLOW_LANE_LIB=$(LANE_ABSTRACT)/$(LANE)_slow.lib))
+$(eval $(call level_rules,$(TOP),top,$(TOP_LANE_VIEWS),FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_slow.lib))
 
 synth: $(BUILD)/$(LANE)/synth.v
 floorplan: $(BUILD)/$(LANE)/floorplan.odb
@@ -228,12 +232,12 @@ $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL)_slow.spef $(TOP_F
 
 $(TOP_FINAL).gds: $(TOP_FINAL).def $(LANE_FINAL).gds flow/common/stream.py
 	klayout -zz -r flow/common/stream.py -rd def_file=$< -rd top=$(TOP) \
-	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(abspath $(LANE_ABSTRACT)/$(LANE).lef)' \
+	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(abspath $(TOP_LANE_DIR)/$(LANE).lef)' \
 	    -rd gds='$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(abspath $(LANE_FINAL).gds)' \
 	    -rd out=$@ > $(BUILD)/$(TOP)/stream.log 2>&1 || { tail -20 $(BUILD)/$(TOP)/stream.log; exit 1; }
 
 $(BUILD)/$(TOP)/views.sum: FORCE $(BUILD)/$(TOP)/finish.odb
-	$(call stamp,$(BUILD)/$(TOP)/finish.odb $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) constraints/$(TOP).func.sdc $(LANE_VIEWS),)
+	$(call stamp,$(BUILD)/$(TOP)/finish.odb $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) constraints/$(TOP).func.sdc $(TOP_LANE_VIEWS),)
 
 $(TOP_HANDOFF)/$(TOP).lef: $(BUILD)/$(TOP)/views.sum
 	@mkdir -p $(@D)
@@ -241,7 +245,7 @@ $(TOP_HANDOFF)/$(TOP).lef: $(BUILD)/$(TOP)/views.sum
 	for corner in slow typ fast; do \
 	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(TOP) FLOW_IN=$(BUILD)/$(TOP)/finish.odb FLOW_SDC=$(@D)/views.sdc \
 	    FLOW_OUT=$(@D) FLOW_CORNER=$$corner FLOW_REPORTS=$(BUILD)/$(TOP)/reports FLOW_THREADS=$(THREADS) \
-	    FLOW_LANE_LEF=$(LANE_ABSTRACT)/$(LANE).lef FLOW_LANE_LIB=$(LANE_ABSTRACT)/$(LANE)_slow.lib \
+	    FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_slow.lib \
 	    $(call layout,flow/top/views.tcl,$(@D)/$$corner.log) || exit 1; \
 	done
 

@@ -584,9 +584,13 @@ side of the lane's buffer is in reset.
 
 .. include:: units/floorplan.rst
 
+.. include:: units/top_floorplan.rst
+
 .. include:: units/alignment.rst
 
 .. include:: units/search_front.rst
+
+.. include:: units/search_back.rst
 
 
 Budgets

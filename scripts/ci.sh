@@ -41,7 +41,8 @@ signoff_function() {
 signoff_early() {
     local level=$1
     local input=$2
-    signoff run "signoff/$level.toml" --early "$input" --out "$out/early_$level" \
+    shift 2
+    signoff run "signoff/$level.toml" --early "$input" "$@" --out "$out/early_$level" \
         | tee "$out/early_$level.txt"
     verdict "$out/early_$level.txt"
 }
@@ -62,8 +63,8 @@ step floorplan_cases make check-floorplan-cases
 
 # EARLY SIGN-OFF
 step early_lane signoff_early reacq_lane build/reacq_lane/place.def
-step synth_top make top-synth
-step early_top signoff_early reacq_top build/reacq_top/synth.v
+step synth_top make top-synth TOP_LANE_DIR=build/reacq_lane/abstract
+step early_top signoff_early reacq_top build/reacq_top/synth.v -D lane_views=build/reacq_lane/abstract
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,6 +1,12 @@
 include = "signoff/reacq_top.limits.toml"
 design = "designs/reacq_top.json"
 
+# The top is built on the routed lane's views; an early check of the top's
+# netlist may name the placed lane's trial abstract with -D lane_views=...
+[vars]
+lane_views = "build/reacq_lane/views"
+lane_report = "build/signoff/reacq_lane/report.json"
+
 [files]
 synth = "build/reacq_top/synth.v"
 def = "build/reacq_top/final.def"
@@ -31,6 +37,58 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "reacq_lane"
-lef = "build/reacq_lane/abstract/reacq_lane.lef"
+lef = "$lane_views/reacq_lane.lef"
 gds = "build/reacq_lane/final.gds"
-lib = { slow = "build/reacq_lane/abstract/reacq_lane_slow.lib", typical = "build/reacq_lane/abstract/reacq_lane_typ.lib", fast = "build/reacq_lane/abstract/reacq_lane_fast.lib" }
+lib = { slow = "$lane_views/reacq_lane_slow.lib", typical = "$lane_views/reacq_lane_typ.lib", fast = "$lane_views/reacq_lane_fast.lib" }
+report = "$lane_report"
+
+# Scan flip-flops are swapped in after the floorplan and the top's own chains
+# (ports 16 to 18) stitched after a first placement, so the netlists are
+# compared with the scan enable low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the router's session swaps in the scan flip-flops and stitches the top's chains after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the register file is decoded by 32-bit word, so the two byte-address bits are not read"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_reset.u_release.sync_stage"]
+reason = "core reset port, asserted asynchronously and released through the top's core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_clock_reset.u_ctl_reset.u_release.sync_stage"]
+reason = "ctl reset port, asserted asynchronously and released through the top's ctl reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_n"]
+reason = "each lane releases the core reset through its own core_clk reset synchronizer, which the lane's own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["lane*_rst_n"]
+to = ["u_lane*.lane_rst_n"]
+reason = "each lane releases its lane reset through its own lane clock reset synchronizer, which the lane's own sign-off checks"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the lanes' chains are read only in shift mode; in functional mode scan_en is low and the tester holds scan_in steady"
+
+# The kit's extra rules over the whole block ran four KLayout processes of
+# about 10 GB each and filled the machine's 48 GB; they are left out here as
+# at a release over 10,000 cells, and run on each lane at its own level.
+[decks]
+extra_rules = false

@@ -1,5 +1,5 @@
 Transform, power and peak
-=========================
+-------------------------
 
 These notes cover the back end of the lane search: ``fft16``,
 ``power_accumulator``, ``peak_detect`` and the power RAM wrappers
@@ -9,7 +9,7 @@ it is built, the timing seen at each interface, and the points that the
 specification leaves open.
 
 Transform
----------
+~~~~~~~~~
 
 ``fft16`` is a single-path delay-feedback pipeline in decimation in
 frequency. It takes one partial sum a cycle and gives one bin a cycle, so a
@@ -40,7 +40,7 @@ the frame, and ``{hyp, block, tag}`` is handed on through three registers
 (input, twiddle input, output), each held for at least 16 cycles.
 
 Widths
-~~~~~~
+^^^^^^
 
 The widths follow from the partial-sum bound of 6,144:
 
@@ -81,7 +81,7 @@ at the input and another that the segments of a hypothesis come on
 consecutive cycles.
 
 Ports
-~~~~~
+^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The first bin of a hypothesis appears 21 cycles after its segment 0, and the
 last 21 cycles after its segment 15.
 
 Power accumulation
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``power_accumulator`` forms ``|Re X| + |Im X|`` in the cycle after the bin
 arrives, then shifts by ``mag_shift`` and saturates to 16 bits in the next.
@@ -179,7 +179,7 @@ lane uses ``sram_2p_512x16``. ``cell_last`` relies on the transform's order
 partial buffer's read order gives.
 
 Peak
-----
+~~~~
 
 ``peak_detect`` keeps the strongest cell of the dwell in its output
 registers. It compares ``{A, ~h, ~k}`` with the same for the stored cell, so
@@ -210,7 +210,7 @@ cell of the next dwell. They reset to zero.
      - ``A``, ``h`` and ``k`` of the peak
 
 Handover timing
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 Edges are counted from the clock edge at which the RAM takes the read of the
 dwell's last cell.
@@ -238,7 +238,7 @@ Counted from the bin stream, ``pk_valid`` is high three cycles after the
 dwell's last bin and 24 cycles after its last partial sum.
 
 RAM wrappers
-------------
+~~~~~~~~~~~~
 
 Port A of the macro writes and port B reads, both on ``core_clk``. The delay
 inputs are tied to 1, the BIST inputs to 0 and the bit masks to all ones.
@@ -250,7 +250,7 @@ and the units drive ``write`` and ``read`` from reset registers, so no
 transfer reaches the macro during reset.
 
 Verification
-------------
+~~~~~~~~~~~~
 
 The unit testbench ``search_back_tb`` connects the three units, the power RAM
 wrapper and the PDK's behavioral macro model. It sends 12 dwells of
@@ -276,7 +276,7 @@ the four-state simulator. Use ``--unroll-count 4`` in Verilator, or the
 reference loops are unrolled into a very long compile.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - The units trust the stream order. A hypothesis with missing segments, or
   hypotheses out of order, gives wrong bins or a missed peak. The input

@@ -1,5 +1,5 @@
 Top floorplan
-=============
+-------------
 
 The top places the four lane partitions in one column, lane 0 at the north,
 each in orientation N with its west edge 24.96 um from the die's west edge.
@@ -7,11 +7,11 @@ The top's own logic and its two SRAMs fill a strip along the north edge,
 above lane 0. Channels of 18.90 um separate the lanes from each other and
 lane 0 from the strip. Every size below is worked out by the floorplan script
 from the lane's abstract and the top's netlist, so it follows both when they
-change. The figures here come from a build of both levels from the RTL with
-the placed lane's trial abstract, and are estimates until the lane is routed.
+change. The figures here come from a build of the top from the RTL with the
+routed lane's views (LEF and one Liberty view a corner).
 
 Outline
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +76,7 @@ Outline
      - 3141.18
 
 Strip
------
+~~~~~
 
 We size the strip so that the top's cells fill 56% of it once placement has
 added its buffers, counting the strip less its SRAMs and their 10 um halos,
@@ -102,7 +102,7 @@ that the strip's lane logic sits over the corridor. The corridor is nearly
 centred, and the SRAMs went to the west end.
 
 Ports
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +128,7 @@ multiplexer is placed in the west margin level with its lane's ``lane_clk``
 pin, so the lane clock crosses only the margin.
 
 TopMetal1 corridor
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Every net between the strip and lanes 1 to 3 crosses lane 0, and the lanes
 leave the top only TopMetal1. The corridor is the gap in the lane's TopMetal1
@@ -168,7 +168,7 @@ lane's own TopMetal1 straps west and east of the corridor add about 100 more
 tracks, at the cost of longer jogs in the channels.
 
 Power grid
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ the top is 4.0 um wide, so the rule never applies. Should the straps be
 widened past 5 um, the gap within a pair must grow from 4.0 to 5.0 um.
 
 Placement and routing
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - The top's cells belong in the strip. The west margin and the channels carry
   a soft blockage, so global placement keeps out of them while port buffers,
@@ -226,36 +226,175 @@ Placement and routing
 - The top's own scan chains take ports 16 to 18: two on ``core_clk`` and one
   on ``ctl_clk``, ordered by place after a first placement.
 
-Trial results
--------------
 
-The top was built by ``make top-grt`` from an empty build folder, so the lane
-was synthesized, placed and abstracted first. The stage times are wall times
-on 4 threads.
+Clock trees
+~~~~~~~~~~~
 
-.. list-table:: Top at the slow corner, functional constraints, trial lane abstract
+Each test multiplexer of ``clock_reset`` is the root of one tree, and the
+tree builder gets the six multiplexer outputs as its nets, so that each tree
+keeps its own functional clock. Left to find the roots itself, the builder
+took the ctl registers into the scan clock's tree and built no ctl tree.
+
+- The core tree reaches the 2,626 registers of the top, its two SRAMs and the
+  four lanes' ``core_clk`` pins. The lane's timing view states its own
+  insertion at that pin (0.72 to 1.10 ns at the slow corner), so the builder
+  hangs the top's sinks about that much later than the lane pins. Leaf
+  clusters stay at 8 sinks, the kit's fanout limit.
+- The ctl tree is built alone and would end about 1.5 ns ahead of the core
+  registers that it is timed against. We add ``sg13g2_buf_4`` stages at its
+  root until its mean register arrival is within 50 ps of the core tree's at
+  the slow corner, which took 9 stages. Buffers track the core tree's own
+  cells across the corners better than delay cells.
+- Each lane clock runs from its west port through its multiplexer in the
+  west margin and two buffers to the lane's ``lane_clk`` pin, 0.31 ns at the
+  slow corner.
+- ``scan_clk`` reaches the six multiplexers from the north edge. Its wire to
+  the lane multiplexers is 3.5 mm long, which is of no concern at 40 ns.
+
+Budgets are judged flat, with each lane's netlist and parasitics under the
+top's, on nominal propagated arrivals.
+
+.. list-table:: Clock trees of the routed top, flat, nominal arrivals
+   :header-rows: 1
+
+   * - figure
+     - slow (1.08 V, 125 C, max RC)
+     - fast (1.32 V, -40 C, min RC)
+     - limit
+   * - ``core_clk`` at the lane pins
+     - 0.965 to 1.134 ns
+     - 0.410 to 0.476 ns
+     - 2.6 ns, matched within 0.2 ns
+   * - ``core_clk`` inside a lane
+     - 0.862 to 0.866 ns, skew 0.251 ns
+     - 0.399 to 0.402 ns, skew 0.104 ns
+     - 2.3 ns, skew 0.3 ns
+   * - ``core_clk`` at the top's own sinks
+     - 1.821 to 1.934 ns
+     - 0.778 to 0.822 ns
+     -
+   * - ``core_clk`` insertion and skew over all 14,609 sinks
+     - 1.997 ns, 0.421 ns
+     - 0.878 ns, 0.174 ns
+     - 5.1 ns, 0.8 ns
+   * - ``ctl_clk`` sinks, spread with the core sinks
+     - 2.063 to 2.087 ns, 0.511 ns
+     - 0.845 to 0.861 ns, 0.174 ns
+     - 5.1 ns, 0.8 ns
+   * - lane clocks, insertion and skew
+     - 0.660 ns, 0.074 ns
+     - 0.288 ns, 0.032 ns
+     - 2.7 ns, 0.5 ns
+
+The lanes' sinks span 1.576 to 1.997 ns at the slow corner and the top's own
+1.821 to 1.934 ns. Their means lie 0.015 ns apart (0.023 ns at the fast
+corner), within the 0.3 ns between the top's sinks and the lanes'. Taken as
+a spread over both sets the figure is 0.421 ns, since the lane's own skew
+(0.251 ns) and the match of the lane pins (0.168 ns) already add up to more
+than 0.3 ns.
+
+Routing and finishing
+~~~~~~~~~~~~~~~~~~~~~
+
+- Before global routing, every north port whose pin lies within 1 um of a
+  TopMetal1 strap is moved along the edge to the nearest free Metal4 track.
+  The grid's via stacks from the top row's rail up to each strap land on
+  Metal4 at the die edge, and the first detailed route shorted eight ports to
+  VDD there. 25 ports move, by a few microns each.
+- Antenna diodes are placed on the global routes. The routed lane's LEF
+  gives a gate area for each input and a diffusion area for each output, so
+  the repair sees the wires into and out of the lanes.
+- Timing is repaired after the tree, on placement estimates, and once more
+  on the extracted routed layout in the ECO stage, at both corners and in
+  both modes. No repair runs on the global routes. The long lane wires keep
+  the buffers that placement gave them until the ECO stage, which may buffer
+  one that still misses a limit. It keeps 10% of each slew limit and 15% of
+  each load limit in hand, since sign-off extracts 12% more capacitance at
+  the slow corner than the flow's rules.
+- ``test_mode`` is constant in both modes, so repair would leave its wires
+  to the lane clock multiplexers unbuffered. The ECO stage lifts its case
+  analysis for ``repair_design``, which cured a slew of 2.665 ns against
+  2.507 ns at the slow corner.
+- The blockages that close Metal2 to Metal5 in the east margin are removed
+  after routing. They only steer the router, and the grid's via stacks in
+  that margin run through them, which the router's checker counts as 3,316
+  shorts.
+- Fill is plain ``sg13g2_fill_*`` cells, since the kit's decap cells break
+  Metal1 spacing.
+
+.. list-table:: Routed top, 5% OCV, the specification's uncertainties
    :header-rows: 1
 
    * - stage
-     - result
-     - run time
-   * - floorplan
-     - grid connected on VDD and VSS
-     - 0.7 s
-   * - placement
-     - WNS 0 ns (worst slack +2.199 ns), TNS 0 ns, 20,739 cells (3,559
-       buffers, 168 at lane outputs and 79 at lane inputs), strip 54.6%
-     - 11 s
+     - setup worst slack (ns), slow / fast
+     - hold worst slack (ns), slow / fast
+     - cells
+     - note
+   * - clock tree
+     - 2.380 / 3.452
+     - 0.208 / 0.100
+     - 21,501
+     - placement estimates; 581 tree buffers, 9 of them at the ctl root
    * - global route
-     - WNS 0 ns (worst slack +1.224 ns), no gcell over capacity over the
-       lanes, 25 elsewhere, no gcell edge short of free tracks
-     - 6 s
+     - 2.287
+     - 0.056
+     - 21,501
+     - slow corner only; no gcell over capacity over the lanes, 383 in the
+       channels and the strip
+   * - detailed route
+     - 2.400 / 3.491
+     - 0.133 / 0.037
+     - 21,501
+     - extracted; no routing violation, no antenna violation
+   * - ECO
+     - 2.400 / 3.447
+     - 0.327 / 0.134
+     - 21,822
+     - 319 hold buffers, one lane wire buffered
+   * - finish
+     - 2.388 / 3.461
+     - 0.341 / 0.120
+     - 21,822
+     - extracted with the sign-off rules, 1.12 and 0.88 times the capacitance
 
-The 25 gcells over capacity lie in the west margin and the channels, where
-44 gcell edges exceed the adjusted capacity by 45 tracks in all. On the
-global routes six pins still miss the slew limit of 2.51 ns by up to 0.50 ns,
-on the longest wires (from lane 3, and one broadcast bit to lanes 1 to 3), and
-none misses its capacitance limit.
-Detailed routing has not been run. Neither the clock tree, hold repair, the
-shift mode after placement, the static IR drop of the grid nor the TopMetal2
-spacing of the built grid has been checked at the top.
+Shift mode has 19.3 ns of setup slack and the same hold slack as the
+functional mode. Routed wire is 1,744 mm, of which 343 mm on TopMetal1, with
+165,222 vias. The top's cells take 373,525 um2, 56.9% of the strip.
+
+Flat timing and the grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed flat with the lanes' routed netlists and parasitics, the top meets
+setup and hold in both modes at both corners. The worst hold slack is 0.067
+ns (fast, both modes), the worst setup slack 1.354 ns (functional, slow, a
+path inside a lane) and the worst setup slack across a lane pin 3.702 ns.
+
+In shift mode the lanes' ``lane_clk`` pins get ``scan_clk`` through the west
+margin multiplexers, from about 0.5 ns (lane 0) to 2 ns (lane 3) after their
+``core_clk`` pins at the slow corner. Inside a lane this showed as a hold
+check of up to -0.54 ns at the first synchronizer stages of the elastic
+buffer's read pointer and run flag, which take D from the core tree. The
+crossing is asynchronous and its hold is false in functional mode too, and
+in shift mode these flip-flops take SI, so the flat shift constraints state
+it false. Repeaters on the scan clock's way to the multiplexers were tried
+and only moved the whole shift tree later. A capture cycle with
+``test_mode`` high and ``scan_en`` low is not a mode of the design and is not
+timed.
+
+Our own vectorless estimate of the static drop, at the typical corner with
+inputs toggling at 0.2 and each lane drawing 96 mW over its TopMetal1 pins,
+gives 0.24% on VDD and 0.20% on VSS for 417 mW, with the grid fed along its
+TopMetal2 straps. It rests on an assumed lane power, since no workload run
+passes yet.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The finish stage writes the final DEF, the netlist and the parasitics: one
+file from the kit's reference rules and one each for the slow and the fast
+corner with 1.12 and 0.88 times the capacitance. The GDS is streamed from the
+DEF with the kit's cell and SRAM layouts, and the routed lane's GDS stands in
+each of the four lanes. The top's LEF and one Liberty view for each corner
+(slow, typical, fast) are each written in a session of their own, from the
+functional constraints without port drivers and with ``scan_en`` free, and
+with that corner's parasitics.

@@ -38,6 +38,9 @@ foreach {corner cell_corner} $corner_names {
     foreach master $sram_masters {
         lappend files $sram_dir/lib/${master}_[dict get $sram_corner_names $corner].lib
     }
+    if {[info exists ::env(FLOW_LANE_LIB)]} {
+        lappend files [string map [list _slow.lib _$corner.lib] $::env(FLOW_LANE_LIB)]
+    }
     foreach file $files {
         read_liberty $file
     }

@@ -8,6 +8,75 @@ if {[llength [get_cells -quiet clkbuf_*]]} {
     read_sdc $::env(FLOW_SDC)
 }
 
+# PINS CLEAR OF THE GRID
+# The grid's via stacks from the top row's rail to each TopMetal1 strap land
+# on Metal4 at the north edge, where some ports stand. Each such port moves
+# along the edge to the nearest free track clear of the strap, so that the
+# router does not short it to the supply.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_top [[$block getDieArea] yMax]
+set clearance [expr {round(1.0 * $dbu)}]
+set pin_step [expr {round(0.48 * $dbu)}]
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+                lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+            }
+        }
+    }
+}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMax] == $die_top} {
+                lappend north_pins [list [$bterm getName] $box]
+            }
+        }
+    }
+}
+set taken [lmap entry $north_pins {expr {([[lindex $entry 1] xMin] + [[lindex $entry 1] xMax]) / 2}}]
+set moved 0
+foreach entry $north_pins {
+    lassign $entry name box
+    set low [$box xMin]
+    set high [$box xMax]
+    set centre [expr {($low + $high) / 2}]
+    set blocked 0
+    foreach strap $straps {
+        if {$high > [lindex $strap 0] && $low < [lindex $strap 1]} { set blocked 1 }
+    }
+    if {!$blocked} continue
+    for {set step 1} {$step < 200} {incr step} {
+        foreach sign {-1 1} {
+            set shift [expr {$sign * $step * $pin_step}]
+            set free 1
+            foreach strap $straps {
+                if {$high + $shift > [lindex $strap 0] && $low + $shift < [lindex $strap 1]} { set free 0 }
+            }
+            foreach other $taken {
+                if {abs($other - ($centre + $shift)) < $pin_step} { set free 0 }
+            }
+            if {$free} break
+        }
+        if {$free} break
+    }
+    if {!$free} {
+        error "no free place for the port at x [expr {double($centre) / $dbu}] um"
+    }
+    set width [expr {double($high - $low) / $dbu}]
+    set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+    place_pin -pin_name $name -layer [[$box getTechLayer] getName] -pin_size [list $width $height] \
+        -location [list [expr {double($centre + $shift) / $dbu}] [expr {double([$box yMax] + [$box yMin]) / 2 / $dbu}]]
+    lset taken [lsearch -exact $taken $centre] [expr {$centre + $shift}]
+    incr moved
+}
+puts "north ports moved clear of the straps: $moved"
+
 # ROUTING LAYERS
 set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -18,6 +87,15 @@ foreach {layer adjustment} $layer_adjustments {
 set congestion $::env(FLOW_REPORTS)/grt_congestion.rpt
 global_route -congestion_report_file $congestion -allow_congestion
 write_guides [file rootname $::env(FLOW_OUT)].guide
+
+# ANTENNAS
+# The lane's view gives a gate area for each of its inputs, so the repair
+# sees the wires into the lanes too. Diodes go in now, so that the detailed
+# route finds them placed.
+repair_antennas sg13g2_antennanp -ratio_margin 20
+global_connect
+detailed_placement
+check_placement
 estimate_parasitics -global_routing
 
 # RESULTS

@@ -1,0 +1,75 @@
+set ::clock_tree_built 0
+source $::env(FLOW_ROOT)/flow/common/corners.tcl
+source $::env(FLOW_ROOT)/flow/top/settings.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# CLOCK TREES
+# One tree is built below each test multiplexer of clock_reset, so that each
+# functional clock keeps its own. The scan clock's port net is named too,
+# though it reaches no register and stays as it is. The lanes' core_clk pins
+# carry the lane's own insertion in their timing view, so the builder hangs
+# the top's registers and SRAMs that much later than the lane pins. Leaf
+# clusters stay at the kit's fanout limit of 8.
+set roots [get_full_name [get_nets -of_objects [get_ports scan_clk]]]
+foreach mux [get_cells -filter "ref_name =~ sg13g2_mux2_*" u_clock_reset/*] {
+    lappend roots [get_full_name [get_nets -of_objects [get_pins [get_full_name $mux]/X]]]
+}
+clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
+report_cts -out_file $reports/cts_tree.txt
+
+# CTL TREE
+# The builder balances each tree alone, which leaves the ctl registers about
+# 1.5 ns ahead of the core registers that they are timed against. Buffers at
+# the ctl root make up the difference at the slow corner.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+set ctl_root [get_nets -of_objects [get_pins u_clock_reset/u_ctl_clk_mux/u_cell/X]]
+set delays 0
+while {[mean_clock_arrival core_clk func_slow] - [mean_clock_arrival ctl_clk func_slow] > 0.05 && $delays < 24} {
+    insert_buffer -net [get_full_name $ctl_root] -buffer_cell sg13g2_buf_4 \
+        -buffer_name ctl_clk_delay_$delays -net_name ctl_clk_delay_net_$delays
+    incr delays
+    estimate_parasitics -placement
+}
+puts [format "ctl root: %d buffers, core %.3f ns, ctl %.3f ns at the slow corner" $delays \
+    [mean_clock_arrival core_clk func_slow] [mean_clock_arrival ctl_clk func_slow]]
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+read_modes
+estimate_parasitics -placement
+
+# REPAIR
+# The long lane wires keep the buffers that placement gave them and are not
+# touched here.
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# RESULTS
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+estimate_parasitics -placement
+source $::env(FLOW_ROOT)/flow/common/summary.tcl
+
+# Arrivals at the lanes' clock pins, and the mean arrival at the top's own
+# registers, for each mode and corner
+set channel [open $reports/cts_clocks.txt w]
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set_mode [lindex [split $scene _] 0]
+    foreach clock [expr {[string match func* $scene] ? {core_clk ctl_clk} : {scan_clk}}] {
+        puts $channel [format "%s %s register mean %.3f ns" $scene $clock [mean_clock_arrival $clock $scene]]
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $lane_cell" *] -filter "name =~ *_clk"] {
+        with_output_to_variable arrival {report_arrival -scene $scene $pin}
+        puts $channel "$scene [get_full_name $pin] [lindex [split [string trim $arrival] \n] 0]"
+    }
+}
+close $channel
