@@ -264,3 +264,12 @@ signoff-top: $(TOP_FINAL).gds
 
 # UNIT TESTBENCHES
 include tests/units.mk
+
+# LAYOUT PICTURES
+# The pictures in doc/images are made from the final GDS of each level by
+# this target and committed with the README.
+PYTHON_EXE ?= python3
+.PHONY: pictures
+pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_FINAL).gds doc/images/reacq_lane.png 700
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_FINAL).gds doc/images/reacq_top.png 300
