@@ -154,7 +154,7 @@ handoff: $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
 	cp constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc $(LANE_HANDOFF)/
 
 # LANE SIGN-OFF
-SIGNOFF_LANE_OUT ?= $(BUILD)/so_lane
+SIGNOFF_LANE_OUT ?= $(BUILD)/signoff/$(LANE)
 signoff-lane: $(LANE_FINAL).gds
 	nice signoff run signoff/$(LANE).toml --out $(SIGNOFF_LANE_OUT)
 
@@ -258,7 +258,7 @@ top-handoff: $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).def $(TOP_FINAL)_slow.spef $(TOP_FINAL)_fast.spef $(TOP_HANDOFF)/
 	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(TOP_HANDOFF)/
 
-SIGNOFF_TOP_OUT ?= $(BUILD)/so_top
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/$(TOP)
 signoff-top: $(TOP_FINAL).gds
 	nice signoff run signoff/$(TOP).toml --out $(SIGNOFF_TOP_OUT)
 
@@ -273,3 +273,16 @@ PYTHON_EXE ?= python3
 pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_FINAL).gds doc/images/reacq_lane.png 700
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_FINAL).gds doc/images/reacq_top.png 300
+
+# SIGN-OFF OF EVERY LEVEL
+# Builds both levels to GDS and views, runs the sign-off command on the lane
+# and then on the top (whose levels check reads the lane's report), and the
+# project's own checks and simulations. Every part runs, and the target fails
+# if any of them failed.
+.PHONY: signoff
+signoff: handoff top-handoff
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k checks sims unit-tests || status=1; \
+	exit $$status
