@@ -118,8 +118,13 @@ LANE_FINAL := $(BUILD)/$(LANE)/final
 LANE_SRAMS := $(foreach sram,$(SRAMS),$(if $(wildcard $(SRAM_DIR)/gds/$(sram).gds),$(sram)))
 $(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(BUILD)/$(LANE)/finish.odb ;
 
-$(LANE_FINAL).gds: $(LANE_FINAL).def flow/common/stream.py
-	klayout -zz -r flow/common/stream.py -rd def_file=$< -rd top=$(LANE) \
+# The GDS is streamed again only when the DEF or the stream script changes in
+# content, so that a sign-off report stays tied to the same GDS file.
+$(BUILD)/$(LANE)/gds.sum: FORCE $(LANE_FINAL).def
+	$(call stamp,$(LANE_FINAL).def flow/common/stream.py,)
+
+$(LANE_FINAL).gds: $(BUILD)/$(LANE)/gds.sum
+	klayout -zz -r flow/common/stream.py -rd def_file=$(LANE_FINAL).def -rd top=$(LANE) \
 	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)' \
 	    -rd gds='$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)' \
 	    -rd out=$@ > $(BUILD)/$(LANE)/stream.log 2>&1 || { tail -20 $(BUILD)/$(LANE)/stream.log; exit 1; }
@@ -230,8 +235,11 @@ TOP_FINAL := $(BUILD)/$(TOP)/final
 TOP_HANDOFF := $(BUILD)/$(TOP)/views
 $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL)_slow.spef $(TOP_FINAL)_fast.spef: $(BUILD)/$(TOP)/finish.odb ;
 
-$(TOP_FINAL).gds: $(TOP_FINAL).def $(LANE_FINAL).gds flow/common/stream.py
-	klayout -zz -r flow/common/stream.py -rd def_file=$< -rd top=$(TOP) \
+$(BUILD)/$(TOP)/gds.sum: FORCE $(TOP_FINAL).def $(LANE_FINAL).gds
+	$(call stamp,$(TOP_FINAL).def $(LANE_FINAL).gds $(TOP_LANE_DIR)/$(LANE).lef flow/common/stream.py,)
+
+$(TOP_FINAL).gds: $(BUILD)/$(TOP)/gds.sum
+	klayout -zz -r flow/common/stream.py -rd def_file=$(TOP_FINAL).def -rd top=$(TOP) \
 	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(abspath $(TOP_LANE_DIR)/$(LANE).lef)' \
 	    -rd gds='$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(abspath $(LANE_FINAL).gds)' \
 	    -rd out=$@ > $(BUILD)/$(TOP)/stream.log 2>&1 || { tail -20 $(BUILD)/$(TOP)/stream.log; exit 1; }
