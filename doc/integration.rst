@@ -10,8 +10,8 @@ specification.
 Views
 -----
 
-``make`` builds every view from the repository. Each is written for both
-levels, the lane because chip-level timing reads the block flat.
+``make handoff top-handoff`` builds every view from the repository into one
+folder a level, ``build/reacq_lane/views`` and ``build/reacq_top/views``.
 
 .. list-table::
    :header-rows: 1
@@ -20,28 +20,33 @@ levels, the lane because chip-level timing reads the block flat.
      - lane
      - block
    * - GDS
-     - ``build/reacq_lane/final.gds``
-     - ``build/reacq_top/final.gds``
+     - ``reacq_lane.gds``
+     - ``final.gds`` (the four lanes merged in)
    * - LEF
-     - ``build/reacq_lane/abstract/reacq_lane.lef``
-     - ``build/reacq_top/abstract/reacq_top.lef``
+     - ``reacq_lane.lef``
+     - ``reacq_top.lef``
    * - Liberty, slow, typical, fast
-     - ``build/reacq_lane/abstract/reacq_lane_{slow,typ,fast}.lib``
-     - ``build/reacq_top/abstract/reacq_top_{slow,typ,fast}.lib``
+     - ``reacq_lane_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``reacq_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
    * - netlist
-     - ``build/reacq_lane/final.v``
-     - ``build/reacq_top/final.v``
-   * - SPEF, slow and fast
-     - ``build/reacq_lane/final_{slow,fast}.spef``
-     - ``build/reacq_top/final_{slow,fast}.spef``
+     - ``reacq_lane.v``
+     - ``final.v``
+   * - SPEF
+     - ``reacq_lane.spef`` (nominal)
+     - ``final_slow.spef``, ``final_fast.spef``
+   * - DEF
+     - ``reacq_lane.def``
+     - ``final.def``
    * - SDC, functional and shift
-     - ``constraints/reacq_lane.{func,shift}.sdc``
-     - ``constraints/reacq_top.{func,shift}.sdc``
+     - ``reacq_lane.func.sdc``, ``reacq_lane.shift.sdc``
+     - ``reacq_top.func.sdc``, ``reacq_top.shift.sdc``
 
 The Liberty views are written one corner per session, from the mode's SDC
 without its driving cells, so the block's arcs hold no port driver. Note
-that the block's own views hide the paths inside the lanes: chip timing of
-the block's internals is the project's flat run, not the block's Liberty.
+that the block's own views hide the paths inside the lanes: the block's
+internals are timed by the project's flat check (``make check-flat-timing``),
+which reads ``constraints/reacq_top.func.flat.sdc`` and
+``constraints/reacq_top.shift.flat.sdc`` after the block's SDC.
 
 Clocks
 ------

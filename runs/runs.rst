@@ -64,3 +64,69 @@ macros. Figures from placement use placement wire estimates.
      -
      - 357,569
      - ``lane_place.rst``
+   * - lane-route
+     - 6442ed0
+     - lane
+     - GDS, views
+     - +1.43 (slow)
+     - 0
+     - +0.091 (fast)
+     - 2 tracks at global route, 0 after
+     - 0
+     - 370,920
+     - ``lane_signoff.rst``, ``lane_shift_hold.rst``
+   * - lane-ir
+     - 6442ed0
+     - lane
+     - GDS (trial grids)
+     - +1.44
+     - 0
+     - +0.063
+     -
+     - 0
+     - 370,920
+     - ``lane_ir.rst``
+   * - lane-signoff-1
+     - d337426
+     - lane
+     - sign-off
+     - +1.437 (slow)
+     - 0
+     - +0.063 (fast)
+     -
+     - 0
+     - 370,822
+     - ``lane_signoff.rst``
+   * - top-grt
+     - 10d710a
+     - top
+     - global route
+     - 0 (+1.22 worst)
+     - 0
+     -
+     - 0 over the lanes
+     -
+     -
+     - ``top_clock_tree.rst``
+   * - top-route
+     - defd804
+     - top
+     - GDS, views
+     - +2.388 (slow)
+     - 0
+     - +0.120 (fast)
+     - 0 over the lanes, 383 in channels and strip
+     - 0
+     - 373,525
+     - ``top_route.rst``
+   * - top-signoff-1
+     - defd804
+     - top
+     - sign-off
+     - +2.397 (slow)
+     - 0
+     - +0.113 (fast)
+     -
+     - 4,096 inside the SRAMs (see record)
+     - 373,525
+     - ``top_signoff.rst``

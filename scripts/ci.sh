@@ -33,7 +33,7 @@ verdict() {
 
 signoff_function() {
     local level=$1
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "$out/signoff_$level" \
+    signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "$out/signoff_$level" \
         | tee "$out/signoff_$level.txt"
     verdict "$out/signoff_$level.txt"
 }
