@@ -79,7 +79,9 @@
    "+test=lane_stop",
    "+test=handover",
    "+test=traffic",
-   "+test=review"
+   "+test=review",
+   "+test=lanes",
+   "+test=corners"
   ],
   "instance": "dut.u_lane0"
  },

@@ -124,7 +124,9 @@
    "+test=lane_stop",
    "+test=handover",
    "+test=traffic",
-   "+test=review"
+   "+test=review",
+   "+test=lanes",
+   "+test=corners"
   ]
  },
  "spec": "doc/plan.rst",

@@ -5,7 +5,8 @@ The top-level testbench ``reacq_tb`` drives ``reacq_top`` only at its ports
 and checks every result and handover record bit for bit against the
 reference model ``reacq_model_pkg``. Both were written from the
 specification and the interface specification, not from the RTL. The bench
-is one module with no reference into the design, no DPI and no file output,
+is one module and a small class that counts failures, with no reference
+into the design, no DPI and no file output,
 and it runs in Verilator (``--binary --timing``) and in the four-state
 simulator.
 
@@ -54,6 +55,15 @@ marks every ``FRAME_PERIOD`` samples, up to 16 samples apart between the
 lanes. A stopped lane clock still counts its samples, so the marks stay on
 the frame grid.
 
+The AXI master and the aiding port are each driven by one process that takes
+requests from a queue. A test posts a request and waits for its answer, and
+every check is a function without delays. Verilator inlines each task with
+timing into every process that calls it, so the bench keeps the timed code at
+the call sites down to one wait, and each run is a process of its own. An AXI
+request can hold back ``awvalid``, ``wvalid``, ``bready`` or ``rready`` for a
+number of ``ctl_clk`` cycles, and the driver then checks that ``bvalid``,
+``rvalid`` and ``rdata`` hold until they are taken.
+
 The bench learns the mapping from samples to timestamps at the ports:
 
 - After ``STATUS.aligned`` it reads ``TIMESTAMP`` and finds, for each lane,
@@ -72,7 +82,8 @@ takes every value that this lag allows, at most two, and a record must
 equal one of them. A record that left at once was chosen four cycles
 before the port, as the handover's latency table gives. For a held record
 the choice is placed by the ``irq`` rise of its result. The target epoch is
-always exact, from the pulses that the bench sent.
+always exact, from the pulses that the bench sent. Each record is checked
+once.
 
 When a visit begins, the bench forms its dwells from the words it wrote to
 the store, the window registers and ``EPOCH_COUNT``. If an epoch pulse fell
@@ -86,7 +97,9 @@ A tracking-side model returns one ``ho_credit`` for each free entry after
 ``ho_valid`` while ``ho_ready`` is low, fails the run. ``aid_ready`` and
 ``ho_ready`` must be low while ``core_rst_n`` is, and the three AXI ready
 outputs while ``ctl_rst_n`` is. No output is judged before the resets have
-acted.
+acted, and no store word is read before it has been written. The resets
+start high and fall half a nanosecond in, before the first clock edge, so
+that every reset port has a falling edge.
 
 Runs
 ----
@@ -161,9 +174,12 @@ Runs
        ``SAT_CMD`` write, read and both together. An aiding write and a
        software read or write of one word, swept over twelve relative
        cycles. A search while aiding writes to the same satellite every
-       other cycle and software reads the store. Pops swept around the
-       pushes of the result queue, a pop of the empty queue.
-     - Registers, Satellite store, Result queue, Order where requests meet
+       other cycle and software reads the store, planned from a dropout of
+       about 300 epochs with a jerk of 10 (``Wd`` = 2 + 13, 9 by 2
+       dwells). Pops swept around the pushes of the result queue, a pop of
+       the empty queue.
+     - Registers, Satellite store, Result queue, Order where requests meet,
+       Window planner
      - 7
      - 22,000
    * - ``+test=review``
@@ -176,15 +192,46 @@ Runs
      - 10, 11, 12
      - 47,000
 
+   * - ``+test=lanes``
+     - Lane 3 alone enabled (``CONTROL.lane_enable`` 1000) with ``mag_shift``
+       0, so most cells saturate at 65,535 and the tie rule picks the cell.
+       Then a 256-word window with the signal on the commands' Doppler, so
+       an unsaturated peak lies in bin 0. No lane enabled: ``lane_active``
+       0 and ``aligned`` low. Lane 0 alone aligns afresh from timestamp 0
+       and takes the same two visits.
+     - Alignment, Power and peak, Peak selection
+     - 10
+     - 167,000
+   * - ``+test=corners``
+     - AXI writes with the data beat three cycles before the address, the
+       address before the data, ``bready`` and ``rready`` held back, each
+       read back. Five one-dwell visits with the epoch pulse aimed at the
+       first samples of the next window, so ``delta`` is 4,092 to 4,095.
+       A 9 by 8 visit with no pops: ``queue_full``, 64 records,
+       ``ERROR.queue_overflow``, the records after the 64th dropped from
+       the queue and still handed over. Core reset in the cycle after an
+       aiding handshake (the write is lost) and one cycle later (the write
+       is done).
+     - Transfers (AXI4-Lite), Handover propagation, Result queue, Resets
+     - 6, 13
+     - 105,000
+
 Design review entries 3, 4, 8, 9 and 15 are layout and timing cases and
 have no run here.
 
 Results
 -------
 
-The runs below were made on the first integrated RTL with the kit's SRAM
-models, ``HYPOTHESES`` at 12 and seed 1 unless the plusargs give another.
-Wall times include the four-state simulator's compile.
+The runs below were made on the RTL with both faults fixed, with the kit's
+SRAM models and ``HYPOTHESES`` at 12. Core cycles and Verilator times are
+from the sign-off bench check of the top, whose 11 runs took 17.3 s of
+processor time together (17.6 s at the lane's level, where the runs are the
+same). Every run also passes from a start of all ones, and ``workload``,
+``lanes`` and ``corners`` pass in the four-state simulator. From a random
+start every run stops at the first clock edge on an assertion of ``fft16``
+or ``power_accumulator``, which sample state that the reset has not yet
+cleared. The assertions have no reset condition, so this is left to their
+units.
 
 .. list-table::
    :header-rows: 1
@@ -192,73 +239,159 @@ Wall times include the four-state simulator's compile.
    * - run
      - core cycles
      - Verilator
-     - four-state simulator
-     - failures
+     - handover records checked
    * - ``workload``
-     - 29,400 to 30,700
-     - 0.5 s
-     - 3.0 s
-     - 10, every handover record
+     - 30,600
+     - 0.9 s
+     - 10
    * - ``align``, seeds 1 to 3
-     - 24,800 to 29,300
-     - 0.4 to 0.5 s
-     - 1.5 to 2.2 s
-     - 4 each, every handover record
+     - 25,500 to 29,300
+     - 0.5 to 0.8 s
+     - 4 each
    * - ``resets``
-     - 74,800 to 75,000
+     - 74,800
      - 2.5 s
-     - 5.2 s
-     - 3, every handover record
+     - 3
    * - ``lane_stop``
-     - 45,400 to 45,700
-     - 1.2 s
-     - 2.5 s
-     - 6, every handover record
+     - 45,500
+     - 1.0 s
+     - 7
    * - ``handover``
-     - about 105,000
-     - 1.8 s
-     - 7.7 s
-     - every handover record (the run stops at 25 failures)
+     - 108,600
+     - 3.5 s
+     - 73
    * - ``traffic``
-     - 21,500 to 21,800
-     - 0.5 s
-     - 2.2 s
-     - 14 handover records, ``ERROR.credit_overflow`` not cleared
+     - 21,500
+     - 0.6 s
+     - 14
    * - ``review``
-     - 47,400
-     - 1.2 s
-     - 3.0 s
-     - every handover record
+     - 47,300
+     - 1.1 s
+     - 13
+   * - ``lanes``
+     - 167,400
+     - 3.6 s
+     - 6
+   * - ``corners``
+     - 105,300
+     - 2.2 s
+     - 73
 
-The nine runs take 9.0 s together in Verilator, after a build of about 13
-minutes on two threads.
+Every run passes.
+``FIGURE dwell_cycles`` reads 1,024 and alignment comes within 2,059 to
+6,331 core cycles.
 
-Every result record of every run equals the model, ``FIGURE dwell_cycles``
-reads 1,024, and alignment comes within 450 to 6,400 core cycles of the
-core reset. In the four-state simulator every one-dwell visit was decided
-by the lane that carried the signal. In Verilator, whose random streams
-differ, 11 of the 12 align visits, 2 of 3 records after lane 3 rejoined,
-1 of 3 after lane 1's clock returned and none of the 2 with the signal on
-a running lane were. Two faults remain:
+The build of the bench was measured before and after the queue-driven AXI
+and aiding processes and the split into one process a run, the later bench
+with its two added runs. Before, one generated function (the process that
+held every run) took 8.6 MB.
 
-- The handover records carry a code phase and a carrier propagated from a
-  window start that is 8 times too small. The scheduler sends ``t_w`` in
-  decimated samples, as its step 6 says, while the top divides the dwell
-  context's window start by 8 once more on its way to ``peak_select``,
-  whose port table calls it an input-sample timestamp. In the workload
-  ``t_w`` is 24 and the handover uses 3, so ``delta`` is 21 samples too
-  large: the code phase is 21 samples low and the carrier 21 steps of
-  ``D_d`` ahead. With the window start taken as
-  ``t_w / 8`` in the bench's copy of the handover model, every handover
-  record of every run matches.
-- ``ERROR.credit_overflow`` cannot be cleared. The register file sets a
-  flag in every cycle in which its source is high, and a set wins over a
-  clear. The clear reaches the handover's own sticky flag in the same
-  cycle, which falls only at the end of it, so the register file sets the
-  flag again from the old value.
+.. list-table::
+   :header-rows: 1
 
-Seeds 2 to 4 of every run, with the window start as above, pass except for
-the second fault.
+   * - build
+     - before
+     - after
+   * - largest generated function
+     - 8.6 MB
+     - 1.9 MB
+   * - suspension points (``co_await``) in all C++
+     - 4,209
+     - 1,049
+   * - all C++ (``verilator --cc``)
+     - 13.2 MB
+     - 13.2 MB
+   * - ``verilator --binary --timing``, default optimization
+     - 801 s (``make -j 4``)
+     - 100 s (``make -j 1``)
+   * - sign-off flags, ``-O1`` on every file
+     - 628 s (``make -j 4``)
+     - 47 to 67 s (``make -j 2``)
+   * - sign-off bench check (build and every run)
+     - 92 s, 9 runs
+     - 82 to 94 s, 11 runs
+
+Coverage over the RTL (sign-off coverage check, all runs together):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``reacq_top``
+     - 97.9 % (1,822 of 1,862)
+     - 96.9 % (810 of 836)
+   * - ``reacq_lane``
+     - 99.3 %
+     - 98.7 %
+
+No exclusion is needed at either level.
+
+Mutants of the top (the sign-off draw). With the nine earlier runs 24 of 30
+were caught over all modules and 16 of 20 in control logic. With the eleven
+runs 28 of 30 are caught (2 others proved equivalent) and 18 of 20 (6 others
+proved equivalent). The runs added since catch these survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 1
+     - ``delta_folded`` bit 0 inverted before the wrap of ``delta`` mod 4092
+     - ``corners``, aimed epochs
+   * - 20
+     - tie compare of ``peak_detect`` in lane 3
+     - ``lanes``, saturated cells
+   * - 21
+     - bit 15 of the planner's partial sum stuck at 0
+     - ``traffic``, 300-epoch dropout
+   * - 27
+     - bit 16 of lane 3's partial buffer read data stuck at 1
+     - ``lanes``, peak in bin 0
+   * - 96
+     - ``aid_write_valid`` without reset
+     - ``corners``, core reset after a handshake
+   * - 115
+     - a ``QUANT`` write without ``write_now``
+     - ``corners``, data beat before the address
+
+The survivors that remain cannot be seen at the ports in functional mode:
+
+- 12: ``deskew_control`` leaves ``RUN`` one state later when the last lane
+  is disabled. ``active`` is cleared in the same cycle either way, and the
+  path through ``REJOIN`` reaches ``SEEK`` before any lane can hold.
+- 28: the test-mode bypass of the ctl reset synchronizer. It acts only with
+  ``test_mode`` high and ``scan_clk`` running, which no run drives.
+- 110: the ``BEATS`` match of the guard logic. ``beat`` is 3 only in
+  ``BEATS``, so the guard load never takes another state.
+- 112: the valid of the mixer's ``IF_STEP`` loads in lane 3. The
+  configuration bus keeps address and data between writes, so a load
+  without the valid writes the value that is already held.
+
+Mutants of the lane, tested as the four lanes of the top: 27 of 30 are
+caught over all modules and 15 of 20 in control logic (2 others proved
+equivalent). We found no port-level effect for the survivors:
+
+- 2, 22 and 106: ``scan_open`` of ``peak_detect``, ``stage1_valid`` of
+  ``fft16`` and ``dwell_start`` of ``code_generator`` without reset. Each is
+  loaded in every cycle or matters only for a cell of power 0.
+- 6: ``held`` of ``elastic_read`` cleared in the first cycle of run mode.
+  The top sets run and pops in the same cycle, so the release is taken
+  before the flag falls.
+- 91: ``pending`` of ``snapshot`` not cleared by its write, so a word is
+  written again to its own address with the same data until the next word.
+- 92: the running dwell's code taps loaded from the pending command in
+  every cycle. The scheduler sends the first command of a satellite only
+  after the last dwell of the one before is reported, so the running and
+  pending PRN never differ in the top.
+- 100: the first stage of the lane's core reset synchronizer stuck at 1,
+  which releases the lane's core logic one cycle earlier.
+- 104: the pending snapshot word loaded without ``word_valid``. The
+  mixer's packed word changes only at the next decimated sample, about 28
+  cycles later, and the pending word is written within two cycles.
 
 Limits
 ------
@@ -278,9 +411,16 @@ Limits
   release hold old contents, is never compared. The partial first word
   after a release at a timestamp that is not a multiple of 64 is therefore
   not in any compared window.
-- The queue-full case of the result queue (64 records) is not run, to keep
-  every run within the time budget, and the sweep of pops around pushes
-  does not show which pop met a push in the same cycle.
-- The bench has not been run on a netlist.
+- The sweep of pops around pushes does not show which pop met a push in the
+  same cycle, and a push to the full queue is not met with a pop.
+- The sweeps of an aiding write against a software access accept either
+  order, since the bench cannot see in which cycle the store took each one.
+- The epochs of ``corners`` are aimed from the timestamp estimate, so a
+  visit whose release falls within a sample of a word boundary can miss the
+  four values of ``delta`` that reach the wrap. Five visits with the aim
+  moved across the window are run to cover that.
+- ``test_mode`` and ``scan_clk`` are held low, so the test-mode bypass of
+  the reset synchronizers is not exercised here.
+- The bench has not been run on a netlist by us.
 - Records read while the bench is not comparing (during resets and a
   stopped clock) are only counted.

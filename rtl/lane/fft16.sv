@@ -370,12 +370,14 @@ module fft16 (
   end
 
   // CHECKS
-  assert property (@(posedge clk)
+  // Disabled in reset, since a random start state reaches them before a
+  // synchronized reset that starts low has any edge to act on.
+  assert property (@(posedge clk) disable iff (!rst_n)
     pb_valid |-> $signed(pb_data[31:16]) >= -16'sd6144 && $signed(pb_data[31:16]) <= 16'sd6144
               && $signed(pb_data[15:0]) >= -16'sd6144 && $signed(pb_data[15:0]) <= 16'sd6144)
     else $error("partial sum beyond 6144");
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     pb_valid && pb_seg != 4'd0 |-> $past(pb_valid) && $past(pb_seg) == pb_seg - 4'd1)
     else $error("segments of a hypothesis not on consecutive cycles");
 

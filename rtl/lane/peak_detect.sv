@@ -46,7 +46,9 @@ module peak_detect (
   end
 
   // CHECKS
-  assert property (@(posedge clk)
+  // Disabled in reset, since a random start state reaches them before a
+  // synchronized reset that starts low has any edge to act on.
+  assert property (@(posedge clk) disable iff (!rst_n)
     pk_valid |-> $past(cell_valid && cell_last))
     else $error("peak not one cycle after the dwell's last cell");
 

@@ -109,17 +109,19 @@ module power_accumulator #(
   assign cell_last = magnitude_last;
 
   // CHECKS
-  assert property (@(posedge clk)
+  // Disabled in reset, since a random start state reaches them before a
+  // synchronized reset that starts low has any edge to act on.
+  assert property (@(posedge clk) disable iff (!rst_n)
     !(ram_read && ram_write && ram_read_addr == ram_write_addr))
     else $error("power RAM read and written at one address in one cycle");
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     bin_valid |-> bin_hyp < 5'(HYPOTHESES))
     else $error("bin of a hypothesis beyond HYPOTHESES");
 
   // Part of the handover budget: the RAM reads at edge 0, its data is
   // captured at edge 1 and the cell is compared before edge 2.
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     cell_valid |-> $past(ram_read, 2) && $past(ram_read_addr, 2) == magnitude_addr)
     else $error("power cell not two cycles after its read");
 
