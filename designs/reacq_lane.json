@@ -49,7 +49,6 @@
  "bench": {
   "top": "reacq_tb",
   "files": [
-   "rtl/common/clock_gate.sv",
    "rtl/common/clock_mux.sv",
    "rtl/common/sram_1p_256x64.sv",
    "rtl/common/sram_1p_64x64.sv",

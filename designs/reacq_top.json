@@ -1,7 +1,6 @@
 {
  "top": "reacq_top",
  "files": [
-  "rtl/common/clock_gate.sv",
   "rtl/common/clock_mux.sv",
   "rtl/common/reset_sync.sv",
   "rtl/common/sram_1p_256x64.sv",

@@ -93,7 +93,7 @@ Top units: ``axi_regs`` (``ctl_clk``), ``aiding_port``, ``satellite_store``,
 ``handover``, ``result_queue`` and ``clock_reset``. SRAMs, clock gates, clock
 multiplexers and synchronizers are instantiated only through the wrappers
 ``sram_1p_512x32``, ``sram_2p_256x32``, ``sram_2p_256x16``,
-``sram_1p_256x64``, ``sram_1p_64x64``, ``clock_gate``, ``clock_mux`` and
+``sram_1p_256x64``, ``sram_1p_64x64``, ``clock_mux`` and
 ``sync_cell``. The SRAM delay inputs (``A_DLY``, ``B_DLY``) are tied to 1 and
 the BIST inputs are tied inactive.
 

@@ -3,8 +3,8 @@ Capture, alignment and snapshot
 
 These notes cover ``lane_capture``, ``elastic_read``, ``if_mixer`` and
 ``snapshot`` in the lane, ``deskew_control`` and ``clock_reset`` in the top,
-and the wrappers ``sync_cell``, ``reset_sync``, ``clock_gate``,
-``clock_mux`` and ``sram_1p_512x32``. They give what the specification
+and the wrappers ``sync_cell``, ``reset_sync``, ``clock_mux`` and
+``sram_1p_512x32``. They give what the specification
 leaves to the units, and the places where we had to depart from it.
 
 Elastic buffer
@@ -260,8 +260,6 @@ lane.
    * - ``reset_sync``
      - ``sync_cell`` ``u_release`` with ``d`` tied high, bypassed when
        ``test_mode`` is high
-   * - ``clock_gate``
-     - ``sg13g2_slgcp_1`` as ``u_cell``
    * - ``clock_mux``
      - ``sg13g2_mux2_2`` as ``u_cell``
    * - ``sram_1p_512x32``
