@@ -1,0 +1,17 @@
+name,figure,value
+reacq_lane,bench_align_cycles,2059
+reacq_lane,bench_dwell_cycles,1024
+reacq_lane,cell_area_um2,370822
+reacq_lane,core_area_um2,982679
+reacq_lane,die_area_um2,995438
+reacq_lane,excepted_endpoints,274
+reacq_lane,exceptions,13
+reacq_lane,hold_slack_ns,0.063266
+reacq_lane,max_delays_ns,31.35
+reacq_lane,multicycles,3
+reacq_lane,period_ns,8.695
+reacq_lane,power_mw,23.3061
+reacq_lane,setup_slack_ns,1.43666
+reacq_lane,synth_cells,17910
+reacq_lane,timed_endpoints,13497
+reacq_lane,wire_length_um,846550
