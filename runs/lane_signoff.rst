@@ -79,3 +79,59 @@ runs fail with it, and power and IR drop have no activity. The IR drop
 was therefore estimated on our own (lane IR record), at 3.5%, over the
 lane's 2.0%. The run figures are not yet in the sign-off record, since no
 whole run has passed.
+
+Final runs
+----------
+
+After the routed lane got its denser grid (lane IR record) and the bench was
+rebuilt (the reset ports now fall at 0.5 ns, and the lane's concurrent
+assertions are disabled in reset), the whole run was made twice. The first,
+with ``--record``, wrote ``runs/signoff.csv`` and failed only on the two
+open rows that nothing failed under any more (gate simulation and the
+record), which were then removed:
+
+::
+
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  gatesim      22 of 23 items passed
+            fail pending/*: nothing fails under the pending row reacq_lane:gatesim: remove the row
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       0 of 1 items passed
+            note: 16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL reacq_lane (not signed off): 27 passed; failed: gatesim, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (open)
+     - final run
+   * - setup slack, slow, functional (ns)
+     - +1.319
+     - +1.437
+   * - hold slack, fast (ns)
+     - +0.076
+     - +0.063
+   * - lines / branches covered
+     - not run
+     - 99.3% / 98.1%
+   * - mutants caught, all / control
+     - not run
+     - 90% / 75%
+   * - power on the workload (mW)
+     - not run
+     - 23.3
+   * - static IR drop
+     - own estimate 3.50% (vectorless, 96 mW)
+     - 0.27%
+   * - standard-cell area (um2)
+     - 370,920
+     - 370,822
+
+The sign-off IR figure rests on the workload's 23.3 mW and feeds each rail
+over its TopMetal1 pins; our vectorless estimate of 96 mW was four times the
+workload's power, so the grid change for it was kept as margin.
