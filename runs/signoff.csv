@@ -15,3 +15,18 @@ reacq_lane,setup_slack_ns,1.43666
 reacq_lane,synth_cells,17910
 reacq_lane,timed_endpoints,13497
 reacq_lane,wire_length_um,846550
+reacq_top,bench_align_cycles,2059
+reacq_top,bench_dwell_cycles,1024
+reacq_top,cell_area_um2,373590
+reacq_top,core_area_um2,5.02494e+06
+reacq_top,die_area_um2,5.02494e+06
+reacq_top,excepted_endpoints,3248
+reacq_top,exceptions,20
+reacq_top,hold_slack_ns,0.112962
+reacq_top,max_delays_ns,96.632
+reacq_top,period_ns,8.695
+reacq_top,power_mw,116.144
+reacq_top,setup_slack_ns,2.39714
+reacq_top,synth_cells,17351
+reacq_top,timed_endpoints,15642
+reacq_top,wire_length_um,1.74355e+06
