@@ -130,3 +130,25 @@ macros. Figures from placement use placement wire estimates.
      - 4,096 inside the SRAMs (see record)
      - 373,525
      - ``top_signoff.rst``
+   * - lane-signoff-2
+     - fa11008
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +1.437 (slow)
+     - 0
+     - +0.063 (fast)
+     -
+     - 0
+     - 370,822
+     - ``lane_signoff.rst``
+   * - top-signoff-2
+     - fa11008
+     - top
+     - sign-off, SIGNOFF PASS
+     - +2.397 (slow)
+     - 0
+     - +0.113 (fast)
+     -
+     - 0
+     - 373,590
+     - ``top_signoff.rst``

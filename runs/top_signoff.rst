@@ -135,3 +135,58 @@ Checks of our own on the first layout
 Not run: the static IR drop at sign-off (it needs the workload). Our own
 vectorless estimate gives 0.24% on VDD and 0.20% on VSS at 417 mW, with an
 assumed 96 mW a lane.
+
+Final run
+---------
+
+The lane's open rows were closed by its own final run (SIGNOFF PASS, lane
+record), the bench was rebuilt (resets fall at 0.5 ns, two more runs for the
+mutants that had survived), and the top's GDS is now streamed again only
+when its DEF changes, so the lane's report and the top's GDS name the same
+lane GDS. The whole run of the top, with ``--record``:
+
+::
+
+    PASS  bench        20 of 20 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  power        8 of 8 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: black boxes, not checked inside: reacq_lane (passed in build/signoff/reacq_lane/report.json)
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  levels       1 of 1 items passed
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS reacq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The 4,096 off-grid markers of the earlier run were inside the kit's SRAMs,
+reached through a lane whose own run was not yet a pass; with the lane's
+report a pass, the lane is a black box at the top and its inside is judged
+by its own run, where the extra rules ran and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-signoff-1
+     - top-signoff-2
+   * - setup / hold slack (ns)
+     - +2.397 / +0.113
+     - +2.397 / +0.113
+   * - coverage, lines / branches
+     - not run
+     - 97.9% / 96.9%
+   * - mutants, all / control
+     - not run
+     - 93% / 90%
+   * - power on the workload (mW)
+     - not run
+     - 116.1
+   * - static IR drop
+     - own estimate 0.24%
+     - 0.16%
+   * - cells of both levels
+     -
+     - 84,690
