@@ -68,8 +68,8 @@ Resets
 Each reset port is active low, asserted asynchronously and released inside
 the block through a two-stage synchronizer. The chip may release resets in
 any order. The minimum lengths are 4 lane clock cycles (123 ns) for
-``laneN_rst_n`` and ``core_rst_n``, and 3 ctl clock cycles (52 ns) for
-``ctl_rst_n``, with the clocks running. In shift mode the synchronizers are
+``laneN_rst_n`` and ``core_rst_n``, and 3 ctl clock cycles for
+``ctl_rst_n`` (52.17 ns), with the clocks running. In shift mode the synchronizers are
 bypassed, so the reset ports must be held high during shift.
 
 Handover credits

@@ -549,7 +549,7 @@ are bypassed, so the reset ports hold every flip-flop during shift.
 
 A reset clears only its own domain asynchronously. Logic of another domain
 that samples it is cleared synchronously, in its own clock, from a copy of
-the reset synchronized into that domain (design review entry 13):
+the reset synchronized into that domain (design review entry 14):
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +574,7 @@ the reset synchronized into that domain (design review entry 13):
      - the register file returns to its reset values; the core side holds
        the configuration it had, and a command or clear from the register
        file is ignored until the reset is released
-     - 3 ctl clock cycles (52 ns)
+     - 3 ctl clock cycles (52.17 ns)
 
 No port accepts a transfer while the logic behind it is in reset:
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while
