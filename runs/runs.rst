@@ -152,3 +152,14 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 373,590
      - ``top_signoff.rst``
+   * - release-1
+     - 737285f
+     - both
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS at both levels
+     - +1.437 lane, +2.397 top
+     - 0
+     - +0.063 lane, +0.113 top
+     -
+     - 0
+     - 370,822 lane, 373,590 top
+     - ``top_signoff.rst``

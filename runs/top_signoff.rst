@@ -190,3 +190,25 @@ by its own run, where the extra rules ran and passed.
    * - cells of both levels
      -
      - 84,690
+
+Release run
+-----------
+
+``make signoff`` in a clean checkout of commit 737285f rebuilt both levels
+from the RTL to GDS and views in a few minutes, then ran the sign-off
+command on the lane and on the top and the project's own checks and
+simulations, in 29 minutes on 8 threads in all:
+
+::
+
+    SIGNOFF PASS reacq_lane: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS reacq_top: 31 passed; not applicable: frozen, rebuilt, faults
+    GRAY CHECK PASSED
+    FLAT TIMING CHECK PASSED
+    UTILIZATION CHECK PASSED
+    TM2 SPACING CHECK PASSED
+    PASS scan_reacq_top: 19 chains, 1574 bits shifted through each
+    125 passed, 0 failed
+
+The top's record check passed against ``runs/signoff.csv`` this time, since
+the earlier run had written the top's figures.

@@ -14,8 +14,11 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 
 Both levels give **SIGNOFF PASS**: the lane in run lane-signoff-2 and the
 top, with the lane as a signed-off block, in run top-signoff-2, on layouts
-built from commit fa11008. The project's own checks and simulations pass on
-the same layouts. The table below gives each target with its figure.
+built from commit fa11008. `make signoff` from a clean checkout of commit
+737285f (run release-1, 29 minutes on 8 threads) rebuilt both levels to GDS
+and views and gave SIGNOFF PASS at both levels, with every check and
+simulation of our own passing. The table below gives each target with its
+figure.
 
 ## Targets and measured results
 
