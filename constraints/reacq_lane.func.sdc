@@ -16,6 +16,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
+# TRANSITION LIMITS
+# Clock pins stay below the fourth point of the cells' delay tables (0.329 ns),
+# where the tree's arrivals are still read from closely spaced points, and
+# data pins below the sixth point (1.263 ns), where a slower input would be
+# read across the tables' last wide interval.
+set_max_transition 0.32 -clock_path [get_clocks {core_clk lane_clk}]
+set_max_transition 1.263 [current_design]
+
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]

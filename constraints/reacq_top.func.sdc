@@ -30,6 +30,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# TRANSITION LIMITS
+
+# Clock pins stay below the fourth point of the cells' delay tables (0.329 ns),
+# where the tree's arrivals are still read from closely spaced points, and
+# data pins below the sixth point (1.263 ns), where a slower input would be
+# read across the tables' last wide interval.
+set_max_transition 0.32 -clock_path [get_clocks {core_clk ctl_clk lane*_clk}]
+set_max_transition 1.263 [current_design]
+
 # BOUNDARY
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

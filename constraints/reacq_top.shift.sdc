@@ -19,6 +19,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# TRANSITION LIMITS
+
+# The shift clock is held only below the flip-flops' second table point
+# (0.516 ns) and the SRAM clock pins' own limit, since its 40 ns period leaves
+# room for any distortion of the duty cycle. Data pins keep the functional
+# limit.
+set_max_transition 0.5 -clock_path [get_clocks scan_clk]
+set_max_transition 1.263 [current_design]
+
 # BOUNDARY
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -46,7 +46,15 @@ without its driving cells, so the block's arcs hold no port driver. Note
 that the block's own views hide the paths inside the lanes: the block's
 internals are timed by the project's flat check (``make check-flat-timing``),
 which reads ``constraints/reacq_top.func.flat.sdc`` and
-``constraints/reacq_top.shift.flat.sdc`` after the block's SDC.
+``constraints/reacq_top.shift.flat.sdc`` after the block's SDC. The hold
+exception of the flat shift file is proved by ``make check-shift-exception``,
+and the Gray pointer buses are measured flat from the block's clock ports by
+``make check-gray``.
+
+The SDC of each mode limits transitions to 0.32 ns on the functional clock
+paths, 0.50 ns on ``scan_clk`` and 2.507 ns on every other pin, the block's
+ports included. The chip's clock and input drivers must keep the block's
+clock and data ports within these limits.
 
 Clocks
 ------

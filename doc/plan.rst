@@ -538,6 +538,75 @@ pins carry ``scan_clk`` in shift mode and one timing view for each corner
 serves both modes. Scan chains stay in one functional clock domain and never
 end on the first stage of a synchronizer.
 
+In shift mode both ends of the elastic buffer's read pointer crossing carry
+``scan_clk``, and the lanes' ``lane_clk`` pins get it about 0.5 to 1.4 ns
+after their ``core_clk`` pins at the slow corner, through the multiplexers
+in the west margin. Flat timing then finds a hold check at the first stages
+of the read pointer and run flag synchronizers that means nothing, since
+shift mode selects their scan input (SCD) and not D. The flat shift
+constraints make hold false to those D pins, and the project's shift
+exception check proves it on every excepted pin:
+
+- the pin is the D pin of a scan flip-flop whose Liberty function follows
+  SCD whenever SCE is high,
+- SCE comes from ``scan_en`` through buffers and inverter pairs only, and
+  is 1 under the shift mode's case analysis,
+- the flip-flop lies on a chain, from its ``scan_in`` to its ``scan_out``
+  bit, that the scan shift simulation passed with the same length.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+The constraints of both levels and both modes limit transitions as below.
+The limits are the same at the slow and the fast corner, because every
+reason holds at both: each corner's Liberty has the same table points and
+the same SRAM limits, and the tree's duty-cycle distortion is largest at the
+slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - limit, slow and fast
+     - reason
+   * - clock paths of ``core_clk``, ``ctl_clk`` and the lane clocks
+     - 0.32 ns
+     - Below 0.329 ns, the fourth of the seven slew points of the cells'
+       delay tables (0.350 ns in the SRAMs' tables), every tree stage's delay
+       and every register's clock-to-output is read between points at most
+       0.16 ns apart. The next interval is 0.31 ns wide, too coarse for the
+       arrivals that the 0.3 ns skew budgets rest on.
+   * - clock paths of ``scan_clk``
+     - 0.50 ns
+     - Below the SRAM clock pins' own limit of 0.595 ns, where their tables
+       end, and below the second point (0.516 ns) of the flip-flops'
+       constraint and pulse width tables. The 40 ns period leaves room for
+       any distortion of the duty cycle.
+   * - all other pins, ports and lane pins included
+     - 1.263 ns
+     - The sixth of the seven slew points, about 15% of the core period.
+       Above it the delay tables and the flip-flops' setup and hold tables
+       have one interval left, 1.24 ns wide, so a slower input is read from
+       points far apart, and a transition that long on a core-domain
+       net is a weakly driven wire that the repair should buffer. SRAM
+       inputs keep their own 0.595 ns.
+
+A tree stage's rise and fall delays drift apart as its input slows. For
+``sg13g2_buf_4`` at the slow corner they differ by 27 ps at a 0.1 ns input
+slew, 39 ps at 0.33 ns and 57 ps at 0.64 ns. At the functional limit every
+tree therefore keeps its high phase within a few percent of the 4.35 ns half
+period, well above the minimum pulse widths (0.4 ns for the SRAMs, 0.21 ns
+for the flip-flops at a sharp clock, rising to 0.85 ns at 0.516 ns).
+
+The project's clock slew check reads every pin of each clock tree (the
+source port, buffers, multiplexers, register and SRAM clock pins) in both
+modes at both corners, for the lane alone and flat, and fails where one is
+over its clock's limit or where a clock has none. Data pins are judged by
+the sign-off's electrical check, which reads the same limits. The tree
+builder takes the clock path limit as its aim at the register pins, while
+the repairs after the tree leave clock nets alone, so a tree pin over the
+limit is mended in the tree's own settings.
+
 Resets
 ------
 
@@ -601,6 +670,16 @@ Budgets
   24.4 ns a bit (0.8 of 30.547 ns), each bus within 1.0 ns of spread. The
   elastic buffer's data words are read at least two core cycles after the
   pointer that covers them is synchronized, so they carry the same bound.
+  A bit counts from the launch clock's edge at its source port to the
+  capture clock's edge at its own source port: the launch clock's arrival
+  at the source register, clock-to-output and the way to the first
+  synchronizer stage's D pin, less the capture clock's arrival at that
+  stage. Its delay takes 5% OCV late on the launch clock and the data and
+  early on the capture clock. The spread of a bus is the largest late
+  figure of one bit less the early figure of another, with the derate on the
+  clock paths that the two share given back. Both are measured at both
+  corners, for the lane from its own pins and for every lane flat from the
+  block's ports.
 - Elastic buffer occupancy: up to 16 samples of deskew, about 2 samples of
   synchronizer latency and 2 of the pop round trip (about 6 core cycles).
   Peak use is about 20 to 23 of 32 words.

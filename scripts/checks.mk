@@ -1,6 +1,6 @@
 .PHONY: checks check-views-lane check-views-top check-gray check-clock check-clock-lane check-clock-flat \
-        check-clock-slew check-clock-slew-lane check-clock-slew-flat check-flat-timing check-utilization check-tm2 \
-        check-cases check-cases-lane check-cases-flat
+        check-clock-slew check-clock-slew-lane check-clock-slew-flat check-flat-timing check-shift-exception \
+        check-utilization check-tm2 check-cases check-cases-lane check-cases-flat
 
 # INPUTS
 # The final layout of each level, as sign-off reads it.
@@ -17,17 +17,17 @@ CHECK_MODES := func shift
 
 LANE_CHECK_VIEWS := $(CHECKS_DIR)/$(LANE)
 TOP_CHECK_VIEWS := $(CHECKS_DIR)/$(TOP)
-CHECK_TOP_NAMES = $(firstword $(wildcard $(TOP_CHECK_VIEWS)/$(TOP).v) $(BUILD)/$(TOP)/synth.v)
 CHECK_LANE_LEVELS = CHECK_LANE_NETLIST=$(LANE_CHECK_VIEWS)/$(LANE).v CHECK_LANE_SPEF=$(LANE_CHECK_VIEWS)/$(LANE)_$$corner.spef
 CHECK_BOTH_LEVELS = $(CHECK_LANE_LEVELS) CHECK_TOP_NETLIST=$(TOP_CHECK_VIEWS)/$(TOP).v CHECK_TOP_SPEF=$(TOP_CHECK_VIEWS)/$(TOP)_$$corner.spef
 
 # $(call check_session,script,log,variables)
-# One session of a check. Its PASS, FAIL and NOTE lines are shown, and the
-# shell's failed is set unless the session ends with its verdict.
+# One session of a check. Its result lines are shown, and the shell's failed
+# is set unless the session ends with its verdict of a pass.
 check_session = mkdir -p $(dir $(2)); \
 	if ( $(3) CHECK_THREADS=$(THREADS) $(call layout,scripts/$(1),$(2)) ) > /dev/null 2>&1 \
-	    && grep -Eq '^[A-Z0-9 ]+ CHECK (PASSED|NOT JUDGED)$$' $(2); then :; else failed=1; fi; \
-	grep -E '^(corner|bit|copy|clock|lane|top|boundary|strip|region|PASS|FAIL|NOTE) |^[A-Z0-9 ]+ CHECK ' $(2) || tail -5 $(2)
+	    && grep -Eq '^[A-Z0-9 ]+ CHECK PASSED$$' $(2); then :; else failed=1; fi; \
+	grep -E '^(corner|bit|copy|clock|lane|top|boundary|strip|region|worst|pin|PASS|FAIL|NOTE) |^  (from|to|arrival|[0-9])|^[A-Z0-9 ]+ CHECK ' $(2) \
+	    || tail -5 $(2)
 
 # $(call check_case,script,log,variables)
 # A bad input: the session must fail, and on the item that the case's file
@@ -53,12 +53,15 @@ check-views-top:
 	    CHECK_THREADS=$(THREADS) $(call layout,scripts/check_views.tcl,$(TOP_CHECK_VIEWS)/views.log)
 
 # GRAY POINTERS
-check-gray: check-views-lane
+# The lane alone, with its clock pins as the clocks' sources, then every
+# lane's buses flat from the top's clock ports.
+check-gray: check-views-lane check-views-top
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
-	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_$$corner.log,CHECK_CORNER=$$corner \
-	        CHECK_LAYOUT=$(CHECK_LANE_LAYOUT) CHECK_SDC=constraints/$(LANE).func.sdc \
-	        CHECK_SPEF=$(LANE_CHECK_VIEWS)/$(LANE)_$$corner.spef CHECK_TOP_NETLIST=$(CHECK_TOP_NAMES)); \
+	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_lane_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=lane \
+	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_flat_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=flat \
+	        CHECK_SDC=constraints/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
 	done; \
 	exit $$failed
 
@@ -122,6 +125,21 @@ check-flat-timing: check-views-lane check-views-top
 	done; \
 	exit $$failed
 
+# SHIFT MODE EXCEPTION
+# The flat shift constraints make hold false into the first stages of the
+# read pointer synchronizers. The check proves every excepted pin to be the D
+# pin of a scan flip-flop that scan_en turns to SI in shift mode, on a chain
+# that the scan shift simulation passed, so it needs that simulation's log.
+CHECK_SCAN_RUN ?= sim-scan
+CHECK_SCAN_LOG ?= $(SCAN_DIR)/top.log
+CHECK_SHIFT_PROOF = CHECK_CORNER=slow CHECK_SDC=constraints/$(TOP).shift.sdc \
+	CHECK_EXCEPTIONS=$(CHECK_FLAT_SDC_DIR)/$(TOP).shift.flat.sdc CHECK_SCAN_LOG=$(CHECK_SCAN_LOG) $(CHECK_BOTH_LEVELS)
+
+check-shift-exception: check-views-lane check-views-top $(CHECK_SCAN_RUN)
+	@failed=0; corner=slow; \
+	$(call check_session,shift_exception.tcl,$(CHECKS_DIR)/shift_exception.log,$(CHECK_SHIFT_PROOF)); \
+	exit $$failed
+
 # UTILIZATION
 check-utilization:
 	@failed=0; \
@@ -140,7 +158,7 @@ check-tm2:
 	grep -Eh '^(PASS|FAIL|pair) |TopMetal2 shapes,|CHECK ' $(CHECKS_DIR)/tm2_top.log $(CHECKS_DIR)/tm2_lane.log || tail -5 $(CHECKS_DIR)/tm2_*.log; \
 	exit $$failed
 
-checks: check-gray check-clock check-clock-slew check-flat-timing check-utilization check-tm2
+checks: check-gray check-clock check-clock-slew check-flat-timing check-shift-exception check-utilization check-tm2
 
 # BAD INPUTS
 # Every case in tests/cases/<check>/ is run at the slow corner and must fail
@@ -150,8 +168,14 @@ check-cases: check-cases-lane check-cases-flat
 check-cases-lane: check-views-lane
 	@failed=0; corner=slow; \
 	for case in tests/cases/gray/*.tcl; do \
-	    $(call check_case,gray_report.tcl,$(CHECKS_DIR)/cases/gray,CHECK_CORNER=slow CHECK_CASE=$$case \
-	        CHECK_LAYOUT=$(CHECK_LANE_LAYOUT) CHECK_SDC=constraints/$(LANE).func.sdc CHECK_SPEF=$(LANE_CHECK_VIEWS)/$(LANE)_slow.spef); \
+	    $(call check_case,gray_report.tcl,$(CHECKS_DIR)/cases/gray,CHECK_CORNER=slow CHECK_SCOPE=lane CHECK_CASE=$$case \
+	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	done; \
+	for case in tests/cases/gray/*.py; do \
+	    spef=$(CHECKS_DIR)/cases/gray/$$(basename $$case .py).spef; mkdir -p $$(dirname $$spef); \
+	    $(CHECK_PYTHON) $$case $(LANE_CHECK_VIEWS)/$(LANE)_slow.spef $(TECH_LEF) $$spef || failed=1; \
+	    $(call check_case,gray_report.tcl,$(CHECKS_DIR)/cases/gray,CHECK_CORNER=slow CHECK_SCOPE=lane \
+	        CHECK_SDC=constraints/$(LANE).func.sdc CHECK_LANE_NETLIST=$(LANE_CHECK_VIEWS)/$(LANE).v CHECK_LANE_SPEF=$$spef); \
 	done; \
 	for case in tests/cases/clock/*.tcl; do \
 	    $(call check_case,clock_report.tcl,$(CHECKS_DIR)/cases/clock,CHECK_CORNER=slow CHECK_SCOPE=lane CHECK_CASE=$$case \
@@ -160,6 +184,10 @@ check-cases-lane: check-views-lane
 	for case in tests/cases/clock_slew/*.sdc; do \
 	    $(call check_case,clock_slew.tcl,$(CHECKS_DIR)/cases/clock_slew,CHECK_CORNER=slow CHECK_SCOPE=lane \
 	        CHECK_SDC="constraints/$(LANE).func.sdc $$case" $(CHECK_LANE_LEVELS)); \
+	done; \
+	for case in tests/cases/clock_slew/*.tcl; do \
+	    $(call check_case,clock_slew.tcl,$(CHECKS_DIR)/cases/clock_slew,CHECK_CORNER=slow CHECK_SCOPE=lane CHECK_CASE=$$case \
+	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
 	done; \
 	for case in tests/cases/utilization/*.tcl; do \
 	    $(call check_case,utilization.tcl,$(CHECKS_DIR)/cases/utilization,CHECK_LEVEL=$(LANE) CHECK_CASE=$$case \
@@ -175,7 +203,7 @@ check-cases-lane: check-views-lane
 	done; \
 	exit $$failed
 
-check-cases-flat: check-views-lane check-views-top
+check-cases-flat: check-views-lane check-views-top $(CHECK_SCAN_RUN)
 	@failed=0; corner=slow; \
 	for case in tests/cases/clock_flat/*.tcl; do \
 	    $(call check_case,clock_report.tcl,$(CHECKS_DIR)/cases/clock_flat,CHECK_CORNER=slow CHECK_SCOPE=flat CHECK_CASE=$$case \
@@ -185,5 +213,8 @@ check-cases-flat: check-views-lane check-views-top
 	    flat=$$(ls $(CHECK_FLAT_SDC_DIR)/$(TOP).func.flat.sdc 2>/dev/null); \
 	    $(call check_case,flat_timing.tcl,$(CHECKS_DIR)/cases/flat_timing,CHECK_CORNER=slow CHECK_MODE=func CHECK_CASE=$$case \
 	        CHECK_SDC="constraints/$(TOP).func.sdc $$flat" $(CHECK_BOTH_LEVELS)); \
+	done; \
+	for case in tests/cases/shift_exception/*.tcl; do \
+	    $(call check_case,shift_exception.tcl,$(CHECKS_DIR)/cases/shift_exception,CHECK_CASE=$$case $(CHECK_SHIFT_PROOF)); \
 	done; \
 	exit $$failed

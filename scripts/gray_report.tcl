@@ -3,21 +3,60 @@ source [file join [file dirname [info script]] check_common.tcl]
 # LIMITS
 # A pointer bit must reach its first synchronizer stage within 0.8 of the
 # capturing clock's period, and the bits of one bus within 1.0 ns of each other.
-set bit_limits {core_clk 6.95 lane_clk 24.4}
+set bit_limits {core_clk 6.95 lane*_clk 24.4}
 set spread_limit 1.0
 set bus_width 6
-set bus_count 2
 
 # DESIGN
 set corner [check_corner]
-read_cell_views
-read_timing_views $corner
-read_layout [input CHECK_LAYOUT]
+set scope [input_value CHECK_SCOPE]
+set lanes [read_levels $corner $scope]
 read_constraints [input CHECK_SDC]
 apply_case
-read_spef [input CHECK_SPEF]
-nominal_clocks
-puts "corner $corner, [dict get $rc_corners $corner] RC, nominal delays"
+set_propagated_clock [all_clocks]
+
+# The sign-off's 5% OCV, set here so that no constraint file can leave it out.
+# Late arrivals are derated by 1.05 and early ones by 0.95, on clock and data.
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+puts "corner $corner, [dict get $rc_corners $corner] RC, scope $scope, 5% OCV, constraints [join $::env(CHECK_SDC) {, }]"
+
+# Rising-edge arrival at a pin, late or early, or an empty string.
+proc clock_arrival {pin side} {
+    set value [get_property $pin arrival_${side}_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+# Pins of the rising clock path into a register's clock pin, from the clock
+# source on.
+proc clock_path {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+        return {}
+    }
+    return [lreverse [lmap step [$path pins] {get_full_name $step}]]
+}
+
+# Late minus early arrival at the last pin that two clock paths share: the
+# derate on that common part applies to both bits alike, so it is given back
+# as the timer's reconvergence credit would be.
+proc common_credit {first second} {
+    set shared ""
+    foreach one $first other $second {
+        if {$one ne $other} {
+            break
+        }
+        set shared $one
+    }
+    if {$shared eq ""} {
+        return 0.0
+    }
+    set pin [get_pins $shared]
+    return [expr {[clock_arrival $pin max] - [clock_arrival $pin min]}]
+}
 
 # GRAY BUSES
 # Every first stage of a synchronizer is traced back to the registers that
@@ -26,7 +65,7 @@ puts "corner $corner, [dict get $rc_corners $corner] RC, nominal delays"
 set buses {}
 set stages 0
 set logic {}
-foreach stage [get_cells -quiet {*sync_stage[0]*}] {
+foreach stage [get_cells -quiet -hierarchical {*sync_stage[0]*}] {
     incr stages
     set stage_name [get_full_name $stage]
     set data [get_pins -of_objects $stage -filter "name == D"]
@@ -45,14 +84,21 @@ foreach stage [get_cells -quiet {*sync_stage[0]*}] {
     lassign [lindex $gray 0] bus bit start
     set capture [get_pins -of_objects $stage -filter "is_register_clock == 1"]
     set clocks [lmap clock [get_property $capture clocks] {get_name $clock}]
-    dict lappend buses $bus [list $bit $start $data $clocks $stage_name]
+    dict lappend buses $bus [list $bit $start $data $capture $clocks $stage_name]
 }
+set bus_count [expr {$scope eq "lane" ? 2 : 2 * [llength $lanes]}]
 puts "first synchronizer stages: $stages"
 judge [expr {[dict size $buses] == $bus_count}] buses "[dict size $buses] Gray buses found ([join [dict keys $buses] {, }]), expected $bus_count"
 
 # DELAY AND SPREAD
-# A bit's delay runs from its source's clock pin to the stage's data pin, so
-# neither clock tree counts in it. Only buffers may stand on the way.
+# A bit counts from the launch clock edge at its source port to the capture
+# clock edge at its own source port: the launch clock's arrival at the source
+# register, clock-to-output and the way to the first stage's D pin, less the
+# capture clock's arrival at that stage. Its delay takes the late launch and
+# data and the early capture. The spread of a bus is the largest difference
+# between the late figure of one bit and the early figure of another, less the
+# derate on the clock paths that the two bits share. Only buffers may stand on
+# the way.
 foreach {bus bits} $buses {
     set bits [lsort -integer -index 0 $bits]
     set indices [lmap entry $bits {lindex $entry 0}]
@@ -62,24 +108,39 @@ foreach {bus bits} $buses {
     }
     judge [expr {$indices eq $expected}] bits "$bus has bits [join $indices { }], expected $bus_width bits from 0"
 
-    set capture_clocks [lsort -unique [concat {*}[lmap entry $bits {lindex $entry 3}]]]
-    if {[llength $capture_clocks] != 1 || ![dict exists $bit_limits [lindex $capture_clocks 0]]} {
-        judge 0 clocks "$bus is captured by [llength $capture_clocks] clocks ($capture_clocks), expected one of [dict keys $bit_limits]"
+    set capture_clocks [lsort -unique [concat {*}[lmap entry $bits {lindex $entry 4}]]]
+    set limit ""
+    if {[llength $capture_clocks] == 1} {
+        foreach {pattern value} $bit_limits {
+            if {[string match $pattern [lindex $capture_clocks 0]]} {
+                set limit $value
+            }
+        }
+    }
+    if {$limit eq ""} {
+        judge 0 clocks "$bus is captured by [llength $capture_clocks] clocks ($capture_clocks), expected one that matches [dict keys $bit_limits]"
         continue
     }
     set clock [lindex $capture_clocks 0]
-    set limit [dict get $bit_limits $clock]
 
-    set delays {}
+    set figures {}
     foreach entry $bits {
-        lassign $entry bit start data clocks stage_name
-        set launch [late_arrival $start]
-        set arrival [get_property $data arrival_max]
-        if {$launch eq "" || ![string is double -strict $arrival]} {
-            judge 0 delay "$bus\[$bit\] has no arrival at [get_full_name $start] or [get_full_name $data]"
+        lassign $entry bit start data capture clocks stage_name
+        set launch [clock_arrival $start max]
+        set capture_early [clock_arrival $capture min]
+        set capture_late [clock_arrival $capture max]
+        set arrival_late [get_property $data arrival_max]
+        set arrival_early [get_property $data arrival_min]
+        set launch_path [clock_path $start]
+        set capture_path [clock_path $capture]
+        if {"" in [list $launch $capture_early $capture_late] || ![string is double -strict $arrival_late]
+            || ![string is double -strict $arrival_early] || ![llength $launch_path] || ![llength $capture_path]} {
+            judge 0 delay "$bus\[$bit\] has no clock or data arrival at [get_full_name $start], [get_full_name $data] or [get_full_name $capture]"
             continue
         }
-        set delay [expr {$arrival - $launch}]
+        set delay [expr {$arrival_late - $capture_early}]
+        set shortest [expr {$arrival_early - $capture_late}]
+
         set others {}
         foreach path [find_timing_paths -from $start -to $data -path_delay max -unconstrained] {
             foreach point [get_property $path points] {
@@ -93,39 +154,31 @@ foreach {bus bits} $buses {
         if {[llength $others]} {
             lappend logic "$bus\[$bit\] passes [join [lrange [lsort -unique $others] 0 2] {, }]"
         }
-        puts [format "bit %-24s %2d %-60s %-8s %6.3f ns" $bus $bit $stage_name $clock $delay]
-        lappend delays $bit $delay
+        puts [format "bit %-34s %2d launch %6.3f + to D %6.3f - capture %6.3f = %6.3f ns (early %6.3f) into %s" \
+            $bus $bit $launch [expr {$arrival_late - $launch}] $capture_early $delay $shortest $stage_name]
+        dict set figures $bit [list $delay $shortest $launch_path $capture_path]
     }
-    if {![llength $delays]} continue
+    if {![dict size $figures]} continue
 
-    set worst [tcl::mathfunc::max {*}[dict values $delays]]
-    set best [tcl::mathfunc::min {*}[dict values $delays]]
-    set spread [expr {$worst - $best}]
-    judge [expr {$worst <= $limit}] delay [format "%s into %s at %s: longest bit %.3f ns, limit %.2f ns" $bus $clock $corner $worst $limit]
-    judge [expr {$spread <= $spread_limit}] spread [format "%s at %s: %.3f ns (%.3f to %.3f), limit %.2f ns" $bus $corner $spread $best $worst $spread_limit]
-    dict set summary $bus [format "%.3f %.3f" $worst $spread]
-}
-
-judge [expr {![llength $logic]}] logic "[llength $logic] Gray bits with more than one source or a cell other than a buffer on the way [join $logic {; }]"
-
-# LANE COPIES
-# Every lane of the top is an instance of this one layout, so the figures
-# above hold for each copy. The copies are listed from the top's netlist.
-if {[info exists ::env(CHECK_TOP_NETLIST)] && [file isfile $::env(CHECK_TOP_NETLIST)]} {
-    set channel [open $::env(CHECK_TOP_NETLIST)]
-    set found [regexp -all -inline -line {^\s*reacq_lane\s+\\?(\S+)} [read $channel]]
-    close $channel
-    set copies [lsort -dictionary [lmap {line name} $found {set name}]]
-    foreach copy $copies {
-        if {[info exists summary]} {
-            dict for {bus figures} $summary {
-                puts [format "copy %-8s %-24s longest %s ns, spread %s ns" $copy $bus {*}$figures]
+    set longest [tcl::mathfunc::max {*}[lmap {bit entry} $figures {lindex $entry 0}]]
+    set spread 0.0
+    set pair ""
+    dict for {late_bit late} $figures {
+        dict for {early_bit early} $figures {
+            if {$late_bit == $early_bit} continue
+            set credit [expr {[common_credit [lindex $late 2] [lindex $early 2]] + [common_credit [lindex $late 3] [lindex $early 3]]}]
+            set gap [expr {[lindex $late 0] - [lindex $early 1] - $credit}]
+            if {$gap > $spread} {
+                set spread $gap
+                set pair [format "bit %d late %.3f, bit %d early %.3f, shared clock paths %.3f" \
+                    $late_bit [lindex $late 0] $early_bit [lindex $early 1] $credit]
             }
         }
     }
-    judge [expr {[llength $copies] == 4}] copies "[llength $copies] lane copies in $::env(CHECK_TOP_NETLIST) ([join $copies { }]), all of one layout"
-} else {
-    puts "NOTE copies: no top netlist given, lane copies not listed"
+    judge [expr {$longest <= $limit}] delay [format "%s into %s at %s: longest bit %.3f ns, limit %.2f ns" $bus $clock $corner $longest $limit]
+    judge [expr {$spread <= $spread_limit}] spread [format "%s at %s: %.3f ns (%s), limit %.2f ns" $bus $corner $spread $pair $spread_limit]
 }
+
+judge [expr {![llength $logic]}] logic "[llength $logic] Gray bits with more than one source or a cell other than a buffer on the way [join $logic {; }]"
 
 verdict "GRAY CHECK"
