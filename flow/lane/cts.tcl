@@ -15,6 +15,15 @@ estimate_parasitics -placement
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so the leaf clusters
 # stay at 8 sinks.
+# The builder aims each tree at the clock-path transition limit, with
+# placement wires. Routing and sign-off extraction add up to 15%, and
+# sign-off holds clock pins to 150 ps at the typical corner, so the trees are
+# built against 0.15 ns and the constraints' limit is read again after them.
+foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition 0.15 -clock_path [all_clocks]
+}
+set_mode func
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2
 report_cts -out_file $reports/cts_tree.txt
 

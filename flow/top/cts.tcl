@@ -18,6 +18,15 @@ set roots [get_full_name [get_nets -of_objects [get_ports scan_clk]]]
 foreach mux [get_cells -filter "ref_name =~ sg13g2_mux2_*" u_clock_reset/*] {
     lappend roots [get_full_name [get_nets -of_objects [get_pins [get_full_name $mux]/X]]]
 }
+# The builder aims each tree at the clock-path transition limit, with
+# placement wires. Routing and sign-off extraction add up to 15%, and
+# sign-off holds clock pins to 150 ps at the typical corner, so the trees are
+# built against 0.15 ns and the constraints' limit is read again after them.
+foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition 0.15 -clock_path [all_clocks]
+}
+set_mode func
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
 report_cts -out_file $reports/cts_tree.txt
 

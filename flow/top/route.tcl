@@ -5,6 +5,17 @@ set_routing_layers -signal [join $signal_layers -]
 # DETAILED ROUTE
 # The router cures the antenna violations that are left at its end.
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# A call can stop with a few shorts left in the TopMetal1 corridor over the
+# lanes. A further call goes on from its wires, so up to two more are made.
+for {set call 1} {$call <= 2} {incr call} {
+    set report [open $reports/route_drc.rpt]
+    set violations [regexp -all {violation type} [read $report]]
+    close $report
+    if {$violations == 0} break
+    puts "detailed route: $violations violations left, routing again"
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/route_antennas.rpt
 
 # RESULTS

@@ -55,6 +55,6 @@ set first_scan_port 16
 
 # PLACEMENT
 set placement_density 0.62
-set lane_wire_buffer sg13g2_buf_8   ;# drives a wire of up to 3.4 mm to four lanes
+set lane_wire_buffer sg13g2_buf_16  ;# drives a wire of up to 3.4 mm to four lanes within the 1.263 ns data slew limit
 set lane_wire_terminals 8            ;# nets of more loads are left to repair
 set lane_clock_pins {lane_clk core_clk}
