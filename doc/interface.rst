@@ -116,7 +116,8 @@ Every input is driven by an ``sg13g2_buf_4`` and every output loaded with
      - 1
      - ``ctl_clk``
      - north
-     - high while the result queue holds a record and ``CONTROL.irq_enable``
+     - high while ``CONTROL.irq_enable`` is set and the result queue holds a
+       record or any ``ERROR`` bit is set
    * - ``aid_valid``, ``aid_ready``, ``aid_data[63:0]``
      - in, out, in
      -
@@ -275,9 +276,9 @@ back what was written. Fields not listed read 0.
      - 3:0 ``overflow`` per lane; 7:4 ``underflow`` per lane;
        8 ``queue_overflow``; 9 ``credit_overflow``; 10 ``record_dropped``
        (a detection that could not be handed over, see the handover section).
-       A bit is set when its source rises. A lane keeps its own overflow and
-       underflow flags until core reset, so once cleared here, bits 0 to 7
-       are not set again by that lane before the next core reset.
+       Every event of a source sets its bit again after a clear, and an
+       event in the cycle of the clear leaves the bit set (see the register
+       file's error flags).
    * - 0x010
      - ``IF_STEP``
      - RW
@@ -337,7 +338,8 @@ back what was written. Fields not listed read 0.
      - ``TIMESTAMP``
      - RO
      - 0
-     - block-wide sample timestamp
+     - block-wide sample timestamp, restarted at ``TIMESTAMP_START`` by
+       each initial alignment
    * - 0x040
      - ``SAT_ADDR``
      - RW
@@ -395,10 +397,26 @@ back what was written. Fields not listed read 0.
      - absolute word number ``E`` (sample timestamp div 64) of the last word
        of the frozen window; its first sample has timestamp
        ``64 * (E - SNAP_LENGTH + 1)``
+   * - 0x078
+     - ``TIMESTAMP_START``
+     - RW
+     - 0
+     - timestamp of the released marks at the next initial alignment, any
+       32-bit value
 
 Core-domain values (counters, status, error flags, the result queue head) are
 read from the register file over the synchronous ``core_clk`` to ``ctl_clk``
 path. Register writes take effect in ``core_clk`` within four core cycles.
+
+An initial alignment is one that starts with no active lane, as after core
+reset, after ``CONTROL.align`` and after the active lanes were lost. Its
+released marks take the time ``TIMESTAMP_START``, and the timestamp counts
+on from there modulo 2^32. The value is taken in the core cycle in which the release
+time is sent to the lanes, so a write that reaches the core later takes
+effect at the next initial alignment. A lane that rejoins takes the running
+timestamp. Any value is allowed, including one that is not a multiple of 64
+samples, and the first word packed after such a release holds zeros before
+the released sample.
 
 Satellite store
 ---------------
@@ -491,8 +509,8 @@ their count (see the floorplan).
      - out
      - 1
      - north
-     - sticky flags until core reset (overflow crosses from the lane clock
-       as a level)
+     - high for one core cycle for each event: each overflow of the elastic
+       buffer, and each pop that finds it empty
 
 Configuration and command beats
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

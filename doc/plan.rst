@@ -156,7 +156,10 @@ writes the timestamp that the released mark will take into each lane's
 release-time register (configuration address 4). A released lane loads its
 16-bit sample count from it with the mark, and counts every popped word
 after that, so its decimation phase, packing slot and snapshot address
-agree with the running lanes from the first sample.
+agree with the running lanes from the first sample. An initial release
+sends bits 15:0 of ``TIMESTAMP_START``, which need not be a multiple of 8 or
+64, and the lanes then start in mid-sum and mid-word as a rejoining lane
+does.
 
 The lane reports ``dsk_level`` (occupancy, 0 to 32), ``dsk_held`` and
 ``dsk_alive``. ``dsk_alive`` falls when the synchronized write pointer has
@@ -175,7 +178,8 @@ since alignment, and the set of enabled lanes (``CONTROL.lane_enable`` and
    72 core cycles (20.5 samples) opens; it also closes early when a holding
    lane's level reaches 22 words. If every enabled lane holds within it,
    all of them are set to run and popped in the same cycle, so the four
-   marks leave in the same core cycle, and the timestamp restarts at zero.
+   marks leave in the same core cycle, and the timestamp restarts at
+   ``TIMESTAMP_START``, whose reset value is 0.
    If not, every enabled lane is flushed and put back in seek, which
    discards the marks that did not match (design review entry 10).
 2. In run, all enabled lanes are popped together once every third cycle at

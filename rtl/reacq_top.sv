@@ -288,6 +288,7 @@ module reacq_top (
   logic [15:0]  jerk;
   logic [15:0]  code_rate;
   logic [15:0]  sched_mask;
+  logic [31:0]  timestamp_start;
   logic         if_step_written;
   logic         quant_written;
   logic         snap_length_written;
@@ -358,6 +359,7 @@ module reacq_top (
     .jerk                (jerk),
     .code_rate           (code_rate),
     .sched_mask          (sched_mask),
+    .timestamp_start     (timestamp_start),
     .if_step_written     (if_step_written),
     .quant_written       (quant_written),
     .snap_length_written (snap_length_written),
@@ -468,6 +470,7 @@ module reacq_top (
     .lane_enable       (lane_enable),
     .align_restart     (align_restart),
     .frame_period      (frame_period),
+    .timestamp_start   (timestamp_start),
     .dsk_held          (dsk_held),
     .dsk_level         (dsk_level),
     .dsk_alive         (dsk_alive),

@@ -82,7 +82,7 @@ reason = "the router's session swaps in the scan flip-flops and stitches the cha
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_capture.overflow", "u_capture.write_gray", "u_capture.write_run", "u_elastic.read_gray", "u_elastic.read_run"]
-reason = "Gray pointers of the elastic buffer, its run flags and the sticky overflow flag, each through a two-stage sync_cell"
+reason = "Gray pointers of the elastic buffer, its run flags and its overflow flag, each through a two-stage sync_cell; every level of the overflow flag lasts at least one lane period, over three core periods"
 
 [[crossing]]
 scheme = "qualified"

@@ -91,12 +91,12 @@ $(foreach hypotheses,12 8 16 24,$(eval $(call unit_hypotheses,search_back_tb,$(h
 # LANE ALIGNMENT AND SNAPSHOT
 $(eval $(call unit_seeds,elastic_read_tb,$(shell seq 1 30)))
 $(eval $(call unit_build,deskew_control_tb,deskew_control_tb,))
-$(foreach case,0 1 2 3 4,$(foreach seed,1 2 3 4 5 6 7 8, \
+$(foreach case,0 1 2 3 4 5,$(foreach seed,1 2 3 4 5 6 7 8, \
     $(eval $(call unit_run,deskew_control_tb_case$(case)_seed$(seed),deskew_control_tb,deskew_control_tb,+case=$(case) +seed=$(seed)))))
 $(eval $(call unit_seeds,snapshot_tb,1 2 3 4 5))
 
 # TOP CONTROL
-$(foreach testbench,axi_regs_tb result_queue_tb satellite_store_tb window_planner_tb search_scheduler_tb, \
+$(foreach testbench,axi_regs_tb config_copy_tb result_queue_tb satellite_store_tb window_planner_tb search_scheduler_tb, \
     $(eval $(call unit_single,$(testbench),)))
 $(eval $(call unit_seeds,handover_tb,1 2 3 4 5 6 7 8 9 10))
 $(eval $(call unit_seeds,peak_select_tb,1 2 3 4 5))

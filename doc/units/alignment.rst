@@ -78,9 +78,30 @@ never takes a word of the new stream.
      - the lane's two-stage copy of the core reset must see it while the
        lane clock runs
 
-The overflow flag of the lane clock is a level that is cleared whenever
-``write_run`` is low. ``st_overflow`` is the sticky copy in the core clock.
-An overflow less than two core cycles before a lane reset can be lost.
+Overflow and underflow events
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The write side's ``overflow`` register is high in every lane cycle in which
+``write_run`` is high and the buffer is full as the write side sees it,
+which are the cycles whose sample is dropped. It falls in the first cycle
+with a free word, and either reset clears it. ``elastic_read`` brings it
+through a two-stage ``sync_cell`` and raises ``st_overflow`` for one core
+cycle at each rise of the synchronized flag while ``read_run`` is high, so
+a run of dropped samples is one overflow.
+
+The flag is a lane-clock register, so each of its high and low times lasts
+at least one lane period (30.5 ns), more than three core periods. The
+synchronizer therefore sees every low time between two overflows, and the
+flag needs no toggle encoding. A rise counts only while ``read_run`` is
+high, because a flag left high by a lane whose clock stopped with a full
+buffer would otherwise be reported again after a core reset. An overflow
+less than two core cycles before a lane reset can be lost, since the reset
+clears the flag at once.
+
+``st_underflow`` is high for one core cycle after each pop in run or stop
+that finds no word while ``read_run`` is high. Both are events, not sticky
+flags, and the register file keeps them (see the error flags of the
+register file). The lane's pin registers pass them on unchanged.
 
 Read side modes
 ~~~~~~~~~~~~~~~
@@ -94,8 +115,6 @@ registers take ``dsk_mode`` and ``dsk_pop``, its ``held`` register drives
 
 A pop in run mode while ``held`` is high is a release. The sample takes the
 release-time register as its time, and later samples count on from it.
-Underflow is set by a pop in run or stop that finds no word while
-``read_run`` is high.
 
 ``dsk_alive`` falls after 16 core cycles without a write pointer move, not
 64. A stopped lane stops the common pop until it is dropped, and the
@@ -190,10 +209,27 @@ Timestamp
 ``timestamp`` counts pops that executed. A pop is counted when it leaves a
 four-cycle history. When the first stopped lane reports its hold, every pop
 still in that history was ignored by the stopped lanes and is dropped. The
-running lanes are in lock step, so they ignore the same pops. At an
-initial release the timestamp restarts at zero, and the release time sent
-is 0. At a rejoin the release time is ``timestamp[15:0]`` once the history
-is empty, which is the time of the held marks.
+running lanes are in lock step, so they ignore the same pops. At a rejoin
+the release time is ``timestamp[15:0]`` once the history is empty, which is
+the time of the held marks.
+
+An initial release (one from ``SEEK``, with no active lane) starts the
+timestamp at the core copy of ``TIMESTAMP_START``. The release time beat
+carries bits 15:0 of the copy, and ``release_start`` takes all 32 bits in
+the cycle in which the beat is accepted. The timestamp loads
+``release_start`` with the release pop, so the lanes and the timestamp agree
+even when software writes the register during the release wait. The
+timestamp does not move between the beat and the pop, because ``DRAIN``
+has emptied the pop history and no lane is active.
+
+The start may be any value, and the RTL keeps all 32 bits. The lanes count
+from the release time whatever its low bits are, as a rejoining lane does.
+The first integrate-and-dump sum then covers fewer than 8 samples and the
+first word holds zeros before the released sample, and the scheduler never
+freezes a window that holds that word. The handover works on differences of
+the decimated timestamp modulo 2^29 and the scheduler on word numbers
+modulo 2^26, and the window planner does not use the timestamp, so none of
+them depends on the start or on the wrap.
 
 Release time beat
 ^^^^^^^^^^^^^^^^^
@@ -280,15 +316,23 @@ The unit testbenches run in Verilator (``--binary --timing --assert``).
    * - ``elastic_read_tb``
      - one lane at 32.736 and 115 MHz with random phase: seek, release,
        stop, flush, a lane reset and a core reset in mid-traffic, a stopped
-       lane clock, Gray steps of one bit, no lost sample
+       lane clock, Gray steps of one bit, no lost sample, no error event in
+       that traffic; then two overflows with a clear between, and two
+       underflow bursts with a clear between, each event one cycle wide and
+       one underflow for each pop that found no word
      - 30 seeds pass
    * - ``deskew_control_tb``
      - four lanes, random phases and up to 16 samples of skew, with a frame
        of 400 samples: alignment and restart (case 0), start between marks
        (1), rejoin of the latest lane after its reset (2), stopped and
-       restarted lane clock (3), a lane with no marks (4), lock step and
-       time continuity of the active lanes, no overflow or underflow
-     - 5 cases by 8 seeds pass, each under 13,000 core cycles
+       restarted lane clock (3), a lane with no marks (4), a start value a
+       few hundred samples before the 32-bit wrap with random low bits,
+       then a random start written again during the release wait, then a
+       rejoin (5); lock step and time continuity of the active lanes, the
+       time of each sample equal to ``timestamp[15:0]``, released marks at
+       bits 15:0 of the start, a timestamp that steps by one except at a
+       restart, no overflow or underflow event in the whole run
+     - 6 cases by 8 seeds pass, each under 13,000 core cycles
    * - ``snapshot_tb``
      - ``if_mixer``, ``snapshot`` and both wrappers with the kit's SRAM
        model: 70,000 samples across the 16-bit wrap, two releases at
@@ -298,5 +342,9 @@ The unit testbenches run in Verilator (``--binary --timing --assert``).
 
 Each testbench was seen to fail on a wrong expectation, and
 ``deskew_control_tb`` case 2 fails when the in-flight pops are not dropped
-from the timestamp. Not yet run: the four-state simulation, scan, and the
+from the timestamp. Case 5 fails when the start is ignored (marks released
+at 0, no wrap) and when the timestamp loads the copy at the release pop
+instead of the value held from the beat (a jump in the lanes' time).
+``elastic_read_tb`` fails on every seed with the sticky
+overflow and underflow flags that the lane had before it gave events. Not yet run: the four-state simulation, scan, and the
 snapshot write that waits for a free macro cycle during a dwell.

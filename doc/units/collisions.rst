@@ -60,8 +60,8 @@ the push goes first and the read follows in the next cycle without a push.
 Registers and the core
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- A register written over AXI changes its core copy one core cycle after the
-  ``ctl_clk`` edge of the write. A read registered at the same ``ctl_clk``
+- A register written over AXI changes its core copy two core cycles after
+  the ``ctl_clk`` edge of the write. A read registered at the same ``ctl_clk``
   edge as a write to that register returns the old value.
 - The scheduler samples ``SCHED_MASK`` when it chooses a satellite,
   ``WINDOW``, ``GROWTH`` and ``EPOCH_COUNT`` when it plans one, and
@@ -71,19 +71,18 @@ Registers and the core
 - ``IF_STEP``, ``QUANT`` and ``SNAP_LENGTH`` are sent to the lanes within a
   few cycles of a write, also during a dwell, which then gives an undefined
   result. Software changes them while ``STATUS.search_busy`` is low.
-- An ``ERROR`` clear and a set of the same flag in one cycle leave the flag
-  set.
+- An ``ERROR`` clear and an event of the same flag in one cycle leave the
+  flag set (bit 9 one core cycle later, see the error flags).
 - A command from the register file (``CONTROL.align``, ``SAT_CMD``, the pop
   by a ``RESULT_HI`` read, the ``ERROR`` clear) acts once. One that starts
-  while ``core_rst_n`` is in effect is dropped, and none leaves the register
-  file while ``ctl_rst_n`` is in effect.
+  while ``core_rst_n`` is in effect is dropped. One raised at the last
+  ``ctl_clk`` edge before ``ctl_rst_n`` is asserted still acts, and none is
+  raised later while ``ctl_rst_n`` is in effect.
 - An AXI transfer in progress when ``ctl_rst_n`` is asserted is lost. The
-  core keeps its configuration through a ctl reset, except for a register
-  whose load strobe is high when the reset is asserted (the two core cycles
-  after its write, or the first cycle after a core reset). Its copy may then
-  take its old value, its new value or a mix of either with the reset
-  value, because the reset reaches the register and its strobe at the same
-  time and not in step with ``core_clk``.
+  core keeps its configuration through a ctl reset. A copy whose load strobe
+  is high when the reset is asserted loads whole or not at all, and a
+  register written at the edge at which the reset is asserted is never
+  copied in part.
 
 Lane buses
 ~~~~~~~~~~

@@ -106,8 +106,8 @@ decimated samples apart, so a later pulse advances a record but its time is
 not used for it.
 
 The epoch time is valid from the first pulse after core reset and after each
-``timestamp_restart`` (the timestamp restarts at zero when the lanes are
-aligned). A pulse whose timestamp is taken in the cycle of
+``timestamp_restart`` (the timestamp restarts at ``TIMESTAMP_START`` when
+the lanes are aligned afresh). A pulse whose timestamp is taken in the cycle of
 ``timestamp_restart`` or later makes it valid again. Until then no record is
 sent.
 

@@ -58,9 +58,9 @@ one net. ``clk`` and ``rst_n`` are ``core_clk`` and ``core_rst_n``.
      - 16
      - ``core_clk``
      - ``peak_select``
-   * - ``frame_period``
+   * - ``frame_period``, ``timestamp_start``
      - out
-     - 18
+     - 18, 32
      - ``core_clk``
      - ``deskew_control``
    * - ``code_base``, ``doppler_base``, ``jerk``, ``code_rate``
@@ -95,7 +95,7 @@ one net. ``clk`` and ``rst_n`` are ``core_clk`` and ``core_rst_n``.
      - result queue
    * - ``error_clear``
      - out
-     - 10
+     - 11
      - ``core_clk``
      - ``handover`` (bit 9, ``credit_overflow_clear``)
    * - ``lane_active``, ``lane_dead``, ``lane_nomark``, ``aligned``
@@ -332,32 +332,66 @@ result queue head, ``SNAP_END``, ``TIMESTAMP``, ``EPOCH_COUNT``,
 ``HO_COUNT``) are registers of the unit that owns them and go straight into
 the read data register over the timed ``core_clk`` to ``ctl_clk`` path. All
 bits of a value are sampled at one edge, so a 64-bit record or a counter is
-never torn within one register read. ``irq`` is a ``ctl_clk`` register of
-``queue_nonempty`` and ``CONTROL.irq_enable``.
+never torn within one register read. ``irq`` is a ``ctl_clk`` register,
+high while ``CONTROL.irq_enable`` is set and ``queue_nonempty`` or any
+``ERROR`` bit is high.
 
 Configuration copy
 ^^^^^^^^^^^^^^^^^^
 
-The RW registers are ``ctl_clk`` registers, cleared by ``ctl_rst_n``. The
-core uses a ``core_clk`` copy of each configuration register (``CONTROL``
-except ``irq_enable``, ``IF_STEP``, ``QUANT``, ``SNAP_LENGTH``,
-``THRESHOLD``, ``FRAME_PERIOD``, ``WINDOW``, ``GROWTH``, ``SCHED_MASK``). A
-copy does not follow its register continuously. It loads only:
+The core uses a ``core_clk`` copy of each configuration register
+(``CONTROL`` except ``irq_enable``, ``IF_STEP``, ``QUANT``, ``SNAP_LENGTH``,
+``THRESHOLD``, ``FRAME_PERIOD``, ``WINDOW``, ``GROWTH``, ``SCHED_MASK``,
+``TIMESTAMP_START``). A
+copy does not follow its register. It loads only when the register file
+raises a load strobe, a ``ctl_clk`` register that is high for one
+``ctl_clk`` cycle:
 
-- in the ``ctl_clk`` cycle after a write to that register, through a
-  one-cycle write strobe of the register file (two core cycles);
-- in the first ``ctl_clk`` cycle after ``ctl_rst_n`` is released, from the
-  reset values;
-- in the first core cycle after ``core_rst_n`` is released, if the register
-  file is out of reset at that time.
+- the write strobe of a register, in the ``ctl_clk`` cycle after its write,
+  loads the copy of that register;
+- the reload strobe loads the copies of all ten registers at once. It is
+  high in the first ``ctl_clk`` cycle after ``ctl_rst_n`` is released, and
+  in the ``ctl_clk`` cycle after the register file sees the core leave
+  reset, if the register file is out of reset then.
 
-The strobes are cleared by ``ctl_rst_n`` and are low while it is in effect,
-so the core keeps the configuration it had through a ctl reset and takes the
+A copy loads at exactly one ``core_clk`` edge, the ``ctl_clk`` edge that
+ends its strobe. In the core, one load-enable register for each write
+strobe and one for the reload strobe sample the strobe at the core edge in
+the middle of its ``ctl_clk`` cycle, and the copy loads at the next edge
+while the enable is high. A written value thus reaches the core two core
+cycles after the ``ctl_clk`` edge of its write. After a core reset the copy
+loads four or five core cycles after the core logic leaves reset, and until
+then it holds the reset values. ``if_step_written``, ``quant_written`` and
+``snap_length_written`` are the load enables of those registers, high for
+the one core cycle before the copy loads, and tell the scheduler to send the
+register to the lanes again.
+
+A copy is taken whole or not at all, whatever the instant at which
+``ctl_rst_n`` is asserted. A partial copy would steer the search with
+values that neither software nor reset wrote. The rule holds for these
+reasons:
+
+- The configuration registers, ``SAT_ADDR``, ``SAT_WDATA`` and the command
+  registers have no asynchronous clear. The registers take their reset
+  values at each ``ctl_clk`` edge while ``ctl_rst_n`` is in effect and at
+  the first edge after it, so every value that the core samples changes
+  only at ``ctl_clk`` edges. ``CONTROL.irq_enable``, which the core does not
+  use, is cleared asynchronously.
+- The load strobes are cleared asynchronously by ``ctl_rst_n``.
+- A reset asserted before the middle core edge of a strobe has cleared the
+  strobe there, so nothing loads. A register that the reset caught while it
+  was being written is never copied, because the next strobe comes only
+  after the reset values are in place.
+- A reset asserted after the middle edge finds the enable high, and the
+  whole copy loads at the next ``ctl_clk`` edge from values that cannot
+  change before that edge.
+- A reset asserted at the middle edge can be captured either way, but only
+  by the one enable register, and the whole copy follows it. Write strobes
+  are never high together, and the reload strobe has an enable of its own.
+
+The core keeps the configuration it had through a ctl reset and takes the
 reset values when the reset is released. The copy is reset to the reset
-values by ``core_rst_n``. A new value reaches the core one core cycle after
-the write. ``if_step_written``, ``quant_written`` and
-``snap_length_written`` are high while the copy of that register loads, and
-tell the scheduler to send it to the lanes again.
+values by ``core_rst_n``.
 
 ``SAT_ADDR`` and ``SAT_WDATA`` have no copy. The store takes them when a
 ``SAT_CMD`` command arrives, and they cannot change in that cycle.
@@ -368,24 +402,82 @@ Commands
 A command is a ``ctl_clk`` register that is high for one ``ctl_clk`` cycle:
 ``align`` (write of ``CONTROL`` with bit 8 set), the ``SAT_CMD`` write and
 read (bits 0 and 1), the result pop (a read of ``RESULT_HI``) and the
-``ERROR`` clear (with its eleven-bit mask held beside it). The core side keeps
-the previous value of each and acts in the first core cycle in which the
-command is high and was low before, so each acts once. These edge registers
-reset to 1 in core reset, so a command that starts while ``core_rst_n`` is
-in effect is dropped. The command registers are cleared by ``ctl_rst_n``, so
-no command leaves the register file while it is in reset.
+``ERROR`` clear. The clear mask is the written data, which the register file
+holds until the next write data is accepted. The core side keeps the
+previous value of each command and acts in the first core cycle in which
+the command is high and was low before, so each acts once. These edge
+registers reset to 1 in core reset, so a command that starts while
+``core_rst_n`` is in effect is dropped. A command register has no
+asynchronous clear, for the reason given for the copy. A command raised at
+the last ``ctl_clk`` edge before ``ctl_rst_n`` is asserted therefore still
+acts, and no command is raised at a later edge until the reset has been
+released.
 
-``ERROR`` is kept by the register file in ``core_clk``. A flag is set in the
-cycle after its source rises: ``st_overflow`` and ``st_underflow`` of the
-lane, ``queue_overflow``, ``credit_overflow`` and ``record_dropped``. The
-sources that are sticky of their own (the lane flags until core reset, the
-handover's credit overflow until its clear) would otherwise set the flag
-again right after a clear. A cleared lane flag is therefore not set again by
-the same lane before the next core reset. A clear and a set of one flag in
-the same cycle leave it set. The
-clear is also given out as ``error_clear``, the ``ERROR`` bits written with
-1, high for one core cycle, so that a unit that keeps its own sticky flag
-(the handover's credit overflow) clears it in the same cycle.
+Error flags
+^^^^^^^^^^^
+
+``ERROR`` is kept by the register file in ``core_clk``. Every source gives
+events, and each event sets its bit at the end of the core cycle in which
+it arrives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - source
+     - event
+   * - 3:0
+     - ``st_overflow`` of lane 0 to 3
+     - a one-cycle pulse for each overflow of the lane's elastic buffer
+   * - 7:4
+     - ``st_underflow`` of lane 0 to 3
+     - a one-cycle pulse for each pop that finds the buffer empty
+   * - 8
+     - ``queue_overflow``
+     - a one-cycle pulse for each push dropped at a full queue
+   * - 9
+     - ``credit_overflow``
+     - every cycle in which the handover's flag is high and no clear of
+       bit 9 is given
+   * - 10
+     - ``record_dropped``
+     - a one-cycle pulse for each detection that could not be handed over
+
+A write of 1 to an ``ERROR`` bit raises the clear command, and the bit is
+cleared at the end of the core cycle in which the core acts on it. An event
+in that same cycle leaves the bit set, so no event is lost. The clear is
+also given out as ``error_clear``, high for one core cycle with the bits
+written with 1. The handover keeps its credit overflow flag until
+``error_clear[9]``, and a credit overflow in the cycle of that clear keeps
+the flag set. Bit 9 then reads 0 for one core cycle and is set again in the
+next. Every bit can thus be set again by the next event of its source after
+any clear.
+
+Register file testbenches
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``axi_regs_tb`` covers the transfers in each order, byte strobes, the
+commands, both resets, the copy latency and the error flags: two events of
+one source with a clear between, an event in the cycle of its clear for a
+lane, the queue and the credit overflow (with the handover's flag modelled),
+and ``irq`` from an error bit. It writes ``TIMESTAMP_START`` whole and by
+byte, checks its copy through both resets, and checks that 0x07C after it
+is unmapped.
+
+``config_copy_tb`` runs ``axi_regs`` behind two ``reset_sync`` as in the top,
+with ``core_clk`` at 8.695 ns and ``ctl_clk`` edge-aligned at twice that. It
+asserts ``ctl_rst_n`` at 279 instants 0.25 ns apart, from one core cycle
+before to seven after the start of each of five copies: a write of
+``WINDOW``, a write of ``IF_STEP``, a write of ``TIMESTAMP_START``, the
+reload after a core reset and the reload after a ctl reset. With the reset still held, the copy must be the
+whole old or the whole new configuration. A zero-delay simulation never
+shows a register that samples a changing input, so the bench also compares
+the copy just after each core edge between the two instants on either side
+of that edge. A copy register that differs there samples the reset itself,
+and each such register could take either value when the reset arrives at
+that edge, so none is allowed. Copy logic that loads on both core edges of a
+strobe from registers that the reset clears fails at one edge of each copy
+(10, 16 and 16 bits for the writes, all 194 bits for the reloads).
 
 Satellite store
 ~~~~~~~~~~~~~~~
@@ -490,6 +582,10 @@ index order, one after the other, and starts again from satellite 0 after 15.
    ``snap_hold``, or since ``aligned`` rose. The window then starts three
    words after the word that was being packed at the release. A window
    frozen earlier would hold words written before the previous freeze.
+   When the restart of the timestamp at an initial alignment changes its
+   bit 6, the restart itself counts as a crossing and the window starts two
+   words after the release word, which still holds no word from before the
+   release.
 2. Read words 0, 1 and 2 of ``s`` from the store.
 3. Run the window planner with ``EPOCH_COUNT`` as it is then.
 4. Freeze: ``E = (timestamp div 64) + 2`` (26 bits), ``snap_end = E mod

@@ -301,19 +301,23 @@ module elastic_read #(
         end
     end
 
-    // STICKY ERRORS
+    // ERROR EVENTS
+
+    // Each level of the lane's flag lasts at least one lane period, more than
+    // three core periods, so every rise is seen. A rise counts only while the
+    // read side runs, because a lane whose clock stopped with a full buffer
+    // keeps its flag high through a core reset.
+    logic overflow_core_last;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            st_overflow  <= 1'b0;
-            st_underflow <= 1'b0;
+            overflow_core_last <= 1'b0;
+            st_overflow        <= 1'b0;
+            st_underflow       <= 1'b0;
         end else begin
-            if (overflow_core) begin
-                st_overflow <= 1'b1;
-            end
-            if (empty_pop && read_run) begin
-                st_underflow <= 1'b1;
-            end
+            overflow_core_last <= overflow_core;
+            st_overflow        <= overflow_core && !overflow_core_last && read_run;
+            st_underflow       <= empty_pop && read_run;
         end
     end
 

@@ -147,13 +147,13 @@ module lane_capture (
 
     // OVERFLOW
 
+    // High in each cycle whose sample is dropped, so every new overflow
+    // gives the core side a new rise.
     always_ff @(posedge lane_clk or negedge lane_rst_n) begin
         if (!lane_rst_n) begin
             overflow <= 1'b0;
-        end else if (!write_run) begin
-            overflow <= 1'b0;
-        end else if (full) begin
-            overflow <= 1'b1;
+        end else begin
+            overflow <= write_run && full;
         end
     end
 

@@ -37,6 +37,7 @@ module axi_regs (
   output logic [15:0] jerk,
   output logic [15:0] code_rate,
   output logic [15:0] sched_mask,
+  output logic [31:0] timestamp_start,
   output logic        if_step_written,
   output logic        quant_written,
   output logic        snap_length_written,
@@ -102,6 +103,7 @@ module axi_regs (
   localparam logic [9:0] ADDR_RESULT_HI    = 10'h01A;
   localparam logic [9:0] ADDR_HO_COUNT     = 10'h01C;
   localparam logic [9:0] ADDR_SNAP_END     = 10'h01D;
+  localparam logic [9:0] ADDR_TIMESTAMP_START = 10'h01E;
 
   localparam logic [31:0] ID_VALUE = 32'h4B524131;
 
@@ -115,6 +117,8 @@ module axi_regs (
   localparam int LOAD_WINDOW       = 6;
   localparam int LOAD_GROWTH       = 7;
   localparam int LOAD_SCHED_MASK   = 8;
+  localparam int LOAD_TIMESTAMP_START = 9;
+  localparam int LOAD_COUNT = 10;
 
   // CTL DOMAIN STATE
   logic        aw_held;
@@ -125,7 +129,9 @@ module axi_regs (
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        config_live;  // low in ctl reset and its first cycle after
-  logic [8:0]  config_load;
+  logic [LOAD_COUNT-1:0] config_write;
+  logic        config_reload;
+  logic        core_reload_seen;
 
   logic        reg_search_enable;
   logic        reg_irq_enable;
@@ -141,13 +147,13 @@ module axi_regs (
   logic [15:0] reg_jerk;
   logic [15:0] reg_code_rate;
   logic [15:0] reg_sched_mask;
+  logic [31:0] reg_timestamp_start;
 
   logic        align_command;
   logic        sat_write_command;
   logic        sat_read_command;
   logic        pop_command;
   logic        clear_command;
-  logic [10:0] clear_mask;
 
   logic        aw_accept;
   logic        w_accept;
@@ -170,10 +176,11 @@ module axi_regs (
   logic        core_reload;
   logic [4:0]  command_seen;
   logic [10:0] error_flags;
-  logic [10:0] error_sources;
-  logic [10:0] error_sources_seen;
+  logic [10:0] error_events;
   logic        clear_event;
-  logic [8:0]  copy_load;
+  logic [LOAD_COUNT-1:0] copy_write;
+  logic        copy_reload;
+  logic [LOAD_COUNT-1:0] copy_load;
 
   // AXI HANDSHAKES
   assign aw_accept = axi_awvalid & axi_awready;
@@ -265,6 +272,7 @@ module axi_regs (
       ADDR_RESULT_HI:    read_value = result_head[63:32];
       ADDR_HO_COUNT:     read_value = ho_count;
       ADDR_SNAP_END:     read_value = snap_end_word;
+      ADDR_TIMESTAMP_START: read_value = reg_timestamp_start;
       default:           read_mapped = 1'b0;
     endcase
   end
@@ -292,6 +300,7 @@ module axi_regs (
       ADDR_SAT_ADDR:     write_old = {24'd0, sat_addr};
       ADDR_SAT_WDATA_LO: write_old = sat_wdata[31:0];
       ADDR_SAT_WDATA_HI: write_old = sat_wdata[63:32];
+      ADDR_TIMESTAMP_START: write_old = reg_timestamp_start;
       default:           write_mapped = 1'b0;
     endcase
   end
@@ -301,8 +310,18 @@ module axi_regs (
   // RW REGISTERS
   always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
-      reg_search_enable <= 1'b0;
       reg_irq_enable <= 1'b0;
+    end else if (write_now && write_index == ADDR_CONTROL) begin
+      reg_irq_enable <= write_merged[1];
+    end
+  end
+
+  // The registers that the core samples have no asynchronous clear. They take
+  // their reset values on ctl_clk edges, so an asynchronous ctl reset never
+  // changes them between two core edges.
+  always_ff @(posedge ctl_clk) begin
+    if (!config_live) begin
+      reg_search_enable <= 1'b0;
       reg_lane_enable <= 4'hF;
       reg_if_step <= '0;
       reg_quant_threshold <= 8'h18;
@@ -315,13 +334,13 @@ module axi_regs (
       reg_jerk <= '0;
       reg_code_rate <= '0;
       reg_sched_mask <= '0;
+      reg_timestamp_start <= '0;
       sat_addr <= '0;
       sat_wdata <= '0;
     end else if (write_now) begin
       case (write_index)
         ADDR_CONTROL: begin
           reg_search_enable <= write_merged[0];
-          reg_irq_enable <= write_merged[1];
           reg_lane_enable <= write_merged[7:4];
         end
         ADDR_IF_STEP: begin
@@ -351,6 +370,9 @@ module axi_regs (
         ADDR_SCHED_MASK: begin
           reg_sched_mask <= write_merged[15:0];
         end
+        ADDR_TIMESTAMP_START: begin
+          reg_timestamp_start <= write_merged;
+        end
         ADDR_SAT_ADDR: begin
           sat_addr <= write_merged[7:0];
         end
@@ -366,52 +388,70 @@ module axi_regs (
     end
   end
 
-  // LOAD STROBES AND COMMANDS
+  // LOAD STROBES
+  // The strobes keep their asynchronous clear, so a strobe whose write met
+  // the reset is low again before the core samples it.
   always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
     if (!ctl_rst_n) begin
       config_live <= 1'b0;
-      config_load <= '0;
-      align_command <= 1'b0;
-      sat_write_command <= 1'b0;
-      sat_read_command <= 1'b0;
-      pop_command <= 1'b0;
-      clear_command <= 1'b0;
-      clear_mask <= '0;
+      config_write <= '0;
+      config_reload <= 1'b0;
+      core_reload_seen <= 1'b0;
       irq <= 1'b0;
     end else begin
       config_live <= 1'b1;
-      config_load[LOAD_CONTROL] <= ~config_live | (write_now & (write_index == ADDR_CONTROL));
-      config_load[LOAD_IF_STEP] <= ~config_live | (write_now & (write_index == ADDR_IF_STEP));
-      config_load[LOAD_QUANT] <= ~config_live | (write_now & (write_index == ADDR_QUANT));
-      config_load[LOAD_SNAP_LENGTH] <= ~config_live | (write_now & (write_index == ADDR_SNAP_LENGTH));
-      config_load[LOAD_THRESHOLD] <= ~config_live | (write_now & (write_index == ADDR_THRESHOLD));
-      config_load[LOAD_FRAME_PERIOD] <= ~config_live | (write_now & (write_index == ADDR_FRAME_PERIOD));
-      config_load[LOAD_WINDOW] <= ~config_live | (write_now & (write_index == ADDR_WINDOW));
-      config_load[LOAD_GROWTH] <= ~config_live | (write_now & (write_index == ADDR_GROWTH));
-      config_load[LOAD_SCHED_MASK] <= ~config_live | (write_now & (write_index == ADDR_SCHED_MASK));
-      align_command <= write_now & (write_index == ADDR_CONTROL) & write_strobe[1] & write_data[8];
-      sat_write_command <= write_now & (write_index == ADDR_SAT_CMD) & write_strobe[0] & write_data[0];
-      sat_read_command <= write_now & (write_index == ADDR_SAT_CMD) & write_strobe[0] & write_data[1];
-      pop_command <= read_now & (read_index == ADDR_RESULT_HI);
-      clear_command <= write_now & (write_index == ADDR_ERROR);
-      if (write_now & (write_index == ADDR_ERROR)) begin
-        clear_mask <= write_data[10:0] & byte_mask[10:0];
-      end
-      irq <= queue_nonempty & reg_irq_enable;
+      config_write[LOAD_CONTROL] <= write_now & (write_index == ADDR_CONTROL);
+      config_write[LOAD_IF_STEP] <= write_now & (write_index == ADDR_IF_STEP);
+      config_write[LOAD_QUANT] <= write_now & (write_index == ADDR_QUANT);
+      config_write[LOAD_SNAP_LENGTH] <= write_now & (write_index == ADDR_SNAP_LENGTH);
+      config_write[LOAD_THRESHOLD] <= write_now & (write_index == ADDR_THRESHOLD);
+      config_write[LOAD_FRAME_PERIOD] <= write_now & (write_index == ADDR_FRAME_PERIOD);
+      config_write[LOAD_WINDOW] <= write_now & (write_index == ADDR_WINDOW);
+      config_write[LOAD_GROWTH] <= write_now & (write_index == ADDR_GROWTH);
+      config_write[LOAD_SCHED_MASK] <= write_now & (write_index == ADDR_SCHED_MASK);
+      config_write[LOAD_TIMESTAMP_START] <= write_now & (write_index == ADDR_TIMESTAMP_START);
+      core_reload_seen <= core_reload;
+      config_reload <= ~config_live | (core_reload_seen & ~core_reload);
+      irq <= (queue_nonempty | (|error_flags)) & reg_irq_enable;
     end
   end
 
+  // COMMANDS
+  // No asynchronous clear, for the same reason as the registers. In ctl reset
+  // the transfer state is clear, so they fall at the next ctl_clk edge.
+  always_ff @(posedge ctl_clk) begin
+    align_command <= write_now & (write_index == ADDR_CONTROL) & write_strobe[1] & write_data[8];
+    sat_write_command <= write_now & (write_index == ADDR_SAT_CMD) & write_strobe[0] & write_data[0];
+    sat_read_command <= write_now & (write_index == ADDR_SAT_CMD) & write_strobe[0] & write_data[1];
+    pop_command <= read_now & (read_index == ADDR_RESULT_HI);
+    clear_command <= write_now & (write_index == ADDR_ERROR);
+  end
+
   // CORE COPY
-  // The copy loads only on a strobe, because the strobes are cleared with the
-  // register file and so keep the copy through a ctl reset.
-  assign copy_load = config_load | {9{core_reload & config_live}};
+  // Each load enable samples its strobe at the core edge in the middle of the
+  // strobe's ctl_clk cycle, and the copy loads at the ctl_clk edge after it.
+  // Only that one register can see a ctl reset asserted at that edge, so the
+  // copy is taken whole or not at all. Write strobes are never high together,
+  // and the reload has an enable of its own.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reload <= 1'b1;
+      copy_write <= '0;
+      copy_reload <= 1'b0;
+    end else begin
+      core_reload <= 1'b0;
+      copy_write <= config_write & ~copy_write;
+      copy_reload <= config_reload & ~copy_reload;
+    end
+  end
+
+  assign copy_load = copy_write | {LOAD_COUNT{copy_reload}};
   assign if_step_written = copy_load[LOAD_IF_STEP];
   assign quant_written = copy_load[LOAD_QUANT];
   assign snap_length_written = copy_load[LOAD_SNAP_LENGTH];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_reload <= 1'b1;
       search_enable <= 1'b0;
       lane_enable <= 4'hF;
       if_step <= '0;
@@ -425,8 +465,8 @@ module axi_regs (
       jerk <= '0;
       code_rate <= '0;
       sched_mask <= '0;
+      timestamp_start <= '0;
     end else begin
-      core_reload <= 1'b0;
       if (copy_load[LOAD_CONTROL]) begin
         search_enable <= reg_search_enable;
         lane_enable <= reg_lane_enable;
@@ -458,6 +498,9 @@ module axi_regs (
       if (copy_load[LOAD_SCHED_MASK]) begin
         sched_mask <= reg_sched_mask;
       end
+      if (copy_load[LOAD_TIMESTAMP_START]) begin
+        timestamp_start <= reg_timestamp_start;
+      end
     end
   end
 
@@ -476,21 +519,20 @@ module axi_regs (
   assign sat_read_request = sat_read_command & ~command_seen[2];
   assign result_pop = pop_command & ~command_seen[3];
   assign clear_event = clear_command & ~command_seen[4];
-  assign error_clear = clear_mask & {11{clear_event}};
+  // The mask is the held write data, which stays until the next write data is accepted
+  assign error_clear = write_data[10:0] & byte_mask[10:0] & {11{clear_event}};
 
   // ERROR FLAGS
-  // The lanes and the handover keep sticky flags of their own, so a flag is
-  // set here on its source's rising edge; a level would set it again in the
-  // cycle after a clear.
-  assign error_sources = {record_dropped, credit_overflow, queue_overflow, st_underflow, st_overflow};
+  // Every source but the handover's credit overflow is a one-cycle event. That
+  // flag is cleared by error_clear[9] too, and a credit overflow in the cycle
+  // of the clear keeps it high, so it sets bit 9 again in the next cycle.
+  assign error_events = {record_dropped, credit_overflow & ~error_clear[9], queue_overflow, st_underflow, st_overflow};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       error_flags <= '0;
-      error_sources_seen <= '0;
     end else begin
-      error_flags <= (error_flags & ~error_clear) | (error_sources & ~error_sources_seen);
-      error_sources_seen <= error_sources;
+      error_flags <= (error_flags & ~error_clear) | error_events;
     end
   end
 

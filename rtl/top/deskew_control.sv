@@ -11,6 +11,7 @@ module deskew_control #(
     input  logic [3:0]  lane_enable,
     input  logic        align_restart,
     input  logic [17:0] frame_period,
+    input  logic [31:0] timestamp_start,
     // lane pins
     input  logic [3:0]  dsk_held,
     input  logic [23:0] dsk_level,         // 6 bits a lane
@@ -423,6 +424,20 @@ module deskew_control #(
         end
     end
 
+    // RELEASE START
+
+    // The start is held from the accepted beat, so the timestamp and the
+    // lanes' release time agree even when the copy changes in between.
+    logic [31:0] release_start;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            release_start <= 32'd0;
+        end else if (state == REQUEST && release_cfg_ready && initial_release) begin
+            release_start <= timestamp_start;
+        end
+    end
+
     // TIMESTAMP
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -443,7 +458,7 @@ module deskew_control #(
             count_pop <= pop_history[3] && !cancel_in_flight;
 
             if (release_pop && initial_release) begin
-                timestamp <= 32'd0;
+                timestamp <= release_start;
             end else if (count_pop) begin
                 timestamp <= timestamp + 32'd1;
             end
@@ -453,7 +468,7 @@ module deskew_control #(
     // RELEASE TIME BEAT
 
     assign release_cfg_valid = (state == REQUEST);
-    assign release_cfg_data  = initial_release ? 16'd0 : timestamp[15:0];
+    assign release_cfg_data  = initial_release ? timestamp_start[15:0] : timestamp[15:0];
 
     // STATUS
 

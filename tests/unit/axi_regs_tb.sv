@@ -39,6 +39,7 @@ module axi_regs_tb;
   logic [15:0] jerk;
   logic [15:0] code_rate;
   logic [15:0] sched_mask;
+  logic [31:0] timestamp_start;
   logic        if_step_written;
   logic        quant_written;
   logic        snap_length_written;
@@ -70,7 +71,8 @@ module axi_regs_tb;
   logic        sat_busy = 1'b0;
   logic [63:0] sat_rdata = 64'hFEDC_BA98_7654_3210;
   logic [4:0]  ho_credits = 5'd7;
-  logic        credit_overflow = 1'b0;
+  logic        credit_overflow;
+  logic        credit_event = 1'b0;
   logic        record_dropped = 1'b0;
   logic [31:0] epoch_count = 32'd77;
   logic [31:0] ho_count = 32'd5;
@@ -83,6 +85,19 @@ module axi_regs_tb;
   int pulses_align = 0;
 
   axi_regs dut (.*);
+
+  // HANDOVER CREDIT FLAG
+  // As the handover keeps it: set by an excess credit, cleared by
+  // error_clear[9], and a set in the cycle of the clear wins.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      credit_overflow <= 1'b0;
+    end else if (credit_event) begin
+      credit_overflow <= 1'b1;
+    end else if (error_clear[9]) begin
+      credit_overflow <= 1'b0;
+    end
+  end
 
   // CLOCKS
   // ctl_clk is core_clk divided by 2 with rising edges at the same instant.
@@ -200,9 +215,52 @@ module axi_regs_tb;
     #1;
   endtask
 
+  // One core cycle of an error source
+  task automatic pulse(ref logic source);
+    @(negedge core_clk);
+    source = 1'b1;
+    @(negedge core_clk);
+    source = 1'b0;
+  endtask
+
+  task automatic pulse_lane(ref logic [3:0] source, input int lane);
+    @(negedge core_clk);
+    source[lane] = 1'b1;
+    @(negedge core_clk);
+    source[lane] = 1'b0;
+  endtask
+
+  // An ERROR clear with an event of the same bit in the core cycle in which
+  // the clear acts. kind 0 is a lane overflow, 1 the queue overflow, 2 a
+  // credit overflow.
+  task automatic clear_with_event(input int bit_index, input int kind);
+    fork
+      expect_write(12'h00C, 32'd1 << bit_index, 4'hF, 0, 2'b00);
+      begin
+        wait (error_clear[bit_index]);
+        case (kind)
+          0: st_overflow[bit_index] = 1'b1;
+          1: queue_overflow = 1'b1;
+          default: credit_event = 1'b1;
+        endcase
+        @(posedge core_clk);
+        #1;
+        st_overflow = '0;
+        queue_overflow = 1'b0;
+        credit_event = 1'b0;
+      end
+    join
+  endtask
+
   logic [31:0] data;
   logic [1:0] response;
   int written_cycles;
+  int written_strobes = 0;
+  int written_base;
+
+  always @(posedge core_clk) begin
+    written_strobes <= written_strobes + int'(snap_length_written);
+  end
 
   initial begin
     // READIES LOW IN RESET
@@ -221,8 +279,10 @@ module axi_regs_tb;
     expect_read(12'h018, 32'd1024, 2'b00);
     expect_read(12'h01C, 32'h0000_FFFF, 2'b00);
     expect_read(12'h020, 32'd32736, 2'b00);
+    expect_read(12'h078, 32'd0, 2'b00);
     check("copy lane_enable", {60'd0, lane_enable}, 64'hF);
     check("copy snap_length", {53'd0, snap_length}, 64'd1024);
+    check("copy timestamp_start", {32'd0, timestamp_start}, 64'd0);
 
     // WRITES IN EACH ORDER
     expect_write(12'h010, 32'h1234_5678, 4'hF, 0, 2'b00);
@@ -254,6 +314,18 @@ module axi_regs_tb;
     expect_read(12'h06C, 32'd0, 2'b10);
     expect_write(12'h000, 32'h0, 4'hF, 0, 2'b00);
     expect_read(12'h000, 32'h4B524131, 2'b00);
+
+    // TIMESTAMP START AND THE WORD AFTER IT
+    expect_write(12'h078, 32'hFFFF_E000, 4'hF, 1, 2'b00);
+    expect_read(12'h078, 32'hFFFF_E000, 2'b00);
+    check("copy timestamp_start", {32'd0, timestamp_start}, 64'hFFFF_E000);
+    expect_write(12'h07B, 32'h1234_56A5, 4'b0101, 2, 2'b00);
+    expect_read(12'h078, 32'hFF34_E0A5, 2'b00);
+    check("copy timestamp_start after strobe", {32'd0, timestamp_start}, 64'hFF34_E0A5);
+    expect_write(12'h07C, 32'h0000_0000, 4'hF, 0, 2'b10);
+    expect_read(12'h07C, 32'd0, 2'b10);
+    expect_read(12'h078, 32'hFF34_E0A5, 2'b00);
+    expect_read(12'h03C, 32'hDEAD_BEEF, 2'b00);
 
     // CORE VALUES
     expect_read(12'h008, {11'd0, 5'd7, 1'b1, 1'b0, 1'b0, 1'b1, 4'h8, 4'h2, 4'h5}, 2'b00);
@@ -314,12 +386,50 @@ module axi_regs_tb;
     expect_read(12'h00C, 32'h0000_0000, 2'b00);
     check("error_clear bits", {53'd0, clears_seen}, 64'h140);
     check("error_clear pulses", clear_pulses, 1);
-    credit_overflow = 1'b1;
-    @(negedge core_clk);
+
+    // two overflows of one lane with a clear between
+    pulse_lane(st_overflow, 1);
+    expect_read(12'h00C, 32'h0000_0002, 2'b00);
+    expect_write(12'h00C, 32'h0000_0002, 4'hF, 0, 2'b00);
+    expect_read(12'h00C, 32'h0000_0000, 2'b00);
+    pulse_lane(st_overflow, 1);
+    expect_read(12'h00C, 32'h0000_0002, 2'b00);
+    expect_write(12'h00C, 32'h0000_0002, 4'hF, 0, 2'b00);
+    expect_read(12'h00C, 32'h0000_0000, 2'b00);
+
+    // underflow after a clear
+    pulse_lane(st_underflow, 2);
+    expect_read(12'h00C, 32'h0000_0040, 2'b00);
+    expect_write(12'h00C, 32'h0000_0040, 4'hF, 0, 2'b00);
+    expect_read(12'h00C, 32'h0000_0000, 2'b00);
+    pulse_lane(st_underflow, 2);
+    expect_read(12'h00C, 32'h0000_0040, 2'b00);
+    expect_write(12'h00C, 32'h0000_0040, 4'hF, 0, 2'b00);
+    expect_read(12'h00C, 32'h0000_0000, 2'b00);
+
+    // event in the cycle of its clear
+    pulse_lane(st_overflow, 3);
+    clear_with_event(3, 0);
+    expect_read(12'h00C, 32'h0000_0008, 2'b00);
+    pulse(queue_overflow);
+    clear_with_event(8, 1);
+    expect_read(12'h00C, 32'h0000_0108, 2'b00);
+    expect_write(12'h00C, 32'h0000_0108, 4'hF, 0, 2'b00);
+    expect_read(12'h00C, 32'h0000_0000, 2'b00);
+
+    // credit overflow, cleared here and in the handover
+    pulse(credit_event);
     expect_read(12'h00C, 32'h0000_0200, 2'b00);
     expect_write(12'h00C, 32'h0000_0200, 4'hF, 0, 2'b00);
     expect_read(12'h00C, 32'h0000_0000, 2'b00);
-    credit_overflow = 1'b0;
+    check("credit flag cleared", {63'd0, credit_overflow}, 64'd0);
+    pulse(credit_event);
+    expect_read(12'h00C, 32'h0000_0200, 2'b00);
+    clear_with_event(9, 2);
+    expect_read(12'h00C, 32'h0000_0200, 2'b00);
+    expect_write(12'h00C, 32'h0000_0200, 4'hF, 0, 2'b00);
+    expect_read(12'h00C, 32'h0000_0000, 2'b00);
+
     record_dropped = 1'b1;
     @(negedge core_clk);
     record_dropped = 1'b0;
@@ -327,19 +437,39 @@ module axi_regs_tb;
     expect_write(12'h00C, 32'h0000_0400, 4'hF, 0, 2'b00);
     expect_read(12'h00C, 32'h0000_0000, 2'b00);
 
+    // IRQ FROM AN ERROR
+    core_cycles(4);
+    check("irq with no record and no error", {63'd0, irq}, 64'd0);
+    pulse_lane(st_underflow, 0);
+    core_cycles(4);
+    check("irq from an error", {63'd0, irq}, 64'd1);
+    expect_write(12'h00C, 32'h0000_0010, 4'hF, 0, 2'b00);
+    core_cycles(4);
+    check("irq after the clear", {63'd0, irq}, 64'd0);
+    expect_write(12'h004, 32'h0000_0001, 4'hF, 0, 2'b00);
+    pulse_lane(st_underflow, 0);
+    core_cycles(4);
+    check("irq masked with an error", {63'd0, irq}, 64'd0);
+    expect_write(12'h00C, 32'h0000_0010, 4'hF, 0, 2'b00);
+    expect_write(12'h004, 32'h0000_0003, 4'hF, 0, 2'b00);
+
     // WRITE REACHES THE CORE WITHIN FOUR CORE CYCLES
     fork
       expect_write(12'h018, 32'd512, 4'hF, 0, 2'b00);
       begin
         written_cycles = 0;
+        written_base = written_strobes;
         @(posedge axi_bvalid);
+        #1;
         while (snap_length != 11'd512 && written_cycles < 10) begin
           @(posedge core_clk);
+          #1;
           written_cycles++;
         end
       end
     join
-    check("snap_length latency", {32'd0, written_cycles} <= 64'd4, 64'd1);
+    check("snap_length latency", written_cycles, 2);
+    check("snap_length_written cycles", written_strobes - written_base, 1);
 
     // CTL RESET IN MID-TRAFFIC
     @(negedge ctl_clk);
@@ -355,6 +485,7 @@ module axi_regs_tb;
     check("copy kept: search_enable", {63'd0, search_enable}, 64'd1);
     check("copy kept: snap_length", {53'd0, snap_length}, 64'd512);
     check("copy kept: sched_mask", {48'd0, sched_mask}, 64'd0);
+    check("copy kept: timestamp_start", {32'd0, timestamp_start}, 64'hFF34_E0A5);
     check("arready in ctl reset", {63'd0, axi_arready}, 64'd0);
     #2;
     ctl_rst_n = 1'b1;
@@ -362,23 +493,30 @@ module axi_regs_tb;
     check("copy after ctl reset: if_step", {32'd0, if_step}, 64'd0);
     check("copy after ctl reset: snap_length", {53'd0, snap_length}, 64'd1024);
     check("copy after ctl reset: lane_enable", {60'd0, lane_enable}, 64'hF);
+    check("copy after ctl reset: timestamp_start", {32'd0, timestamp_start}, 64'd0);
     expect_read(12'h010, 32'd0, 2'b00);
+    expect_read(12'h078, 32'd0, 2'b00);
     check("no command from ctl reset", pulses_write + pulses_read + pulses_pop + pulses_align, 4);
 
     // CORE RESET ALONE
     expect_write(12'h010, 32'hCAFE_F00D, 4'hF, 0, 2'b00);
     expect_write(12'h02C, 32'h0000_8001, 4'hF, 0, 2'b00);
+    expect_write(12'h078, 32'h8000_0041, 4'hF, 0, 2'b00);
     @(negedge core_clk);
     core_rst_n = 1'b0;
     #1;
     check("copy in core reset", {32'd0, if_step}, 64'd0);
+    check("copy in core reset: timestamp_start", {32'd0, timestamp_start}, 64'd0);
     expect_read(12'h010, 32'hCAFE_F00D, 2'b00);
     core_cycles(12);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    core_cycles(3);
+    check("copy not yet reloaded: if_step", {32'd0, if_step}, 64'd0);
     core_cycles(2);
     check("copy reloaded: if_step", {32'd0, if_step}, 64'hCAFE_F00D);
     check("copy reloaded: sched_mask", {48'd0, sched_mask}, 64'h8001);
+    check("copy reloaded: timestamp_start", {32'd0, timestamp_start}, 64'h8000_0041);
     expect_read(12'h02C, 32'h0000_8001, 2'b00);
 
     if (errors == 0) begin

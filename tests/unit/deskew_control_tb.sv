@@ -1,4 +1,4 @@
-// Alignment of four lanes: start-up skew, start between marks, rejoin, stopped clock, missing marks.
+// Alignment of four lanes: start-up skew, start between marks, rejoin, stopped clock, missing marks, start value.
 `timescale 1ps/1ps
 module deskew_control_tb;
 
@@ -63,12 +63,23 @@ module deskew_control_tb;
     logic [3:0]  dsk_alive;
     logic [3:0]  st_overflow;
     logic [3:0]  st_underflow;
+    logic [3:0]  overflow_seen = 4'd0;     // the lanes give one-cycle events
+    logic [3:0]  underflow_seen = 4'd0;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n) begin
+            overflow_seen  <= overflow_seen | st_overflow;
+            underflow_seen <= underflow_seen | st_underflow;
+        end
+    end
     logic        cfg_valid = 1'b0;
     logic [15:0] cfg_data = 16'd0;
     logic        release_cfg_valid;
     logic [15:0] release_cfg_data;
     logic        release_cfg_ready = 1'b1;
     logic [31:0] timestamp;
+    logic        timestamp_restart;
+    logic [31:0] timestamp_start = 32'd0;
     logic        aligned;
     logic [3:0]  lane_active;
     logic [3:0]  lane_dead;
@@ -125,10 +136,10 @@ module deskew_control_tb;
     end
 
     deskew_control u_control (
-        .core_clk, .core_rst_n, .lane_enable, .align_restart, .frame_period(18'(FRAME)),
+        .core_clk, .core_rst_n, .lane_enable, .align_restart, .frame_period(18'(FRAME)), .timestamp_start,
         .dsk_held, .dsk_level, .dsk_alive, .dsk_mode, .dsk_pop,
         .release_cfg_valid, .release_cfg_data, .release_cfg_ready,
-        .timestamp, .aligned, .lane_active, .lane_dead, .lane_nomark
+        .timestamp, .timestamp_restart, .aligned, .lane_active, .lane_dead, .lane_nomark
     );
 
     // The top merges the release time onto the lanes' configuration bus
@@ -194,11 +205,46 @@ module deskew_control_tb;
         end
     end
 
-    // A released mark carries the frame bit in every lane released with it
+    // An initial release gives the marks the start value as their time
+    logic [31:0] start_expected = 32'd0;
+    int          restarts = 0;
+    logic        wrap_seen = 1'b0;
+    logic [31:0] timestamp_last = 32'd0;
+
     always @(posedge core_clk) begin
         for (int n = 0; n < 4; n++) begin
-            if (sample_first[n] && (sample_time[n] % 16'(FRAME)) != 0 && u_control.initial_release) begin
-                $display("%t ERROR lane %0d released at time %0d", $time, n, sample_time[n]);
+            if (sample_first[n] && u_control.initial_release && sample_time[n] != start_expected[15:0]) begin
+                $display("%t ERROR lane %0d released at time %0d, expected %0d", $time, n, sample_time[n],
+                         start_expected[15:0]);
+                errors++;
+            end
+        end
+    end
+
+    // The timestamp restarts at the start value and otherwise steps by one
+    always @(posedge core_clk) begin
+        if (core_rst_n) begin
+            timestamp_last <= timestamp;
+            if (timestamp_restart) begin
+                restarts <= restarts + 1;
+                if (timestamp != start_expected) begin
+                    $display("%t ERROR timestamp restarted at %h, expected %h", $time, timestamp, start_expected);
+                    errors++;
+                end
+            end else if (timestamp != timestamp_last && timestamp != timestamp_last + 32'd1) begin
+                $display("%t ERROR timestamp %h after %h", $time, timestamp, timestamp_last);
+                errors++;
+            end else if (timestamp == 32'd0 && timestamp_last == 32'hFFFF_FFFF) begin
+                wrap_seen <= 1'b1;
+            end
+        end
+    end
+
+    // A sample leaves a running lane with the timestamp of its cycle as its time
+    always @(posedge core_clk) begin
+        for (int n = 0; n < 4; n++) begin
+            if (stable_cycles > 8 && stable_active[n] && sample_valid[n] && sample_time[n] != timestamp[15:0]) begin
+                $display("%t ERROR lane %0d sample time %0d at timestamp %h", $time, n, sample_time[n], timestamp);
                 errors++;
             end
         end
@@ -236,6 +282,11 @@ module deskew_control_tb;
             if (test_case == 2) skew = '{0, 0, 0, 16};
         end
         if (test_case == 4) marks_on[1] = 1'b0;
+        if (test_case == 5) begin
+            // a few hundred samples before the wrap, with low bits that are not a word boundary
+            timestamp_start = 32'hFFFF_FF00 | 32'($urandom_range(1, 255));
+            start_expected  = timestamp_start;
+        end
 
         repeat (3) @(posedge core_clk);
         lane_rst_raw_n = 4'hF;
@@ -292,14 +343,52 @@ module deskew_control_tb;
                 end
                 cycles(3000);
             end
+            5: begin
+                expect_active(4'hF, 4 * FRAME * 4, "initial alignment at the start value");
+                cycles(3000);
+                if (!wrap_seen || restarts != 1) begin
+                    $display("ERROR %0d restarts, wrap %sseen", restarts, wrap_seen ? "" : "not ");
+                    errors++;
+                end
+
+                // a new start taken at the release time beat and held against a later write
+                timestamp_start = $urandom();
+                start_expected  = timestamp_start;
+                align_restart <= 1'b1;
+                @(posedge core_clk);
+                align_restart <= 1'b0;
+                do @(negedge core_clk); while (!(release_cfg_valid && release_cfg_ready));
+                @(negedge core_clk);
+                timestamp_start = ~start_expected;
+                expect_active(4'hF, 4 * FRAME * 4, "alignment after restart");
+                cycles(30);
+                if (restarts != 2) begin
+                    $display("ERROR %0d restarts after the second alignment", restarts);
+                    errors++;
+                end
+                start_expected = timestamp_start;
+                cycles($urandom_range(500, 1500));
+
+                // a rejoin keeps the running timestamp
+                lane_rst_raw_n[3] = 1'b0;
+                repeat (4) @(posedge lane_clk[3]);
+                lane_rst_raw_n[3] = 1'b1;
+                expect_active(4'h7, 200, "lane 3 dropped after its reset");
+                expect_active(4'hF, 3 * FRAME * 4, "lane 3 rejoined");
+                cycles(3000);
+                if (restarts != 2) begin
+                    $display("ERROR %0d restarts after the rejoin", restarts);
+                    errors++;
+                end
+            end
             default: begin
                 $display("ERROR unknown case");
                 errors++;
             end
         endcase
 
-        if (st_overflow != 4'd0 || st_underflow != 4'd0) begin
-            $display("ERROR overflow %b underflow %b", st_overflow, st_underflow);
+        if (overflow_seen != 4'd0 || underflow_seen != 4'd0) begin
+            $display("ERROR overflow %b underflow %b", overflow_seen, underflow_seen);
             errors++;
         end
         if (checked < 800) begin

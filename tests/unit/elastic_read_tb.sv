@@ -87,6 +87,11 @@ module elastic_read_tb;
 
     int errors = 0;
     int samples = 0;
+    int samples_seen = 0;                  // every popped sample, checked or not
+
+    always @(posedge core_clk) begin
+        if (sample_valid) samples_seen++;
+    end
     logic [5:0] write_gray_last = 6'd0;
     logic [5:0] read_gray_last = 6'd0;
 
@@ -143,6 +148,35 @@ module elastic_read_tb;
         if (u_read.release_mark && !u_read.head_mark) begin
             $display("ERROR released word has no mark");
             errors++;
+        end
+    end
+
+    // Error events are one core cycle each, and the flags model the
+    // register file's ERROR bits, which the test clears as software does.
+    int   overflow_events = 0;
+    int   underflow_events = 0;
+    int   wide_pulses = 0;
+    logic overflow_flag = 1'b0;
+    logic underflow_flag = 1'b0;
+    logic overflow_last = 1'b0;
+    logic underflow_last = 1'b0;
+
+    always @(posedge core_clk) begin
+        if ((st_overflow && overflow_last) || (st_underflow && underflow_last)) begin
+            if (wide_pulses < 3) begin
+                $display("ERROR error event high for more than one cycle");
+            end
+            wide_pulses++;
+        end
+        overflow_last  <= st_overflow;
+        underflow_last <= st_underflow;
+        if (st_overflow) begin
+            overflow_events++;
+            overflow_flag = 1'b1;
+        end
+        if (st_underflow) begin
+            underflow_events++;
+            underflow_flag = 1'b1;
         end
     end
 
@@ -213,6 +247,47 @@ module elastic_read_tb;
         @(posedge core_clk);
         dsk_pop  <= 1'b0;
         pop_recent <= 4'b0010;
+    endtask
+
+    // Run mode without pops, so the buffer fills and drops samples
+    task automatic hold_pops(input int count);
+        @(posedge core_clk);
+        dsk_mode <= 2'd0;
+        dsk_pop  <= 1'b0;
+        cycles(count);
+    endtask
+
+    task automatic flush(input int count);
+        @(posedge core_clk);
+        dsk_mode <= 2'd3;
+        dsk_pop  <= 1'b0;
+        cycles(count);
+    endtask
+
+    // Pops every second cycle in run mode, faster than the lane writes, and
+    // returns how many of them found a word.
+    task automatic fast_pops(input int count, output int pops, output int taken);
+        int taken_before;
+        taken_before = samples_seen;
+        pops = 0;
+        @(posedge core_clk);
+        dsk_mode <= 2'd0;
+        repeat (count) begin
+            @(posedge core_clk);
+            dsk_pop <= 1'b1;
+            pops++;
+            @(posedge core_clk);
+            dsk_pop <= 1'b0;
+        end
+        cycles(8);
+        taken = samples_seen - taken_before;
+    endtask
+
+    task automatic expect_events(input string name, input int seen, input int expected);
+        if (seen != expected) begin
+            $display("ERROR %s: %0d events, expected %0d", name, seen, expected);
+            errors++;
+        end
     endtask
 
     task automatic align_and_run(input logic [15:0] value, input int count);
@@ -301,10 +376,47 @@ module elastic_read_tb;
         expect_on = 1'b0;
         align_and_run(16'd40, 1500);
 
-        if (st_overflow || st_underflow) begin
-            $display("ERROR overflow %b underflow %b", st_overflow, st_underflow);
+        expect_events("overflow in normal traffic", overflow_events, 0);
+        expect_events("underflow in normal traffic", underflow_events, 0);
+
+        // two overflows of the lane, with a clear between
+        check_pause = 1'b1;
+        hold_pops(300);
+        expect_events("first overflow", overflow_events, 1);
+        overflow_flag = 1'b0;
+        flush(100);
+        expect_events("overflow after the clear, before the second", overflow_events, 1);
+        hold_pops(300);
+        expect_events("second overflow", overflow_events, 2);
+        if (!overflow_flag) begin
+            $display("ERROR second overflow did not set the flag again");
             errors++;
         end
+        expect_events("underflow while overflowing", underflow_events, 0);
+
+        // underflow, a clear, and underflow again; each pop that found no word is one event
+        begin
+            int pops;
+            int taken;
+            flush(100);
+            fast_pops(150, pops, taken);
+            if (pops == taken) begin
+                $display("ERROR no pop found the buffer empty");
+                errors++;
+            end
+            expect_events("first underflow", underflow_events, pops - taken);
+            underflow_flag = 1'b0;
+            underflow_events = 0;
+            cycles(50);
+            expect_events("underflow after the clear, before the second", underflow_events, 0);
+            fast_pops(100, pops, taken);
+            expect_events("second underflow", underflow_events, pops - taken);
+            if (!underflow_flag) begin
+                $display("ERROR second underflow did not set the flag again");
+                errors++;
+            end
+        end
+        errors += wide_pulses;
         if (samples < 3000) begin
             $display("ERROR only %0d samples popped", samples);
             errors++;
