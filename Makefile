@@ -159,9 +159,11 @@ handoff: $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
 	cp constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc $(LANE_HANDOFF)/
 
 # LANE SIGN-OFF
+# SIGNOFF_FLAGS takes --record after a change that moves the figures.
 SIGNOFF_LANE_OUT ?= $(BUILD)/signoff/$(LANE)
+SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE_FINAL).gds
-	nice signoff run signoff/$(LANE).toml --out $(SIGNOFF_LANE_OUT)
+	nice signoff run signoff/$(LANE).toml --out $(SIGNOFF_LANE_OUT) $(SIGNOFF_FLAGS)
 
 # EQUIVALENCE
 # The placed netlist, scan chains stitched and scan outputs taken off, against
@@ -268,7 +270,7 @@ top-handoff: $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 
 SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/$(TOP)
 signoff-top: $(TOP_FINAL).gds
-	nice signoff run signoff/$(TOP).toml --out $(SIGNOFF_TOP_OUT)
+	nice signoff run signoff/$(TOP).toml --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_FLAGS)
 
 # UNIT TESTBENCHES
 include tests/units.mk

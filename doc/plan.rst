@@ -542,14 +542,16 @@ pins carry ``scan_clk`` in shift mode and one timing view for each corner
 serves both modes. Scan chains stay in one functional clock domain and never
 end on the first stage of a synchronizer.
 
-In shift mode both ends of the elastic buffer's read pointer crossing carry
-``scan_clk``, and the lanes' ``lane_clk`` pins get it about 0.5 to 1.4 ns
-after their ``core_clk`` pins at the slow corner, through the multiplexers
-in the west margin. Flat timing then finds a hold check at the first stages
-of the read pointer and run flag synchronizers that means nothing, since
-shift mode selects their scan input (SCD) and not D. The flat shift
-constraints make hold false to those D pins, and the project's shift
-exception check proves it on every excepted pin:
+In shift mode both ends of every elastic buffer crossing carry
+``scan_clk``, and the lanes' ``lane_clk`` pins get it 0.5 to 2 ns away from
+their ``core_clk`` pins, through the multiplexers in the west margin. Flat
+timing then finds hold checks at the crossings that mean nothing, since
+shift mode selects each flip-flop's scan input (SCD) and not D. The flat
+shift constraints make hold false to the D pins of the first synchronizer
+stages in both directions (read pointer and run flag into the lane clock,
+write pointer, run flag and overflow flag into ``core_clk``) and to the read
+side's D pins that the buffer's words reach, 66 pins a lane. The project's
+shift exception check proves it on every excepted pin:
 
 - the pin is the D pin of a scan flip-flop whose Liberty function follows
   SCD whenever SCE is high,
