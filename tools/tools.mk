@@ -44,16 +44,28 @@ SIMULATE = $(SIM_TOOL) sim
 EQUIV_TOOL := eqcheck
 EQUIV_BUDGET_S ?= 1800
 
-# $(call equivalence,folder,top,clocks,liberty,hints)
+# $(call equivalence,folder,top,clocks,liberty)
 # The checker refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real folder with its inputs in in/ below it.
 define equivalence
+$(call equivalence_job,$(1),$(2),$(3),$(4))
+$(call equivalence_run,$(1))
+endef
+
+# $(call equivalence_job,folder,top,clocks,liberty[,template])
+define equivalence_job
 	sed -e 's|@TOP@|$(2)|g' -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(3)))|' \
 	    -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(4)))|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
-	    -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(1)/job.yaml
-	cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1; \
-	    status=$$?; tail -5 equivalence.log; exit $$status
+	    -e 's|@THREADS@|$(THREADS)|' $(or $(5),tools/equivalence.yaml) > $(1)/job.yaml
 endef
+
+# $(call equivalence_run,folder): one shell line that ends with the checker's
+# own status, which is 0 only for a proof.
+define equivalence_run
+	cd $$(realpath $(1)) && start=$$(date +%s) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1; \
+	    status=$$?; tail -5 equivalence.log; echo "equivalence of $(1): exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
