@@ -185,6 +185,9 @@ $(EQUIV_DIR)/equivalence.log: $(EQUIV_DIR)/in/reference.v $(EQUIV_DIR)/in/netlis
 
 equivalence: $(EQUIV_DIR)/equivalence.log
 
+# Final netlists of both levels against the RTL
+include tools/equivalence.mk
+
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_DEF=$(BUILD)/$(LANE)/place.def \
 	FLOW_SDC=constraints/$(LANE).func.sdc FLOW_SETTINGS=flow/lane/settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl
@@ -294,5 +297,5 @@ signoff: handoff top-handoff
 	status=0; \
 	$(MAKE) signoff-lane || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks sims unit-tests || status=1; \
+	$(MAKE) -k checks sims unit-tests equivalence-final || status=1; \
 	exit $$status

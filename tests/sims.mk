@@ -52,16 +52,15 @@ sim-reset-cases: sim-reset
 	done
 
 # SCAN SHIFT
-# The chains of each level's netlist are traced, then a pattern is shifted
-# through all of them at once. The top's run takes the lane's netlist into
-# its four lane instances, so chains 0 to 15 run through the lanes.
+# The chains of each level's final netlist, with its clock trees, hold
+# buffers and ECO, are traced, then a pattern is shifted through all of them
+# at once. The top's run takes the lane's final netlist into its four lane
+# instances, so chains 0 to 15 run through the lanes.
 SCAN_DIR := $(SIM_DIR)/scan
-SCAN_STAGE ?= place
-SCAN_LANE_NETLIST ?= $(BUILD)/$(LANE)/$(SCAN_STAGE).v
-SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP)/$(SCAN_STAGE).v
-SCAN_DEPENDENCIES ?= $(BUILD)/$(LANE)/$(SCAN_STAGE).odb $(BUILD)/$(TOP)/$(SCAN_STAGE).odb
+SCAN_LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
 
-sim-scan: $(SCAN_DEPENDENCIES)
+sim-scan: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
 	@mkdir -p $(SCAN_DIR)
 	@for netlist in $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST); do test -f $$netlist || { echo "FAIL: no netlist $$netlist"; exit 1; }; done
 	tclsh tests/scan/scan_chains.tcl $(SCAN_DIR)/lane_chains.txt $(LANE) $(SCAN_LANE_NETLIST) > $(SCAN_DIR)/lane_trace.log || { cat $(SCAN_DIR)/lane_trace.log; exit 1; }
