@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Entries 1 to 9 come from that review and
-entries 10 to 15 from a second reading of the plan. Each row holds a case
-that failed on the plan as written, the fix now in the specification, and the
-test or run that must show the fix. Where the test column names a run of the
+entries 10 to 15 from a second reading of the plan. Entries 16 to 27 come
+from a closure review of the signed-off design, read as a block offered for
+hand-off (documents, constraints, scripts, run records and pictures). Each
+row holds a case that failed on the design as written, the fix now in the
+specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
 .. list-table::
@@ -156,3 +158,100 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        3.28 um (about 710 um), and the lane's IR drop is checked with it.
      - Top global route with no overflow over lane 0; lane sign-off IR drop
        with the corridor.
+   * - 16
+     - The outline was not a locked limit, so a larger die could pass
+       sign-off.
+     - low
+     - The locked limits hold a goal on ``die_area_um2``: 1,000,000 um2 for
+       the lane and 5,050,000 um2 for the top, the outlines that 56%
+       utilization and 20 um channels give.
+     - The goals check of both sign-off runs (lane 995,438 um2, top
+       5,024,939 um2).
+   * - 17
+     - Once software clears a lane's overflow or underflow bit in
+       ``ERROR``, that lane can never set it again before core reset, so a
+       second overflow on an antenna goes unreported for the rest of the
+       flight.
+     - high
+     - The write side's overflow flag is high for each dropped sample, and
+       the lane's ``st_overflow`` and ``st_underflow`` are one-cycle events.
+       Every ``ERROR`` bit is set by each event, also in its clear's cycle,
+       and ``irq`` also rises on any ``ERROR`` bit.
+     - Testbench run ``errors`` (two overflows on lane 1 and one on lanes 2
+       and 3, with clears between, each flagged and raising ``irq``);
+       ``elastic_read_tb`` and ``axi_regs_tb`` cases.
+   * - 18
+     - A ``ctl_rst_n`` asserted in the second cycle of a configuration copy
+       leaves the core with half the old configuration and half the reset
+       values, so a dwell runs with a window that nobody wrote.
+     - high
+     - The copy loads at one core edge from one load-enable register, and the
+       registers that it samples change only at ``ctl_clk`` edges, so the
+       copy is whole or none.
+     - ``config_copy_tb``: the reset edge swept in 0.25 ns steps across five
+       copies, the copy all old or all new every time (the earlier RTL mixed
+       up to 162 bits at 4 of 30 edges).
+   * - 19
+     - The decimated timestamp wraps after about 131 s, and no run crossed
+       the wrap.
+     - medium
+     - Register ``TIMESTAMP_START`` sets the timestamp at an initial
+       alignment, so a run can start a few frames before the wrap.
+     - Testbench run ``wrap``: alignment, four visits and handover across
+       the 2^32 wrap, every record against the model; ``deskew_control_tb``
+       case 5.
+   * - 20
+     - The clock slew check could not fail, since the constraints set no
+       clock-path limit.
+     - medium
+     - Transition limits for clock paths (0.32 ns, ``scan_clk`` 0.50 ns) and
+       data pins (1.263 ns) at both corners, each with its reason, in every
+       SDC; the check judges every tree pin.
+     - ``make checks`` (clock slew) on the final layouts; its bad input, a
+       loaded leaf, fails.
+   * - 21
+     - The Gray bus figures left out the launch and capture clock arrivals
+       and the derates, and gave the slow corner only.
+     - medium
+     - Each bit counts from the launch clock edge at its source register to
+       the capture clock edge at its first stage, with 5% OCV, lane alone
+       and flat, at both corners.
+     - ``make checks`` (Gray) at both corners; a detoured bit fails.
+   * - 22
+     - Twelve mutant survivors were only reasoned invisible at the ports.
+     - medium
+     - Each gets a directed case, a test-mode run or an equivalence proof of
+       the mutated against the original RTL.
+     - Sign-off mutants of both levels and the proofs in the run records.
+   * - 23
+     - The scan shift simulation ran on the placed netlists.
+     - low
+     - It runs on the final netlists of both levels, all 19 chains.
+     - ``make sims`` (scan).
+   * - 24
+     - The flat shift-mode hold exception inside ``scan_clk`` had no proof.
+     - medium
+     - A check proves every excepted pin is the D pin of a scan flip-flop
+       whose scan enable comes from ``scan_en``, on a chain that the scan
+       simulation shifts.
+     - ``make checks`` (shift exception); three bad inputs fail.
+   * - 25
+     - Worst paths were recorded only at placement.
+     - low
+     - The worst setup and hold path of each level, mode and corner of the
+       sign-off runs and of the flat check are in the run records.
+     - Sign-off run records of both levels.
+   * - 26
+     - The top's own logic was planned at 15,000 cells and measured at
+       17,320.
+     - low
+     - The specification gives the measured figure and its run.
+     - Top synthesis.
+   * - 27
+     - Equivalence ran only on the placed lane, and the sign-off's rtl check
+       decided one top register by random cycles alone.
+     - medium
+     - The final netlists of both levels are proved equal to the RTL, the
+       top through its synthesized netlist, with
+       ``u_handover.product_sum[31]`` a compare point.
+     - ``make equivalence-final``; a changed gate at each level is found.

@@ -23,18 +23,24 @@ Structure
    * - level
      - module
      - instances
-     - own cells, estimate
+     - own cells, synthesized
      - SRAMs
    * - lane partition
      - ``reacq_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 17,000
+     - 17,916
      - 4
    * - top
      - ``reacq_top``
      - 1
-     - 15,000
+     - 17,733
      - 2
+
+The cell counts are the standard cells of the synthesized netlists of the
+design with the closure review's fixes (run ``closure-synth`` in the run
+records), without SRAMs and lanes: 3,187 registers in the lane and 3,087 in
+the top. The plan's first estimates were 17,000 and 15,000, so the top came
+out 18% over its estimate.
 
 The lane is hardened once and placed four times in the same orientation, so
 one LEF and one set of timing views serve all four copies. The lane parameter
