@@ -73,14 +73,15 @@
    "+test=workload",
    "+test=align +seed=1",
    "+test=align +seed=2",
-   "+test=align +seed=3",
    "+test=resets",
    "+test=lane_stop",
    "+test=handover",
    "+test=traffic",
    "+test=review",
    "+test=lanes",
-   "+test=corners"
+   "+test=corners",
+   "+test=errors",
+   "+test=wrap +seed=3"
   ],
   "instance": "dut.u_lane0"
  },

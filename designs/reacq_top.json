@@ -69,7 +69,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 40.0,
    "target_ns": 40.0
   }
  ],
@@ -118,14 +118,15 @@
    "+test=workload",
    "+test=align +seed=1",
    "+test=align +seed=2",
-   "+test=align +seed=3",
    "+test=resets",
    "+test=lane_stop",
    "+test=handover",
    "+test=traffic",
    "+test=review",
    "+test=lanes",
-   "+test=corners"
+   "+test=corners",
+   "+test=errors",
+   "+test=wrap +seed=3"
   ]
  },
  "spec": "doc/plan.rst",

@@ -29,8 +29,9 @@ and one class for a lane:
 
 ``HYPOTHESES`` is 12 in the model, as in the specification. The lane class
 records every sample driven on a lane, so any decimated sample can be
-formed again from its timestamp once the bench knows which mark became
-timestamp 0.
+formed again from its timestamp once the bench knows which mark took the
+start value of the timestamp (``TIMESTAMP_START``, 0 in every run but
+``wrap``).
 
 ``reacq_model_check`` tests the model alone. It compares the first ten
 chips of every PRN with the code phase table of the GPS interface
@@ -67,7 +68,7 @@ number of ``ctl_clk`` cycles, and the driver then checks that ``bvalid``,
 The bench learns the mapping from samples to timestamps at the ports:
 
 - After ``STATUS.aligned`` it reads ``TIMESTAMP`` and finds, for each lane,
-  the mark that became timestamp 0. Every active lane must name the same
+  the mark that took the timestamp's start value. Every active lane must name the same
   frame.
 - After a rejoin it reads ``TIMESTAMP`` again. The release takes the mark of
   the frame in which the lane came back, and every released lane restarts
@@ -75,15 +76,25 @@ The bench learns the mapping from samples to timestamps at the ports:
 - A service loop reads ``SNAP_END`` for each new visit, pops the result
   queue and keeps ``STATUS`` and ``TIMESTAMP`` in view.
 
+The model's time does not wrap. It is the start value of the timestamp
+(0 in every run but ``wrap``) plus the samples since the release, so a
+``TIMESTAMP`` read is taken modulo 2^32 and a ``SNAP_END`` read as the
+model's word nearest the words being written, modulo 2^26. The window
+start, ``t_L`` and ``delta`` are then reduced modulo 2^29 by the model's
+own arithmetic, as the specification states, and not by the bench.
+
 Every ``TIMESTAMP`` read also measures the lag between the samples sent
 and the samples popped (5 to 6 samples in the workload). The epoch time
 ``t_L`` of a ``trk_epoch`` pulse is not visible at the ports, so the model
 takes every value that this lag allows, at most two, and a record must
 equal one of them. A record that left at once was chosen four cycles
 before the port, as the handover's latency table gives. For a held record
-the choice is placed by the ``irq`` rise of its result. The target epoch is
-always exact, from the pulses that the bench sent. Each record is checked
-once.
+the choice is placed by the ``irq`` rise of its result. An ``ERROR`` bit
+also holds ``irq`` high, so a rise marks a push only while the run sets no
+error. Otherwise the push is placed between the reads of the record and of
+the one before it, and the record is compared with every choice up to
+4,000 cycles before the port. The target epoch is always exact, from the
+pulses that the bench sent. Each record is checked once.
 
 When a visit begins, the bench forms its dwells from the words it wrote to
 the store, the window registers and ``EPOCH_COUNT``. If an epoch pulse fell
@@ -122,7 +133,7 @@ Runs
      - lane data path, scheduler, peak selection, handover, result record
      - 1, 5, 7
      - 30,000
-   * - ``+test=align +seed=N`` (1, 2, 3)
+   * - ``+test=align +seed=N`` (1, 2)
      - Random phases and mark positions, marks up to 16 samples apart,
        core reset released at a random point. Aligned within the run,
        every lane on the same frame, no overflow or underflow, the whole
@@ -215,6 +226,37 @@ Runs
      - Transfers (AXI4-Lite), Handover propagation, Result queue, Resets
      - 6, 13
      - 105,000
+   * - ``+test=errors``
+     - A lane clock 10% fast fills its buffer and drops one sample in ten.
+       Lane 3 overflows with the queue empty (``irq`` rises with ``ERROR``
+       alone), a record joins it, the clear of bit 3 leaves ``irq`` to the
+       record and reading the record lowers it. Lane 1 overflows, is
+       cleared and stays clear for 2,000 cycles, then overflows again and
+       must set bit 1 again. ``irq_enable`` low masks ``irq`` and leaves
+       ``ERROR``, and a clear while lane 1 still drops samples is set again.
+       Lane 2 overflows once. Every ``ERROR`` read is compared whole, so
+       bits 7:4 (underflow) must stay 0. A fresh alignment from no lane
+       empties the buffers before each clear.
+     - Registers (``ERROR``), Error flags, Top ports (``irq``)
+     -
+     - 22,000
+   * - ``+test=wrap +seed=3``
+     - ``TIMESTAMP_START`` set to 0xFFFFE000, 8,192 samples before the
+       wrap, then random phases and marks up to 16 samples apart as in
+       ``align``, aligned from no lane. Four one-dwell visits of 64-word
+       windows with the signal on one lane each: the first window ends
+       before the wrap, the second spans it (``SNAP_END`` 31, first word
+       2^26 - 32), the third and fourth follow it with ``P0`` moved by 512
+       (2^29 is 512 modulo 4,092). The scheduler's wait crosses the wrap,
+       and an epoch after the wrap meets a window before it in ``delta``.
+       Every result and handover record against the model, every
+       ``TIMESTAMP`` read within 64 samples of the samples sent, and the
+       run fails unless it saw windows on both sides, a spanning window, a
+       ``TIMESTAMP`` wrap and a handover across it.
+     - Timestamp, Snapshot, Search scheduler (steps 1, 4 and 5), Handover
+       propagation, Satellite words
+     - 2
+     - 73,000
 
 Design review entries 3, 4, 8, 9 and 15 are layout and timing cases and
 have no run here.
@@ -224,10 +266,10 @@ Results
 
 The runs below were made on the RTL with both faults fixed, with the kit's
 SRAM models and ``HYPOTHESES`` at 12. Core cycles and Verilator times are
-from the sign-off bench check of the top, whose 11 runs took 17.3 s of
-processor time together (17.6 s at the lane's level, where the runs are the
-same). Every run also passes from a start of all ones, and ``workload``,
-``lanes`` and ``corners`` pass in the four-state simulator. From a random
+from the sign-off bench check of the top, whose 12 runs took 18.0 s of
+processor time together (the lane's level runs the same twelve). Every run
+also passes from a start of all ones, and the twelve runs give the same
+verdicts in the four-state simulator as in Verilator. From a random
 start every run stops at the first clock edge on an assertion of ``fft16``
 or ``power_accumulator``, which sample state that the reset has not yet
 cleared. The assertions have no reset condition, so this is left to their
@@ -244,9 +286,9 @@ units.
      - 30,600
      - 0.9 s
      - 10
-   * - ``align``, seeds 1 to 3
-     - 25,500 to 29,300
-     - 0.5 to 0.8 s
+   * - ``align``, seeds 1 and 2
+     - 25,500 and 29,300
+     - 0.5 s
      - 4 each
    * - ``resets``
      - 74,800
@@ -276,8 +318,33 @@ units.
      - 105,300
      - 2.2 s
      - 73
+   * - ``errors``
+     - 22,300
+     - 0.4 to 0.7 s
+     - 1
+   * - ``wrap``, seed 3
+     - 72,800
+     - 1.0 to 1.4 s
+     - 4
 
 Every run passes.
+
+``errors`` passes on the RTL with the error flags of the register file as
+now specified. On the RTL before that change, where a cleared lane flag was
+not set again before core reset and ``irq`` followed the queue alone, it
+fails eight checks: ``irq`` low with ``ERROR`` set and the queue empty
+(three times), and the second overflow of lane 1 not flagged, with the four
+checks that follow from it.
+
+``wrap`` passes with ``TIMESTAMP_START`` in the design. Before the register
+existed its write took SLVERR and the run failed its four checks of the
+wrap. With the start value put into ``deskew_control`` of a copy of the RTL
+it also failed when the top digit of the scheduler's window residue was
+dropped (a wrong centre code phase for word numbers of 2^19 and more, which
+no other run reaches) and when ``delta`` was formed in 32 bits without its
+reduction modulo 2^29 (the record across the wrap is dropped). No fault of
+the RTL was found at the wrap.
+
 ``FIGURE dwell_cycles`` reads 1,024 and alignment comes within 2,059 to
 6,331 core cycles.
 
@@ -398,11 +465,12 @@ Limits
 
 - Only the strongest lane of a dwell is visible in a record, so the other
   three lanes' peaks are checked only through the choice. The align, resets,
-  lane stop and review runs put the signal on one lane and a constant sample
-  on the others and print how many records that lane decided. With a
-  16-word window only 128 of the 8,192 samples of a dwell are coherent, so
-  a constant lane can still win a dwell, and that dwell then checks its
-  data instead.
+  lane stop, review and wrap runs put the signal on one lane and a constant
+  sample on the others and print how many records that lane decided. With
+  a 16-word window only 128 of the 8,192 samples of a dwell are coherent,
+  so a constant lane can still win a dwell, and that dwell then checks its
+  data instead. This is rarer with the 64-word windows of ``wrap``, but it
+  was seen there too.
 - ``t_L`` is known to one or two values, and the choice cycle of a held
   record to five cycles, so a record is compared with each candidate. The
   latency of 14 cycles is not measured by the bench, which cannot see the
@@ -424,3 +492,138 @@ Limits
 - The bench has not been run on a netlist by us.
 - Records read while the bench is not comparing (during resets and a
   stopped clock) are only counted.
+- No run sets ``ERROR`` bits 7:4. The pops follow the levels that the lanes
+  report, so no stimulus at the ports makes a pop find an empty buffer, and
+  the runs check only that the bits stay 0.
+- A clear that meets an overflow in the same cycle is not aimed at.
+  ``errors`` shows only that a clear during a run of overflows is set again
+  within 400 cycles. Its fast lane clock is 10% off the period, far beyond
+  the front-ends' 50 ppm, only to make the overflows.
+- ``wrap`` covers one wrap, and a freeze in the last two words
+  before it, where ``E = (timestamp div 64) + 2`` wraps of itself, is not
+  aimed at.
+
+Equivalence
+-----------
+
+The final netlist of each level, after scan insertion, clock trees, hold
+repair and the ECO, is proved equal to its RTL by the equivalence checker
+(``make equivalence-final``). Both sides hold ``scan_en`` low, ``scan_out``
+is taken off the reference and off a copy of the netlist, and every clock of
+the level is listed. Only a proof passes. A difference, an undecided run or
+a run that ends at its budget of 1,800 s fails the target.
+
+- The lane is proved in one job, from its RTL to ``final.v``.
+- The top keeps the lane as a box on both sides, compared at its pins, so
+  the lane's own proof stands for its inside. The direct job from the top's
+  RTL to its final netlist ended undecided (exit 2 after 195 s), because the
+  hints that synthesis writes reach only its own netlist. The top is
+  therefore proved in two jobs whose claims chain: the RTL against the
+  synthesized netlist, then the synthesized netlist against the final one,
+  register by register.
+- ``peak_select`` reads its three-entry context queue with a two-bit index,
+  and the RTL leaves the read at index 3 open (x). The top's RTL job lets
+  such a value take any value. The queue pointers are reset and never reach
+  3.
+- The sign-off RTL check decides ``u_handover.product_sum[31]`` only by
+  random cycles. Both top jobs bring this register out on an extra output
+  (``observed``) on both sides, so its value in every cycle is a compare
+  point of the proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - job
+     - verdict
+     - wall time
+     - compared
+   * - ``reacq_lane``
+     - RTL against the final netlist
+     - equivalent (exit 0)
+     - 8 s
+     - 38 outputs, 800 pins of the four SRAMs
+   * - ``reacq_top``
+     - RTL against the synthesized netlist
+     - equivalent (exit 0)
+     - 3 s
+     - 174 outputs with ``observed``, 832 pins of the lanes and SRAMs
+   * - ``reacq_top``
+     - synthesized against the final netlist, register by register
+     - equivalent (exit 0)
+     - 1 s
+     - the same, and 3,087 registers
+
+Fill cells (29,070 in the lane, 41,214 in the top) have no pins and are
+dropped. The top's 31 antenna diodes only load a net and are let off.
+
+A bad input for each level is made by ``make equivalence-final-cases``.
+``tests/cases/equivalence/complement_driver.tcl`` replaces the gate that
+drives one register in a copy of the final netlist by its complement, and
+the job that reads the final netlist must end with a difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - register and gate
+     - verdict
+   * - ``reacq_lane``
+     - ``u_power.magnitude_sum[24]``, A21OI made A21O
+     - not equivalent (exit 1) after 22 s
+   * - ``reacq_top``
+     - ``u_handover.product_sum[31]``, XOR2 made XNOR2
+     - not equivalent (exit 1) within 1 s, the changed gate named
+
+What the proof leaves out:
+
+- Registers are free in the RTL jobs. The claim is that every power-up of
+  the netlist acts as one of the RTL, not that registers pair one to one.
+- Glitches on clocks and resets are not looked for, and shift mode is not
+  compared. The scan shift simulation below covers the chains.
+- The same XOR2 fault put into the synthesized netlist and checked against
+  the RTL ended undecided (exit 2 after 325 s), not with a difference. The
+  target fails on it, but that job does not name the fault.
+
+Scan shift
+----------
+
+The scan shift simulation (``make sim-scan``) runs on the final netlists of
+both levels: ``build/reacq_lane/final.v``, and ``build/reacq_top/final.v``
+with the lane's ``final.v`` in each of its four lane instances. The chains
+are traced through the netlist from each ``scan_in`` bit to its
+``scan_out`` bit, then a random pattern is shifted through every chain at
+once. Each chain must give its first known bit after exactly its traced
+length and every later bit must match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flip-flops per chain
+     - bits shifted
+     - result
+   * - ``reacq_lane``
+     - 0 to 3
+     - 996, 996, 996, 199
+     - 1,252
+     - pass
+   * - ``reacq_top``
+     - 0 to 15 through the lanes, 16 to 18 of its own
+     - 996, 996, 996, 199 in each lane, 1,350, 1,349, 388
+     - 1,606
+     - pass
+
+Both runs and the three bad inputs take 12 s. The cells run from the kit's
+models without their specify blocks, so the clock trees have no delay. We
+gave Q no delay and annotated no SDF, because our simulator needs neither.
+In a test of two flip-flops with 3 and with 40 buffers in the capturing
+clock, Icarus passed a bit through both flip-flops in one edge, while the
+simulator held it one edge in each. A bit that went through two flip-flops
+in one shift would shorten its chain, and every chain comes out at its
+traced length. The shift has not been run in Verilator.
+
+``make sim-scan-cases`` changes a copy of the lane's final netlist in three
+ways (a scan input tied low, a scan enable tied low, two scan inputs
+swapped), and each run fails on the chains that the change breaks.
