@@ -16,6 +16,16 @@ for {set call 1} {$call <= 2} {incr call} {
     puts "detailed route: $violations violations left, routing again"
     detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
+# Wires that a call takes over from an earlier one keep their antenna
+# violations through the router's own cure, so their nets get diodes here
+# and are routed again.
+for {set round 1} {$round <= 2} {incr round} {
+    set antenna_nets [check_antennas]
+    if {$antenna_nets == 0} break
+    puts "antennas: $antenna_nets nets, repair round $round"
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/route_antennas.rpt
 
 # RESULTS
