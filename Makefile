@@ -188,6 +188,9 @@ equivalence: $(EQUIV_DIR)/equivalence.log
 # Final netlists of both levels against the RTL
 include tools/equivalence.mk
 
+# Mutant survivors that no port can show, proved equal to the RTL
+include tools/mutants/mutants.mk
+
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_DEF=$(BUILD)/$(LANE)/place.def \
 	FLOW_SDC=constraints/$(LANE).func.sdc FLOW_SETTINGS=flow/lane/settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl
@@ -297,5 +300,5 @@ signoff: handoff top-handoff
 	status=0; \
 	$(MAKE) signoff-lane || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks sims unit-tests equivalence-final || status=1; \
+	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs || status=1; \
 	exit $$status

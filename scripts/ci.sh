@@ -53,6 +53,9 @@ step tools bash -c 'for tool in signoff make verilator openroad klayout; do comm
 # UNIT TESTBENCHES
 step unit_tests make unit-tests THREADS=4
 
+# MUTANT PROOFS
+step mutant_proofs make mutant-proofs mutant-proof-cases
+
 # FUNCTION
 step function_lane signoff_function reacq_lane
 step function_top signoff_function reacq_top

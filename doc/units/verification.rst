@@ -153,7 +153,10 @@ Runs
        stored), all together. Lane 1 reset with its edge at six points of a
        lane clock period, core reset at three. No error after any of them,
        then three one-dwell visits with the signal on lane 1 alone, checked
-       against the model.
+       against the model. The run ends in test mode (``test_mode`` high,
+       ``scan_en`` low, ``scan_clk`` at 25 MHz): the AXI ready outputs, then
+       ``aid_ready`` and ``ho_ready``, must be high at the first ``scan_clk``
+       edge after their reset port rises and low at once when it falls.
      - Resets
      - 2, 14
      - 75,000
@@ -209,10 +212,15 @@ Runs
        Then a 256-word window with the signal on the commands' Doppler, so
        an unsaturated peak lies in bin 0. No lane enabled: ``lane_active``
        0 and ``aligned`` low. Lane 0 alone aligns afresh from timestamp 0
-       and takes the same two visits.
+       and takes the same two visits. Then a seek sweep on lane 0, its clock
+       at exactly 3.5 core periods: 36 pairs of trials in which lane 0
+       leaves the active set, alone or followed by ``CONTROL.align``, and is
+       enabled again 0 to 11 core cycles after an anchor sample with its
+       mark 0 to 2 samples after that anchor. Both trials of a pair must
+       align on the same mark, and the sweep must both catch and miss it.
      - Alignment, Power and peak, Peak selection
      - 10
-     - 167,000
+     - 180,000
    * - ``+test=corners``
      - AXI writes with the data beat three cycles before the address, the
        address before the data, ``bready`` and ``rready`` held back, each
@@ -311,8 +319,8 @@ units.
      - 1.1 s
      - 13
    * - ``lanes``
-     - 167,400
-     - 3.6 s
+     - 180,300
+     - 2.6 s
      - 6
    * - ``corners``
      - 105,300
@@ -425,40 +433,69 @@ proved equivalent). The runs added since catch these survivors:
      - a ``QUANT`` write without ``write_now``
      - ``corners``, data beat before the address
 
-The survivors that remain cannot be seen at the ports in functional mode:
+Two of the survivors that remained are now caught by cases at the end of
+existing runs, and the other two are proved equivalent to the RTL. The run
+record of the mutant proofs gives the cases, the proofs and the runs that
+did not decide.
 
-- 12: ``deskew_control`` leaves ``RUN`` one state later when the last lane
-  is disabled. ``active`` is cleared in the same cycle either way, and the
-  path through ``REJOIN`` reaches ``SEEK`` before any lane can hold.
-- 28: the test-mode bypass of the ctl reset synchronizer. It acts only with
-  ``test_mode`` high and ``scan_clk`` running, which no run drives.
-- 110: the ``BEATS`` match of the guard logic. ``beat`` is 3 only in
-  ``BEATS``, so the guard load never takes another state.
-- 112: the valid of the mixer's ``IF_STEP`` loads in lane 3. The
-  configuration bus keeps address and data between writes, so a load
-  without the valid writes the value that is already held.
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 12 (13 in the later draw)
+     - ``(active & eligible) == 0`` never true in ``RUN``: after the last
+       lane leaves, a lane enabled again seeks one cycle later, through
+       ``REJOIN``, and loses a mark that reaches its head in that cycle
+     - caught by ``lanes``, seek sweep
+   * - 28
+     - the ctl reset synchronizer not bypassed in test mode
+     - caught by ``resets``, test-mode resets
+   * - 110
+     - the ``BEATS`` match of the guard load stuck at 1; ``beat`` is 3 only
+       in ``BEATS``
+     - proved equivalent on ``search_scheduler``
+   * - 112
+     - lane 3's ``IF_STEP`` loaded without ``cfg_valid``; the bus holds the
+       address and data of the last write
+     - proved equivalent on the scheduler, the lane's pin registers and
+       the mixer
+
+With the twelve runs the sign-off draw of the top, which moved with the RTL
+of the register file and the elastic buffer, has 30 of 30 caught over all
+modules (2 others proved equivalent) and 18 of 20 in control logic (6
+others proved equivalent). Its survivors are 110 and 112 above.
 
 Mutants of the lane, tested as the four lanes of the top: 27 of 30 are
 caught over all modules and 15 of 20 in control logic (2 others proved
-equivalent). We found no port-level effect for the survivors:
+equivalent). No case reaches the survivors:
 
-- 2, 22 and 106: ``scan_open`` of ``peak_detect``, ``stage1_valid`` of
-  ``fft16`` and ``dwell_start`` of ``code_generator`` without reset. Each is
-  loaded in every cycle or matters only for a cell of power 0.
-- 6: ``held`` of ``elastic_read`` cleared in the first cycle of run mode.
-  The top sets run and pops in the same cycle, so the release is taken
-  before the flag falls.
+- 22: ``stage1_valid`` of ``fft16`` without reset. Proved equivalent on
+  ``fft16`` behind the lane's core reset synchronizer, in functional mode.
+- 2: ``scan_open`` of ``peak_detect`` keeps its value through a reset. The
+  peak is 0 at address 0 after a reset and the first cell of a dwell is
+  hypothesis 0, bin 0, so only the lane's ``pk_`` pins during a scan can
+  differ, and the top reads them with ``pk_valid``.
+- 6: ``held`` of ``elastic_read`` cleared in run mode. The top sets run and
+  pops in the same cycle, and the pop is ignored only after a restart of
+  the read side, which the minimum lane reset keeps apart from a hold.
 - 91: ``pending`` of ``snapshot`` not cleared by its write, so a word is
   written again to its own address with the same data until the next word.
 - 92: the running dwell's code taps loaded from the pending command in
   every cycle. The scheduler sends the first command of a satellite only
   after the last dwell of the one before is reported, so the running and
   pending PRN never differ in the top.
-- 100: the first stage of the lane's core reset synchronizer stuck at 1,
-  which releases the lane's core logic one cycle earlier.
+- 100: the first stage of the lane's core reset synchronizer stuck at 1.
+  The first sample kept after a core reset can move by one, which the
+  specification leaves free.
 - 104: the pending snapshot word loaded without ``word_valid``. The
-  mixer's packed word changes only at the next decimated sample, about 28
-  cycles later, and the pending word is written within two cycles.
+  mixer's packed word holds for at least 24 cycles after ``word_valid``, and
+  the pending word is written within two, so only the macro's data pins
+  differ while it is not written.
+- 106: ``dwell_start`` of ``code_generator`` without reset. It is 0 from
+  the first edge in reset, and the registers that may load at that edge
+  are loaded again at the next dwell start. The proof did not decide.
 
 Limits
 ------
@@ -487,8 +524,9 @@ Limits
   visit whose release falls within a sample of a word boundary can miss the
   four values of ``delta`` that reach the wrap. Five visits with the aim
   moved across the window are run to cover that.
-- ``test_mode`` and ``scan_clk`` are held low, so the test-mode bypass of
-  the reset synchronizers is not exercised here.
+- Test mode is driven only at the end of ``resets``, with ``scan_en`` low,
+  and only the ready outputs are judged there. Shift itself is left to the
+  scan shift simulation.
 - The bench has not been run on a netlist by us.
 - Records read while the bench is not comparing (during resets and a
   stopped clock) are only counted.
