@@ -166,7 +166,7 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        the lane and 5,050,000 um2 for the top, the outlines that 56%
        utilization and 20 um channels give.
      - The goals check of both sign-off runs (lane 995,438 um2, top
-       5,024,939 um2).
+       5,045,181 um2).
    * - 17
      - Once software clears a lane's overflow or underflow bit in
        ``ERROR``, that lane can never set it again before core reset, so a

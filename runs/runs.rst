@@ -163,3 +163,47 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 370,822 lane, 373,590 top
      - ``top_signoff.rst``
+   * - closure-synth
+     - 40dcf4d
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 296,677 lane, 286,245 top (standard cells)
+     - ``closure.rst``
+   * - lane-signoff-3
+     - fd4c6a2
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +1.692 (slow)
+     - 0
+     - +0.068 (fast)
+     -
+     - 0
+     - 371,484
+     - ``closure.rst``
+   * - top-signoff-3
+     - fd4c6a2
+     - top
+     - sign-off, FAIL (electrical, antenna)
+     - +1.946 (slow)
+     - 0
+     - +0.120 (fast)
+     -
+     - 33 antenna nets
+     - 372,900
+     - ``closure.rst``
+   * - top-signoff-4
+     - 2b7343c
+     - top
+     - sign-off, SIGNOFF PASS
+     - +1.946 (slow)
+     - 0
+     - +0.129 (fast)
+     -
+     - 0
+     - 379,384
+     - ``closure.rst``

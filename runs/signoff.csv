@@ -1,32 +1,32 @@
 name,figure,value
 reacq_lane,bench_align_cycles,2059
 reacq_lane,bench_dwell_cycles,1024
-reacq_lane,cell_area_um2,370822
+reacq_lane,cell_area_um2,371484
 reacq_lane,core_area_um2,982679
 reacq_lane,die_area_um2,995438
 reacq_lane,excepted_endpoints,274
 reacq_lane,exceptions,13
-reacq_lane,hold_slack_ns,0.063266
+reacq_lane,hold_slack_ns,0.068401
 reacq_lane,max_delays_ns,31.35
 reacq_lane,multicycles,3
 reacq_lane,period_ns,8.695
-reacq_lane,power_mw,23.3061
-reacq_lane,setup_slack_ns,1.43666
-reacq_lane,synth_cells,17910
-reacq_lane,timed_endpoints,13497
-reacq_lane,wire_length_um,846550
+reacq_lane,power_mw,22.5573
+reacq_lane,setup_slack_ns,1.69182
+reacq_lane,synth_cells,17916
+reacq_lane,timed_endpoints,13502
+reacq_lane,wire_length_um,860760
 reacq_top,bench_align_cycles,2059
 reacq_top,bench_dwell_cycles,1024
-reacq_top,cell_area_um2,373590
-reacq_top,core_area_um2,5.02494e+06
-reacq_top,die_area_um2,5.02494e+06
-reacq_top,excepted_endpoints,3248
+reacq_top,cell_area_um2,379384
+reacq_top,core_area_um2,5.04518e+06
+reacq_top,die_area_um2,5.04518e+06
+reacq_top,excepted_endpoints,2882
 reacq_top,exceptions,20
-reacq_top,hold_slack_ns,0.112962
+reacq_top,hold_slack_ns,0.12879
 reacq_top,max_delays_ns,96.632
 reacq_top,period_ns,8.695
-reacq_top,power_mw,116.144
-reacq_top,setup_slack_ns,2.39714
-reacq_top,synth_cells,17351
-reacq_top,timed_endpoints,15642
-reacq_top,wire_length_um,1.74355e+06
+reacq_top,power_mw,108.879
+reacq_top,setup_slack_ns,1.94599
+reacq_top,synth_cells,17733
+reacq_top,timed_endpoints,15628
+reacq_top,wire_length_um,1.80028e+06
