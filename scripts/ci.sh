@@ -53,6 +53,9 @@ step tools bash -c 'for tool in signoff make verilator openroad klayout; do comm
 # UNIT TESTBENCHES
 step unit_tests make unit-tests THREADS=4
 
+# ALIGNMENT RUN AT FIVE SEEDS
+step alignment make sim-align sim-align-cases
+
 # MUTANT PROOFS
 step mutant_proofs make mutant-proofs mutant-proof-cases
 

@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-.PHONY: sims sim-cases sim-reset sim-reset-cases sim-scan sim-scan-cases sim-handover sim-handover-cases
+.PHONY: sims sim-cases sim-reset sim-reset-cases sim-scan sim-scan-cases sim-handover sim-handover-cases sim-align sim-align-cases
 
 SIM_DIR := $(BUILD)/sims
 SIM_SEED ?= 1
@@ -23,8 +23,8 @@ define run_check
 	@grep -q '^PASS' $(3)
 endef
 
-sims: sim-reset sim-scan sim-handover
-sim-cases: sim-reset-cases sim-scan-cases sim-handover-cases
+sims: sim-reset sim-scan sim-handover sim-align
+sim-cases: sim-reset-cases sim-scan-cases sim-handover-cases sim-align-cases
 
 # FOUR-STATE RESET
 # The RTL of each level from X, every reset port asserted for its minimum
@@ -105,4 +105,37 @@ sim-handover-cases: sim-handover
 	        echo "FAIL: $$patch passed the latency check"; exit 1; fi; \
 	    echo "$$name:"; grep -E '^(events|cycles|FIGURE)' $$copy/top.log; \
 	    grep '^FAIL handover_latency: [0-9]' $$copy/top.log || { echo "FAIL: $$patch did not fail on the figure"; exit 1; }; \
+	done
+
+# ALIGNMENT
+# The top testbench's alignment run at several seeds: lanes start at random
+# clock phases with their frame marks up to 16 samples apart, and must come
+# out aligned within 40,000 core cycles with no overflow or underflow.
+ALIGN_DIR := $(SIM_DIR)/align
+ALIGN_SEEDS ?= 1 2 3 4 5
+ALIGN_RTL = $(RESET_RTL) $(abspath model/reacq_model_pkg.sv tb/reacq_tb.sv)
+
+.PHONY: sim-align
+sim-align:
+	$(call file_list,$(ALIGN_DIR)/top.f,$(ALIGN_RTL))
+	@status=0; for seed in $(ALIGN_SEEDS); do \
+	    log=$(ALIGN_DIR)/seed_$$seed.log; \
+	    $(call simulation,$(ALIGN_DIR)/top.f,reacq_tb,$$seed,$(SIM_RTL_FLAGS) +test=align +seed=$$seed,$$log); \
+	    echo "seed $$seed:"; \
+	    grep -E '^bench: (lane [0-3] clock|aligned at|ERROR)|^FIGURE align_cycles|^BENCH (PASS|FAIL)|^FAIL' $$log | sed 's/^/    /'; \
+	    grep -q '^BENCH PASS' $$log || { echo "FAIL: alignment run, seed $$seed, see $$log"; status=1; }; \
+	done; exit $$status
+
+# Each patch breaks the deskew in a copy of the RTL, and the run at the first
+# seed must then fail.
+.PHONY: sim-align-cases
+sim-align-cases: sim-align
+	@for patch in tests/cases/align/*.patch; do \
+	    name=$$(basename $$patch .patch); copy=$(ALIGN_DIR)/case_$$name; seed=$(firstword $(ALIGN_SEEDS)); \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
+	    sed "s|$(CURDIR)/rtl/|$(abspath $(ALIGN_DIR))/case_$$name/rtl/|" $(ALIGN_DIR)/top.f > $$copy/top.f; \
+	    $(call simulation,$$copy/top.f,reacq_tb,$$seed,$(SIM_RTL_FLAGS) +test=align +seed=$$seed,$$copy/top.log); \
+	    echo "$$name:"; grep -E '^(FAIL|BENCH)' $$copy/top.log | head -5 | sed 's/^/    /'; \
+	    if grep -q '^BENCH PASS' $$copy/top.log; then echo "FAIL: $$patch passed the alignment run"; exit 1; fi; \
+	    grep -q '^BENCH FAIL' $$copy/top.log || { echo "FAIL: $$patch gave no verdict"; exit 1; }; \
 	done
