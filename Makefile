@@ -165,6 +165,13 @@ SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE_FINAL).gds
 	nice signoff run signoff/$(LANE).toml --out $(SIGNOFF_LANE_OUT) $(SIGNOFF_FLAGS)
 
+# A release run of a block this size leaves out the kit's extra DRC rules, so
+# the lane's GDS gets them in a run of the drc check alone.
+SIGNOFF_LANE_DRC_OUT ?= $(BUILD)/signoff/$(LANE)_drc
+.PHONY: signoff-lane-drc
+signoff-lane-drc: $(LANE_FINAL).gds
+	nice signoff run signoff/$(LANE).toml --only drc --out $(SIGNOFF_LANE_DRC_OUT)
+
 # EQUIVALENCE
 # The placed netlist, scan chains stitched and scan outputs taken off, against
 # the RTL with scan_en held low.
@@ -299,6 +306,13 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 signoff: handoff top-handoff
 	status=0; \
 	$(MAKE) signoff-lane || status=1; \
+	$(if $(findstring --release,$(SIGNOFF_FLAGS)),$(MAKE) signoff-lane-drc || status=1;) \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs || status=1; \
+	$(MAKE) package || status=1; \
+	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-cases handover-trace || status=1; \
 	exit $$status
+
+# HAND-OFF PACKAGE AND DOCUMENT TABLES
+include scripts/package.mk
+include scripts/docs.mk

@@ -1,0 +1,97 @@
+.PHONY: package scan-list scan-list-cases package-cases
+
+VERSION ?= 1.0
+RUN ?= local
+PACKAGE_DIR ?= $(BUILD)/package
+PACKAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SCAN_LIST_DIR := $(PACKAGE_DIR)/scan
+PACKAGE_CORNERS := slow typ fast
+
+# SCAN CHAIN LIST
+# The chains of each level's final netlist, with the functional clock of
+# their flip-flops traced back to a port. The top takes the lane's netlist
+# into its four lane instances.
+scan-list: $(LANE_FINAL).v $(TOP_FINAL).v
+	@mkdir -p $(SCAN_LIST_DIR)
+	@tclsh tests/scan/scan_chains.tcl -list $(SCAN_LIST_DIR)/$(LANE).txt $(SCAN_LIST_DIR)/$(LANE).table $(LANE) \
+	    $(LANE_FINAL).v > $(SCAN_LIST_DIR)/$(LANE).log || { cat $(SCAN_LIST_DIR)/$(LANE).log; exit 1; }
+	@tclsh tests/scan/scan_chains.tcl -list $(SCAN_LIST_DIR)/$(TOP).txt $(SCAN_LIST_DIR)/$(TOP).table $(TOP) \
+	    $(TOP_FINAL).v $(LANE_FINAL).v > $(SCAN_LIST_DIR)/$(TOP).log || { cat $(SCAN_LIST_DIR)/$(TOP).log; exit 1; }
+	@for level in $(LANE) $(TOP); do echo "$$level:"; sed 's/^/    /' $(SCAN_LIST_DIR)/$$level.txt; done
+
+# Each case changes a copy of the final netlist of the level that its name
+# begins with. The trace must then fail on a clock, except for a case named
+# *_mixed_*, which must pass and list a chain as mixed.
+scan-list-cases: $(LANE_FINAL).v $(TOP_FINAL).v
+	@for case in tests/cases/scan_list/*.tcl; do \
+	    name=$$(basename $$case .tcl); copy=$(SCAN_LIST_DIR)/case_$$name; mkdir -p $$copy; \
+	    case $$name in \
+	        lane_*) netlist=$(LANE_FINAL).v; level=$(LANE); others= ;; \
+	        top_*) netlist=$(TOP_FINAL).v; level=$(TOP); others=$(LANE_FINAL).v ;; \
+	        *) echo "$$case: no level in its name"; exit 1 ;; \
+	    esac; \
+	    tclsh tests/scan/scan_case.tcl $$case $$netlist $$copy/netlist.v || exit 1; \
+	    if tclsh tests/scan/scan_chains.tcl -list $$copy/chains.txt $$copy/table.txt $$level $$copy/netlist.v $$others \
+	        > $$copy/trace.log; then \
+	        case $$name in \
+	            *_mixed_*) echo "$$name:"; grep -h 'mixed' $$copy/chains.txt \
+	                || { echo "$$case: no chain listed as mixed"; exit 1; } ;; \
+	            *) echo "$$case: the trace passed a bad input"; exit 1 ;; \
+	        esac; \
+	    else \
+	        case $$name in \
+	            *_mixed_*) echo "$$case: the trace failed on a mixed chain"; tail -3 $$copy/trace.log; exit 1 ;; \
+	        esac; \
+	        echo "$$name:"; grep '^FAIL scan clock:' $$copy/trace.log \
+	            || { echo "$$case: no failure on a clock"; tail -3 $$copy/trace.log; exit 1; }; \
+	    fi; \
+	done
+
+# HAND-OFF PACKAGE
+# One folder a level, from the final layout, its views and the sign-off
+# run's own parasitics and power figures. The sign-off run must already have
+# been made on this layout, since nothing here runs it.
+# $(call package_views,level,views folder)
+package_views = --file $(1).lef $(2)/$(1).lef 'views of the finish database' \
+	$(foreach corner,$(PACKAGE_CORNERS),--file $(1)_$(corner).lib $(2)/$(1)_$(corner).lib \
+	    'views of the finish database at the $(corner) corner')
+
+# $(call package_sdc,files)
+package_sdc = $(foreach file,$(1),--file $(file) constraints/$(file) 'constraints of the commit')
+
+LANE_PACKAGE_FILES = \
+	--file $(LANE).gds $(LANE_FINAL).gds "GDS streamed from the finish stage's DEF" \
+	$(call package_views,$(LANE),$(LANE_HANDOFF)) \
+	--file $(LANE).v $(LANE_FINAL).v 'netlist of the finish stage' \
+	$(call package_sdc,$(LANE).func.sdc $(LANE).shift.sdc) \
+	--file $(LANE).scan_chains.txt $(SCAN_LIST_DIR)/$(LANE).txt 'scan chains traced in the final netlist'
+
+TOP_PACKAGE_FILES = \
+	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the finish stage's DEF, the lane's GDS merged in" \
+	$(call package_views,$(TOP),$(TOP_HANDOFF)) \
+	--file $(TOP).v $(TOP_FINAL).v 'netlist of the finish stage' \
+	$(call package_sdc,$(TOP).func.sdc $(TOP).shift.sdc $(TOP).func.flat.sdc $(TOP).shift.flat.sdc) \
+	--file $(TOP).scan_chains.txt $(SCAN_LIST_DIR)/$(TOP).txt 'scan chains traced in the final netlists of both levels'
+
+PACKAGE_COMMON = --version '$(VERSION)' --run '$(RUN)'
+
+package: scan-list $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
+	@$(PACKAGE_PYTHON) scripts/package.py --level $(LANE) --out $(PACKAGE_DIR)/$(LANE) --signoff $(SIGNOFF_LANE_OUT) \
+	    $(PACKAGE_COMMON) $(LANE_PACKAGE_FILES)
+	@$(PACKAGE_PYTHON) scripts/package.py --level $(TOP) --out $(PACKAGE_DIR)/$(TOP) --signoff $(SIGNOFF_TOP_OUT) \
+	    --block $(LANE) $(PACKAGE_COMMON) $(TOP_PACKAGE_FILES)
+
+# Each case edits a copy of the lane's sign-off report, and packaging the
+# lane against it must fail.
+package-cases: scan-list $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
+	@for case in tests/cases/package/*.sed; do \
+	    name=$$(basename $$case .sed); copy=$(PACKAGE_DIR)/case_$$name; \
+	    rm -rf $$copy && mkdir -p $$copy/signoff || exit 1; \
+	    for folder in parasitics ir; do ln -s $(abspath $(SIGNOFF_LANE_OUT))/$$folder $$copy/signoff/$$folder; done; \
+	    sed -f $$case $(SIGNOFF_LANE_OUT)/report.json > $$copy/signoff/report.json || exit 1; \
+	    if $(PACKAGE_PYTHON) scripts/package.py --level $(LANE) --out $$copy/$(LANE) --signoff $$copy/signoff \
+	        $(PACKAGE_COMMON) $(LANE_PACKAGE_FILES) > $$copy/package.log 2>&1; then \
+	        echo "$$case: packaging passed a bad report"; exit 1; \
+	    fi; \
+	    echo "$$name:"; grep '^FAIL package:' $$copy/package.log || { echo "$$case: no failure"; tail -3 $$copy/package.log; exit 1; }; \
+	done
