@@ -1,4 +1,4 @@
-.PHONY: checks check-views-lane check-views-top check-gray check-clock check-clock-lane check-clock-flat \
+.PHONY: checks check-views-lane check-views-top check-gray check-gray-chip check-clock check-clock-lane check-clock-flat \
         check-clock-slew check-clock-slew-lane check-clock-slew-flat check-flat-timing check-shift-exception \
         check-utilization check-tm2 check-cases check-cases-lane check-cases-flat
 
@@ -62,6 +62,26 @@ check-gray: check-views-lane check-views-top
 	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
 	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_flat_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=flat \
 	        CHECK_SDC=constraints/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
+	done; \
+	exit $$failed
+
+# GRAY POINTERS IN THE CHIP
+# The same figures from the chip's routed netlist (CHIP_NETLIST, top module
+# CHIP_TOP) and parasitics (CHIP_SPEF, with % for the corner) under the chip's
+# constraints (CHIP_SDC), with the block's final netlist and parasitics under
+# CHIP_PATH, its reacq_top instance, and the lanes' under theirs. An empty
+# CHIP_PATH takes the block itself as the chip. CHIP_LIBERTY (with % for the
+# corner) gives the views of the chip's other cells, and CHIP_CLOCKS names the
+# chip's clocks for the block's ones (core_clk=NAME lane0_clk=NAME ...).
+CHIP_PATH ?=
+check-gray-chip: check-views-lane check-views-top
+	@failed=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_chip_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=chip \
+	        CHECK_SDC="$(CHIP_SDC)" CHECK_CHIP_NETLIST="$(CHIP_NETLIST)" CHECK_CHIP_TOP="$(CHIP_TOP)" \
+	        CHECK_CHIP_PATH="$(CHIP_PATH)" CHECK_CHIP_SPEF="$(subst %,$$corner,$(CHIP_SPEF))" \
+	        CHECK_CHIP_LIBERTY="$(subst %,$$corner,$(CHIP_LIBERTY))" CHECK_CHIP_CLOCKS="$(CHIP_CLOCKS)" \
+	        $(CHECK_BOTH_LEVELS)); \
 	done; \
 	exit $$failed
 

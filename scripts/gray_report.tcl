@@ -7,10 +7,84 @@ set bit_limits {core_clk 6.95 lane*_clk 24.4}
 set spread_limit 1.0
 set bus_width 6
 
+# THE CHIP
+# Scope chip reads the chip's routed netlist and parasitics (CHECK_CHIP_NETLIST,
+# CHECK_CHIP_TOP, CHECK_CHIP_SPEF), with the block's final netlist and
+# parasitics under CHECK_CHIP_PATH, the hierarchical name of its reacq_top
+# instance, and each lane's under its lane instances. An empty path takes the
+# block itself as the chip. CHECK_CHIP_CLOCKS renames the block's clocks
+# (core_clk=NAME lane0_clk=NAME ...) where the chip's constraints name them
+# otherwise; the limits stay as they are.
+proc read_chip {corner} {
+    read_timing_views $corner
+    if {[info exists ::env(CHECK_CHIP_LIBERTY)] && [string trim $::env(CHECK_CHIP_LIBERTY)] ne ""} {
+        foreach library [input CHECK_CHIP_LIBERTY] {
+            read_liberty $library
+        }
+    }
+    if {![info exists ::env(CHECK_CHIP_PATH)]} {
+        puts "FAIL input: CHECK_CHIP_PATH is not set (empty for the block itself)"
+        exit 1
+    }
+    set path [string trim $::env(CHECK_CHIP_PATH) "/ "]
+    read_verilog [input CHECK_LANE_NETLIST]
+    if {$path ne ""} {
+        read_verilog [input CHECK_TOP_NETLIST]
+    }
+    foreach netlist [input CHECK_CHIP_NETLIST] {
+        read_verilog $netlist
+    }
+    link_design [input_value CHECK_CHIP_TOP]
+    read_spef [input CHECK_CHIP_SPEF]
+    set prefix ""
+    if {$path ne ""} {
+        set block [get_cells -quiet $path]
+        if {[llength $block] != 1 || [get_property $block ref_name] ne "reacq_top"} {
+            puts "FAIL input: $path is no reacq_top instance of [input_value CHECK_CHIP_TOP]"
+            exit 1
+        }
+        read_spef -path $path [input CHECK_TOP_SPEF]
+        set prefix $path/
+    }
+    set lanes [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name == reacq_lane" ${prefix}*] {get_full_name $cell}]]
+    if {![llength $lanes]} {
+        puts "FAIL input: no reacq_lane under [expr {$path eq "" ? "the top" : $path}]"
+        exit 1
+    }
+    foreach lane $lanes {
+        read_spef -path $lane [input CHECK_LANE_SPEF]
+    }
+    return [list $prefix $lanes]
+}
+
 # DESIGN
 set corner [check_corner]
 set scope [input_value CHECK_SCOPE]
-set lanes [read_levels $corner $scope]
+set prefix ""
+if {$scope eq "chip"} {
+    lassign [read_chip $corner] prefix lanes
+    if {[info exists ::env(CHECK_CHIP_CLOCKS)]} {
+        foreach pair $::env(CHECK_CHIP_CLOCKS) {
+            if {![regexp {^([^=]+)=([^=]+)$} $pair -> block_clock chip_clock]} {
+                puts "FAIL input: CHECK_CHIP_CLOCKS entry $pair is not BLOCK_CLOCK=CHIP_CLOCK"
+                exit 1
+            }
+            set limit ""
+            foreach {pattern value} $bit_limits {
+                if {[string match $pattern $block_clock]} {
+                    set limit $value
+                }
+            }
+            if {$limit eq ""} {
+                puts "FAIL input: CHECK_CHIP_CLOCKS names $block_clock, which captures no Gray bus"
+                exit 1
+            }
+            lappend bit_limits $chip_clock $limit
+        }
+    }
+} else {
+    set lanes [read_levels $corner $scope]
+}
 read_constraints [input CHECK_SDC]
 apply_case
 set_propagated_clock [all_clocks]
@@ -66,8 +140,9 @@ set buses {}
 set stages 0
 set logic {}
 foreach stage [get_cells -quiet -hierarchical {*sync_stage[0]*}] {
-    incr stages
     set stage_name [get_full_name $stage]
+    if {$prefix ne "" && [string first $prefix $stage_name] != 0} continue
+    incr stages
     set data [get_pins -of_objects $stage -filter "name == D"]
     set starts [get_fanin -to $data -startpoints_only -flat]
     set gray {}
