@@ -48,5 +48,8 @@ for index in result_top.each_child_cell():
 if errors:
     sys.exit(1)
 
-result.write(out)
+# No time stamps, so that the same layout gives the same file and checksum.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out, options)
 print(f"wrote {out} with {result.cells()} cells")
