@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. Entries 1 to 9 come from that review and
 entries 10 to 15 from a second reading of the plan. Entries 16 to 27 come
 from a closure review of the signed-off design, read as a block offered for
-hand-off (documents, constraints, scripts, run records and pictures). Each
+hand-off (documents, constraints, scripts, run records and pictures), and
+entry 28 was found while the integration notes were written. Each
 row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
@@ -255,3 +256,20 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        top through its synthesized netlist, with
        ``u_handover.product_sum[31]`` a compare point.
      - ``make equivalence-final``; a changed gate at each level is found.
+   * - 28
+     - The top's rows run to the die edge, so the Metal1 rails of its first
+       and last rows and the strap vias on them reach past its outline at
+       the north and south edges: 0.22 um on Metal1, 0.31 um on Metal5 and
+       0.63 um on TopMetal1, where the supply straps end at y = -0.63 and
+       3769.29 um. A chip TopMetal1 wire 1 um north of the outline lies
+       0.37 um from a VDD strap, against a spacing of 1.64 um. The lane
+       stays inside its outline.
+     - medium
+     - Open. A core inset at the north edge was tried. It moved the routing
+       and left slew misses on repair buffers whose wires the router took
+       round a lane (5 to 2 pins over 1.263 ns after three repair rounds),
+       so the layout that passed sign-off stays. The chip keeps its shapes
+       clear of the two edges by 0.63 um plus each layer's spacing, as the
+       integration notes state, and the LEF's obstructions reach that far.
+     - The final DEF's supply shapes against its die area (top-signoff-4
+       layout); the keep-out table of the integration notes.

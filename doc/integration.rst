@@ -19,44 +19,95 @@ the project's own checks in run closure-checks.
 Views
 -----
 
-``make handoff top-handoff`` builds every view from the repository into one
-folder a level, ``build/reacq_lane/views`` and ``build/reacq_top/views``. The
-chip takes the block's views, and the lane's serve to time the block flat.
+The chip takes the hand-off package that ``make package`` writes
+(``scripts/package.mk``, ``scripts/package.py``), one folder a level:
+``build/package/reacq_lane`` and ``build/package/reacq_top``. ``make
+signoff`` builds both levels, runs the sign-off command on each and the
+project's own checks, and writes the package at its end. The package takes
+its views from the final layouts in ``build/reacq_lane`` and
+``build/reacq_top``, and its parasitics and power figures from the sign-off
+runs in ``build/signoff``, so those runs must have been made on the same
+layouts. ``VERSION`` (1.0) and ``RUN`` name the release and the run in the
+package.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - lane
-     - block
-   * - GDS
+     - lane (``reacq_lane/``)
+     - block (``reacq_top/``)
+   * - GDS, streamed from the finish stage's DEF
      - ``reacq_lane.gds``
-     - ``final.gds`` (the four lanes merged in)
+     - ``reacq_top.gds``, with the lane's GDS in each of the four lanes
    * - LEF
      - ``reacq_lane.lef``
      - ``reacq_top.lef``
-   * - Liberty, slow, typical, fast
+   * - Liberty, slow, typical and fast
      - ``reacq_lane_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``reacq_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-   * - netlist
+   * - final netlist
      - ``reacq_lane.v``
-     - ``final.v``
-   * - SPEF
-     - ``reacq_lane.spef`` (nominal)
-     - ``final_slow.spef``, ``final_fast.spef``
-   * - DEF
-     - ``reacq_lane.def``
-     - ``final.def``
+     - ``reacq_top.v``
+   * - SPEF of the sign-off run, at max, nominal and min RC
+     - ``reacq_lane_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
+       ``_fast_1p32V_m40C.spef``
+     - ``reacq_top_slow_1p08V_125C.spef``, ``_typ_1p20V_25C.spef``,
+       ``_fast_1p32V_m40C.spef``
    * - SDC, functional and shift
      - ``reacq_lane.func.sdc``, ``reacq_lane.shift.sdc``
-     - ``reacq_top.func.sdc``, ``reacq_top.shift.sdc``
+     - ``reacq_top.func.sdc``, ``reacq_top.shift.sdc``, and for flat timing
+       ``reacq_top.func.flat.sdc``, ``reacq_top.shift.flat.sdc``
+   * - scan chains
+     - ``reacq_lane.scan_chains.txt``
+     - ``reacq_top.scan_chains.txt``
+   * - power and IR summary
+     - ``reacq_lane.power_ir.toml``
+     - ``reacq_top.power_ir.toml``
+   * - notes and file list
+     - ``README.rst``, ``manifest.toml``
+     - ``README.rst``, ``manifest.toml``
 
-Each Liberty view is written in a session of its own, at one corner, from
-the functional constraints without port drivers and with ``scan_en`` free,
-so one view a corner holds both the functional and the scan arcs. The slow
-and fast SPEF files are the nominal extraction with the capacitance unit
-scaled to 1.12 and 0.88 pF, the spread of the kit's other extraction rules,
-so a tool that reads them must honour the ``*C_UNIT`` line.
+- Each Liberty view is written in a session of its own, at one corner, from
+  the functional constraints without port drivers and with ``scan_en``
+  free, so one view a corner holds both the functional and the scan arcs.
+- The SPEF files are the sign-off run's own extraction at each corner. The
+  kit's extraction rules are nominal, so the max and min RC files are the
+  nominal extraction with the capacitance unit scaled to 1.12 and 0.88 pF
+  (``*C_UNIT``). A tool that ignores that line reads nominal capacitance at
+  every corner.
+- The SDC files are those of the commit. Timing on the Liberty views reads
+  the block's SDC of a mode alone. Timing with the lanes' netlists and
+  parasitics under the block's reads the flat file of the mode after the
+  block's, since the flat files name pins inside the lanes.
+- The scan chain list gives every chain with its ports, its length and the
+  functional clock of its flip-flops, traced in the final netlist from each
+  clock pin through the tree and the clock multiplexers to a port. A chain
+  whose flip-flops take more than one clock would be listed as mixed.
+- ``power_ir.toml`` holds the sign-off verdict, the power on the workload
+  with its parts and corner, and for each supply net the static IR drop,
+  its limit, the worst point and the figures of the sign-off IR log
+  (supply, worst and average drop, total power, largest current).
+- ``README.rst`` states the commit and run, the sign-off verdict, whether
+  the run was a release run, where each file comes from, and how the
+  constraints and parasitics are read.
+- ``manifest.toml`` holds the level, version, run, commit and whether the
+  checkout was clean, the sign-off run's folder, the SHA-256 of its report,
+  the command's version, verdict and release flag, the checks that it did
+  not run and the inputs that have changed since, and for every other file
+  its source, origin and SHA-256.
+
+The script writes no folder when the sign-off report is missing, belongs to
+another level or is partial, when a power or IR figure, the parasitics check,
+a SPEF file or an IR log is missing or cannot be read, or when a file under
+``build/`` or ``constraints/`` that the run read has changed since. An input
+outside those folders that has changed, such as the testbench, is listed in
+the README and the manifest and does not stop the package. ``make
+package-cases`` shows it failing on the three bad reports in
+``tests/cases/package``.
+
+The final DEF of each level is not in the package. ``make handoff
+top-handoff`` leaves it with the other views in ``build/reacq_lane/views``
+and ``build/reacq_top/views``.
 
 The block's views hide the paths inside the lanes. Those are timed flat by
 the project's own check (``make check-flat-timing``), which reads
@@ -702,7 +753,7 @@ The block's figure takes every strap at the supply along its whole length.
 A strap fed from the chip at both ends adds a drop of its own. We estimate it
 from the kit's TopMetal2 sheet resistance (0.0145 ohm a square, 4.85 ohm
 along one strap) and the workload's 108.9 mW (top-signoff-4) at 1.2 V, spread
-evenly over the 48 straps: about 1.2 mV (0.1%) at the middle of a strap fed at both ends, and
+evenly over the 48 straps: about 1.1 mV (0.1%) at the middle of a strap fed at both ends, and
 about 4.6 mV (0.4%) at the far end of one fed from one side only. This and
 the chip's own grid up to the strap ends belong to the chip's share.
 
@@ -715,11 +766,49 @@ TopMetal1 for its own wires from the strip to lanes 1 to 3, which cross the
 lanes north of them in a corridor that every lane leaves free of its own
 straps, from x 307.38 to 1041.30 um. TopMetal2 carries the supply straps.
 
-- The obstruction reaches 0.63 um beyond the north and south edges
-  (y -0.63 to 3769.29 um), because nine TopMetal1 straps end there: seven VDD
-  straps of the strip at x 853.4 to 1307.0 um at the north edge, and VSS
-  straps at x 13.6 and 1337.16 um at the south edge. The chip keeps its own
-  TopMetal1 at the layer's spacing (1.64 um) from them.
+- The block's layout (the final DEF of top-signoff-4) reaches past its
+  outline at the north and south edges, because its rows run to the die
+  edge. The Metal1 rails of the first and last rows stand 0.22 um outside,
+  the supply via stacks on them reach 0.31 um outside on Metal5, and nine
+  TopMetal1 supply straps end 0.63 um outside (y = -0.63 um and
+  y = 3769.29 um): seven VDD straps of the strip at x 853.4 to 1307.0 um at
+  the north edge, and VSS straps at x 13.6 and 1337.16 um at the south
+  edge. The rails lie at x 804.96 to 1338.72 um
+  on the north edge and at x 0 to 24.00 and 1329.60 to 1338.72 um on the
+  south edge. The chip must keep its own shapes on every layer 0.63 um plus
+  the layer's spacing clear of these two edges (table below). The LEF's
+  outline (``SIZE``) does not show this. Its obstructions do reach y -0.63
+  to 3769.29 um on every layer, so a router that keeps the layer's spacing
+  from them stays clear, but an abutment or a placement by the outline does
+  not. The lane's layout stays inside its own outline. Design review
+  entry 28 holds the case.
+
+.. list-table:: Keep-out at the block's north and south edges
+   :header-rows: 1
+
+   * - layer
+     - block's shapes past the edge
+     - spacing (kit's technology LEF)
+     - chip's shapes clear of the edge by, 0.63 um plus the spacing
+   * - Metal1
+     - rails and via pads, 0.22 um
+     - 0.22 um, 0.60 um beside a shape 10 um wide over 10 um
+     - 0.85 um, 1.23 um
+   * - Metal2 to Metal4
+     - via pads, 0.15 um at most
+     - 0.24 um, 0.60 um beside a shape 10 um wide over 10 um
+     - 0.87 um, 1.23 um
+   * - Metal5
+     - via pads and fill patches, 0.31 um
+     - 0.24 um, 0.60 um beside a shape 10 um wide over 10 um
+     - 0.87 um, 1.23 um
+   * - TopMetal1
+     - supply straps and via pads, 0.63 um
+     - 1.64 um
+     - 2.27 um
+
+TopMetal2 stays inside the outline at these edges.
+
 - Inside the block the lanes carry 0.5 um halos and the SRAMs 10 um halos.
   The west margin and the channels between the lanes carry a soft placement
   blockage, so they hold only port buffers, repeaters and clock buffers,
@@ -733,10 +822,11 @@ straps, from x 307.38 to 1041.30 um. TopMetal2 carries the supply straps.
   The block's margins are 24.96 um on the west edge (lane clock
   multiplexers and port buffers), 10.08 um east, 11.34 um south and 10.00 um
   north.
-- The block defines no halo for the chip. The chip's channel at the north
-  edge must reach 218 pins on Metal4 between x 804.96 and 1328.16 um, most
-  of them 0.96 um apart and 45 of them 0.48 um apart, and at the east edge
-  132 pins on Metal3 between y 3230.22 and 3653.58 um.
+- Beyond the keep-out above, the block defines no halo for the chip. The
+  chip's channel at the north edge must reach 218 pins on Metal4 between
+  x 804.96 and 1328.16 um, most of them 0.96 um apart and 45 of them
+  0.48 um apart, and at the east edge 132 pins on Metal3 between y 3230.22
+  and 3653.58 um.
 
 Test
 ----
@@ -864,7 +954,8 @@ Open points
 - The IR figures take the TopMetal2 straps at the supply along their whole
   length. The drop along a strap fed from its ends is our estimate above,
   not a measurement.
-- The block's TopMetal1 straps reach 0.63 um beyond its north and south
-  edges, inside the LEF's obstruction but outside its outline.
+- The block's layout reaches up to 0.63 um past its north and south edges,
+  inside the LEF's obstruction but outside its outline, and the chip keeps
+  clear of those edges (keep-outs above, design review entry 28).
 - The Gray report reads the chip from its netlist and parasitics. It has
   run on the block itself and on a two-level wrapper of it, not on a chip.

@@ -440,10 +440,11 @@ Cell ``(h, k)`` lives at address ``16h + k`` of the 256x16 power RAM. Block 0
 writes ``M``, and block 1 reads it and forms ``A = min(65535, M0 + M1)``. The
 lane's peak of the dwell is the cell with the largest ``A``; between equal
 values the smaller ``16h + k`` wins. The peak is reported with
-``pk_valid``, ``pk_power = A``, ``pk_phase = h`` and ``pk_bin = k``, three
-cycles after the power RAM data of the dwell's last cell is captured at the
-RAM's pins: ``peak_detect`` registers its result one cycle after that
-capture, and the lane's pin register adds the next. Peaks leave in the order of the commands, so the
+``pk_valid``, ``pk_power = A``, ``pk_phase = h`` and ``pk_bin = k`` at the
+lane's pins in the fourth cycle after the cycle in which the dwell's last
+cell is read: the data is held at the RAM's pins two cycles after the read,
+``peak_detect`` registers its result one cycle later, and the lane's pin
+register adds the next. Peaks leave in the order of the commands, so the
 top matches them to its dwell contexts by order.
 
 Lane streams

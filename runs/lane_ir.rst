@@ -53,8 +53,9 @@ Wider Metal5 alone leaves the rails' own resistance between Metal4 straps,
 so the drop stays above 2.0%. Halving the Metal4 pitch as well shortens
 that path and brings both rails to 1.7%, with the same utilization (57.7%)
 and no loss of slack. The change belongs to the floorplan's grid settings
-(``metal4_pitch`` 30.0, ``metal5_width`` 4.4) and has not been made in the
-committed flow. The last trial passed sign-off's placement, grid, routing,
+(``metal4_pitch`` 30.0, ``metal5_width`` 4.4) and was committed with the
+lane's clock tree and routing stages (commit 6442ed0), before every lane
+sign-off run. The last trial passed sign-off's placement, grid, routing,
 antenna, slack, clock, electrical, DRC and LVS checks (setup +1.44 ns, hold
 +0.063 ns). The drop figures rest on a vectorless activity, not on the
 workload, and the other trials were not run through sign-off.

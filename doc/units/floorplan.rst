@@ -21,8 +21,8 @@ core. The lane is held to 56% at placement, within 2 points.
 We fixed the width first and derived the height from the first synthesis:
 
 - The width is 2,708 sites (1,299.84 um). The south strip needs 1,122.78 um
-  of macros and their halos, and the block is about 1.3 mm wide for the top
-  strip, so every partition spans the same width.
+  of macros and 20 um of halo between them, and the block is about 1.3 mm
+  wide for the top strip, so every partition spans the same width.
 - The macros and halos take 339,761 um2 of the core (table below).
 - Synthesis at 12 hypotheses gave 296,677 um2 of standard cells. The scan
   flip-flops add 14.5 um2 to each of the 3,186 registers, and repair at
@@ -46,10 +46,10 @@ We fixed the width first and derived the height from the first synthesis:
      - 339,761 um2
    * - placeable area
      - 642,918 um2
-   * - standard cells at placement
-     - 357,569 um2 (55.6%)
-   * - standard cells routed, fill excluded
-     - 370,920 um2 (57.7%)
+   * - standard cells at placement (closure-flow)
+     - 359,892 um2 (56.0%)
+   * - standard cells routed, fill excluded (lane-signoff-3)
+     - 371,484 um2 (57.8%)
 
 The margin between core and die is one row at the north and south edges and
 four sites at the east and west edges. The channels between partitions
@@ -202,10 +202,10 @@ Power grid
    * - Metal4
      - vertical straps over the logic
      - 1.8
-     - 60.0
+     - 30.0
    * - Metal5
      - horizontal straps over logic and SRAMs
-     - 2.2
+     - 4.4
      - 30.24
    * - TopMetal1
      - vertical straps, 5 pairs on each side of the corridor, which are the
@@ -243,7 +243,7 @@ one clock domain and never ends on the first stage of a synchronizer.
      - flip-flops
    * - 0, 1, 2
      - ``core_clk``
-     - 996, 996 and 995
+     - 996 each
    * - 3
      - ``lane_clk``
      - 199
@@ -260,7 +260,8 @@ case analysis, gets one by hand.
 
 The figures below are nominal propagated arrivals at every sink, flip-flops
 and SRAM clock pins, without derates, measured on the routed lane with its
-extracted wires.
+extracted wires by the project's clock check (closure-checks). The buffer
+counts are those of the tree stage.
 
 .. list-table::
    :header-rows: 1
@@ -272,16 +273,16 @@ extracted wires.
      - skew, slow / fast (ns)
      - budget (ns)
    * - ``core_clk``
-     - 2,993
-     - 777
-     - 0.82 / 0.33
-     - 0.24 / 0.09
+     - 2,994 (6 SRAM pins)
+     - 563
+     - 0.881 / 0.400
+     - 0.226 / 0.110
      - 2.3 insertion, 0.3 skew
    * - ``lane_clk``
      - 199
-     - 32
-     - 0.43 / 0.17
-     - 0.07 / 0.03
+     - 30
+     - 0.438 / 0.191
+     - 0.029 / 0.015
      - 2.3 insertion, 0.5 skew
 
 In shift mode both clock pins carry ``scan_clk``, so the lane clock tree and
@@ -309,8 +310,9 @@ because the kit's decap cells break Metal1 spacing.
 Results
 ~~~~~~~
 
-The routed lane at sign-off, with extracted parasitics (maximum RC at the
-slow corner, minimum at the fast one), 5% OCV and the clock uncertainties:
+The routed lane at sign-off (lane-signoff-3), with extracted parasitics
+(maximum RC at the slow corner, minimum at the fast one), 5% OCV and the
+clock uncertainties:
 
 .. list-table::
    :header-rows: 1
@@ -319,14 +321,14 @@ slow corner, minimum at the fast one), 5% OCV and the clock uncertainties:
      - func
      - shift
    * - worst setup slack, slow (ns)
-     - +1.32
-     - +21.65
+     - +1.692
+     - +21.720
    * - worst hold slack, fast (ns)
-     - +0.076
-     - +0.076
+     - +0.068
+     - +0.068
    * - worst hold slack, typical (ns)
-     - +0.17
-     - +0.16
+     - +0.148
+     - +0.148
    * - router violations, antenna faults
      - 0, 0
      -
@@ -334,18 +336,23 @@ slow corner, minimum at the fast one), 5% OCV and the clock uncertainties:
      - 0, 0
      -
    * - utilization, fill excluded
-     - 57.7%
+     - 57.8%
      -
 
-Static IR drop was not measured at sign-off, because the workload that gives
-the activity does not pass yet. A vectorless estimate at the typical corner
-(96 mW, inputs switching at 0.2 a cycle) gives 3.5% on each rail, against
-the lane's 2.0%. The drop is worst in the middle of the TopMetal1 corridor,
-where the supply runs 367 um sideways on Metal5 and reaches the rails only
-through the Metal4 straps. In a trial build, Metal4 straps every 30 um and
-Metal5 straps of 4.4 um brought the estimate to 1.7% with the same timing.
-Those straps are the planned change of the grid. The layout above still has
-the straps of the table in the power grid section.
+Sign-off measures the static IR drop with the activity of the top's
+workload run at the typical corner (22.56 mW) and ideal supplies on the
+lane's TopMetal1 straps. The drop is 0.27% (3.22 mV) on VDD and 0.26%
+(3.18 mV) on VSS, against the lane's 2.0% (lane-signoff-3). Both worst
+points are clock buffers near the north edge, inside the TopMetal1
+corridor, where the supply runs sideways on Metal5 and reaches the rails
+through the Metal4 straps.
+
+The grid was first built with Metal4 straps every 60 um and Metal5 straps of
+2.2 um. A vectorless estimate at the typical corner (96 mW, inputs switching
+at 0.2 a cycle) gave 3.5% on each rail in the corridor, and the grid of the
+power grid section (Metal4 every 30 um, Metal5 4.4 um) brought it to 1.7%
+with the same timing (run lane-ir). Every sign-off run of the lane has that
+grid.
 
 Views for the top
 ~~~~~~~~~~~~~~~~~
@@ -369,6 +376,6 @@ It is run by ``make check-floorplan``, and ``make check-floorplan-cases``
 shows it failing on each case in ``tests/cases/floorplan``.
 
 At placement, with scan flip-flops, ideal clocks, 5% OCV and the clock
-uncertainties, the worst setup slack at the slow corner is +1.19 ns and the
-total negative slack is 0. The figures rest on placement estimates of the
-wires.
+uncertainties, the worst setup slack at the slow corner is +1.63 ns and the
+total negative slack is 0 (closure-flow). The figures rest on placement
+estimates of the wires.

@@ -2,10 +2,10 @@ Peak selection (``peak_select``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lanes run in lock step, so every dwell ends with one peak report from
-each lane in the same cycle. ``peak_select`` registers the four reports and
-picks the strongest of the lanes set in ``lane_active`` in cycle 4 (see the
-latency table below). A report of an inactive lane marks the end of the dwell
-but takes no part in the choice.
+each lane in the same cycle. ``peak_select`` registers the four reports,
+which it holds in cycle 5, and picks the strongest of the lanes set in
+``lane_active`` (see the latency table below). A report of an inactive lane
+marks the end of the dwell but takes no part in the choice.
 
 We compare in two stages. Lane 0 is compared with lane 1 and lane 2 with
 lane 3, and the two winners are then compared with each other. The larger
@@ -114,7 +114,7 @@ sent.
 Propagation
 ^^^^^^^^^^^
 
-The epoch is chosen in cycle 6, the cycle in which ``det_valid`` is high.
+The epoch is chosen in cycle 7, the cycle in which ``det_valid`` is high.
 With ``K`` and ``t_L`` as they stand in that cycle, the record first aims at
 epoch ``K + 1`` at the time ``t_L + 4092``, and
 
@@ -151,7 +151,7 @@ window that starts after ``t_L + 4092``. In operation ``delta`` is the window
 length (at most 8,192) and at most one epoch (4,092) plus 36 samples for each
 dwell run on the same frozen window, so about 1,400 dwells on one window
 reach the limit. A detection is also dropped while the epoch time is not
-valid. ``record_dropped`` pulses in cycle 7 for both.
+valid. ``record_dropped`` pulses in cycle 8 for both.
 
 Credits
 ^^^^^^^
@@ -179,7 +179,7 @@ Holding queue
 A record that is ready while the count is 0, or while older records wait,
 enters a queue of two entries. Records leave in order, one a cycle, the
 oldest first. A record that is ready when both entries are taken and none
-leaves is dropped, and ``record_dropped`` pulses in cycle 10. At the
+leaves is dropped, and ``record_dropped`` pulses in cycle 11. At the
 scheduler's rate of one dwell every 1,024 cycles the queue fills only after
 more than 2,000 cycles without a credit. Each entry is advanced at every
 epoch as above. The result record still reports a dropped detection, and
@@ -216,8 +216,10 @@ Latency
 ^^^^^^^
 
 Cycle 0 is the power RAM read of the dwell's last cell. With the queue empty
-and a credit counted, every detection reaches the port in cycle 10, within
-the specification's limit of 14.
+and a credit counted, every detection reaches the port in cycle 11, within
+the specification's limit of 14. The table gives the cycle in which each
+register holds its value, and the latency simulation sees the lane's peak at
+its pins in cycle 4, ``det_valid`` in cycle 7 and ``ho_valid`` in cycle 11.
 
 .. list-table::
    :header-rows: 1
@@ -225,37 +227,45 @@ the specification's limit of 14.
    * - cycle
      - unit
      - register holds
+   * - 2
+     - lane
+     - the power RAM data at the RAM's pins
    * - 3
      - lane
-     - the lane's peak at its pin register
+     - ``A`` added and compared, the peak and ``pk_valid`` in
+       ``peak_detect``
    * - 4
-     - ``peak_select``
-     - the four reports
+     - lane
+     - the lane's peak at its pin register
    * - 5
      - ``peak_select``
-     - the winners of lanes 0 and 1 and of lanes 2 and 3
+     - the four reports
    * - 6
      - ``peak_select``
-     - the winner, detection, ``P_d``, the result record
+     - the winners of lanes 0 and 1 and of lanes 2 and 3
    * - 7
-     - ``handover``
-     - target, ``delta``, ``D_d``, from the epoch count of cycle 6
+     - ``peak_select``
+     - the winner, detection, ``P_d``, the result record
    * - 8
      - ``handover``
-     - the product in carry-save form, ``delta mod 4092``
+     - target, ``delta``, ``D_d``, from the epoch count of cycle 7
    * - 9
      - ``handover``
-     - carrier and code phase at the target epoch
+     - the product in carry-save form, ``delta mod 4092``
    * - 10
+     - ``handover``
+     - carrier and code phase at the target epoch
+   * - 11
      - ``handover``
      - the port register, ``ho_valid`` and ``ho_data``
 
 The multiply of a 32-bit by a 16-bit value keeps only the low 32 bits. Its
-16 partial products are reduced to two rows by a carry-save tree in cycle 7,
-and one carry-propagate adder in cycle 8 adds the rows and, where an epoch
-pulse came in cycles 6 to 8, the increment. An epoch pulse at the port in
-cycles 4 to 8 is therefore in the record, and one in cycle 9 or later is
-not.
+16 partial products are reduced to two rows by a carry-save tree in cycle 8,
+and one carry-propagate adder in cycle 9 adds the rows and, where a
+registered epoch pulse came in cycles 7 to 9, the increment. A registered
+pulse in cycle 10 advances the record as it is loaded into the port register
+or the queue. An epoch pulse at the port up to cycle 9 is therefore in the
+record, and one in cycle 10 or later is not.
 
 Limits
 ^^^^^^
@@ -271,7 +281,7 @@ Limits
 
 Assertions check the strobe and report spacing, the context queue, and that
 a detection with a credit counted, an empty queue and a valid ``delta``
-reaches the port four cycles after ``det_valid``, in cycle 10.
+reaches the port four cycles after ``det_valid``, in cycle 11.
 
 .. list-table::
    :header-rows: 1

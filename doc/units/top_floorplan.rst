@@ -7,8 +7,10 @@ The top's own logic and its two SRAMs fill a strip along the north edge,
 above lane 0. Channels of 18.90 um separate the lanes from each other and
 lane 0 from the strip. Every size below is worked out by the floorplan script
 from the lane's abstract and the top's netlist, so it follows both when they
-change. The figures here come from a build of the top from the RTL with the
-routed lane's views (LEF and one Liberty view a corner).
+change. The figures here come from the build of the top that passed
+sign-off (run closure-flow, the layout of top-signoff-4), made from the RTL
+with the routed lane's views (LEF and one Liberty view a corner), unless a
+section names another run.
 
 Outline
 ~~~~~~~
@@ -36,11 +38,11 @@ Outline
      - 782.46 um
      - lane height and channel
    * - strip
-     - 612.36 um (162 rows)
+     - 627.48 um (166 rows), from y 3141.18 um
      - see below
    * - die
-     - 1338.72 x 3753.54 um (5.02 mm2)
-     - 24.96 + 1303.68 + 10.08 across, 11.34 + 4 x 763.56 + 4 x 18.90 + 612.36
+     - 1338.72 x 3768.66 um (5.05 mm2)
+     - 24.96 + 1303.68 + 10.08 across, 11.34 + 4 x 763.56 + 4 x 18.90 + 627.48
        up
 
 .. list-table:: Placed macros (lower left, um)
@@ -69,7 +71,7 @@ Outline
    * - ``u_satellite_ram/u_macro``
      - N
      - 10.08
-     - 3624.76
+     - 3639.88
    * - ``u_result_ram/u_macro``
      - FS
      - 10.08
@@ -82,17 +84,18 @@ We size the strip so that the top's cells fill 56% of it once placement has
 added its buffers, counting the strip less its SRAMs and their 10 um halos,
 the same rule as for the lane.
 
-- The synthesized top has 321,604 um2 of standard cells after the 2,988
+- The synthesized top has 331,152 um2 of standard cells after the 3,087
   flip-flops are swapped for their scan twins.
 - The first placement added 11% (port buffers and repair), so we size for
   1.11 times that area.
 - The two SRAMs with their halos take 804.48 x 138.78 um and 804.48 x 84.36
   um, 179,512 um2 together.
-- The strip height is then (321,604 x 1.11 / 0.56 + 179,512) / 1338.72 =
-  610.3 um, rounded up to 162 rows.
+- The strip height is then (331,152 x 1.11 / 0.56 + 179,512) / 1338.72 =
+  624.4 um, rounded up to 166 rows (627.48 um).
 
-The trial placement measured 55.1% in the strip. The clock tree and hold
-buffers will add a few points more.
+Placement measured 54.3% in the strip. The clock tree, hold and repair
+buffers bring the final layout to 55.1% (closure-checks), within the 2
+points of 56% that the utilization check allows.
 
 Both SRAMs have their pins on the bottom edge. The satellite store stands
 upright at the north edge and the result queue is mirrored at the strip's
@@ -118,10 +121,12 @@ Ports
      - ``axi_*``, ``irq``, ``aid_*``, ``core_clk``, ``ctl_clk``,
        ``scan_clk``, ``core_rst_n``, ``ctl_rst_n``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out`` (218 ports)
-     - 804.56 to 1328.72 um, east of the satellite store and its halo
+     - within 804.56 to 1328.72 um, east of the satellite store and its
+       halo (placed at 804.96 to 1328.16 um)
    * - east
      - ``ho_*``, ``trk_epoch`` (132 ports)
-     - beside the strip, 3151.18 to 3743.54 um
+     - within 3151.18 to 3758.66 um, beside the strip (placed at 3230.22 to
+       3653.58 um)
 
 Horizontal pins are on Metal3 and vertical ones on Metal4. Each lane clock
 multiplexer is placed in the west margin level with its lane's ``lane_clk``
@@ -214,10 +219,12 @@ Placement and routing
 - A wire between the strip and a lane's north pins runs up to 3.4 mm over the
   lanes on TopMetal1. The placement estimate takes it round the lanes through
   the margins, and repair would string buffers along that detour. Each such
-  wire therefore gets one ``sg13g2_buf_8`` at its source and is marked not to
-  be touched, in later stages too. A lane output's buffer stands in the
-  channel above the pin, because the lane's own pin drivers are sized for a
-  short load. A lane input's buffer starts where the strip's driver stands.
+  wire therefore gets one ``sg13g2_buf_16`` at its source, which keeps a
+  3.4 mm wire to four lanes within the 1.263 ns data slew limit, and is
+  marked not to be touched until the ECO stage. A lane output's buffer stands
+  in the channel above the pin, because the lane's own pin drivers are sized
+  for a short load. A lane input's buffer starts where the strip's driver
+  stands.
 - Nets of many loads (``scan_en``, ``test_mode``, the reset trees) are
   repaired as usual. Their case analysis is lifted for the port buffers and
   the repair, so that they get buffer trees.
@@ -235,26 +242,28 @@ tree builder gets the six multiplexer outputs as its nets, so that each tree
 keeps its own functional clock. Left to find the roots itself, the builder
 took the ctl registers into the scan clock's tree and built no ctl tree.
 
-- The core tree reaches the 2,626 registers of the top, its two SRAMs and the
+- The core tree reaches the 2,699 registers of the top, its two SRAMs and the
   four lanes' ``core_clk`` pins. The lane's timing view states its own
-  insertion at that pin (0.72 to 1.10 ns at the slow corner), so the builder
-  hangs the top's sinks about that much later than the lane pins. Leaf
-  clusters stay at 8 sinks, the kit's fanout limit.
+  insertion at that pin (0.69 to 0.97 ns on its longest path at the slow
+  corner, by input transition), so the builder hangs the top's sinks about
+  that much later than the lane pins. Leaf clusters stay at 8 sinks, the
+  kit's fanout limit.
 - The ctl tree is built alone and would end about 1.5 ns ahead of the core
   registers that it is timed against. We add ``sg13g2_buf_4`` stages at its
-  root until its mean register arrival is within 50 ps of the core tree's at
-  the slow corner, which took 9 stages. Buffers track the core tree's own
-  cells across the corners better than delay cells.
+  root until its mean register arrival is no more than 50 ps ahead of the
+  core tree's at the slow corner, which took 11 stages (ctl 2.194 ns, core
+  2.138 ns after the tree stage). Buffers track the core tree's own cells
+  across the corners better than delay cells.
 - Each lane clock runs from its west port through its multiplexer in the
-  west margin and two buffers to the lane's ``lane_clk`` pin, 0.31 ns at the
-  slow corner.
+  west margin and two buffers to the lane's ``lane_clk`` pin, about 0.24 ns
+  at the slow corner (the flat arrivals less the lane's own).
 - ``scan_clk`` reaches the six multiplexers from the north edge. Its wire to
   the lane multiplexers is 3.5 mm long, which is of no concern at 40 ns.
 
 Budgets are judged flat, with each lane's netlist and parasitics under the
 top's, on nominal propagated arrivals.
 
-.. list-table:: Clock trees of the routed top, flat, nominal arrivals
+.. list-table:: Clock trees of the routed top, flat, nominal arrivals (closure-checks)
    :header-rows: 1
 
    * - figure
@@ -262,36 +271,35 @@ top's, on nominal propagated arrivals.
      - fast (1.32 V, -40 C, min RC)
      - limit
    * - ``core_clk`` at the lane pins
-     - 0.965 to 1.134 ns
-     - 0.410 to 0.476 ns
+     - 1.156 to 1.353 ns, within 0.197 ns
+     - 0.487 to 0.556 ns, within 0.069 ns
      - 2.6 ns, matched within 0.2 ns
-   * - ``core_clk`` inside a lane
-     - 0.862 to 0.866 ns, skew 0.251 ns
-     - 0.399 to 0.402 ns, skew 0.104 ns
+   * - ``core_clk`` inside a lane, from its pin
+     - 0.808 to 0.829 ns, skew 0.226 ns
+     - 0.375 to 0.390 ns, skew 0.110 ns
      - 2.3 ns, skew 0.3 ns
-   * - ``core_clk`` at the top's own sinks
-     - 1.821 to 1.934 ns
-     - 0.778 to 0.822 ns
+   * - ``core_clk`` at the top's own 2,701 sinks
+     - 2.000 to 2.118 ns
+     - 0.842 to 0.878 ns
      -
-   * - ``core_clk`` insertion and skew over all 14,609 sinks
-     - 1.997 ns, 0.421 ns
-     - 0.878 ns, 0.174 ns
+   * - ``core_clk`` insertion and skew over all 14,677 sinks
+     - 2.177 ns, 0.418 ns
+     - 0.941 ns, 0.174 ns
      - 5.1 ns, 0.8 ns
    * - ``ctl_clk`` sinks, spread with the core sinks
-     - 2.063 to 2.087 ns, 0.511 ns
-     - 0.845 to 0.861 ns, 0.174 ns
+     - 2.245 to 2.278 ns, 0.518 ns
+     - 0.949 to 0.962 ns, 0.195 ns
      - 5.1 ns, 0.8 ns
    * - lane clocks, insertion and skew
-     - 0.660 ns, 0.074 ns
-     - 0.288 ns, 0.032 ns
+     - 0.681 ns, 0.029 ns
+     - 0.296 ns, 0.015 ns
      - 2.7 ns, 0.5 ns
 
-The lanes' sinks span 1.576 to 1.997 ns at the slow corner and the top's own
-1.821 to 1.934 ns. Their means lie 0.015 ns apart (0.023 ns at the fast
-corner), within the 0.3 ns between the top's sinks and the lanes'. Taken as
-a spread over both sets the figure is 0.421 ns, since the lane's own skew
-(0.251 ns) and the match of the lane pins (0.168 ns) already add up to more
-than 0.3 ns.
+The lanes' sinks span 1.759 to 2.177 ns at the slow corner, and the top's own
+2.000 to 2.118 ns lie inside that span. Taken as a spread over both sets the
+figure is 0.418 ns, since the lane's own skew (0.226 ns) and the match of
+the lane pins (0.197 ns) already add up to more than 0.3 ns. The lane pins
+are matched 3 ps inside their 0.2 ns limit.
 
 Routing and finishing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -300,17 +308,22 @@ Routing and finishing
   TopMetal1 strap is moved along the edge to the nearest free Metal4 track.
   The grid's via stacks from the top row's rail up to each strap land on
   Metal4 at the die edge, and the first detailed route shorted eight ports to
-  VDD there. 25 ports move, by a few microns each.
+  VDD there. 27 ports move, by a few microns each.
 - Antenna diodes are placed on the global routes. The routed lane's LEF
   gives a gate area for each input and a diffusion area for each output, so
   the repair sees the wires into and out of the lanes.
 - Timing is repaired after the tree, on placement estimates, and once more
   on the extracted routed layout in the ECO stage, at both corners and in
   both modes. No repair runs on the global routes. The long lane wires keep
-  the buffers that placement gave them until the ECO stage, which may buffer
-  one that still misses a limit. It keeps 10% of each slew limit and 15% of
-  each load limit in hand, since sign-off extracts 12% more capacitance at
-  the slow corner than the flow's rules.
+  the buffers that placement gave them until the ECO stage, which lifts
+  their ``dont_touch`` and may buffer one that still misses a limit.
+- The ECO extracts and estimates with the kit's cut resistances (20 ohm for
+  Via1 to Via4) in place of the 2 ohm of the technology LEF, because a
+  repaired lane wire climbs between Metal4 and Metal5 hundreds of times. It
+  keeps 45% of each slew limit and 15% of each load limit in hand, since
+  sign-off extracts 12% more capacitance at the slow corner than the flow's
+  rules. Every repair buffer whose wire spans more than 300 um is swapped
+  for the lane wire buffer.
 - ``test_mode`` is constant in both modes, so repair would leave its wires
   to the lane clock multiplexers unbuffered. The ECO stage lifts its case
   analysis for ``repair_design``, which cured a slew of 2.665 ns against
@@ -322,7 +335,7 @@ Routing and finishing
 - Fill is plain ``sg13g2_fill_*`` cells, since the kit's decap cells break
   Metal1 spacing.
 
-.. list-table:: Routed top, 5% OCV, the specification's uncertainties
+.. list-table:: Routed top, functional mode, 5% OCV, the specification's uncertainties (closure-flow)
    :header-rows: 1
 
    * - stage
@@ -331,43 +344,50 @@ Routing and finishing
      - cells
      - note
    * - clock tree
-     - 2.380 / 3.452
-     - 0.208 / 0.100
-     - 21,501
-     - placement estimates; 581 tree buffers, 9 of them at the ctl root
+     - 1.940 / 3.407
+     - 0.211 / 0.100
+     - 21,756
+     - placement estimates; 606 tree buffers and 11 at the ctl root
    * - global route
-     - 2.287
-     - 0.056
-     - 21,501
-     - slow corner only; no gcell over capacity over the lanes, 383 in the
-       channels and the strip
+     - 1.920
+     - -0.003
+     - 21,756
+     - slow corner only; no gcell over capacity over the lanes, one
+       elsewhere
    * - detailed route
-     - 2.400 / 3.491
-     - 0.133 / 0.037
-     - 21,501
-     - extracted; no routing violation, no antenna violation
+     - 1.930 / 3.426
+     - 0.033 / -0.003
+     - 21,756
+     - extracted; no routing violation after a second router call; 14 nets
+       into the lanes keep antenna faults; shift hold -0.049 ns at the fast
+       corner
    * - ECO
-     - 2.400 / 3.447
-     - 0.327 / 0.134
-     - 21,822
-     - 319 hold buffers, one lane wire buffered
+     - 1.924 / 3.382
+     - 0.356 / 0.132
+     - 22,333
+     - 397 hold buffers; 180 repair buffers in 101 nets, 149 of them
+       upsized to the lane wire buffer; no routing or antenna violation
    * - finish
-     - 2.388 / 3.461
-     - 0.341 / 0.120
-     - 21,822
+     - 1.861 / 3.401
+     - 0.371 / 0.132
+     - 22,333
      - extracted with the sign-off rules, 1.12 and 0.88 times the capacitance
 
-Shift mode has 19.3 ns of setup slack and the same hold slack as the
-functional mode. Routed wire is 1,744 mm, of which 343 mm on TopMetal1, with
-165,222 vias. The top's cells take 373,525 um2, 56.9% of the strip.
+At sign-off (top-signoff-4) the worst setup slack is +1.946 ns at the slow
+corner and the worst hold slack +0.129 ns at the fast corner. Shift mode has
+18.59 ns of setup slack at the slow corner and the same hold slack as the
+functional mode. Routed wire is 1,800 mm, of which 318 mm on TopMetal1, with
+171,123 vias. The top's cells take 379,384 um2, and those in the strip fill
+55.1% of its placeable area (closure-checks).
 
 Flat timing and the grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Timed flat with the lanes' routed netlists and parasitics, the top meets
-setup and hold in both modes at both corners. The worst hold slack is 0.067
-ns (fast, both modes), the worst setup slack 1.354 ns (functional, slow, a
-path inside a lane) and the worst setup slack across a lane pin 3.702 ns.
+setup and hold in both modes at both corners (closure-checks). The worst
+hold slack is 0.072 ns (fast, both modes), the worst setup slack 1.574 ns
+(functional, slow, the carrier wipe-off's phase accumulator in lane 2) and
+the worst setup slack across a lane pin 4.073 ns (functional, slow).
 
 In shift mode the lanes' ``lane_clk`` pins get ``scan_clk`` through the west
 margin multiplexers, from about 0.5 ns (lane 0) to 2 ns (lane 3) after their
@@ -381,11 +401,12 @@ and only moved the whole shift tree later. A capture cycle with
 ``test_mode`` high and ``scan_en`` low is not a mode of the design and is not
 timed.
 
-Our own vectorless estimate of the static drop, at the typical corner with
-inputs toggling at 0.2 and each lane drawing 96 mW over its TopMetal1 pins,
-gives 0.24% on VDD and 0.20% on VSS for 417 mW, with the grid fed along its
-TopMetal2 straps. It rests on an assumed lane power, since no workload run
-passes yet.
+Sign-off measures the static drop of the top's grid with the workload's
+activity at the typical corner (108.9 mW, each lane counted with the
+22.56 mW of its own run) and ideal supplies on the 48 TopMetal2 straps of
+each net. It gives 0.39% (4.71 mV) on VDD and 0.43% (5.20 mV) on VSS,
+against the 1.0% that the specification gives the top's grid
+(top-signoff-4).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -397,4 +418,5 @@ DEF with the kit's cell and SRAM layouts, and the routed lane's GDS stands in
 each of the four lanes. The top's LEF and one Liberty view for each corner
 (slow, typical, fast) are each written in a session of their own, from the
 functional constraints without port drivers and with ``scan_en`` free, and
-with that corner's parasitics.
+with that corner's parasitics. The package that the chip takes is described
+in the integration notes.

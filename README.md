@@ -6,7 +6,7 @@ on their own clock. The block brings the four streams into one core clock
 through elastic buffers, aligns them on their 1 ms frame marks, keeps a 2 ms
 snapshot per antenna in SRAM, searches code phase and Doppler on all four
 antennas at once, and hands the strongest detection to the tracking channels,
-propagated to their next epoch. It is one top level (`reacq_top`, 1.34 x 3.75
+propagated to their next epoch. It is one top level (`reacq_top`, 1.34 x 3.77
 mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 0.76 mm) and 18 SRAMs.
 
