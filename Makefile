@@ -310,7 +310,7 @@ signoff: handoff top-handoff
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs || status=1; \
 	$(MAKE) package || status=1; \
-	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-cases handover-trace || status=1; \
+	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace || status=1; \
 	exit $$status
 
 # HAND-OFF PACKAGE AND DOCUMENT TABLES

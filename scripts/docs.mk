@@ -46,10 +46,22 @@ handover-trace:
 	$(call run_check,$(HANDOVER_TRACE_DIR)/top.f,handover_trace_tb,$(HANDOVER_TRACE_DIR)/credit.log,$(SIM_RTL_FLAGS))
 	$(call run_check,$(HANDOVER_TRACE_DIR)/top.f,handover_trace_tb,$(HANDOVER_TRACE_DIR)/wait.log,$(SIM_RTL_FLAGS) +late_credit)
 
-# The committed table must equal the one that the current views give.
-.PHONY: pin-table-current
+# The committed table must equal the one that the current views give. The
+# case is a table with one pin moved, which must fail.
+PIN_TABLE_DOC ?= doc/pins.rst
+.PHONY: pin-table-current pin-table-current-cases
 pin-table-current:
 	@mkdir -p $(DOCS_DIR)
 	$(pin_table) --lef $(PIN_TABLE_LEF) --out $(DOCS_DIR)/pins.rst > $(DOCS_DIR)/pin_table_current.log 2>&1 || { cat $(DOCS_DIR)/pin_table_current.log; exit 1; }
-	@diff -q doc/pins.rst $(DOCS_DIR)/pins.rst > /dev/null || { diff doc/pins.rst $(DOCS_DIR)/pins.rst | head -20; echo "FAIL: doc/pins.rst differs from the views; run make pin-table"; exit 1; }
-	@echo "PASS: doc/pins.rst equals the table of the current views"
+	@diff -q $(PIN_TABLE_DOC) $(DOCS_DIR)/pins.rst > /dev/null || { diff $(PIN_TABLE_DOC) $(DOCS_DIR)/pins.rst | head -20; echo "FAIL: $(PIN_TABLE_DOC) differs from the views; run make pin-table"; exit 1; }
+	@echo "PASS: $(PIN_TABLE_DOC) equals the table of the current views"
+
+pin-table-current-cases:
+	@for case in tests/cases/pin_table_current/*.sed; do \
+	    mkdir -p $(DOCS_DIR)/cases; copy=$(DOCS_DIR)/cases/$$(basename $$case .sed).rst; \
+	    sed -f $$case doc/pins.rst > $$copy; \
+	    if cmp -s $$copy doc/pins.rst; then echo "$$case: changes nothing"; exit 1; fi; \
+	    if $(MAKE) --no-print-directory pin-table-current PIN_TABLE_DOC=$$copy > $$copy.log 2>&1; then \
+	        echo "$$case: a stale table passed"; exit 1; fi; \
+	    grep '^FAIL' $$copy.log; \
+	done
