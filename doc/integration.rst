@@ -14,7 +14,9 @@ ports and registers are specified in the interface specification, and the
 structure, clocks, resets and budgets in the specification. Where a figure
 comes from a run, the table names the run as the run records do. The figures
 below are from the sign-off runs lane-signoff-3 and top-signoff-4 and from
-the project's own checks in run closure-checks.
+the project's own checks in run closure-checks. Release 1.0 (run
+release-1.0) rebuilt the same layouts from a clean checkout and gave the
+same figures, with the release bars of the sign-off command.
 
 Views
 -----

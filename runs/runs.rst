@@ -207,3 +207,48 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 379,384
      - ``closure.rst``
+   * - lane-release-trial
+     - 3cc8dc3
+     - lane
+     - sign-off with the release bars, SIGNOFF PASS
+     - +1.692 (slow)
+     - 0
+     - +0.068 (fast)
+     -
+     - 0
+     - 371,484
+     - ``release.rst``
+   * - top-release-trial
+     - 3cc8dc3
+     - top
+     - sign-off with the release bars, SIGNOFF PASS
+     - +1.946 (slow)
+     - 0
+     - +0.129 (fast)
+     -
+     - 0
+     - 379,384
+     - ``release.rst``
+   * - top-inset-1 to -3
+     - not committed
+     - top
+     - routed; sign-off electrical FAIL (9, then 6 pins over 1.263 ns)
+     - +1.290, +2.413 (slow)
+     - 0
+     - +0.124 (fast)
+     -
+     - 0
+     -
+     - ``release.rst``
+   * - release-1.0
+     - fdf7dca
+     - both
+     - ``make signoff`` from a clean checkout with the release bars,
+       SIGNOFF PASS at both levels, package written
+     - +1.692 lane, +1.946 top
+     - 0
+     - +0.068 lane, +0.129 top
+     -
+     - 0
+     - 371,484 lane, 379,384 top
+     - ``release.rst``
