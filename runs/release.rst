@@ -47,6 +47,15 @@ at the end. Every part passed:
      - the committed pin table equals the one from the views; both traces
        passed
 
+The same command ran again on a clean checkout of commit 7360843, which
+adds the documents, this record and one bad input of the pin table check to
+fdf7dca (run release-1.0-repeat, 10:53:49 to 11:33:09 UTC, 39.3 minutes,
+exit 0). Both levels gave SIGNOFF PASS with the same figures, every own
+check, simulation and proof printed the same lines (only unit test times
+and their order differ), the new bad input failed as it should, and the GDS
+files have the same checksums. Its manifests differ only in the commit
+(SHA-256 5d17af61... for the lane's, ed8bad30... for the top's).
+
 Figures
 -------
 

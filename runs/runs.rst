@@ -252,3 +252,15 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 371,484 lane, 379,384 top
      - ``release.rst``
+   * - release-1.0-repeat
+     - 7360843
+     - both
+     - the same as release-1.0 on the release commit, SIGNOFF PASS at both
+       levels, same figures and GDS checksums
+     - +1.692 lane, +1.946 top
+     - 0
+     - +0.068 lane, +0.129 top
+     -
+     - 0
+     - 371,484 lane, 379,384 top
+     - ``release.rst``

@@ -25,8 +25,10 @@ simulation, unit test, equivalence proof and mutant proof of `make signoff`
 passes in the same run, and `make package` writes the hand-off package of
 both levels. Every recorded sign-off figure equals the one before the
 release (the command compares them), so the figures below are those of the
-released layouts. `runs/release.rst` holds the record, with excerpts of both
-sign-off reports.
+released layouts. The same command on a clean checkout of commit 7360843,
+which adds these documents, gave the same results and GDS checksums (run
+release-1.0-repeat, 39.3 minutes). `runs/release.rst` holds the record,
+with excerpts of both sign-off reports.
 
 What the chip team needs is in `doc/integration.rst` (pins, clocks, resets,
 handover, registers, power, keep-outs, test). The design is specified in
