@@ -98,7 +98,7 @@ module handover (
     end
   end
 
-  // EPOCH CHOICE (CYCLE 6)
+  // EPOCH CHOICE (CYCLE 7)
 
   logic [28:0] delta_full;
   logic        accepted;
@@ -143,7 +143,7 @@ module handover (
     end
   end
 
-  // PARTIAL PRODUCTS (CYCLE 7)
+  // PARTIAL PRODUCTS (CYCLE 8)
 
   logic [31:0] partial [16];
   logic [31:0] level1 [11];
@@ -198,13 +198,13 @@ module handover (
     code_offset <= delta_wrapped[12] ? delta_folded[11:0] : delta_wrapped[11:0];
   end
 
-  // CARRIER AND CODE PHASE (CYCLE 8)
+  // CARRIER AND CODE PHASE (CYCLE 9)
 
   logic [31:0] carrier;
   logic [11:0] code_phase;
   logic [12:0] code_difference;
 
-  // Strobes of cycles 6 to 8 are added here as one increment, which the strobe spacing allows.
+  // Strobes of cycles 7 to 9 are added here as one increment, which the strobe spacing allows.
   assign code_difference = {1'b0, det_code_phase} - {1'b0, code_offset};
 
   always_ff @(posedge clk) begin
@@ -212,7 +212,7 @@ module handover (
     code_phase <= code_difference[12] ? code_difference[11:0] + 12'd4092 : code_difference[11:0];
   end
 
-  // HOLDING QUEUE AND PORT (CYCLE 9)
+  // HOLDING QUEUE AND PORT (CYCLE 10)
 
   record_t fresh;
   record_t fresh_next;
@@ -285,7 +285,7 @@ module handover (
       strobes_spaced: assert (!(epoch_strobe && ($past(epoch_strobe, 1) || $past(epoch_strobe, 2))));
       one_detection_in_flight: assert (!(det_valid && (stage7 || stage8 || stage9)));
 
-      // A detection with a credit and an empty queue reaches the port in cycle 10, inside the limit of 14.
+      // A detection with a credit and an empty queue reaches the port in cycle 11, inside the limit of 14.
       // ho_ready stands in for the reset, since it is low in any cycle that a reset touched.
       handover_latency: assert (ho_valid || !($past(accepted && (credits != 4'd0) && !queue_valid[0], 4) && $past(ho_ready, 1) && $past(ho_ready, 2) && $past(ho_ready, 3) && ho_ready));
     end
