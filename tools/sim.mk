@@ -23,3 +23,10 @@ SIM_LIBRARY_OPTION := -v
 SIM_RTL_FLAGS := -notimingchecks
 
 SIM_DEFINE := -D
+
+# $(call simulation_activity,file list,tops,seed,extra options,log,activity file,scope,from)
+# Writes the toggle counts of the nets below one scope as SAIF, from a time
+# in ps to the end of the run.
+define simulation_activity
+	$(SIM_TOOL) sim $(SIM_FLAGS) -f $(1) $(foreach top,$(2),--top $(top)) --seed $(3) --activity $(6) --activity-scope $(7) --activity-from $(8) $(4) > $(5) 2>&1
+endef
