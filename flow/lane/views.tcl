@@ -4,9 +4,24 @@ source $::env(FLOW_ROOT)/flow/lane/settings.tcl
 set folder $::env(FLOW_OUT)
 
 # TIMING VIEW
-# One corner a session, with the routed parasitics, so that each view keeps
-# its own clock-to-output times.
-read_spef [file dirname $::env(FLOW_IN)]/final.spef
+# One corner a session, so that each view keeps its own clock-to-output
+# times. The extraction is nominal, so the slow and fast views scale its
+# capacitance by 1.12 and 0.88, as the top's views and sign-off do.
+set nominal [file dirname $::env(FLOW_IN)]/final.spef
+set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set parasitics $folder/${level}_$corner.spef
+set channel [open $nominal]
+set text [read $channel]
+close $channel
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    puts "ERROR: $nominal has no nominal capacitance unit"
+    exit 1
+}
+set channel [open $parasitics w]
+puts -nonewline $channel $text
+close $channel
+read_spef $parasitics
+file delete $parasitics
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $folder/${level}_$corner.lib
 
