@@ -1,6 +1,7 @@
 include tools/sim.mk
 
-.PHONY: sims sim-cases sim-reset sim-reset-cases sim-scan sim-scan-cases sim-handover sim-handover-cases sim-align sim-align-cases
+.PHONY: sims sim-cases sim-reset sim-reset-cases sim-reset-netlist sim-reset-netlist-cases sim-scan sim-scan-cases \
+        sim-handover sim-handover-cases sim-align sim-align-cases
 
 SIM_DIR := $(BUILD)/sims
 SIM_SEED ?= 1
@@ -23,8 +24,8 @@ define run_check
 	@grep -q '^PASS' $(3)
 endef
 
-sims: sim-reset sim-scan sim-handover sim-align
-sim-cases: sim-reset-cases sim-scan-cases sim-handover-cases sim-align-cases
+sims: sim-reset sim-reset-netlist sim-scan sim-handover sim-align
+sim-cases: sim-reset-cases sim-reset-netlist-cases sim-scan-cases sim-handover-cases sim-align-cases
 
 # FOUR-STATE RESET
 # The RTL of each level from X, every reset port asserted for its minimum
@@ -51,33 +52,85 @@ sim-reset-cases: sim-reset
 	    grep '^FAIL reset_top' $$copy/top.log || { echo "FAIL: $$patch did not fail on an unknown output"; exit 1; }; \
 	done
 
+# FOUR-STATE RESET ON THE NETLISTS
+# The same testbenches on each level's final netlist, the lane alone and
+# inside the top. Clock gates exist only in the netlists, so every gated clock
+# and every net that reaches a clock pin must also be known after reset. A
+# design built with clock gates must show at least one in each netlist.
+RESET_LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
+RESET_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
+RESET_GATED ?= $(CLOCK_GATING)
+RESET_GATED_OPTION = $(if $(filter 1,$(RESET_GATED)),-gated)
+
+# $(call netlist_clocks,checker,root,top,netlists,log)
+define netlist_clocks
+	tclsh tests/reset/netlist_clocks.tcl $(RESET_GATED_OPTION) $(1) $(2) $(3) $(4) > $(5) || { cat $(5); exit 1; }
+	@cat $(5)
+endef
+
+sim-reset-netlist: $(RESET_LANE_NETLIST) $(RESET_TOP_NETLIST)
+	@mkdir -p $(RESET_DIR)
+	$(call netlist_clocks,$(RESET_DIR)/lane_clocks.sv,reset_lane_tb.dut,$(LANE),$(RESET_LANE_NETLIST),$(RESET_DIR)/lane_clocks.log)
+	$(call file_list,$(RESET_DIR)/lane_netlist.f,$(abspath $(RESET_LANE_NETLIST) $(RESET_DIR)/lane_clocks.sv tests/reset/reset_lane_tb.sv))
+	$(call run_check,$(RESET_DIR)/lane_netlist.f,reset_lane_tb,$(RESET_DIR)/lane_netlist.log,$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)NETLIST)
+	$(call netlist_clocks,$(RESET_DIR)/top_clocks.sv,reset_top_tb.dut,$(TOP),$(RESET_TOP_NETLIST) $(RESET_LANE_NETLIST),$(RESET_DIR)/top_clocks.log)
+	$(call file_list,$(RESET_DIR)/top_netlist.f,$(abspath $(RESET_TOP_NETLIST) $(RESET_LANE_NETLIST) $(RESET_DIR)/top_clocks.sv tests/reset/reset_top_tb.sv))
+	$(call run_check,$(RESET_DIR)/top_netlist.f,reset_top_tb,$(RESET_DIR)/top_netlist.log,$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)NETLIST)
+
+# Each case changes a copy of the lane's gated netlist so that a gated bank
+# takes its enable from a register without reset. The lane's run must then
+# fail on an unknown gated clock.
+sim-reset-netlist-cases: sim-reset-netlist
+	@if [ "$(RESET_GATED)" != 1 ]; then echo "gated reset cases: not run, the design is built without clock gates"; exit 0; fi; \
+	for case in tests/cases/gated_reset/*.tcl; do \
+	    name=$$(basename $$case .tcl); copy=$(RESET_DIR)/case_$$name; mkdir -p $$copy; \
+	    tclsh tests/scan/scan_case.tcl $$case $(RESET_LANE_NETLIST) $$copy/netlist.v || exit 1; \
+	    tclsh tests/reset/netlist_clocks.tcl -gated $$copy/clocks.sv reset_lane_tb.dut $(LANE) $$copy/netlist.v \
+	        > $$copy/clocks.log || { cat $$copy/clocks.log; exit 1; }; \
+	    sed -e "s|$(abspath $(RESET_LANE_NETLIST))|$(abspath $(RESET_DIR))/case_$$name/netlist.v|" \
+	        -e "s|$(abspath $(RESET_DIR))/lane_clocks.sv|$(abspath $(RESET_DIR))/case_$$name/clocks.sv|" \
+	        $(RESET_DIR)/lane_netlist.f > $$copy/lane.f; \
+	    if $(call simulation,$$copy/lane.f,reset_lane_tb,$(SIM_SEED),$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)NETLIST,$$copy/lane.log); then \
+	        echo "FAIL: $$case passed the reset check"; exit 1; fi; \
+	    echo "$$name:"; grep -m3 '^unknown' $$copy/lane.log; \
+	    grep -q '^unknown gated clock' $$copy/lane.log || { echo "FAIL: $$case did not fail on a gated clock"; exit 1; }; \
+	    grep '^FAIL reset_lane' $$copy/lane.log || { echo "FAIL: $$case gave no verdict"; exit 1; }; \
+	done
+
 # SCAN SHIFT
-# The chains of each level's final netlist, with its clock trees, hold
-# buffers and ECO, are traced, then a pattern is shifted through all of them
-# at once. The top's run takes the lane's final netlist into its four lane
-# instances, so chains 0 to 15 run through the lanes.
+# The chains of each level's final netlist, with its clock trees, clock
+# gates, hold buffers and ECO, are traced, and the clock of every flip-flop on
+# them is followed back to a port, through each gate only where its test
+# enable is scan_en. A pattern is then shifted through all chains at once.
+# The top's run takes the lane's final netlist into its four lane instances,
+# so chains 0 to 15 run through the lanes.
 SCAN_DIR := $(SIM_DIR)/scan
 SCAN_LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
 SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
+SCAN_GATED ?= $(CLOCK_GATING)
 
 sim-scan: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
 	@mkdir -p $(SCAN_DIR)
 	@for netlist in $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST); do test -f $$netlist || { echo "FAIL: no netlist $$netlist"; exit 1; }; done
-	tclsh tests/scan/scan_chains.tcl $(SCAN_DIR)/lane_chains.txt $(LANE) $(SCAN_LANE_NETLIST) > $(SCAN_DIR)/lane_trace.log || { cat $(SCAN_DIR)/lane_trace.log; exit 1; }
+	tclsh tests/scan/scan_chains.tcl -list $(SCAN_DIR)/lane_list.txt $(SCAN_DIR)/lane_chains.txt $(LANE) $(SCAN_LANE_NETLIST) \
+	    > $(SCAN_DIR)/lane_trace.log || { cat $(SCAN_DIR)/lane_trace.log; exit 1; }
 	$(call file_list,$(SCAN_DIR)/lane.f,$(abspath $(SCAN_LANE_NETLIST) tests/scan/scan_shift_tb.sv))
 	$(call run_check,$(SCAN_DIR)/lane.f,scan_shift_tb,$(SCAN_DIR)/lane.log,$(SIM_NETLIST_FLAGS) +chains=$(abspath $(SCAN_DIR)/lane_chains.txt))
-	tclsh tests/scan/scan_chains.tcl $(SCAN_DIR)/top_chains.txt $(TOP) $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) > $(SCAN_DIR)/top_trace.log || { cat $(SCAN_DIR)/top_trace.log; exit 1; }
+	tclsh tests/scan/scan_chains.tcl -list $(SCAN_DIR)/top_list.txt $(SCAN_DIR)/top_chains.txt $(TOP) $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) \
+	    > $(SCAN_DIR)/top_trace.log || { cat $(SCAN_DIR)/top_trace.log; exit 1; }
 	$(call file_list,$(SCAN_DIR)/top.f,$(abspath $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) tests/scan/scan_shift_tb.sv))
 	$(call run_check,$(SCAN_DIR)/top.f,scan_shift_tb,$(SCAN_DIR)/top.log,$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)SCAN_TOP +chains=$(abspath $(SCAN_DIR)/top_chains.txt))
 
 # Each case changes a copy of the lane's netlist. The shift run against the
 # good netlist's chain table must fail, and the trace of the copy is shown.
+# The gated_* cases need a netlist with clock gates.
 sim-scan-cases: sim-scan
 	@for case in tests/cases/scan_shift/*.tcl; do \
 	    name=$$(basename $$case .tcl); copy=$(SCAN_DIR)/case_$$name; mkdir -p $$copy; \
+	    case $$name in gated_*) if [ "$(SCAN_GATED)" != 1 ]; then echo "$$name: not run, the design is built without clock gates"; continue; fi ;; esac; \
 	    tclsh tests/scan/scan_case.tcl $$case $(SCAN_LANE_NETLIST) $$copy/netlist.v || exit 1; \
-	    tclsh tests/scan/scan_chains.tcl $$copy/chains.txt $(LANE) $$copy/netlist.v > $$copy/trace.log; \
-	    echo "$$name: trace: $$(head -1 $$copy/trace.log)"; \
+	    tclsh tests/scan/scan_chains.tcl -list $$copy/list.txt $$copy/chains.txt $(LANE) $$copy/netlist.v > $$copy/trace.log; \
+	    echo "$$name: trace: $$(grep -m1 -E '^(FAIL|$(LANE):)' $$copy/trace.log)"; \
 	    sed "s|$(abspath $(SCAN_LANE_NETLIST))|$(abspath $(SCAN_DIR))/case_$$name/netlist.v|" $(SCAN_DIR)/lane.f > $$copy/lane.f; \
 	    if $(call simulation,$$copy/lane.f,scan_shift_tb,$(SIM_SEED),$(SIM_NETLIST_FLAGS) +chains=$(abspath $(SCAN_DIR)/lane_chains.txt),$$copy/lane.log); then \
 	        echo "FAIL: $$case passed the scan check"; exit 1; fi; \

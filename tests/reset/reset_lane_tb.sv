@@ -71,6 +71,20 @@ module reset_lane_tb;
   int checks;
   bit checking;
 
+  int unknown_clocks;
+  bit clocks_checked;
+
+`ifdef NETLIST
+  // Every gated clock and every clock pin of a netlist, from the netlist's
+  // own list of gates and clock nets.
+  localparam string CLOCK_WORDS = ", gated clock or clock pin";
+
+  netlist_clocks clocks (.checking(checking));
+`else
+  // The RTL has no gates, and its clocks are the testbench's own.
+  localparam string CLOCK_WORDS = "";
+`endif
+
   initial begin
     $timeformat(-9, 1, " ns", 10);
     test_mode = 1'b0;
@@ -91,6 +105,8 @@ module reset_lane_tb;
     dsk_pop = 1'b0;
     failures = 0;
     checks = 0;
+    unknown_clocks = 0;
+    clocks_checked = 1'b1;
     checking = 1'b0;
 
     // RESET
@@ -107,17 +123,27 @@ module reset_lane_tb;
 
     $display("FIGURE reset_lane_checks %0d", checks);
     $display("FIGURE reset_lane_unknown %0d", failures);
-    if (failures == 0 && checks > 0) begin
-      $display("PASS reset_lane: no control output unknown in %0d core cycles after the resets of %0.0f and %0.0f ns",
-               RUN_CYCLES, CORE_RESET, LANE_RESET);
+`ifdef NETLIST
+    $display("FIGURE reset_lane_gates %0d", clocks.GATE_CLOCKS);
+    $display("FIGURE reset_lane_clock_nets %0d", clocks.CLOCK_PINS);
+    $display("FIGURE reset_lane_unknown_gates %0d", clocks.unknown_gates);
+    $display("FIGURE reset_lane_unknown_clock_nets %0d", clocks.unknown_pins);
+    unknown_clocks = clocks.unknown_gates + clocks.unknown_pins;
+    clocks_checked = clocks.samples > 0;
+`endif
+    if (failures == 0 && checks > 0 && unknown_clocks == 0 && clocks_checked) begin
+      $display("PASS reset_lane: no control output%s unknown in %0d core cycles after the resets of %0.0f and %0.0f ns",
+               CLOCK_WORDS, RUN_CYCLES, CORE_RESET, LANE_RESET);
     end else begin
-      $display("FAIL reset_lane: %0d unknown control outputs", failures);
+      $display("FAIL reset_lane: %0d unknown control outputs, %0d unknown clocks", failures, unknown_clocks);
       $fatal(1, "reset_lane");
     end
     $finish;
   end
 
   // CHECKS
+  // In a netlist scan_out is the last flip-flop of a chain, which may hold
+  // data without a reset, and it is read only in shift mode.
 
   function automatic void expect_known(input string name, input logic [15:0] value, input int width);
     checks++;
@@ -142,7 +168,9 @@ module reset_lane_tb;
       expect_known("st_frozen", st_frozen, 1);
       expect_known("st_overflow", st_overflow, 1);
       expect_known("st_underflow", st_underflow, 1);
+`ifndef NETLIST
       expect_known("scan_out", scan_out, 4);
+`endif
       if (pk_valid === 1'b1) begin
         expect_known("pk_power", pk_power, 16);
         expect_known("pk_phase", pk_phase, 5);

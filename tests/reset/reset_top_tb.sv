@@ -116,6 +116,20 @@ module reset_top_tb;
   int checks;
   bit checking;
 
+  int unknown_clocks;
+  bit clocks_checked;
+
+`ifdef NETLIST
+  // Every gated clock and every clock pin of a netlist, from the netlist's
+  // own list of gates and clock nets.
+  localparam string CLOCK_WORDS = ", gated clock or clock pin";
+
+  netlist_clocks clocks (.checking(checking));
+`else
+  // The RTL has no gates, and its clocks are the testbench's own.
+  localparam string CLOCK_WORDS = "";
+`endif
+
   task automatic axi_read(input logic [11:0] address);
     @(posedge ctl_clk);
     axi_araddr <= address;
@@ -149,6 +163,8 @@ module reset_top_tb;
     trk_epoch = 1'b0;
     failures = 0;
     checks = 0;
+    unknown_clocks = 0;
+    clocks_checked = 1'b1;
     $timeformat(-9, 1, " ns", 10);
     checking = 1'b0;
 
@@ -173,19 +189,40 @@ module reset_top_tb;
 
     $display("FIGURE reset_top_checks %0d", checks);
     $display("FIGURE reset_top_unknown %0d", failures);
-    if (failures == 0 && checks > 0) begin
-      $display("PASS reset_top: no control output unknown in %0d core cycles after the resets of %0.0f, %0.2f and %0.0f ns",
-               RUN_CYCLES, CORE_RESET, CTL_RESET, LANE_RESET);
+`ifdef NETLIST
+    $display("FIGURE reset_top_gates %0d", clocks.GATE_CLOCKS);
+    $display("FIGURE reset_top_clock_nets %0d", clocks.CLOCK_PINS);
+    $display("FIGURE reset_top_unknown_gates %0d", clocks.unknown_gates);
+    $display("FIGURE reset_top_unknown_clock_nets %0d", clocks.unknown_pins);
+    unknown_clocks = clocks.unknown_gates + clocks.unknown_pins;
+    clocks_checked = clocks.samples > 0;
+`endif
+    if (failures == 0 && checks > 0 && unknown_clocks == 0 && clocks_checked) begin
+      $display("PASS reset_top: no control output%s unknown in %0d core cycles after the resets of %0.0f, %0.2f and %0.0f ns",
+               CLOCK_WORDS, RUN_CYCLES, CORE_RESET, CTL_RESET, LANE_RESET);
     end else begin
-      $display("FAIL reset_top: %0d unknown control outputs", failures);
+      $display("FAIL reset_top: %0d unknown control outputs, %0d unknown clocks", failures, unknown_clocks);
       $fatal(1, "reset_top");
     end
     $finish;
   end
 
+  // LANE PINS
+  // Read at the pins of the lane instances, which the RTL and the netlists share.
+
+  wire [3:0] lane_dsk_held = {dut.u_lane3.dsk_held, dut.u_lane2.dsk_held, dut.u_lane1.dsk_held, dut.u_lane0.dsk_held};
+  wire [3:0] lane_dsk_alive = {dut.u_lane3.dsk_alive, dut.u_lane2.dsk_alive, dut.u_lane1.dsk_alive, dut.u_lane0.dsk_alive};
+  wire [23:0] lane_dsk_level = {dut.u_lane3.dsk_level, dut.u_lane2.dsk_level, dut.u_lane1.dsk_level, dut.u_lane0.dsk_level};
+  wire [3:0] lane_pk_valid = {dut.u_lane3.pk_valid, dut.u_lane2.pk_valid, dut.u_lane1.pk_valid, dut.u_lane0.pk_valid};
+  wire [3:0] lane_st_cmd_free = {dut.u_lane3.st_cmd_free, dut.u_lane2.st_cmd_free, dut.u_lane1.st_cmd_free, dut.u_lane0.st_cmd_free};
+  wire [3:0] lane_st_frozen = {dut.u_lane3.st_frozen, dut.u_lane2.st_frozen, dut.u_lane1.st_frozen, dut.u_lane0.st_frozen};
+  wire [3:0] lane_st_overflow = {dut.u_lane3.st_overflow, dut.u_lane2.st_overflow, dut.u_lane1.st_overflow, dut.u_lane0.st_overflow};
+  wire [3:0] lane_st_underflow = {dut.u_lane3.st_underflow, dut.u_lane2.st_underflow, dut.u_lane1.st_underflow, dut.u_lane0.st_underflow};
+
   // CHECKS
   // Sampled at the falling edges, away from every update of the core and
-  // ctl domains.
+  // ctl domains. In a netlist scan_out is the last flip-flop of a chain,
+  // which may hold data without a reset, and it is read only in shift mode.
 
   function automatic void expect_known(input string name, input logic [127:0] value, input int width);
     checks++;
@@ -205,15 +242,17 @@ module reset_top_tb;
       expect_known("aid_ready", aid_ready, 1);
       expect_known("ho_valid", ho_valid, 1);
       expect_known("ho_ready", ho_ready, 1);
+`ifndef NETLIST
       expect_known("scan_out", scan_out, 19);
-      expect_known("lane dsk_held", dut.dsk_held, 4);
-      expect_known("lane dsk_alive", dut.dsk_alive, 4);
-      expect_known("lane dsk_level", dut.dsk_level, 24);
-      expect_known("lane pk_valid", dut.pk_valid, 4);
-      expect_known("lane st_cmd_free", dut.st_cmd_free, 4);
-      expect_known("lane st_frozen", dut.st_frozen, 4);
-      expect_known("lane st_overflow", dut.st_overflow, 4);
-      expect_known("lane st_underflow", dut.st_underflow, 4);
+`endif
+      expect_known("lane dsk_held", lane_dsk_held, 4);
+      expect_known("lane dsk_alive", lane_dsk_alive, 4);
+      expect_known("lane dsk_level", lane_dsk_level, 24);
+      expect_known("lane pk_valid", lane_pk_valid, 4);
+      expect_known("lane st_cmd_free", lane_st_cmd_free, 4);
+      expect_known("lane st_frozen", lane_st_frozen, 4);
+      expect_known("lane st_overflow", lane_st_overflow, 4);
+      expect_known("lane st_underflow", lane_st_underflow, 4);
       if (ho_valid === 1'b1) begin
         expect_known("ho_data", ho_data, 128);
       end

@@ -1,16 +1,21 @@
-# Writes a copy of a netlist changed by one case of tests/cases/scan_shift.
+# Writes a copy of a netlist changed by one case file.
 # tclsh scan_case.tcl CASE NETLIST COPY
 
 lassign $argv case_file netlist_file copy_file
 
-# Pins are counted in the order of the netlist, from 1.
+# Pins of scan flip-flops are counted in the order of the netlist, from 1.
+# Clock gates, which also have an SCE pin, are passed over.
 proc scan_location {text pin ordinal} {
-    set matches [regexp -all -inline -indices "\\.$pin\\((\[^()\]*)\\)" $text]
-    if {[llength $matches] < 2 * $ordinal} {
-        puts stderr "only [expr {[llength $matches] / 2}] $pin pins"
-        exit 1
+    set count 0
+    foreach {- net} [regexp -all -inline -indices "\\.$pin\\((\[^()\]*)\\)" $text] {
+        set start [expr {[string last ";" $text [lindex $net 0]] + 1}]
+        if {[regexp {^\s*(?:\S+\s+)?sg13g2_s?lgcp_} [string range $text $start $start+200]]} continue
+        if {[incr count] == $ordinal} {
+            return $net
+        }
     }
-    return [lindex $matches [expr {2 * $ordinal - 1}]]
+    puts stderr "only $count $pin pins of scan flip-flops"
+    exit 1
 }
 
 proc scan_pin {text pin ordinal} {

@@ -97,9 +97,10 @@ if {![dict exists $instances $top_module]} {
 }
 
 # CLOCK SOURCES
-# A clock pin is followed back through buffers, inverters and assigns, and
-# through each clock multiplexer on the input that test_mode selects, to an
-# input port of its module. Anything else that drives the clock fails.
+# A clock pin is followed back through buffers, inverters, assigns and clock
+# gates, and through each clock multiplexer on the input that test_mode
+# selects, to an input port of its module. Anything else that drives the
+# clock fails.
 
 set drivers {}
 set sources {}
@@ -108,7 +109,7 @@ if {$list_file ne ""} {
         foreach instance [dict get $instances $module] {
             lassign $instance cell name connections
             dict for {pin expression} $connections {
-                if {$pin in {X Y Q Q_N L_HI L_LO}
+                if {$pin in {X Y Q Q_N L_HI L_LO GCLK}
                     || ([dict exists $directions $cell $pin] && [dict get $directions $cell $pin] eq "output")} {
                     foreach net [expand $module $expression] {
                         dict set drivers $module $net [list $cell $name $connections]
@@ -129,6 +130,9 @@ proc clock_source {module net test_mode} {
     set inverted 0
     set visited {}
     while {1} {
+        if {$net eq "const"} {
+            error "is tied to a constant"
+        }
         if {![regexp {^[^\[]+} $net base]} {
             error "reaches a pin with no net"
         }
@@ -152,6 +156,17 @@ proc clock_source {module net test_mode} {
         } elseif {[regexp {^sg13g2_inv_} $cell]} {
             set net [bit $module $connections A]
             set inverted [expr {!$inverted}]
+        } elseif {[regexp {^sg13g2_s?lgcp_} $cell]} {
+            # A clock gate passes CLK to GCLK. Its test enable must be
+            # scan_en itself, so that every gated bank is clocked in shift.
+            if {[catch {clock_source $module [bit $module $connections SCE] $test_mode} enable]} {
+                error "reaches clock gate $name, whose test enable $enable"
+            }
+            lassign $enable port flips
+            if {$port ne "scan_en" || $flips} {
+                error "reaches clock gate $name, whose test enable comes from [expr {$flips ? "inverted " : ""}]$port, not scan_en"
+            }
+            set net [bit $module $connections CLK]
         } elseif {[regexp {^sg13g2_mux2_} $cell]} {
             if {[catch {clock_source $module [bit $module $connections S] $test_mode} select]} {
                 error "reaches clock multiplexer $name, whose select $select"

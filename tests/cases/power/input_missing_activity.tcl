@@ -1,0 +1,2 @@
+# The activity file of the window is missing.
+set activity_file [file join [file dirname $activity_file] missing.saif]
