@@ -1,6 +1,6 @@
 .PHONY: checks check-views-lane check-views-top check-gray check-gray-chip check-clock check-clock-lane check-clock-flat \
         check-clock-slew check-clock-slew-lane check-clock-slew-flat check-flat-timing check-shift-exception \
-        check-utilization check-tm2 check-cases check-cases-lane check-cases-flat
+        check-utilization check-tm2 check-outline check-outline-cases check-corridor-cases check-cases check-cases-lane check-cases-flat
 
 # INPUTS
 # The final layout of each level, as sign-off reads it.
@@ -178,12 +178,63 @@ check-tm2:
 	grep -Eh '^(PASS|FAIL|pair) |TopMetal2 shapes,|CHECK ' $(CHECKS_DIR)/tm2_top.log $(CHECKS_DIR)/tm2_lane.log || tail -5 $(CHECKS_DIR)/tm2_*.log; \
 	exit $$failed
 
-checks: check-gray check-clock check-clock-slew check-flat-timing check-shift-exception check-utilization check-tm2
+# OUTLINE
+# Every shape of each level's GDS lies inside the die area of its final DEF,
+# and every pin and obstruction of its LEF inside the LEF's SIZE.
+CHECK_TOP_LEF ?= $(BUILD)/$(TOP)/views/$(TOP).lef
+check-outline:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	$(CHECK_PYTHON) scripts/check_outline.py --gds $(CHECK_LANE_GDS):$(CHECK_LANE_LAYOUT) --gds $(CHECK_TOP_GDS):$(CHECK_TOP_LAYOUT) \
+	    --lef $(CHECK_LANE_LEF) --lef $(CHECK_TOP_LEF) > $(CHECKS_DIR)/outline.log 2>&1 || failed=1; \
+	grep -E '^(PASS|FAIL|past) |CHECK ' $(CHECKS_DIR)/outline.log || tail -5 $(CHECKS_DIR)/outline.log; \
+	exit $$failed
+
+# Each case must fail on the item that its name begins with. The GDS cases
+# are written by their generator, the LEF cases are kept as they are.
+OUTLINE_CASES := $(CHECKS_DIR)/cases/outline
+check-outline-cases:
+	@mkdir -p $(OUTLINE_CASES)
+	@$(CHECK_PYTHON) tests/cases/outline/generate.py $(OUTLINE_CASES)
+	@failed=0; \
+	for case in $(OUTLINE_CASES)/*.gds tests/cases/outline/*.lef; do \
+	    name=$$(basename $$case); name=$${name%.*}; log=$(OUTLINE_CASES)/$$name.log; \
+	    option=--gds; [ "$${case##*.}" = lef ] && option=--lef; \
+	    if $(CHECK_PYTHON) scripts/check_outline.py $$option $$case > $$log 2>&1; then \
+	        echo "$$case: the check passed a bad input"; failed=1; \
+	    elif ! grep -m1 "^FAIL $${name%%_*}:" $$log; then \
+	        echo "$$case: no failure of $${name%%_*}"; tail -5 $$log; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# CORRIDOR COUNT
+# Each case changes the top's floorplan in one way, and the floorplan stage
+# must stop on the corridor's spare.
+CORRIDOR_CASES := $(CHECKS_DIR)/cases/corridor
+check-corridor-cases: $(BUILD)/$(TOP)/synth.v $(TOP_LANE_VIEWS)
+	@failed=0; \
+	for case in tests/cases/corridor/*.tcl; do \
+	    name=$$(basename $$case .tcl); out=$(CORRIDOR_CASES)/$$name; mkdir -p $$out; \
+	    if ( FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(TOP) FLOW_NETLIST=$(BUILD)/$(TOP)/synth.v FLOW_SDC=constraints/$(TOP).func.sdc \
+	        FLOW_OUT=$$out/floorplan.odb FLOW_REPORTS=$$out FLOW_THREADS=$(THREADS) FLOW_CASE=$$case \
+	        FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_slow.lib \
+	        $(call layout,flow/top/floorplan.tcl,$$out/floorplan.log) ) > /dev/null 2>&1; then \
+	        echo "$$case: the floorplan passed a bad input"; failed=1; \
+	    elif ! grep -m1 'corridor spare under' $$out/floorplan.log; then \
+	        echo "$$case: no failure of the corridor spare"; tail -5 $$out/floorplan.log; failed=1; \
+	    else \
+	        grep '^corridor' $$out/floorplan_top.txt; \
+	    fi; \
+	done; \
+	exit $$failed
+
+checks: check-gray check-clock check-clock-slew check-flat-timing check-shift-exception check-utilization check-tm2 check-outline
 
 # BAD INPUTS
 # Every case in tests/cases/<check>/ is run at the slow corner and must fail
 # as its name says. The flat ones need the top's final layout.
-check-cases: check-cases-lane check-cases-flat
+check-cases: check-cases-lane check-cases-flat check-outline-cases check-corridor-cases
 
 check-cases-lane: check-views-lane
 	@failed=0; corner=slow; \

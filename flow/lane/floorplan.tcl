@@ -96,8 +96,8 @@ foreach inst [$block getInsts] {
         set gap_high [expr {$left - $macro_halo}]
     }
 }
-set corridor_low [expr {($die_urx - $corridor_width) / 2}]
-set corridor_high [expr {$corridor_low + $corridor_width}]
+set corridor_low [expr {round(($die_urx - $corridor_width) / 2 * 100) / 100.0}]
+set corridor_high [expr {round(($die_urx + $corridor_width) / 2 * 100) / 100.0}]
 set north_low [expr {max($gap_low, $corridor_low)}]
 set north_high [expr {min($gap_high, $corridor_high)}]
 set_io_pin_constraint -region top:$north_low-$north_high -group -order -pin_names [get_ports $north_ports]
@@ -150,11 +150,19 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal4 -width $metal4_width -pitch $metal4_pitch -offset [expr {$metal4_pitch / 4}]
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset [expr {$metal5_pitch / 4}]
-set side_straps [expr {int(($corridor_low - $core_llx - $topmetal1_width) / $topmetal1_pitch) + 1}]
+
+# Each side's VSS and VDD pairs start at the corridor's edge and run outwards
+# for as many pitches as fit in the core.
+set pair_span [expr {$topmetal1_pitch / 2 + $topmetal1_width}]
+set west_pairs [expr {int(($corridor_low - $core_llx - $pair_span) / $topmetal1_pitch) + 1}]
+set west_offset [expr {floor(($corridor_low - $core_llx - ($west_pairs - 1) * $topmetal1_pitch - $pair_span
+    + $topmetal1_width / 2) * 100) / 100}]
+set east_pairs [expr {int(($core_urx - $corridor_high - $pair_span) / $topmetal1_pitch) + 1}]
+set east_offset [expr {ceil(($corridor_high - $core_llx + $topmetal1_width / 2) * 100) / 100}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
-    -offset [expr {$topmetal1_pitch / 8}] -number_of_straps $side_straps
+    -offset $west_offset -number_of_straps $west_pairs
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
-    -offset [expr {$corridor_high - $core_llx + $topmetal1_pitch / 8}] -number_of_straps $side_straps
+    -offset $east_offset -number_of_straps $east_pairs
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
@@ -164,10 +172,13 @@ add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $metal5_pitc
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # A blockage over the corridor keeps pdngen from filling the channels between
-# the SRAMs with TopMetal1 straps; Metal4 and Metal5 join those channels.
+# the SRAMs with TopMetal1 straps; Metal4 and Metal5 join those channels. It
+# stands a track inside the corridor, since pdngen drops a strap that comes
+# within a spacing or so of it.
 set supply_layer [[ord::get_db_tech] findLayer $supply_pin_layer]
+set keep [expr {round($top_track_pitch * $dbu)}]
 set corridor_block [odb::dbObstruction_create $block $supply_layer \
-    [expr {round($corridor_low * $dbu)}] 0 [expr {round($corridor_high * $dbu)}] [expr {round($die_ury * $dbu)}]]
+    [expr {round($corridor_low * $dbu) + $keep}] 0 [expr {round($corridor_high * $dbu) - $keep}] [expr {round($die_ury * $dbu)}]]
 pdngen
 odb::dbObstruction_destroy $corridor_block
 check_power_grid -net VDD -floorplanning

@@ -54,7 +54,17 @@ set metal5_width 4.4
 set metal5_pitch 30.24               ;# eight rows
 set topmetal1_width 6.0
 set topmetal1_pitch 60.0
-set corridor_width 720.0             ;# TopMetal1 kept free, centred on the lane
+
+# TopMetal1 corridor
+# The corridor holds one of the top's TopMetal1 tracks (4.0 um apart) for
+# each net that the top runs over lane 0, with 15% spare, wherever the top's
+# track grid falls: two pitches more cover a wire's spacing to the straps on
+# both sides.
+set corridor_nets 201                ;# over lane 0, counted in the placed top
+set corridor_spare 0.15
+set top_track_pitch 4.0
+set corridor_tracks [expr {int(ceil($corridor_nets * (1 + $corridor_spare)))}]
+set corridor_width [expr {($corridor_tracks + 2) * $top_track_pitch}]
 
 # SCAN
 set scan_chains {core_clk 3 lane_clk 1}

@@ -74,19 +74,23 @@ foreach lane [lreverse $lanes] {
     set bottom [snap_down [expr {$bottom + $lane_height + $channel_limit}] $row_height]
 }
 set strip_bottom $bottom
-set die_height [expr {$strip_bottom + $strip_height}]
 
+# The core is inset from the die, so that the edge rails, the grid's vias on
+# them and the end cells' wells stay inside the outline. The south inset lies
+# in the south margin, and the die grows by the north one.
+set die_height [expr {$strip_bottom + $strip_height + $core_inset_north}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list $core_inset_x $core_inset_south [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_north}]]
 
 # TRACKS
-# TopMetal1 wires are 1.64 um wide at 1.64 um spacing, so its tracks at 3.28 um
-# give the global router the true capacity of the corridor over the lanes.
+# TopMetal1 takes the corridor's pitch from the settings, so that the global
+# router sees the capacity that the detailed router can use.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal1 -x_offset $topmetal1_track_offset -x_pitch $topmetal1_track_pitch \
+    -y_offset $topmetal1_track_offset -y_pitch $topmetal1_track_pitch
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal [join $signal_layers -]
 
@@ -143,7 +147,10 @@ set satellite_y [expr {floor(($die_height - $edge_margin - [microns [[$satellite
 
 place_macro -macro_name [$satellite_ram getName] -location [list $sram_x $satellite_y] \
     -orientation [dict get $orientation strip_north] -exact
-place_macro -macro_name [$result_ram getName] -location [list $sram_x $strip_bottom] \
+# The result queue stands its halo above the strip's south edge, so that lane
+# 0's channel keeps its rows under the corridor for the lane wires' repeaters.
+set result_y [snap_up [expr {$strip_bottom + $macro_halo}] $row_height]
+place_macro -macro_name [$result_ram getName] -location [list $sram_x $result_y] \
     -orientation [dict get $orientation strip_south] -exact
 foreach lane $lanes {
     place_macro -macro_name [$lane getName] -location [list $west_margin [dict get $lane_bottom $lane]] \
@@ -264,27 +271,71 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 # The strip's TopMetal1 straps would run on over the lanes, which own that
 # layer, and through the corridor. Obstructions hold them off while pdngen
-# runs and are then removed, so the router keeps the corridor. In the channels
-# they leave one pair in the middle of the corridor for the rows there.
+# runs and are then removed, so the router keeps the corridor. The channel
+# rows inside the corridor take their supply along the rails from the pairs
+# beside it.
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
-set middle [expr {($corridor_low + $corridor_high) / 2}]
-set pair_x [expr {$topmetal1_offset + $topmetal1_pitch * round(($middle - $topmetal1_offset) / $topmetal1_pitch)}]
-set gap_low [expr {round(($pair_x - $topmetal1_width / 2 - 3.28) * $dbu)}]
-set gap_high [expr {round(($pair_x + $topmetal1_spacing + 1.5 * $topmetal1_width + 3.28) * $dbu)}]
 set held {}
 foreach lane $lanes {
     set box [$lane getBBox]
     lappend held [odb::dbObstruction_create $block $top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set strip_base [expr {round($strip_bottom * $dbu)}]
-lappend held [odb::dbObstruction_create $block $top_metal1 [expr {round($corridor_low * $dbu)}] 0 $gap_low $strip_base]
-lappend held [odb::dbObstruction_create $block $top_metal1 $gap_high 0 [expr {round($corridor_high * $dbu)}] $strip_base]
+lappend held [odb::dbObstruction_create $block $top_metal1 \
+    [expr {round($corridor_low * $dbu)}] 0 [expr {round($corridor_high * $dbu)}] $strip_base]
 pdngen
 foreach obstruction $held {
     odb::dbObstruction_destroy $obstruction
 }
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
+
+# A bad-input case of the corridor count may change the grid here.
+if {[info exists ::env(FLOW_CASE)]} {
+    source $::env(FLOW_CASE)
+}
+
+# CORRIDOR TRACKS
+# A track is free where its wire keeps its spacing from the lanes' straps and
+# from every TopMetal1 shape of the top's grid beside the lanes.
+set clearance [expr {1.5 * $topmetal1_wire}]
+set stack_low [dict get $lane_bottom [lindex $lanes 3]]
+set stack_high [expr {[dict get $lane_bottom [lindex $lanes 0]] + $lane_height}]
+set grid_boxes {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} { set via [$box getTechVia] }
+                set on_layer [expr {"TopMetal1" in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]}]
+            } else {
+                set on_layer [expr {[[$box getTechLayer] getName] eq "TopMetal1"}]
+            }
+            if {$on_layer && [microns [$box yMax]] > $stack_low && [microns [$box yMin]] < $stack_high} {
+                lappend grid_boxes [list [microns [$box xMin]] [microns [$box xMax]]]
+            }
+        }
+    }
+}
+set corridor_tracks {}
+set blocked 0
+set first [expr {int(ceil(($corridor_low + $clearance - $topmetal1_track_offset) / $topmetal1_track_pitch - 1e-6))}]
+set last [expr {int(floor(($corridor_high - $clearance - $topmetal1_track_offset) / $topmetal1_track_pitch + 1e-6))}]
+for {set track $first} {$track <= $last} {incr track} {
+    set x [expr {$topmetal1_track_offset + $track * $topmetal1_track_pitch}]
+    set free 1
+    foreach box $grid_boxes {
+        if {[lindex $box 0] < $x + $clearance && [lindex $box 1] > $x - $clearance} { set free 0 }
+    }
+    if {$free} {
+        lappend corridor_tracks [format %.2f $x]
+    } else {
+        incr blocked
+    }
+}
+odb::dbStringProperty_create $block corridor_tracks $corridor_tracks
 
 # The east margin beside the lanes would draw vertical wires that belong in
 # the corridor over the lanes, so its routing layers below TopMetal1 are closed.
@@ -295,15 +346,23 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
 
 # RESULTS
 set report [open $::env(FLOW_REPORTS)/floorplan_top.txt w]
-puts $report [format "die %.2f x %.2f um, strip %.2f um from y %.2f" $die_width $die_height $strip_height $strip_bottom]
-puts $report [format "top cells %.0f um2, corridor %.2f to %.2f um, TopMetal2 pitch %.3f um" \
-    $cell_area $corridor_low $corridor_high $topmetal2_pitch]
+puts $report [format "die %.2f x %.2f um (%.0f um2), core inset %.2f um east and west, %.2f um north, %.2f um south" \
+    $die_width $die_height [expr {$die_width * $die_height}] $core_inset_x $core_inset_north $core_inset_south]
+puts $report [format "strip %.2f um from y %.2f, top cells %.0f um2, TopMetal2 pitch %.3f um" \
+    $strip_height $strip_bottom $cell_area $topmetal2_pitch]
+puts $report [format "corridor %.2f to %.2f um: %d TopMetal1 tracks from %s to %s um, %d blocked by the top's grid, %d free" \
+    $corridor_low $corridor_high [expr {[llength $corridor_tracks] + $blocked}] [lindex $corridor_tracks 0] \
+    [lindex $corridor_tracks end] $blocked [llength $corridor_tracks]]
 foreach inst [concat $lanes [list $satellite_ram $result_ram]] {
     set box [$inst getBBox]
     puts $report [format "%-28s %-4s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [$inst getOrient] \
         [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
+set short [corridor_report $report floorplan $lanes [llength $corridor_tracks]]
 close $report
+if {$short ne ""} {
+    error "corridor spare under [expr {round(100 * $corridor_spare)}]% over $short"
+}
 
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

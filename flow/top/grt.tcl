@@ -83,8 +83,23 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# LANE HOPS
+# Left to itself, the router takes some hops between the lane repeaters round
+# a lane through the margins, on lower layers. Each hop is held to TopMetal1
+# and Metal5 and to a length little over its pins' span, so that it stays on
+# its corridor track.
+foreach net [$block getNets] {
+    if {![string match lane_hop_* [$net getName]]} continue
+    set box [$net getTermBBox]
+    set_net_routing -layers $lane_hop_layers \
+        -max_length [expr {$lane_hop_stretch * ([$box dx] + [$box dy]) / $dbu + 20}] [get_nets [$net getName]]
+}
+
 # GLOBAL ROUTE
+# The router writes its congestion report only where there is congestion, so
+# an earlier run's report is removed first.
 set congestion $::env(FLOW_REPORTS)/grt_congestion.rpt
+file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion
 write_guides [file rootname $::env(FLOW_OUT)].guide
 
@@ -126,10 +141,44 @@ if {[file exists $congestion]} {
     close $channel
 }
 
+# A net that crosses a lane and has a guide in the west or east margin beside
+# the lanes, where it has no terminal, was routed round a lane.
+set lane_insts [lmap cell [get_cells -filter "ref_name == $lane_cell" *] {$block findInst [get_full_name $cell]}]
+set stack_x0 [[lindex $lanes 0] xMin]
+set stack_x1 [[lindex $lanes 0] xMax]
+set stack_y0 [tcl::mathfunc::min {*}[lmap box $lanes {$box yMin}]]
+set stack_y1 [tcl::mathfunc::max {*}[lmap box $lanes {$box yMax}]]
+proc beside_lanes {box} {
+    global stack_x0 stack_x1 stack_y0 stack_y1
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    expr {($x < $stack_x0 || $x > $stack_x1) && $y > $stack_y0 && $y < $stack_y1}
+}
+set crossing {}
+foreach lane $lane_insts {
+    foreach net [crossing_nets $lane] {
+        dict set crossing $net 1
+    }
+}
+set detoured {}
+foreach net [dict keys $crossing] {
+    set terminals [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+    if {[llength [lmap box $terminals {if {[beside_lanes $box]} {set box} else continue}]]} continue
+    foreach guide [$net getGuides] {
+        if {[beside_lanes [$guide getBox]]} {
+            lappend detoured [$net getName]
+            break
+        }
+    }
+}
+puts "nets crossing a lane routed round one: [llength $detoured] [lrange $detoured 0 9]"
+
 set lines {}
 lappend lines "stage grt"
 lappend lines "gcells_over_capacity_over_lanes $over_lanes"
 lappend lines "gcells_over_capacity_elsewhere $elsewhere"
+lappend lines "nets_crossing_lanes [dict size $crossing]"
+lappend lines "nets_routed_round_a_lane [llength $detoured]"
 set worst [worst_slack -max]
 lappend lines [format "wns_ns %.3f" [expr {min(0.0, $worst)}]]
 lappend lines [format "tns_ns %.3f" [total_negative_slack -max]]

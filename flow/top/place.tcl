@@ -47,81 +47,225 @@ foreach {clock count flops} $domains {
     }
 }
 
-# LANE WIRES
-# A net between the strip and a lane's north pins runs up to 3.4 mm over the
-# lanes on TopMetal1, which the placement estimate takes round the lanes
-# through the margins, where timing-driven placement and repair would string
-# buffers along it. Each such wire gets one strong buffer at its source and is
-# held from repair in this and later stages.
-
-# Lane outputs: the lanes' pin drivers are sized for a short load, so the
-# buffer stands in the channel above the pin, held there while the rest is
-# placed.
-set wire_buffer [[ord::get_db] findMaster $lane_wire_buffer]
-set repeaters {}
-foreach cell [get_cells -filter "ref_name == $lane_cell" *] {
-    set lane [$block findInst [get_full_name $cell]]
-    set lane_top [[$lane getBBox] yMax]
-    foreach iterm [$lane getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getBBox] yMax] < $lane_top} continue
-        set repeater [odb::dbInst_create $block $wire_buffer lane_repeater_[llength $repeaters]]
-        set stub [odb::dbNet_create $block lane_repeater_net_[llength $repeaters]]
-        $iterm disconnect
-        $iterm connect $stub
-        [$repeater findITerm A] connect $stub
-        [$repeater findITerm X] connect $net
-        $repeater setLocation [[$iterm getBBox] xMin] [expr {$lane_top + round($row_height * $dbu)}]
-        $repeater setPlacementStatus PLACED
-        $net setDoNotTouch 1
-        lappend repeaters $repeater
-    }
-}
-global_connect
-detailed_placement
-foreach repeater $repeaters {
-    $repeater setPlacementStatus FIRM
-}
-puts "lane output buffers: [llength $repeaters]"
-
-# Port buffers: scan_en and test_mode are constant by case analysis, so repair
-# would leave them unbuffered, though they reach every scan flip-flop and every
-# lane. The case analysis is lifted for port buffers and repair, and the
-# constraints are read again afterwards.
+# PORT BUFFERS
+# scan_en and test_mode are constant by case analysis, so repair would leave
+# them unbuffered, though they reach every scan flip-flop and every lane. The
+# case analysis is lifted for port buffers and repair, and the constraints are
+# read again afterwards.
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 
-# Lane inputs: the buffer starts where the strip's driver stands. Nets of many
-# loads (scan_en, test_mode) are left to repair.
-set drivers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] > $lane_wire_terminals} continue
-    set lane_loads {}
-    set source ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set source $iterm
-        } elseif {[[[$iterm getInst] getMaster] getName] eq $lane_cell && [[$iterm getMTerm] getName] ni $lane_clock_pins
-                  && [[$iterm getBBox] yMax] == [[[$iterm getInst] getBBox] yMax]} {
-            lappend lane_loads $iterm
+# LANE WIRES
+# A net between the strip and a lane's north pins runs up to 3.4 mm over the
+# lanes on TopMetal1, which the placement estimate takes round the lanes
+# through the margins. Each net that crosses a lane gets a corridor track of
+# its own and a repeater under that track in every channel that it passes, so
+# that a repeater drives one hop over one lane. The repeaters are held where
+# they stand, and the hops are held from repair until the ECO stage. A lane
+# output's first buffer stands in the channel above its pin, because the
+# lanes' pin drivers are sized for a short load.
+set lanes [lmap name [lsort [lmap cell [get_cells -filter "ref_name == $lane_cell" *] {get_full_name $cell}]] {
+    $block findInst $name
+}]
+set tracks [[odb::dbStringProperty_find $block corridor_tracks] getValue]
+set repeater_master [[ord::get_db] findMaster $lane_repeater]
+set site [expr {round($site_width * $dbu)}]
+
+# Whole rows of each channel, channel c lying above lane c
+set channel_height [expr {[[[lindex $lanes 0] getBBox] yMin] - [[[lindex $lanes 1] getBBox] yMax]}]
+set channel_rows {}
+foreach lane $lanes {
+    set lane_box [$lane getBBox]
+    set low [$lane_box yMax]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $low && [$box yMax] <= $low + $channel_height
+            && [$box xMin] <= [$lane_box xMin] && [$box xMax] >= [$lane_box xMax]} {
+            lappend rows [list [$box yMin] [$row getOrient]]
         }
     }
-    if {![llength $lane_loads] || $source eq ""} continue
-    set driver [odb::dbInst_create $block $wire_buffer lane_driver_$drivers]
-    set wire [odb::dbNet_create $block lane_driver_net_$drivers]
-    [$driver findITerm A] connect $net
-    [$driver findITerm X] connect $wire
-    foreach iterm $lane_loads {
-        $iterm disconnect
-        $iterm connect $wire
+    lappend channel_rows [lsort -unique -integer -index 0 $rows]
+}
+
+# Puts a repeater into channel c at the free place nearest to x, trying the
+# row that slot picks first, and fixes it there. Global placement then puts
+# the other cells round the repeaters.
+set taken {}
+proc place_repeater {inst channel x slot} {
+    global block channel_rows site taken
+    set rows [lindex $channel_rows $channel]
+    set width [[$inst getMaster] getWidth]
+    set core_x [[$block getCoreArea] xMin]
+    set want [expr {$core_x + $site * round(($x - $width / 2.0 - $core_x) / $site)}]
+    for {set shift 0} {$shift < 1000} {incr shift} {
+        foreach left [lsort -unique [list [expr {$want - $shift * $site}] [expr {$want + $shift * $site}]]] {
+            for {set turn 0} {$turn < [llength $rows]} {incr turn} {
+                lassign [lindex $rows [expr {($slot + $turn) % [llength $rows]}]] y orient
+                set free 1
+                foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+                    if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    dict lappend taken $y [list $left [expr {$left + $width}]]
+                    $inst setOrient $orient
+                    $inst setLocation $left $y
+                    $inst setPlacementStatus FIRM
+                    return
+                }
+            }
+        }
     }
-    $driver setLocation {*}[[$source getInst] getLocation]
-    $driver setPlacementStatus PLACED
-    $wire setDoNotTouch 1
-    incr drivers
+    error "no room for [$inst getName] in channel $channel"
+}
+
+# Nets on the lanes' north pins, with the lane and pin of each
+set lane_pins {}
+foreach lane $lanes {
+    set top [[$lane getBBox] yMax]
+    foreach iterm [$lane getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $lane_clock_pins
+            || [[$iterm getBBox] yMax] < $top} continue
+        dict lappend lane_pins $net [list [lsearch -exact $lanes $lane] $iterm]
+    }
+}
+
+# Inputs run down from the strip to their deepest lane, and outputs up from
+# their lane. A net that joins two lanes, or carries a constant, is left to
+# placement and repair.
+set crossing {}
+set outputs_local {}
+set left_alone 0
+dict for {net pins} $lane_pins {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    set deepest [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 0}]]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $lane_cell} {
+        if {[llength $pins] != 1} {
+            incr left_alone
+        } elseif {$deepest == 0} {
+            lappend outputs_local [lindex $pins 0]
+        } else {
+            lappend crossing [list output $net $pins [[lindex $pins 0 1] getBBox]]
+        }
+    } elseif {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        incr left_alone
+    } elseif {$deepest > 0} {
+        set deepest_pin [lindex [lsearch -inline -exact -index 0 $pins $deepest] 1]
+        lappend crossing [list input $net $pins [$deepest_pin getBBox]]
+    }
+}
+
+# Tracks: the crossing nets in the order of their pins take every step-th
+# track of a block centred on the pins. The step spreads them over the free
+# tracks, but at most 1.3 tracks apart, so that the jogs in the channels stay
+# short.
+set count [llength $crossing]
+if {$count > [llength $tracks]} {
+    error "lane wires: $count nets cross lane 0, the corridor has [llength $tracks] free tracks"
+}
+set crossing [lsort -real -index 0 [lmap entry $crossing {
+    set box [lindex $entry 3]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $entry
+}]]
+set step [expr {$count > 1 ? min(double([llength $tracks] - 1) / ($count - 1), 1.0 + 2 * $corridor_spare) : 1.0}]
+set pin_middle [expr {([lindex $crossing 0 0] + [lindex $crossing end 0]) / 2.0}]
+set middle_track 0
+foreach x $tracks {
+    if {$x < $pin_middle} { incr middle_track }
+}
+set first [expr {min(max($middle_track - $step * ($count - 1) / 2.0, 0), [llength $tracks] - 1 - $step * ($count - 1))}]
+set index 0
+set crossing [lmap item $crossing {
+    set track [expr {round($first + $step * $index)}]
+    incr index
+    concat [lindex $item 1] [list [lindex $tracks $track] $track]
+}]
+
+set repeaters {}
+proc add_repeater {name} {
+    global block repeater_master repeaters
+    set inst [odb::dbInst_create $block $repeater_master $name]
+    lappend repeaters $inst
+    return $inst
+}
+set hops 0
+set hop_nets {}
+foreach entry $crossing {
+    lassign $entry direction net pins box track_x slot
+    set x [expr {round($track_x * $dbu)}]
+    if {$direction eq "input"} {
+        set deepest [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 0}]]
+        set previous $net
+        for {set channel 0} {$channel < $deepest} {incr channel} {
+            set repeater [add_repeater lane_repeater_[llength $repeaters]]
+            set hop [odb::dbNet_create $block lane_hop_$hops]
+            incr hops
+            [$repeater findITerm A] connect $previous
+            [$repeater findITerm X] connect $hop
+            place_repeater $repeater $channel $x $slot
+            lappend hop_nets $hop
+            foreach pin $pins {
+                lassign $pin lane iterm
+                if {$lane == $channel || ($lane == $deepest && $channel == $deepest - 1)} {
+                    $iterm disconnect
+                    $iterm connect $hop
+                }
+            }
+            set previous $hop
+        }
+    } else {
+        lassign [lindex $pins 0] lane iterm
+        set stub [odb::dbNet_create $block lane_pin_net_[llength $repeaters]]
+        $iterm disconnect
+        $iterm connect $stub
+        set previous $stub
+        for {set channel $lane} {$channel >= 0} {incr channel -1} {
+            set repeater [add_repeater lane_repeater_[llength $repeaters]]
+            [$repeater findITerm A] connect $previous
+            if {$channel == 0} {
+                [$repeater findITerm X] connect $net
+            } else {
+                set hop [odb::dbNet_create $block lane_hop_$hops]
+                incr hops
+                [$repeater findITerm X] connect $hop
+                lappend hop_nets $hop
+                set previous $hop
+            }
+            if {$channel == $lane} {
+                set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+                place_repeater $repeater $channel $pin_x $slot
+            } else {
+                place_repeater $repeater $channel $x $slot
+            }
+        }
+    }
+}
+foreach pin $outputs_local {
+    lassign $pin lane iterm
+    set net [$iterm getNet]
+    set stub [odb::dbNet_create $block lane_pin_net_[llength $repeaters]]
+    $iterm disconnect
+    $iterm connect $stub
+    set repeater [add_repeater lane_repeater_[llength $repeaters]]
+    [$repeater findITerm A] connect $stub
+    [$repeater findITerm X] connect $net
+    place_repeater $repeater 0 [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}] [llength $repeaters]
+}
+foreach hop $hop_nets {
+    $hop setDoNotTouch 1
 }
 global_connect
-puts "lane input buffers: $drivers"
+set track_xs [lmap entry $crossing {lindex $entry 4}]
+puts [format "lane wires: %d nets cross lane 0 on tracks %.2f to %.2f um; %d repeaters, %d lane 0 outputs buffered, %d nets left to repair" \
+    $count [tcl::mathfunc::min {*}$track_xs] [tcl::mathfunc::max {*}$track_xs] [llength $repeaters] [llength $outputs_local] $left_alone]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $placement_density
@@ -131,9 +275,6 @@ estimate_parasitics -placement
 repair_design
 read_sdc $::env(FLOW_SDC)
 repair_timing -setup
-foreach repeater $repeaters {
-    $repeater setPlacementStatus PLACED
-}
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -150,13 +291,12 @@ source $::env(FLOW_ROOT)/flow/common/report.tcl
 # SRAMs and their halos
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip_bottom [[$block getDieArea] yMax]
+set strip_bottom [expr {[[[lindex $lanes 0] getBBox] yMax] + $channel_height}]
 set kept_out 0.0
 foreach {master pattern place orient} $macro_plan {
     if {$place eq "stack"} continue
     foreach cell [get_cells -filter "ref_name =~ $master" $pattern] {
         set box [[$block findInst [get_full_name $cell]] getBBox]
-        set strip_bottom [expr {min($strip_bottom, [$box yMin])}]
         set kept_out [expr {$kept_out + ([$box dx] + 2 * $macro_halo * $dbu) * ([$box dy] + 2 * $macro_halo * $dbu)}]
     }
 }
@@ -166,10 +306,25 @@ foreach inst [$block getInsts] {
     if {[$master getType] ne "CORE" || [lindex [$inst getLocation] 1] < $strip_bottom} continue
     set strip_cells [expr {$strip_cells + double([$master getWidth]) * [$master getHeight]}]
 }
-set die [$block getDieArea]
-set strip_free [expr {double([$die dx]) * ([$die yMax] - $strip_bottom) - $kept_out}]
+set core [$block getCoreArea]
+set strip_free [expr {double([$core dx]) * ([$core yMax] - $strip_bottom) - $kept_out}]
 set line [format "strip_utilization_pct %.1f" [expr {100.0 * $strip_cells / $strip_free}]]
 puts $line
 set channel [open $::env(FLOW_REPORTS)/place.txt a]
 puts $channel $line
 close $channel
+
+# Corridor: the nets that cross each lane in the placed design, against the
+# free tracks, in place of any earlier count of this stage in the floorplan
+# report
+set path $::env(FLOW_REPORTS)/floorplan_top.txt
+set channel [open $path]
+set kept [lsearch -all -inline -not -regexp [split [string trimright [read $channel] \n] \n] {^corridor over .*, placed:}]
+close $channel
+set report [open $path w]
+puts $report [join $kept \n]
+set short [corridor_report $report placed $lanes [llength $tracks]]
+close $report
+if {$short ne ""} {
+    error "corridor spare under [expr {round(100 * $corridor_spare)}]% over $short"
+}

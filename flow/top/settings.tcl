@@ -7,6 +7,9 @@ set channel_limit 20.0
 set strip_utilization 0.56
 set placement_growth 1.11            ;# port buffers and repair, first placement
 set logic_band_least 60.0            ;# between the strip's two SRAMs
+set core_inset_x 0.48                ;# the wells of a row's end cells reach 0.24 um past it
+set core_inset_north 0.84            ;# the grid's vias on the edge rails reach 0.63 um past them
+set core_inset_south 3.78            ;# one row, since the core's corner stands on the row grid
 
 # MACROS
 # Each entry: master pattern, instance pattern, place and orientation. The
@@ -28,6 +31,73 @@ set lane_port_reach 30.0             ;# around the lane's west pins
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
 
+# CORRIDOR
+# Every net that crosses a lane needs a TopMetal1 track of its own over it.
+# A wire is 1.64 um wide and keeps 1.64 um from its neighbours, but at that
+# pitch a via pad (1.9 um) has no room beside the next wire and the global
+# router leaves the tracks, so they are laid 4.0 um apart.
+set topmetal1_wire 1.64
+set topmetal1_track_pitch 4.0
+set topmetal1_track_offset 2.0
+set corridor_spare 0.15
+
+# A net crosses a lane where it has a terminal north of the lane and another
+# south of it within the lane's width. A cell not yet placed counts as part
+# of the strip.
+proc crossing_nets {lane} {
+    set box [$lane getBBox]
+    set nets {}
+    foreach net [[$lane getBlock] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set north 0
+        set south 0
+        set terminals [lmap bterm [$net getBTerms] {$bterm getBBox}]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getPlacementStatus] in {NONE UNPLACED}} {
+                set north 1
+            } else {
+                lappend terminals [$iterm getBBox]
+            }
+        }
+        foreach terminal $terminals {
+            set x [expr {([$terminal xMin] + [$terminal xMax]) / 2}]
+            set y [expr {([$terminal yMin] + [$terminal yMax]) / 2}]
+            if {$y >= [$box yMax]} {
+                set north 1
+            } elseif {$y <= [$box yMin] && $x > [$box xMin] && $x < [$box xMax]} {
+                set south 1
+            }
+        }
+        if {$north && $south} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Writes each lane's count against the free tracks and returns the lanes
+# whose spare is short.
+proc corridor_report {channel design lanes free} {
+    set short {}
+    foreach lane $lanes {
+        set count [llength [crossing_nets $lane]]
+        if {$count == 0} {
+            puts "corridor over [$lane getName], $design: no net crosses"
+            puts $channel "corridor over [$lane getName], $design: no net crosses"
+            continue
+        }
+        set spare [expr {double($free) / $count - 1}]
+        set line [format "corridor over %s, %s: %d nets cross, %d free tracks, spare %.1f%%" \
+            [$lane getName] $design $count $free [expr {100 * $spare}]]
+        puts $line
+        puts $channel $line
+        if {$spare < $::corridor_spare} {
+            lappend short [$lane getName]
+        }
+    }
+    return $short
+}
+
 # ROUTING
 # The corridor over the lanes needs every TopMetal1 track, and the channels
 # every Metal3 and Metal5 track for the jogs to the lanes' pins, so global
@@ -35,6 +105,8 @@ set vertical_pin_layer Metal4
 set signal_layers {Metal2 TopMetal1}
 set supply_pin_layer TopMetal2
 set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set lane_hop_layers Metal5-TopMetal1 ;# TopMetal1 over the lanes, Metal5 in the channels
+set lane_hop_stretch 1.2             ;# longest route of a hop over its pins' span
 
 # POWER GRID
 set rail_width 0.44
@@ -55,6 +127,6 @@ set first_scan_port 16
 
 # PLACEMENT
 set placement_density 0.62
-set lane_wire_buffer sg13g2_buf_16  ;# drives a wire of up to 3.4 mm to four lanes within the 1.263 ns data slew limit
-set lane_wire_terminals 8            ;# nets of more loads are left to repair
+set lane_repeater sg13g2_buf_4       ;# one TopMetal1 hop over a lane, about 0.2 ns of transition
+set lane_wire_buffer sg13g2_buf_16   ;# repair buffers on wires longer than a lane's height
 set lane_clock_pins {lane_clk core_clk}
