@@ -43,13 +43,13 @@ TOP_LANE_VIEWS := $(TOP_LANE_DIR)/$(LANE).lef $(foreach corner,slow typ fast,$(T
 
 # SYNTHESIS
 $(BUILD)/$(LANE)/synth.sum: FORCE
-	$(call stamp,$(LANE_SOURCES) constraints/$(LANE).func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+	$(call stamp,$(LANE_SOURCES) constraints/$(LANE).func.sdc $(SYNTH_SCRIPTS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
 $(BUILD)/$(LANE)/synth.v: $(BUILD)/$(LANE)/synth.sum
 	$(call synthesize,$(LANE),$(LANE_SOURCES),$(SLOW_LIBERTY),constraints/$(LANE).func.sdc,$@,$(@D)/synth)
 
 $(BUILD)/$(TOP)/synth.sum: FORCE $(TOP_LANE_VIEWS)
-	$(call stamp,$(TOP_SOURCES) constraints/$(TOP).func.sdc tools/synth.tcl tools/tools.mk $(TOP_LANE_VIEWS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+	$(call stamp,$(TOP_SOURCES) constraints/$(TOP).func.sdc $(SYNTH_SCRIPTS) $(TOP_LANE_VIEWS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
 $(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.sum
 	$(call synthesize,$(TOP),$(TOP_SOURCES),$(SLOW_LIBERTY) $(TOP_LANE_DIR)/$(LANE)_slow.lib,constraints/$(TOP).func.sdc,$@,$(@D)/synth)
