@@ -36,7 +36,42 @@ proc scan_replace {scan_enable_port} {
         }
         odb::dbInst_destroy $inst
     }
+
+    # Synthesis ties the clock gates' test enable low. It goes to the scan
+    # enable port too, so that every gate is open in shift mode.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_slgcp_\d$} [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SCE]
+        set tie [$test_enable getNet]
+        $test_enable disconnect
+        $test_enable connect $enable_net
+        if {$tie ne "NULL" && ![llength [$tie getBTerms]]} {
+            remove_unread_tie $tie
+        }
+        incr gates
+    }
+    puts "clock gates with the test enable on $scan_enable_port: $gates"
     return [llength $plain]
+}
+
+# A tie net that no input reads any more goes, and its tie cell with it.
+proc remove_unread_tie {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        if {[regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    if {![llength [$net getITerms]]} {
+        odb::dbNet_destroy $net
+    }
 }
 
 # STITCHING

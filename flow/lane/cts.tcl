@@ -42,6 +42,17 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
+# CLOCK GATES
+# Each gate's enable is held to the setup and hold of its latch in the
+# functional mode at both corners.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] -filter "name == GATE"]
+if {[llength $gate_enables]} {
+    estimate_parasitics -placement
+    foreach scene {func_slow func_fast} {
+        report_checks -scene $scene -path_delay min_max -to $gate_enables -fields {fanout slew} -digits 3 > $reports/cts_gating_$scene.txt
+    }
+}
+
 # RESULTS
 write_db $::env(FLOW_OUT)
 write_def [file rootname $::env(FLOW_OUT)].def

@@ -18,6 +18,18 @@ set roots [get_full_name [get_nets -of_objects [get_ports scan_clk]]]
 foreach mux [get_cells -filter "ref_name =~ sg13g2_mux2_*" u_clock_reset/*] {
     lappend roots [get_full_name [get_nets -of_objects [get_pins [get_full_name $mux]/X]]]
 }
+
+# The builder leaves the net behind a clock gate as it is unless the net is
+# named, and in one call the gated registers come late by the gate's delay.
+# These nets are therefore built first, of inverters small enough for the
+# gate's weak output, and held while the trees of the roots are built around
+# them. Unheld, the second call sizes them up to sg13g2_inv_16, which left
+# 0.32 ns of slew at a gate output.
+set gated {}
+foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] {
+    lappend gated [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
+}
+
 # The builder aims each tree at the clock-path transition limit, with
 # placement wires. Routing and sign-off extraction add up to 15%, and
 # sign-off holds clock pins to 150 ps at the typical corner, so the trees are
@@ -27,8 +39,27 @@ foreach mode {func shift} {
     set_max_transition 0.15 -clock_path [all_clocks]
 }
 set_mode func
+set gated_trees {}
+if {[llength $gated]} {
+    clock_tree_synthesis -clk_nets $gated -buf_list {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4} \
+        -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
+    set nets $gated
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]] {
+            if {[regexp {^sg13g2_(inv|buf)_} [get_property $cell ref_name]]} {
+                lappend gated_trees $cell
+                lappend nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+            }
+        }
+    }
+    set_dont_touch $gated_trees
+}
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
 report_cts -out_file $reports/cts_tree.txt
+if {[llength $gated_trees]} {
+    unset_dont_touch $gated_trees
+}
 
 # CTL TREE
 # The builder balances each tree alone, which leaves the ctl registers about
@@ -61,6 +92,17 @@ repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
+
+# CLOCK GATES
+# Each gate's enable is held to the setup and hold of its latch in the
+# functional mode at both corners.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*" *] -filter "name == GATE"]
+if {[llength $gate_enables]} {
+    estimate_parasitics -placement
+    foreach scene {func_slow func_fast} {
+        report_checks -scene $scene -path_delay min_max -to $gate_enables -fields {fanout slew} -digits 3 > $reports/cts_gating_$scene.txt
+    }
+}
 
 # RESULTS
 write_db $::env(FLOW_OUT)
