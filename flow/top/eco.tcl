@@ -29,6 +29,19 @@ puts [format "before the ECO: setup %.3f ns, hold %.3f ns" [worst_slack -max] [w
 # cells were added, resized or moved are routed again.
 global_route -start_incremental
 
+# LANE CLOCK PINS
+# The global route's estimate of the clock wires to the lanes' core_clk pins
+# differs from extraction by up to 0.07 ns, so the pins are matched again on
+# the extracted wires. A new buffer's nets are a few microns long, so the
+# arrivals are read again without a new extraction.
+set pads 0
+for {set round 0} {$round < $lane_clock_rounds} {incr round} {
+    set early [early_lane_clock_pins]
+    if {![llength $early]} break
+    incr pads [pad_lane_clock_pins $early]
+}
+puts [format "lane core_clk pins: %d buffers added, then %.3f ns apart" $pads [lane_clock_spread]]
+
 # test_mode is held by case analysis in both modes, so repair would leave its
 # long wires to the lane clock multiplexers as they are. The case analysis is
 # lifted for repair_design, and the constraints are read again afterwards.

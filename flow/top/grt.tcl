@@ -88,11 +88,21 @@ foreach {layer adjustment} $layer_adjustments {
 # a lane through the margins, on lower layers. Each hop is held to TopMetal1
 # and Metal5 and to a length little over its pins' span, so that it stays on
 # its corridor track.
-foreach net [$block getNets] {
-    if {![string match lane_hop_* [$net getName]]} continue
-    set box [$net getTermBBox]
+# The clock tree's wires that cross a lane are held in the same way, so that
+# none is taken round a lane on the lower layers, where a hop of 800 um would
+# have many times the resistance and its buffer's input far more slew.
+set held_nets [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] lane_hop_*]
+foreach lane [lmap cell [get_cells -filter "ref_name == $lane_cell" *] {$block findInst [get_full_name $cell]}] {
+    foreach net [crossing_nets $lane] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend held_nets [$net getName]
+        }
+    }
+}
+foreach name [lsort -unique $held_nets] {
+    set box [[$block findNet $name] getTermBBox]
     set_net_routing -layers $lane_hop_layers \
-        -max_length [expr {$lane_hop_stretch * ([$box dx] + [$box dy]) / $dbu + 20}] [get_nets [$net getName]]
+        -max_length [expr {$lane_hop_stretch * ([$box dx] + [$box dy]) / $dbu + 20}] [get_nets $name]
 }
 
 # GLOBAL ROUTE
@@ -101,6 +111,28 @@ foreach net [$block getNets] {
 set congestion $::env(FLOW_REPORTS)/grt_congestion.rpt
 file delete -force $congestion
 global_route -congestion_report_file $congestion -allow_congestion
+
+# LANE CLOCK PINS
+# The tree builder reaches lane 0 through the strip, and it times its wires
+# over the lanes from the placement estimate, about 2.5 ohm a micron, where
+# the router puts them on TopMetal1 at a small fraction of that. The other
+# lanes, reached mainly through such wires, then come early once routed, and
+# the lanes' core_clk pins ended 0.24 ns apart, over the 0.2 ns budget. The
+# pins are therefore matched on the global route.
+estimate_parasitics -global_routing
+set spread_before [lane_clock_spread]
+set pads 0
+for {set round 0} {$round < $lane_clock_rounds} {incr round} {
+    set early [early_lane_clock_pins]
+    if {![llength $early]} break
+    global_route -start_incremental
+    incr pads [pad_lane_clock_pins $early]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+set spread_after [lane_clock_spread]
+puts [format "lane core_clk pins: %.3f ns apart, %d buffers added, then %.3f ns" $spread_before $pads $spread_after]
 write_guides [file rootname $::env(FLOW_OUT)].guide
 
 # ANTENNAS
@@ -179,6 +211,9 @@ lappend lines "gcells_over_capacity_over_lanes $over_lanes"
 lappend lines "gcells_over_capacity_elsewhere $elsewhere"
 lappend lines "nets_crossing_lanes [dict size $crossing]"
 lappend lines "nets_routed_round_a_lane [llength $detoured]"
+lappend lines [format "lane_clock_pins_apart_before_ns %.3f" $spread_before]
+lappend lines "lane_clock_pads $pads"
+lappend lines [format "lane_clock_pins_apart_ns %.3f" $spread_after]
 set worst [worst_slack -max]
 lappend lines [format "wns_ns %.3f" [expr {min(0.0, $worst)}]]
 lappend lines [format "tns_ns %.3f" [total_negative_slack -max]]

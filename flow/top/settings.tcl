@@ -5,7 +5,7 @@ set west_margin 24.96                ;# lane clock multiplexers and port buffers
 set edge_margin 10.0
 set channel_limit 20.0
 set strip_utilization 0.56
-set placement_growth 1.11            ;# port buffers and repair, first placement
+set placement_growth 1.13            ;# port buffers, repair, clock trees and hold buffers to the final layout
 set logic_band_least 60.0            ;# between the strip's two SRAMs
 set core_inset_x 0.48                ;# the wells of a row's end cells reach 0.24 um past it
 set core_inset_north 0.84            ;# the grid's vias on the edge rails reach 0.63 um past them
@@ -107,6 +107,50 @@ set supply_pin_layer TopMetal2
 set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set lane_hop_layers Metal5-TopMetal1 ;# TopMetal1 over the lanes, Metal5 in the channels
 set lane_hop_stretch 1.2             ;# longest route of a hop over its pins' span
+
+# LANE CLOCK PINS
+# The lanes' core_clk pins are matched after the tree. A pin that lies more
+# than the tolerance ahead of the latest one gets a buffer in the channel
+# above it. The tolerance is about half the buffer's delay at the slow corner,
+# so that a buffer never makes its pin the latest by more than the tolerance.
+set lane_clock_pad sg13g2_buf_2
+set lane_clock_tolerance 0.06
+set lane_clock_rounds 4
+
+proc lane_clock_arrivals {} {
+    set arrivals {}
+    foreach cell [lsort [lmap cell [get_cells -filter "ref_name == $::lane_cell" *] {get_full_name $cell}]] {
+        dict set arrivals $cell/core_clk [get_property [get_pins $cell/core_clk] arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc lane_clock_spread {} {
+    set values [dict values [lane_clock_arrivals]]
+    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+proc early_lane_clock_pins {} {
+    set arrivals [lane_clock_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    dict keys [dict filter $arrivals script {pin arrival} {
+        expr {$latest - $arrival > $::lane_clock_tolerance}
+    }]
+}
+
+proc pad_lane_clock_pins {pins} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach pin $pins {
+        set iterm [$block findITerm $pin]
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {[[[$iterm getInst] getBBox] yMax] / double($dbu) + 2 * $::row_height}]]
+        insert_buffer -buffer_cell $::lane_clock_pad -load_pins [get_pins $pin] -location $location \
+            -buffer_name core_clk_pad -net_name core_clk_pad_net
+    }
+    llength $pins
+}
 
 # POWER GRID
 set rail_width 0.44
