@@ -119,11 +119,12 @@ LANE_SRAMS := $(foreach sram,$(SRAMS),$(if $(wildcard $(SRAM_DIR)/gds/$(sram).gd
 $(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(BUILD)/$(LANE)/finish.odb ;
 
 # The GDS is streamed again only when the DEF or the stream script changes in
-# content, so that a sign-off report stays tied to the same GDS file.
+# content, so that a sign-off report stays tied to the same GDS file. Metal
+# fill is added to it in a step of its own (scripts/fill.mk).
 $(BUILD)/$(LANE)/gds.sum: FORCE $(LANE_FINAL).def
 	$(call stamp,$(LANE_FINAL).def flow/common/stream.py,)
 
-$(LANE_FINAL).gds: $(BUILD)/$(LANE)/gds.sum
+$(LANE_FINAL)_unfilled.gds: $(BUILD)/$(LANE)/gds.sum
 	klayout -zz -r flow/common/stream.py -rd def_file=$(LANE_FINAL).def -rd top=$(LANE) \
 	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)' \
 	    -rd gds='$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)' \
@@ -240,6 +241,7 @@ include tests/sims.mk
 
 # CHECKS OF OUR OWN
 include scripts/checks.mk
+include scripts/power.mk
 
 # TOP LAYOUT AND HAND-OFF
 # The top's GDS is streamed from its final DEF with the kit's cell layouts,
@@ -253,11 +255,13 @@ $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL)_slow.spef $(TOP_F
 $(BUILD)/$(TOP)/gds.sum: FORCE $(TOP_FINAL).def $(LANE_FINAL).gds
 	$(call stamp,$(TOP_FINAL).def $(LANE_FINAL).gds $(TOP_LANE_DIR)/$(LANE).lef flow/common/stream.py,)
 
-$(TOP_FINAL).gds: $(BUILD)/$(TOP)/gds.sum
+$(TOP_FINAL)_unfilled.gds: $(BUILD)/$(TOP)/gds.sum
 	klayout -zz -r flow/common/stream.py -rd def_file=$(TOP_FINAL).def -rd top=$(TOP) \
 	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(abspath $(TOP_LANE_DIR)/$(LANE).lef)' \
 	    -rd gds='$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(abspath $(LANE_FINAL).gds)' \
 	    -rd out=$@ > $(BUILD)/$(TOP)/stream.log 2>&1 || { tail -20 $(BUILD)/$(TOP)/stream.log; exit 1; }
+
+include scripts/fill.mk
 
 $(BUILD)/$(TOP)/views.sum: FORCE $(BUILD)/$(TOP)/finish.odb
 	$(call stamp,$(BUILD)/$(TOP)/finish.odb $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) constraints/$(TOP).func.sdc $(TOP_LANE_VIEWS),)
@@ -308,9 +312,10 @@ signoff: handoff top-handoff
 	$(MAKE) signoff-lane || status=1; \
 	$(if $(findstring --release,$(SIGNOFF_FLAGS)),$(MAKE) signoff-lane-drc || status=1;) \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs || status=1; \
+	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs power fill-slack || status=1; \
 	$(MAKE) package || status=1; \
-	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace || status=1; \
+	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
+	    fill-cases power-cases || status=1; \
 	exit $$status
 
 # HAND-OFF PACKAGE AND DOCUMENT TABLES

@@ -59,6 +59,10 @@ step alignment make sim-align sim-align-cases
 # MUTANT PROOFS
 step mutant_proofs make mutant-proofs mutant-proof-cases
 
+# CLOCK GATING AND FILL STEPS ON BAD INPUTS
+step gating_cases make clock-mux-cases synth-gating-cases
+step fill_cases make fill-cases
+
 # FUNCTION
 step function_lane signoff_function reacq_lane
 step function_top signoff_function reacq_top

@@ -6,6 +6,14 @@ synth = "build/reacq_lane/synth.v"
 def = "build/reacq_lane/final.def"
 gds = "build/reacq_lane/final.gds"
 
+# Density is judged on the top, the unit that is handed off. The lane's GDS
+# is filled on Metal1 to Metal5, its own routing layers. Its TopMetal1 and
+# TopMetal2 are filled only in the top's merged GDS, around the top's wires
+# and straps over the lane, since fill that the top's router cannot see would
+# short them, so the lane alone cannot meet the top metals' minimum density.
+[decks]
+density = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/reacq_lane.func.sdc"]
