@@ -87,8 +87,12 @@ from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 reason = "the lanes' chains are read only in shift mode; in functional mode scan_en is low and the tester holds scan_in steady"
 
-# The kit's extra rules over the whole block ran four KLayout processes of
-# about 10 GB each and filled the machine's 48 GB; they are left out here as
+# The kit's extra rules over the whole block need four KLayout processes of
+# 14 to 20 GB each, more than the machine's 48 GB; they are left out here as
 # at a release over 10,000 cells, and run on each lane at its own level.
+# The kit's density rules run on the filled top. Each lane's GDS carries its
+# own fill on Metal1 to Metal5, and the top adds fill on Metal1 to Metal5
+# and Activ outside the lanes and on TopMetal1 and TopMetal2 over the block.
 [decks]
 extra_rules = false
+density = true
