@@ -6,8 +6,10 @@ working concrete cases through it. Entries 1 to 9 come from that review and
 entries 10 to 15 from a second reading of the plan. Entries 16 to 27 come
 from a closure review of the signed-off design, read as a block offered for
 hand-off (documents, constraints, scripts, run records and pictures), and
-entry 28 was found while the integration notes were written. Each
-row holds a case that failed on the design as written, the fix now in the
+entry 28 was found while the integration notes were written. Entries 29 to
+33 come from a review of the plan for release 1.1 (clock gating, the outline,
+the corridor and fill), and entries 34 to 39 from the work on that
+release. Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -265,11 +267,124 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        0.37 um from a VDD strap, against a spacing of 1.64 um. The lane
        stays inside its outline.
      - medium
-     - Open. A core inset at the north edge was tried. It moved the routing
-       and left slew misses on repair buffers whose wires the router took
-       round a lane (5 to 2 pins over 1.263 ns after three repair rounds),
-       so the layout that passed sign-off stays. The chip keeps its shapes
-       clear of the two edges by 0.63 um plus each layer's spacing, as the
-       integration notes state, and the LEF's obstructions reach that far.
-     - The final DEF's supply shapes against its die area (top-signoff-4
-       layout); the keep-out table of the integration notes.
+     - Open in release 1.0, where a core inset moved the routing into slew
+       misses on wires that the router took round a lane, and the chip kept
+       clear of the two edges. Closed in release 1.1 by the inset at every
+       edge with the wider corridor (entries 33 to 36).
+     - ``make check-outline`` on the final GDS and LEF of both levels.
+   * - 29
+     - Fill in the lane's GDS on TopMetal1 and TopMetal2 is not seen by the
+       top's router: a 5 um fill box under the corridor touches two 1.64 um
+       wires at their pitch, and one across the top's TopMetal2 pair joins
+       VDD to VSS.
+     - high
+     - The lane's GDS is filled on Metal1 to Metal5 only. TopMetal1 and
+       TopMetal2 are filled once, in the top's merged GDS, around the top's
+       wires and straps. Density is checked by sign-off on the top, and the
+       lane's configuration says why.
+     - Top sign-off drc and lvs of the filled merged GDS, with the kit's
+       density rules on.
+   * - 30
+     - The kit's fill macros fill only inside a seal ring (layer 39/0), which
+       neither level has, so a fill step that runs them as they are adds
+       nothing and writes an unfilled copy.
+     - medium
+     - The fill step draws a temporary ring around the outline in a scratch
+       copy, runs the macros, copies only their fill shapes into the GDS,
+       prints the shapes added on each layer and fails when a layer that it
+       should fill gets none.
+     - The fill step's count by layer; ``make fill-cases`` (a layout with no
+       outline, a layer left with no room) fails.
+   * - 31
+     - The kit's gate with a test enable, ``sg13g2_slgcp_1``, has one drive
+       and is dont_use and dont_touch. One gate for the 25 peak registers
+       would drive 68.7 fF of clock pins, about 0.57 ns at the slow corner
+       with wire, against the 0.32 ns clock-path limit and a fanout of 8.
+     - medium
+     - dont_use is lifted for this one cell. A gate drives 4 to 8
+       flip-flops, and the tree builder may put one buffer level after it.
+     - The project's clock slew check and sign-off's electrical and clocks
+       checks at the slow corner on the gated layouts.
+   * - 32
+     - Synthesis infers the gates, so the RTL reset simulation passes with or
+       without them. In the netlist an unknown ``GATE`` makes ``GCLK``
+       unknown and with it the whole bank.
+     - medium
+     - The four-state reset simulation also runs on both levels' final
+       netlists and fails on any unknown gated clock or flip-flop clock pin
+       after reset.
+     - ``make sim-reset-netlist``; a netlist whose gate takes its enable from
+       a flip-flop without reset fails it (``make sim-reset-netlist-cases``).
+   * - 33
+     - The 1.0 corridor held 223 TopMetal1 tracks, four of them taken by the
+       top's channel supply pair, for about 234 placed crossing nets over
+       lane 0, so it was routed full and the router took nets round a lane.
+     - medium
+     - The nets crossing each lane are counted from the placed design, and
+       the corridor is sized for them with 15% spare. The lane's TopMetal1
+       straps move out to widen it, and the top's channel supply pair
+       leaves it.
+     - The corridor count in the top floorplan report, with the floorplan
+       stopping under 15% spare (``make check-corridor-cases``); no net
+       routed round a lane.
+   * - 34
+     - TopMetal1 wires at the 3.28 um pitch that the plan gives have no room
+       for the 1.9 um via pad beside the next wire. At that pitch the top's
+       detailed routing left 1,303 violations, 1,153 of them on TopMetal1.
+     - medium
+     - The top's TopMetal1 tracks are 4.0 um apart, and the corridor count
+       uses that pitch, which gives a corridor of 936 um (233 tracks) for
+       201 crossing nets over lane 0.
+     - Top detailed routing with no violation.
+   * - 35
+     - The top's layout reached past its outline (entry 28), and a core inset
+       alone had moved the routing into slew misses on nets routed round a
+       lane. The Nwell and pSD of the end cells also stood 0.24 um past the
+       west and east edges.
+     - medium
+     - The core is inset at all four edges (0.84 um north, one row south,
+       0.48 um east and west) with the wider corridor and the planned
+       repeaters below. Entry 28 is closed.
+     - ``make check-outline`` on both levels' GDS and LEF, seen to fail on
+       the release 1.0 top and on generated cases.
+   * - 36
+     - Repeaters on the strip-to-lane nets were left to repair after
+       routing, so the result followed the floorplan, and any change to it
+       could bring back slew misses.
+     - medium
+     - Each crossing net gets one repeater in each channel that it crosses,
+       under its own track, placed before global routing.
+     - The route report's data-slew count before any repair round (0), and
+       one trial with the inset changed by one row.
+   * - 37
+     - The top's slow Liberty view gave 2.088 ns of ``core_clk`` latency
+       where the flat insertion was 2.177 ns. The lane's slow and fast
+       views were written from the nominal extraction, so every lane arc
+       that the top read at those corners had nominal wires.
+     - low
+     - The lane's views scale the nominal capacitance by 1.12 and 0.88 as
+       the top's views do. The rest of the difference is in the
+       definitions (port driver, extraction, input transition), and the
+       integration notes say which figure the chip balances against.
+     - Views against a flat run on the same parasitics, within 0.002 ns at
+       every corner.
+   * - 38
+     - The kit's extra DRC rules were not run on the whole top.
+     - low
+     - Run once alone on the machine: four of its KLayout processes took 14
+       to 20 GB each and were ended by the kernel, so the machine cannot
+       hold them. The lane's GDS passes them at its own level.
+     - Run top-extra-drc-1 (open).
+   * - 39
+     - The kit's density rules are written for a whole chip. After fill the
+       block's routed logic leaves Metal1 to Metal4 under the global
+       minimum of 35% (30.5, 19.9, 21.9 and 27.7% on the release 1.0 layout
+       filled), and Metal2 to Metal5 under 25% in some 800 um windows, since
+       a fill shape needs 2 um of width and 1 um of clearance, which routed
+       logic seldom leaves.
+     - medium
+     - Open. Density is judged on the top with these rules listed as open,
+       and the integration notes give the chip the figures. Raising them
+       would take supply straps or denser routing on Metal2 and Metal3.
+     - Top sign-off drc with the density rules (run fill-density-1 and the
+       release 1.1 sign-off).

@@ -567,6 +567,94 @@ shift exception check proves it on every excepted pin:
 - the flip-flop lies on a chain, from its ``scan_in`` to its ``scan_out``
   bit, that the scan shift simulation passed with the same length.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.1 synthesis turns the load enables of the RTL into clock
+gates, so the RTL is unchanged. The gate is the kit's ``sg13g2_slgcp_1``, a
+latch-based gate with a test enable (pins ``CLK``, ``GATE``, ``SCE``,
+``GCLK``). It is the kit's only gate with a test enable and comes in one
+drive. The Liberty files mark it dont_use and dont_touch, and the project
+lifts dont_use for this one cell, because a gate without a test enable would
+leave its bank unclocked in shift mode. dont_touch stays, so the router
+neither resizes nor removes a gate.
+
+- Every ``SCE`` is driven from ``scan_en``, so in shift mode every
+  flip-flop is clocked. In functional mode ``scan_en`` is 0 by case
+  analysis and ``GATE`` is timed against the gate's latch (clock-gating
+  setup and hold) at every corner.
+- A bank has 4 to 8 flip-flops on one enable. At a 50% enable a gate costs
+  0.022 pJ a cycle against 0.025 pJ saved for each flip-flop's clock pin
+  (typical Liberty), so it pays from about three flip-flops once the
+  enable's own toggles are counted. One gate reaches the 0.32 ns clock-path
+  transition limit at about 49 fF, about eight flip-flops with their wire.
+  A wider enable is split over several gates, and the tree builder may put
+  one buffer after a gate, counted in the insertion and skew budgets.
+- Never gated: synchronizer stages, the reset synchronizers, the Gray
+  pointer registers and the elastic buffer's write side, and the whole lane
+  clock domain, which captures in every lane clock cycle.
+- A gate's enable is known from the end of reset. The four-state reset
+  simulation therefore also runs on both levels' final netlists and fails
+  on any unknown gated clock after reset.
+
+The expected saving was worked out before the gated layouts from three
+inputs: the release 1.0 power report by group, the banks that synthesis
+forms, and the enable duty of each gate in a run of the testbench's
+workload on the gated lane netlist. In release 1.0 the lane's 22.56 mW
+(typical corner, sign-off's figure) split into 14.72 mW in registers,
+4.53 mW in the clock network, 1.68 mW in logic and 1.63 mW in SRAMs, and the
+top's own 18.65 mW into 13.50 mW in registers and 5.16 mW in its clock
+network and logic. A core flip-flop that does not change costs about 5 uW in
+sign-off's power figure, almost all at its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flip-flops
+     - gated
+     - gates
+     - disabled, workload
+     - disabled, idle
+   * - lane
+     - 3,187
+     - 720
+     - 104
+     - 92%
+     - 95%
+   * - top's own logic
+     - 3,087
+     - 1,760
+     - 236
+     - about 90% (estimate)
+     - about 90% (estimate)
+
+The lane's banks are in the mixer, carrier wipe-off, code generator,
+snapshot control and the correlators' shadow registers. The datapath of the
+transform and the correlators loads in every cycle and has no enable to
+gate. The top's banks are mostly configuration, aiding and handover
+registers that load a few times a dwell. Each gated flip-flop saves about
+5 uW times its disabled share, and each gate costs about 2.5 uW, which gives
+the targets below. Idle means lanes capturing and aligned with no dwell
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - workload, release 1.0
+     - expected saving, workload
+     - expected saving, idle
+   * - lane
+     - 22.56 mW
+     - 3.1 mW (14%)
+     - 3.2 mW
+   * - top, four lanes included
+     - 108.9 mW
+     - 20 mW (18%)
+     - 20 mW
+
+
 Transition limits
 ~~~~~~~~~~~~~~~~~
 
