@@ -264,3 +264,116 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 371,484 lane, 379,384 top
      - ``release.rst``
+   * - top-extra-drc-1
+     - 8558398 (release 1.0 layout)
+     - top
+     - drc alone with the kit's extra rules; four KLayout processes ended
+       by the kernel for lack of memory, stopped after 31 minutes
+     -
+     -
+     -
+     -
+     - not decided
+     -
+     - ``top_extra_drc.rst``
+   * - gating-lane-1
+     - work before 5e89113
+     - lane
+     - gated, to final netlist; sign-off slack, electrical and clocks pass
+     - +1.372
+     - 0
+     - +0.094
+     - 0
+     - 0
+     -
+     - ``clock_gating.rst``
+   * - gating-top-1, gating-top-2
+     - work before 5e89113
+     - top
+     - no gate behind the clock multiplexers (1); 236 gates with the
+       stand-in, to final netlist (2)
+     - +1.723
+     - 0
+     - +0.116
+     - 0
+     - 0
+     -
+     - ``clock_gating.rst``
+   * - corridor-pitch-3.28
+     - work before b035ec2
+     - top
+     - detailed routing at a 3.28 um TopMetal1 pitch
+     -
+     -
+     -
+     - 9 nets round lane 0
+     - 1,303
+     -
+     - ``top_corridor.rst``
+   * - corridor-1
+     - work before b035ec2
+     - both
+     - routed with the 936 um corridor, inset and planned repeaters
+     - +2.038 (flow), +2.135 (sign-off)
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 330,094 top (synthesis)
+     - ``top_corridor.rst``
+   * - inset-row-trial
+     - not committed
+     - top
+     - north inset one row larger, routed, no data-slew miss
+     - +2.200
+     - 0
+     - -0.005 before the ECO
+     - 0
+     - 0
+     -
+     - ``top_corridor.rst``
+   * - top-clock-0, top-clock-5
+     - b035ec2 (0), 3ec0c11 (5)
+     - top
+     - lane pin match 0.244 ns (0), 0.044 ns with pin pads (5)
+     - +1.747 (5, sign-off)
+     - 0
+     - +0.128 (5, sign-off)
+     - 0
+     - 0
+     -
+     - ``top_corridor.rst``
+   * - views-latency
+     - 8558398 (release 1.0 layout)
+     - both
+     - timing views against flat arrivals, one corner a session
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``views_latency.rst``
+   * - fill-density-1
+     - work before 5e4e9f5 (release 1.0 layout filled)
+     - both
+     - fill, sign-off drc with density rules and lvs; only density rules
+       fail
+     -
+     -
+     -
+     -
+     - 8 density rules
+     -
+     - ``fill_density.rst``
+   * - power-1.0, power-1.1
+     - 8558398, 20825d4
+     - both
+     - the project's power script, workload and idle windows
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``

@@ -112,7 +112,9 @@ The lane clock, its reset and the samples are on the west edge, on Metal3,
 centred on the logic band. Every other pin is on the north edge, on Metal4,
 in the gap between the snapshot macros and inside the TopMetal1 corridor.
 The north pins are grouped by prefix from west to east, no closer than
-3.36 um, so that a TopMetal1 track of the top can land over each one.
+3.36 um. The top's TopMetal1 tracks over a lane are 4.0 um apart, so a net
+that crosses a lane reaches its own track through a repeater in the channel
+above it.
 ``core_clk`` stands in the middle of the north pins, close to the middle of
 the lane.
 
@@ -160,7 +162,8 @@ TopMetal1 corridor
 
 The top routes the nets of lanes 1 to 3 northward over lane 0 on TopMetal1,
 so the lane keeps a corridor free of its own TopMetal1 straps, centred on
-the lane, and its abstract leaves that layer open there.
+the lane, and its abstract leaves that layer open there. The corridor is
+sized from the number of nets that cross lane 0.
 
 .. list-table::
    :header-rows: 1
@@ -176,14 +179,25 @@ the lane, and its abstract leaves that layer open there.
    * - total
      - 201
 
-TopMetal1 wires are 1.64 um wide at 1.64 um spacing, a pitch of 3.28 um.
-With 5% spare, 211 wires need 692 um, and we keep 720 um (219 tracks), from
-x 291.84 to 1,011.84 um. The nearest straps of the lane stand at x 282.42
-and 1,016.34 um, so 733.9 um of TopMetal1 is free in the routed lane, and
-its LEF leaves that layer open apart from the straps, which are pins. The
-platform's TopMetal1 tracks are 2.28 um apart, which is below that pitch, so
-the top has to make its own TopMetal1 tracks at 3.28 um to use the corridor
-fully.
+The placed top counts the same 201 nets over lane 0 (run corridor-1),
+which is the ``corridor_nets`` setting. The top lays its TopMetal1 tracks
+4.0 um apart. The wire's own pitch of 3.28 um (1.64 um width and spacing)
+leaves a 1.9 um via pad no room beside the next wire, and the top's detailed
+route at that pitch ended with 1,153 violations on TopMetal1 (run
+corridor-pitch-3.28).
+
+- With 15% spare, 201 nets need 232 tracks.
+- Two more pitches keep the outer wires clear of the straps wherever the
+  top's track grid falls, so the corridor is 234 x 4.0 = 936 um wide.
+- Centred on the lane, it runs from x 183.84 to 1,119.84 um, which is 208.80
+  to 1,144.80 um in the top, where it holds 233 tracks.
+
+The lane's TopMetal1 straps start at the corridor's edges, three pairs on
+each side, and its LEF leaves TopMetal1 open between them. While the grid is
+built, a blockage one track inside the corridor keeps the grid's TopMetal1
+out of it. It stands inside because the grid generator drops a strap that
+comes within about a spacing of a blockage, which removed the straps at the
+corridor's edges.
 
 Power grid
 ~~~~~~~~~~
@@ -208,7 +222,7 @@ Power grid
      - 4.4
      - 30.24
    * - TopMetal1
-     - vertical straps, 5 pairs on each side of the corridor, which are the
+     - vertical straps, 3 pairs on each side of the corridor, which are the
        lane's supply pins
      - 6.0
      - 60.0
@@ -260,8 +274,12 @@ case analysis, gets one by hand.
 
 The figures below are nominal propagated arrivals at every sink, flip-flops
 and SRAM clock pins, without derates, measured on the routed lane with its
-extracted wires by the project's clock check (closure-checks). The buffer
-counts are those of the tree stage.
+extracted wires by the project's clock check at release 1.0
+(closure-checks). The buffer counts are those of the tree stage. With the
+clock gates of release 1.1 the tree builder puts one buffer after every gate,
+and the tree has 672 buffers. It then gave 0.895 / 0.407 ns of insertion
+and 0.225 / 0.101 ns of skew at slow / fast, with the largest clock-pin slew
+130.5 ps at slow (gating-lane-1).
 
 .. list-table::
    :header-rows: 1
@@ -310,9 +328,9 @@ because the kit's decap cells break Metal1 spacing.
 Results
 ~~~~~~~
 
-The routed lane at sign-off (lane-signoff-3), with extracted parasitics
-(maximum RC at the slow corner, minimum at the fast one), 5% OCV and the
-clock uncertainties:
+The routed lane at the sign-off of release 1.0 (lane-signoff-3), with
+extracted parasitics (maximum RC at the slow corner, minimum at the fast
+one), 5% OCV and the clock uncertainties:
 
 .. list-table::
    :header-rows: 1
@@ -340,12 +358,16 @@ clock uncertainties:
      -
 
 Sign-off measures the static IR drop with the activity of the top's
-workload run at the typical corner (22.56 mW) and ideal supplies on the
-lane's TopMetal1 straps. The drop is 0.27% (3.22 mV) on VDD and 0.26%
-(3.18 mV) on VSS, against the lane's 2.0% (lane-signoff-3). Both worst
-points are clock buffers near the north edge, inside the TopMetal1
-corridor, where the supply runs sideways on Metal5 and reaches the rails
-through the Metal4 straps.
+workload run at the typical corner and ideal supplies on the lane's
+TopMetal1 straps, against the lane's 2.0%. At release 1.0, with five strap
+pairs on each side of a 734 um corridor, the drop was 0.27% on VDD and 0.26%
+on VSS (lane-signoff-3), with both worst points at clock buffers near the
+north edge inside the corridor, where the supply runs sideways on Metal5 and
+reaches the rails through the Metal4 straps. With three pairs a side the
+drop rose to 0.332% on VDD and 0.321% on VSS (run corridor-1), and with
+the clock gates it fell to 0.22% on each rail (2.68 mV and 2.59 mV,
+lane-signoff-1.1), since gating lowered the lane's power from 22.56 to
+19.70 mW.
 
 The grid was first built with Metal4 straps every 60 um and Metal5 straps of
 2.2 um. A vectorless estimate at the typical corner (96 mW, inputs switching
@@ -353,6 +375,16 @@ at 0.2 a cycle) gave 3.5% on each rail in the corridor, and the grid of the
 power grid section (Metal4 every 30 um, Metal5 4.4 um) brought it to 1.7%
 with the same timing (run lane-ir). Every sign-off run of the lane has that
 grid.
+
+Metal fill
+~~~~~~~~~~
+
+The lane's GDS is filled on Metal1 to Metal5, its own routing layers, and
+not inside its SRAMs. TopMetal1 and TopMetal2 are filled only in the top's
+merged GDS, because fill there that the top's router cannot see would short
+the top's wires over the lane. The kit's density rules are therefore checked
+on the top, and the lane's sign-off configuration says why they are off for
+the lane.
 
 Views for the top
 ~~~~~~~~~~~~~~~~~
@@ -363,8 +395,12 @@ constraints of both modes, one LEF and a Liberty view at each of the slow,
 typical and fast corners. Each view is written in a session of its own from
 the routed parasitics and from the functional constraints without port
 drivers and with ``scan_en`` free, so one view for each corner keeps both
-the functional and the scan arcs. The LEF closes Metal1 to Metal5 over the
-whole lane and leaves TopMetal1 open apart from the supply straps.
+the functional and the scan arcs. The extraction is nominal, so the slow and
+fast views scale its capacitance by 1.12 and 0.88, as the top's views and
+sign-off do. Until release 1.1 the lane's views had nominal wires at every
+corner, 0.031 ns short of the flat core clock latency at the slow corner
+(run views-latency). The LEF closes Metal1 to Metal5 over the whole lane and
+leaves TopMetal1 open apart from the supply straps.
 
 Checks
 ~~~~~~
