@@ -1,20 +1,20 @@
 name,figure,value
 reacq_lane,bench_align_cycles,2059
 reacq_lane,bench_dwell_cycles,1024
-reacq_lane,cell_area_um2,371484
+reacq_lane,cell_area_um2,362735
 reacq_lane,core_area_um2,982679
 reacq_lane,die_area_um2,995438
 reacq_lane,excepted_endpoints,274
 reacq_lane,exceptions,13
-reacq_lane,hold_slack_ns,0.068401
+reacq_lane,hold_slack_ns,0.077495
 reacq_lane,max_delays_ns,31.35
 reacq_lane,multicycles,3
 reacq_lane,period_ns,8.695
-reacq_lane,power_mw,22.5573
-reacq_lane,setup_slack_ns,1.69182
-reacq_lane,synth_cells,17916
-reacq_lane,timed_endpoints,13502
-reacq_lane,wire_length_um,860760
+reacq_lane,power_mw,19.7027
+reacq_lane,setup_slack_ns,1.38153
+reacq_lane,synth_cells,16545
+reacq_lane,timed_endpoints,13696
+reacq_lane,wire_length_um,824591
 reacq_top,bench_align_cycles,2059
 reacq_top,bench_dwell_cycles,1024
 reacq_top,cell_area_um2,379384
