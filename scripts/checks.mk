@@ -289,3 +289,17 @@ check-cases-flat: check-views-lane check-views-top $(CHECK_SCAN_RUN)
 	    $(call check_case,shift_exception.tcl,$(CHECKS_DIR)/cases/shift_exception,CHECK_CASE=$$case $(CHECK_SHIFT_PROOF)); \
 	done; \
 	exit $$failed
+
+# MEAN CLOCK ARRIVAL
+# The figure that the port budgets count from, at each corner, for the
+# integration notes.
+.PHONY: clock-mean
+clock-mean: $(BUILD)/$(TOP)/finish.odb $(TOP_LANE_VIEWS)
+	@for mode in func shift; do for corner in slow typ fast; do \
+	    clocks="core_clk ctl_clk"; [ $$mode = shift ] && clocks=scan_clk; \
+	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(TOP) FLOW_IN=$(BUILD)/$(TOP)/finish.odb FLOW_SDC=constraints/$(TOP).$$mode.sdc \
+	    FLOW_REPORTS=$(CHECKS_DIR) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner MEAN_CLOCKS="$$clocks" \
+	    FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_$$corner.lib \
+	    $(call layout,scripts/clock_mean.tcl,$(CHECKS_DIR)/clock_mean_$${mode}_$$corner.log) || exit 1; \
+	    grep '^mean ' $(CHECKS_DIR)/clock_mean_$${mode}_$$corner.log; \
+	done; done
