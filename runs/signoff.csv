@@ -17,16 +17,16 @@ reacq_lane,timed_endpoints,13696
 reacq_lane,wire_length_um,824591
 reacq_top,bench_align_cycles,2059
 reacq_top,bench_dwell_cycles,1024
-reacq_top,cell_area_um2,379384
-reacq_top,core_area_um2,5.04518e+06
-reacq_top,die_area_um2,5.04518e+06
-reacq_top,excepted_endpoints,2882
+reacq_top,cell_area_um2,358681
+reacq_top,core_area_um2,5.00111e+06
+reacq_top,die_area_um2,5.01088e+06
+reacq_top,excepted_endpoints,2924
 reacq_top,exceptions,20
-reacq_top,hold_slack_ns,0.12879
+reacq_top,hold_slack_ns,0.127967
 reacq_top,max_delays_ns,96.632
 reacq_top,period_ns,8.695
-reacq_top,power_mw,108.879
-reacq_top,setup_slack_ns,1.94599
-reacq_top,synth_cells,17733
-reacq_top,timed_endpoints,15628
-reacq_top,wire_length_um,1.80028e+06
+reacq_top,power_mw,90.4933
+reacq_top,setup_slack_ns,1.74672
+reacq_top,synth_cells,14629
+reacq_top,timed_endpoints,16066
+reacq_top,wire_length_um,1.51552e+06
