@@ -378,13 +378,14 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
    * - 39
      - The kit's density rules are written for a whole chip. After fill the
        block's routed logic leaves Metal1 to Metal4 under the global
-       minimum of 35% (30.5, 19.9, 21.9 and 27.7% on the release 1.0 layout
-       filled), and Metal2 to Metal5 under 25% in some 800 um windows, since
+       minimum of 35% (30.27, 20.01, 21.99 and 27.83% on the release 1.1
+       layout), and Metal2 to Metal5 under 25% in some 800 um windows, since
        a fill shape needs 2 um of width and 1 um of clearance, which routed
-       logic seldom leaves.
+       logic seldom leaves. Activ, filled only where no cell stands, reads
+       34.91% against 35%.
      - medium
      - Open. Density is judged on the top with these rules listed as open,
        and the integration notes give the chip the figures. Raising them
        would take supply straps or denser routing on Metal2 and Metal3.
-     - Top sign-off drc with the density rules (run fill-density-1 and the
-       release 1.1 sign-off).
+     - Top sign-off drc with the density rules (runs fill-density-1 and
+       top-signoff-1.1).

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Kotka-Reacq is delivered as one hard block, ``reacq_top``, of 1338.72 x
-3768.66 um in IHP SG13G2. It holds four copies of the hardened lane partition
+3743.04 um in IHP SG13G2. It holds four copies of the hardened lane partition
 ``reacq_lane`` in a column along its west edge, lane 0 at the north, and the
 top's own logic and two SRAMs in a strip along its north edge. The lane ports
 enter on the west edge, AXI, aiding, clocks, resets and test on the north edge
@@ -12,11 +12,13 @@ east edge. The block needs one supply pair, which it takes on TopMetal2.
 These notes give what the chip must provide and what it can rely on. The
 ports and registers are specified in the interface specification, and the
 structure, clocks, resets and budgets in the specification. Where a figure
-comes from a run, the table names the run as the run records do. The figures
-below are from the sign-off runs lane-signoff-3 and top-signoff-4 and from
-the project's own checks in run closure-checks. Release 1.0 (run
-release-1.0) rebuilt the same layouts from a clean checkout and gave the
-same figures, with the release bars of the sign-off command.
+comes from a run, the table names the run as the run records do. These notes
+describe release 1.1, which gates the clocks, widens the TopMetal1 corridor
+over the lanes, keeps every shape inside the block's outline and adds metal
+fill. Its figures come from the sign-off of both levels and the project's
+own checks in run release-1.1. A table that names a run of release 1.0
+(lane-signoff-3, top-signoff-4, closure-checks) holds figures of that
+release.
 
 Views
 -----
@@ -29,7 +31,7 @@ project's own checks, and writes the package at its end. The package takes
 its views from the final layouts in ``build/reacq_lane`` and
 ``build/reacq_top``, and its parasitics and power figures from the sign-off
 runs in ``build/signoff``, so those runs must have been made on the same
-layouts. ``VERSION`` (1.0) and ``RUN`` name the release and the run in the
+layouts. ``VERSION`` and ``RUN`` name the release and the run in the
 package.
 
 .. list-table::
@@ -38,7 +40,7 @@ package.
    * - view
      - lane (``reacq_lane/``)
      - block (``reacq_top/``)
-   * - GDS, streamed from the finish stage's DEF
+   * - GDS, streamed from the finish stage's DEF, with metal fill
      - ``reacq_lane.gds``
      - ``reacq_top.gds``, with the lane's GDS in each of the four lanes
    * - LEF
@@ -172,19 +174,43 @@ The block's SDC declares ``ctl_clk`` at its own port as generated from the
 ``core_clk`` port, divided by 2, and times the paths between the two as
 synchronous. The chip must deliver the two edge-aligned at the block's ports.
 Any offset between them comes out of the slack of the paths between the
-domains, which is at least the block's worst slack (+1.946 ns setup at the
-slow corner, +0.129 ns hold at the fast corner, top-signoff-4). The setup
-uncertainty is 3% of each period and the hold uncertainty 50 ps, which must
-cover the chip's jitter. The lane clocks meet ``core_clk`` only in the
+domains, which is at least the block's worst slack (+1.747 ns setup at the
+slow corner, +0.128 ns hold at the fast corner, top-signoff-1.1). The
+setup uncertainty is 3% of each period and the hold uncertainty 50 ps, which
+must cover the chip's jitter. The lane clocks meet ``core_clk`` only in the
 elastic buffers, so the chip needs no relation between them.
 
-Port budgets count from the mean arrival of the clock at the block's
-registers. The chip's clock tree should therefore see the block's
-``core_clk`` and ``ctl_clk`` pins as sinks with the insertion below, which
-the block's Liberty views carry. The lane clocks need no balancing, since
-the sample window counts from the edge at the port.
+Port budgets count from the mean arrival of the clock at the block's own
+registers, given in the first table below. The chip's clock tree should
+balance the ``core_clk`` and ``ctl_clk`` pins so that this mean meets the
+chip's registers. The lane clocks need no balancing, since the sample window
+counts from the edge at the port.
 
-.. list-table:: Mean clock arrival at the block's own registers, ns (top-signoff-4)
+The Liberty views carry a different figure. Their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs give the earliest and the latest nominal arrival
+over every sink of the clock, the lanes' sinks included, from the pin with no
+driver, indexed by the input transition at the pin. A tree builder that reads
+these arcs balances the pin against the latest arrival. The block's registers
+are then clocked early by the difference between that figure and the mean,
+which comes out of the setup margin of the block's inputs and the hold margin
+of its outputs. On the release 1.0 layout, with the lanes' views corrected and
+at zero transition, the difference was 0.063 ns at the slow corner, 0.015 ns
+at typical and -0.004 ns at fast (views-latency). On the release 1.1 layout
+the views' latest arrival lies 0.042, 0.026 and 0.032 ns after the mean
+(tables below). We therefore ask the chip to balance against the mean, or to
+subtract the difference.
+
+The figures of the project's flat clock check (last table below) differ from
+the views for two reasons, measured on the release 1.0 layout. They count from the ``sg13g2_buf_4`` driver that
+the constraints put on each port, which adds 0.025 ns at the slow corner and
+0.008 ns at the fast corner. They also come from the clock check's own
+extraction, which gives the clock wires more resistance than the extraction in
+the package's SPEF and adds 0.08 to 0.10 ns. On the package's parasitics with
+an ideal source, the flat tree and the views agreed within 0.002 ns at every
+corner (views-latency). That comparison was not repeated on the release 1.1
+layout.
+
+.. list-table:: Mean clock arrival at the block's own registers, ns (release 1.1 layout, ``make clock-mean``)
    :header-rows: 1
 
    * - clock, mode
@@ -192,43 +218,44 @@ the sample window counts from the edge at the port.
      - typical
      - fast
    * - ``core_clk``, functional
-     - 2.007
-     - 1.259
-     - 0.841
+     - 2.047
+     - 1.249
+     - 0.803
    * - ``ctl_clk``, functional
-     - 2.232
-     - 1.397
-     - 0.946
+     - 2.132
+     - 1.319
+     - 0.885
    * - ``scan_clk``, shift
-     - 2.223
-     - 1.388
-     - 0.931
+     - 2.348
+     - 1.428
+     - 0.917
 
-.. list-table:: Clock tree path in the block's Liberty views, rising edge at 0.097 ns input transition, ns (views of top-signoff-4)
+.. list-table:: Clock tree path in the Liberty views, rising edge at zero input transition, min / max, ns (release-1.1)
    :header-rows: 1
 
    * - clock pin
-     - slow, min / max
-     - typical, min / max
-     - fast, min / max
+     - slow
+     - typical
+     - fast
    * - ``core_clk``
-     - 1.670 / 2.088
-     - 1.072 / 1.322
-     - 0.724 / 0.888
+     - 1.762 / 2.089
+     - 1.080 / 1.275
+     - 0.700 / 0.835
    * - ``ctl_clk``
-     - 2.250 / 2.276
-     - 1.412 / 1.423
-     - 0.953 / 0.958
+     - 2.097 / 2.135
+     - 1.296 / 1.320
+     - 0.869 / 0.885
    * - ``lane0_clk`` to ``lane3_clk``
-     - 0.635 to 0.653 / 0.666 to 0.683
-     - 0.424 to 0.434 / 0.440 to 0.450
-     - 0.294 to 0.300 / 0.304 to 0.310
+     - 0.587 to 0.605 / 0.608 to 0.626
+     - 0.368 to 0.378 / 0.384 to 0.394
+     - 0.245 to 0.251 / 0.260 to 0.266
 
-The flat figures take every sink, the lanes' registers and SRAMs included,
-with each lane's netlist and parasitics under the block's. They are measured
+The project's flat clock check takes every sink, the lanes' registers and
+SRAMs and the clock gates included, with each lane's netlist and parasitics
+under the block's, from the port driver and on its own extraction. It runs
 at the slow and the fast corner only.
 
-.. list-table:: Flat clock trees, nominal arrivals from the port, ns (closure-checks)
+.. list-table:: Flat clock trees, nominal arrivals from the port, ns (release-1.1)
    :header-rows: 1
 
    * - figure
@@ -236,24 +263,24 @@ at the slow and the fast corner only.
      - fast
      - limit
    * - ``core_clk``, all 14,677 sinks
-     - 1.759 to 2.177, skew 0.418
-     - 0.767 to 0.941, skew 0.174
+     - 1.883 to 2.199, skew 0.317
+     - 0.805 to 0.951, skew 0.145
      - 5.1 insertion, 0.8 skew
    * - ``core_clk`` at the block's own 2,701 sinks
-     - 2.000 to 2.118
-     - 0.842 to 0.878
+     - 2.026 to 2.199
+     - 0.838 to 0.916
      -
    * - ``core_clk`` at the four lane pins
-     - 1.156 to 1.353
-     - 0.487 to 0.556
+     - 1.253 to 1.297
+     - 0.514 to 0.550
      - 2.6, matched within 0.2
    * - ``ctl_clk``, 388 sinks
-     - 2.245 to 2.278, spread with ``core_clk`` 0.518
-     - 0.949 to 0.962, spread with ``core_clk`` 0.195
+     - 2.151 to 2.193, spread with ``core_clk`` 0.317
+     - 0.919 to 0.934, spread with ``core_clk`` 0.145
      - 5.1 insertion, 0.8 with ``core_clk``
    * - lane clocks, 199 sinks each
-     - 0.636 to 0.681, skew 0.029
-     - 0.276 to 0.296, skew 0.015
+     - 0.616 to 0.670, skew 0.036
+     - 0.258 to 0.296, skew 0.032
      - 2.7 insertion, 0.5 skew
 
 Resets
@@ -692,13 +719,13 @@ the interface specification's section on registers.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are 96
-horizontal TopMetal2 straps, 4 um wide, that run across the whole block
-from the west edge to the east edge (the supply straps table under Pins).
-Each VDD strap lies 8 um above its VSS strap, and the pairs repeat every
-78.245 um, the lane pitch divided by ten, so one pair runs along the middle
-of every channel between the lanes. The grid script derives that pitch from
-the placed lanes, and the final DEF holds exactly these 48 straps a net.
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are 94
+horizontal TopMetal2 straps, 4 um wide, that run across the block from
+x 0.48 to 1,338.24 um (the supply straps table under Pins). Each VDD strap
+lies 8 um above its VSS strap, and the pairs repeat every 78.245 um, the
+lane pitch divided by ten, so one pair runs along the middle of every
+channel between the lanes. The grid script derives that pitch from the
+placed lanes, and the final DEF holds exactly these 47 straps a net.
 
 .. list-table::
    :header-rows: 1
@@ -708,23 +735,24 @@ the placed lanes, and the final DEF holds exactly these 48 straps a net.
      - supply pins
    * - block
      - Metal1 rails, TopMetal1 pairs (2.2 um at a 75.6 um pitch) over the
-       strip, the west margin and the channels, TopMetal2 pairs across the
-       block, and Metal5 straps over the two SRAMs
+       strip, the west margin and the channels outside the corridor,
+       TopMetal2 pairs across the block, and Metal5 straps over the two
+       SRAMs
      - TopMetal2 straps
    * - lane
      - Metal1 rails, Metal4 straps (1.8 um at 30 um), Metal5 straps (4.4 um
-       at 30.24 um) and TopMetal1 straps (6 um, five pairs on each side of
+       at 30.24 um) and TopMetal1 straps (6 um, three pairs on each side of
        the corridor)
      - TopMetal1 straps, joined to the block's TopMetal2 by vias where they
        cross
 
-TopMetal2 is the kit's top metal and the block obstructs it, so the chip
-joins the block only in the plane of the straps. Each strap ends in a
-landing at both edges (x 0 to 2 um and 1336.72 to 1338.72 um), and the
-chip's own TopMetal2 straps continue them at the same height and width, from
-the west, the east or both. A chip strap wider than 5 um beside one of the
-block's must keep 5 um from it over a common run of more than 50 um (the
-kit's TM2.bR).
+TopMetal2 is the kit's top metal and the block obstructs it, so the chip joins
+the block only in the plane of the straps. Each strap ends 0.48 um inside the
+west and east edges, where the block's core ends. The chip's own TopMetal2
+straps continue them at the same height and width, from the west, the east or
+both, and must reach 0.48 um over the outline onto the pin. A chip strap wider
+than 5 um beside one of the block's must keep 5 um from it over a common run
+of more than 50 um (the kit's TM2.bR).
 
 The specification's static IR drop of 3% a rail is shared between the
 levels, since their drops add. A lane may drop 2.0% and the block's own grid
@@ -740,76 +768,87 @@ pins.
      - run
    * - lane, from its TopMetal1 straps
      - 2.0%
-     - 0.27% (3.2 mV)
-     - lane-signoff-3
+     - 0.22%
+     - lane-signoff-1.1
    * - block, from its TopMetal2 straps
      - 1.0%
-     - 0.43% (5.2 mV)
-     - top-signoff-4
+     - 0.39%
+     - top-signoff-1.1
    * - both levels added
      - 3.0%
-     - 0.70%
+     - 0.61%
      -
 
 The block's figure takes every strap at the supply along its whole length.
 A strap fed from the chip at both ends adds a drop of its own. We estimate it
 from the kit's TopMetal2 sheet resistance (0.0145 ohm a square, 4.85 ohm
-along one strap) and the workload's 108.9 mW (top-signoff-4) at 1.2 V, spread
-evenly over the 48 straps: about 1.1 mV (0.1%) at the middle of a strap fed at both ends, and
-about 4.6 mV (0.4%) at the far end of one fed from one side only. This and
+along one strap) and the workload figure of 90.5 mW (top-signoff-1.1) at
+1.2 V, spread evenly over 47 straps: about 0.9 mV (0.08%) at the middle of
+a strap fed at both ends, and about 3.9 mV (0.3%) at the far end of one fed
+from one side only. This and
 the chip's own grid up to the strap ends belong to the chip's share.
+
+Metal fill and density
+----------------------
+
+The block's GDS contains its metal fill, and the chip must not fill over the
+block. The LEF obstructs every layer over the whole block. Each level fills
+its GDS in a step of its own, on datatype 22 in its top cell:
+
+- each lane fills Metal1 to Metal5, its own routing layers, outside its
+  SRAMs;
+- the block fills Metal1 to Metal5 and Activ outside the lanes and its
+  SRAMs, and TopMetal1 and TopMetal2 over the whole block, where its wires
+  over the lanes and the lanes' straps are drawn.
+
+Sign-off judges the kit's density rules on the block, the unit that is
+handed off, and the filled block does not meet all of them. The global
+minimum of 35% on Activ and on Metal1 to Metal4 and the minimum of 25% in
+each window of 800 um on Metal2 to Metal5 fail, where fill finds little room
+in routed logic and Activ fill none under the cells. Every other density rule
+passes, including the global minima of GatPoly, Metal5, TopMetal1 and
+TopMetal2 and every upper limit. The chip's own density plan must allow for
+this.
+
+.. list-table:: Density rules that the filled block misses (top-signoff-1.1)
+   :header-rows: 1
+
+   * - rule
+     - requirement
+     - block
+   * - AFil.g
+     - global Activ density at least 35%
+     - 34.91%
+   * - M1.j, M2.j, M3.j, M4.j
+     - global density at least 35%
+     - Metal1 30.27%, Metal2 20.01%, Metal3 21.99%, Metal4 27.83%
+   * - M2Fil.h
+     - Metal2 at least 25% in each 800 um window
+     - 27 windows under it, over the lanes
+   * - M3Fil.h
+     - Metal3 at least 25% in each 800 um window
+     - 27 windows under it, over the lanes
+   * - M4Fil.h
+     - Metal4 at least 25% in each 800 um window
+     - 5 windows under it, over the strip
+   * - M5Fil.h
+     - Metal5 at least 25% in each 800 um window
+     - 2 windows under it, over the strip
 
 Keep-outs and blockages
 -----------------------
+
+The block's layout lies inside its outline at every edge, on every layer
+(``make check-outline`` on the final GDS and LEF of both levels). Its core is
+inset from the die edge by 0.84 um at the north, one row (3.78 um) at the
+south and 0.48 um at the west and east, so that the rails, the grid's vias
+and the wells of the rows' end cells end inside it.
 
 The block's LEF obstructs every layer, Metal1 to TopMetal2, over the whole
 block, apart from its pins. The chip routes nothing over it. The block uses
 TopMetal1 for its own wires from the strip to lanes 1 to 3, which cross the
 lanes north of them in a corridor that every lane leaves free of its own
-straps, from x 307.38 to 1041.30 um. TopMetal2 carries the supply straps.
-
-- The block's layout (the final DEF of top-signoff-4) reaches past its
-  outline at the north and south edges, because its rows run to the die
-  edge. The Metal1 rails of the first and last rows stand 0.22 um outside,
-  the supply via stacks on them reach 0.31 um outside on Metal5, and nine
-  TopMetal1 supply straps end 0.63 um outside (y = -0.63 um and
-  y = 3769.29 um): seven VDD straps of the strip at x 853.4 to 1307.0 um at
-  the north edge, and VSS straps at x 13.6 and 1337.16 um at the south
-  edge. The rails lie at x 804.96 to 1338.72 um
-  on the north edge and at x 0 to 24.00 and 1329.60 to 1338.72 um on the
-  south edge. The chip must keep its own shapes on every layer 0.63 um plus
-  the layer's spacing clear of these two edges (table below). The LEF's
-  outline (``SIZE``) does not show this. Its obstructions do reach y -0.63
-  to 3769.29 um on every layer, so a router that keeps the layer's spacing
-  from them stays clear, but an abutment or a placement by the outline does
-  not. The lane's layout stays inside its own outline. Design review
-  entry 28 holds the case.
-
-.. list-table:: Keep-out at the block's north and south edges
-   :header-rows: 1
-
-   * - layer
-     - block's shapes past the edge
-     - spacing (kit's technology LEF)
-     - chip's shapes clear of the edge by, 0.63 um plus the spacing
-   * - Metal1
-     - rails and via pads, 0.22 um
-     - 0.22 um, 0.60 um beside a shape 10 um wide over 10 um
-     - 0.85 um, 1.23 um
-   * - Metal2 to Metal4
-     - via pads, 0.15 um at most
-     - 0.24 um, 0.60 um beside a shape 10 um wide over 10 um
-     - 0.87 um, 1.23 um
-   * - Metal5
-     - via pads and fill patches, 0.31 um
-     - 0.24 um, 0.60 um beside a shape 10 um wide over 10 um
-     - 0.87 um, 1.23 um
-   * - TopMetal1
-     - supply straps and via pads, 0.63 um
-     - 1.64 um
-     - 2.27 um
-
-TopMetal2 stays inside the outline at these edges.
+straps, from x 208.80 to 1,144.80 um. TopMetal2 carries the supply straps.
 
 - Inside the block the lanes carry 0.5 um halos and the SRAMs 10 um halos.
   The west margin and the channels between the lanes carry a soft placement
@@ -824,11 +863,10 @@ TopMetal2 stays inside the outline at these edges.
   The block's margins are 24.96 um on the west edge (lane clock
   multiplexers and port buffers), 10.08 um east, 11.34 um south and 10.00 um
   north.
-- Beyond the keep-out above, the block defines no halo for the chip. The
-  chip's channel at the north edge must reach 218 pins on Metal4 between
-  x 804.96 and 1328.16 um, most of them 0.96 um apart and 45 of them
-  0.48 um apart, and at the east edge 132 pins on Metal3 between y 3230.22
-  and 3653.58 um.
+- The block defines no halo for the chip. The chip's channel at the north
+  edge must reach 218 pins on Metal4 between x 804.96 and 1,328.16 um, most
+  of them 0.96 um apart and 42 of them 0.48 um apart, and at the east edge
+  132 pins on Metal3 between y 3,201.66 and 3,634.26 um.
 
 Test
 ----
@@ -836,8 +874,10 @@ Test
 The block has two modes, set by static pins. In functional mode
 ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1, and the test
 multiplexers of the top put ``scan_clk`` on the core and ctl trees and, in
-the west margin, on each lane clock. Every flip-flop is on one of 19 chains,
-each in one functional clock domain, from ``scan_in[N]`` to ``scan_out[N]``.
+the west margin, on each lane clock. Every clock gate's test enable is
+driven from ``scan_en``, so in shift mode every flip-flop is clocked. Every
+flip-flop is on one of 19 chains, each in one functional clock domain, from
+``scan_in[N]`` to ``scan_out[N]``.
 The SRAMs' BIST inputs are tied off, so the memories are not tested through
 scan.
 
@@ -874,8 +914,9 @@ are bounded to one scan period with no hold check.
 What is timed and what is not:
 
 - Shift mode is timed at both levels by sign-off and flat by the project's
-  check, at the slow and the fast corner. Flat, its worst setup slack is
-  +18.601 ns and its worst hold slack +0.072 ns (closure-checks).
+  check, at the slow and the fast corner. Flat, at release 1.0, its worst
+  setup slack was +18.601 ns and its worst hold slack +0.072 ns
+  (closure-checks).
 - In shift mode the lanes' ``lane_clk`` pins get ``scan_clk`` 0.5 to 2 ns
   away from their ``core_clk`` pins, and flat timing finds hold checks at the
   elastic buffer crossings that mean nothing there, because the flip-flops
@@ -950,14 +991,21 @@ figures line for line as the flat part of ``make check-gray``.
 Open points
 -----------
 
-- The flat clock figures are measured at the slow and the fast corner only.
+- The project's flat clock check runs at the slow and the fast corner only.
   The typical figures above come from sign-off, which counts only the
-  block's own registers, and from the Liberty views.
+  block's own registers, from the Liberty views and from the flat tree on
+  the package's parasitics.
 - The IR figures take the TopMetal2 straps at the supply along their whole
   length. The drop along a strap fed from its ends is our estimate above,
   not a measurement.
-- The block's layout reaches up to 0.63 um past its north and south edges,
-  inside the LEF's obstruction but outside its outline, and the chip keeps
-  clear of those edges (keep-outs above, design review entry 28).
+- The filled block misses the kit's global density minimum on Metal1 to
+  Metal4 and the window minimum on Metal2 to Metal5 (metal fill and density
+  above). They stand among the block's open sign-off items, and the chip's
+  density plan must cover them.
+- The kit's extra DRC rules have not run on the whole block. Run
+  top-extra-drc-1 ran them alone on the machine: four decks of 14 to 20 GB
+  each ran at once, more than its 48 GB, and the kernel ended them. The
+  lane's GDS passes them at its own level, and the block's own cells, strip
+  and channels are not checked by them.
 - The Gray report reads the chip from its netlist and parasitics. It has
   run on the block itself and on a two-level wrapper of it, not on a chip.

@@ -108,3 +108,41 @@ alone and flat, and no path failed.
 
 The fill took 36 s and 0.72 GB on the lane, 50 s and 0.77 GB on the top, and
 gives the same checksum when repeated.
+
+Release 1.1 (run top-signoff-1.1)
+---------------------------------
+
+On the release 1.1 layouts, filled by the same step, sign-off's drc of the
+top failed on nine density rules and on nothing else. The lane's drc and lvs
+and the top's lvs passed. The global Activ minimum, met by 0.05 points on the
+release 1.0 layout, is now missed by 0.09 points: the gated top has fewer
+cells and its Activ fill found 20,450 um2 of room, against 22,184 um2 before.
+Activ fill in the SRAM halos inside the lanes would cover it, and was not
+tried.
+
+.. list-table:: Top, release 1.1, filled, by the kit's density deck
+   :header-rows: 1
+
+   * - layer
+     - minimum
+     - density
+   * - Activ
+     - 35%
+     - 34.91%
+   * - GatPoly
+     - 15%
+     - 21.49%
+   * - Metal1 / Metal2 / Metal3 / Metal4
+     - 35%
+     - 30.27% / 20.01% / 21.99% / 27.83%
+   * - Metal5
+     - 35%
+     - 35.15%
+   * - TopMetal1 / TopMetal2
+     - 25%
+     - 33.51% / 41.48%
+
+Windows of 800 um under 25%: Metal2 27, Metal3 27, Metal4 5, Metal5 2. The
+drc check took 49.5 minutes, most of it in the window rules of the failing
+layers (19 minutes for Metal2 alone). The nine rules stand in
+``signoff/pending``.
