@@ -377,3 +377,26 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``power.rst``
+   * - lane-signoff-1.1
+     - 5e4e9f5
+     - lane
+     - sign-off with ``--record``, SIGNOFF PASS, 29 checks
+     - +1.382
+     - 0
+     - +0.077
+     -
+     - 0
+     - 362,735
+     - ``release_1_1.rst``
+   * - top-signoff-1.1
+     - 20825d4
+     - top
+     - sign-off with ``--record``, SIGNOFF FAIL on the global Activ minimum
+       (34.91%, then listed as open) beside the eight listed density rules
+     - +1.747
+     - 0
+     - +0.128
+     -
+     - 9 density rules
+     - 358,681
+     - ``release_1_1.rst``
