@@ -303,3 +303,15 @@ clock-mean: $(BUILD)/$(TOP)/finish.odb $(TOP_LANE_VIEWS)
 	    $(call layout,scripts/clock_mean.tcl,$(CHECKS_DIR)/clock_mean_$${mode}_$$corner.log) || exit 1; \
 	    grep '^mean ' $(CHECKS_DIR)/clock_mean_$${mode}_$$corner.log; \
 	done; done
+
+# CLOCK-GATING REPORT
+# Worst setup and hold at the gates' enables of each level at each corner.
+.PHONY: gating-report
+gating-report: $(BUILD)/$(LANE)/finish.odb $(BUILD)/$(TOP)/finish.odb
+	@for level in $(LANE) $(TOP); do for corner in slow typ fast; do \
+	    extra=; [ $$level = $(TOP) ] && extra="FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_$$corner.lib"; \
+	    env FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$$level FLOW_IN=$(BUILD)/$$level/finish.odb FLOW_SDC=constraints/$$level.func.sdc \
+	    FLOW_REPORTS=$(CHECKS_DIR) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner $$extra \
+	    $(call layout,scripts/gating_report.tcl,$(CHECKS_DIR)/gating_$${level}_$$corner.log) || exit 1; \
+	    grep -E '^(parasitics|gating|FAIL) ' $(CHECKS_DIR)/gating_$${level}_$$corner.log; \
+	done; done
