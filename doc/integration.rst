@@ -371,7 +371,7 @@ handover record.
 
 With a credit counted and the queue empty, a detection reaches the port 11
 core cycles after the lane's last power RAM read, against the
-specification's 14 (``make sim-handover``, closure-checks).
+specification's 14 (``make sim-handover``, release-1.1).
 
 The examples below were printed by ``make handover-trace``, which runs
 ``tests/handover/handover_trace_tb.sv`` on the RTL at seed 1 with one
@@ -881,7 +881,7 @@ flip-flop is on one of 19 chains, each in one functional clock domain, from
 The SRAMs' BIST inputs are tied off, so the memories are not tested through
 scan.
 
-.. list-table:: Scan chains (scan shift simulation on the final netlists, closure-checks)
+.. list-table:: Scan chains (scan shift simulation on the gated final netlists, release-1.1)
    :header-rows: 1
 
    * - chains
@@ -914,9 +914,8 @@ are bounded to one scan period with no hold check.
 What is timed and what is not:
 
 - Shift mode is timed at both levels by sign-off and flat by the project's
-  check, at the slow and the fast corner. Flat, at release 1.0, its worst
-  setup slack was +18.601 ns and its worst hold slack +0.072 ns
-  (closure-checks).
+  check, at the slow and the fast corner. Flat, its worst setup slack is
+  +18.633 ns and its worst hold slack +0.080 ns (release-1.1).
 - In shift mode the lanes' ``lane_clk`` pins get ``scan_clk`` 0.5 to 2 ns
   away from their ``core_clk`` pins, and flat timing finds hold checks at the
   elastic buffer crossings that mean nothing there, because the flip-flops
@@ -925,7 +924,7 @@ What is timed and what is not:
   excepted pin that it is the D pin of a scan flip-flop that selects its
   scan input while ``scan_en`` is high, that ``scan_en`` reaches it through
   buffers only, and that the flip-flop is on a chain that the scan shift
-  simulation passed (closure-checks).
+  simulation passed (release-1.1).
 - A capture cycle, with ``test_mode`` high and ``scan_en`` low, is not a
   mode of the design and is not timed. A pattern set that captures must
   time its capture cycle itself.
@@ -964,7 +963,7 @@ or with the failed items. Run on the block itself (``CHIP_PATH`` empty, the
 block's netlist, parasitics and functional SDC), the report gives the same
 figures line for line as the flat part of ``make check-gray``.
 
-.. list-table:: Gray pointer buses, flat from the block's ports, worst of the four lanes (closure-checks)
+.. list-table:: Gray pointer buses, flat from the block's ports, worst of the four lanes (release-1.1)
    :header-rows: 1
 
    * - figure
@@ -972,29 +971,28 @@ figures line for line as the flat part of ``make check-gray``.
      - fast
      - limit
    * - write pointer spread
-     - 0.188 ns
-     - 0.067 ns
+     - 0.257 ns
+     - 0.090 ns
      - 1.0 ns
    * - read pointer spread
-     - 0.110 ns
-     - 0.048 ns
+     - 0.177 ns
+     - 0.067 ns
      - 1.0 ns
    * - longest bit into ``core_clk``
-     - 0.028 ns
-     - -0.039 ns
+     - -0.154 ns
+     - -0.077 ns
      - 6.95 ns
    * - longest bit into a lane clock
-     - 2.112 ns
-     - 0.904 ns
+     - 2.142 ns
+     - 0.899 ns
      - 24.4 ns
 
 Open points
 -----------
 
 - The project's flat clock check runs at the slow and the fast corner only.
-  The typical figures above come from sign-off, which counts only the
-  block's own registers, from the Liberty views and from the flat tree on
-  the package's parasitics.
+  The typical figures above come from the mean arrival at the block's own
+  registers and from the Liberty views.
 - The IR figures take the TopMetal2 straps at the supply along their whole
   length. The drop along a strap fed from its ends is our estimate above,
   not a measurement.
