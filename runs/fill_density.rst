@@ -146,3 +146,7 @@ Windows of 800 um under 25%: Metal2 27, Metal3 27, Metal4 5, Metal5 2. The
 drc check took 49.5 minutes, most of it in the window rules of the failing
 layers (19 minutes for Metal2 alone). The nine rules stand in
 ``signoff/pending``.
+
+On the release 1.1 layouts ``make fill-slack`` found Metal5 the worst layer
+again (1.055 in the lane, 1.056 at the top), and the flat setup slack at slow
+fell from 1.322 to 1.227 ns, -0.095 ns (run release-1.1).

@@ -400,3 +400,16 @@ macros. Figures from placement use placement wire estimates.
      - 9 density rules
      - 358,681
      - ``release_1_1.rst``
+   * - release-1.1
+     - 2d4b5cb, records from a514b59
+     - both
+     - ``make signoff`` from a clean checkout with the release bars: lane
+       SIGNOFF PASS, top fails drc on the nine listed density rules alone;
+       package written
+     - +1.382 lane, +1.747 top
+     - 0
+     - +0.077 lane, +0.128 top
+     -
+     - 9 density rules (top)
+     - 362,735 lane, 358,681 top
+     - ``release_1_1.rst``

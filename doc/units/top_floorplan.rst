@@ -414,10 +414,9 @@ Routing and finishing
   tiling of the kit's 3.4 um squares at a 5.0 um pitch, 1.5 um clear of
   every cell.
 - Timing does not see the fill. Raising every net's capacitance by the worst
-  layer's rise from fill (Metal5, 1.055 times in the lane and 1.043 times in
-  the top) takes the flat setup slack at the slow corner from 1.574 to
-  1.524 ns (fill-density-1, on the release 1.0 layouts, ``make
-  fill-slack``).
+  layer's rise from fill (Metal5, 1.055 times in the lane and 1.056 times in
+  the top) takes the flat setup slack at the slow corner from 1.322 to
+  1.227 ns (release-1.1, ``make fill-slack``).
 
 .. list-table:: Routed top at release 1.0, functional mode, 5% OCV, the specification's uncertainties (closure-flow)
    :header-rows: 1

@@ -1,2 +1,2 @@
 # ho_ready one track higher than the views place it
-s/     - y 3361.26$/     - y 3361.68/
+s/     - y 3389.82$/     - y 3390.24/

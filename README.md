@@ -6,72 +6,115 @@ on their own clock. The block brings the four streams into one core clock
 through elastic buffers, aligns them on their 1 ms frame marks, keeps a 2 ms
 snapshot per antenna in SRAM, searches code phase and Doppler on all four
 antennas at once, and hands the strongest detection to the tracking channels,
-propagated to their next epoch. It is one top level (`reacq_top`, 1.34 x 3.77
+propagated to their next epoch. It is one top level (`reacq_top`, 1.34 x 3.74
 mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 0.76 mm) and 18 SRAMs.
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0. Its figures come from commit fdf7dca, built by run
-release-1.0: `make signoff SIGNOFF_FLAGS=--release RUN=release-1.0` on a
-clean checkout with an empty build folder, 40.5 minutes on this machine.
-In that run both levels give **SIGNOFF PASS** with the sign-off command's
-release bars and nothing open: `reacq_lane` with 30 checks, and `reacq_top`
-with 31, the lane taken as a signed-off block. The lane's GDS also passes
-the kit's extra DRC rules in a run of its own. Every project check,
-simulation, unit test, equivalence proof and mutant proof of `make signoff`
-passes in the same run, and `make package` writes the hand-off package of
-both levels. Every recorded sign-off figure equals the one before the
-release (the command compares them), so the figures below are those of the
-released layouts. The same command on a clean checkout of commit 7360843,
-which adds these documents, gave the same results and GDS checksums (run
-release-1.0-repeat, 39.3 minutes). `runs/release.rst` holds the record,
-with excerpts of both sign-off reports.
+This is release 1.1. It adds clock gating, inferred by synthesis from the
+RTL's load enables (lane 104 gates, top 236), puts every shape of the top
+inside its outline, widens the TopMetal1 corridor over the lanes with
+repeaters planned before routing, fills both levels' GDS and has sign-off
+judge the kit's density rules on the top. The RTL is that of release 1.0
+(commit 7360843), apart from comments. Release 1.0 stays buildable from its
+commit.
 
-What the chip team needs is in `doc/integration.rst` (pins, clocks, resets,
-handover, registers, power, keep-outs, test). The design is specified in
-`doc/plan.rst` and `doc/interface.rst`.
+Release 1.1 was built by run release-1.1: `make signoff
+SIGNOFF_FLAGS=--release RUN=release-1.1` on a clean checkout with an empty
+build folder, 77 minutes on this machine. The checkout started at commit
+2d4b5cb, and the two commits that renewed the sign-off record
+(`runs/signoff.csv`) and the open density rows (`signoff/pending`) were
+pulled into it before each level's sign-off began; no input of the build
+changed. With the sign-off command's release bars, `reacq_lane` gives
+**SIGNOFF PASS** with 30 checks, its GDS also passes the kit's extra DRC
+rules, and `reacq_top` passes 30 checks and fails drc on the kit's density
+rules alone: the nine that stand in `signoff/pending` (global Activ and
+Metal1 to Metal4 minima, and the 800 um windows on Metal2 to Metal5). A
+release run allows nothing open, so the top is **not signed off** at 1.1.
+Every project check, simulation, unit test (134), equivalence proof and
+mutant proof of `make signoff` passes in the same run, and `make package`
+writes the hand-off package of both levels. One bad input failed to fail:
+the pin-table case that moves one pin edited a line that the 1.1 table no
+longer holds, so it changed nothing; the case was brought to the new table
+after the run and now fails as it should. The GDS checksums of both levels
+equal those of the working build. `runs/release_1_1.rst` holds the record, with
+excerpts of both sign-off reports. Release 1.0 is commit 7360843.
+
+What the chip team needs is in `doc/integration.rst` (views, pins, clocks,
+resets, handover, registers, power, fill and density, keep-outs, test). The
+design is specified in `doc/plan.rst` and `doc/interface.rst`.
+
+## Power before and after clock gating
+
+Sign-off's figure is the power of each level's final netlist on the
+testbench's workload at the typical corner. The project's power script
+(`make power`) gives the same workload and an idle window (lanes capturing
+and aligned, no dwell) from its own run on the final netlists. Its timer
+counts a flip-flop's clock pin at about half of sign-off's figure, so its
+savings read about half as large (`runs/power.rst`). The expected saving was
+worked out before the gated layouts (specification, clock gating).
+
+| level, window | release 1.0 | expected saving | release 1.1 | saving |
+|---|---|---|---|---|
+| lane, workload, sign-off | 22.56 mW | 3.1 mW (14%) | 19.70 mW | 2.86 mW (12.7%) |
+| top with four lanes, workload, sign-off | 108.9 mW | 20 mW (18%) | 90.49 mW | 18.39 mW (16.9%) |
+| top's own logic, workload, sign-off | 18.65 mW | 7.5 mW | 11.68 mW | 6.97 mW (37%) |
+| lane, workload, project's script | 16.83 mW | | 15.19 mW | 1.64 mW (9.7%) |
+| lane, idle, project's script | 12.53 mW | | 10.84 mW | 1.70 mW (13.5%) |
+| top, workload, project's script | 79.83 mW | | 69.36 mW | 10.47 mW (13.1%) |
+| top, idle, project's script | 62.57 mW | | 51.88 mW | 10.69 mW (17.1%) |
+
+Sign-off figures: release-1.0 and top-signoff-1.1; the project's script: runs
+power-1.0 and power-1.1. The lane's 720 gated flip-flops (of 3,187) are
+disabled in 92% of their cycles on the workload and 95% in idle; the
+transform and correlator datapath loads in every cycle and has no enable to
+gate. The top gates 1,760 of its 3,087 flip-flops.
 
 ## Targets and measured results
 
-All figures are from run release-1.0 (commit fdf7dca). The specification
-states its targets at the slow corner (1.08 V, 125 C). Where it names both
-corners, or where a figure is measured at both, the table gives slow and
-fast.
+Figures are from run release-1.1 (commit 2d4b5cb) unless a row names another
+run. The specification states its targets at the slow corner (1.08 V,
+125 C). Where it names both corners, or where a figure is measured at both,
+the table gives slow and fast.
 
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
-| die area, lane / top (locked goals) | 1,000,000 / 5,050,000 um2 | 995,438 / 5,045,181 um2 | closed |
-| cells of both levels | about 83,000 | 85,232 | closed |
-| own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 17,916 / 17,733 | measured, plan corrected |
+| die area, lane / top (locked goals) | 1,000,000 / 5,050,000 um2 | 995,438 / 5,010,883 um2 | closed |
+| every shape inside its outline, GDS and LEF, both levels | none outside | none outside | closed |
+| cells of both levels | about 83,000 | 77,573 (the gates replace the enable multiplexers) | closed |
+| own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,545 / 14,629 | measured |
 | dwell cycles per lane (bench workload) | <= 1,024 | 1,024 | closed |
 | alignment simulation, five seeds | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,911 to 5,833, run ends by 28,813, ERROR 0 | closed |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
-| lane setup / hold slack, 3 corners, both modes | >= 0 | +1.692 / +0.068 ns | closed |
-| top setup / hold slack, 3 corners, both modes | >= 0 | +1.946 / +0.129 ns | closed |
-| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.574 / +0.202 ns; +3.369 / +0.072 ns | closed |
-| lane utilization | 56% | 57.8% | closed (within 2 points) |
-| top strip utilization | 56% | 55.1% | closed (within 2 points) |
-| Gray bus spread, write / read pointer, slow | <= 1.0 ns | 0.188 / 0.116 ns lane, 0.188 / 0.110 ns flat | closed |
-| Gray bus spread, write / read pointer, fast | <= 1.0 ns | 0.067 / 0.051 ns lane, 0.067 / 0.048 ns flat | closed |
-| Gray bit delay into core / lane clock, slow | < 6.95 / 24.4 ns | 0.839 / 0.968 ns lane, 0.028 / 2.112 ns flat | closed |
-| Gray bit delay into core / lane clock, fast | < 6.95 / 24.4 ns | 0.309 / 0.430 ns lane, -0.039 / 0.904 ns flat | closed |
-| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.177 / 0.418 ns; 0.941 / 0.174 ns | closed |
-| core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.197 ns; within 0.069 ns | closed, 3 ps in hand |
-| ctl_clk insertion, slow / fast | 5.1 ns | 2.278 ns; 0.962 ns | closed |
-| lane_clk insertion / skew per lane, slow / fast | 2.7 / 0.5 ns | 0.681 / 0.029 ns; 0.296 / 0.015 ns | closed |
-| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 126.7 / 137.0 / 117.0 ps | closed |
+| lane setup / hold slack, 3 corners, both modes | >= 0 | +1.382 / +0.077 ns | closed |
+| top setup / hold slack, 3 corners, both modes | >= 0 | +1.747 / +0.128 ns | closed |
+| clock-gating setup / hold, functional, every corner | >= 0 | within the setup and hold slack above | closed |
+| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.322 / +0.229 ns; +3.260 / +0.080 ns | closed |
+| lane utilization | 56% | 56.4% | closed (within 2 points) |
+| top strip utilization | 56% | 55.8% | closed (within 2 points) |
+| TopMetal1 corridor over lane 0 | 15% spare | 201 nets, 233 free tracks, 15.9% spare | closed |
+| data-slew misses after routing, before repair | none planned | 0 | closed |
+| Gray bus spread, write / read pointer, slow | <= 1.0 ns | 0.269 / 0.183 ns lane, 0.257 / 0.177 ns flat | closed |
+| Gray bus spread, write / read pointer, fast | <= 1.0 ns | 0.095 / 0.069 ns lane, 0.090 / 0.067 ns flat | closed |
+| Gray bit delay into core / lane clock, slow | < 6.95 / 24.4 ns | 0.760 / 1.020 ns lane, -0.154 / 2.142 ns flat | closed |
+| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.199 / 0.317 ns; 0.951 / 0.145 ns | closed |
+| core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.044 ns; within 0.036 ns | closed |
+| ctl_clk insertion, slow / fast | 5.1 ns | 2.193 ns; 0.934 ns | closed |
+| lane_clk insertion / skew per lane, slow / fast | 2.7 / 0.5 ns | 0.670 / 0.036 ns; 0.296 / 0.032 ns | closed |
+| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 140.7 / 137.4 / 113.9 ps | closed |
 | data-pin transition, 3 corners | 1.263 ns | within, every pin | closed |
-| static IR drop, lane / top grid | 2.0% / 1.0% | 0.27% / 0.43% | closed |
+| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.39% | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um | no line wider than 5 um | closed |
+| the kit's density rules, top | every rule | 8 rules unmet (global Metal1 to Metal4, windows Metal2 to Metal5) | open |
 | coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.1% / 97.3% | closed |
 | mutants, all / control | 85% / 70% | lane 90% / 75%; top 100% / 90% | closed |
-| scan shift on the final netlists, every chain | 19 chains | 19 chains shift | closed |
-| no control output unknown after reset | none | none | closed |
+| scan shift on the gated final netlists, every chain | 19 chains | 19 chains shift | closed |
+| no control output, gated clock or clock pin unknown after reset, final netlists | none | none | closed |
 | final netlists equal to the RTL | proved | lane proved; top proved through synthesis | closed |
-| sign-off, lane and top, release bars | SIGNOFF PASS | PASS, PASS | closed |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS; top passes 30 checks and fails drc on the nine listed density rules | open (density) |
 
 ## The two deliverables of the specification
 
@@ -83,56 +126,62 @@ capture edge at its first synchronizer stage, with 5% OCV. `make check-gray`
 runs it on the lane alone and on the top flat, at the slow and the fast
 corner. `make check-gray-chip` runs it on the chip's routed netlist and
 parasitics; `doc/integration.rst` (Gray pointers in the chip) gives its
-variables. Output of run release-1.0 on the released lane:
+variables. Output on the release 1.1 lane (run release-1.1):
 
 ```
 corner slow, max RC, scope lane, 5% OCV, constraints constraints/reacq_lane.func.sdc
+first synchronizer stages: 18
 PASS buses: 2 Gray buses found (u_elastic/read_gray, u_capture/write_gray), expected 2
-bit u_elastic/read_gray                 0 launch  0.879 + to D  0.474 - capture  0.399 =  0.955 ns (early  0.782) into u_capture/g_read_gray[0].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 1 launch  0.877 + to D  0.466 - capture  0.398 =  0.944 ns (early  0.771) into u_capture/g_read_gray[1].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 2 launch  0.877 + to D  0.453 - capture  0.405 =  0.925 ns (early  0.753) into u_capture/g_read_gray[2].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 3 launch  0.869 + to D  0.487 - capture  0.405 =  0.951 ns (early  0.774) into u_capture/g_read_gray[3].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 4 launch  0.879 + to D  0.505 - capture  0.416 =  0.968 ns (early  0.786) into u_capture/g_read_gray[4].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 5 launch  0.879 + to D  0.472 - capture  0.398 =  0.953 ns (early  0.780) into u_capture/g_read_gray[5].u_sync/sync_stage[0]$_DFF_P_
-PASS delay: u_elastic/read_gray into lane_clk at slow: longest bit 0.968 ns, limit 24.40 ns
-PASS spread: u_elastic/read_gray at slow: 0.116 ns (bit 4 late 0.968, bit 2 early 0.753, shared clock paths 0.098), limit 1.00 ns
-bit u_capture/write_gray                0 launch  0.454 + to D  1.132 - capture  0.811 =  0.775 ns (early  0.524) into u_elastic/g_write_gray[0].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                1 launch  0.453 + to D  1.139 - capture  0.811 =  0.782 ns (early  0.527) into u_elastic/g_write_gray[1].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                2 launch  0.454 + to D  1.149 - capture  0.811 =  0.793 ns (early  0.540) into u_elastic/g_write_gray[2].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                3 launch  0.454 + to D  1.162 - capture  0.805 =  0.811 ns (early  0.558) into u_elastic/g_write_gray[3].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                4 launch  0.453 + to D  1.156 - capture  0.811 =  0.798 ns (early  0.545) into u_elastic/g_write_gray[4].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                5 launch  0.453 + to D  1.197 - capture  0.811 =  0.839 ns (early  0.583) into u_elastic/g_write_gray[5].u_sync/sync_stage[0]$_DFF_P_
-PASS delay: u_capture/write_gray into core_clk at slow: longest bit 0.839 ns, limit 6.95 ns
-PASS spread: u_capture/write_gray at slow: 0.188 ns (bit 5 late 0.839, bit 0 early 0.524, shared clock paths 0.128), limit 1.00 ns
+PASS bits: u_elastic/read_gray has bits 0 1 2 3 4 5, expected 6 bits from 0
+bit u_elastic/read_gray                 0 launch  0.895 + to D  0.524 - capture  0.398 =  1.020 ns (early  0.835) into u_capture/g_read_gray[0].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 1 launch  0.887 + to D  0.493 - capture  0.397 =  0.983 ns (early  0.805) into u_capture/g_read_gray[1].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 2 launch  0.889 + to D  0.426 - capture  0.395 =  0.920 ns (early  0.751) into u_capture/g_read_gray[2].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 3 launch  0.887 + to D  0.491 - capture  0.397 =  0.981 ns (early  0.803) into u_capture/g_read_gray[3].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 4 launch  0.886 + to D  0.444 - capture  0.395 =  0.935 ns (early  0.766) into u_capture/g_read_gray[4].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 5 launch  0.886 + to D  0.440 - capture  0.395 =  0.931 ns (early  0.763) into u_capture/g_read_gray[5].u_sync/sync_stage[0]$_DFF_P_
+PASS delay: u_elastic/read_gray into lane_clk at slow: longest bit 1.020 ns, limit 24.40 ns
+PASS spread: u_elastic/read_gray at slow: 0.183 ns (bit 0 late 1.020, bit 2 early 0.751, shared clock paths 0.087), limit 1.00 ns
+PASS bits: u_capture/write_gray has bits 0 1 2 3 4 5, expected 6 bits from 0
+bit u_capture/write_gray                0 launch  0.440 + to D  1.087 - capture  0.808 =  0.719 ns (early  0.469) into u_elastic/g_write_gray[0].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                1 launch  0.440 + to D  1.080 - capture  0.816 =  0.704 ns (early  0.453) into u_elastic/g_write_gray[1].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                2 launch  0.440 + to D  1.037 - capture  0.816 =  0.661 ns (early  0.410) into u_elastic/g_write_gray[2].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                3 launch  0.439 + to D  1.137 - capture  0.815 =  0.760 ns (early  0.506) into u_elastic/g_write_gray[3].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                4 launch  0.439 + to D  1.069 - capture  0.817 =  0.691 ns (early  0.439) into u_elastic/g_write_gray[4].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                5 launch  0.439 + to D  1.125 - capture  0.808 =  0.756 ns (early  0.502) into u_elastic/g_write_gray[5].u_sync/sync_stage[0]$_DFF_P_
+PASS delay: u_capture/write_gray into core_clk at slow: longest bit 0.760 ns, limit 6.95 ns
+PASS spread: u_capture/write_gray at slow: 0.269 ns (bit 5 late 0.756, bit 2 early 0.410, shared clock paths 0.077), limit 1.00 ns
 PASS logic: 0 Gray bits with more than one source or a cell other than a buffer on the way 
 GRAY CHECK PASSED
 ```
 
 ```
 corner fast, min RC, scope lane, 5% OCV, constraints constraints/reacq_lane.func.sdc
+first synchronizer stages: 18
 PASS buses: 2 Gray buses found (u_elastic/read_gray, u_capture/write_gray), expected 2
-bit u_elastic/read_gray                 0 launch  0.407 + to D  0.188 - capture  0.169 =  0.426 ns (early  0.351) into u_capture/g_read_gray[0].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 1 launch  0.405 + to D  0.186 - capture  0.169 =  0.423 ns (early  0.347) into u_capture/g_read_gray[1].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 2 launch  0.405 + to D  0.181 - capture  0.176 =  0.411 ns (early  0.335) into u_capture/g_read_gray[2].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 3 launch  0.403 + to D  0.193 - capture  0.176 =  0.419 ns (early  0.342) into u_capture/g_read_gray[3].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 4 launch  0.407 + to D  0.199 - capture  0.175 =  0.430 ns (early  0.351) into u_capture/g_read_gray[4].u_sync/sync_stage[0]$_DFF_P_
-bit u_elastic/read_gray                 5 launch  0.407 + to D  0.187 - capture  0.169 =  0.425 ns (early  0.350) into u_capture/g_read_gray[5].u_sync/sync_stage[0]$_DFF_P_
-PASS delay: u_elastic/read_gray into lane_clk at fast: longest bit 0.430 ns, limit 24.40 ns
-PASS spread: u_elastic/read_gray at fast: 0.051 ns (bit 4 late 0.430, bit 2 early 0.335, shared clock paths 0.045), limit 1.00 ns
-bit u_capture/write_gray                0 launch  0.197 + to D  0.462 - capture  0.369 =  0.290 ns (early  0.187) into u_elastic/g_write_gray[0].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                1 launch  0.197 + to D  0.463 - capture  0.369 =  0.290 ns (early  0.186) into u_elastic/g_write_gray[1].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                2 launch  0.198 + to D  0.466 - capture  0.369 =  0.294 ns (early  0.192) into u_elastic/g_write_gray[2].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                3 launch  0.197 + to D  0.471 - capture  0.365 =  0.302 ns (early  0.199) into u_elastic/g_write_gray[3].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                4 launch  0.196 + to D  0.468 - capture  0.369 =  0.295 ns (early  0.193) into u_elastic/g_write_gray[4].u_sync/sync_stage[0]$_DFF_P_
-bit u_capture/write_gray                5 launch  0.196 + to D  0.483 - capture  0.369 =  0.309 ns (early  0.205) into u_elastic/g_write_gray[5].u_sync/sync_stage[0]$_DFF_P_
-PASS delay: u_capture/write_gray into core_clk at fast: longest bit 0.309 ns, limit 6.95 ns
-PASS spread: u_capture/write_gray at fast: 0.067 ns (bit 3 late 0.302, bit 1 early 0.186, shared clock paths 0.049), limit 1.00 ns
+PASS bits: u_elastic/read_gray has bits 0 1 2 3 4 5, expected 6 bits from 0
+bit u_elastic/read_gray                 0 launch  0.401 + to D  0.206 - capture  0.177 =  0.429 ns (early  0.350) into u_capture/g_read_gray[0].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 1 launch  0.399 + to D  0.195 - capture  0.176 =  0.418 ns (early  0.341) into u_capture/g_read_gray[1].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 2 launch  0.399 + to D  0.171 - capture  0.177 =  0.394 ns (early  0.320) into u_capture/g_read_gray[2].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 3 launch  0.399 + to D  0.194 - capture  0.176 =  0.417 ns (early  0.341) into u_capture/g_read_gray[3].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 4 launch  0.398 + to D  0.177 - capture  0.177 =  0.399 ns (early  0.325) into u_capture/g_read_gray[4].u_sync/sync_stage[0]$_DFF_P_
+bit u_elastic/read_gray                 5 launch  0.398 + to D  0.176 - capture  0.177 =  0.397 ns (early  0.324) into u_capture/g_read_gray[5].u_sync/sync_stage[0]$_DFF_P_
+PASS delay: u_elastic/read_gray into lane_clk at fast: longest bit 0.429 ns, limit 24.40 ns
+PASS spread: u_elastic/read_gray at fast: 0.069 ns (bit 0 late 0.429, bit 2 early 0.320, shared clock paths 0.039), limit 1.00 ns
+PASS bits: u_capture/write_gray has bits 0 1 2 3 4 5, expected 6 bits from 0
+bit u_capture/write_gray                0 launch  0.196 + to D  0.446 - capture  0.364 =  0.277 ns (early  0.175) into u_elastic/g_write_gray[0].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                1 launch  0.196 + to D  0.443 - capture  0.364 =  0.275 ns (early  0.173) into u_elastic/g_write_gray[1].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                2 launch  0.196 + to D  0.431 - capture  0.364 =  0.263 ns (early  0.160) into u_elastic/g_write_gray[2].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                3 launch  0.195 + to D  0.462 - capture  0.363 =  0.294 ns (early  0.190) into u_elastic/g_write_gray[3].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                4 launch  0.194 + to D  0.441 - capture  0.364 =  0.270 ns (early  0.168) into u_elastic/g_write_gray[4].u_sync/sync_stage[0]$_DFF_P_
+bit u_capture/write_gray                5 launch  0.195 + to D  0.458 - capture  0.364 =  0.289 ns (early  0.186) into u_elastic/g_write_gray[5].u_sync/sync_stage[0]$_DFF_P_
+PASS delay: u_capture/write_gray into core_clk at fast: longest bit 0.294 ns, limit 6.95 ns
+PASS spread: u_capture/write_gray at fast: 0.095 ns (bit 5 late 0.289, bit 2 early 0.160, shared clock paths 0.035), limit 1.00 ns
 PASS logic: 0 Gray bits with more than one source or a cell other than a buffer on the way 
 GRAY CHECK PASSED
 ```
 
 The flat run reports the same two buses in each of the four lanes; its
-worst spreads are 0.188 / 0.110 ns at slow and 0.067 / 0.048 ns at fast
+worst spreads are 0.257 / 0.177 ns at slow and 0.090 / 0.067 ns at fast
 (`build/checks/gray_flat_slow.log`, `gray_flat_fast.log`).
 
 ### Alignment simulation
@@ -144,7 +193,8 @@ and the lanes' first frame marks lie up to 16 samples apart. The run passes
 only if `STATUS.aligned` is set, every lane aligns on the same frame, the
 `ERROR` register (overflow and underflow flags of every lane) reads 0 after
 alignment and again after four dwells, and the run ends within 40,000 core
-cycles. Results of run release-1.0:
+cycles. Results of run release-1.1, the same as those of release 1.0, since the RTL
+is unchanged:
 
 | seed | lane clock first edge, lanes 0 to 3 (ns) | first mark, samples after the earliest, lanes 0 to 3 | aligned at core cycle | run ends at core cycle | ERROR after alignment / after the dwells | result |
 |---|---|---|---|---|---|---|
@@ -164,73 +214,69 @@ and `build/package/reacq_top`: GDS, LEF, Liberty at the slow, typical and
 fast corners, the final netlist, the sign-off run's SPEF at each RC corner,
 the SDC of each mode (for the top also the flat files), the scan chain list,
 the power and IR summary, a README and a manifest with the version, commit,
-run and the SHA-256 of every file. Nothing in it is committed; it is rebuilt
-from this checkout. The manifests of run release-1.0 are in
-`runs/release.rst`.
+run and the SHA-256 of every file. The GDS of each level holds its metal
+fill. Nothing in it is committed; it is rebuilt
+from this checkout. The manifests of run release-1.1 are in
+`runs/release_1_1.rst`.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These are skipped, unmet or known
-weak, each with its reason:
+These are skipped, unmet or known weak, each with its reason:
 
-- No clock gating: the design gates no clock. Power is not a target; the
-  lane's workload power is 22.6 mW and the top's 108.9 mW (typical corner,
-  activity from a run without cell delays, so glitch power is left out).
+- The kit's density rules are judged on the top and eight of them are not
+  met: the global minimum of 35% on Metal1 to Metal4 and the minimum of 25%
+  in 800 um windows on Metal2 to Metal5. They are global chip rules, and a
+  fill shape needs 2 um of width and 1 um of clearance, which the routed
+  logic seldom leaves. They stand in `signoff/pending` with their figures,
+  so the top is not signed off under the release bars, and the integration notes give
+  the chip the figures (design review entry 39, `runs/fill_density.rst`).
+  Reaching them would take supply straps or denser routing on the lower
+  metals.
+- The kit's extra DRC rules do not run on the whole top: four of their
+  KLayout processes need 14 to 20 GB each, and the kernel ended them on this
+  48 GB machine (run top-extra-drc-1). They run on the lane at its own level
+  (`make signoff-lane-drc`).
+- The top's density check takes most of its sign-off run: about
+  47 to 50 minutes, most of it in the window rules of the failing
+  layers.
+- The plan's 3.28 um TopMetal1 pitch does not route; the top uses 4.0 um,
+  so the corridor is 936 um wide. The lane's north pins stand 3.36 um apart,
+  under that pitch, and the router reaches them with lower-metal jogs.
+- The corridor count over lane 0 is 201 nets with 15.9% spare, near the
+  15% floor; the floorplan stops when it falls under.
+- The lanes' core_clk pins are matched by six buffers that the routing
+  stages put above the early pins after global routing and after the ECO,
+  since the tree builder times the TopMetal1 hops as placement wires.
+- The top's clock gating rests on a synthesis stand-in: synthesis reads a
+  buffer in place of each of the six test clock multiplexers and the
+  multiplexer is put back right after. Equivalence of the RTL with the
+  synthesized and the final netlist proves the result.
 - A capture cycle in test mode is not a mode and is not timed. Shift mode
   is timed at both levels and flat.
-- The kit's extra DRC rules are left out over the whole top, as the sign-off
-  command's release run does for a block of over 10,000 cells; a whole top
-  run with them filled the machine before (four KLayout processes of about
-  10 GB each). They run on the lane, in a drc run of its own
-  (`make signoff-lane-drc`, 862 rules, passed in release-1.0).
-- Metal density is not checked at either level, and the block has no metal
-  fill: the configuration does not ask sign-off for the kit's density rules.
-  The chip's fill must cover the block.
-- The top's layout reaches past its outline at the north and south edges:
-  TopMetal1 straps by 0.63 um, Metal5 via pads by 0.31 um and Metal1 rails
-  by 0.22 um, because its rows run to the die edge. The LEF's obstructions
-  cover them, its outline does not. The chip keeps clear of those edges as
-  the integration notes' keep-out table says. An inset of the rows moved
-  the routing and left slew misses (runs top-inset-1 to -3), so the
-  signed-off layout stays (design review entry 28).
-- The top's long wires over the lanes are repaired with the kit's cut
-  resistances, a 45% slew margin and the strongest buffer, and only
-  sign-off judges the result. The worst data pin is at 1.244 ns against
-  1.263 ns. The inset trial showed that a small change of the floorplan
-  can send a repair buffer's wire round a lane, where it misses the limit.
+- Fill is in the GDS alone, so the extraction that timing uses does not see
+  it; its effect on the slow setup slack is estimated at -0.095 ns
+  (`make fill-slack`, run release-1.1), not timed.
+- The flow's extraction, the project's clock check and sign-off extract the
+  same layout with different resistances; the views and the flat clock
+  figures differ by that and by the port driver (`runs/views_latency.rst`).
+  The integration notes say which figure the chip's tree balances against.
 - Seven lane mutants of the sign-off draw stay alive (2, 6, 91, 92, 100,
-  104, 106), each with its reason in `runs/mutant_proofs.rst`; lane 22 and
-  top 110 and 112 are proved equal to the RTL, top 12 and 28 are caught.
+  104, 106), each with its reason in `runs/mutant_proofs.rst`.
 - The top's final netlist is proved equal to its RTL in two steps through
-  the synthesized netlist; the direct proof ended undecided. The top RTL
-  proof lets the unknown value of `peak_select`'s read at index 3 be any
-  value.
-- The scan shift simulation runs with no cell delays, in the four-state
-  simulator only.
+  the synthesized netlist. The top RTL proof lets the unknown value of
+  `peak_select`'s read at index 3 be any value.
+- The scan shift and four-state reset simulations run with no cell delays,
+  in the four-state simulator only.
 - The flat shift-mode hold exception covers 264 pins (every elastic buffer
   crossing's D pins); it is proved by `make checks`, not timed.
-- The core_clk pins of the four lanes are matched within 0.197 ns against
-  0.20 ns, and the top die is 4,819 um2 under its goal.
-- The flat core_clk insertion at slow (2.177 ns) is above the largest
-  clock-tree latency in the top's slow Liberty view (2.088 ns); the
-  difference is not worked out. The flat clock figures are measured at the
-  slow and fast corners only.
 - The slow and fast SPEF files of the package are the nominal extraction
-  with the capacitance unit scaled (1.12, 0.88), as sign-off makes them; a
-  reader that ignores `*C_UNIT` gets nominal capacitance.
+  with the capacitance unit scaled (1.12, 0.88), as sign-off makes them.
 - The configuration copy's load enable is one flip-flop that can see the
   asynchronous ctl reset at its edge; its failure rate is not worked out.
 - No testbench run on the design sets `ERROR` bits 7:4 (lane underflow);
   the unit tests do, and the alignment run's bad input shows one. The
-  `errors` run makes overflows with a lane clock 10% fast, far beyond the
-  front-ends' 50 ppm.
-- The `wrap` run covers one wrap of the timestamp. A restart that changes
-  timestamp bit 6 starts the scheduler's first window two words after the
-  release word instead of three, as the specification now says.
-- The comments in `rtl/top/handover.sv` label its stages one cycle early
-  (cycles 6 to 9 and the port in cycle 10, where the design and the
-  specification's handover section give 7 to 10 and 11). They are left as
-  they are so that the released RTL stays the signed-off one.
+  `errors` run makes overflows with a lane clock 10% fast.
+- The `wrap` run covers one wrap of the timestamp.
 - The lane's `HYPOTHESES` is 12, so a dwell covers 12 phases by 16 bins in
   1,024 cycles, 75% of the planned 16 (the requirements accept it in
   proportion).
@@ -243,10 +289,11 @@ machine; outputs go to `build/`, which is not part of the repository.
 | command | result |
 |---|---|
 | `make place` | lane synthesis, floorplan and placement |
-| `make handoff` | the lane to GDS, its views and hand-off folder |
-| `make top-handoff` | the top to GDS (lanes merged in) and its views |
+| `make handoff` | the lane to GDS (metal fill included), its views and hand-off folder |
+| `make top-handoff` | the top to GDS (lanes merged in, metal fill included) and its views |
 | `make checks`, `make sims`, `make unit-tests` | the project's own checks and simulations, the alignment run at five seeds included |
 | `make equivalence-final`, `make mutant-proofs` | final netlists and mutant survivors proved against the RTL |
+| `make power`, `make fill-slack`, `make clock-mean` | power on the workload and idle windows, the estimated effect of fill on setup, the mean clock arrival that the port budgets count from |
 | `make package` | the hand-off package of both levels, after a sign-off run of both on the same layouts |
 | `make pin-table`, `make handover-trace` | the integration notes' pin table (`doc/pins.rst`) and handover example |
 | `make signoff` | everything above, then the sign-off command on the lane and the top; `SIGNOFF_FLAGS=--release` applies the release bars |
@@ -258,8 +305,7 @@ The test command is `make ci`; CI runs it from `.ci/run`.
 
 - `signoff`, the machine's sign-off command, is the project's sign-off; only
   `SIGNOFF PASS` counts as signed off. Its configuration is in `signoff/`,
-  and anything not met would stand in `signoff/pending`, which is now empty
-  and removed.
+  and what is not met stands in `signoff/pending` (the top's density rules).
 - Synthesis, placement and routing, simulation and equivalence run through the
   make includes and scripts in `tools/`; `tools/README.rst` names the tools,
   their versions and which one runs each step.
