@@ -170,8 +170,9 @@ signoff-lane: $(LANE_FINAL).gds
 # the lane's GDS gets them in a run of the drc check alone.
 SIGNOFF_LANE_DRC_OUT ?= $(BUILD)/signoff/$(LANE)_drc
 .PHONY: signoff-lane-drc
+SIGNOFF_LANE_DRC = nice signoff run signoff/$(LANE).toml --only drc --out $(SIGNOFF_LANE_DRC_OUT)
 signoff-lane-drc: $(LANE_FINAL).gds
-	nice signoff run signoff/$(LANE).toml --only drc --out $(SIGNOFF_LANE_DRC_OUT)
+	$(SIGNOFF_LANE_DRC)
 
 # EQUIVALENCE
 # The placed netlist, scan chains stitched and scan outputs taken off, against
@@ -262,6 +263,8 @@ $(TOP_FINAL)_unfilled.gds: $(BUILD)/$(TOP)/gds.sum
 	    -rd out=$@ > $(BUILD)/$(TOP)/stream.log 2>&1 || { tail -20 $(BUILD)/$(TOP)/stream.log; exit 1; }
 
 include scripts/fill.mk
+include scripts/fill_timing.mk
+include scripts/density.mk
 
 $(BUILD)/$(TOP)/views.sum: FORCE $(BUILD)/$(TOP)/finish.odb
 	$(call stamp,$(BUILD)/$(TOP)/finish.odb $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) constraints/$(TOP).func.sdc $(TOP_LANE_VIEWS),)
@@ -289,6 +292,15 @@ SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/$(TOP)
 signoff-top: $(TOP_FINAL).gds
 	nice signoff run signoff/$(TOP).toml --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_FLAGS)
 
+# The same filled GDS in the chip's context, with the kit's density rules.
+# Only the global minima, which are chip rules, may be listed open in
+# signoff/pending, so any window rule fails the run.
+SIGNOFF_TOP_CHIP_OUT ?= $(BUILD)/signoff/$(TOP)_chip
+.PHONY: signoff-top-chip
+SIGNOFF_TOP_CHIP = nice signoff run signoff/$(TOP)_chip.toml --only drc --out $(SIGNOFF_TOP_CHIP_OUT)
+signoff-top-chip: $(TOP_FINAL).gds
+	$(SIGNOFF_TOP_CHIP)
+
 # UNIT TESTBENCHES
 include tests/units.mk
 
@@ -304,18 +316,25 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 # SIGN-OFF OF EVERY LEVEL
 # Builds both levels to GDS and views, runs the sign-off command on the lane
 # and then on the top (whose levels check reads the lane's report), and the
-# project's own checks and simulations. Every part runs, and the target fails
-# if any of them failed.
+# project's own checks and simulations. The drc-only runs (the lane's extra
+# rules at a release, the top in the chip's context) run beside the level's
+# whole run, each in its own folder, and print their log after it. They call
+# the command itself, since the GDS is built by then and two makes must not
+# renew the same stamps at once. Every part runs, and the target fails if
+# any of them failed.
 .PHONY: signoff
 signoff: handoff top-handoff
-	status=0; \
+	status=0; mkdir -p $(BUILD)/signoff; \
+	$(if $(findstring --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_LANE_DRC) > $(BUILD)/signoff/lane_drc.log 2>&1 & lane_drc=$$!;) \
 	$(MAKE) signoff-lane || status=1; \
-	$(if $(findstring --release,$(SIGNOFF_FLAGS)),$(MAKE) signoff-lane-drc || status=1;) \
+	$(if $(findstring --release,$(SIGNOFF_FLAGS)),wait $$lane_drc || status=1; cat $(BUILD)/signoff/lane_drc.log;) \
+	$(SIGNOFF_TOP_CHIP) > $(BUILD)/signoff/top_chip.log 2>&1 & top_chip=$$!; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs power fill-slack || status=1; \
+	wait $$top_chip || status=1; cat $(BUILD)/signoff/top_chip.log; \
+	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report || status=1; \
 	$(MAKE) package || status=1; \
 	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
-	    fill-cases power-cases || status=1; \
+	    fill-cases fill-timing-cases density-report-cases power-cases || status=1; \
 	exit $$status
 
 # HAND-OFF PACKAGE AND DOCUMENT TABLES

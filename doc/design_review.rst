@@ -9,7 +9,8 @@ hand-off (documents, constraints, scripts, run records and pictures), and
 entry 28 was found while the integration notes were written. Entries 29 to
 33 come from a review of the plan for release 1.1 (clock gating, the outline,
 the corridor and fill), and entries 34 to 39 from the work on that
-release. Each row holds a case that failed on the design as written, the fix now in the
+release. Entries 40 to 45 come from a review of the plan for release 1.2
+(density in the chip's context and fill to the kit's filler rules). Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -376,16 +377,81 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        hold them. The lane's GDS passes them at its own level.
      - Run top-extra-drc-1 (open).
    * - 39
-     - The kit's density rules are written for a whole chip. After fill the
-       block's routed logic leaves Metal1 to Metal4 under the global
-       minimum of 35% (30.27, 20.01, 21.99 and 27.83% on the release 1.1
-       layout), and Metal2 to Metal5 under 25% in some 800 um windows, since
-       a fill shape needs 2 um of width and 1 um of clearance, which routed
-       logic seldom leaves. Activ, filled only where no cell stands, reads
-       34.91% against 35%.
+     - The kit's density rules are written for a whole chip. After the
+       release 1.1 fill the block's routed logic left Metal1 to Metal4 under
+       the global minimum of 35% (30.27, 20.01, 21.99 and 27.83%), and
+       Metal2 to Metal5 under 25% in some 800 um windows, because the kit's
+       fill script draws only 2 x 5 um boxes 1.0 um from metal, far coarser
+       than the filler rules allow (1 um wide, 0.42 um from metal and from
+       other fill). Activ, filled only where no cell stands, read 34.91%
+       against 35%.
      - medium
-     - Open. Density is judged on the top with these rules listed as open,
-       and the integration notes give the chip the figures. Raising them
-       would take supply straps or denser routing on Metal2 and Metal3.
+     - Fill drawn to the filler rules (entries 40 to 45).
      - Top sign-off drc with the density rules (runs fill-density-1 and
-       top-signoff-1.1).
+       top-signoff-1.1), then the chip-context drc of release 1.2.
+   * - 40
+     - The top's sign-off held the block to the kit's global density minima
+       (AFil.g, M1.j to M4.j), which the deck computes over the block's own
+       outline as if it were the chip. They are chip rules, and the chip's
+       own filled area makes up the block's share.
+     - high
+     - The top's sign-off judges DRC as for a block, without the density
+       deck. A chip-context configuration of the top
+       (``signoff/reacq_top_chip.toml``) runs the sign-off command's drc with
+       the density deck on the same filled GDS. Only the global minima may
+       be listed open there, as chip rules with the block's figure and the
+       chip area that the rest of the chip must supply at the kit's 60%
+       maximum.
+     - The top's release run and the chip-context drc run.
+   * - 41
+     - With density taken out of the block's sign-off, the 800 um window
+       minima would go unjudged, and a block whose Metal2 windows all read
+       under 25% would be called signed off, although the chip does not
+       fill over it.
+     - high
+     - ``make signoff`` runs the chip-context drc and fails when it fails.
+       The block's windows keep a stated margin above 25%, since the chip's
+       windows stand on its own grid.
+     - The chip-context run on the release 1.1 fill (chip-context-1.1)
+       fails on M2Fil.h, M3Fil.h, M4Fil.h and M5Fil.h, which are not
+       listed; the release 1.2 run with no window rule failing.
+   * - 42
+     - Fill strips longer than 5 um break M*Fil.a2, which bounds the box of
+       each merged fill shape, and two touching 5 um squares merge to 10 um.
+     - high
+     - Fill is drawn in pieces of at most 5 x 5 um from a fixed set of
+       sizes, 0.42 um apart; the fill step checks that no merged shape is
+       over 5 um.
+     - ``make fill-cases`` (a 40 x 2.2 um gap takes eight pieces) and the
+       filled top's drc with no M*Fil.a2 marker.
+   * - 43
+     - Tiling all free space would take Metal5 over the SRAMs to about 87%,
+       over the kit's maxima of 75% a window and 60% global.
+     - medium
+     - Each lower metal is filled to at most 50% of every 100 um tile,
+       counting the metal already drawn.
+     - The chip-context drc's maximum rules, and ``make density-report``
+       (highest window 49.93%, highest global 48.46%, both Metal5).
+   * - 44
+     - The filler rules a1, b and d and the TopMetal filler rules are extra
+       rules, which sign-off leaves out of the top's release run, and the
+       whole top cannot run them on this machine, so the top's own fill
+       goes unjudged by them. A piece clipped to a 1.6 um gap would pass
+       M*Fil.c and a2 and break a1.
+     - medium
+     - Pieces come only from sizes that meet the filler rules, a gap under
+       1.84 um gets none, and the fill step checks width, spacing and grid
+       of what it keeps. The lane's extra-rule run judges the same pieces.
+       The README says that the top's own fill is not judged by the extra
+       rules.
+     - ``make fill-cases`` (a 1.84 um gap takes pieces, a 1.6 um gap none)
+       and the lane's drc with the extra rules (lane-drc-1.2b).
+   * - 45
+     - Activ fill in a lane's SRAM halos cannot be drawn from the top, since
+       the top cell may draw no device layer over a cell, and the top
+       missed AFil.g by 0.09 points.
+     - medium
+     - The lane fills Activ in its own GDS where no cell stands (701
+       squares, 8,104 um2 a lane); its drc and lvs pass before the top's.
+     - The lane's drc and lvs (lane-signoff-1.2b), then the top's drc with
+       AFil.g at 35.56%.

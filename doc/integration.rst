@@ -13,10 +13,12 @@ These notes give what the chip must provide and what it can rely on. The
 ports and registers are specified in the interface specification, and the
 structure, clocks, resets and budgets in the specification. Where a figure
 comes from a run, the table names the run as the run records do. These notes
-describe release 1.1, which gates the clocks, widens the TopMetal1 corridor
-over the lanes, keeps every shape inside the block's outline and adds metal
-fill. Its figures come from the sign-off of both levels and the project's
-own checks in run release-1.1. A table that names a run of release 1.0
+describe release 1.2. Release 1.1 gated the clocks, widened the TopMetal1
+corridor over the lanes, kept every shape inside the block's outline and
+added metal fill; release 1.2 draws the fill to the kit's filler rules and
+judges the kit's density rules in the chip's context. The layouts up to the
+fill are those of release 1.1, so the figures of run release-1.1 stand
+unless a table names a run of 1.2. A table that names a run of release 1.0
 (lane-signoff-3, top-signoff-4, closure-checks) holds figures of that
 release.
 
@@ -795,45 +797,69 @@ The block's GDS contains its metal fill, and the chip must not fill over the
 block. The LEF obstructs every layer over the whole block. Each level fills
 its GDS in a step of its own, on datatype 22 in its top cell:
 
-- each lane fills Metal1 to Metal5, its own routing layers, outside its
-  SRAMs;
+- each lane fills Metal1 to Metal5 outside its SRAMs (on Metal1 to Metal4),
+  and Activ in the SRAM halos where no cell stands;
 - the block fills Metal1 to Metal5 and Activ outside the lanes and its
   SRAMs, and TopMetal1 and TopMetal2 over the whole block, where its wires
   over the lanes and the lanes' straps are drawn.
 
-Sign-off judges the kit's density rules on the block, the unit that is
-handed off, and the filled block does not meet all of them. The global
-minimum of 35% on Activ and on Metal1 to Metal4 and the minimum of 25% in
-each window of 800 um on Metal2 to Metal5 fail, where fill finds little room
-in routed logic and Activ fill none under the cells. Every other density rule
-passes, including the global minima of GatPoly, Metal5, TopMetal1 and
-TopMetal2 and every upper limit. The chip's own density plan must allow for
-this.
+Metal fill on Metal1 to Metal5 is drawn in pieces of 1 to 5 um, 0.42 um
+from metal and from other fill and 1 um from TRANS, as the kit's filler
+rules allow, and keeps 1.0 um from clock nets and Gray pointer bits on their
+own layer and the layers next to them. TopMetal fill is the kit's fill
+script's. Each lower metal is filled to at most 50% of every 100 um tile.
 
-.. list-table:: Density rules that the filled block misses (top-signoff-1.1)
+The block's own sign-off judges DRC as for a block. The kit's density deck
+is run by the sign-off command on the same filled GDS in the chip's context
+(``signoff/reacq_top_chip.toml``). Every 800 um window rule passes there,
+and so does every global rule. The chip's windows stand on its own grid, so
+the block keeps its windows well above the minima. Figures from
+``make density-report`` on the release 1.2 GDS (run density-1.2):
+
+.. list-table:: Density of the filled block, %
    :header-rows: 1
 
-   * - rule
-     - requirement
-     - block
-   * - AFil.g
-     - global Activ density at least 35%
-     - 34.91%
-   * - M1.j, M2.j, M3.j, M4.j
-     - global density at least 35%
-     - Metal1 30.27%, Metal2 20.01%, Metal3 21.99%, Metal4 27.83%
-   * - M2Fil.h
-     - Metal2 at least 25% in each 800 um window
-     - 27 windows under it, over the lanes
-   * - M3Fil.h
-     - Metal3 at least 25% in each 800 um window
-     - 27 windows under it, over the lanes
-   * - M4Fil.h
-     - Metal4 at least 25% in each 800 um window
-     - 5 windows under it, over the strip
-   * - M5Fil.h
-     - Metal5 at least 25% in each 800 um window
-     - 2 windows under it, over the strip
+   * - layer
+     - global
+     - lowest / highest 800 um window
+     - kit's global / window limits
+   * - Activ
+     - 35.56
+     - 35.12 / 36.36
+     - 35 to 55 / 25 to 65
+   * - Metal1
+     - 43.39
+     - 42.42 / 46.23
+     - 35 to 60 / 25 to 75
+   * - Metal2
+     - 35.38
+     - 33.90 / 35.45
+     - 35 to 60 / 25 to 75
+   * - Metal3
+     - 37.48
+     - 33.36 / 37.83
+     - 35 to 60 / 25 to 75
+   * - Metal4
+     - 46.58
+     - 42.99 / 47.72
+     - 35 to 60 / 25 to 75
+   * - Metal5
+     - 48.46
+     - 44.23 / 49.93
+     - 35 to 60 / 25 to 75
+   * - TopMetal1
+     - 32.46
+     - 24.40 / 44.34
+     - at least 25 / none
+   * - TopMetal2
+     - 40.27
+     - 35.98 / 41.65
+     - at least 25 / none
+
+The global minima of 35% are chip rules, taken over the whole chip. The
+block meets them on its own, Metal2 by the smallest margin (35.38%). The
+rest of the chip must therefore hold its own share at 35% or more on Activ
+and Metal1 to Metal4, and needs no extra area for the block.
 
 Keep-outs and blockages
 -----------------------
@@ -996,10 +1022,10 @@ Open points
 - The IR figures take the TopMetal2 straps at the supply along their whole
   length. The drop along a strap fed from its ends is our estimate above,
   not a measurement.
-- The filled block misses the kit's global density minimum on Metal1 to
-  Metal4 and the window minimum on Metal2 to Metal5 (metal fill and density
-  above). They stand among the block's open sign-off items, and the chip's
-  density plan must cover them.
+- The kit's extra filler rules (M*Fil.a1, b and d, and the TopMetal
+  filler rules) are not run on the block's own fill, only on the lanes'
+  (next point). The pieces are drawn only from sizes that meet them, and
+  the fill step checks their width and spacing.
 - The kit's extra DRC rules have not run on the whole block. Run
   top-extra-drc-1 ran them alone on the machine: four decks of 14 to 20 GB
   each ran at once, more than its 48 GB, and the kernel ended them. The

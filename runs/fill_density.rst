@@ -89,17 +89,18 @@ Activ fill rules among them. The lane's drc (with the extra rules) and lvs
 passed on its filled GDS, and the top's lvs took the lane from that report.
 The top's drc took 27.5 minutes, 22 of them in the density deck.
 
-The global minima are rules for a whole chip. A metal fill shape needs 2 um
-of width and 1 um of clearance to every wire, which routed logic seldom
-leaves, so the kit's script added only 0.5 to 5 points on Metal1 to Metal4.
-On a crop of the lane, a denser fill of our own reached about 6 points more
-on Metal2 and Metal3, still far from 35%. Reaching the minima would take
-supply straps or denser routing on the lower metals. The failing rules stand
-in ``signoff/pending`` with their figures, and the integration notes give
-them to the chip.
+The global minima are rules for a whole chip. The kit's fill script draws
+boxes of 2 x 5 um, 1.2 um apart and 1.0 um from metal, which routed logic
+seldom leaves room for, so it added only 0.5 to 5 points on Metal1 to
+Metal4. The kit's filler rules allow much finer fill (at least 1 um wide,
+0.42 um from metal and from other fill), which this fill did not use. On a
+crop of the lane, a denser fill of our own reached about 6 points more on
+Metal2 and Metal3. The failing rules stood in ``signoff/pending`` with their
+figures, and the integration notes gave them to the chip. Release 1.2 fills
+to the filler rules and meets every window rule (``runs/fill_rules.rst``).
 
 Fill is in the GDS alone, so sign-off's extraction does not see it.
-``make fill-slack`` estimates its effect: for each layer it measures the
+``make fill-slack`` (release 1.1) estimated its effect: for each layer it measures the
 capacitance that fill adds to the signal wires near it, taking fill as
 grounded (an upper bound), scales the slow extraction of each level by the
 worst layer's rise (Metal5: 1.055 in the lane, 1.043 at the top), and times

@@ -90,9 +90,8 @@ reason = "the lanes' chains are read only in shift mode; in functional mode scan
 # The kit's extra rules over the whole block need four KLayout processes of
 # 14 to 20 GB each, more than the machine's 48 GB; they are left out here as
 # at a release over 10,000 cells, and run on each lane at its own level.
-# The kit's density rules run on the filled top. Each lane's GDS carries its
-# own fill on Metal1 to Metal5, and the top adds fill on Metal1 to Metal5
-# and Activ outside the lanes and on TopMetal1 and TopMetal2 over the block.
+# The density deck is left off, as for any block: its global minima are chip
+# rules, which the chip's own area makes up. The block's 800 um windows are
+# judged on the same filled GDS by signoff/reacq_top_chip.toml.
 [decks]
 extra_rules = false
-density = true
