@@ -1,6 +1,6 @@
 .PHONY: package scan-list scan-list-cases package-cases
 
-VERSION ?= 1.1
+VERSION ?= 1.2
 RUN ?= local
 PACKAGE_DIR ?= $(BUILD)/package
 PACKAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
