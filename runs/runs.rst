@@ -413,3 +413,57 @@ macros. Figures from placement use placement wire estimates.
      - 9 density rules (top)
      - 362,735 lane, 358,681 top
      - ``release_1_1.rst``
+   * - chip-context-1.1
+     - configuration of 5c38f6a before it was committed, release 1.1
+       layouts and fill
+     - top
+     - ``make signoff-top-chip``: the density deck in the chip's context,
+       global minima listed open; SIGNOFF FAIL on M2Fil.h, M3Fil.h,
+       M4Fil.h and M5Fil.h
+     -
+     -
+     -
+     -
+     - 4 window rules
+     -
+     - ``chip_context.rst``
+   * - fill-1.2a, lane-drc-1.2a, fill-timing-1.2a
+     - fill step of e939f73 before it kept clear of the layers next to
+       clock and Gray wires
+     - lane
+     - fill to the kit's filler rules; the lane's drc with the extra rules
+       passes; with fill in the extraction flat core_clk skew +0.030 ns,
+       Gray read spread +0.016 ns
+     - +1.117 lane with fill
+     -
+     - +0.097
+     -
+     - 0
+     -
+     - ``fill_rules.rst``
+   * - fill-1.2b, fill-timing-1.2b, lane-drc-1.2b, lane-signoff-1.2b
+     - e939f73
+     - lane
+     - fill kept clear on the layers next to clock and Gray wires too; skew
+       +0.006, Gray spread +0.003 ns at most; lane SIGNOFF PASS (30
+       checks), extra-rule drc passes
+     - +1.382 (+1.137 with fill)
+     - 0
+     - +0.077
+     -
+     - 0
+     - 362,735
+     - ``fill_rules.rst``
+   * - top-signoff-1.2a, top-chip-1.2a, density-1.2
+     - 5c38f6a with the five open rows still listed
+     - top
+     - top SIGNOFF PASS (31 checks, DRC as for a block); chip-context drc
+       passes every density rule and fails only on the five stale open
+       rows, which were removed
+     - +1.747
+     - 0
+     - +0.128
+     -
+     - 0
+     - 358,681
+     - ``chip_context.rst``

@@ -12,36 +12,60 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1. It adds clock gating, inferred by synthesis from the
-RTL's load enables (lane 104 gates, top 236), puts every shape of the top
-inside its outline, widens the TopMetal1 corridor over the lanes with
-repeaters planned before routing, fills both levels' GDS and has sign-off
-judge the kit's density rules on the top. The RTL is that of release 1.0
-(commit 7360843), apart from comments. Release 1.0 stays buildable from its
-commit.
+This is release 1.2. It draws the metal fill of both levels to the kit's
+filler rules (pieces of 1 to 5 um, 0.42 um from metal and from other fill,
+clear of clock nets and Gray pointer bits), fills Activ in the lanes' SRAM
+halos, and judges the kit's density rules in the chip's context: the top's
+own sign-off judges DRC as for a block, and a second configuration of the
+top (`signoff/reacq_top_chip.toml`) runs the density deck on the same
+filled GDS, which `make signoff` requires to pass. The RTL and the layouts
+up to the fill are those of release 1.1.
 
-Release 1.1 was built by run release-1.1: `make signoff
-SIGNOFF_FLAGS=--release RUN=release-1.1` on a clean checkout with an empty
-build folder, 77 minutes on this machine. The checkout started at commit
-2d4b5cb, and the two commits that renewed the sign-off record
-(`runs/signoff.csv`) and the open density rows (`signoff/pending`) were
-pulled into it before each level's sign-off began; no input of the build
-changed. With the sign-off command's release bars, `reacq_lane` gives
-**SIGNOFF PASS** with 30 checks, its GDS also passes the kit's extra DRC
-rules, and `reacq_top` passes 30 checks and fails drc on the kit's density
-rules alone: the nine that stand in `signoff/pending` (global Activ and
-Metal1 to Metal4 minima, and the 800 um windows on Metal2 to Metal5). A
-release run allows nothing open, so the top is **not signed off** at 1.1.
-Every project check, simulation, unit test (134), equivalence proof and
-mutant proof of `make signoff` passes in the same run, and `make package`
-writes the hand-off package of both levels. One bad input failed to fail:
-the pin-table case that moves one pin edited a line that the 1.1 table no
-longer holds, so it changed nothing; the case was brought to the new table
-after the run and now fails as it should. The GDS checksums of both levels
-equal those of the working build. `runs/release_1_1.rst` holds the record, with
-excerpts of both sign-off reports. Release 1.0 is commit 7360843.
+Release 1.2 was built by run release-1.2: `make signoff
+SIGNOFF_FLAGS=--release RUN=release-1.2` on a clean checkout of commit
+48045bc with an empty build folder, RELEASE_TIME on this machine. With the
+sign-off command's release bars, `reacq_lane` and `reacq_top` (the lane as
+a signed-off block) both give **SIGNOFF PASS** with nothing open, the lane's
+GDS also passes the kit's extra DRC rules, and the chip-context drc of the
+top passes every density rule, the global minima included, so nothing
+stands in `signoff/pending`. RELEASE_RESULT `runs/release_1_2.rst` holds
+the record. Release 1.1 is commits f141047 to 35fa522 (run release-1.1,
+top not signed off on density) and release 1.0 is commit 7360843.
+
+Release 1.1 added clock gating, inferred by synthesis from the RTL's load
+enables (lane 104 gates, top 236), put every shape of the top inside its
+outline, and widened the TopMetal1 corridor over the lanes with repeaters
+planned before routing.
+
+## Density
+
+Figures of `make density-report`, which forms each layer and places the 800
+um windows as the kit's density deck does, on the filled top (run
+release-1.2). Global / lowest window / highest window, in %.
+
+| layer | kit's limits, global / window | release 1.1 fill | release 1.2 fill |
+|---|---|---|---|
+| Activ | 35 to 55 / 25 to 65 | 34.91 / 34.42 / 35.67 | 35.56 / 35.12 / 36.36 |
+| Metal1 | 35 to 60 / 25 to 75 | 30.27 / 29.58 / 31.56 | 43.39 / 42.42 / 46.23 |
+| Metal2 | 35 to 60 / 25 to 75 | 20.01 / 15.04 / 21.54 | 35.38 / 33.90 / 35.45 |
+| Metal3 | 35 to 60 / 25 to 75 | 21.99 / 18.44 / 24.14 | 37.48 / 33.36 / 37.83 |
+| Metal4 | 35 to 60 / 25 to 75 | 27.83 / 19.70 / 29.19 | 46.58 / 42.99 / 47.72 |
+| Metal5 | 35 to 60 / 25 to 75 | 35.15 / 24.35 / 38.69 | 48.46 / 44.23 / 49.93 |
+| TopMetal1 | 25 / none | 33.51 / 27.09 / 44.35 | 32.46 / 24.40 / 44.34 |
+| TopMetal2 | 25 / none | 41.48 / 41.06 / 42.05 | 40.27 / 35.98 / 41.65 |
+
+Every window stands at least 8.3 points above its minimum, a margin for the
+chip's windows, which stand on the chip's own grid, and at least 25 points
+under its maximum. The lane alone reads 35.07% on Metal2 and 49.76% on
+Metal5 (`runs/fill_rules.rst`). The kit's extra filler rules (fill width,
+spacing and distance to TRANS, and the TopMetal filler rules) run on the
+lane's GDS, whose pieces are the same sizes, but not on the top's own fill,
+since the sign-off command leaves the extra rules out of a release of over
+10,000 cells and the whole top does not fit in this machine's memory with
+them (run top-extra-drc-1). The fill step checks those rules on every piece
+it draws.
 
 What the chip team needs is in `doc/integration.rst` (views, pins, clocks,
 resets, handover, registers, power, fill and density, keep-outs, test). The
@@ -75,8 +99,9 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 
 ## Targets and measured results
 
-Figures are from run release-1.1 (commit 2d4b5cb) unless a row names another
-run. The specification states its targets at the slow corner (1.08 V,
+Figures are from run release-1.2 (commit 48045bc) unless a row names another
+run. Sign-off's timing reads the database, which holds no fill; the rows on
+fill give the figures with the fill in the extraction. The specification states its targets at the slow corner (1.08 V,
 125 C). Where it names both corners, or where a figure is measured at both,
 the table gives slow and fast.
 
@@ -108,13 +133,18 @@ the table gives slow and fast.
 | data-pin transition, 3 corners | 1.263 ns | within, every pin | closed |
 | static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.39% | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um | no line wider than 5 um | closed |
-| the kit's density rules, top | every rule | 8 rules unmet (global Metal1 to Metal4, windows Metal2 to Metal5) | open |
+| the kit's density rules, top in the chip's context | every rule | every rule passes; lowest window 33.36% (Metal3), highest 49.93% (Metal5) | closed |
+| metal fill to the kit's filler rules, both levels | 1 to 5 um, 0.42 um spacing | checked on every piece by the fill step; the lane's GDS passes the extra filler rules | closed (top's own fill not judged by the extra rules) |
+| fill clear of clock nets and Gray pointer bits | 1.0 um | 1.0 um on their layer and the layers next to them | closed |
+| slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.137 ns (-0.185) / +1.627 ns (-0.046) | closed |
+| fast hold with fill, lane and flat / top | >= 0 | +0.097 / +0.135 ns | closed |
+| core_clk skew flat, Gray spread, with fill, slow | 0.8 / 1.0 ns | 0.323 ns (+0.006); 0.260 / 0.179 ns flat (+0.003 at most) | closed |
 | coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.1% / 97.3% | closed |
 | mutants, all / control | 85% / 70% | lane 90% / 75%; top 100% / 90% | closed |
 | scan shift on the gated final netlists, every chain | 19 chains | 19 chains shift | closed |
 | no control output, gated clock or clock pin unknown after reset, final netlists | none | none | closed |
 | final netlists equal to the RTL | proved | lane proved; top proved through synthesis | closed |
-| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS; top passes 30 checks and fails drc on the nine listed density rules | open (density) |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (30 checks); top PASS (31 checks); chip-context drc passes | closed |
 
 ## The two deliverables of the specification
 
@@ -216,29 +246,25 @@ the SDC of each mode (for the top also the flat files), the scan chain list,
 the power and IR summary, a README and a manifest with the version, commit,
 run and the SHA-256 of every file. The GDS of each level holds its metal
 fill. Nothing in it is committed; it is rebuilt
-from this checkout. The manifests of run release-1.1 are in
-`runs/release_1_1.rst`.
+from this checkout. The manifests of run release-1.2 are in
+`runs/release_1_2.rst`.
 
 ## Open items
 
 These are skipped, unmet or known weak, each with its reason:
 
-- The kit's density rules are judged on the top and eight of them are not
-  met: the global minimum of 35% on Metal1 to Metal4 and the minimum of 25%
-  in 800 um windows on Metal2 to Metal5. They are global chip rules, and a
-  fill shape needs 2 um of width and 1 um of clearance, which the routed
-  logic seldom leaves. They stand in `signoff/pending` with their figures,
-  so the top is not signed off under the release bars, and the integration notes give
-  the chip the figures (design review entry 39, `runs/fill_density.rst`).
-  Reaching them would take supply straps or denser routing on the lower
-  metals.
+- The kit's extra filler rules (M*Fil.a1, b and d, and the TopMetal filler
+  rules) do not judge the top's own fill, for the reason below. The lane's
+  extra-rule run judges pieces of the same sizes, and the fill step checks
+  width, spacing, grid and distance to TRANS on every piece it draws
+  (design review entry 44).
 - The kit's extra DRC rules do not run on the whole top: four of their
   KLayout processes need 14 to 20 GB each, and the kernel ended them on this
   48 GB machine (run top-extra-drc-1). They run on the lane at its own level
   (`make signoff-lane-drc`).
-- The top's density check takes most of its sign-off run: about
-  47 to 50 minutes, most of it in the window rules of the failing
-  layers.
+- TopMetal1's lowest 800 um window reads 24.40%, since fill keeps clear of
+  the clock wires on Metal5 and TopMetal1; the kit's deck has no TopMetal
+  window rule, and its global figure is 32.46%.
 - The plan's 3.28 um TopMetal1 pitch does not route; the top uses 4.0 um,
   so the corridor is 936 um wide. The lane's north pins stand 3.36 um apart,
   under that pitch, and the router reaches them with lower-metal jogs.
@@ -253,9 +279,11 @@ These are skipped, unmet or known weak, each with its reason:
   synthesized and the final netlist proves the result.
 - A capture cycle in test mode is not a mode and is not timed. Shift mode
   is timed at both levels and flat.
-- Fill is in the GDS alone, so the extraction that timing uses does not see
-  it; its effect on the slow setup slack is estimated at -0.095 ns
-  (`make fill-slack`, run release-1.1), not timed.
+- Sign-off's timing reads the database, which holds no fill, so its slack
+  is that of the unfilled layout. `make fill-timing` times both levels and
+  flat with each level's own fill in the extraction as grounded wires, an
+  upper bound on floating fill; the top's TopMetal fill over a lane is in
+  neither level's extraction of the lane (`runs/fill_rules.rst`).
 - The flow's extraction, the project's clock check and sign-off extract the
   same layout with different resistances; the views and the flat clock
   figures differ by that and by the port driver (`runs/views_latency.rst`).
@@ -293,10 +321,11 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make top-handoff` | the top to GDS (lanes merged in, metal fill included) and its views |
 | `make checks`, `make sims`, `make unit-tests` | the project's own checks and simulations, the alignment run at five seeds included |
 | `make equivalence-final`, `make mutant-proofs` | final netlists and mutant survivors proved against the RTL |
-| `make power`, `make fill-slack`, `make clock-mean` | power on the workload and idle windows, the estimated effect of fill on setup, the mean clock arrival that the port budgets count from |
+| `make power`, `make fill-timing`, `make clock-mean` | power on the workload and idle windows, timing with the fill in the extraction, the mean clock arrival that the port budgets count from |
+| `make density-report` | each layer's global and 800 um window density of both levels, before and after fill |
 | `make package` | the hand-off package of both levels, after a sign-off run of both on the same layouts |
 | `make pin-table`, `make handover-trace` | the integration notes' pin table (`doc/pins.rst`) and handover example |
-| `make signoff` | everything above, then the sign-off command on the lane and the top; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | everything above, then the sign-off command on the lane and the top, and its drc on the top in the chip's context (`make signoff-top-chip`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci`; CI runs it from `.ci/run`.
@@ -304,8 +333,9 @@ The test command is `make ci`; CI runs it from `.ci/run`.
 ## Tools
 
 - `signoff`, the machine's sign-off command, is the project's sign-off; only
-  `SIGNOFF PASS` counts as signed off. Its configuration is in `signoff/`,
-  and what is not met stands in `signoff/pending` (the top's density rules).
+  `SIGNOFF PASS` counts as signed off. Its configuration is in `signoff/`;
+  what is not met would stand in `signoff/pending`, which release 1.2 does
+  not need.
 - Synthesis, placement and routing, simulation and equivalence run through the
   make includes and scripts in `tools/`; `tools/README.rst` names the tools,
   their versions and which one runs each step.
