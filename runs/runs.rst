@@ -467,3 +467,16 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 358,681
      - ``chip_context.rst``
+   * - release-1.2
+     - 48045bc
+     - both
+     - ``make signoff`` from a clean checkout with the release bars, 41
+       minutes: lane and top SIGNOFF PASS with nothing open, chip-context
+       drc passes every density rule; package written
+     - +1.382 lane, +1.747 top
+     - 0
+     - +0.077 lane, +0.128 top
+     -
+     - 0
+     - 362,735 lane, 358,681 top
+     - ``release_1_2.rst``

@@ -25,13 +25,18 @@ up to the fill are those of release 1.1.
 
 Release 1.2 was built by run release-1.2: `make signoff
 SIGNOFF_FLAGS=--release RUN=release-1.2` on a clean checkout of commit
-48045bc with an empty build folder, RELEASE_TIME on this machine. With the
+48045bc with an empty build folder, 41 minutes on this machine (exit 0). With the
 sign-off command's release bars, `reacq_lane` and `reacq_top` (the lane as
 a signed-off block) both give **SIGNOFF PASS** with nothing open, the lane's
 GDS also passes the kit's extra DRC rules, and the chip-context drc of the
 top passes every density rule, the global minima included, so nothing
-stands in `signoff/pending`. RELEASE_RESULT `runs/release_1_2.rst` holds
-the record. Release 1.1 is commits f141047 to 35fa522 (run release-1.1,
+stands in `signoff/pending`. Every project check, simulation, unit test
+(134), equivalence proof and mutant proof of `make signoff` passes in the
+same run, every bad input fails as it should, and `make package` writes the
+hand-off package of both levels. The GDS checksums of both levels equal
+those of the working build (lane d50a506f..., top dfe39530...).
+`runs/release_1_2.rst` holds the record, with excerpts of the sign-off
+reports. Release 1.1 is commits f141047 to 35fa522 (run release-1.1,
 top not signed off on density) and release 1.0 is commit 7360843.
 
 Release 1.1 added clock gating, inferred by synthesis from the RTL's load
@@ -91,8 +96,8 @@ worked out before the gated layouts (specification, clock gating).
 | top, workload, project's script | 79.83 mW | | 69.36 mW | 10.47 mW (13.1%) |
 | top, idle, project's script | 62.57 mW | | 51.88 mW | 10.69 mW (17.1%) |
 
-Sign-off figures: release-1.0 and top-signoff-1.1; the project's script: runs
-power-1.0 and power-1.1. The lane's 720 gated flip-flops (of 3,187) are
+Sign-off figures: release-1.0 and top-signoff-1.1, unchanged in run
+release-1.2; the project's script: runs power-1.0 and power-1.1. The lane's 720 gated flip-flops (of 3,187) are
 disabled in 92% of their cycles on the workload and 95% in idle; the
 transform and correlator datapath loads in every cycle and has no enable to
 gate. The top gates 1,760 of its 3,087 flip-flops.
@@ -156,7 +161,8 @@ capture edge at its first synchronizer stage, with 5% OCV. `make check-gray`
 runs it on the lane alone and on the top flat, at the slow and the fast
 corner. `make check-gray-chip` runs it on the chip's routed netlist and
 parasitics; `doc/integration.rst` (Gray pointers in the chip) gives its
-variables. Output on the release 1.1 lane (run release-1.1):
+variables. Output on the release 1.2 lane (run release-1.2, the same as
+run release-1.1's, since the layout is unchanged):
 
 ```
 corner slow, max RC, scope lane, 5% OCV, constraints constraints/reacq_lane.func.sdc
@@ -223,8 +229,8 @@ and the lanes' first frame marks lie up to 16 samples apart. The run passes
 only if `STATUS.aligned` is set, every lane aligns on the same frame, the
 `ERROR` register (overflow and underflow flags of every lane) reads 0 after
 alignment and again after four dwells, and the run ends within 40,000 core
-cycles. Results of run release-1.1, the same as those of release 1.0, since the RTL
-is unchanged:
+cycles. Results of run release-1.2, the same as those of releases 1.1 and
+1.0, since the RTL is unchanged:
 
 | seed | lane clock first edge, lanes 0 to 3 (ns) | first mark, samples after the earliest, lanes 0 to 3 | aligned at core cycle | run ends at core cycle | ERROR after alignment / after the dwells | result |
 |---|---|---|---|---|---|---|
