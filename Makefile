@@ -54,6 +54,23 @@ $(BUILD)/$(TOP)/synth.sum: FORCE $(TOP_LANE_VIEWS)
 $(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.sum
 	$(call synthesize,$(TOP),$(TOP_SOURCES),$(SLOW_LIBERTY) $(TOP_LANE_DIR)/$(LANE)_slow.lib,constraints/$(TOP).func.sdc,$@,$(@D)/synth)
 
+# RELEASE 1.3
+# The release is each level's routed 1.2 database after the reset ECO. The
+# 1.2 stages below build those databases as they were, and every view, check,
+# package and sign-off after them reads the ECO's results: the final DEF,
+# netlist, parasitics, GDS and views of each level, and the patched
+# constraints. The top's own 1.2 stages keep the 1.2 lane views.
+include scripts/eco.mk
+LANE_DB := $(ECO_LANE)/eco.odb
+TOP_DB := $(ECO_TOP)/eco.odb
+LANE_FINAL := $(ECO_LANE)/final
+TOP_FINAL := $(ECO_TOP)/final
+LANE_HANDOFF := $(ECO_LANE)/views
+TOP_HANDOFF := $(ECO_TOP)/views
+FINAL_LANE_DIR := $(LANE_HANDOFF)
+FINAL_LANE_VIEWS := $(FINAL_LANE_DIR)/$(LANE).lef $(foreach corner,slow typ fast,$(FINAL_LANE_DIR)/$(LANE)_$(corner).lib)
+SDC_DIR := $(ECO_SRC)/constraints
+
 # LAYOUT STAGES
 # Every stage script of a level is run alike, from flow/<folder>/<stage>.tcl,
 # with its inputs in FLOW_* variables, and reads the database of the level's
@@ -112,23 +129,22 @@ $(filter %.lib,$(LANE_VIEWS)): $(LANE_ABSTRACT)/$(LANE).lef
 abstract: $(LANE_VIEWS)
 
 # LANE LAYOUT
-# The finish stage also writes the final DEF, netlist and SPEF beside its
-# database. The GDS is streamed from the DEF with the kit's cell layouts.
-LANE_FINAL := $(BUILD)/$(LANE)/final
+# The ECO writes the final DEF, netlist and SPEF beside its database. The GDS
+# is streamed from the DEF with the kit's cell layouts.
 LANE_SRAMS := $(foreach sram,$(SRAMS),$(if $(wildcard $(SRAM_DIR)/gds/$(sram).gds),$(sram)))
-$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(BUILD)/$(LANE)/finish.odb ;
+$(LANE_FINAL).def $(LANE_FINAL).v $(LANE_FINAL).spef: $(LANE_DB) ;
 
 # The GDS is streamed again only when the DEF or the stream script changes in
 # content, so that a sign-off report stays tied to the same GDS file. Metal
 # fill is added to it in a step of its own (scripts/fill.mk).
-$(BUILD)/$(LANE)/gds.sum: FORCE $(LANE_FINAL).def
+$(LANE_FINAL).gds.sum: FORCE $(LANE_FINAL).def
 	$(call stamp,$(LANE_FINAL).def flow/common/stream.py,)
 
-$(LANE_FINAL)_unfilled.gds: $(BUILD)/$(LANE)/gds.sum
+$(LANE_FINAL)_unfilled.gds: $(LANE_FINAL).gds.sum
 	klayout -zz -r flow/common/stream.py -rd def_file=$(LANE_FINAL).def -rd top=$(LANE) \
 	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)' \
 	    -rd gds='$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)' \
-	    -rd out=$@ > $(BUILD)/$(LANE)/stream.log 2>&1 || { tail -20 $(BUILD)/$(LANE)/stream.log; exit 1; }
+	    -rd out=$@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 
 gds: $(LANE_FINAL).gds
 
@@ -136,41 +152,52 @@ gds: $(LANE_FINAL).gds
 # The routed lane for the top: one LEF with the TopMetal1 corridor open, and
 # one Liberty view for each corner, each written in a session of its own from
 # the functional constraints without port drivers and with scan_en free, so
-# that the views keep both the functional and the scan arcs.
-LANE_HANDOFF := $(BUILD)/$(LANE)/views
-$(BUILD)/$(LANE)/views.sum: FORCE $(BUILD)/$(LANE)/finish.odb
-	$(call stamp,$(BUILD)/$(LANE)/finish.odb $(LANE_FINAL).spef flow/lane/views.tcl flow/lane/settings.tcl $(FLOW_COMMON) constraints/$(LANE).func.sdc,)
+# that the views keep both the functional and the scan arcs. The 1.2 views
+# serve the top's own 1.2 stages, and the ECO's serve the final top.
+# $(call lane_views_rules,folder,database,constraints)
+define lane_views_rules
+$(1)/views.sum: FORCE $(2)
+	$$(call stamp,$(2) $(dir $(2))final.spef flow/lane/views.tcl flow/lane/settings.tcl $(FLOW_COMMON) $(3),)
 
-$(LANE_HANDOFF)/$(LANE).lef: $(BUILD)/$(LANE)/views.sum
-	@mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e 'get_ports scan_en' constraints/$(LANE).func.sdc > $(@D)/views.sdc
+$(1)/$(LANE).lef: $(1)/views.sum
+	@mkdir -p $$(@D)
+	grep -v -e '^set_driving_cell' -e 'get_ports scan_en' $(3) > $$(@D)/views.sdc
 	for corner in slow typ fast; do \
-	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/finish.odb FLOW_SDC=$(@D)/views.sdc \
-	    FLOW_OUT=$(@D) FLOW_CORNER=$$corner FLOW_REPORTS=$(BUILD)/$(LANE)/reports FLOW_THREADS=$(THREADS) \
-	    $(call layout,flow/lane/views.tcl,$(@D)/$$corner.log) || exit 1; \
+	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$(2) FLOW_SDC=$$(@D)/views.sdc \
+	    FLOW_OUT=$$(@D) FLOW_CORNER=$$$$corner FLOW_REPORTS=$$(@D)/reports FLOW_THREADS=$(THREADS) \
+	    $$(call layout,flow/lane/views.tcl,$$(@D)/$$$$corner.log) || exit 1; \
 	done
 
-$(foreach corner,slow typ fast,$(LANE_HANDOFF)/$(LANE)_$(corner).lib): $(LANE_HANDOFF)/$(LANE).lef
+$(foreach corner,slow typ fast,$(1)/$(LANE)_$(corner).lib): $(1)/$(LANE).lef
+
+endef
+
+$(eval $(call lane_views_rules,$(TOP_LANE_DIR),$(BUILD)/$(LANE)/finish.odb,constraints/$(LANE).func.sdc))
+$(eval $(call lane_views_rules,$(LANE_HANDOFF),$(LANE_DB),$(SDC_DIR)/$(LANE).func.sdc))
 views: $(LANE_HANDOFF)/$(LANE).lef
 
 # HAND-OFF
 # Everything that the top takes of the lane, in one folder.
 handoff: $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
 	for kind in gds v spef def; do cp $(LANE_FINAL).$$kind $(LANE_HANDOFF)/$(LANE).$$kind; done
-	cp constraints/$(LANE).func.sdc constraints/$(LANE).shift.sdc $(LANE_HANDOFF)/
+	cp $(SDC_DIR)/$(LANE).func.sdc $(SDC_DIR)/$(LANE).shift.sdc $(LANE_HANDOFF)/
 
 # LANE SIGN-OFF
+# Release 1.3 is signed off by each level's ECO configuration, which keeps
+# the level's locked limits and holds the layout to its routed 1.2 database.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures.
-SIGNOFF_LANE_OUT ?= $(BUILD)/signoff/$(LANE)
+SIGNOFF_LANE := $(LANE)_eco
+SIGNOFF_TOP := $(TOP)_eco
+SIGNOFF_LANE_OUT ?= $(BUILD)/signoff/$(SIGNOFF_LANE)
 SIGNOFF_FLAGS ?=
-signoff-lane: $(LANE_FINAL).gds
-	nice signoff run signoff/$(LANE).toml --out $(SIGNOFF_LANE_OUT) $(SIGNOFF_FLAGS)
+signoff-lane: $(LANE_FINAL).gds $(ECO_DESIGNS)
+	nice signoff run signoff/$(SIGNOFF_LANE).toml --out $(SIGNOFF_LANE_OUT) $(SIGNOFF_FLAGS)
 
 # A release run of a block this size leaves out the kit's extra DRC rules, so
 # the lane's GDS gets them in a run of the drc check alone.
-SIGNOFF_LANE_DRC_OUT ?= $(BUILD)/signoff/$(LANE)_drc
+SIGNOFF_LANE_DRC_OUT ?= $(BUILD)/signoff/$(SIGNOFF_LANE)_drc
 .PHONY: signoff-lane-drc
-SIGNOFF_LANE_DRC = nice signoff run signoff/$(LANE).toml --only drc --out $(SIGNOFF_LANE_DRC_OUT)
+SIGNOFF_LANE_DRC = nice signoff run signoff/$(SIGNOFF_LANE).toml --only drc --out $(SIGNOFF_LANE_DRC_OUT)
 signoff-lane-drc: $(LANE_FINAL).gds
 	$(SIGNOFF_LANE_DRC)
 
@@ -246,36 +273,34 @@ include scripts/power.mk
 
 # TOP LAYOUT AND HAND-OFF
 # The top's GDS is streamed from its final DEF with the kit's cell layouts,
-# and the routed lane's GDS stands in each of the four lanes. The top's LEF
+# and the final lane's GDS stands in each of the four lanes. The top's LEF
 # and one Liberty view a corner are each written in a session of their own,
 # from the functional constraints without port drivers and with scan_en free.
-TOP_FINAL := $(BUILD)/$(TOP)/final
-TOP_HANDOFF := $(BUILD)/$(TOP)/views
-$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL)_slow.spef $(TOP_FINAL)_fast.spef: $(BUILD)/$(TOP)/finish.odb ;
+$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef $(TOP_FINAL)_slow.spef $(TOP_FINAL)_fast.spef: $(TOP_DB) ;
 
-$(BUILD)/$(TOP)/gds.sum: FORCE $(TOP_FINAL).def $(LANE_FINAL).gds
-	$(call stamp,$(TOP_FINAL).def $(LANE_FINAL).gds $(TOP_LANE_DIR)/$(LANE).lef flow/common/stream.py,)
+$(TOP_FINAL).gds.sum: FORCE $(TOP_FINAL).def $(LANE_FINAL).gds $(FINAL_LANE_DIR)/$(LANE).lef
+	$(call stamp,$(TOP_FINAL).def $(LANE_FINAL).gds $(FINAL_LANE_DIR)/$(LANE).lef flow/common/stream.py,)
 
-$(TOP_FINAL)_unfilled.gds: $(BUILD)/$(TOP)/gds.sum
+$(TOP_FINAL)_unfilled.gds: $(TOP_FINAL).gds.sum
 	klayout -zz -r flow/common/stream.py -rd def_file=$(TOP_FINAL).def -rd top=$(TOP) \
-	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(abspath $(TOP_LANE_DIR)/$(LANE).lef)' \
+	    -rd lef_list='$(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(abspath $(FINAL_LANE_DIR)/$(LANE).lef)' \
 	    -rd gds='$(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(abspath $(LANE_FINAL).gds)' \
-	    -rd out=$@ > $(BUILD)/$(TOP)/stream.log 2>&1 || { tail -20 $(BUILD)/$(TOP)/stream.log; exit 1; }
+	    -rd out=$@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 
 include scripts/fill.mk
 include scripts/fill_timing.mk
 include scripts/density.mk
 
-$(BUILD)/$(TOP)/views.sum: FORCE $(BUILD)/$(TOP)/finish.odb
-	$(call stamp,$(BUILD)/$(TOP)/finish.odb $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) constraints/$(TOP).func.sdc $(TOP_LANE_VIEWS),)
+$(TOP_HANDOFF)/views.sum: FORCE $(TOP_DB)
+	$(call stamp,$(TOP_DB) $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(TOP).func.sdc $(FINAL_LANE_VIEWS),)
 
-$(TOP_HANDOFF)/$(TOP).lef: $(BUILD)/$(TOP)/views.sum
+$(TOP_HANDOFF)/$(TOP).lef: $(TOP_HANDOFF)/views.sum
 	@mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e 'get_ports scan_en' constraints/$(TOP).func.sdc > $(@D)/views.sdc
+	grep -v -e '^set_driving_cell' -e 'get_ports scan_en' $(SDC_DIR)/$(TOP).func.sdc > $(@D)/views.sdc
 	for corner in slow typ fast; do \
-	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(TOP) FLOW_IN=$(BUILD)/$(TOP)/finish.odb FLOW_SDC=$(@D)/views.sdc \
-	    FLOW_OUT=$(@D) FLOW_CORNER=$$corner FLOW_REPORTS=$(BUILD)/$(TOP)/reports FLOW_THREADS=$(THREADS) \
-	    FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_slow.lib \
+	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(TOP) FLOW_IN=$(TOP_DB) FLOW_SDC=$(@D)/views.sdc \
+	    FLOW_OUT=$(@D) FLOW_CORNER=$$corner FLOW_REPORTS=$(@D)/reports FLOW_THREADS=$(THREADS) \
+	    FLOW_LANE_LEF=$(FINAL_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(FINAL_LANE_DIR)/$(LANE)_slow.lib \
 	    $(call layout,flow/top/views.tcl,$(@D)/$$corner.log) || exit 1; \
 	done
 
@@ -286,18 +311,18 @@ top-gds: $(TOP_FINAL).gds
 top-views: $(TOP_HANDOFF)/$(TOP).lef
 top-handoff: $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 	cp $(TOP_FINAL).gds $(TOP_FINAL).v $(TOP_FINAL).def $(TOP_FINAL)_slow.spef $(TOP_FINAL)_fast.spef $(TOP_HANDOFF)/
-	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(TOP_HANDOFF)/
+	cp $(SDC_DIR)/$(TOP).func.sdc $(SDC_DIR)/$(TOP).shift.sdc $(TOP_HANDOFF)/
 
-SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/$(TOP)
-signoff-top: $(TOP_FINAL).gds
-	nice signoff run signoff/$(TOP).toml --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_FLAGS)
+SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/$(SIGNOFF_TOP)
+signoff-top: $(TOP_FINAL).gds $(ECO_DESIGNS)
+	nice signoff run signoff/$(SIGNOFF_TOP).toml --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_FLAGS)
 
 # The same filled GDS in the chip's context, with the kit's density rules.
 # Only the global minima, which are chip rules, may be listed open in
 # signoff/pending, so any window rule fails the run.
-SIGNOFF_TOP_CHIP_OUT ?= $(BUILD)/signoff/$(TOP)_chip
+SIGNOFF_TOP_CHIP_OUT ?= $(BUILD)/signoff/$(SIGNOFF_TOP)_chip
 .PHONY: signoff-top-chip
-SIGNOFF_TOP_CHIP = nice signoff run signoff/$(TOP)_chip.toml --only drc --out $(SIGNOFF_TOP_CHIP_OUT)
+SIGNOFF_TOP_CHIP = nice signoff run signoff/$(SIGNOFF_TOP)_chip.toml --only drc --out $(SIGNOFF_TOP_CHIP_OUT)
 signoff-top-chip: $(TOP_FINAL).gds
 	$(SIGNOFF_TOP_CHIP)
 

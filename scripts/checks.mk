@@ -5,12 +5,12 @@
 # INPUTS
 # The final layout of each level, as sign-off reads it.
 CHECKS_DIR ?= $(BUILD)/checks
-CHECK_LANE_LAYOUT ?= $(BUILD)/$(LANE)/final.def
-CHECK_TOP_LAYOUT ?= $(BUILD)/$(TOP)/final.def
-CHECK_LANE_GDS ?= $(BUILD)/$(LANE)/final.gds
-CHECK_TOP_GDS ?= $(BUILD)/$(TOP)/final.gds
-CHECK_LANE_LEF ?= $(firstword $(wildcard $(BUILD)/$(LANE)/views/$(LANE).lef) $(BUILD)/$(LANE)/abstract/$(LANE).lef)
-CHECK_FLAT_SDC_DIR ?= constraints
+CHECK_LANE_LAYOUT ?= $(LANE_FINAL).def
+CHECK_TOP_LAYOUT ?= $(TOP_FINAL).def
+CHECK_LANE_GDS ?= $(LANE_FINAL).gds
+CHECK_TOP_GDS ?= $(TOP_FINAL).gds
+CHECK_LANE_LEF ?= $(firstword $(wildcard $(LANE_HANDOFF)/$(LANE).lef) $(BUILD)/$(LANE)/abstract/$(LANE).lef)
+CHECK_FLAT_SDC_DIR ?= $(SDC_DIR)
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_CORNERS := slow fast
 CHECK_MODES := func shift
@@ -59,9 +59,9 @@ check-gray: check-views-lane check-views-top
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
 	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_lane_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=lane \
-	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
 	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_flat_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=flat \
-	        CHECK_SDC=constraints/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
 	done; \
 	exit $$failed
 
@@ -94,7 +94,7 @@ check-clock-lane: check-views-lane
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
 	    $(call check_session,clock_report.tcl,$(CHECKS_DIR)/clock_lane_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=lane \
-	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
 	done; \
 	exit $$failed
 
@@ -102,7 +102,7 @@ check-clock-flat: check-views-lane check-views-top
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
 	    $(call check_session,clock_report.tcl,$(CHECKS_DIR)/clock_flat_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=flat \
-	        CHECK_SDC=constraints/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
 	done; \
 	exit $$failed
 
@@ -113,7 +113,7 @@ check-clock-slew-lane: check-views-lane
 	for corner in $(CHECK_CORNERS); do \
 	    for mode in $(CHECK_MODES); do \
 	        $(call check_session,clock_slew.tcl,$(CHECKS_DIR)/clock_slew_lane_$${mode}_$$corner.log,CHECK_CORNER=$$corner \
-	            CHECK_SCOPE=lane CHECK_SDC=constraints/$(LANE).$$mode.sdc $(CHECK_LANE_LEVELS)); \
+	            CHECK_SCOPE=lane CHECK_SDC=$(SDC_DIR)/$(LANE).$$mode.sdc $(CHECK_LANE_LEVELS)); \
 	    done; \
 	done; \
 	exit $$failed
@@ -123,7 +123,7 @@ check-clock-slew-flat: check-views-lane check-views-top
 	for corner in $(CHECK_CORNERS); do \
 	    for mode in $(CHECK_MODES); do \
 	        $(call check_session,clock_slew.tcl,$(CHECKS_DIR)/clock_slew_flat_$${mode}_$$corner.log,CHECK_CORNER=$$corner \
-	            CHECK_SCOPE=flat CHECK_SDC=constraints/$(TOP).$$mode.sdc $(CHECK_BOTH_LEVELS)); \
+	            CHECK_SCOPE=flat CHECK_SDC=$(SDC_DIR)/$(TOP).$$mode.sdc $(CHECK_BOTH_LEVELS)); \
 	    done; \
 	done; \
 	exit $$failed
@@ -131,7 +131,7 @@ check-clock-slew-flat: check-views-lane check-views-top
 # FLAT TIMING
 # The top's constraints see each lane as one cell, so the exceptions inside
 # the lanes (clock crossings, multicycle reads) are added for the flat run
-# from constraints/<top>.<mode>.flat.sdc where that file exists.
+# from the <top>.<mode>.flat.sdc constraints where that file exists.
 check-flat-timing: check-views-lane check-views-top
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
@@ -139,7 +139,7 @@ check-flat-timing: check-views-lane check-views-top
 	        flat=$$(ls $(CHECK_FLAT_SDC_DIR)/$(TOP).$$mode.flat.sdc 2>/dev/null); \
 	        [ -n "$$flat" ] || echo "NOTE constraints: no $(CHECK_FLAT_SDC_DIR)/$(TOP).$$mode.flat.sdc, so the lanes' own exceptions are not applied"; \
 	        $(call check_session,flat_timing.tcl,$(CHECKS_DIR)/flat_timing_$${mode}_$$corner.log,CHECK_CORNER=$$corner \
-	            CHECK_MODE=$$mode CHECK_SDC="constraints/$(TOP).$$mode.sdc $$flat" $(CHECK_BOTH_LEVELS) \
+	            CHECK_MODE=$$mode CHECK_SDC="$(SDC_DIR)/$(TOP).$$mode.sdc $$flat" $(CHECK_BOTH_LEVELS) \
 	            CHECK_REPORT=$(CHECKS_DIR)/flat_timing_$${mode}_$$corner.paths); \
 	    done; \
 	done; \
@@ -152,7 +152,7 @@ check-flat-timing: check-views-lane check-views-top
 # that the scan shift simulation passed, so it needs that simulation's log.
 CHECK_SCAN_RUN ?= sim-scan
 CHECK_SCAN_LOG ?= $(SCAN_DIR)/top.log
-CHECK_SHIFT_PROOF = CHECK_CORNER=slow CHECK_SDC=constraints/$(TOP).shift.sdc \
+CHECK_SHIFT_PROOF = CHECK_CORNER=slow CHECK_SDC=$(SDC_DIR)/$(TOP).shift.sdc \
 	CHECK_EXCEPTIONS=$(CHECK_FLAT_SDC_DIR)/$(TOP).shift.flat.sdc CHECK_SCAN_LOG=$(CHECK_SCAN_LOG) $(CHECK_BOTH_LEVELS)
 
 check-shift-exception: check-views-lane check-views-top $(CHECK_SCAN_RUN)
@@ -181,7 +181,7 @@ check-tm2:
 # OUTLINE
 # Every shape of each level's GDS lies inside the die area of its final DEF,
 # and every pin and obstruction of its LEF inside the LEF's SIZE.
-CHECK_TOP_LEF ?= $(BUILD)/$(TOP)/views/$(TOP).lef
+CHECK_TOP_LEF ?= $(TOP_HANDOFF)/$(TOP).lef
 check-outline:
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; \
@@ -240,25 +240,25 @@ check-cases-lane: check-views-lane
 	@failed=0; corner=slow; \
 	for case in tests/cases/gray/*.tcl; do \
 	    $(call check_case,gray_report.tcl,$(CHECKS_DIR)/cases/gray,CHECK_CORNER=slow CHECK_SCOPE=lane CHECK_CASE=$$case \
-	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
 	done; \
 	for case in tests/cases/gray/*.py; do \
 	    spef=$(CHECKS_DIR)/cases/gray/$$(basename $$case .py).spef; mkdir -p $$(dirname $$spef); \
 	    $(CHECK_PYTHON) $$case $(LANE_CHECK_VIEWS)/$(LANE)_slow.spef $(TECH_LEF) $$spef || failed=1; \
 	    $(call check_case,gray_report.tcl,$(CHECKS_DIR)/cases/gray,CHECK_CORNER=slow CHECK_SCOPE=lane \
-	        CHECK_SDC=constraints/$(LANE).func.sdc CHECK_LANE_NETLIST=$(LANE_CHECK_VIEWS)/$(LANE).v CHECK_LANE_SPEF=$$spef); \
+	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc CHECK_LANE_NETLIST=$(LANE_CHECK_VIEWS)/$(LANE).v CHECK_LANE_SPEF=$$spef); \
 	done; \
 	for case in tests/cases/clock/*.tcl; do \
 	    $(call check_case,clock_report.tcl,$(CHECKS_DIR)/cases/clock,CHECK_CORNER=slow CHECK_SCOPE=lane CHECK_CASE=$$case \
-	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
 	done; \
 	for case in tests/cases/clock_slew/*.sdc; do \
 	    $(call check_case,clock_slew.tcl,$(CHECKS_DIR)/cases/clock_slew,CHECK_CORNER=slow CHECK_SCOPE=lane \
-	        CHECK_SDC="constraints/$(LANE).func.sdc $$case" $(CHECK_LANE_LEVELS)); \
+	        CHECK_SDC="$(SDC_DIR)/$(LANE).func.sdc $$case" $(CHECK_LANE_LEVELS)); \
 	done; \
 	for case in tests/cases/clock_slew/*.tcl; do \
 	    $(call check_case,clock_slew.tcl,$(CHECKS_DIR)/cases/clock_slew,CHECK_CORNER=slow CHECK_SCOPE=lane CHECK_CASE=$$case \
-	        CHECK_SDC=constraints/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
 	done; \
 	for case in tests/cases/utilization/*.tcl; do \
 	    $(call check_case,utilization.tcl,$(CHECKS_DIR)/cases/utilization,CHECK_LEVEL=$(LANE) CHECK_CASE=$$case \
@@ -278,12 +278,12 @@ check-cases-flat: check-views-lane check-views-top $(CHECK_SCAN_RUN)
 	@failed=0; corner=slow; \
 	for case in tests/cases/clock_flat/*.tcl; do \
 	    $(call check_case,clock_report.tcl,$(CHECKS_DIR)/cases/clock_flat,CHECK_CORNER=slow CHECK_SCOPE=flat CHECK_CASE=$$case \
-	        CHECK_SDC=constraints/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
 	done; \
 	for case in tests/cases/flat_timing/*.tcl; do \
 	    flat=$$(ls $(CHECK_FLAT_SDC_DIR)/$(TOP).func.flat.sdc 2>/dev/null); \
 	    $(call check_case,flat_timing.tcl,$(CHECKS_DIR)/cases/flat_timing,CHECK_CORNER=slow CHECK_MODE=func CHECK_CASE=$$case \
-	        CHECK_SDC="constraints/$(TOP).func.sdc $$flat" $(CHECK_BOTH_LEVELS)); \
+	        CHECK_SDC="$(SDC_DIR)/$(TOP).func.sdc $$flat" $(CHECK_BOTH_LEVELS)); \
 	done; \
 	for case in tests/cases/shift_exception/*.tcl; do \
 	    $(call check_case,shift_exception.tcl,$(CHECKS_DIR)/cases/shift_exception,CHECK_CASE=$$case $(CHECK_SHIFT_PROOF)); \
@@ -294,12 +294,12 @@ check-cases-flat: check-views-lane check-views-top $(CHECK_SCAN_RUN)
 # The figure that the port budgets count from, at each corner, for the
 # integration notes.
 .PHONY: clock-mean
-clock-mean: $(BUILD)/$(TOP)/finish.odb $(TOP_LANE_VIEWS)
+clock-mean: $(TOP_DB) $(FINAL_LANE_VIEWS)
 	@for mode in func shift; do for corner in slow typ fast; do \
 	    clocks="core_clk ctl_clk"; [ $$mode = shift ] && clocks=scan_clk; \
-	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(TOP) FLOW_IN=$(BUILD)/$(TOP)/finish.odb FLOW_SDC=constraints/$(TOP).$$mode.sdc \
+	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(TOP) FLOW_IN=$(TOP_DB) FLOW_SDC=$(SDC_DIR)/$(TOP).$$mode.sdc \
 	    FLOW_REPORTS=$(CHECKS_DIR) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner MEAN_CLOCKS="$$clocks" \
-	    FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_$$corner.lib \
+	    FLOW_LANE_LEF=$(FINAL_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(FINAL_LANE_DIR)/$(LANE)_$$corner.lib \
 	    $(call layout,scripts/clock_mean.tcl,$(CHECKS_DIR)/clock_mean_$${mode}_$$corner.log) || exit 1; \
 	    grep '^mean ' $(CHECKS_DIR)/clock_mean_$${mode}_$$corner.log; \
 	done; done
@@ -307,10 +307,10 @@ clock-mean: $(BUILD)/$(TOP)/finish.odb $(TOP_LANE_VIEWS)
 # CLOCK-GATING REPORT
 # Worst setup and hold at the gates' enables of each level at each corner.
 .PHONY: gating-report
-gating-report: $(BUILD)/$(LANE)/finish.odb $(BUILD)/$(TOP)/finish.odb
+gating-report: $(LANE_DB) $(TOP_DB)
 	@for level in $(LANE) $(TOP); do for corner in slow typ fast; do \
-	    extra=; [ $$level = $(TOP) ] && extra="FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_$$corner.lib"; \
-	    env FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$$level FLOW_IN=$(BUILD)/$$level/finish.odb FLOW_SDC=constraints/$$level.func.sdc \
+	    extra=; [ $$level = $(TOP) ] && extra="FLOW_LANE_LEF=$(FINAL_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(FINAL_LANE_DIR)/$(LANE)_$$corner.lib"; \
+	    env FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$$level FLOW_IN=$(ECO_DIR)/$$level/eco.odb FLOW_SDC=$(SDC_DIR)/$$level.func.sdc \
 	    FLOW_REPORTS=$(CHECKS_DIR) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner $$extra \
 	    $(call layout,scripts/gating_report.tcl,$(CHECKS_DIR)/gating_$${level}_$$corner.log) || exit 1; \
 	    grep -E '^(parasitics|gating|FAIL) ' $(CHECKS_DIR)/gating_$${level}_$$corner.log; \

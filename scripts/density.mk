@@ -7,8 +7,8 @@
 # the command line.
 DENSITY_DIR := $(BUILD)/density
 DENSITY_THREADS := 4
-DENSITY_LANE_GDS ?= $(BUILD)/$(LANE)/final.gds
-DENSITY_TOP_GDS ?= $(BUILD)/$(TOP)/final.gds
+DENSITY_LANE_GDS ?= $(LANE_FINAL).gds
+DENSITY_TOP_GDS ?= $(TOP_FINAL).gds
 # The lane draws no TopMetal2, which the top's grid alone uses.
 DENSITY_LANE_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 

@@ -6,8 +6,8 @@ DOCS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # PIN TABLE
 # The integration notes' pin table, from the top's LEF as the hand-off views
 # hold it and the top's functional constraints. Run after make top-handoff.
-PIN_TABLE_LEF ?= $(BUILD)/$(TOP)/views/$(TOP).lef
-PIN_TABLE_SDC ?= constraints/$(TOP).func.sdc
+PIN_TABLE_LEF ?= $(TOP_HANDOFF)/$(TOP).lef
+PIN_TABLE_SDC ?= $(SDC_DIR)/$(TOP).func.sdc
 pin_table = $(DOCS_PYTHON) scripts/pin_table.py --macro $(TOP) --sdc $(PIN_TABLE_SDC)
 
 pin-table:

@@ -16,26 +16,26 @@ LANE_FILL_KEEP_OUT := RM_IHPSG13_*
 TOP_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 Activ
 TOP_FILL_KEEP_OUT := $(LANE) RM_IHPSG13_*
 LANE_FILL_LEF := $(TECH_LEF) $(CELL_LEF) $(foreach sram,$(LANE_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
-TOP_FILL_LEF := $(LANE_FILL_LEF) $(TOP_LANE_DIR)/$(LANE).lef
+TOP_FILL_LEF := $(LANE_FILL_LEF) $(FINAL_LANE_DIR)/$(LANE).lef
 
 # $(call fill,level,unfilled GDS,layers,keep-out patterns,DEF,LEF files)
 define fill
 	$(PYTHON_EXE) flow/common/fill.py $(2) $@ --top $(1) --layers $(3) --keep-out $(foreach pattern,$(4),'$(pattern)') \
 	    --def $(5) --lef $(6) --map $(PLATFORM)/sg13g2.map \
-	    --work $(BUILD)/$(1)/fill > $(BUILD)/$(1)/fill.log 2>&1 || { tail -20 $(BUILD)/$(1)/fill.log; exit 1; }
-	grep -E '^(fill|keep clear:|Metal)' $(BUILD)/$(1)/fill.log
+	    --work $(@D)/fill > $(@D)/fill.log 2>&1 || { tail -20 $(@D)/fill.log; exit 1; }
+	grep -E '^(fill|keep clear:|Metal)' $(@D)/fill.log
 endef
 
-$(BUILD)/$(LANE)/fill.sum: FORCE $(LANE_FINAL)_unfilled.gds
+$(LANE_FINAL).fill.sum: FORCE $(LANE_FINAL)_unfilled.gds
 	$(call stamp,$(LANE_FINAL)_unfilled.gds $(LANE_FINAL).def flow/common/fill.py $(KIT_FILL),$(LANE_FILL_LAYERS) $(LANE_FILL_KEEP_OUT))
 
-$(LANE_FINAL).gds: $(BUILD)/$(LANE)/fill.sum
+$(LANE_FINAL).gds: $(LANE_FINAL).fill.sum
 	$(call fill,$(LANE),$(LANE_FINAL)_unfilled.gds,$(LANE_FILL_LAYERS),$(LANE_FILL_KEEP_OUT),$(LANE_FINAL).def,$(LANE_FILL_LEF))
 
-$(BUILD)/$(TOP)/fill.sum: FORCE $(TOP_FINAL)_unfilled.gds
+$(TOP_FINAL).fill.sum: FORCE $(TOP_FINAL)_unfilled.gds
 	$(call stamp,$(TOP_FINAL)_unfilled.gds $(TOP_FINAL).def flow/common/fill.py $(KIT_FILL),$(TOP_FILL_LAYERS) $(TOP_FILL_KEEP_OUT))
 
-$(TOP_FINAL).gds: $(BUILD)/$(TOP)/fill.sum
+$(TOP_FINAL).gds: $(TOP_FINAL).fill.sum
 	$(call fill,$(TOP),$(TOP_FINAL)_unfilled.gds,$(TOP_FILL_LAYERS),$(TOP_FILL_KEEP_OUT),$(TOP_FINAL).def,$(TOP_FILL_LEF))
 
 # CASES

@@ -42,22 +42,22 @@ fill_both_levels = $(call fill_lane_levels,$(1)) CHECK_TOP_NETLIST=$(1)/$(TOP)/$
 fill_sessions = \
 	for corner in $(CHECK_CORNERS); do \
 	    $(call check_session,gray_report.tcl,$(2)/gray_lane_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=lane \
-	        CHECK_SDC=constraints/$(LANE).func.sdc $(call fill_lane_levels,$(1))); \
+	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc $(call fill_lane_levels,$(1))); \
 	    $(call check_session,gray_report.tcl,$(2)/gray_flat_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=flat \
-	        CHECK_SDC=constraints/$(TOP).func.sdc $(call fill_both_levels,$(1))); \
+	        CHECK_SDC=$(SDC_DIR)/$(TOP).func.sdc $(call fill_both_levels,$(1))); \
 	    $(call check_session,clock_report.tcl,$(2)/clock_lane_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=lane \
-	        CHECK_SDC=constraints/$(LANE).func.sdc $(call fill_lane_levels,$(1))); \
+	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc $(call fill_lane_levels,$(1))); \
 	    $(call check_session,clock_report.tcl,$(2)/clock_flat_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=flat \
-	        CHECK_SDC=constraints/$(TOP).func.sdc $(call fill_both_levels,$(1))); \
+	        CHECK_SDC=$(SDC_DIR)/$(TOP).func.sdc $(call fill_both_levels,$(1))); \
 	    for mode in $(CHECK_MODES); do \
 	        flat=$$(ls $(CHECK_FLAT_SDC_DIR)/$(TOP).$$mode.flat.sdc 2>/dev/null); \
 	        $(call check_session,flat_timing.tcl,$(2)/flat_timing_$${mode}_$$corner.log,CHECK_CORNER=$$corner \
-	            CHECK_MODE=$$mode CHECK_SDC="constraints/$(TOP).$$mode.sdc $$flat" $(call fill_both_levels,$(1))); \
+	            CHECK_MODE=$$mode CHECK_SDC="$(SDC_DIR)/$(TOP).$$mode.sdc $$flat" $(call fill_both_levels,$(1))); \
 	        $(call check_session,level_timing.tcl,$(2)/lane_timing_$${mode}_$$corner.log,CHECK_CORNER=$$corner \
-	            CHECK_MODE=$$mode CHECK_SCOPE=lane CHECK_SDC=constraints/$(LANE).$$mode.sdc $(call fill_lane_levels,$(1))); \
+	            CHECK_MODE=$$mode CHECK_SCOPE=lane CHECK_SDC=$(SDC_DIR)/$(LANE).$$mode.sdc $(call fill_lane_levels,$(1))); \
 	        $(call check_session,level_timing.tcl,$(2)/top_timing_$${mode}_$$corner.log,CHECK_CORNER=$$corner \
-	            CHECK_MODE=$$mode CHECK_SCOPE=top CHECK_SDC=constraints/$(TOP).$$mode.sdc \
-	            CHECK_LANE_LIBERTY=$(TOP_LANE_DIR)/$(LANE)_$$corner.lib $(call fill_both_levels,$(1))); \
+	            CHECK_MODE=$$mode CHECK_SCOPE=top CHECK_SDC=$(SDC_DIR)/$(TOP).$$mode.sdc \
+	            CHECK_LANE_LIBERTY=$(FINAL_LANE_DIR)/$(LANE)_$$corner.lib $(call fill_both_levels,$(1))); \
 	    done; \
 	done
 

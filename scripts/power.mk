@@ -12,10 +12,10 @@
 #   every lane's dsk_mode pin in run to the first with a cmd_valid pin high.
 # A later release is measured by pointing the variables at its netlists.
 POWER_DIR ?= $(BUILD)/power
-POWER_LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
-POWER_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
-POWER_LANE_SPEF ?= $(BUILD)/$(LANE)/final.spef
-POWER_TOP_SPEF ?= $(BUILD)/$(TOP)/final.spef
+POWER_LANE_NETLIST ?= $(LANE_FINAL).v
+POWER_TOP_NETLIST ?= $(TOP_FINAL).v
+POWER_LANE_SPEF ?= $(LANE_FINAL).spef
+POWER_TOP_SPEF ?= $(TOP_FINAL).spef
 POWER_SEED ?= 1
 POWER_LANE_INSTANCE ?= u_lane0
 POWER_MIN_ANNOTATED := 95
@@ -65,8 +65,8 @@ power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
 	@status=0; for window in workload idle; do \
 	    for level in lane top; do \
 	        output=$(POWER_DIR)/$${level}_$$window; log=$$output.log; start=$$(date +%s); \
-	        if [ $$level = lane ]; then scope=$(POWER_SCOPE)/$(POWER_LANE_INSTANCE); sdc=constraints/$(LANE).func.sdc; \
-	        else scope=$(POWER_SCOPE); sdc=constraints/$(TOP).func.sdc; fi; \
+	        if [ $$level = lane ]; then scope=$(POWER_SCOPE)/$(POWER_LANE_INSTANCE); sdc=$(SDC_DIR)/$(LANE).func.sdc; \
+	        else scope=$(POWER_SCOPE); sdc=$(SDC_DIR)/$(TOP).func.sdc; fi; \
 	        if ( $(call power_session,$$level,$$window,$$scope,$$sdc,$$output,) ) > /dev/null 2>&1 \
 	            && grep -q '^POWER CHECK PASSED' $$log; then :; else status=1; fi; \
 	        echo "$$level, $$window window ($$(( $$(date +%s) - start )) s):"; \
@@ -82,7 +82,7 @@ power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
 power-cases: $(POWER_DIR)/workload.saif
 	@failed=0; for case in tests/cases/power/*.tcl; do \
 	    name=$$(basename $$case .tcl); item=$${name%%_*}; output=$(POWER_DIR)/case_$$name; log=$$output.log; \
-	    if ( $(call power_session,lane,workload,$(POWER_SCOPE)/$(POWER_LANE_INSTANCE),constraints/$(LANE).func.sdc,$$output,$$case) ) > /dev/null 2>&1; then \
+	    if ( $(call power_session,lane,workload,$(POWER_SCOPE)/$(POWER_LANE_INSTANCE),$(SDC_DIR)/$(LANE).func.sdc,$$output,$$case) ) > /dev/null 2>&1; then \
 	        echo "$$case: the check passed a bad input"; failed=1; \
 	    elif ! grep -m1 "^FAIL $$item:" $$log; then \
 	        echo "$$case: no failure of $$item"; tail -5 $$log; failed=1; \

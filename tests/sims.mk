@@ -31,10 +31,12 @@ sim-cases: sim-reset-cases sim-reset-netlist-cases sim-scan-cases sim-handover-c
 # The RTL of each level from X, every reset port asserted for its minimum
 # length with the clocks running, then every control output must be known.
 RESET_DIR := $(SIM_DIR)/reset
-RESET_RTL = $(abspath $(LANE_SOURCES) $(filter-out $(LANE_SOURCES),$(TOP_SOURCES)))
+# The RTL of the release is the patched copy of the ECO (scripts/eco.mk).
+SIM_RTL_DIR := $(ECO_SRC)/rtl
+RESET_RTL = $(abspath $(ECO_LANE_SOURCES) $(filter-out $(ECO_LANE_SOURCES),$(ECO_TOP_SOURCES)))
 
-sim-reset:
-	$(call file_list,$(RESET_DIR)/lane.f,$(abspath $(LANE_SOURCES)) $(abspath tests/reset/reset_lane_tb.sv))
+sim-reset: $(ECO_SRC)/applied
+	$(call file_list,$(RESET_DIR)/lane.f,$(abspath $(ECO_LANE_SOURCES)) $(abspath tests/reset/reset_lane_tb.sv))
 	$(call run_check,$(RESET_DIR)/lane.f,reset_lane_tb,$(RESET_DIR)/lane.log,$(SIM_RTL_FLAGS))
 	$(call file_list,$(RESET_DIR)/top.f,$(RESET_RTL) $(abspath tests/reset/reset_top_tb.sv))
 	$(call run_check,$(RESET_DIR)/top.f,reset_top_tb,$(RESET_DIR)/top.log,$(SIM_RTL_FLAGS))
@@ -44,8 +46,8 @@ sim-reset:
 sim-reset-cases: sim-reset
 	@for patch in tests/cases/reset_x/*.patch; do \
 	    name=$$(basename $$patch .patch); copy=$(RESET_DIR)/case_$$name; \
-	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
-	    sed "s|$(CURDIR)/rtl/|$(abspath $(RESET_DIR))/case_$$name/rtl/|" $(RESET_DIR)/top.f > $$copy/top.f; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(SIM_RTL_DIR) $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
+	    sed "s|$(abspath $(SIM_RTL_DIR))/|$(abspath $(RESET_DIR))/case_$$name/rtl/|" $(RESET_DIR)/top.f > $$copy/top.f; \
 	    if $(call simulation,$$copy/top.f,reset_top_tb,$(SIM_SEED),$(SIM_RTL_FLAGS),$$copy/top.log); then \
 	        echo "FAIL: $$patch passed the reset check"; exit 1; fi; \
 	    echo "$$name:"; grep -m3 '^unknown' $$copy/top.log; \
@@ -57,8 +59,8 @@ sim-reset-cases: sim-reset
 # inside the top. Clock gates exist only in the netlists, so every gated clock
 # and every net that reaches a clock pin must also be known after reset. A
 # design built with clock gates must show at least one in each netlist.
-RESET_LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
-RESET_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
+RESET_LANE_NETLIST ?= $(LANE_FINAL).v
+RESET_TOP_NETLIST ?= $(TOP_FINAL).v
 RESET_GATED ?= $(CLOCK_GATING)
 RESET_GATED_OPTION = $(if $(filter 1,$(RESET_GATED)),-gated)
 
@@ -105,8 +107,8 @@ sim-reset-netlist-cases: sim-reset-netlist
 # The top's run takes the lane's final netlist into its four lane instances,
 # so chains 0 to 15 run through the lanes.
 SCAN_DIR := $(SIM_DIR)/scan
-SCAN_LANE_NETLIST ?= $(BUILD)/$(LANE)/final.v
-SCAN_TOP_NETLIST ?= $(BUILD)/$(TOP)/final.v
+SCAN_LANE_NETLIST ?= $(LANE_FINAL).v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL).v
 SCAN_GATED ?= $(CLOCK_GATING)
 
 sim-scan: $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
@@ -143,7 +145,7 @@ sim-scan-cases: sim-scan
 # to the record at the port, with credits counted and the queue empty.
 HANDOVER_DIR := $(SIM_DIR)/handover
 
-sim-handover:
+sim-handover: $(ECO_SRC)/applied
 	$(call file_list,$(HANDOVER_DIR)/top.f,$(RESET_RTL) $(abspath tests/handover/handover_latency_tb.sv))
 	$(call run_check,$(HANDOVER_DIR)/top.f,handover_latency_tb,$(HANDOVER_DIR)/top.log,$(SIM_RTL_FLAGS))
 
@@ -152,8 +154,8 @@ sim-handover:
 sim-handover-cases: sim-handover
 	@for patch in tests/cases/handover_latency/*.patch; do \
 	    name=$$(basename $$patch .patch); copy=$(HANDOVER_DIR)/case_$$name; \
-	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
-	    sed "s|$(CURDIR)/rtl/|$(abspath $(HANDOVER_DIR))/case_$$name/rtl/|" $(HANDOVER_DIR)/top.f > $$copy/top.f; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(SIM_RTL_DIR) $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
+	    sed "s|$(abspath $(SIM_RTL_DIR))/|$(abspath $(HANDOVER_DIR))/case_$$name/rtl/|" $(HANDOVER_DIR)/top.f > $$copy/top.f; \
 	    if $(call simulation,$$copy/top.f,handover_latency_tb,$(SIM_SEED),$(SIM_RTL_FLAGS),$$copy/top.log); then \
 	        echo "FAIL: $$patch passed the latency check"; exit 1; fi; \
 	    echo "$$name:"; grep -E '^(events|cycles|FIGURE)' $$copy/top.log; \
@@ -169,7 +171,7 @@ ALIGN_SEEDS ?= 1 2 3 4 5
 ALIGN_RTL = $(RESET_RTL) $(abspath model/reacq_model_pkg.sv tb/reacq_tb.sv)
 
 .PHONY: sim-align
-sim-align:
+sim-align: $(ECO_SRC)/applied
 	$(call file_list,$(ALIGN_DIR)/top.f,$(ALIGN_RTL))
 	@status=0; for seed in $(ALIGN_SEEDS); do \
 	    log=$(ALIGN_DIR)/seed_$$seed.log; \
@@ -185,8 +187,8 @@ sim-align:
 sim-align-cases: sim-align
 	@for patch in tests/cases/align/*.patch; do \
 	    name=$$(basename $$patch .patch); copy=$(ALIGN_DIR)/case_$$name; seed=$(firstword $(ALIGN_SEEDS)); \
-	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
-	    sed "s|$(CURDIR)/rtl/|$(abspath $(ALIGN_DIR))/case_$$name/rtl/|" $(ALIGN_DIR)/top.f > $$copy/top.f; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(SIM_RTL_DIR) $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
+	    sed "s|$(abspath $(SIM_RTL_DIR))/|$(abspath $(ALIGN_DIR))/case_$$name/rtl/|" $(ALIGN_DIR)/top.f > $$copy/top.f; \
 	    $(call simulation,$$copy/top.f,reacq_tb,$$seed,$(SIM_RTL_FLAGS) +test=align +seed=$$seed,$$copy/top.log); \
 	    echo "$$name:"; grep -E '^(FAIL|BENCH)' $$copy/top.log | head -5 | sed 's/^/    /'; \
 	    if grep -q '^BENCH PASS' $$copy/top.log; then echo "FAIL: $$patch passed the alignment run"; exit 1; fi; \

@@ -40,11 +40,14 @@ UNIT_PASS := '^(PASS|[1-9][0-9]* passed, 0 failed)'
 UNIT_ERROR := '^(%Error|%Fatal|ERROR|FAIL|[0-9]+ passed, [1-9][0-9]* failed)'
 
 # $(call unit_build,build,testbench,options)
+# The benches read the release's RTL, the patched copy of the ECO.
+UNIT_RTL_DIR ?= $(ECO_SRC)/rtl
 define unit_build
-$(UNIT_DIR)/$(1)/V$(2): tests/unit/$(2).f $(shell cat tests/unit/$(2).f 2>/dev/null) tests/units.mk
+$(UNIT_DIR)/$(1)/V$(2): tests/unit/$(2).f $(shell cat tests/unit/$(2).f 2>/dev/null) tests/units.mk $(ECO_SRC)/applied
 	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@sed 's|^rtl/|$(UNIT_RTL_DIR)/|' tests/unit/$(2).f > $$(@D)/sources.f
 	@timeout $(UNIT_BUILD_TIMEOUT) $(VERILATOR) $(UNIT_FLAGS) $(UNIT_OPTIONS_$(2)) $(call unit_models,$(2)) $(3) \
-	    --top-module $(2) -Mdir $$(@D) -f tests/unit/$(2).f > $(UNIT_DIR)/$(1).build.log 2>&1 \
+	    --top-module $(2) -Mdir $$(@D) -f $$(@D)/sources.f > $(UNIT_DIR)/$(1).build.log 2>&1 \
 	    || { echo "build failed or timed out" >> $(UNIT_DIR)/$(1).build.log; rm -f $$@; }
 
 endef
