@@ -10,15 +10,17 @@
 # because the hints of synthesis reach only its own netlist, so the top is
 # proved in two jobs whose claims chain: the RTL against the synthesized
 # netlist, and that netlist against the final one.
-EQUIV_FINAL_ROOT ?= $(BUILD)
+# At release 1.3 the final netlists are the ECO's, the RTL is the patched
+# copy, and the synthesized netlists and hints are those of the patched RTL.
+EQUIV_FINAL_ROOT ?= $(ECO_DIR)
 equivalence_final_dir = $(EQUIV_FINAL_ROOT)/$(1)/equivalence_final
 
-EQUIV_SOURCES_$(LANE) = $(LANE_SOURCES)
+EQUIV_SOURCES_$(LANE) = $(ECO_LANE_SOURCES)
 EQUIV_LIBERTY_$(LANE) = $(SLOW_LIBERTY)
 EQUIV_CLOCKS_$(LANE) := core_clk lane_clk
 
-EQUIV_SOURCES_$(TOP) = $(TOP_SOURCES)
-EQUIV_LIBERTY_$(TOP) = $(SLOW_LIBERTY) $(TOP_LANE_DIR)/$(LANE)_slow.lib
+EQUIV_SOURCES_$(TOP) = $(ECO_TOP_SOURCES)
+EQUIV_LIBERTY_$(TOP) = $(SLOW_LIBERTY) $(FINAL_LANE_DIR)/$(LANE)_slow.lib
 EQUIV_CLOCKS_$(TOP) := core_clk ctl_clk lane0_clk lane1_clk lane2_clk lane3_clk scan_clk
 
 # The sign-off RTL check leaves this register to random cycles, so both sides
@@ -58,7 +60,7 @@ $(call equivalence_final_dir,$(1))/reference.v: $$(EQUIV_SOURCES_$(1)) $$(filter
 	$$(call reference,$(1),$$(EQUIV_SOURCES_$(1)),$$(EQUIV_LIBERTY_$(1)),$$@,scan_out)
 	$$(if $$(filter $(TOP),$(1)),$$(call observe,$$@,word))
 
-$(call equivalence_final_dir,$(1))/%.v: $(BUILD)/$(1)/%.v tools/equivalence.mk
+$(call equivalence_final_dir,$(1))/%.v: $(EQUIV_FINAL_ROOT)/$(1)/%.v tools/equivalence.mk
 	@mkdir -p $$(@D)
 	@grep -q '^ *output .*scan_out;' $$< || { echo "FAIL: $$< has no scan_out port"; exit 1; }
 	$$(EQUIV_SCAN_OFF) $$< > $$@
@@ -84,13 +86,13 @@ LANE_EQUIV := $(call equivalence_final_dir,$(LANE))
 TOP_EQUIV := $(call equivalence_final_dir,$(TOP))
 
 $(LANE_EQUIV)/rtl_final/passed: $(LANE_EQUIV)/reference.v $(LANE_EQUIV)/final.v tools/equivalence.yaml
-	$(call equivalence_inputs,$(@D),$<,reference.v,$(LANE_EQUIV)/final.v,$(BUILD)/$(LANE)/synth/stages)
+	$(call equivalence_inputs,$(@D),$<,reference.v,$(LANE_EQUIV)/final.v,$(EQUIV_FINAL_ROOT)/$(LANE)/synth/stages)
 	$(call equivalence_job,$(@D),$(LANE),$(EQUIV_CLOCKS_$(LANE)),$(call real_paths,$(EQUIV_LIBERTY_$(LANE))),tools/equivalence.yaml)
 	$(call equivalence_run,$(@D))
 	touch $@
 
 $(TOP_EQUIV)/rtl_synth/passed: $(TOP_EQUIV)/reference.v $(TOP_EQUIV)/synth.v tools/equivalence_top.yaml
-	$(call equivalence_inputs,$(@D),$<,reference.v,$(TOP_EQUIV)/synth.v,$(BUILD)/$(TOP)/synth/stages)
+	$(call equivalence_inputs,$(@D),$<,reference.v,$(TOP_EQUIV)/synth.v,$(EQUIV_FINAL_ROOT)/$(TOP)/synth/stages)
 	$(call equivalence_job,$(@D),$(TOP),$(EQUIV_CLOCKS_$(TOP)),$(call real_paths,$(EQUIV_LIBERTY_$(TOP))),tools/equivalence_top.yaml)
 	$(call equivalence_run,$(@D))
 	touch $@
@@ -123,7 +125,7 @@ endef
 
 $(LANE_EQUIV)/case/result: $(LANE_EQUIV)/reference.v $(LANE_EQUIV)/final.v tools/equivalence.yaml \
         tests/cases/equivalence/complement_driver.tcl
-	$(call equivalence_case,$(@D),$<,reference.v,$(LANE),tools/equivalence.yaml,$(BUILD)/$(LANE)/synth/stages)
+	$(call equivalence_case,$(@D),$<,reference.v,$(LANE),tools/equivalence.yaml,$(EQUIV_FINAL_ROOT)/$(LANE)/synth/stages)
 
 $(TOP_EQUIV)/case/result: $(TOP_EQUIV)/synth.v $(TOP_EQUIV)/final.v tools/equivalence_netlists.yaml \
         tests/cases/equivalence/complement_driver.tcl
