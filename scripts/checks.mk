@@ -315,3 +315,58 @@ gating-report: $(LANE_DB) $(TOP_DB)
 	    $(call layout,scripts/gating_report.tcl,$(CHECKS_DIR)/gating_$${level}_$$corner.log) || exit 1; \
 	    grep -E '^(parasitics|gating|FAIL) ' $(CHECKS_DIR)/gating_$${level}_$$corner.log; \
 	done; done
+
+# RESET-DOMAIN CROSSINGS
+# Every point of the final netlists (the lane, the top with the lanes as
+# blocks, and both flat) must have a disposition in the table that the rule
+# allows; a miss is open only where signoff/pending lists its key.
+RDC_DIR := $(CHECKS_DIR)/rdc
+RDC_TABLE := eco/rdc_dispositions.toml
+RDC_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RDC_LIST = $(PYTHON_EXE) scripts/rdc_points.py --liberty $(RDC_LIBERTY)
+rdc_netlists_lane = $(1)/$(LANE)/final.v
+rdc_netlists_top = $(1)/$(TOP)/final.v
+rdc_netlists_flat = $(1)/$(TOP)/final.v $(1)/$(LANE)/final.v
+rdc_top_lane = $(LANE)
+rdc_top_top = $(TOP)
+rdc_top_flat = $(TOP)
+
+.PHONY: rdc-points rdc-points-cases
+rdc-points: $(LANE_FINAL).v $(TOP_FINAL).v
+	@mkdir -p $(RDC_DIR); failed=0; \
+	for level in lane top flat; do \
+	    case $$level in lane) netlists="$(call rdc_netlists_lane,$(ECO_DIR))"; top=$(LANE);; \
+	        top) netlists="$(call rdc_netlists_top,$(ECO_DIR))"; top=$(TOP);; \
+	        flat) netlists="$(call rdc_netlists_flat,$(ECO_DIR))"; top=$(TOP);; esac; \
+	    $(RDC_LIST) --netlist $$netlists --top $$top --blocks $(LANE) --table $(RDC_TABLE) --level $$level \
+	        --pending signoff/pending --out $(RDC_DIR)/$$level.tsv > $(RDC_DIR)/$$level.log 2>&1 || failed=1; \
+	    grep -E '^(PASS|FAIL|OPEN|stands|[0-9]+ point)' $(RDC_DIR)/$$level.log; \
+	done; \
+	exit $$failed
+
+# The 1.2 netlists must fail, naming the three points that the review named,
+# and each bad table in tests/cases/rdc_points must fail on the top's final
+# netlist with the message that its "expect:" line gives.
+RDC_NAMED := 'u_axi_regs/config_write\[\*\] -> u_axi_regs/copy_write\[\*\]' \
+    'u_axi_regs/(ar_held|axi_rvalid) -> u_axi_regs/pop_command' 'u_lane0/u_capture/write_run -> u_lane0/u_capture/write_bin\[\*\]'
+rdc-points-cases: $(TOP_FINAL).v
+	@mkdir -p $(RDC_DIR); failed=0; \
+	if $(RDC_LIST) --netlist $(BUILD)/$(TOP)/final.v $(BUILD)/$(LANE)/final.v --top $(TOP) --blocks $(LANE) \
+	    --table $(RDC_TABLE) --level flat --out $(RDC_DIR)/release_1_2.tsv > $(RDC_DIR)/release_1_2.log 2>&1; then \
+	    echo "1.2 netlists: the listing passed"; failed=1; \
+	fi; \
+	grep -E '^(FAIL rdc|[0-9]+ point)' $(RDC_DIR)/release_1_2.log; \
+	for named in $(RDC_NAMED); do \
+	    grep -m1 -E "^FAIL point $$named: no disposition" $(RDC_DIR)/release_1_2.log || { echo "1.2 netlists: $$named not named"; failed=1; }; \
+	done; \
+	if $(RDC_LIST) --netlist $(BUILD)/$(LANE)/final.v --top $(LANE) --table $(RDC_TABLE) --level lane \
+	    > $(RDC_DIR)/release_1_2_lane.log 2>&1; then echo "1.2 lane: the listing passed"; failed=1; fi; \
+	grep -m1 -E "^FAIL point u_capture/write_run -> u_capture/write_bin" $(RDC_DIR)/release_1_2_lane.log || failed=1; \
+	for case in tests/cases/rdc_points/*.toml; do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); log=$(RDC_DIR)/case_$$(basename $$case .toml).log; \
+	    if $(RDC_LIST) --netlist $(TOP_FINAL).v --top $(TOP) --blocks $(LANE) --table $$case --level top > $$log 2>&1; then \
+	        echo "$$case: the listing passed a bad table"; failed=1; \
+	    elif line=$$(grep -m1 -F "$$expect" $$log); then echo "$$case: $$line"; \
+	    else echo "$$case: no failure '$$expect'"; tail -3 $$log; failed=1; fi; \
+	done; \
+	exit $$failed

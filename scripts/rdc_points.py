@@ -295,9 +295,14 @@ def main():
     parser.add_argument("--netlist", nargs="+", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--table", help="dispositions of the points")
+    parser.add_argument("--level", help="the listing's name in the table: lane, top or flat")
+    parser.add_argument("--pending", help="list of open items, whose key rdc-points-LEVEL marks a miss as open")
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks, judged in the flat listing")
     parser.add_argument("--out", help="list of every point, one line each")
     parser.add_argument("--connections", help="every source bit and receiver bit, one line each")
     args = parser.parse_args()
+    if args.table and not args.level:
+        fail("--table needs --level")
 
     cells = read_liberty(args.liberty)
     modules = read_netlist(args.netlist)
@@ -368,6 +373,8 @@ def main():
                     pairs.append((source, receiver, reset_net[source], reset_net[receiver]))
                 continue
             if kind in ("macro", "latch"):
+                if design.instances[receiver][0] in args.blocks:
+                    continue
                 points.append((source, receiver, pin, "macro", reset[source], domain[source], None, None))
                 continue
             targets = gated[receiver] if kind == "gate" else [receiver]
@@ -411,6 +418,82 @@ def main():
     for line in lines:
         print(line)
     print(f"{len(groups)} point groups ({len(points)} connections), {len(pair_groups)} reset-net pair groups")
+    if args.table:
+        judge(args, groups, pair_groups)
+
+
+# DISPOSITIONS
+# A point may stand only for a reason of the rule: its receiver is a Gray
+# register, or one register whose value reaches only data that may take
+# either value. An enable, a memory or a clock gate never stands. Every pair
+# of registers across two reset nets of one domain needs a reason.
+REASONS = ("gray", "one register")
+
+
+def judge(args, groups, pair_groups):
+    try:
+        table = tomllib.load(open(args.table, "rb"))
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"table {args.table}: {error}")
+    rows = [row for row in table.get("point", []) + table.get("pair", []) if args.level in row.get("levels", [])]
+    for row in rows:
+        for key in ("source", "receiver", "disposition", "reason"):
+            if not row.get(key):
+                fail(f"table row without {key}: {row}")
+    used = set()
+    misses = []
+
+    # Only * is a wildcard; brackets are part of the names.
+    def like(name, pattern):
+        return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
+
+    def match(kind, source, receiver):
+        for index, row in enumerate(rows):
+            if row in table.get(kind, []) and like(source, row["source"]) and like(receiver, row["receiver"]):
+                used.add(index)
+                return row
+        return None
+
+    for (source, receiver), entry in groups.items():
+        row = match("point", source, receiver)
+        name = f"{source} -> {receiver}"
+        if row is None:
+            misses.append(f"point {name}: no disposition")
+        elif row["disposition"] != "stands":
+            misses.append(f"point {name}: still in the netlist, marked {row['disposition']}: {row['reason']}")
+        elif row.get("because") not in REASONS:
+            misses.append(f"point {name}: stands for no reason of the rule ({row.get('because')})")
+        elif entry["kind"] != "flop":
+            misses.append(f"point {name}: an enable of a {entry['kind']} never stands")
+        elif row["because"] == "gray" and "gray" not in receiver:
+            misses.append(f"point {name}: the receiver is not a Gray register")
+        else:
+            print(f"stands {name}: {row['reason']}")
+    for (source, receiver, net_a, net_b) in pair_groups:
+        row = match("pair", source, receiver)
+        name = f"{source} -> {receiver}"
+        if row is None:
+            misses.append(f"pair {name}: no reason")
+        else:
+            print(f"pair {name}: {row['reason']}")
+    for index, row in enumerate(rows):
+        if index not in used:
+            misses.append(f"row {row['source']} -> {row['receiver']}: matches nothing")
+
+    key = f"rdc-points-{args.level}"
+    listed = False
+    if args.pending:
+        try:
+            listed = any(line.split()[:1] == [key] for line in open(args.pending))
+        except OSError:
+            listed = False
+    for miss in misses:
+        print(f"{'OPEN' if listed else 'FAIL'} {miss}")
+    if misses and not listed:
+        print(f"FAIL {key}: {len(misses)} of {len(groups) + len(pair_groups)} items")
+        sys.exit(1)
+    verdict = "OPEN" if misses else "PASS"
+    print(f"{verdict} {key}: {len(groups)} point groups, {len(pair_groups)} pair groups, {len(misses)} open")
 
 
 if __name__ == "__main__":
