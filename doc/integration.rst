@@ -13,12 +13,13 @@ These notes give what the chip must provide and what it can rely on. The
 ports and registers are specified in the interface specification, and the
 structure, clocks, resets and budgets in the specification. Where a figure
 comes from a run, the table names the run as the run records do. These notes
-describe release 1.2. Release 1.1 gated the clocks, widened the TopMetal1
+describe release 1.3. Release 1.1 gated the clocks, widened the TopMetal1
 corridor over the lanes, kept every shape inside the block's outline and
 added metal fill; release 1.2 draws the fill to the kit's filler rules and
-judges the kit's density rules in the chip's context. The layouts up to the
-fill are those of release 1.1, so the figures of run release-1.1 stand
-unless a table names a run of 1.2. A table that names a run of release 1.0
+judges the kit's density rules in the chip's context; release 1.3 changes the
+resets by an ECO on the routed 1.2 layouts (see Resets). The layouts up to
+the fill are those of release 1.1, so the figures of run release-1.1 stand
+unless a table names a run of 1.2 or 1.3. A table that names a run of release 1.0
 (lane-signoff-3, top-signoff-4, closure-checks) holds figures of that
 release.
 
@@ -288,10 +289,13 @@ at the slow and the fast corner only.
 Resets
 ------
 
-Each clock domain has its own active-low reset port. Each is asserted
-asynchronously and released inside the block through a two-stage
-synchronizer in its own domain, so the chip may drive the ports from any
-clock or none. The clocks must run while a reset is asserted.
+Each clock domain has its own active-low reset port. Inside the block each
+port is sampled by a two-stage synchronizer of its own domain, which both
+asserts and releases the domain's clear at edges of its clock, so the chip
+may drive the ports from any clock or none. The clocks must run while a
+reset is asserted: the lengths below count edges of a running clock, and a
+reset pulse that begins and ends while a lane's clock is stopped is not seen
+by that lane.
 
 .. list-table::
    :header-rows: 1
@@ -300,31 +304,59 @@ clock or none. The clocks must run while a reset is asserted.
      - clears
      - minimum length
    * - ``core_rst_n``
-     - All core logic of the top and the lanes, and each lane's write side
-       in its lane clock within three lane cycles. ``ho_ready`` and
-       ``aid_ready`` are low. The registers of ``ctl_clk`` keep their values.
+     - All core logic of the top and the lanes, two to three core cycles
+       after the port falls, and each lane's write side in its lane clock
+       within three lane cycles after that. ``ho_ready`` and ``aid_ready``
+       are low from the fall of the port, and the satellite store's memory
+       takes no write from then on. The registers of ``ctl_clk`` keep their
+       values.
      - 4 lane clock cycles (123 ns)
    * - ``ctl_rst_n``
-     - The register file, back to its reset values. The core keeps the
-       configuration it had, ignores commands from the register file and
-       takes the reset values at the release. The AXI ready outputs are low.
+     - The register file, back to its reset values, two to three ctl cycles
+       after the port falls. The core keeps the configuration it had,
+       ignores commands from the register file and takes the reset values at
+       the release. The AXI ready outputs are low from the fall of the port.
      - 3 ctl clock cycles (52.17 ns)
    * - ``laneN_rst_n``
-     - Lane N's capture registers and write side. The core side of its
-       elastic buffer is cleared in ``core_clk``, and the lane rejoins the
-       others at its next frame mark.
+     - Lane N's capture registers and write side, two to three lane cycles
+       after the port falls. The core side of its elastic buffer is cleared
+       in ``core_clk``, and the lane rejoins the others at its next frame
+       mark.
      - 4 lane clock cycles (123 ns)
+
+A transfer that a reset meets completes whole or is dropped whole. Until
+the register file is cleared it runs on: an AXI write whose last beat was
+taken completes into the core, while a transfer whose last edge is the edge
+of the clear is dropped with its strobe, command and response, so a
+RESULT_HI read that is cut pops no result. The master must hold its valids
+low while ``ctl_rst_n`` is low, as AXI requires. An aiding message handed
+over in the core cycle before ``core_rst_n`` falls is not written, and one
+handed over a cycle earlier is. In the first two core cycles of a core reset
+``ho_valid`` may still carry a record; the credit count is zero after the
+reset as before.
 
 No order of release is required. Each reset acts on its own domain alone,
 the logic of other domains that samples it is cleared synchronously from a
 synchronized copy, and no port accepts a transfer while the logic behind it
 is in reset. The top testbench applies every reset at its minimum length,
-alone in mid-traffic and all together. At power-up we expect all resets
-asserted together with the clocks running, then software configures the
-block over AXI and the tracking side returns its credits once ``ho_ready``
-is high. The register file keeps its values through a core reset and loads
-them into the core again after the release. The effect of each reset alone is
-given in the specification's section on resets.
+alone in mid-traffic and all together, and the reset-domain cases of release
+1.3 assert each reset at every cycle of a transfer with metastability
+injected. At power-up we expect all resets asserted together with the
+clocks running, then software configures the block over AXI and the
+tracking side returns its credits once ``ho_ready`` is high. The register
+file keeps its values through a core reset and loads them into the core
+again after the release. The effect of each reset alone is given in the
+specification's section on resets.
+
+Before release 1.3 each reset was asserted at once and released through its
+synchronizer. Release 1.3 also synchronizes the assertion, so that no reset
+changes a register between two edges of its clock. The one point where a
+reset still acts at once on state is the satellite store's memory, whose
+enables ``core_rst_n`` cuts at once so that an aiding write in the cycle of
+the fall is lost as the specification requires. A fall inside the memory's
+setup window of a writing edge can leave that one word undefined, so
+software writes the aided satellite again after a core reset. This point is
+listed open.
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and each
 reset port reaches its flip-flops directly. The tester must hold every reset

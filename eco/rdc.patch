@@ -1,3 +1,171 @@
+diff -ruN a/constraints/reacq_lane.func.sdc b/constraints/reacq_lane.func.sdc
+--- a/constraints/reacq_lane.func.sdc
++++ b/constraints/reacq_lane.func.sdc
+@@ -61,8 +61,8 @@
+ set_output_delay {*}$lane_outside -min 0.0 [get_ports {scan_out[3]}]
+ 
+ # RESETS
+-# The resets are asserted asynchronously and released through the lane's own
+-# synchronizers, so their ports get a bound instead of a budget.
++# The resets are sampled by the lane's own synchronizers, which assert and
++# release them, so their ports get a bound instead of a budget.
+ set_max_delay 6.95 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n}]
+ set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]
+ 
+diff -ruN a/constraints/reacq_top.func.sdc b/constraints/reacq_top.func.sdc
+--- a/constraints/reacq_top.func.sdc
++++ b/constraints/reacq_top.func.sdc
+@@ -85,9 +85,10 @@
+ 
+ # Resets
+ 
+-# Every reset port is asserted asynchronously and released through a
+-# synchronizer in its own domain, so it is bounded to one period of that domain
+-# and has no hold check.
++# Every reset port is sampled by a synchronizer in its own domain, and the
++# core and ctl resets also gate the ready outputs and the satellite memory's
++# enables at once. Each is bounded to one period of its domain and has no
++# hold check.
+ set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n]
+ set_false_path -hold -from [get_ports core_rst_n]
+ set_max_delay 17.39 -ignore_clock_latency -from [get_ports ctl_rst_n]
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -160,8 +160,10 @@
+   gives ``bresp`` 0 (OKAY). An address that names no register writes nothing
+   and gives ``bresp`` 2 (SLVERR); a read of such an address returns 0 with
+   ``rresp`` 2. ``wstrb`` is honoured byte by byte. One transaction of each
+-  kind is accepted at a time. While ``ctl_rst_n`` is in effect
+-  ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low.
++  kind is accepted at a time. From the fall of ``ctl_rst_n``
++  ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, and a transfer
++  under way then completes whole or is dropped whole within the next three
++  ctl cycles (see the specification's section on resets).
+ - Aiding: a message moves when ``aid_valid`` and ``aid_ready`` are both high
+   at a rising ``core_clk`` edge. ``aid_ready`` is low in core reset and while
+   the satellite store is busy with the message before (see the store's
+diff -ruN a/doc/plan.rst b/doc/plan.rst
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -712,14 +712,24 @@
+ ------
+ 
+ Each clock domain has its own active-low reset port: ``core_rst_n``,
+-``ctl_rst_n`` and ``lane0_rst_n`` to ``lane3_rst_n``. Each is asserted
+-asynchronously and released through a two-stage synchronizer in its own
+-domain, one for each domain in each partition. In test mode the synchronizers
+-are bypassed, so the reset ports hold every flip-flop during shift.
+-
+-A reset clears only its own domain asynchronously. Logic of another domain
+-that samples it is cleared synchronously, in its own clock, from a copy of
+-the reset synchronized into that domain (design review entry 14):
++``ctl_rst_n`` and ``lane0_rst_n`` to ``lane3_rst_n``. The chip may drive a
++port from any clock or none. Inside the block each port is sampled by a
++two-stage synchronizer of its own domain, one for each domain in each
++partition, and the synchronizer's output is the clear of every flip-flop of
++that domain. The chain has no clear of its own, so the reset is both
++asserted and released at edges of the domain's clock: the domain is cleared
++just after the second edge at which the port is seen low, and released just
++after the second edge at which it is seen high. A port that changes inside
++the first stage's setup window is seen one edge later. No reset can then
++change the D input or the enable of a register between two of its clock
++edges (design review entries 21 to 23). In test mode the synchronizers are
++bypassed, so the reset ports hold every flip-flop during shift.
++
++A reset clears only its own domain. Logic of another domain that samples it
++is cleared synchronously, in its own clock, from a copy of the reset
++synchronized into that domain (design review entry 14). The clocks must run
++while a reset is asserted; the minimum lengths below count edges of a
++running clock.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -728,29 +738,65 @@
+      - effect
+      - minimum length
+    * - ``laneN_rst_n``
+-     - lane capture registers and the write side cleared at once; the core
+-       side of that lane's elastic buffer is cleared in ``core_clk`` two to
+-       three core cycles later and kept clear until three core cycles after
+-       the write side leaves reset; the lane's alignment is lost and
+-       ``deskew_control`` rejoins it at the next frame mark
++     - lane capture registers and the write side cleared two to three lane
++       cycles after the port falls; the core side of that lane's elastic
++       buffer is cleared in ``core_clk`` two to three core cycles after the
++       write side and kept clear until three core cycles after the write side
++       leaves reset; the lane's alignment is lost and ``deskew_control``
++       rejoins it at the next frame mark
+      - 4 lane clock cycles (123 ns)
+    * - ``core_rst_n``
+-     - all core logic of the top and the lanes cleared; each lane's write
+-       side is cleared in ``lane_clk`` within three lane cycles; the credit
+-       count is zero and ``ho_ready`` is low until the reset has been
+-       released; registers of ``ctl_clk`` keep their values
++     - all core logic of the top and the lanes cleared two to three core
++       cycles after the port falls; each lane's write side is cleared in
++       ``lane_clk`` within three lane cycles after that; the credit count is
++       zero and ``ho_ready`` is low until the reset has been released;
++       registers of ``ctl_clk`` keep their values
+      - 4 lane clock cycles (123 ns), so every write side sees it
+    * - ``ctl_rst_n``
+-     - the register file returns to its reset values; the core side holds
+-       the configuration it had, and a command or clear from the register
+-       file is ignored until the reset is released
+-     - 3 ctl clock cycles (52.17 ns)
+-
+-No port accepts a transfer while the logic behind it is in reset:
+-``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while
+-``ctl_rst_n`` is in effect, ``aid_ready`` and ``ho_ready`` are low while
+-``core_rst_n`` is in effect, and lane samples are discarded while either
+-side of the lane's buffer is in reset.
++     - the register file cleared two to three ctl cycles after the port
++       falls, back to its reset values; the core side holds the
++       configuration it had, and a command or clear from the register file
++       is ignored until the reset is released
++     - 3 ctl clock cycles (52.17 ns), so that two edges see it low
++
++Some outputs act at once, because what lies beyond them cannot wait for the
++synchronizer. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from
++the fall of ``ctl_rst_n``, and ``aid_ready`` and ``ho_ready`` from the fall of
++``core_rst_n``, through a gate at each port; the logic behind them reads its
++own ready registers, never the gated copies. The satellite store's memory is
++disabled from the fall of ``core_rst_n``, so an aiding message handed over in
++the cycle before is not written, while one handed over a cycle earlier is.
++Lane samples are discarded while either side of the lane's buffer is in
++reset.
++
++A transfer that a reset meets completes whole or is dropped whole. Until the
++domain is cleared its logic runs on, so in the register file:
++
++- a write whose last beat is taken before the clear completes: the register
++  is written, its load strobe reaches the core, and the core copy takes the
++  new value; the response is lost with the reset;
++- a transfer whose last edge is the edge of the clear is dropped: the strobe,
++  the command and ``axi_bvalid`` or ``axi_rvalid`` that this edge sets are
++  cleared before the next edge, so neither the core nor the master sees
++  them, and a RESULT_HI read pops no result;
++- a master must hold its valids low while ``ctl_rst_n`` is low, as AXI
++  requires of a master in reset. A beat offered in the first two ctl cycles
++  of a reset may still be taken, and its transfer then completes whole or is
++  dropped whole as above.
++
++The core keeps the configuration that it has when the register file is
++cleared for the whole reset, and takes the reset values at the reload after
++the release. In the core domain, ``ho_valid`` may still carry a record and a
++credit may still be counted in the first two core cycles of a reset; both are
++cleared with the credit count.
++
++A lane whose clock is stopped does nothing while it stays stopped: its
++capture side keeps its state and writes no word, and a lane reset asserted
++then acts at the second lane edge once the clock runs again, provided that it
++is still asserted. A reset pulse that begins and ends while the clock is
++stopped is not seen. The core side reads no word that the stopped lane did
++not finish writing, and the lane watchdog drops the lane as for any stopped
++clock.
+ 
+ .. include:: units/floorplan.rst
+ 
 diff -ruN a/rtl/common/reset_sync.sv b/rtl/common/reset_sync.sv
 --- a/rtl/common/reset_sync.sv
 +++ b/rtl/common/reset_sync.sv

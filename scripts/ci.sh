@@ -64,8 +64,11 @@ step gating_cases make clock-mux-cases synth-gating-cases
 step fill_cases make fill-cases
 
 # FUNCTION
-step function_lane signoff_function reacq_lane
-step function_top signoff_function reacq_top
+# The release's RTL is the patched copy of the reset ECO, which the ECO
+# configurations read.
+step eco_source make eco-design
+step function_lane signoff_function reacq_lane_eco
+step function_top signoff_function reacq_top_eco
 
 # LAYOUT THROUGH PLACEMENT, EQUIVALENCE AND FLOORPLAN
 step flow_lane make ci-flow

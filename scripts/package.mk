@@ -1,6 +1,6 @@
 .PHONY: package scan-list scan-list-cases package-cases
 
-VERSION ?= 1.2
+VERSION ?= 1.3
 RUN ?= local
 PACKAGE_DIR ?= $(BUILD)/package
 PACKAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -52,24 +52,24 @@ scan-list-cases: $(LANE_FINAL).v $(TOP_FINAL).v
 # run's own parasitics and power figures. The sign-off run must already have
 # been made on this layout, since nothing here runs it.
 # $(call package_views,level,views folder)
-package_views = --file $(1).lef $(2)/$(1).lef 'views of the finish database' \
+package_views = --file $(1).lef $(2)/$(1).lef 'views of the database after the reset ECO' \
 	$(foreach corner,$(PACKAGE_CORNERS),--file $(1)_$(corner).lib $(2)/$(1)_$(corner).lib \
-	    'views of the finish database at the $(corner) corner')
+	    'views of the database after the reset ECO at the $(corner) corner')
 
 # $(call package_sdc,files)
-package_sdc = $(foreach file,$(1),--file $(file) constraints/$(file) 'constraints of the commit')
+package_sdc = $(foreach file,$(1),--file $(file) $(SDC_DIR)/$(file) 'constraints of the commit with the reset patch')
 
 LANE_PACKAGE_FILES = \
-	--file $(LANE).gds $(LANE_FINAL).gds "GDS streamed from the finish stage's DEF" \
+	--file $(LANE).gds $(LANE_FINAL).gds "GDS streamed from the reset ECO's DEF" \
 	$(call package_views,$(LANE),$(LANE_HANDOFF)) \
-	--file $(LANE).v $(LANE_FINAL).v 'netlist of the finish stage' \
+	--file $(LANE).v $(LANE_FINAL).v 'netlist of the reset ECO' \
 	$(call package_sdc,$(LANE).func.sdc $(LANE).shift.sdc) \
 	--file $(LANE).scan_chains.txt $(SCAN_LIST_DIR)/$(LANE).txt 'scan chains traced in the final netlist'
 
 TOP_PACKAGE_FILES = \
-	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the finish stage's DEF, the lane's GDS merged in" \
+	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the reset ECO's DEF, the lane's GDS merged in" \
 	$(call package_views,$(TOP),$(TOP_HANDOFF)) \
-	--file $(TOP).v $(TOP_FINAL).v 'netlist of the finish stage' \
+	--file $(TOP).v $(TOP_FINAL).v 'netlist of the reset ECO' \
 	$(call package_sdc,$(TOP).func.sdc $(TOP).shift.sdc $(TOP).func.flat.sdc $(TOP).shift.flat.sdc) \
 	--file $(TOP).scan_chains.txt $(SCAN_LIST_DIR)/$(TOP).txt 'scan chains traced in the final netlists of both levels'
 
