@@ -306,8 +306,8 @@ by that lane.
    * - ``core_rst_n``
      - All core logic of the top and the lanes, two to three core cycles
        after the port falls, and each lane's write side in its lane clock
-       within three lane cycles after that. ``ho_ready`` and ``aid_ready``
-       are low from the fall of the port, and the satellite store's memory
+       within three lane cycles after that. ``ho_ready``, ``ho_valid`` and
+       ``aid_ready`` are low from the fall of the port, and the satellite store's memory
        takes no write from then on. The registers of ``ctl_clk`` keep their
        values.
      - 4 lane clock cycles (123 ns)
@@ -331,9 +331,10 @@ of the clear is dropped with its strobe, command and response, so a
 RESULT_HI read that is cut pops no result. The master must hold its valids
 low while ``ctl_rst_n`` is low, as AXI requires. An aiding message handed
 over in the core cycle before ``core_rst_n`` falls is not written, and one
-handed over a cycle earlier is. In the first two core cycles of a core reset
-``ho_valid`` may still carry a record; the credit count is zero after the
-reset as before.
+handed over a cycle earlier is. ``ho_valid`` is low from the fall of
+``core_rst_n``, so no record leaves the block in a core reset or at power-up
+before the reset has acted, and the credit count is zero after the reset as
+before.
 
 No order of release is required. Each reset acts on its own domain alone,
 the logic of other domains that samples it is cleared synchronously from a

@@ -81,7 +81,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  .. list-table::
     :header-rows: 1
-@@ -728,29 +738,65 @@
+@@ -728,29 +738,67 @@
       - effect
       - minimum length
     * - ``laneN_rst_n``
@@ -127,9 +127,12 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +
 +Some outputs act at once, because what lies beyond them cannot wait for the
 +synchronizer. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from
-+the fall of ``ctl_rst_n``, and ``aid_ready`` and ``ho_ready`` from the fall of
-+``core_rst_n``, through a gate at each port; the logic behind them reads its
-+own ready registers, never the gated copies. The satellite store's memory is
++the fall of ``ctl_rst_n``, and ``aid_ready``, ``ho_ready`` and ``ho_valid``
++from the fall of ``core_rst_n``, through a gate at each port; the logic
++behind them reads its own registers, never the gated copies. A handover
++record that the core sends in the first cycles of a reset therefore never
++reaches the port, and at power-up no record leaves the block before the
++reset has acted. The satellite store's memory is
 +disabled from the fall of ``core_rst_n``, so an aiding message handed over in
 +the cycle before is not written, while one handed over a cycle earlier is.
 +Lane samples are discarded while either side of the lane's buffer is in
@@ -152,9 +155,8 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +
 +The core keeps the configuration that it has when the register file is
 +cleared for the whole reset, and takes the reset values at the reload after
-+the release. In the core domain, ``ho_valid`` may still carry a record and a
-+credit may still be counted in the first two core cycles of a reset; both are
-+cleared with the credit count.
++the release. In the core domain a credit may still be counted in the first
++two core cycles of a reset; it is cleared with the credit count.
 +
 +A lane whose clock is stopped does nothing while it stays stopped: its
 +capture side keeps its state and writes no word, and a lane reset asserted
@@ -196,147 +198,232 @@ diff -ruN a/rtl/common/reset_sync.sv b/rtl/common/reset_sync.sv
 diff -ruN a/rtl/lane/correlator_array.sv b/rtl/lane/correlator_array.sv
 --- a/rtl/lane/correlator_array.sv
 +++ b/rtl/lane/correlator_array.sv
-@@ -210,7 +210,9 @@
+@@ -207,10 +207,21 @@
+   assign sum_q = shadow_q[0];
+ 
+   // ORDER CHECKS
++  // The checks start once the reset has reached the block, which runs from
++  // any state for up to two edges before that. Synthesis drops this register,
++  // which drives nothing.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checks_on <= 1'b1;
++    end
++  end
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
      end else begin
 -      replica_in_step: assert (wipe_valid == code_valid)
-+      // Not judged before the first reset has reached the block, which runs
-+      // from unknown state for up to two edges after power-up.
-+      replica_in_step: assert ($isunknown(rst_n) || wipe_valid == code_valid)
++      replica_in_step: assert (!checks_on || wipe_valid == code_valid)
          else $error("wiped words and replica are out of step");
      end
    end
 diff -ruN a/rtl/lane/elastic_read.sv b/rtl/lane/elastic_read.sv
 --- a/rtl/lane/elastic_read.sv
 +++ b/rtl/lane/elastic_read.sv
-@@ -323,7 +323,7 @@
+@@ -323,7 +323,18 @@
  
      // ASSERTIONS
  
 -    assert property (@(posedge core_clk) disable iff (!core_rst_n) read_run |-> level <= 6'd32)
-+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) read_run |-> level <= 6'd32)
++    // The checks start once the reset has reached the block, which runs from
++    // any state for up to two edges before that. Synthesis drops this register,
++    // which drives nothing.
++    logic checks_on = 1'b0;
++
++    always_ff @(posedge core_clk) begin
++      if (!core_rst_n) begin
++        checks_on <= 1'b1;
++      end
++    end
++
++    assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n) read_run |-> level <= 6'd32)
          else $error("elastic buffer level above 32");
  
  endmodule
 diff -ruN a/rtl/lane/fft16.sv b/rtl/lane/fft16.sv
 --- a/rtl/lane/fft16.sv
 +++ b/rtl/lane/fft16.sv
-@@ -372,12 +372,12 @@
+@@ -369,15 +369,26 @@
+     end
+   end
+ 
++  // The checks start once the reset has reached the block, which runs from
++  // any state for up to two edges before that. Synthesis drops this register,
++  // which drives nothing.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checks_on <= 1'b1;
++    end
++  end
++
    // CHECKS
    // Disabled in reset, since a random start state reaches them before a
    // synchronized reset that starts low has any edge to act on.
 -  assert property (@(posedge clk) disable iff (!rst_n)
-+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
      pb_valid |-> $signed(pb_data[31:16]) >= -16'sd6144 && $signed(pb_data[31:16]) <= 16'sd6144
                && $signed(pb_data[15:0]) >= -16'sd6144 && $signed(pb_data[15:0]) <= 16'sd6144)
      else $error("partial sum beyond 6144");
  
 -  assert property (@(posedge clk) disable iff (!rst_n)
-+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
      pb_valid && pb_seg != 4'd0 |-> $past(pb_valid) && $past(pb_seg) == pb_seg - 4'd1)
      else $error("segments of a hypothesis not on consecutive cycles");
  
 diff -ruN a/rtl/lane/partial_buffer.sv b/rtl/lane/partial_buffer.sv
 --- a/rtl/lane/partial_buffer.sv
 +++ b/rtl/lane/partial_buffer.sv
-@@ -151,9 +151,11 @@
+@@ -148,12 +148,23 @@
+ 
+   assign write_step = addr_t'(sum_seg) * addr_t'(HYPOTHESES) + addr_t'(sum_hyp);
+ 
++  // The checks start once the reset has reached the block, which runs from
++  // any state for up to two edges before that. Synthesis drops this register,
++  // which drives nothing.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checks_on <= 1'b1;
++    end
++  end
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
      end else begin
 -      no_collision: assert (!(ram_write && ram_read && ram_write_addr == ram_read_addr))
-+      // Not judged before the first reset has reached the block, which runs
-+      // from unknown state for up to two edges after power-up.
-+      no_collision: assert ($isunknown(rst_n) || !(ram_write && ram_read && ram_write_addr == ram_read_addr))
++      no_collision: assert (!checks_on || !(ram_write && ram_read && ram_write_addr == ram_read_addr))
          else $error("partial buffer read and written at one address in one cycle");
 -      read_before_write: assert (!(ram_write && reading) || read_step > write_step)
-+      read_before_write: assert ($isunknown(rst_n) || !(ram_write && reading) || read_step > write_step)
++      read_before_write: assert (!checks_on || !(ram_write && reading) || read_step > write_step)
          else $error("partial buffer step %0d written before the previous block read it", write_step);
      end
    end
 diff -ruN a/rtl/lane/peak_detect.sv b/rtl/lane/peak_detect.sv
 --- a/rtl/lane/peak_detect.sv
 +++ b/rtl/lane/peak_detect.sv
-@@ -48,7 +48,7 @@
+@@ -45,10 +45,21 @@
+     end
+   end
+ 
++  // The checks start once the reset has reached the block, which runs from
++  // any state for up to two edges before that. Synthesis drops this register,
++  // which drives nothing.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checks_on <= 1'b1;
++    end
++  end
++
    // CHECKS
    // Disabled in reset, since a random start state reaches them before a
    // synchronized reset that starts low has any edge to act on.
 -  assert property (@(posedge clk) disable iff (!rst_n)
-+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
      pk_valid |-> $past(cell_valid && cell_last))
      else $error("peak not one cycle after the dwell's last cell");
  
 diff -ruN a/rtl/lane/power_accumulator.sv b/rtl/lane/power_accumulator.sv
 --- a/rtl/lane/power_accumulator.sv
 +++ b/rtl/lane/power_accumulator.sv
-@@ -109,19 +109,19 @@
+@@ -109,19 +109,28 @@
    assign cell_last = magnitude_last;
  
    // CHECKS
 -  // Disabled in reset, since a random start state reaches them before a
 -  // synchronized reset that starts low has any edge to act on.
 -  assert property (@(posedge clk) disable iff (!rst_n)
-+  // Disabled until the reset has reached the block, since a random start
-+  // state runs for up to two edges before the synchronized reset acts.
-+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  // The checks start once the reset has reached the block, which runs from
++  // any state for up to two edges before that. Synthesis drops this register,
++  // which drives nothing.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checks_on <= 1'b1;
++    end
++  end
++
++  assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
      !(ram_read && ram_write && ram_read_addr == ram_write_addr))
      else $error("power RAM read and written at one address in one cycle");
  
 -  assert property (@(posedge clk) disable iff (!rst_n)
-+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
      bin_valid |-> bin_hyp < 5'(HYPOTHESES))
      else $error("bin of a hypothesis beyond HYPOTHESES");
  
    // Part of the handover budget: the RAM reads at edge 0, its data is
    // captured at edge 1 and the cell is compared before edge 2.
 -  assert property (@(posedge clk) disable iff (!rst_n)
-+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++  assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
      cell_valid |-> $past(ram_read, 2) && $past(ram_read_addr, 2) == magnitude_addr)
      else $error("power cell not two cycles after its read");
  
 diff -ruN a/rtl/lane/snapshot.sv b/rtl/lane/snapshot.sv
 --- a/rtl/lane/snapshot.sv
 +++ b/rtl/lane/snapshot.sv
-@@ -170,10 +170,10 @@
+@@ -170,10 +170,21 @@
  
      // ASSERTIONS
  
 -    assert property (@(posedge core_clk) disable iff (!core_rst_n) even_read |=> !even_read)
-+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) even_read |=> !even_read)
++    // The checks start once the reset has reached the block, which runs from
++    // any state for up to two edges before that. Synthesis drops this register,
++    // which drives nothing.
++    logic checks_on = 1'b0;
++
++    always_ff @(posedge core_clk) begin
++      if (!core_rst_n) begin
++        checks_on <= 1'b1;
++      end
++    end
++
++    assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n) even_read |=> !even_read)
          else $error("even snapshot macro read in two consecutive cycles");
  
 -    assert property (@(posedge core_clk) disable iff (!core_rst_n) odd_read |=> !odd_read)
-+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) odd_read |=> !odd_read)
++    assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n) odd_read |=> !odd_read)
          else $error("odd snapshot macro read in two consecutive cycles");
  
  endmodule
 diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
 --- a/rtl/reacq_top.sv
 +++ b/rtl/reacq_top.sv
-@@ -69,6 +69,22 @@
+@@ -69,6 +69,24 @@
    // Must equal the lane's own HYPOTHESES, which the lane takes as its default.
    localparam int HYPOTHESES = 12;
  
-+  // READY OUTPUTS IN RESET
-+  // The readies fall as soon as their reset port does. The logic behind them
-+  // is cleared two edges later from its synchronizer, and it reads its own
-+  // ready registers, never these gated copies.
++  // OUTPUTS IN RESET
++  // The readies and the handover's valid fall as soon as their reset port
++  // does. The logic behind them is cleared two edges later from its
++  // synchronizer, and it reads its own registers, never these gated copies.
 +  logic axi_awready_q;
 +  logic axi_wready_q;
 +  logic axi_arready_q;
 +  logic aid_ready_q;
 +  logic ho_ready_q;
++  logic ho_valid_q;
 +
 +  assign axi_awready = axi_awready_q & ctl_rst_n;
 +  assign axi_wready = axi_wready_q & ctl_rst_n;
 +  assign axi_arready = axi_arready_q & ctl_rst_n;
 +  assign aid_ready = aid_ready_q & core_rst_n;
 +  assign ho_ready = ho_ready_q & core_rst_n;
++  assign ho_valid = ho_valid_q & core_rst_n;
 +
    // CLOCKS AND RESETS
  
    logic       core_clk_root;
-@@ -329,17 +345,17 @@
+@@ -329,17 +347,17 @@
      .core_clk            (core_clk_root),
      .core_rst_n          (core_rst_sync_n),
      .axi_awvalid         (axi_awvalid),
@@ -357,7 +444,7 @@ diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
      .axi_araddr          (axi_araddr),
      .axi_rvalid          (axi_rvalid),
      .axi_rready          (axi_rready),
-@@ -416,7 +432,7 @@
+@@ -416,7 +434,7 @@
      .clk             (core_clk_root),
      .rst_n           (core_rst_sync_n),
      .aid_valid       (aid_valid),
@@ -366,7 +453,7 @@ diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
      .aid_data        (aid_data),
      .aid_write_valid (aid_write_valid),
      .aid_write_addr  (aid_write_addr),
-@@ -449,9 +465,12 @@
+@@ -449,9 +467,12 @@
      .ram_rdata         (satellite_rdata)
    );
  
@@ -380,9 +467,12 @@ diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
      .write  (satellite_write),
      .addr   (satellite_addr),
      .wdata  (satellite_wdata),
-@@ -605,7 +624,7 @@
+@@ -603,9 +624,9 @@
+     .rst_n                 (core_rst_sync_n),
+     .trk_epoch             (trk_epoch),
      .ho_credit             (ho_credit),
-     .ho_valid              (ho_valid),
+-    .ho_valid              (ho_valid),
++    .ho_valid              (ho_valid_q),
      .ho_data               (ho_data),
 -    .ho_ready              (ho_ready),
 +    .ho_ready              (ho_ready_q),
@@ -448,28 +538,62 @@ diff -ruN a/rtl/top/axi_regs.sv b/rtl/top/axi_regs.sv
 diff -ruN a/rtl/top/handover.sv b/rtl/top/handover.sv
 --- a/rtl/top/handover.sv
 +++ b/rtl/top/handover.sv
-@@ -282,12 +282,14 @@
+@@ -269,6 +269,17 @@
+     end
+   end
+ 
++  // The checks start once the reset has reached the block, which runs from
++  // any state for up to two edges before that. Synthesis drops this register,
++  // which drives nothing.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checks_on <= 1'b1;
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       ho_valid <= 1'b0;
+@@ -282,12 +293,12 @@
        end
  
        // checks
 -      strobes_spaced: assert (!(epoch_strobe && ($past(epoch_strobe, 1) || $past(epoch_strobe, 2))));
 -      one_detection_in_flight: assert (!(det_valid && (stage7 || stage8 || stage9)));
-+      // Not judged before the first reset has reached the block, which runs
-+      // from unknown state for up to two edges after power-up.
-+      strobes_spaced: assert ($isunknown(rst_n) || !(epoch_strobe && ($past(epoch_strobe, 1) || $past(epoch_strobe, 2))));
-+      one_detection_in_flight: assert ($isunknown(rst_n) || !(det_valid && (stage7 || stage8 || stage9)));
++      strobes_spaced: assert (!checks_on || !(epoch_strobe && ($past(epoch_strobe, 1) || $past(epoch_strobe, 2))));
++      one_detection_in_flight: assert (!checks_on || !(det_valid && (stage7 || stage8 || stage9)));
  
        // A detection with a credit and an empty queue reaches the port in cycle 11, inside the limit of 14.
        // ho_ready stands in for the reset, since it is low in any cycle that a reset touched.
 -      handover_latency: assert (ho_valid || !($past(accepted && (credits != 4'd0) && !queue_valid[0], 4) && $past(ho_ready, 1) && $past(ho_ready, 2) && $past(ho_ready, 3) && ho_ready));
-+      handover_latency: assert ($isunknown(rst_n) || ho_valid || !($past(accepted && (credits != 4'd0) && !queue_valid[0], 4) && $past(ho_ready, 1) && $past(ho_ready, 2) && $past(ho_ready, 3) && ho_ready));
++      handover_latency: assert (!checks_on || ho_valid || !($past(accepted && (credits != 4'd0) && !queue_valid[0], 4) && $past(ho_ready, 1) && $past(ho_ready, 2) && $past(ho_ready, 3) && ho_ready));
      end
    end
  
 diff -ruN a/rtl/top/peak_select.sv b/rtl/top/peak_select.sv
 --- a/rtl/top/peak_select.sv
 +++ b/rtl/top/peak_select.sv
-@@ -196,10 +196,12 @@
+@@ -181,6 +181,17 @@
+     end
+   end
+ 
++  // The checks start once the reset has reached the block, which runs from
++  // any state for up to two edges before that. Synthesis drops this register,
++  // which drives nothing.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      checks_on <= 1'b1;
++    end
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       rq_push <= 1'b0;
+@@ -196,10 +207,10 @@
        end
  
        // checks
@@ -477,12 +601,10 @@ diff -ruN a/rtl/top/peak_select.sv b/rtl/top/peak_select.sv
 -      reports_spaced: assert (!(report_seen && ($past(report_seen, 1) || $past(report_seen, 2) || $past(report_seen, 3))));
 -      context_not_lost: assert (!(ctx_valid && !report_seen && (context_count == 2'd3)));
 -      context_present: assert (!(report_seen && (context_count == 2'd0)));
-+      // Not judged before the first reset has reached the block, which runs
-+      // from unknown state for up to two edges after power-up.
-+      lanes_in_lock_step: assert ($isunknown(rst_n) || (report_valid == 4'b0000) || (report_valid == 4'b1111));
-+      reports_spaced: assert ($isunknown(rst_n) || !(report_seen && ($past(report_seen, 1) || $past(report_seen, 2) || $past(report_seen, 3))));
-+      context_not_lost: assert ($isunknown(rst_n) || !(ctx_valid && !report_seen && (context_count == 2'd3)));
-+      context_present: assert ($isunknown(rst_n) || !(report_seen && (context_count == 2'd0)));
++      lanes_in_lock_step: assert (!checks_on || (report_valid == 4'b0000) || (report_valid == 4'b1111));
++      reports_spaced: assert (!checks_on || !(report_seen && ($past(report_seen, 1) || $past(report_seen, 2) || $past(report_seen, 3))));
++      context_not_lost: assert (!checks_on || !(ctx_valid && !report_seen && (context_count == 2'd3)));
++      context_present: assert (!checks_on || !(report_seen && (context_count == 2'd0)));
      end
    end
  

@@ -87,3 +87,21 @@ $(ECO_DIR)/designs/%.json: designs/%.json scripts/eco_design.py $(ECO_SRC)/appli
 
 .PHONY: eco-design
 eco-design: $(ECO_DESIGNS)
+
+# ECO DIFFERENCES
+# The cells and nets that each level's ECO changed against its routed 1.2
+# database, listed for the record (fill cells left out, as the sign-off's
+# frozen check counts them). A DEF without a NETS section must fail.
+.PHONY: eco-diff eco-diff-cases
+eco-diff: $(ECO_LANE)/final.def $(ECO_TOP)/final.def
+	@mkdir -p $(ECO_DIR)/diff
+	@for level in $(LANE) $(TOP); do \
+	    $(PYTHON_EXE) scripts/eco_diff.py $(BUILD)/$$level/finish.def $(ECO_DIR)/$$level/final.def \
+	        > $(ECO_DIR)/diff/$$level.txt || { cat $(ECO_DIR)/diff/$$level.txt; exit 1; }; \
+	    echo "$$level: $$(tail -1 $(ECO_DIR)/diff/$$level.txt)"; \
+	done
+
+eco-diff-cases: $(ECO_LANE)/final.def
+	@if $(PYTHON_EXE) scripts/eco_diff.py $(ECO_LANE)/final.def tests/cases/eco_diff/no_nets.def > $(ECO_DIR)/diff_case.log 2>&1; then \
+	    echo "tests/cases/eco_diff/no_nets.def: the listing passed a bad input"; exit 1; fi
+	@grep -m1 '^FAIL eco-diff: no NETS section' $(ECO_DIR)/diff_case.log

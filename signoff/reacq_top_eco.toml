@@ -99,20 +99,20 @@ reason = "the lanes' chains are read only in shift mode; in functional mode scan
 extra_rules = false
 
 # ECO
-# The ECO reconnects pins of the two reset synchronizers and gives the
-# register file's five command registers the ctl clear, and adds an AND gate
-# ahead of each of the five ready outputs, each in the place of one fill cell
-# next to the port's buffer. Fill cells then close the gaps that are left.
-# The sign-off's frozen check leaves fill cells out of its counts.
+# The ECO reconnects pins of the two reset synchronizers, gives the register
+# file's five command registers the ctl clear, and adds nine AND gates: ahead
+# of the five ready outputs and ho_valid, and on the satellite memory's three
+# enables, each in the place of one fill cell next to the logic it serves.
+# Fill cells then close the gaps that are left; the sign-off's frozen check
+# leaves fill cells out of its counts.
 [frozen]
 start = "build/reacq_top/finish.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "functional ECO of release 1.3 on the routed 1.2 top"
 
-# The five gates; fill cells are not counted
 [[goal]]
 figure = "cells_added"
-max = 5
+max = 9
 
 [[goal]]
 figure = "cells_removed"
@@ -122,12 +122,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO touches 21 nets: the reset ports' nets into the two chains and
-# the chains' tie-high nets, the five ready nets and the five gated nets after
-# them, the four tie-high nets that the command registers leave and the two
-# clear nets that they join, and the core reset port's other buffered net,
-# which two gates read. The detailed router moved the wires of 23 other nets
-# next to them (run eco-top-logic-1).
+# The ECO touches 25 nets: the reset ports' nets into the two chains and the
+# chains' tie-high nets, the nine nets that the gates take and the nine that
+# they drive, the four tie-high nets that the command registers leave and the
+# two clear nets that they join, and the core reset port's other buffered
+# net, which six gates read. The detailed router also moves the wires of
+# nets next to them (run eco-top-logic-1: 23 at 21 touched nets).
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 50
