@@ -30,3 +30,7 @@ SIM_DEFINE := -D
 define simulation_activity
 	$(SIM_TOOL) sim $(SIM_FLAGS) -f $(1) $(foreach top,$(2),--top $(top)) --seed $(3) --activity $(6) --activity-scope $(7) --activity-from $(8) $(4) > $(5) 2>&1
 endef
+
+# $(call random_start,seed,module): every register and memory of the module
+# starts from a random two-state value drawn from the seed.
+random_start = --two-state=random:$(1) --two-state-module $(2)
