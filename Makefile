@@ -339,7 +339,8 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_FINAL).gds doc/images/reacq_top.png 300
 
 # SIGN-OFF OF EVERY LEVEL
-# Builds both levels to GDS and views, runs the sign-off command on the lane
+# Builds both levels' 1.2 databases, applies the reset ECO to each and takes
+# the results to GDS and views, runs the sign-off command on the lane
 # and then on the top (whose levels check reads the lane's report), and the
 # project's own checks and simulations. The drc-only runs (the lane's extra
 # rules at a release, the top in the chip's context) run beside the level's
@@ -356,10 +357,11 @@ signoff: handoff top-handoff
 	$(SIGNOFF_TOP_CHIP) > $(BUILD)/signoff/top_chip.log 2>&1 & top_chip=$$!; \
 	$(MAKE) signoff-top || status=1; \
 	wait $$top_chip || status=1; cat $(BUILD)/signoff/top_chip.log; \
-	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report || status=1; \
+	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
+	    rdc-points eco-diff || status=1; \
 	$(MAKE) package || status=1; \
 	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
-	    fill-cases fill-timing-cases density-report-cases power-cases || status=1; \
+	    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases || status=1; \
 	exit $$status
 
 # HAND-OFF PACKAGE AND DOCUMENT TABLES

@@ -315,7 +315,8 @@ by that lane.
      - The register file, back to its reset values, two to three ctl cycles
        after the port falls. The core keeps the configuration it had,
        ignores commands from the register file and takes the reset values at
-       the release. The AXI ready outputs are low from the fall of the port.
+       the release. The AXI ready outputs and ``irq`` are low from the fall
+       of the port.
      - 3 ctl clock cycles (52.17 ns)
    * - ``laneN_rst_n``
      - Lane N's capture registers and write side, two to three lane cycles

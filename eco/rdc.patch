@@ -81,7 +81,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  .. list-table::
     :header-rows: 1
-@@ -728,29 +738,67 @@
+@@ -728,29 +738,69 @@
       - effect
       - minimum length
     * - ``laneN_rst_n``
@@ -126,13 +126,15 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +     - 3 ctl clock cycles (52.17 ns), so that two edges see it low
 +
 +Some outputs act at once, because what lies beyond them cannot wait for the
-+synchronizer. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from
-+the fall of ``ctl_rst_n``, and ``aid_ready``, ``ho_ready`` and ``ho_valid``
-+from the fall of ``core_rst_n``, through a gate at each port; the logic
-+behind them reads its own registers, never the gated copies. A handover
-+record that the core sends in the first cycles of a reset therefore never
-+reaches the port, and at power-up no record leaves the block before the
-+reset has acted. The satellite store's memory is
++synchronizer. ``axi_awready``, ``axi_wready``, ``axi_arready`` and ``irq``
++are low from the fall of ``ctl_rst_n``, and ``aid_ready``, ``ho_ready`` and
++``ho_valid`` from the fall of ``core_rst_n``, through a gate at each port;
++the logic behind them reads its own registers, never the gated copies. A
++handover record that the core sends in the first cycles of a reset therefore
++never reaches the port, and at power-up no record or interrupt leaves the
++block before the reset has acted. ``axi_bvalid`` and ``axi_rvalid`` are not
++gated, so that a response which the register file gives before its clear
++can still be taken; they fall with the clear. The satellite store's memory is
 +disabled from the fall of ``core_rst_n``, so an aiding message handed over in
 +the cycle before is not written, while one handed over a cycle earlier is.
 +Lane samples are discarded while either side of the lane's buffer is in
@@ -398,20 +400,22 @@ diff -ruN a/rtl/lane/snapshot.sv b/rtl/lane/snapshot.sv
 diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
 --- a/rtl/reacq_top.sv
 +++ b/rtl/reacq_top.sv
-@@ -69,6 +69,24 @@
+@@ -69,6 +69,27 @@
    // Must equal the lane's own HYPOTHESES, which the lane takes as its default.
    localparam int HYPOTHESES = 12;
  
 +  // OUTPUTS IN RESET
-+  // The readies and the handover's valid fall as soon as their reset port
-+  // does. The logic behind them is cleared two edges later from its
-+  // synchronizer, and it reads its own registers, never these gated copies.
++  // The readies, the interrupt and the handover's valid fall as soon as their
++  // reset port does. The logic behind them is cleared two edges later from
++  // its synchronizer, and it reads its own registers, never these gated
++  // copies.
 +  logic axi_awready_q;
 +  logic axi_wready_q;
 +  logic axi_arready_q;
 +  logic aid_ready_q;
 +  logic ho_ready_q;
 +  logic ho_valid_q;
++  logic irq_q;
 +
 +  assign axi_awready = axi_awready_q & ctl_rst_n;
 +  assign axi_wready = axi_wready_q & ctl_rst_n;
@@ -419,11 +423,12 @@ diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
 +  assign aid_ready = aid_ready_q & core_rst_n;
 +  assign ho_ready = ho_ready_q & core_rst_n;
 +  assign ho_valid = ho_valid_q & core_rst_n;
++  assign irq = irq_q & ctl_rst_n;
 +
    // CLOCKS AND RESETS
  
    logic       core_clk_root;
-@@ -329,17 +347,17 @@
+@@ -329,23 +350,23 @@
      .core_clk            (core_clk_root),
      .core_rst_n          (core_rst_sync_n),
      .axi_awvalid         (axi_awvalid),
@@ -444,7 +449,14 @@ diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
      .axi_araddr          (axi_araddr),
      .axi_rvalid          (axi_rvalid),
      .axi_rready          (axi_rready),
-@@ -416,7 +434,7 @@
+     .axi_rdata           (axi_rdata),
+     .axi_rresp           (axi_rresp),
+-    .irq                 (irq),
++    .irq                 (irq_q),
+     .search_enable       (search_enable),
+     .lane_enable         (lane_enable),
+     .if_step             (if_step),
+@@ -416,7 +437,7 @@
      .clk             (core_clk_root),
      .rst_n           (core_rst_sync_n),
      .aid_valid       (aid_valid),
@@ -453,7 +465,7 @@ diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
      .aid_data        (aid_data),
      .aid_write_valid (aid_write_valid),
      .aid_write_addr  (aid_write_addr),
-@@ -449,9 +467,12 @@
+@@ -449,9 +470,12 @@
      .ram_rdata         (satellite_rdata)
    );
  
@@ -467,7 +479,7 @@ diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
      .write  (satellite_write),
      .addr   (satellite_addr),
      .wdata  (satellite_wdata),
-@@ -603,9 +624,9 @@
+@@ -603,9 +627,9 @@
      .rst_n                 (core_rst_sync_n),
      .trk_epoch             (trk_epoch),
      .ho_credit             (ho_credit),

@@ -15,6 +15,22 @@ reacq_lane,setup_slack_ns,1.38153
 reacq_lane,synth_cells,16545
 reacq_lane,timed_endpoints,13696
 reacq_lane,wire_length_um,824591
+reacq_lane_eco,bench_align_cycles,2059
+reacq_lane_eco,bench_dwell_cycles,1024
+reacq_lane_eco,cell_area_um2,362735
+reacq_lane_eco,core_area_um2,982679
+reacq_lane_eco,die_area_um2,995438
+reacq_lane_eco,excepted_endpoints,270
+reacq_lane_eco,exceptions,13
+reacq_lane_eco,hold_slack_ns,0.077495
+reacq_lane_eco,max_delays_ns,31.35
+reacq_lane_eco,multicycles,3
+reacq_lane_eco,period_ns,8.695
+reacq_lane_eco,power_mw,19.7028
+reacq_lane_eco,setup_slack_ns,1.38153
+reacq_lane_eco,synth_cells,16550
+reacq_lane_eco,timed_endpoints,13694
+reacq_lane_eco,wire_length_um,824602
 reacq_top,bench_align_cycles,2059
 reacq_top,bench_dwell_cycles,1024
 reacq_top,cell_area_um2,358681

@@ -100,9 +100,10 @@ extra_rules = false
 
 # ECO
 # The ECO reconnects pins of the two reset synchronizers, gives the register
-# file's five command registers the ctl clear, and adds nine AND gates: ahead
-# of the five ready outputs and ho_valid, and on the satellite memory's three
-# enables, each in the place of one fill cell next to the logic it serves.
+# file's five command registers the ctl clear, and adds ten AND gates: ahead
+# of the five ready outputs, irq and ho_valid, and on the satellite memory's
+# three enables, each in the place of one fill cell next to the logic it
+# serves.
 # Fill cells then close the gaps that are left; the sign-off's frozen check
 # leaves fill cells out of its counts.
 [frozen]
@@ -112,7 +113,7 @@ reason = "functional ECO of release 1.3 on the routed 1.2 top"
 
 [[goal]]
 figure = "cells_added"
-max = 9
+max = 10
 
 [[goal]]
 figure = "cells_removed"

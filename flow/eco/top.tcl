@@ -8,8 +8,8 @@ set final [file dirname $::env(FLOW_OUT)]/final
 # NETLIST CHANGE
 # Both reset synchronizers sample their port through a chain with no clear,
 # the register file's command registers take the ctl clear, and the ready
-# outputs, the handover's valid and the satellite store's memory enables are
-# gated by their reset ports.
+# outputs, the interrupt, the handover's valid and the satellite store's
+# memory enables are gated by their reset ports.
 global_route -start_incremental
 set touched {}
 foreach chain {u_clock_reset/u_core_reset u_clock_reset/u_ctl_reset} {
@@ -31,6 +31,7 @@ foreach {port reset} {
     aid_ready core_rst_n
     ho_ready core_rst_n
     ho_valid core_rst_n
+    irq ctl_rst_n
 } {
     lappend touched {*}[eco_gate_output $port $reset sg13g2_and2_1]
 }
