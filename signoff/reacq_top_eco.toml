@@ -84,6 +84,12 @@ to = ["u_lane*.lane_rst_n"]
 reason = "each lane releases its lane reset through its own lane clock reset synchronizer, which the lane's own sign-off checks"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_satellite_ram.u_macro.A_MEN", "u_satellite_ram.u_macro.A_REN", "u_satellite_ram.u_macro.A_WEN"]
+reason = "the core reset port stops the satellite memory at once, so that an aiding write in the cycle of its fall is lost as the specification requires; a fall inside the memory's setup window of a writing edge can leave that word undefined, which stands open as a reset-domain crossing point"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_in"]
 to = ["u_lane*.scan_in"]
@@ -103,7 +109,8 @@ extra_rules = false
 # file's five command registers the ctl clear, and adds ten AND gates: ahead
 # of the five ready outputs, irq and ho_valid, and on the satellite memory's
 # three enables, each in the place of one fill cell next to the logic it
-# serves.
+# serves. A buffer beside the core reset port's input buffer drives the six
+# gates on that port.
 # Fill cells then close the gaps that are left; the sign-off's frozen check
 # leaves fill cells out of its counts.
 [frozen]
@@ -113,7 +120,7 @@ reason = "functional ECO of release 1.3 on the routed 1.2 top"
 
 [[goal]]
 figure = "cells_added"
-max = 10
+max = 11
 
 [[goal]]
 figure = "cells_removed"
@@ -123,12 +130,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO touches 25 nets: the reset ports' nets into the two chains and the
-# chains' tie-high nets, the nine nets that the gates take and the nine that
-# they drive, the four tie-high nets that the command registers leave and the
-# two clear nets that they join, and the core reset port's other buffered
-# net, which six gates read. The detailed router also moves the wires of
-# nets next to them (run eco-top-logic-1: 23 at 21 touched nets).
+# The ECO reconnects 32 nets: the reset ports' nets into the two chains and
+# the chains' tie-high nets, the ten nets that the gates take and the ten
+# that they drive, the four tie-high nets that the command registers leave
+# and the two clear nets that they join, and the core reset port's buffered
+# net with the new buffer's net, which feeds six gates. The detailed router
+# moved the wires of 25 nets next to them; make eco-diff lists all 57.
 [[goal]]
 figure = "nets_rerouted"
-max = 50
+max = 57

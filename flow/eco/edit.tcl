@@ -263,3 +263,57 @@ proc eco_gate_output {port reset cell} {
     }
     return [eco_gate_pin $buffer A $reset $cell eco_${port}_gate]
 }
+
+# REPEATERS
+# The gates' reset inputs are taken off a reset port's net onto a new buffer
+# that stands in the place of the fill cell nearest to that net's driver, so
+# that the long wire to the gates hangs on a stronger cell.
+proc eco_buffer_gate_inputs {net cell name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match "eco_*_gate" [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+        eco_fail "[$net getName] has no driver or no gate inputs"
+    }
+    lassign [$driver getLocation] x y
+    set spot ""
+    set best_distance 1e12
+    foreach fill [$block getInsts] {
+        set fill_master [$fill getMaster]
+        if {![regexp {^sg13g2_fill_} [$fill_master getName]] || [$fill_master getWidth] < [$master getWidth]} continue
+        lassign [$fill getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+            set spot $fill
+            set best_distance $distance
+        }
+    }
+    if {$spot eq ""} {
+        eco_fail "no room for $name"
+    }
+    lassign [$spot getLocation] fx fy
+    set orient [$spot getOrient]
+    puts [format "eco: %s takes the place of %s at (%.2f, %.2f)" $cell [$spot getName] [expr {$fx / 1000.0}] [expr {$fy / 1000.0}]]
+    odb::dbInst_destroy $spot
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setOrient $orient
+    $buffer setLocation $fx $fy
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+        puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] -> ${name}_out"
+    }
+    return [list $net $buffered]
+}

@@ -41,6 +41,10 @@ foreach pin {A_MEN A_WEN A_REN} {
     lappend touched {*}[eco_gate_pin $satellite $pin core_rst_n sg13g2_and2_1 eco_satellite_[string tolower $pin]_gate]
 }
 
+# The six gates on the core reset port spread from the north strip to the
+# satellite memory, too long a wire for the port's input buffer alone.
+lappend touched {*}[eco_buffer_gate_inputs [eco_reset_net core_rst_n] sg13g2_buf_4 eco_core_reset_buffer]
+
 # Fill cells go back around the gates, and nothing else moves.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
