@@ -34,3 +34,8 @@ endef
 # $(call random_start,seed,module): every register and memory of the module
 # starts from a random two-state value drawn from the seed.
 random_start = --two-state=random:$(1) --two-state-module $(2)
+
+# $(call random_cell_start,seed): a netlist's cell state tables start from
+# random values drawn from the seed, which runs far faster than a two-state
+# start of the whole netlist.
+random_cell_start = -initreg random:$(1)
