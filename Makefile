@@ -267,6 +267,10 @@ ci:
 # SIMULATIONS OF OUR OWN
 include tests/sims.mk
 
+# RESET-DOMAIN CROSSING CASES OF RELEASE 1.3
+include eco/bench/bench.mk
+include eco/bench/lane.mk
+
 # CHECKS OF OUR OWN
 include scripts/checks.mk
 include scripts/power.mk
@@ -358,10 +362,11 @@ signoff: handoff top-handoff
 	$(MAKE) signoff-top || status=1; \
 	wait $$top_chip || status=1; cat $(BUILD)/signoff/top_chip.log; \
 	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
-	    rdc-points eco-diff || status=1; \
+	    rdc-points eco-diff eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist || status=1; \
 	$(MAKE) package || status=1; \
 	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
-	    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases || status=1; \
+	    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases \
+	    eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 || status=1; \
 	exit $$status
 
 # HAND-OFF PACKAGE AND DOCUMENT TABLES

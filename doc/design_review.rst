@@ -10,7 +10,9 @@ entry 28 was found while the integration notes were written. Entries 29 to
 33 come from a review of the plan for release 1.1 (clock gating, the outline,
 the corridor and fill), and entries 34 to 39 from the work on that
 release. Entries 40 to 45 come from a review of the plan for release 1.2
-(density in the chip's context and fill to the kit's filler rules). Each row holds a case that failed on the design as written, the fix now in the
+(density in the chip's context and fill to the kit's filler rules), and
+entries 46 to 49 from a review of the plan for release 1.3 (reset-domain
+crossings closed by a functional ECO). Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -455,3 +457,45 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        squares, 8,104 um2 a lane); its drc and lvs pass before the top's.
      - The lane's drc and lvs (lane-signoff-1.2b), then the top's drc with
        AFil.g at 35.56%.
+   * - 46
+     - Moving only the load strobes to a synchronized clear makes a ctl
+       reset worse: ``config_live`` still clears at once, ``config_reload``
+       then takes 1 and loads the reset values into the core in reset, and
+       ``write_now``'s sources still clear at once.
+     - high
+     - Every domain moves whole: each reset synchronizer samples its port
+       through its two stages, which have no clear, and clears its domain.
+       The readies, ``irq``, ``aid_ready``, ``ho_ready`` and ``ho_valid`` are
+       gated at the port by the raw reset; the specification states the
+       outcome of a transfer that a reset meets.
+     - The write case with injection (fails on 1.2, passes on the patched
+       RTL and the ECO netlists, ``runs/rdc_cases.rst``); the locked
+       testbench's ports-in-reset monitor (eco-top-signoff-2).
+   * - 47
+     - Two ctl reset chains can release one edge apart and lose the reload.
+     - medium
+     - One chain a domain in each partition gives both the clear and the
+       release. The pairs across the top's and the lanes' core chains are
+       listed with their reasons.
+     - ``make rdc-points``: no pair across two reset nets inside a domain of
+       one partition; 44 listed pairs between partitions. The write case's
+       reload sweep.
+   * - 48
+     - The planned checks cannot show the fault class, and one would fire on
+       points allowed to stand.
+     - high
+     - The cases inject metastability and assert off-edge changes from the
+       point list of the 1.2 netlists, with standing points excluded by
+       name; the listing fails on 1.2 naming the three points.
+     - ``make rdc-points-cases`` (718 groups on 1.2, naming
+       ``config_write`` into ``copy_write``, ``ar_held`` into
+       ``pop_command`` and ``write_run`` into ``write_bin``); the command
+       case (fails on 1.2, passes on the patched RTL and the ECO netlists).
+   * - 49
+     - The lane has points too, so the ECO is not the top's alone.
+     - low
+     - The lane's ECO comes first (two chains, no cell added) and the top's
+       runs on its new GDS and views. A lane with its clock stopped does
+       nothing until the clock runs; the specification says so.
+     - The lane pointer-step and stopped-clock cases; the lane's ECO
+       sign-off with its frozen check (eco-lane-signoff-3).

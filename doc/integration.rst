@@ -325,12 +325,14 @@ by that lane.
        mark.
      - 4 lane clock cycles (123 ns)
 
-A transfer that a reset meets completes whole or is dropped whole. Until
-the register file is cleared it runs on: an AXI write whose last beat was
-taken completes into the core, while a transfer whose last edge is the edge
-of the clear is dropped with its strobe, command and response, so a
-RESULT_HI read that is cut pops no result. The master must hold its valids
-low while ``ctl_rst_n`` is low, as AXI requires. An aiding message handed
+A transfer that a reset meets completes whole or is dropped whole. One
+whose beats were all taken before ``ctl_rst_n`` fell completes before the
+register file is cleared: a write reaches the core, a command acts, and a
+RESULT_HI read pops its result and presents the data, which a master still
+running takes and a master in reset loses. The master must hold its valids
+low while ``ctl_rst_n`` is low, as AXI requires; a beat offered anyway in
+the first two ctl cycles may still be taken, and its transfer completes or
+is dropped with its strobe, command and response. An aiding message handed
 over in the core cycle before ``core_rst_n`` falls is not written, and one
 handed over a cycle earlier is. ``ho_valid`` is low from the fall of
 ``core_rst_n``, so no record leaves the block in a core reset or at power-up
