@@ -81,7 +81,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  .. list-table::
     :header-rows: 1
-@@ -728,29 +738,69 @@
+@@ -728,29 +738,74 @@
       - effect
       - minimum length
     * - ``laneN_rst_n``
@@ -140,20 +140,25 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
 +Lane samples are discarded while either side of the lane's buffer is in
 +reset.
 +
-+A transfer that a reset meets completes whole or is dropped whole. Until the
-+domain is cleared its logic runs on, so in the register file:
++A transfer that a reset meets completes whole or is dropped whole. Until
++the domain is cleared its logic runs on, so in the register file:
 +
-+- a write whose last beat is taken before the clear completes: the register
-+  is written, its load strobe reaches the core, and the core copy takes the
-+  new value; the response is lost with the reset;
-+- a transfer whose last edge is the edge of the clear is dropped: the strobe,
-+  the command and ``axi_bvalid`` or ``axi_rvalid`` that this edge sets are
-+  cleared before the next edge, so neither the core nor the master sees
-+  them, and a RESULT_HI read pops no result;
-+- a master must hold its valids low while ``ctl_rst_n`` is low, as AXI
-+  requires of a master in reset. A beat offered in the first two ctl cycles
-+  of a reset may still be taken, and its transfer then completes whole or is
-+  dropped whole as above.
++- a transfer whose beats were all taken before ``ctl_rst_n`` fell completes
++  before the clear, since its last edge comes at most one edge after its
++  last beat and the clear two or three edges after the fall. A write reaches
++  its register, its load strobe reaches the core and the core copy takes the
++  new value; a command acts; a RESULT_HI read pops its result and presents
++  its data. ``axi_bvalid`` and ``axi_rvalid`` are not gated, so a master
++  that still takes the response has it, and one in reset loses it, as with
++  any reset of an AXI master;
++- the readies are low from the fall, so a master that holds its valids low
++  in reset, as AXI requires, starts no transfer then. The register file
++  reads its own ready registers, so a beat that a master offers anyway in
++  the first two ctl cycles of a reset may still be taken. Such a transfer
++  completes as above, or, where its last edge is the edge of the clear, is
++  dropped: the strobe, the command and ``axi_bvalid`` or ``axi_rvalid`` that
++  this edge sets are cleared before the next edge, so neither the core nor
++  the master sees them, and a RESULT_HI read pops no result.
 +
 +The core keeps the configuration that it has when the register file is
 +cleared for the whole reset, and takes the reset values at the reload after

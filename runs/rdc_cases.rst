@@ -81,7 +81,7 @@ changed inside the window resolves one cycle late half of the time.
 Results
 -------
 
-Runs rdc-cases-1 (seed 1, two threads each):
+Runs rdc-cases-1 and rdc-cases-2 (seed 1, two threads each):
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +93,9 @@ Runs rdc-cases-1 (seed 1, two threads each):
      - pass / pass / pass (481, 756 and 85 trials; no asynchronous change,
        no injection)
      - pass (200 trials, 13,077 words and 375 marks checked)
-   * - ECO final netlists
-     - pass / pass / pass (2 min 27 s)
-     - pass (127 s)
+   * - ECO final netlists (rdc-cases-2, after the last ECO round)
+     - pass / pass / pass
+     - pass
    * - 1.2 RTL
      - fail / fail / fail
      - fail (pointer step 101 checks, stopped clock 6)

@@ -68,9 +68,10 @@ the ctl chain's multiplexer through buffers.
      - +6.095 ns (the port's max delay; the reset ports have no hold check)
    * - top
      - two chains; five command registers cleared; ten AND gates (five
-       readies, ``irq``, ``ho_valid``, three satellite memory enables)
-     - 10
-     - 31 / 24
+       readies, ``irq``, ``ho_valid``, three satellite memory enables) and
+       a buffer for the six gates on ``core_rst_n``
+     - 11
+     - 32 / 25
      - +0.149 ns (hold)
 
 Figures from ``make eco-diff`` against each finish DEF, which agree with the
@@ -160,3 +161,22 @@ The six gates on ``core_rst_n`` hung on the port's one-drive input buffer,
 from the north strip to the satellite memory 900 um west. The ECO now puts a
 four-drive buffer in the fill cell beside that input buffer to drive them.
 The memory's crossing is listed with the open point's reason.
+
+eco-top-signoff-2 (23:45, ``--record``): **SIGNOFF PASS**, 31 checks; the
+frozen check's figures equal ``make eco-diff``'s.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 47 s
+   PASS  crossings    8 of 8 items passed, 50 s
+   PASS  frozen       5 of 5 items passed, 103 s
+   PASS  gatesim      24 of 24 items passed, 534 s
+   PASS  drc          3 of 3 items passed, 953 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... power_mw=90.495 period_ns=8.695 setup_slack_ns=1.7467 hold_slack_ns=0.12652 ...
+   SIGNOFF PASS reacq_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Frozen figures, lane / top: cells_added 0 / 11, cells_removed 0 / 0,
+cells_resized 0 / 0, cells_moved 0 / 0, nets_rerouted 4 / 57. The
+chip-context drc of the ECO's GDS (reacq_top_eco_chip, 23:26) passed every
+density rule.

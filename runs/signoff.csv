@@ -46,3 +46,18 @@ reacq_top,setup_slack_ns,1.74672
 reacq_top,synth_cells,14629
 reacq_top,timed_endpoints,16066
 reacq_top,wire_length_um,1.51552e+06
+reacq_top_eco,bench_align_cycles,2059
+reacq_top_eco,bench_dwell_cycles,1024
+reacq_top_eco,cell_area_um2,358787
+reacq_top_eco,core_area_um2,5.00111e+06
+reacq_top_eco,die_area_um2,5.01088e+06
+reacq_top_eco,excepted_endpoints,2966
+reacq_top_eco,exceptions,20
+reacq_top_eco,hold_slack_ns,0.126523
+reacq_top_eco,max_delays_ns,96.632
+reacq_top_eco,period_ns,8.695
+reacq_top_eco,power_mw,90.4946
+reacq_top_eco,setup_slack_ns,1.74672
+reacq_top_eco,synth_cells,14607
+reacq_top_eco,timed_endpoints,16072
+reacq_top_eco,wire_length_um,1.51784e+06
