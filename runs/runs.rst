@@ -480,3 +480,110 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 362,735 lane, 358,681 top
      - ``release_1_2.rst``
+   * - rdc-points-1.2
+     - f37761c
+     - both
+     - point listing of the 1.2 final netlists: 718 point groups, 44 pairs; fails naming config_write, ar_held and write_run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rdc_points.rst``
+
+   * - eco-lane-bench-1
+     - f3cc7a4
+     - lane
+     - lane ECO sign-off, stopped: the locked bench's aiding case fails (write not lost); satellite memory gated
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_eco.rst``
+
+   * - eco-top-logic-1
+     - f3cc7a4
+     - top
+     - ECO logic checks: equiv, rtl, crossings pass; frozen fails on an except that matches nothing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_eco.rst``
+
+   * - eco-lane-signoff-1
+     - a74bc0e
+     - lane
+     - ECO sign-off: 29 pass; gatesim 0 of 24 (assertions and ho_valid before the reset acts); record
+     - +1.382
+     - 0
+     - +0.077
+     -
+     - 0
+     - 362,735
+     - ``reset_eco.rst``
+
+   * - eco-lane-signoff-2
+     - 4efe80b
+     - lane
+     - ECO sign-off with --record: gatesim 20 of 24 (irq at power-up); rows of reacq_lane_eco
+     - +1.382
+     - 0
+     - +0.077
+     -
+     - 0
+     - 362,735
+     - ``reset_eco.rst``
+
+   * - eco-lane-signoff-3
+     - 454fe60
+     - lane
+     - ECO sign-off: SIGNOFF PASS, 31 checks; 0 cells added, 4 nets rerouted
+     - +1.382
+     - 0
+     - +0.077
+     -
+     - 0
+     - 362,735
+     - ``reset_eco.rst``
+
+   * - eco-top-signoff-1
+     - 454fe60
+     - top
+     - ECO sign-off with --record: 29 pass; slew on the core reset gates, memory crossing unlisted; chip-context drc passes
+     - +1.747
+     - 0
+     - +0.126
+     -
+     - 0
+     - 358,770
+     - ``reset_eco.rst``
+
+   * - eco-top-signoff-2
+     - 1e2eb9b
+     - top
+     - ECO sign-off with --record: SIGNOFF PASS, 31 checks; 11 cells added, 57 nets rerouted
+     - +1.747
+     - 0
+     - +0.127
+     -
+     - 0
+     - 358,787
+     - ``reset_eco.rst``
+
+   * - rdc-cases-1, -2
+     - 12c2e1a
+     - both
+     - reset-domain cases with injection: fail on the 1.2 RTL, pass on the patched RTL and the ECO netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rdc_cases.rst``
