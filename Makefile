@@ -190,7 +190,7 @@ SIGNOFF_LANE := $(LANE)_eco
 SIGNOFF_TOP := $(TOP)_eco
 SIGNOFF_LANE_OUT ?= $(BUILD)/signoff/$(SIGNOFF_LANE)
 SIGNOFF_FLAGS ?=
-signoff-lane: $(LANE_FINAL).gds $(ECO_DESIGNS)
+signoff-lane: $(LANE_FINAL).gds $(ECO_DESIGNS) $(ECO_LANE)/synth.v
 	nice signoff run signoff/$(SIGNOFF_LANE).toml --out $(SIGNOFF_LANE_OUT) $(SIGNOFF_FLAGS)
 
 # A release run of a block this size leaves out the kit's extra DRC rules, so
@@ -198,7 +198,7 @@ signoff-lane: $(LANE_FINAL).gds $(ECO_DESIGNS)
 SIGNOFF_LANE_DRC_OUT ?= $(BUILD)/signoff/$(SIGNOFF_LANE)_drc
 .PHONY: signoff-lane-drc
 SIGNOFF_LANE_DRC = nice signoff run signoff/$(SIGNOFF_LANE).toml --only drc --out $(SIGNOFF_LANE_DRC_OUT)
-signoff-lane-drc: $(LANE_FINAL).gds
+signoff-lane-drc: $(LANE_FINAL).gds $(ECO_DESIGNS)
 	$(SIGNOFF_LANE_DRC)
 
 # EQUIVALENCE
@@ -318,7 +318,7 @@ top-handoff: $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 	cp $(SDC_DIR)/$(TOP).func.sdc $(SDC_DIR)/$(TOP).shift.sdc $(TOP_HANDOFF)/
 
 SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/$(SIGNOFF_TOP)
-signoff-top: $(TOP_FINAL).gds $(ECO_DESIGNS)
+signoff-top: $(TOP_FINAL).gds $(ECO_DESIGNS) $(ECO_TOP)/synth.v
 	nice signoff run signoff/$(SIGNOFF_TOP).toml --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_FLAGS)
 
 # The same filled GDS in the chip's context, with the kit's density rules.
@@ -353,7 +353,7 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 # renew the same stamps at once. Every part runs, and the target fails if
 # any of them failed.
 .PHONY: signoff
-signoff: handoff top-handoff
+signoff: handoff top-handoff $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v
 	status=0; mkdir -p $(BUILD)/signoff; \
 	$(if $(findstring --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_LANE_DRC) > $(BUILD)/signoff/lane_drc.log 2>&1 & lane_drc=$$!;) \
 	$(MAKE) signoff-lane || status=1; \
