@@ -587,3 +587,41 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``rdc_cases.rst``
+
+   * - release-1.3a
+     - 7239a1e
+     - both
+     - ``make signoff`` with the release bars from a clean checkout: stopped, the lane's sign-off found no files.synth
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_3.rst``
+
+
+   * - release-1.3b
+     - 5d8e8f1
+     - both
+     - ``make signoff`` with the release bars, 50 minutes, exit 2: both levels SIGNOFF PASS, two own checks failed on paths moved by the ECO
+     - +1.382 lane, +1.747 top
+     - 0
+     - +0.077 lane, +0.127 top
+     -
+     - 0
+     - 362,735 lane, 358,787 top
+     - ``release_1_3.rst``
+
+
+   * - release-1.3
+     - 787d50d
+     - both
+     - ``make signoff`` from a clean checkout with the release bars, 51 minutes, exit 0: lane and top ECO SIGNOFF PASS, chip-context drc passes, every own check and case passes; package 1.3 written
+     - +1.382 lane, +1.747 top
+     - 0
+     - +0.077 lane, +0.127 top
+     -
+     - 0
+     - 362,735 lane, 358,787 top
+     - ``release_1_3.rst``

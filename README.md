@@ -12,32 +12,90 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
 
-## Release 1.2
+## Release 1.3
 
-This is release 1.2. It draws the metal fill of both levels to the kit's
-filler rules (pieces of 1 to 5 um, 0.42 um from metal and from other fill,
-clear of clock nets and Gray pointer bits), fills Activ in the lanes' SRAM
-halos, and judges the kit's density rules in the chip's context: the top's
-own sign-off judges DRC as for a block, and a second configuration of the
-top (`signoff/reacq_top_chip.toml`) runs the density deck on the same
-filled GDS, which `make signoff` requires to pass. The RTL and the layouts
-up to the fill are those of release 1.1.
+This is release 1.3. It removes the design's reset-domain crossing points by
+a functional ECO on the routed 1.2 layouts of both levels. In 1.2 every reset
+was asserted at once and released through a synchronizer, so a reset could
+change the D input or enable of a register of another clock, or of its own
+clock without that clear, between two edges: a ctl reset could load part of
+a core configuration register through the single-flop capture of
+`config_write`, a read cut at its last edge could pop a lost result, and a
+lane reset could hand the core a cut word. `make rdc-points-cases` lists
+718 such point groups in the 1.2 netlists (`runs/rdc_points.rst`).
 
-Release 1.2 was built by run release-1.2: `make signoff
-SIGNOFF_FLAGS=--release RUN=release-1.2` on a clean checkout of commit
-48045bc with an empty build folder, 41 minutes on this machine (exit 0). With the
-sign-off command's release bars, `reacq_lane` and `reacq_top` (the lane as
-a signed-off block) both give **SIGNOFF PASS** with nothing open, the lane's
+In 1.3 each reset synchronizer samples its port through its two stages,
+which have no clear, so every domain is cleared and released at its own
+clock's edges, two to three edges after the port changes, from one chain.
+The register file's command registers take the ctl clear. Where 1.2 acted
+at once and the specification or the locked testbench needs it still, a
+gate on the raw port does it: the AXI readies and `irq` fall with
+`ctl_rst_n`, `aid_ready`, `ho_ready` and `ho_valid` with `core_rst_n`, and
+the satellite store's memory takes no write from the fall of `core_rst_n`.
+The specification's section on resets gives the outcome of a transfer that
+a reset meets (it completes whole or is dropped whole, and a cut RESULT_HI
+read pops nothing), the lengths, and what a lane with its clock stopped
+does. The change is the patch `eco/rdc.patch`, which make applies to a copy
+of the RTL, constraints and specification; the 1.2 sources are unchanged.
+
+The ECO (`flow/eco/`) edits each level's routed 1.2 database: the lane
+moves six pins and adds no cell; the top moves six pins, gives five
+registers a clear and adds ten AND gates in the places of fill cells next to
+the logic they serve. Only the touched nets are routed again (lane 4; top
+31, and 24 neighbours that the router moved), no placed cell moves, and the
+touched paths keep +0.149 ns or more. The sign-off configurations
+`signoff/reacq_lane_eco.toml` and `signoff/reacq_top_eco.toml` hold
+placement, pins, pin order, outline and clock trees to the 1.2 databases
+with goals on cells added and nets rerouted. One point stays open: the
+satellite memory's enables are cut at once by `core_rst_n`, which the
+locked testbench requires (see Open items). `runs/reset_eco.rst` records the
+ECO and the three rounds that its sign-off took.
+
+Release 1.3 was built by run release-1.3: `make signoff
+SIGNOFF_FLAGS=--release RUN=release-1.3` on a clean checkout of commit
+787d50d with an empty build folder, 51 minutes on this machine (exit 0). It
+built both levels' 1.2 databases, applied both ECOs and, with the sign-off
+command's release bars, `reacq_lane_eco` and `reacq_top_eco` (the lane as a
+signed-off block) both give **SIGNOFF PASS** (31 and 32 checks), the lane's
 GDS also passes the kit's extra DRC rules, and the chip-context drc of the
-top passes every density rule, the global minima included, so nothing
-stands in `signoff/pending`. Every project check, simulation, unit test
-(134), equivalence proof and mutant proof of `make signoff` passes in the
-same run, every bad input fails as it should, and `make package` writes the
-hand-off package of both levels. The GDS checksums of both levels equal
-those of the working build (lane d50a506f..., top dfe39530...).
-`runs/release_1_2.rst` holds the record, with excerpts of the sign-off
-reports. Release 1.1 is commits f141047 to 35fa522 (run release-1.1,
-top not signed off on density) and release 1.0 is commit 7360843.
+ECO's GDS passes every density rule. Every project check, simulation, unit
+test (134), equivalence proof, mutant proof and reset-domain case of `make
+signoff` passes in the same run, every bad input fails as it should, and
+`make package` writes the hand-off package of version 1.3. The GDS
+checksums equal those of the working build (lane 54d4892f..., top
+6322e1a3...). `runs/release_1_3.rst` holds the record, with the two earlier
+attempts that failed on the build order and on two paths that the ECO
+moved.
+
+Release 1.2 is commits e939f73 to 5e3d891 (run release-1.2), release 1.1
+is f141047 to 35fa522 and release 1.0 is commit 7360843. Each builds from
+its own commit with `make signoff`. In this tree `make` still builds the 1.2
+databases of both levels from the 1.2 RTL and scripts (the ECO's start);
+their GDS is no longer a target here, but streamed and filled by hand from
+this tree it equals the release-1.2 files (lane d50a506f..., top
+dfe39530...).
+
+### Before and after the ECO
+
+Before: run release-1.2. After: run release-1.3 (the sign-off command's
+figures, and `make checks`, `make fill-timing` and `make power` in the same
+run). Slack and skew are at the slow corner unless a row says fast.
+
+| figure | 1.2 | 1.3 | change |
+|---|---|---|---|
+| lane setup / hold slack (sign-off, 3 corners) | +1.382 / +0.077 ns | +1.382 / +0.077 ns | none |
+| top setup / hold slack (sign-off, 3 corners) | +1.747 / +0.128 ns | +1.747 / +0.127 ns | hold -0.001 ns |
+| flat setup slow / hold fast | +1.322 / +0.080 ns | +1.322 / +0.080 ns | none |
+| flat setup / hold with fill in the extraction | +1.137 / +0.097 ns | +1.137 / +0.097 ns | none |
+| core_clk skew flat, slow / fast | 0.317 / 0.145 ns | 0.317 / 0.145 ns | none |
+| lane_clk skew, worst lane | 0.036 ns | 0.036 ns | none |
+| Gray spread write / read, lane, slow | 0.269 / 0.183 ns | 0.269 / 0.183 ns | none |
+| Gray spread write / read, flat, slow | 0.257 / 0.177 ns | 0.257 / 0.177 ns | none |
+| cells, lane / top (fill aside) | unchanged / 1.2 | +0 / +11 | 10 AND gates, 1 buffer |
+| nets rerouted, lane / top | | 4 / 57 | 32 reconnected at the top, 25 moved by the router |
+| power on the workload, lane / top (sign-off) | 19.70 / 90.49 mW | 19.70 / 90.50 mW | +0.002 mW |
+| power on the workload / idle, top (project's script) | 69.36 / 51.89 mW | 69.36 / 51.89 mW | none |
+| reset-domain crossing point groups, flat | 718 | 1 (open) | |
 
 Release 1.1 added clock gating, inferred by synthesis from the RTL's load
 enables (lane 104 gates, top 236), put every shape of the top inside its
@@ -48,7 +106,10 @@ planned before routing.
 
 Figures of `make density-report`, which forms each layer and places the 800
 um windows as the kit's density deck does, on the filled top (run
-release-1.2). Global / lowest window / highest window, in %.
+release-1.2). Global / lowest window / highest window, in %. The ECO's
+layouts of release 1.3 read the same within 0.04 points (Metal3's lowest
+window 33.35%, Metal4 46.57 / 42.96 / 47.72%, Metal5's lowest 44.20%; run
+release-1.3).
 
 | layer | kit's limits, global / window | release 1.1 fill | release 1.2 fill |
 |---|---|---|---|
@@ -104,8 +165,8 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 
 ## Targets and measured results
 
-Figures are from run release-1.2 (commit 48045bc) unless a row names another
-run. Sign-off's timing reads the database, which holds no fill; the rows on
+Figures are from run release-1.3 (commit 787d50d) unless a row names another
+run; the release 1.2 figures are in the table above where they differ. Sign-off's timing reads the database, which holds no fill; the rows on
 fill give the figures with the fill in the extraction. The specification states its targets at the slow corner (1.08 V,
 125 C). Where it names both corners, or where a figure is measured at both,
 the table gives slow and fast.
@@ -114,13 +175,13 @@ the table gives slow and fast.
 |---|---|---|---|
 | die area, lane / top (locked goals) | 1,000,000 / 5,050,000 um2 | 995,438 / 5,010,883 um2 | closed |
 | every shape inside its outline, GDS and LEF, both levels | none outside | none outside | closed |
-| cells of both levels | about 83,000 | 77,573 (the gates replace the enable multiplexers) | closed |
+| cells of both levels | about 83,000 | 77,584 (the gates replace the enable multiplexers; the ECO added 11) | closed |
 | own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,545 / 14,629 | measured |
 | dwell cycles per lane (bench workload) | <= 1,024 | 1,024 | closed |
 | alignment simulation, five seeds | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,911 to 5,833, run ends by 28,813, ERROR 0 | closed |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
 | lane setup / hold slack, 3 corners, both modes | >= 0 | +1.382 / +0.077 ns | closed |
-| top setup / hold slack, 3 corners, both modes | >= 0 | +1.747 / +0.128 ns | closed |
+| top setup / hold slack, 3 corners, both modes | >= 0 | +1.747 / +0.127 ns | closed |
 | clock-gating setup / hold, functional, every corner | >= 0 | within the setup and hold slack above | closed |
 | flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.322 / +0.229 ns; +3.260 / +0.080 ns | closed |
 | lane utilization | 56% | 56.4% | closed (within 2 points) |
@@ -148,8 +209,11 @@ the table gives slow and fast.
 | mutants, all / control | 85% / 70% | lane 90% / 75%; top 100% / 90% | closed |
 | scan shift on the gated final netlists, every chain | 19 chains | 19 chains shift | closed |
 | no control output, gated clock or clock pin unknown after reset, final netlists | none | none | closed |
-| final netlists equal to the RTL | proved | lane proved; top proved through synthesis | closed |
-| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (30 checks); top PASS (31 checks); chip-context drc passes | closed |
+| final netlists equal to the RTL | proved | the ECO's netlists against the patched RTL: lane proved; top proved through synthesis | closed |
+| no reset changes a register between two edges of its clock | no point | 0 register points; 1 memory point (satellite enables), open | open |
+| ECO: no placed cell moved, cells and nets within the patch's counts | 0 moved; 0 / 11 cells, 4 / 57 nets | 0 moved; 0 / 11 cells, 4 / 57 nets (frozen check) | closed |
+| reset-domain cases, every cycle of a transfer, with injection | fail on 1.2, pass on 1.3 | top write, command, core and lane cases fail on the 1.2 RTL and pass on the patched RTL and the ECO netlists | closed |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks); top PASS (32 checks); chip-context drc passes | closed |
 
 ## The two deliverables of the specification
 
@@ -252,8 +316,8 @@ the SDC of each mode (for the top also the flat files), the scan chain list,
 the power and IR summary, a README and a manifest with the version, commit,
 run and the SHA-256 of every file. The GDS of each level holds its metal
 fill. Nothing in it is committed; it is rebuilt
-from this checkout. The manifests of run release-1.2 are in
-`runs/release_1_2.rst`.
+from this checkout. The manifests of run release-1.3 are in
+`runs/release_1_3.rst`.
 
 ## Open items
 
@@ -305,8 +369,35 @@ These are skipped, unmet or known weak, each with its reason:
   crossing's D pins); it is proved by `make checks`, not timed.
 - The slow and fast SPEF files of the package are the nominal extraction
   with the capacitance unit scaled (1.12, 0.88), as sign-off makes them.
-- The configuration copy's load enable is one flip-flop that can see the
-  asynchronous ctl reset at its edge; its failure rate is not worked out.
+- The configuration copy's load enable no longer sees a reset between two
+  edges: in release 1.3 the ctl reset clears the register file only after a
+  ctl_clk edge, so a configuration register in the core holds its old or its
+  new value whole and keeps it for the whole reset (the reset-domain cases,
+  `runs/rdc_cases.rst`). The 1.2 load enable's failure rate was never worked
+  out and no longer applies.
+- The satellite store's memory enables are gated by the `core_rst_n` port,
+  the one reset-domain crossing point of 1.3, open in `signoff/pending`
+  (rdc-points-top and rdc-points-flat). The locked testbench requires a core
+  reset in the cycle after an aiding handshake to lose that message's write,
+  which no synchronized reset reaches in time. A fall of `core_rst_n` inside
+  the memory's setup window of a writing edge can leave that one word
+  undefined, so software writes the aided satellite again after a core reset
+  (integration notes, Resets).
+- The paths from a clear pin through the cleared register into registers
+  without that clear are not timed: the layout tool's timer has no clear
+  arcs. The reset tree reaches the clear pins 3.6 ns after the chain's edge
+  in the lane (recovery check); what follows rests on reading the RTL
+  (`runs/rdc_points.rst`).
+- The reset-domain cases inject every receiver of a source that changed, in
+  RTL, also where logic masks the change, so part of their 1.2 failures are
+  artifacts (all 100 bad words of the lane case, and masked commands of the
+  top's write case). The review's cut word of the lane shows only with a
+  narrower injection, in 2 to 8 of 200 trials, which is not in the project;
+  a late `copy_write` resolving differently in its fanout is not modelled
+  (`runs/rdc_cases.rst`).
+- The 44 register pairs across the top's and a lane's core reset chains
+  stand on reasons from reading the RTL; simulation releases every chain on
+  the same edge, so no run varies them by one edge.
 - No testbench run on the design sets `ERROR` bits 7:4 (lane underflow);
   the unit tests do, and the alignment run's bad input shows one. The
   `errors` run makes overflows with a lane clock 10% fast.
@@ -323,25 +414,36 @@ machine; outputs go to `build/`, which is not part of the repository.
 | command | result |
 |---|---|
 | `make place` | lane synthesis, floorplan and placement |
-| `make handoff` | the lane to GDS (metal fill included), its views and hand-off folder |
-| `make top-handoff` | the top to GDS (lanes merged in, metal fill included) and its views |
+| `make handoff` | the lane's 1.2 layout, its reset ECO, GDS (metal fill included), views and hand-off folder |
+| `make top-handoff` | the top's 1.2 layout on the 1.2 lane views, its reset ECO on the lane's new views, GDS (lanes merged in, metal fill included) and views |
 | `make checks`, `make sims`, `make unit-tests` | the project's own checks and simulations, the alignment run at five seeds included |
 | `make equivalence-final`, `make mutant-proofs` | final netlists and mutant survivors proved against the RTL |
 | `make power`, `make fill-timing`, `make clock-mean` | power on the workload and idle windows, timing with the fill in the extraction, the mean clock arrival that the port budgets count from |
 | `make density-report` | each layer's global and 800 um window density of both levels, before and after fill |
 | `make package` | the hand-off package of both levels, after a sign-off run of both on the same layouts |
 | `make pin-table`, `make handover-trace` | the integration notes' pin table (`doc/pins.rst`) and handover example |
+| `make eco-source`, `make eco-lane`, `make eco-top` | the patched copy of the sources (`build/eco/src`), and each level's reset ECO on its routed 1.2 database |
+| `make rdc-points`, `make eco-diff` | the reset-domain crossing points of the final netlists judged by `eco/rdc_dispositions.toml`, and what each ECO changed |
+| `make eco-rdc-top`, `make eco-rdc-lane` (and `-1.2`, `-netlist`) | the reset-domain cases with metastability injection, on the patched RTL, the 1.2 RTL and the ECO netlists |
 | `make signoff` | everything above, then the sign-off command on the lane and the top, and its drc on the top in the chip's context (`make signoff-top-chip`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make ci` | the test command: everything that CI runs |
 
-The test command is `make ci`; CI runs it from `.ci/run`.
+The test command is `make ci`; CI runs it from `.ci/run`. It applies the
+reset patch and runs the ECO configurations' lock, design, bench, coverage
+and mutant checks on the patched RTL, with the unit tests, the alignment run
+and the 1.2 flow through placement (14 steps, 624 s on a clean checkout of
+7239a1e). The ECO itself, its sign-off, the reset-domain listing and cases
+need the routed layouts and run only in `make signoff`.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command, is the project's sign-off; only
-  `SIGNOFF PASS` counts as signed off. Its configuration is in `signoff/`;
-  what is not met would stand in `signoff/pending`, which release 1.2 does
-  not need.
+  `SIGNOFF PASS` counts as signed off. Its configuration is in `signoff/`:
+  release 1.3 is signed off by `reacq_lane_eco.toml`, `reacq_top_eco.toml`
+  and `reacq_top_eco_chip.toml`, and the 1.2 configurations stay for the 1.2
+  databases. `signoff/pending` holds the project's own open item of 1.3
+  (the satellite memory's reset-domain point, keys rdc-points-top and
+  rdc-points-flat); the sign-off command has none.
 - Synthesis, placement and routing, simulation and equivalence run through the
   make includes and scripts in `tools/`; `tools/README.rst` names the tools,
   their versions and which one runs each step.
@@ -356,7 +458,8 @@ The test command is `make ci`; CI runs it from `.ci/run`.
 | `model/`, `tb/` | bit-exact reference model and the self-checking top-level testbench |
 | `tests/` | unit testbenches, the project's own simulations, test inputs |
 | `constraints/` | SDC of each level in functional and shift mode, and the flat files |
-| `flow/` | layout stages of each level (floorplan to ECO and views) |
+| `flow/` | layout stages of each level (floorplan to ECO and views), and `flow/eco/` for the reset ECO of 1.3 |
+| `eco/` | the 1.3 patch of the RTL, constraints and specification, the reset-domain point dispositions, and the reset-domain testbenches |
 | `scripts/` | the project's own checks, the hand-off package and the pin table |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, pin table |
