@@ -61,15 +61,25 @@ $(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.sum
 # netlist, parasitics, GDS and views of each level, and the patched
 # constraints. The top's own 1.2 stages keep the 1.2 lane views.
 include scripts/eco.mk
-LANE_DB := $(ECO_LANE)/eco.odb
-TOP_DB := $(ECO_TOP)/eco.odb
-LANE_FINAL := $(ECO_LANE)/final
-TOP_FINAL := $(ECO_TOP)/final
-LANE_HANDOFF := $(ECO_LANE)/views
-TOP_HANDOFF := $(ECO_TOP)/views
+SDC_DIR := $(ECO_SRC)/constraints
+
+# RELEASE 1.4
+# The release is each level's 1.3 database with spare cells and decaps in
+# clean fill places (scripts/spares.mk). Every view, check, package and
+# sign-off reads the results of that insertion. The 1.3 results stay
+# buildable beside them.
+SPARES_DIR := $(BUILD)/spares
+SPARE_LANE := $(SPARES_DIR)/$(LANE)
+SPARE_TOP := $(SPARES_DIR)/$(TOP)
+LANE_DB := $(SPARE_LANE)/spares.odb
+TOP_DB := $(SPARE_TOP)/spares.odb
+LANE_FINAL := $(SPARE_LANE)/final
+TOP_FINAL := $(SPARE_TOP)/final
+LANE_HANDOFF := $(SPARE_LANE)/views
+TOP_HANDOFF := $(SPARE_TOP)/views
 FINAL_LANE_DIR := $(LANE_HANDOFF)
 FINAL_LANE_VIEWS := $(FINAL_LANE_DIR)/$(LANE).lef $(foreach corner,slow typ fast,$(FINAL_LANE_DIR)/$(LANE)_$(corner).lib)
-SDC_DIR := $(ECO_SRC)/constraints
+FINAL_ROOT := $(SPARES_DIR)
 
 # LAYOUT STAGES
 # Every stage script of a level is run alike, from flow/<folder>/<stage>.tcl,
@@ -174,6 +184,7 @@ endef
 
 $(eval $(call lane_views_rules,$(TOP_LANE_DIR),$(BUILD)/$(LANE)/finish.odb,constraints/$(LANE).func.sdc))
 $(eval $(call lane_views_rules,$(LANE_HANDOFF),$(LANE_DB),$(SDC_DIR)/$(LANE).func.sdc))
+$(eval $(call lane_views_rules,$(ECO_LANE)/views,$(ECO_LANE)/eco.odb,$(SDC_DIR)/$(LANE).func.sdc))
 views: $(LANE_HANDOFF)/$(LANE).lef
 
 # HAND-OFF
@@ -186,8 +197,8 @@ handoff: $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
 # Release 1.3 is signed off by each level's ECO configuration, which keeps
 # the level's locked limits and holds the layout to its routed 1.2 database.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures.
-SIGNOFF_LANE := $(LANE)_eco
-SIGNOFF_TOP := $(TOP)_eco
+SIGNOFF_LANE := $(LANE)_spares
+SIGNOFF_TOP := $(TOP)_spares
 SIGNOFF_LANE_OUT ?= $(BUILD)/signoff/$(SIGNOFF_LANE)
 SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE_FINAL).gds $(ECO_DESIGNS) $(ECO_LANE)/synth.v
@@ -294,6 +305,8 @@ $(TOP_FINAL)_unfilled.gds: $(TOP_FINAL).gds.sum
 include scripts/fill.mk
 include scripts/fill_timing.mk
 include scripts/density.mk
+include scripts/spares.mk
+include scripts/spare_check.mk
 
 $(TOP_HANDOFF)/views.sum: FORCE $(TOP_DB)
 	$(call stamp,$(TOP_DB) $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(TOP).func.sdc $(FINAL_LANE_VIEWS),)
