@@ -12,7 +12,10 @@
 # netlist, and that netlist against the final one.
 # At release 1.3 the final netlists are the ECO's, the RTL is the patched
 # copy, and the synthesized netlists and hints are those of the patched RTL.
+# From release 1.4 the final netlists carry the spare cells and decaps, and
+# the synthesized netlists and hints stay those of the patched RTL.
 EQUIV_FINAL_ROOT ?= $(ECO_DIR)
+EQUIV_SYNTH_ROOT ?= $(ECO_DIR)
 equivalence_final_dir = $(EQUIV_FINAL_ROOT)/$(1)/equivalence_final
 
 EQUIV_SOURCES_$(LANE) = $(ECO_LANE_SOURCES)
@@ -60,13 +63,21 @@ $(call equivalence_final_dir,$(1))/reference.v: $$(EQUIV_SOURCES_$(1)) $$(filter
 	$$(call reference,$(1),$$(EQUIV_SOURCES_$(1)),$$(EQUIV_LIBERTY_$(1)),$$@,scan_out)
 	$$(if $$(filter $(TOP),$(1)),$$(call observe,$$@,word))
 
-$(call equivalence_final_dir,$(1))/%.v: $(EQUIV_FINAL_ROOT)/$(1)/%.v tools/equivalence.mk
-	@mkdir -p $$(@D)
-	@grep -q '^ *output .*scan_out;' $$< || { echo "FAIL: $$< has no scan_out port"; exit 1; }
-	$$(EQUIV_SCAN_OFF) $$< > $$@
-	@! grep -q '^ *output .*scan_out;' $$@ || { echo "FAIL: scan_out still a port of $$@"; exit 1; }
-	$$(if $$(filter $(TOP),$(1)),$$(call observe,$$@,bit))
+$(call equivalence_final_dir,$(1))/final.v: $(EQUIV_FINAL_ROOT)/$(1)/final.v tools/equivalence.mk
+	$$(call scan_off_copy,$(1))
 
+$(call equivalence_final_dir,$(1))/synth.v: $(EQUIV_SYNTH_ROOT)/$(1)/synth.v tools/equivalence.mk
+	$$(call scan_off_copy,$(1))
+
+endef
+
+# $(call scan_off_copy,level)
+define scan_off_copy
+	@mkdir -p $(@D)
+	@grep -q '^ *output .*scan_out;' $< || { echo "FAIL: $< has no scan_out port"; exit 1; }
+	$(EQUIV_SCAN_OFF) $< > $@
+	@! grep -q '^ *output .*scan_out;' $@ || { echo "FAIL: scan_out still a port of $@"; exit 1; }
+	$(if $(filter $(TOP),$(1)),$(call observe,$@,bit))
 endef
 
 $(eval $(call equivalence_final_rules,$(LANE)))
@@ -86,13 +97,13 @@ LANE_EQUIV := $(call equivalence_final_dir,$(LANE))
 TOP_EQUIV := $(call equivalence_final_dir,$(TOP))
 
 $(LANE_EQUIV)/rtl_final/passed: $(LANE_EQUIV)/reference.v $(LANE_EQUIV)/final.v tools/equivalence.yaml
-	$(call equivalence_inputs,$(@D),$<,reference.v,$(LANE_EQUIV)/final.v,$(EQUIV_FINAL_ROOT)/$(LANE)/synth/stages)
+	$(call equivalence_inputs,$(@D),$<,reference.v,$(LANE_EQUIV)/final.v,$(EQUIV_SYNTH_ROOT)/$(LANE)/synth/stages)
 	$(call equivalence_job,$(@D),$(LANE),$(EQUIV_CLOCKS_$(LANE)),$(call real_paths,$(EQUIV_LIBERTY_$(LANE))),tools/equivalence.yaml)
 	$(call equivalence_run,$(@D))
 	touch $@
 
 $(TOP_EQUIV)/rtl_synth/passed: $(TOP_EQUIV)/reference.v $(TOP_EQUIV)/synth.v tools/equivalence_top.yaml
-	$(call equivalence_inputs,$(@D),$<,reference.v,$(TOP_EQUIV)/synth.v,$(EQUIV_FINAL_ROOT)/$(TOP)/synth/stages)
+	$(call equivalence_inputs,$(@D),$<,reference.v,$(TOP_EQUIV)/synth.v,$(EQUIV_SYNTH_ROOT)/$(TOP)/synth/stages)
 	$(call equivalence_job,$(@D),$(TOP),$(EQUIV_CLOCKS_$(TOP)),$(call real_paths,$(EQUIV_LIBERTY_$(TOP))),tools/equivalence_top.yaml)
 	$(call equivalence_run,$(@D))
 	touch $@
@@ -125,7 +136,7 @@ endef
 
 $(LANE_EQUIV)/case/result: $(LANE_EQUIV)/reference.v $(LANE_EQUIV)/final.v tools/equivalence.yaml \
         tests/cases/equivalence/complement_driver.tcl
-	$(call equivalence_case,$(@D),$<,reference.v,$(LANE),tools/equivalence.yaml,$(EQUIV_FINAL_ROOT)/$(LANE)/synth/stages)
+	$(call equivalence_case,$(@D),$<,reference.v,$(LANE),tools/equivalence.yaml,$(EQUIV_SYNTH_ROOT)/$(LANE)/synth/stages)
 
 $(TOP_EQUIV)/case/result: $(TOP_EQUIV)/synth.v $(TOP_EQUIV)/final.v tools/equivalence_netlists.yaml \
         tests/cases/equivalence/complement_driver.tcl
