@@ -80,6 +80,9 @@ TOP_HANDOFF := $(SPARE_TOP)/views
 FINAL_LANE_DIR := $(LANE_HANDOFF)
 FINAL_LANE_VIEWS := $(FINAL_LANE_DIR)/$(LANE).lef $(foreach corner,slow typ fast,$(FINAL_LANE_DIR)/$(LANE)_$(corner).lib)
 FINAL_ROOT := $(SPARES_DIR)
+EQUIV_FINAL_ROOT := $(FINAL_ROOT)
+ECO_LANE_NETLIST := $(LANE_FINAL).v
+ECO_TOP_NETLIST := $(TOP_FINAL).v
 
 # LAYOUT STAGES
 # Every stage script of a level is run alike, from flow/<folder>/<stage>.tcl,
@@ -356,8 +359,9 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_FINAL).gds doc/images/reacq_top.png 300
 
 # SIGN-OFF OF EVERY LEVEL
-# Builds both levels' 1.2 databases, applies the reset ECO to each and takes
-# the results to GDS and views, runs the sign-off command on the lane
+# Builds both levels' 1.2 databases, applies the reset ECO and the spare
+# insertion to each and takes the results to GDS and views, runs the
+# sign-off command on the lane
 # and then on the top (whose levels check reads the lane's report), and the
 # project's own checks and simulations. The drc-only runs (the lane's extra
 # rules at a release, the top in the chip's context) run beside the level's
@@ -375,11 +379,12 @@ signoff: handoff top-handoff $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth
 	$(MAKE) signoff-top || status=1; \
 	wait $$top_chip || status=1; cat $(BUILD)/signoff/top_chip.log; \
 	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
-	    rdc-points eco-diff eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist || status=1; \
+	    rdc-points eco-diff spares-diff spare-check base-layers \
+	    eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist || status=1; \
 	$(MAKE) package || status=1; \
 	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
 	    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases \
-	    eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 || status=1; \
+	    spare-check-cases base-layers-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 || status=1; \
 	exit $$status
 
 # HAND-OFF PACKAGE AND DOCUMENT TABLES

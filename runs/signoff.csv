@@ -31,6 +31,22 @@ reacq_lane_eco,setup_slack_ns,1.38153
 reacq_lane_eco,synth_cells,16550
 reacq_lane_eco,timed_endpoints,13694
 reacq_lane_eco,wire_length_um,824602
+reacq_lane_spares,bench_align_cycles,2059
+reacq_lane_spares,bench_dwell_cycles,1024
+reacq_lane_spares,cell_area_um2,370301
+reacq_lane_spares,core_area_um2,982679
+reacq_lane_spares,die_area_um2,995438
+reacq_lane_spares,excepted_endpoints,270
+reacq_lane_spares,exceptions,13
+reacq_lane_spares,hold_slack_ns,0.077524
+reacq_lane_spares,max_delays_ns,31.35
+reacq_lane_spares,multicycles,3
+reacq_lane_spares,period_ns,8.695
+reacq_lane_spares,power_mw,19.7142
+reacq_lane_spares,setup_slack_ns,1.38105
+reacq_lane_spares,synth_cells,16550
+reacq_lane_spares,timed_endpoints,13694
+reacq_lane_spares,wire_length_um,828094
 reacq_top,bench_align_cycles,2059
 reacq_top,bench_dwell_cycles,1024
 reacq_top,cell_area_um2,358681

@@ -310,7 +310,8 @@ clock-mean: $(TOP_DB) $(FINAL_LANE_VIEWS)
 gating-report: $(LANE_DB) $(TOP_DB)
 	@for level in $(LANE) $(TOP); do for corner in slow typ fast; do \
 	    extra=; [ $$level = $(TOP) ] && extra="FLOW_LANE_LEF=$(FINAL_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(FINAL_LANE_DIR)/$(LANE)_$$corner.lib"; \
-	    env FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$$level FLOW_IN=$(ECO_DIR)/$$level/eco.odb FLOW_SDC=$(SDC_DIR)/$$level.func.sdc \
+	    database=$(LANE_DB); [ $$level = $(TOP) ] && database=$(TOP_DB); \
+	    env FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$$level FLOW_IN=$$database FLOW_SDC=$(SDC_DIR)/$$level.func.sdc \
 	    FLOW_REPORTS=$(CHECKS_DIR) FLOW_THREADS=$(THREADS) FLOW_CORNER=$$corner $$extra \
 	    $(call layout,scripts/gating_report.tcl,$(CHECKS_DIR)/gating_$${level}_$$corner.log) || exit 1; \
 	    grep -E '^(parasitics|gating|FAIL) ' $(CHECKS_DIR)/gating_$${level}_$$corner.log; \
@@ -335,9 +336,9 @@ rdc_top_flat = $(TOP)
 rdc-points: $(LANE_FINAL).v $(TOP_FINAL).v
 	@mkdir -p $(RDC_DIR); failed=0; \
 	for level in lane top flat; do \
-	    case $$level in lane) netlists="$(call rdc_netlists_lane,$(ECO_DIR))"; top=$(LANE);; \
-	        top) netlists="$(call rdc_netlists_top,$(ECO_DIR))"; top=$(TOP);; \
-	        flat) netlists="$(call rdc_netlists_flat,$(ECO_DIR))"; top=$(TOP);; esac; \
+	    case $$level in lane) netlists="$(call rdc_netlists_lane,$(FINAL_ROOT))"; top=$(LANE);; \
+	        top) netlists="$(call rdc_netlists_top,$(FINAL_ROOT))"; top=$(TOP);; \
+	        flat) netlists="$(call rdc_netlists_flat,$(FINAL_ROOT))"; top=$(TOP);; esac; \
 	    $(RDC_LIST) --netlist $$netlists --top $$top --blocks $(LANE) --table $(RDC_TABLE) --level $$level \
 	        --pending signoff/pending --out $(RDC_DIR)/$$level.tsv > $(RDC_DIR)/$$level.log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL|OPEN|stands|[0-9]+ point)' $(RDC_DIR)/$$level.log; \

@@ -64,11 +64,11 @@ step gating_cases make clock-mux-cases synth-gating-cases
 step fill_cases make fill-cases
 
 # FUNCTION
-# The release's RTL is the patched copy of the reset ECO, which the ECO
+# The release's RTL is the patched copy of the reset ECO, which the release
 # configurations read.
 step eco_source make eco-design
-step function_lane signoff_function reacq_lane_eco
-step function_top signoff_function reacq_top_eco
+step function_lane signoff_function reacq_lane_spares
+step function_top signoff_function reacq_top_spares
 
 # LAYOUT THROUGH PLACEMENT, EQUIVALENCE AND FLOORPLAN
 step flow_lane make ci-flow

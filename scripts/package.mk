@@ -1,6 +1,6 @@
 .PHONY: package scan-list scan-list-cases package-cases
 
-VERSION ?= 1.3
+VERSION ?= 1.4
 RUN ?= local
 PACKAGE_DIR ?= $(BUILD)/package
 PACKAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -52,30 +52,34 @@ scan-list-cases: $(LANE_FINAL).v $(TOP_FINAL).v
 # run's own parasitics and power figures. The sign-off run must already have
 # been made on this layout, since nothing here runs it.
 # $(call package_views,level,views folder)
-package_views = --file $(1).lef $(2)/$(1).lef 'views of the database after the reset ECO' \
+package_views = --file $(1).lef $(2)/$(1).lef 'views of the database after the spare insertion' \
 	$(foreach corner,$(PACKAGE_CORNERS),--file $(1)_$(corner).lib $(2)/$(1)_$(corner).lib \
-	    'views of the database after the reset ECO at the $(corner) corner')
+	    'views of the database after the spare insertion at the $(corner) corner')
 
 # $(call package_sdc,files)
 package_sdc = $(foreach file,$(1),--file $(file) $(SDC_DIR)/$(file) 'constraints of the commit with the reset patch')
 
 LANE_PACKAGE_FILES = \
-	--file $(LANE).gds $(LANE_FINAL).gds "GDS streamed from the reset ECO's DEF" \
+	--file $(LANE).gds $(LANE_FINAL).gds "GDS streamed from the spare insertion's DEF" \
 	$(call package_views,$(LANE),$(LANE_HANDOFF)) \
-	--file $(LANE).v $(LANE_FINAL).v 'netlist of the reset ECO' \
+	--file $(LANE).v $(LANE_FINAL).v 'netlist of the spare insertion' \
 	$(call package_sdc,$(LANE).func.sdc $(LANE).shift.sdc) \
-	--file $(LANE).scan_chains.txt $(SCAN_LIST_DIR)/$(LANE).txt 'scan chains traced in the final netlist'
+	--file $(LANE).scan_chains.txt $(SCAN_LIST_DIR)/$(LANE).txt 'scan chains traced in the final netlist' \
+	--file $(LANE).spares.tsv $(SPARE_CHECK_DIR)/$(LANE)_spares.tsv 'spare cells listed by the spare check' \
+	--file $(LANE).base_layers.txt $(BASE_REPORTS)/$(LANE).digest 'digest of the base layers of the GDS'
 
 TOP_PACKAGE_FILES = \
-	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the reset ECO's DEF, the lane's GDS merged in" \
+	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the spare insertion's DEF, the lane's GDS merged in" \
 	$(call package_views,$(TOP),$(TOP_HANDOFF)) \
-	--file $(TOP).v $(TOP_FINAL).v 'netlist of the reset ECO' \
+	--file $(TOP).v $(TOP_FINAL).v 'netlist of the spare insertion' \
 	$(call package_sdc,$(TOP).func.sdc $(TOP).shift.sdc $(TOP).func.flat.sdc $(TOP).shift.flat.sdc) \
-	--file $(TOP).scan_chains.txt $(SCAN_LIST_DIR)/$(TOP).txt 'scan chains traced in the final netlists of both levels'
+	--file $(TOP).scan_chains.txt $(SCAN_LIST_DIR)/$(TOP).txt 'scan chains traced in the final netlists of both levels' \
+	--file $(TOP).spares.tsv $(SPARE_CHECK_DIR)/$(TOP)_spares.tsv 'spare cells listed by the spare check' \
+	--file $(TOP).base_layers.txt $(BASE_REPORTS)/$(TOP).digest 'digest of the base layers of the GDS'
 
 PACKAGE_COMMON = --version '$(VERSION)' --run '$(RUN)'
 
-package: scan-list $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
+package: scan-list spare-check base-layers-digest $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 	@$(PACKAGE_PYTHON) scripts/package.py --level $(LANE) --out $(PACKAGE_DIR)/$(LANE) --signoff $(SIGNOFF_LANE_OUT) \
 	    $(PACKAGE_COMMON) $(LANE_PACKAGE_FILES)
 	@$(PACKAGE_PYTHON) scripts/package.py --level $(TOP) --out $(PACKAGE_DIR)/$(TOP) --signoff $(SIGNOFF_TOP_OUT) \
@@ -83,7 +87,7 @@ package: scan-list $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef $(TOP_FINAL).gd
 
 # Each case edits a copy of the lane's sign-off report, and packaging the
 # lane against it must fail.
-package-cases: scan-list $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
+package-cases: scan-list spare-check base-layers-digest $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
 	@for case in tests/cases/package/*.sed; do \
 	    name=$$(basename $$case .sed); copy=$(PACKAGE_DIR)/case_$$name; \
 	    rm -rf $$copy && mkdir -p $$copy/signoff || exit 1; \

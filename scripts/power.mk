@@ -74,7 +74,7 @@ power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
 	    done; \
 	done; \
 	grep -h '^WINDOW' $(POWER_DIR)/workload.log; \
-	grep -h '^POWER [a-z]* [a-z]* [a-z_0-9]*_mw' $(POWER_DIR)/lane_*.log $(POWER_DIR)/top_*.log > $(POWER_DIR)/figures.txt; \
+	grep -h -E '^POWER [a-z]+ [a-z]+ [a-z_0-9]+_(mw|uw)' $(POWER_DIR)/lane_*.log $(POWER_DIR)/top_*.log > $(POWER_DIR)/figures.txt; \
 	exit $$status
 
 # Each case changes one input of the lane's workload session, which must then

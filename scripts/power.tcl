@@ -193,6 +193,8 @@ if {$level eq "top"} {
         dict set parts $lane 0.0
     }
 }
+# Spare cells and decaps are also summed apart, by their name prefixes.
+set added [dict create spare_leakage 0.0 spare_total 0.0 spare_clock 0.0 decap_leakage 0.0 decap_total 0.0 decap_clock 0.0]
 set table [open [input_value POWER_INSTANCES] w]
 puts $table "instance\tcell\tgroup\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 foreach instance [sta::network_leaf_instances] {
@@ -202,6 +204,14 @@ foreach instance [sta::network_leaf_instances] {
     puts $table [join [list $name [get_property $instance ref_name] [dict get $group_of $name] $internal $switching $leakage $total] \t]
     foreach {key value} [list internal $internal switching $switching leakage $leakage total $total [dict get $group_of $name] $total] {
         dict set figures $key [expr {[dict get $figures $key] + $value}]
+    }
+    set leaf [lindex [split $name /] end]
+    foreach kind {spare decap} {
+        if {[string match ${kind}_* $leaf]} {
+            foreach {key value} [list leakage $leakage total $total clock [expr {[dict get $group_of $name] eq "clock" ? $total : 0.0}]] {
+                dict set added "${kind}_$key" [expr {[dict get $added "${kind}_$key"] + $value}]
+            }
+        }
     }
     set part [lindex [split $name /] 0]
     if {![dict exists $parts $part]} {
@@ -219,6 +229,9 @@ judge [expr {$total > 0.0 && abs($total - $design_total) <= 1e-3 * $design_total
     "%.3f mW total over the instances, %.3f mW from the timer" [expr {1e3 * $total}] [expr {1e3 * $design_total}]]
 dict for {key watts} $figures {
     puts [format "POWER %s %s %s_mw %.3f" $level $window $key [expr {1e3 * $watts}]]
+}
+dict for {key watts} $added {
+    puts [format "POWER %s %s %s_uw %.3f" $level $window $key [expr {1e6 * $watts}]]
 }
 if {$level eq "top"} {
     dict for {part watts} $parts {

@@ -18,7 +18,7 @@ $(SPARES_DIR)/$(1)/places/runs.tsv: $(SPARES_DIR)/$(1)/places.sum
 
 $(SPARES_DIR)/$(1)/spares.sum: FORCE $(SPARES_DIR)/$(1)/places/runs.tsv $(5)
 	$$(call stamp,$(3) $(SPARES_DIR)/$(1)/places/runs.tsv scripts/spares_plan.py flow/spares/insert.tcl \
-	    flow/spares/places.tcl flow/$(2)/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(1).func.sdc $(5),$(THREADS))
+	    flow/spares/places.tcl flow/$(2)/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(1).func.sdc $(5),$(THREADS) $(if $(filter $(TOP),$(1)),$(SPARE_EXEMPT_TOP)))
 
 # Where the router moves another net to reach a group, the insertion names
 # the places next to the change, and the plan is made again without them.
@@ -26,7 +26,7 @@ $(SPARES_DIR)/$(1)/spares.odb: $(SPARES_DIR)/$(1)/spares.sum
 	@rm -rf $$(@D)/plan && mkdir -p $$(@D)/plan && : > $$(@D)/plan/moved.tsv
 	@for round in 1 2 3 4; do \
 	    previous=$$$$([ $$$$round -gt 1 ] && echo "--previous $$(@D)/plan/spares.tsv"); \
-	    $(SPARE_PLAN) $(SPARES_DIR)/$(1)/places --blocked $$(@D)/plan/moved.tsv $$$$previous --out $$(@D)/plan \
+	    $(SPARE_PLAN) $(SPARES_DIR)/$(1)/places $(if $(filter $(TOP),$(1)),--exempt '$(SPARE_EXEMPT_TOP)') --blocked $$(@D)/plan/moved.tsv $$$$previous --out $$(@D)/plan \
 	        > $$(@D)/plan/plan_$$$$round.log 2>&1 || { tail -5 $$(@D)/plan/plan_$$$$round.log; exit 1; }; \
 	    grep -v ' group [0-9]* at ' $$(@D)/plan/plan_$$$$round.log; \
 	    lines=$$$$(wc -l < $$(@D)/plan/moved.tsv); \
@@ -44,6 +44,14 @@ $(SPARES_DIR)/$(1)/spares.odb: $(SPARES_DIR)/$(1)/spares.sum
 endef
 
 SPARE_LANE_VIEWS := $(SPARE_LANE)/views/$(LANE).lef $(foreach corner,slow typ fast,$(SPARE_LANE)/views/$(LANE)_$(corner).lib)
+
+# The top's channels carry the crossing nets between the strip and the lanes,
+# which the router moved by the hundred to reach groups placed there. Their
+# cells (crossing-net repeaters, the core clock's pin buffers and channel
+# branch, antenna diodes) are no logic that a metal-only change would alter,
+# so they are left out of the reach and the groups stay in the north strip
+# and the west margin.
+SPARE_EXEMPT_TOP := ^(lane_repeater_[0-9]+|core_clk_pad[0-9]+|ANTENNA_[0-9]+|clkbuf_(3_0_0|4_0_0|4_1_0|5_0__f|leaf_0|leaf_1|leaf_2)__00355_)\Z
 
 $(eval $(call spare_rules,$(LANE),lane,$(ECO_LANE)/eco.odb))
 $(eval $(call spare_rules,$(TOP),top,$(ECO_TOP)/eco.odb,FLOW_LANE_LEF=$(SPARE_LANE)/views/$(LANE).lef FLOW_LANE_LIB=$(SPARE_LANE)/views/$(LANE)_slow.lib,$(SPARE_LANE_VIEWS)))
@@ -114,6 +122,7 @@ $(DECAP_TRIAL_DIR)/%/final_unfilled.gds: $(DECAP_TRIAL_DIR)/%/final.def
 $(DECAP_TRIAL_DIR)/%/final.gds: $(DECAP_TRIAL_DIR)/%/final_unfilled.gds
 	$(call fill,$(LANE),$<,$(LANE_FILL_LAYERS),$(LANE_FILL_KEEP_OUT),$(@D)/final.def,$(LANE_FILL_LEF))
 
+.PRECIOUS: $(DECAP_TRIAL_DIR)/%/final.def $(DECAP_TRIAL_DIR)/%/final_unfilled.gds
 .PHONY: decap-trial
 decap-trial: $(DECAP_TRIAL_DIR)/wired/final.gds $(DECAP_TRIAL_DIR)/chosen/final.gds $(ECO_DESIGNS)
 	@for trial in wired chosen; do \
@@ -141,3 +150,23 @@ $(SPARES_DIR)/%/clock_nets.tsv: $(SPARES_DIR)/%/spares.odb flow/spares/clock_net
 spare-clocks: $(SPARE_LANE)/clock_nets.tsv $(SPARE_TOP)/clock_nets.tsv
 	$(PYTHON_EXE) scripts/spare_clock_table.py $(LANE)=$(SPARE_LANE)/clock_nets.tsv $(TOP)=$(SPARE_TOP)/clock_nets.tsv \
 	    --limit $(SPARE_CLOCK_SLEW) --out doc/units/spare_clocks.rst
+
+# DIFFERENCES AGAINST 1.3
+# The cells and nets that the insertion changed against each level's 1.3
+# final DEF, fill cells left out as the sign-off's frozen check does. Every
+# added cell must be a spare or a decap, and every net with a new connection
+# a tie net, with no net rerouted without one.
+.PHONY: spares-diff
+spares-diff: $(LANE_FINAL).def $(TOP_FINAL).def $(ECO_LANE)/final.def $(ECO_TOP)/final.def
+	@mkdir -p $(SPARES_DIR)/diff; failed=0; \
+	for level in $(LANE) $(TOP); do \
+	    $(PYTHON_EXE) scripts/eco_diff.py $(ECO_DIR)/$$level/final.def $(SPARES_DIR)/$$level/final.def \
+	        > $(SPARES_DIR)/diff/$$level.txt || { cat $(SPARES_DIR)/diff/$$level.txt; exit 1; }; \
+	    echo "$$level: $$(tail -1 $(SPARES_DIR)/diff/$$level.txt)"; \
+	    if grep -E '^added ' $(SPARES_DIR)/diff/$$level.txt | grep -v -E '^added (spare_g[0-9]+_[a-z_]+|decap_[0-9]+) '; then \
+	        echo "FAIL spares-diff: $$level has added cells that are neither spares nor decaps"; failed=1; fi; \
+	    if grep -E '^connected ' $(SPARES_DIR)/diff/$$level.txt | grep -v -E '^connected spare_g[0-9]+_tie_low$$'; then \
+	        echo "FAIL spares-diff: $$level has new connections on nets that are not tie nets"; failed=1; fi; \
+	    if grep -E '^(rerouted|dropped|moved|removed|resized) ' $(SPARES_DIR)/diff/$$level.txt; then \
+	        echo "FAIL spares-diff: $$level has cells or nets changed beyond the insertion"; failed=1; fi; \
+	done; exit $$failed

@@ -185,7 +185,8 @@ def main():
                     if group is not None:
                         break
                 if group is None:
-                    fail("a group with a blocked place found no other place near its centre")
+                    print(f"spares-plan: a group at ({centre[0]:.0f}, {centre[1]:.0f}) found no other place and is dropped")
+                    continue
             groups.append(group)
             centre = group_centre(group, sizes)
             covered |= (np.abs(cells[:, 0] - centre[0]) + np.abs(cells[:, 1] - centre[1])) <= args.reach

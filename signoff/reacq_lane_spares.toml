@@ -118,13 +118,16 @@ reason = "the core reset clears the write side of the elastic buffer through its
 
 # SPARE CELLS AND DECAPS
 # Thirty groups of sixteen spare cells and the decaps go into clean fill
-# places of the routed 1.3 lane. Only the groups' thirty tie nets are routed;
-# no placed cell moves, and the spare flip-flops' clock pins are on their
-# group's tie net, so no flip-flop joins a clock tree.
+# places of the routed 1.3 lane. Only the groups' thirty tie nets are routed
+# and no placed cell moves. Each group's two spare flip-flops have their
+# clock pin on the group's tie net, so they join no clock and no tree net
+# changes, but the check counts every added flip-flop as a change of the
+# clock tree; they are named under except.
 [frozen]
 start = "build/eco/reacq_lane/final.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "spare cells and decaps of release 1.4 in the fill places of the routed 1.3 lane"
+except = ["spare_g*_flop_*"]
+reason = "spare cells and decaps of release 1.4 in the fill places of the routed 1.3 lane; the spare flip-flops are clocked by their group's tie-low net and join no clock tree"
 
 [[goal]]
 figure = "cells_added"

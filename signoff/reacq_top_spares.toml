@@ -103,3 +103,34 @@ reason = "the lanes' chains are read only in shift mode; in functional mode scan
 # judged on the same filled GDS by signoff/reacq_top_chip.toml.
 [decks]
 extra_rules = false
+
+# SPARE CELLS AND DECAPS
+# Thirty-eight groups of sixteen spare cells and the decaps go into clean
+# fill places of the routed 1.3 top, in the north strip and the west margin.
+# Only the groups' thirty-eight tie nets are routed and no placed cell moves.
+# The spare flip-flops' clock pins are on their group's tie net, so they join
+# no clock, but the check counts every added flip-flop as a change of the
+# clock tree; they are named under except.
+[frozen]
+start = "build/eco/reacq_top/final.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_g*_flop_*"]
+reason = "spare cells and decaps of release 1.4 in the fill places of the routed 1.3 top; the spare flip-flops are clocked by their group's tie-low net and join no clock tree"
+
+[[goal]]
+figure = "cells_added"
+min = 608
+max = 608
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 38
+max = 38

@@ -35,9 +35,16 @@ proc ungated {net} {
 }
 
 # DOMAIN BANDS
+# Domains of the level's own flip-flops; a hardened block's clock pins are
+# its own level's concern.
 set bands [dict create]
 foreach clock [all_clocks] {
-    set pins [all_registers -clock $clock -clock_pins]
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
     if {![llength $pins]} continue
     set arrivals {}
     foreach pin $pins {
