@@ -310,6 +310,7 @@ include scripts/fill_timing.mk
 include scripts/density.mk
 include scripts/spares.mk
 include scripts/spare_check.mk
+include scripts/base_layers.mk
 
 $(TOP_HANDOFF)/views.sum: FORCE $(TOP_DB)
 	$(call stamp,$(TOP_DB) $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(TOP).func.sdc $(FINAL_LANE_VIEWS),)

@@ -170,3 +170,17 @@ spares-diff: $(LANE_FINAL).def $(TOP_FINAL).def $(ECO_LANE)/final.def $(ECO_TOP)
 	    if grep -E '^(rerouted|dropped|moved|removed|resized) ' $(SPARES_DIR)/diff/$$level.txt; then \
 	        echo "FAIL spares-diff: $$level has cells or nets changed beyond the insertion"; failed=1; fi; \
 	done; exit $$failed
+
+# BASE LAYERS
+# The compare of 1.3 against 1.4 needs both releases' filled GDS, and the
+# package takes each level's base-layer digest.
+base-layers base-layers-cases: gds-1.3 $(LANE_FINAL).gds $(TOP_FINAL).gds
+
+.PHONY: base-layers-digest
+base-layers-digest: $(LANE_FINAL).gds $(TOP_FINAL).gds
+	@mkdir -p $(BASE_REPORTS)
+	@for level in $(LANE) $(TOP); do \
+	    $(BASE_COMPARE) --digest-only $(SPARES_DIR)/$$level/final.gds --top $$level > $(BASE_REPORTS)/$$level.digest \
+	        || { cat $(BASE_REPORTS)/$$level.digest; exit 1; }; \
+	    cat $(BASE_REPORTS)/$$level.digest; \
+	done
