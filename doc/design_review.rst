@@ -12,7 +12,8 @@ the corridor and fill), and entries 34 to 39 from the work on that
 release. Entries 40 to 45 come from a review of the plan for release 1.2
 (density in the chip's context and fill to the kit's filler rules), and
 entries 46 to 49 from a review of the plan for release 1.3 (reset-domain
-crossings closed by a functional ECO). Each row holds a case that failed on the design as written, the fix now in the
+crossings closed by a functional ECO), and entries 50 to 54 from a review of
+the plan for release 1.4 (spare cells and decoupling in the base layers). Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -499,3 +500,60 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        nothing until the clock runs; the specification says so.
      - The lane pointer-step and stopped-clock cases; the lane's ECO
        sign-off with its frozen check (eco-lane-signoff-3).
+   * - 50
+     - Cells put into fill places of a routed database collide with its
+       Metal1 wiring: the lane routes signals from Metal1 and fill went in
+       after routing, so a decap or spare over a wire shorts it or breaks
+       M1.b, and the router would move neighbours by the hundred.
+     - high
+     - Places come from a query on the routed database: no signal or clock
+       wire, via or patch on Metal1 or Via1 within the cell's box grown by
+       0.18 um, Metal2 free over every spare pin, 1.0 um from clock nets
+       and Gray bits. Only the tie nets are routed; where the router moves
+       another net, the places next to it are not taken.
+     - The decap trial (decap-trial-1: in wired places the router's check,
+       routing, lvs and drc fail; in chosen places all pass); the frozen
+       checks with nets rerouted equal to the tie nets (30 and 38);
+       ``make spare-check`` on a spare moved onto a Metal1 wire.
+   * - 51
+     - Spare flip-flops with a tied clock may fail the sign-off's
+       constrained check, and registers with no counterpart in the RTL may
+       trouble the equivalence checks.
+     - high
+     - One group went into a copy of each level before the mix was fixed;
+       the constrained, equiv, rtl and structure checks accept a clock pin
+       on the tie net. The frozen check counts an added flip-flop as a
+       clock-tree change, so ``spare_g*_flop_*`` is under ``except`` with
+       that reason. No flip-flop joins a tree and the spares add no clock
+       power.
+     - spare-trial-2 (all four checks pass at both levels); the 1.4
+       sign-off of both levels.
+   * - 52
+     - Clocking a spare from the nearest leaf net breaks the fanout limit
+       of 8 in a later ECO, and many leaves are gated.
+     - medium
+     - The specification lists for each group and domain the nearest
+       ungated leaf with at most seven sinks, in the domain's latency band,
+       with its slew margin; where it is far or none exists, the group's
+       clock buffer takes one sink of a leaf and the spare.
+     - ``make spare-clocks`` (the table in the specification);
+       ``make spare-check-cases`` fails on a spare flip-flop on a full and
+       on a gated leaf.
+   * - 53
+     - The top's reach cannot be met from the strip alone: the west margin
+       and the channels hold cells too.
+     - medium
+     - Groups in the west margin by each lane's ports and clock
+       multiplexers. Groups in the channels made the router move 174
+       crossing nets, so the channel cells (repeaters, the core clock's pin
+       buffers and channel branch, antenna diodes) are exempt by name with
+       that reason. Share 3.07% at the top, 2.40% in the lane.
+     - ``make spare-check``: reach 149.9 um at the top with 663 cells
+       exempt, 150.0 um in the lane with none (spares-top-2).
+   * - 54
+     - The satellite memory's open reset point cannot be closed in metal.
+     - low
+     - It is no candidate for the next metal-only release; the groups are
+       placed by the reach alone. The note on it now covers words written
+       by software as well as by aiding messages.
+     - The README's open items and the integration notes (resets).

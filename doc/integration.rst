@@ -357,10 +357,12 @@ synchronizer. Release 1.3 also synchronizes the assertion, so that no reset
 changes a register between two edges of its clock. The one point where a
 reset still acts at once on state is the satellite store's memory, whose
 enables ``core_rst_n`` cuts at once so that an aiding write in the cycle of
-the fall is lost as the specification requires. A fall inside the memory's
-setup window of a writing edge can leave that one word undefined, so
-software writes the aided satellite again after a core reset. This point is
-listed open.
+the fall is lost as the specification requires. A core reset that falls
+within the memory's setup window of a writing edge can leave undefined the
+word being written, whether an aiding message or a software write command
+writes it. Software must therefore write again every satellite-store word
+that it or an aiding message wrote in the cycles before a core reset. This
+point is listed open.
 
 In test mode (``test_mode`` high) the synchronizers are bypassed and each
 reset port reaches its flip-flops directly. The tester must hold every reset
@@ -825,6 +827,67 @@ along one strap) and the workload figure of 90.5 mW (top-signoff-1.1) at
 a strap fed at both ends, and about 3.9 mV (0.3%) at the far end of one fed
 from one side only. This and
 the chip's own grid up to the strap ends belong to the chip's share.
+
+Spare cells and decoupling
+--------------------------
+
+From release 1.4 both levels carry groups of sixteen spare cells and decap
+cells in places that were fill in release 1.3. A later change of the logic
+can then be made in the metal layers alone: every layer below Metal1 (wells,
+Activ, GatPoly, implants, thick oxide, Cont and their fill) stays as it is
+in 1.4, and ``make base-layers`` shows it by comparing two GDS of a level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - share of own cells
+     - decaps (decap_8 / decap_4)
+     - decoupling, typ
+   * - ``reacq_lane`` (each of four)
+     - 30
+     - 480
+     - 2.40%
+     - 11,613 / 2,425
+     - 0.456 nF
+   * - ``reacq_top``
+     - 38
+     - 608
+     - 3.07%
+     - 24,921 / 3,772
+     - 0.952 nF
+
+Each group holds a tie-low cell, two flip-flops with clear
+(``sg13g2_dfrbpq_1``), two multiplexers, an AND-OR and an OR-AND gate, two
+NAND, two NOR and two inverters, an XOR, a buffer for a net of up to 200 um
+(``sg13g2_buf_4``) and a clock buffer (``sg13g2_buf_8``). Instances are
+named ``spare_gNN_<role>``; the package's ``<level>.spares.tsv`` lists each
+one with its master, place, group and clock net. Every input, clock and
+clear pins included, is held by the group's own tie net
+``spare_gNN_tie_low``, so each output is a constant and each flip-flop is
+held in reset; outputs are open. Every standard cell of a lane lies within
+150 um of a group. At the top the groups lie in the north strip and the west
+margin, and the channel cells (crossing-net repeaters, the core clock's pin
+buffers and channel branch, antenna diodes) are left out of that reach.
+
+A metal-only change uses a spare like this:
+
+- take the inputs that it needs off the tie net and onto the signals, and
+  connect its output; the rest of the group stays tied,
+- clock a spare flip-flop from the leaf net that the specification lists for
+  its group and domain (at most eight sinks with it), or where that net is
+  far or none is listed, through the group's clock buffer with one sink of
+  the nearest leaf, and connect its clear to the domain's reset net,
+- route only the changed nets, and run ``make base-layers`` against 1.4,
+  which must find no difference at all.
+
+The decaps fill the places that the spares leave where no Metal1 or Via1
+wiring passes within spacing; in places with wiring over them decaps short
+the wiring (``runs/spares.rst``). Together the five partitions add 2.77 nF
+at the typical corner against a switched capacitance of 0.55 nF a core
+cycle, and the decaps leak 62 uW at typical and 229 uW at the fast corner.
 
 Metal fill and density
 ----------------------

@@ -763,6 +763,17 @@ side of the lane's buffer is in reset.
 .. include:: units/search_back.rst
 
 
+Core reset and the satellite store
+----------------------------------
+
+The satellite store's memory is stopped by ``core_rst_n`` at once, without
+the synchronizer. A core reset that falls within the memory's setup window
+of a writing edge can leave undefined the word being written, whether an
+aiding message or a software write command writes it. Software must
+therefore write again every satellite-store word that it or an aiding
+message wrote in the cycles before a core reset.
+
+
 Budgets
 -------
 
@@ -800,3 +811,204 @@ Budgets
   at most 2.3 ns inside the lane. Skew and insertion are nominal propagated
   arrivals at every sink, flat, at each corner.
 - Static IR drop 2.0% inside a lane and 1.0% in the top grid.
+
+
+Spare cells and decoupling
+--------------------------
+
+From release 1.4 each level carries groups of spare cells and decap cells in
+fill places of its routed database, so that a later change can be made in
+the metal layers alone. The groups and decaps went into the routed 1.3
+databases with no placed cell moved and no signal net reconnected, and the
+base layers of 1.4 are the ones that every later metal-only release keeps.
+
+A metal-only change of this design is expected to be one of three kinds:
+
+- a gated enable, such as a load or memory enable qualified by one more
+  condition (an AND or AND-OR term and an inverter),
+- a changed decode of an address, a command field or a state (two-input
+  NAND and NOR terms, an OR-AND term, an XOR for a compare),
+- a retimed or delayed control bit (one or two flip-flops with clear, a
+  multiplexer to hold or select, a buffer for a bit that must travel).
+
+Each group holds the cells for one change of each kind, from the masters
+that synthesis already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - master
+     - count
+     - use
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 1
+     - holds every input of the group
+   * - ``flop_a``, ``flop_b``
+     - ``sg13g2_dfrbpq_1``
+     - 2
+     - retimed or delayed bit, with clear
+   * - ``mux_a``, ``mux_b``
+     - ``sg13g2_mux2_1``
+     - 2
+     - hold or select
+   * - ``and_or``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - gated enable
+   * - ``or_and``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - decode term
+   * - ``nand_a``, ``nand_b``
+     - ``sg13g2_nand2_1``
+     - 2
+     - gate, decode
+   * - ``nor_a``, ``nor_b``
+     - ``sg13g2_nor2_1``
+     - 2
+     - gate, decode
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - 1
+     - compare
+   * - ``inv_a``, ``inv_b``
+     - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``buffer``
+     - ``sg13g2_buf_4``
+     - 1
+     - a net of up to 200 um
+   * - ``clock_buffer``
+     - ``sg13g2_buf_8``
+     - 1
+     - a clock branch, as the trees use
+
+``sg13g2_buf_4`` drives 200 um of wire and four gate loads with a slew of
+0.16 ns at the slow corner, 13% of the data limit. ``sg13g2_buf_8`` would
+reach only 40 um further, since the wire's resistance sets the limit. Spare
+instances are named ``spare_gNN_<role>`` with the group number ``NN``.
+
+Every input of a group, clock and clear pins included, is on the group's own
+tie-low net (``spare_gNN_tie_low``), never on a rail. Every output is then a
+known constant (the flip-flops are held in reset with Q low) and stays open.
+A flip-flop whose clock is tied was accepted by the sign-off's constrained,
+equiv, rtl and structure checks when one group was put into a copy of each
+level (run spare-trial), so no spare flip-flop is hung on a clock tree and
+the trees are unchanged. A change that puts a spare flip-flop to use clocks
+it from the ungated leaf net of its domain listed for its group in the table
+below, which keeps at most eight sinks with it and lies in the domain's
+latency band. The trees fill most leaves with eight sinks, so the nearest
+such net is often far: where it lies more than 150 um from the group, or
+where the table lists none (``ctl_clk`` at the top, whose leaves are all
+full), the group's clock buffer takes one sink of the nearest leaf and the
+spare flip-flop, so that the leaf keeps its count.
+
+Places
+~~~~~~
+
+A place is a run of fill cells in a row of the routed database. It
+qualifies for a new cell only where no signal or clock wire, via or patch on
+Metal1 or Via1 lies within the cell's box grown by the Metal1 spacing
+(0.18 um), where no clock net or Gray pointer bit lies within the metal
+fill's 1.0 um clearance on Metal1, Via1 or Metal2, and, for a spare, where no
+Metal2 shape lies over any of its pins. The places are found by a query of
+the database's wires, not by fill cell name. Only the tie nets are routed.
+Where the router would move another net to reach a group, the places next
+to the change are not taken and the group is placed again.
+
+Count and reach
+~~~~~~~~~~~~~~~
+
+Every standard cell lies within 150 um (Manhattan) of the centre of a group.
+Groups are chosen greedily, each where it reaches most cells not yet reached,
+and a group that the others make redundant is dropped. In the lane they
+cover the whole standard-cell area, the capture logic by the west edge
+included. At the top they lie in the north strip and in the west margin by
+each lane's ports and clock multiplexers. The top's channels carry the
+crossing nets between the strip and the lanes, and a first insertion with
+groups there moved 174 of those nets, so the channel cells are left out of
+the reach by name: the crossing-net repeaters (``lane_repeater_*``), the
+core clock's pin buffers (``core_clk_pad*``) and its channel branch (seven
+``clkbuf_*`` cells), and the antenna diodes. None is logic that a metal-only
+change would alter, and a change of a crossing net is made at its ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - own standard cells
+     - share
+     - exempt from the reach
+   * - ``reacq_lane``
+     - 30
+     - 480
+     - 19,994
+     - 2.40%
+     - none
+   * - ``reacq_top``
+     - 38
+     - 608
+     - 19,823
+     - 3.07%
+     - 663 channel cells
+
+Added to the routed 1.3 databases, the insertion adds exactly these spare
+cells and routes exactly one tie net a group (30 and 38 nets), besides the
+decaps and the fill cells around them, which the frozen check does not
+count. No placed cell moves and no other net is rerouted.
+
+Decoupling
+~~~~~~~~~~
+
+The block's switched capacitance per core cycle, P / (V^2 f) at 1.2 V and
+115 MHz, is 0.119 nF for a lane (19.70 mW) and 0.547 nF for the whole block
+(90.49 mW, the four lanes included), from the 1.3 sign-off's workload
+power. Decap cells take the qualifying places that the spares leave, the
+larger cell first, one site clear of every spare so that the tie nets'
+Via1 pads keep their spacing. The kit's Liberty gives them no capacitance;
+the figures below are from ngspice on the kit's cell netlists at the typical
+corner (35.48 fF for ``sg13g2_decap_8``, 17.92 fF for ``sg13g2_decap_4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decap_8
+     - decap_4
+     - decoupling, typ
+     - switched capacitance
+     - ratio
+     - decap leakage, typ / fast
+   * - ``reacq_lane``
+     - 11,613
+     - 2,425
+     - 0.456 nF
+     - 0.119 nF
+     - 3.8
+     - 10.2 / 37.7 uW
+   * - ``reacq_top`` own
+     - 24,921
+     - 3,772
+     - 0.952 nF
+     - 0.071 nF
+     - 13.5
+     - 21.2 / 78.7 uW
+   * - block
+     -
+     -
+     - 2.774 nF
+     - 0.547 nF
+     - 5.1
+     - 61.8 / 229 uW
+
+The decaps leak most at the fast corner (gate tunnelling), the spare groups
+at the slow corner, where a group held at its tie leaks 14 nW (3.3 nW at
+typ) by the Liberty. The spare flip-flops' clocks are tied, so the spares
+add no clock power. The power records give both figures apart.
+
+.. include:: units/spare_clocks.rst

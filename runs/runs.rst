@@ -625,3 +625,147 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 362,735 lane, 358,787 top
      - ``release_1_3.rst``
+
+   * - decap-trial-1
+     - 99aeec1
+     - lane
+     - 100 decaps in wired fill places: router's check 311 violations, routing, lvs and drc (M1.b 108) fail; in places chosen by the query: 0 violations, routing, lvs and drc pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares.rst``
+
+   * - spare-trial-1
+     - 99aeec1
+     - both
+     - one spare group in a copy of each level, flip-flop clocks tied: constrained passes; equiv, rtl and structure stop on a tie net named as its tie cell
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares.rst``
+
+   * - spare-trial-2
+     - 99aeec1
+     - both
+     - the same with the tie nets renamed: constrained, equiv, rtl and structure pass at both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares.rst``
+
+   * - spares-lane-1 to -5
+     - 99aeec1
+     - lane
+     - insertion: 30 groups; round 1 moved 2 neighbour nets, round 2 without those places moved none; decaps one site clear of the spares
+     - +1.308 (layout tool)
+     - 0
+     - +0.080
+     -
+     - 0
+     - 370,301
+     - ``spares.rst``
+
+   * - spares-top-1
+     - 99aeec1
+     - top
+     - insertion with no exemption: 53 groups, the router moved 174 crossing nets in the channels, six groups found no other place
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares.rst``
+
+   * - spares-top-2
+     - 9b8aa31
+     - top
+     - insertion with the channel cells exempt: 38 groups, 28,693 decaps, no net but the tie nets routed
+     - +1.658 (layout tool)
+     - 0
+     - +0.122
+     -
+     - 0
+     -
+     - ``spares.rst``
+
+   * - spares-lane-signoff-1
+     - 99aeec1
+     - lane
+     - 1.4 sign-off: 29 pass; frozen counts the spare flip-flops as clock-tree changes; no record rows yet
+     - +1.381
+     - 0
+     - +0.078
+     -
+     - 0
+     - 370,301
+     - ``spares.rst``
+
+   * - spares-lane-signoff-2
+     - 9b8aa31
+     - lane
+     - 1.4 sign-off with --record, spare flip-flops under except: SIGNOFF PASS, 30 checks; 480 cells added, 30 nets rerouted
+     - +1.381
+     - 0
+     - +0.078
+     -
+     - 0
+     - 370,301
+     - ``spares.rst``
+
+   * - spares-top-chip-1
+     - 9b8aa31
+     - top
+     - chip-context drc of the 1.4 GDS: stopped, the lane's report was emptied by the lane's next run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares.rst``
+
+   * - spares-top-signoff-1
+     - 9b8aa31
+     - top
+     - 1.4 sign-off with --record, the lane's 1.4 as its block: SIGNOFF PASS, 31 checks; 608 cells added, 38 nets rerouted
+     - +1.747
+     - 0
+     - +0.127
+     -
+     - 0
+     - 368,370
+     - ``spares.rst``
+
+   * - spares-top-chip-2
+     - 9b8aa31
+     - top
+     - chip-context drc of the 1.4 GDS: every density rule passes (Activ 38.27% global, windows 37.54 to 39.13%)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``spares.rst``
+
+   * - own-checks-1.4
+     - 9b8aa31
+     - both
+     - the project's checks, simulations, unit tests, proofs, power, fill timing, density, reset-domain points, spare check and differences on the 1.4 layouts: all pass
+     - +1.314 flat
+     - 0
+     - +0.080 flat fast
+     -
+     -
+     -
+     - ``spares.rst``

@@ -77,3 +77,18 @@ reacq_top_eco,setup_slack_ns,1.74672
 reacq_top_eco,synth_cells,14607
 reacq_top_eco,timed_endpoints,16072
 reacq_top_eco,wire_length_um,1.51784e+06
+reacq_top_spares,bench_align_cycles,2059
+reacq_top_spares,bench_dwell_cycles,1024
+reacq_top_spares,cell_area_um2,368370
+reacq_top_spares,core_area_um2,5.00111e+06
+reacq_top_spares,die_area_um2,5.01088e+06
+reacq_top_spares,excepted_endpoints,2966
+reacq_top_spares,exceptions,20
+reacq_top_spares,hold_slack_ns,0.126927
+reacq_top_spares,max_delays_ns,96.632
+reacq_top_spares,period_ns,8.695
+reacq_top_spares,power_mw,90.5623
+reacq_top_spares,setup_slack_ns,1.74667
+reacq_top_spares,synth_cells,14607
+reacq_top_spares,timed_endpoints,16072
+reacq_top_spares,wire_length_um,1.52189e+06

@@ -4,7 +4,9 @@ set_routing_layers -signal [join $signal_layers -]
 set final [file dirname $::env(FLOW_OUT)]/final
 
 # FILL
-# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
+# Plain fill cells only. A decap put into a fill place after routing shorts
+# or crowds the Metal1 wiring that passes over it (runs/spares.rst, decap
+# trial); decaps go in later, into places clear of that wiring.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement

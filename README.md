@@ -12,9 +12,95 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
 
+## Release 1.4
+
+This is release 1.4. It puts spare cells and decoupling into the base layers
+of both levels, so that a later release can change the logic in the metal
+layers alone. Release 1.3 had neither: its own ECO took the places of fill
+cells and so changed the base layers, and its fill held no decap cells, on a
+claim in the finish scripts that no run recorded.
+
+The insertion (`flow/spares/`, `scripts/spares_plan.py`, driven by
+`scripts/spares.mk`) runs on each level's routed 1.3 database, the lane first
+and the top on the lane's new GDS and views. A query on the database's wires
+gives the places where a new cell can stand: fill runs with no signal or
+clock wire, via or patch on Metal1 or Via1 within 0.18 um of the cell's box,
+1.0 um from clock nets and Gray bits, and no Metal2 over a spare's pins.
+Groups of sixteen cells (a tie-low cell, two flip-flops with clear, two
+multiplexers, AND-OR and OR-AND gates, NAND, NOR, inverters, an XOR, a
+buffer and a clock buffer) go where they reach most standard cells, until
+every one is within 150 um of a group; decaps fill the places left. Every
+spare input, the flip-flops' clocks and clears included, is on its group's
+tie-low net, and only those nets are routed. No placed cell moves and no
+other net is rerouted; where the router moved a neighbour, the places next
+to it were left and the group placed again (`runs/spares.rst`). The
+specification's section on spare cells and decoupling derives the mix, the
+count, the reach and the decoupling, and lists the clock nets that a later
+change would hang a spare flip-flop on.
+
+| level | groups | spare cells | share of own cells | reach | decaps (decap_8 / decap_4) | decoupling, typ | nets rerouted |
+|---|---|---|---|---|---|---|---|
+| `reacq_lane` | 30 | 480 | 2.40% | 150.0 um, every cell | 11,613 / 2,425 | 0.456 nF | 30 tie nets |
+| `reacq_top` | 38 | 608 | 3.07% | 149.9 um, 663 channel cells exempt | 24,921 / 3,772 | 0.952 nF | 38 tie nets |
+
+The block's switched capacitance is 0.547 nF a core cycle (90.49 mW at
+1.2 V and 115 MHz); the five partitions add 2.77 nF of decoupling, 5.1
+times as much. The decap trial (`make decap-trial`, run decap-trial-1)
+showed what the finish scripts' claim meant: 100 decaps in fill places with
+Metal1 wiring over them fail the router's check (223 shorts), the sign-off's
+routing and lvs checks and M1.b; in places chosen by the query they pass all
+four. At the top the channels' crossing nets moved by the hundred when
+groups stood in them, so the channel cells (crossing-net repeaters, the
+core clock's pin buffers and channel branch, antenna diodes) are exempt from
+the reach by name and the groups stand in the north strip and the west
+margin.
+
+`make spare-check` finds every spare by its prefix and fails on an input
+off its tie net, a connected output, a signal net on a spare, a flip-flop
+clock that breaks the rule, a spare or decap within spacing of the wiring it
+was put into, and a standard cell beyond reach; `make spare-check-cases`
+shows each. `make base-layers` compares the 1.3 and 1.4 GDS of each level on
+every drawn layer below Metal1 and finds differences only in the added
+cells and in the fill split again beside them; it fails on a 1.4 GDS with
+one cell's Activ moved, and without the allowance (as release 1.5 will run
+it). The sign-off configurations `signoff/reacq_lane_spares.toml`,
+`signoff/reacq_top_spares.toml` and `signoff/reacq_top_spares_chip.toml`
+hold placement, pins, pin order, outline and clock trees to the 1.3
+databases, with goals of exactly 480 and 608 cells added (decaps and fill
+are not counted by the frozen check) and 30 and 38 nets rerouted.
+
+### Before and after the insertion
+
+Before: run release-1.3. After: the 1.4 sign-offs spares-lane-signoff-2 and
+spares-top-signoff-1 and the project's checks of run own-checks-1.4 on the
+same layouts (commit 9b8aa31); run release-1.4 repeats them from a clean
+checkout. Slack and skew are at the slow corner unless a row says fast.
+
+| figure | 1.3 | 1.4 | change |
+|---|---|---|---|
+| lane setup / hold slack (sign-off, 3 corners) | +1.382 / +0.077 ns | +1.381 / +0.078 ns | -0.0005 / +0.0000 ns |
+| top setup / hold slack (sign-off, 3 corners) | +1.747 / +0.127 ns | +1.747 / +0.127 ns | -0.0000 / +0.0004 ns |
+| flat setup / hold, slow | +1.322 / +0.229 ns | +1.314 / +0.232 ns | -0.008 / +0.003 ns |
+| flat setup / hold, fast | +3.260 / +0.080 ns | +3.261 / +0.080 ns | none |
+| flat setup / hold with fill in the extraction | +1.137 / +0.097 ns | +1.138 / +0.097 ns | none |
+| core_clk skew flat, slow / fast | 0.317 / 0.145 ns | 0.317 / 0.146 ns | +0.001 ns fast |
+| lane_clk skew, worst lane | 0.036 ns | 0.036 ns | none |
+| Gray spread write / read, lane, slow | 0.269 / 0.183 ns | 0.269 / 0.183 ns | none |
+| Gray spread write / read, flat, slow | 0.257 / 0.177 ns | 0.257 / 0.177 ns | none |
+| cells, lane / top (fill and decaps aside) | | +480 / +608 | spare cells |
+| decaps, lane / top | 0 / 0 | 14,038 / 28,693 | 0.456 / 0.952 nF |
+| cell area, lane / top (sign-off) | 362,735 / 358,787 um2 | 370,301 / 368,370 um2 | +2.1% / +2.7% |
+| utilization, lane core / top strip | 56.4% / 55.8% | 57.6% / 57.0% | +1.2 points |
+| nets rerouted, lane / top | | 30 / 38 | the tie nets alone |
+| power on the workload, lane / top (sign-off) | 19.70 / 90.49 mW | 19.71 / 90.56 mW | +0.011 / +0.068 mW |
+| decap / spare leakage, lane / whole top (project's script, typ) | | 10.15 / 0.10 uW; 61.80 / 0.52 uW | spare clock power 0 |
+| Activ / GatPoly / Metal1 global density, top filled | 35.56 / 21.49 / 43.39% | 38.27 / 21.96 / 39.85% | decaps draw Activ, fewer Metal1 fill pieces |
+| Activ windows, top filled | 35.12 to 36.36% | 37.54 to 39.13% | within 25 to 65% |
+
+
 ## Release 1.3
 
-This is release 1.3. It removes the design's reset-domain crossing points by
+Release 1.3 removed the design's reset-domain crossing points by
 a functional ECO on the routed 1.2 layouts of both levels. In 1.2 every reset
 was asserted at once and released through a synchronizer, so a reset could
 change the D input or enable of a register of another clock, or of its own
@@ -165,8 +251,10 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 
 ## Targets and measured results
 
-Figures are from run release-1.3 (commit 787d50d) unless a row names another
-run; the release 1.2 figures are in the table above where they differ. Sign-off's timing reads the database, which holds no fill; the rows on
+Figures are from the 1.4 layouts (sign-offs spares-lane-signoff-2 and
+spares-top-signoff-1, run own-checks-1.4, commit 9b8aa31), repeated by run
+release-1.4, unless a row names another run; earlier releases' figures are in
+the tables above where they differ. Sign-off's timing reads the database, which holds no fill; the rows on
 fill give the figures with the fill in the extraction. The specification states its targets at the slow corner (1.08 V,
 125 C). Where it names both corners, or where a figure is measured at both,
 the table gives slow and fast.
@@ -175,23 +263,23 @@ the table gives slow and fast.
 |---|---|---|---|
 | die area, lane / top (locked goals) | 1,000,000 / 5,050,000 um2 | 995,438 / 5,010,883 um2 | closed |
 | every shape inside its outline, GDS and LEF, both levels | none outside | none outside | closed |
-| cells of both levels | about 83,000 | 77,584 (the gates replace the enable multiplexers; the ECO added 11) | closed |
+| cells of both levels | about 83,000 | 80,112 (77,584 of 1.3, the reset ECO's 11 included, and 2,528 spare cells: 480 in each of the four lanes, 608 at the top) | closed |
 | own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,545 / 14,629 | measured |
 | dwell cycles per lane (bench workload) | <= 1,024 | 1,024 | closed |
 | alignment simulation, five seeds | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,911 to 5,833, run ends by 28,813, ERROR 0 | closed |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
-| lane setup / hold slack, 3 corners, both modes | >= 0 | +1.382 / +0.077 ns | closed |
+| lane setup / hold slack, 3 corners, both modes | >= 0 | +1.381 / +0.078 ns | closed |
 | top setup / hold slack, 3 corners, both modes | >= 0 | +1.747 / +0.127 ns | closed |
 | clock-gating setup / hold, functional, every corner | >= 0 | within the setup and hold slack above | closed |
-| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.322 / +0.229 ns; +3.260 / +0.080 ns | closed |
-| lane utilization | 56% | 56.4% | closed (within 2 points) |
-| top strip utilization | 56% | 55.8% | closed (within 2 points) |
+| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.314 / +0.232 ns; +3.261 / +0.080 ns | closed |
+| lane utilization | 56% | 57.6% (spares included) | closed (within 2 points) |
+| top strip utilization | 56% | 57.0% (spares included) | closed (within 2 points) |
 | TopMetal1 corridor over lane 0 | 15% spare | 201 nets, 233 free tracks, 15.9% spare | closed |
 | data-slew misses after routing, before repair | none planned | 0 | closed |
 | Gray bus spread, write / read pointer, slow | <= 1.0 ns | 0.269 / 0.183 ns lane, 0.257 / 0.177 ns flat | closed |
 | Gray bus spread, write / read pointer, fast | <= 1.0 ns | 0.095 / 0.069 ns lane, 0.090 / 0.067 ns flat | closed |
 | Gray bit delay into core / lane clock, slow | < 6.95 / 24.4 ns | 0.760 / 1.020 ns lane, -0.154 / 2.142 ns flat | closed |
-| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.199 / 0.317 ns; 0.951 / 0.145 ns | closed |
+| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.201 / 0.317 ns; 0.951 / 0.146 ns | closed |
 | core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.044 ns; within 0.036 ns | closed |
 | ctl_clk insertion, slow / fast | 5.1 ns | 2.193 ns; 0.934 ns | closed |
 | lane_clk insertion / skew per lane, slow / fast | 2.7 / 0.5 ns | 0.670 / 0.036 ns; 0.296 / 0.032 ns | closed |
@@ -199,21 +287,26 @@ the table gives slow and fast.
 | data-pin transition, 3 corners | 1.263 ns | within, every pin | closed |
 | static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.39% | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um | no line wider than 5 um | closed |
-| the kit's density rules, top in the chip's context | every rule | every rule passes; lowest window 33.36% (Metal3), highest 49.93% (Metal5) | closed |
+| the kit's density rules, top in the chip's context | every rule | every rule passes with the decaps in (spares-top-chip-2); Activ 38.27% global, windows 37.54 to 39.13% | closed |
 | metal fill to the kit's filler rules, both levels | 1 to 5 um, 0.42 um spacing | checked on every piece by the fill step; the lane's GDS passes the extra filler rules | closed (top's own fill not judged by the extra rules) |
 | fill clear of clock nets and Gray pointer bits | 1.0 um | 1.0 um on their layer and the layers next to them | closed |
-| slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.137 ns (-0.185) / +1.627 ns (-0.046) | closed |
+| slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.138 ns (-0.176) / +1.626 ns (-0.044) | closed |
 | fast hold with fill, lane and flat / top | >= 0 | +0.097 / +0.135 ns | closed |
 | core_clk skew flat, Gray spread, with fill, slow | 0.8 / 1.0 ns | 0.323 ns (+0.006); 0.260 / 0.179 ns flat (+0.003 at most) | closed |
 | coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.1% / 97.3% | closed |
 | mutants, all / control | 85% / 70% | lane 90% / 75%; top 100% / 90% | closed |
 | scan shift on the gated final netlists, every chain | 19 chains | 19 chains shift | closed |
 | no control output, gated clock or clock pin unknown after reset, final netlists | none | none | closed |
-| final netlists equal to the RTL | proved | the ECO's netlists against the patched RTL: lane proved; top proved through synthesis | closed |
+| final netlists equal to the RTL | proved | the 1.4 netlists against the patched RTL: lane proved; top proved through synthesis | closed |
 | no reset changes a register between two edges of its clock | no point | 0 register points; 1 memory point (satellite enables), open | open |
-| ECO: no placed cell moved, cells and nets within the patch's counts | 0 moved; 0 / 11 cells, 4 / 57 nets | 0 moved; 0 / 11 cells, 4 / 57 nets (frozen check) | closed |
 | reset-domain cases, every cycle of a transfer, with injection | fail on 1.2, pass on 1.3 | top write, command, core and lane cases fail on the 1.2 RTL and pass on the patched RTL and the ECO netlists | closed |
-| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks); top PASS (32 checks); chip-context drc passes | closed |
+| ECO: no placed cell moved, cells and nets within the patch's counts | 0 moved; 0 / 11 cells, 4 / 57 nets | 0 moved; 0 / 11 cells, 4 / 57 nets (frozen check, release 1.3) | closed |
+| spare cells: every standard cell within 150 um of a group, lane / top | 150 um | 150.0 um / 149.9 um, 663 channel cells exempt by name | closed |
+| spare inputs on their group's tie net, outputs open, no signal net on a spare | every spare | 480 spares in 30 groups in the lane, 608 in 38 at the top (`make spare-check`) | closed |
+| insertion: no placed cell moved or removed, cells added and nets rerouted as derived | 0; 480 / 608 cells, 30 / 38 nets | 0; 480 / 608 cells, 30 / 38 nets (frozen check) | closed |
+| base layers of 1.3 and 1.4 differ only in added cells | every difference | in added cells and in fill split again beside them (`make base-layers`) | closed, with the fill allowance |
+| decoupling against switched capacitance, block | given | 2.77 nF against 0.547 nF (5.1 times) | measured |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (30 checks); top PASS (31 checks); chip-context drc passes | closed |
 
 ## The two deliverables of the specification
 
@@ -313,8 +406,9 @@ lanes on the first hold (underflow flagged, `ERROR` 0x010).
 and `build/package/reacq_top`: GDS, LEF, Liberty at the slow, typical and
 fast corners, the final netlist, the sign-off run's SPEF at each RC corner,
 the SDC of each mode (for the top also the flat files), the scan chain list,
-the power and IR summary, a README and a manifest with the version, commit,
-run and the SHA-256 of every file. The GDS of each level holds its metal
+the power and IR summary, the spare list (instance, master, place, group,
+clock net) and the base-layer digest, a README and a manifest with the
+version, commit, run and the SHA-256 of every file. The GDS of each level holds its metal
 fill. Nothing in it is committed; it is rebuilt
 from this checkout. The manifests of run release-1.3 are in
 `runs/release_1_3.rst`.
@@ -323,6 +417,40 @@ from this checkout. The manifests of run release-1.3 are in
 
 These are skipped, unmet or known weak, each with its reason:
 
+- The base-layer compare of 1.3 and 1.4 allows, besides the added cells'
+  boxes, the fill split again beside them in the same row: the kit's fill
+  cells draw an Activ and a GatPoly block inside their own boxes, so a fill
+  run cut by a new cell draws differently next to it (30 Activ and 30
+  GatPoly pieces beside the 1.3 ECO's gates already did). It also allows a
+  shape that an added cell draws past its box (a decap's pSD, rail
+  contacts). Without those allowances the compare fails on 1.2 to 1.3 and on
+  1.3 to 1.4. Release 1.5 runs it with no difference allowed.
+- The base-layer digest in the package is a hash over the GDS's cell
+  hierarchy, so equal shapes in another arrangement of cells give another
+  digest; a flat digest took about 200 s a top and was not used.
+- The decap capacitance comes from ngspice on the kit's schematic netlists
+  of the cells, which have no well or rail parasitics, so the decoupling
+  figures are a lower bound; the decaps' series resistance was not checked
+  (`runs/spare_figures.rst`).
+- The spare flip-flops are clocked by their group's tie net, so the frozen
+  check names them under `except` (it counts every added flip-flop as a
+  clock-tree change). The clock nets that a later change would use are
+  listed in the specification. Every lane group has a free `core_clk` leaf
+  within 150 um, but the one free `lane_clk` leaf lies further from 28 of
+  the 30 groups; at the top the nearest free `core_clk` leaf lies further
+  from 27 of 38 groups and `ctl_clk` has none, so such a change goes through
+  the group's clock buffer with one sink of a full leaf.
+- The top's channel cells (621 crossing-net repeaters, 6 core clock pin
+  buffers, 7 channel clock buffers and 29 antenna diodes) are exempt from
+  the spares' reach by name; groups in the channels made the router move 174
+  crossing nets.
+- The spare check judges a decap against the wiring it was put into; the
+  tie nets routed after the decaps (three pass within 0.18 um of a decap's
+  box, not of its drawn metal) are judged by the router's check and the
+  sign-off's routing check.
+- The decap trial ran 100 decaps a case in the lane only; the top's decaps
+  stand in places chosen by the same query and pass the top's routing, lvs
+  and drc.
 - The kit's extra filler rules (M*Fil.a1, b and d, and the TopMetal filler
   rules) do not judge the top's own fill, for the reason below. The lane's
   extra-rule run judges pieces of the same sizes, and the fill step checks
@@ -379,10 +507,13 @@ These are skipped, unmet or known weak, each with its reason:
   the one reset-domain crossing point of 1.3, open in `signoff/pending`
   (rdc-points-top and rdc-points-flat). The locked testbench requires a core
   reset in the cycle after an aiding handshake to lose that message's write,
-  which no synchronized reset reaches in time. A fall of `core_rst_n` inside
-  the memory's setup window of a writing edge can leave that one word
-  undefined, so software writes the aided satellite again after a core reset
-  (integration notes, Resets).
+  which no synchronized reset reaches in time. A core reset that falls
+  within the memory's setup window of a writing edge can leave undefined the
+  word being written by an aiding message or by a software write command, so
+  software writes again every satellite-store word that it or an aiding
+  message wrote in the cycles before a core reset (integration notes,
+  Resets). The point cannot be closed in metal and is no candidate for the
+  next metal-only release (design review entry 29).
 - The paths from a clear pin through the cleared register into registers
   without that clear are not timed: the layout tool's timer has no clear
   arcs. The reset tree reaches the clear pins 3.6 ns after the chain's edge
@@ -414,8 +545,8 @@ machine; outputs go to `build/`, which is not part of the repository.
 | command | result |
 |---|---|
 | `make place` | lane synthesis, floorplan and placement |
-| `make handoff` | the lane's 1.2 layout, its reset ECO, GDS (metal fill included), views and hand-off folder |
-| `make top-handoff` | the top's 1.2 layout on the 1.2 lane views, its reset ECO on the lane's new views, GDS (lanes merged in, metal fill included) and views |
+| `make handoff` | the lane's 1.2 layout, its reset ECO, its spare insertion, GDS (metal fill included), views and hand-off folder |
+| `make top-handoff` | the top's 1.2 layout on the 1.2 lane views, its reset ECO on the lane's 1.3 views, its spare insertion on the lane's 1.4 views, GDS (lanes merged in, metal fill included) and views |
 | `make checks`, `make sims`, `make unit-tests` | the project's own checks and simulations, the alignment run at five seeds included |
 | `make equivalence-final`, `make mutant-proofs` | final netlists and mutant survivors proved against the RTL |
 | `make power`, `make fill-timing`, `make clock-mean` | power on the workload and idle windows, timing with the fill in the extraction, the mean clock arrival that the port budgets count from |
@@ -424,26 +555,30 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make pin-table`, `make handover-trace` | the integration notes' pin table (`doc/pins.rst`) and handover example |
 | `make eco-source`, `make eco-lane`, `make eco-top` | the patched copy of the sources (`build/eco/src`), and each level's reset ECO on its routed 1.2 database |
 | `make rdc-points`, `make eco-diff` | the reset-domain crossing points of the final netlists judged by `eco/rdc_dispositions.toml`, and what each ECO changed |
+| `make spares-lane`, `make spares-top`, `make gds-1.3` | each level's spare and decap insertion on its routed 1.3 database, and the 1.3 GDS beside 1.4 |
+| `make spare-check`, `make spares-diff`, `make base-layers` (and `-cases`) | every spare and decap judged, what the insertion changed against 1.3, and the base layers of 1.3 against 1.4 |
+| `make spare-clocks`, `make decap-trial` | the clock nets for later spare flip-flops (the specification's table), and the decap trial |
 | `make eco-rdc-top`, `make eco-rdc-lane` (and `-1.2`, `-netlist`) | the reset-domain cases with metastability injection, on the patched RTL, the 1.2 RTL and the ECO netlists |
 | `make signoff` | everything above, then the sign-off command on the lane and the top, and its drc on the top in the chip's context (`make signoff-top-chip`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci`; CI runs it from `.ci/run`. It applies the
-reset patch and runs the ECO configurations' lock, design, bench, coverage
+reset patch and runs the 1.4 configurations' lock, design, bench, coverage
 and mutant checks on the patched RTL, with the unit tests, the alignment run
 and the 1.2 flow through placement (14 steps, 624 s on a clean checkout of
-7239a1e). The ECO itself, its sign-off, the reset-domain listing and cases
+7239a1e). The ECO, the spare insertion, their sign-offs, the reset-domain listing
+and cases, the spare check, the base-layer compare and their bad inputs
 need the routed layouts and run only in `make signoff`.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command, is the project's sign-off; only
   `SIGNOFF PASS` counts as signed off. Its configuration is in `signoff/`:
-  release 1.3 is signed off by `reacq_lane_eco.toml`, `reacq_top_eco.toml`
-  and `reacq_top_eco_chip.toml`, and the 1.2 configurations stay for the 1.2
-  databases. `signoff/pending` holds the project's own open item of 1.3
-  (the satellite memory's reset-domain point, keys rdc-points-top and
-  rdc-points-flat); the sign-off command has none.
+  release 1.4 is signed off by `reacq_lane_spares.toml`,
+  `reacq_top_spares.toml` and `reacq_top_spares_chip.toml`; the 1.3 and 1.2
+  configurations stay for their databases. `signoff/pending` holds the
+  project's own open item (the satellite memory's reset-domain point, keys
+  rdc-points-top and rdc-points-flat); the sign-off command has none.
 - Synthesis, placement and routing, simulation and equivalence run through the
   make includes and scripts in `tools/`; `tools/README.rst` names the tools,
   their versions and which one runs each step.
