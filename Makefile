@@ -385,7 +385,7 @@ signoff: handoff top-handoff $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth
 	$(MAKE) package || status=1; \
 	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
 	    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases \
-	    spare-check-cases base-layers-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 || status=1; \
+	    spare-check-cases base-layers-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 || status=1; \
 	exit $$status
 
 # HAND-OFF PACKAGE AND DOCUMENT TABLES

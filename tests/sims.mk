@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-.PHONY: sims sim-cases sim-reset sim-reset-cases sim-reset-netlist sim-reset-netlist-cases sim-scan sim-scan-cases \
+.PHONY: sims sim-cases sim-reset sim-reset-cases sim-reset-netlist sim-reset-netlist-cases sim-reset-spare-cases sim-scan sim-scan-cases \
         sim-handover sim-handover-cases sim-align sim-align-cases
 
 SIM_DIR := $(BUILD)/sims
@@ -25,7 +25,7 @@ define run_check
 endef
 
 sims: sim-reset sim-reset-netlist sim-scan sim-handover sim-align
-sim-cases: sim-reset-cases sim-reset-netlist-cases sim-scan-cases sim-handover-cases sim-align-cases
+sim-cases: sim-reset-cases sim-reset-netlist-cases sim-reset-spare-cases sim-scan-cases sim-handover-cases sim-align-cases
 
 # FOUR-STATE RESET
 # The RTL of each level from X, every reset port asserted for its minimum
@@ -96,6 +96,24 @@ sim-reset-netlist-cases: sim-reset-netlist
 	        echo "FAIL: $$case passed the reset check"; exit 1; fi; \
 	    echo "$$name:"; grep -m3 '^unknown' $$copy/lane.log; \
 	    grep -q '^unknown gated clock' $$copy/lane.log || { echo "FAIL: $$case did not fail on a gated clock"; exit 1; }; \
+	    grep '^FAIL reset_lane' $$copy/lane.log || { echo "FAIL: $$case gave no verdict"; exit 1; }; \
+	done
+
+# A copy of the lane's netlist whose first spare flip-flop has no clear must
+# fail the lane's run on an unknown spare output.
+sim-reset-spare-cases: sim-reset-netlist
+	@for case in tests/cases/spare_reset/*.tcl; do \
+	    name=$$(basename $$case .tcl); copy=$(RESET_DIR)/case_$$name; mkdir -p $$copy; \
+	    tclsh tests/scan/scan_case.tcl $$case $(RESET_LANE_NETLIST) $$copy/netlist.v || exit 1; \
+	    tclsh tests/reset/netlist_clocks.tcl $(RESET_GATED_OPTION) $$copy/clocks.sv reset_lane_tb.dut $(LANE) $$copy/netlist.v \
+	        > $$copy/clocks.log || { cat $$copy/clocks.log; exit 1; }; \
+	    sed -e "s|$(abspath $(RESET_LANE_NETLIST))|$(abspath $(RESET_DIR))/case_$$name/netlist.v|" \
+	        -e "s|$(abspath $(RESET_DIR))/lane_clocks.sv|$(abspath $(RESET_DIR))/case_$$name/clocks.sv|" \
+	        $(RESET_DIR)/lane_netlist.f > $$copy/lane.f; \
+	    if $(call simulation,$$copy/lane.f,reset_lane_tb,$(SIM_SEED),$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)NETLIST,$$copy/lane.log); then \
+	        echo "FAIL: $$case passed the reset check"; exit 1; fi; \
+	    echo "$$name:"; grep -m3 '^unknown' $$copy/lane.log; \
+	    grep -q '^unknown spare output' $$copy/lane.log || { echo "FAIL: $$case did not fail on a spare output"; exit 1; }; \
 	    grep '^FAIL reset_lane' $$copy/lane.log || { echo "FAIL: $$case gave no verdict"; exit 1; }; \
 	done
 

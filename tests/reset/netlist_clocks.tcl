@@ -60,8 +60,9 @@ proc reference {path name} {
 
 set gates {}
 set clock_pins {}
+set spare_outputs {}
 proc collect {module path label} {
-    global modules gates clock_pins
+    global modules gates clock_pins spare_outputs
     set seen {}
     foreach instance [dict get $modules $module] {
         lassign $instance cell name connections
@@ -73,6 +74,15 @@ proc collect {module path label} {
         if {[regexp {^sg13g2_s?lgcp_} $cell]} {
             lappend gates [list "[reference $path $name].GCLK" $instance_label]
         }
+        # A spare's outputs are open, so they are read at the cell's own pins.
+        if {[regexp {^\\?spare_g\d+_} $name]} {
+            foreach {pattern pin} {{^sg13g2_(mux2|buf|xor2)_} X {^sg13g2_dfrbpq_} Q {^sg13g2_tielo} L_LO {^sg13g2_} Y} {
+                if {[regexp $pattern $cell]} {
+                    lappend spare_outputs [list "[reference $path $name].$pin" "$instance_label $pin"]
+                    break
+                }
+            }
+        }
         dict for {pin net} $connections {
             if {$pin ni {CLK A_CLK B_CLK} || $net eq ""} continue
             if {[dict exists $seen $net]} continue
@@ -83,7 +93,7 @@ proc collect {module path label} {
 }
 collect $top_module $root dut
 
-puts "netlist clocks: [llength $gates] clock gates, [llength $clock_pins] clock nets under $root"
+puts "netlist clocks: [llength $gates] clock gates, [llength $clock_pins] clock nets, [llength $spare_outputs] spare outputs under $root"
 if {![llength $clock_pins]} {
     puts "FAIL reset clocks: no clock pin in $top_module"
     exit 1
@@ -135,12 +145,15 @@ module netlist_clocks (
 
 [signal_block clock_pins $clock_pins]
 
+[signal_block spare_outputs $spare_outputs]
+
   int unknown_gates;
   int unknown_pins;
+  int unknown_spares;
   int samples;
 
   task automatic report(input string kind, input string name);
-    if (unknown_gates + unknown_pins <= 20) begin
+    if (unknown_gates + unknown_pins + unknown_spares <= 20) begin
       \$display(\"unknown %s %s at %t\", kind, name, \$realtime);
     end
   endtask
@@ -148,6 +161,7 @@ module netlist_clocks (
   initial begin
     unknown_gates = 0;
     unknown_pins = 0;
+    unknown_spares = 0;
     samples = 0;
     forever begin
       #1.0;
@@ -168,6 +182,15 @@ module netlist_clocks (
               clock_pins_seen\[index\] = 1'b1;
               unknown_pins++;
               report(\"clock pin\", clock_pins_names\[index\]);
+            end
+          end
+        end
+        if (SPARE_OUTPUTS > 0 && \$isunknown(spare_outputs)) begin
+          for (int index = 0; index < SPARE_OUTPUTS; index++) begin
+            if (\$isunknown(spare_outputs\[index\]) && !spare_outputs_seen\[index\]) begin
+              spare_outputs_seen\[index\] = 1'b1;
+              unknown_spares++;
+              report(\"spare output\", spare_outputs_names\[index\]);
             end
           end
         end

@@ -128,14 +128,16 @@ module reset_lane_tb;
     $display("FIGURE reset_lane_clock_nets %0d", clocks.CLOCK_PINS);
     $display("FIGURE reset_lane_unknown_gates %0d", clocks.unknown_gates);
     $display("FIGURE reset_lane_unknown_clock_nets %0d", clocks.unknown_pins);
-    unknown_clocks = clocks.unknown_gates + clocks.unknown_pins;
+    $display("FIGURE reset_lane_spare_outputs %0d", clocks.SPARE_OUTPUTS);
+    $display("FIGURE reset_lane_unknown_spare_outputs %0d", clocks.unknown_spares);
+    unknown_clocks = clocks.unknown_gates + clocks.unknown_pins + clocks.unknown_spares;
     clocks_checked = clocks.samples > 0;
 `endif
     if (failures == 0 && checks > 0 && unknown_clocks == 0 && clocks_checked) begin
       $display("PASS reset_lane: no control output%s unknown in %0d core cycles after the resets of %0.0f and %0.0f ns",
                CLOCK_WORDS, RUN_CYCLES, CORE_RESET, LANE_RESET);
     end else begin
-      $display("FAIL reset_lane: %0d unknown control outputs, %0d unknown clocks", failures, unknown_clocks);
+      $display("FAIL reset_lane: %0d unknown control outputs, %0d unknown clocks or spare outputs", failures, unknown_clocks);
       $fatal(1, "reset_lane");
     end
     $finish;

@@ -194,14 +194,16 @@ module reset_top_tb;
     $display("FIGURE reset_top_clock_nets %0d", clocks.CLOCK_PINS);
     $display("FIGURE reset_top_unknown_gates %0d", clocks.unknown_gates);
     $display("FIGURE reset_top_unknown_clock_nets %0d", clocks.unknown_pins);
-    unknown_clocks = clocks.unknown_gates + clocks.unknown_pins;
+    $display("FIGURE reset_top_spare_outputs %0d", clocks.SPARE_OUTPUTS);
+    $display("FIGURE reset_top_unknown_spare_outputs %0d", clocks.unknown_spares);
+    unknown_clocks = clocks.unknown_gates + clocks.unknown_pins + clocks.unknown_spares;
     clocks_checked = clocks.samples > 0;
 `endif
     if (failures == 0 && checks > 0 && unknown_clocks == 0 && clocks_checked) begin
       $display("PASS reset_top: no control output%s unknown in %0d core cycles after the resets of %0.0f, %0.2f and %0.0f ns",
                CLOCK_WORDS, RUN_CYCLES, CORE_RESET, CTL_RESET, LANE_RESET);
     end else begin
-      $display("FAIL reset_top: %0d unknown control outputs, %0d unknown clocks", failures, unknown_clocks);
+      $display("FAIL reset_top: %0d unknown control outputs, %0d unknown clocks or spare outputs", failures, unknown_clocks);
       $fatal(1, "reset_top");
     end
     $finish;
