@@ -769,3 +769,27 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``spares.rst``
+
+   * - spare-reset-1
+     - ea09dd8
+     - both
+     - four-state reset simulation reading the spare outputs: stopped on a wrong pin name for the XOR
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares.rst``
+
+   * - spare-reset-2
+     - 09f1bbb
+     - both
+     - the same: every spare output known (480 lane, 2,528 top with lanes); a spare flip-flop without its clear fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``spares.rst``

@@ -123,3 +123,92 @@ decaps still had a tie net's Metal1 jog beside them, routed after them
 against their drawn metal, so the check judges a decap against the wiring
 it was put into, and the tie nets against the decaps by the router's check
 and the sign-off's routing check.
+
+Base-layer compare
+------------------
+
+``scripts/base_layers.py`` compares two GDS of a level on 18 drawn layers
+below Metal1 (the wells and their blocks, Activ, GatPoly, Cont, pSD, nSD and
+its block, SalBlock, ThickGateOx, Activ and GatPoly fill, and the DigiBnd,
+SRAM and diode markers that the kit's cells draw) and fails on any other
+layer in either file. On 1.2 against 1.3 the lane shows no difference. The
+top's differ inside the 1.3 ECO's eleven gates and also in 30 Activ and 30
+GatPoly pieces beside ten of them: the kit's fill cells draw an Activ and a
+GatPoly block inside their own boxes, so a fill run cut by a new cell draws
+differently next to it. The plan's review took the fill's base layers to be
+the same whatever the split; they are not. The compare therefore allows,
+besides the added cells' boxes, fill split again in the same run of cells
+as an added cell, and shapes that an added cell draws past its box (a
+decap's pSD, rail contacts). Any other difference fails.
+
+.. code-block:: text
+
+   PASS base-layers: reacq_lane: NWell 60, Activ 24979, GatPoly 14336, pSD 133, Cont 222542 differ,
+        all inside the added cells' boxes or (16558) in their own shapes or the fill split again beside them, 47 s
+   PASS base-layers: reacq_top: NWell 316, Activ 143820, GatPoly 80458, pSD 694, Cont 1342435 differ,
+        all inside the added cells' boxes or (84659) in their own shapes or the fill split again beside them, 151 s
+   moved Activ: FAIL base-layers: reacq_lane: differences outside the added cells: Activ 3, first (1126.310 164.600 ...)
+   no difference allowed: FAIL base-layers: reacq_top: ... differ, and no difference is allowed, 131 s
+
+The package carries each level's base-layer digest, a hash over the GDS's
+cell hierarchy (4 s a top; a flat hash took about 200 s).
+
+Sign-off and checks
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - spares-lane-signoff-1
+     - 29 of 31 pass; frozen fails on ``clock_tree: 60 changes:
+       spare_g01_flop_a (added) ...``; record has no rows of the new
+       configuration yet
+   * - spares-lane-signoff-2 (``--record``)
+     - SIGNOFF PASS, 30 checks: cells added 480, removed 0, moved 0, nets
+       rerouted 30; setup +1.381 ns, hold +0.078 ns; 19.714 mW
+   * - spares-top-chip-1
+     - stopped: the lane's report that it names was emptied by the lane's
+       next run, started beside it
+   * - spares-top-signoff-1 (``--record``)
+     - SIGNOFF PASS, 31 checks, the lane's 1.4 as its block: cells added
+       608, nets rerouted 38; setup +1.747 ns, hold +0.127 ns; 90.562 mW;
+       IR drop 0.55% (0.39% at 1.3)
+   * - spares-top-chip-2
+     - the chip-context drc passes every density rule with the decaps in
+   * - own-checks-1.4
+     - every project check passes on the 1.4 layouts (clock, slew, Gray,
+       flat timing, shift exception, utilization, TopMetal2, outline, scan
+       shift of 19 chains, four-state reset, equivalence of both final
+       netlists, mutant proofs, power, fill timing, density, reset-domain
+       points with the one open point, spare check, differences)
+   * - spare-reset-1, -2
+     - the four-state reset simulation now reads every spare output: -1
+       stopped on a wrong pin name (``sg13g2_xor2_1`` drives X); -2 finds
+       all 480 of the lane and all 2,528 of the top with its lanes known,
+       and the case with a spare flip-flop's clear open fails on it
+
+The top's IR drop rose from 0.39% to 0.55% while the lane's stayed at 0.22%.
+The worst node moved from the channel at (725, 2351) um to the strip's south
+edge at (758, 3137) um, and node voltages moved both ways by up to 4 mV.
+The spares and decaps draw almost no current, so the cause lies elsewhere
+and was not found; the figure stays within the 1.0% limit.
+
+Power on the workload (``make power``, typical corner):
+
+.. code-block:: text
+
+   POWER lane workload decap_leakage_uw 10.147
+   POWER lane workload spare_leakage_uw 0.099
+   POWER lane workload spare_clock_uw 0.000
+   POWER top workload decap_leakage_uw 61.800
+   POWER top workload spare_leakage_uw 0.521
+   POWER top workload spare_clock_uw 0.000
+
+What was not run
+----------------
+
+The decap trial ran in the lane only. The kit's extra DRC rules ran on the
+lane's 1.4 GDS and on the trial GDS, not on the whole top (as at 1.2). The
+clock nets for later spare flip-flops were listed, not used.

@@ -67,7 +67,9 @@ it). The sign-off configurations `signoff/reacq_lane_spares.toml`,
 `signoff/reacq_top_spares.toml` and `signoff/reacq_top_spares_chip.toml`
 hold placement, pins, pin order, outline and clock trees to the 1.3
 databases, with goals of exactly 480 and 608 cells added (decaps and fill
-are not counted by the frozen check) and 30 and 38 nets rerouted.
+are not counted by the frozen check) and 30 and 38 nets rerouted. The spare
+flip-flops join no tree, but the check counts every added flip-flop as a
+change of the clock tree, so they are named under its `except`.
 
 ### Before and after the insertion
 
@@ -93,6 +95,7 @@ checkout. Slack and skew are at the slow corner unless a row says fast.
 | utilization, lane core / top strip | 56.4% / 55.8% | 57.6% / 57.0% | +1.2 points |
 | nets rerouted, lane / top | | 30 / 38 | the tie nets alone |
 | power on the workload, lane / top (sign-off) | 19.70 / 90.49 mW | 19.71 / 90.56 mW | +0.011 / +0.068 mW |
+| static IR drop, lane / top (sign-off) | 0.22 / 0.39% | 0.22 / 0.55% | top +0.16 points, see open items |
 | decap / spare leakage, lane / whole top (project's script, typ) | | 10.15 / 0.10 uW; 61.80 / 0.52 uW | spare clock power 0 |
 | Activ / GatPoly / Metal1 global density, top filled | 35.56 / 21.49 / 43.39% | 38.27 / 21.96 / 39.85% | decaps draw Activ, fewer Metal1 fill pieces |
 | Activ windows, top filled | 35.12 to 36.36% | 37.54 to 39.13% | within 25 to 65% |
@@ -285,7 +288,7 @@ the table gives slow and fast.
 | lane_clk insertion / skew per lane, slow / fast | 2.7 / 0.5 ns | 0.670 / 0.036 ns; 0.296 / 0.032 ns | closed |
 | clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 140.7 / 137.4 / 113.9 ps | closed |
 | data-pin transition, 3 corners | 1.263 ns | within, every pin | closed |
-| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.39% | closed |
+| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.55% (0.39% at 1.3) | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um | no line wider than 5 um | closed |
 | the kit's density rules, top in the chip's context | every rule | every rule passes with the decaps in (spares-top-chip-2); Activ 38.27% global, windows 37.54 to 39.13% | closed |
 | metal fill to the kit's filler rules, both levels | 1 to 5 um, 0.42 um spacing | checked on every piece by the fill step; the lane's GDS passes the extra filler rules | closed (top's own fill not judged by the extra rules) |
@@ -296,7 +299,7 @@ the table gives slow and fast.
 | coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.1% / 97.3% | closed |
 | mutants, all / control | 85% / 70% | lane 90% / 75%; top 100% / 90% | closed |
 | scan shift on the gated final netlists, every chain | 19 chains | 19 chains shift | closed |
-| no control output, gated clock or clock pin unknown after reset, final netlists | none | none | closed |
+| no control output, gated clock, clock pin or spare output unknown after reset, final netlists | none | none; spare outputs read: 480 in the lane, 2,528 in the top with its lanes | closed |
 | final netlists equal to the RTL | proved | the 1.4 netlists against the patched RTL: lane proved; top proved through synthesis | closed |
 | no reset changes a register between two edges of its clock | no point | 0 register points; 1 memory point (satellite enables), open | open |
 | reset-domain cases, every cycle of a transfer, with injection | fail on 1.2, pass on 1.3 | top write, command, core and lane cases fail on the 1.2 RTL and pass on the patched RTL and the ECO netlists | closed |
@@ -417,6 +420,12 @@ from this checkout. The manifests of run release-1.3 are in
 
 These are skipped, unmet or known weak, each with its reason:
 
+- The top's static IR drop reads 0.55% in the 1.4 sign-off against 0.39%
+  at 1.3 (limit 1.0%), the lane's is unchanged (0.22%). The worst node moved
+  from the channel at (725, 2351) um to the strip's south edge at (758,
+  3137) um, and node voltages moved both ways by up to 4 mV; the spares and
+  decaps draw almost no current (0.08 mW on the workload in all), and the
+  cause was not found. The plan's review expected no change.
 - The base-layer compare of 1.3 and 1.4 allows, besides the added cells'
   boxes, the fill split again beside them in the same row: the kit's fill
   cells draw an Activ and a GatPoly block inside their own boxes, so a fill
