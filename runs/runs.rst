@@ -793,3 +793,27 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``spares.rst``
+
+   * - release-1.4a
+     - 09f1bbb
+     - both
+     - ``make signoff`` with the release bars from a clean checkout, 74 minutes, exit 2: both levels SIGNOFF PASS (31 and 32 checks), chip-context drc and lane extra-rule drc pass, every own check and case passes but pin-table-current (the pin table's generated header named the 1.3 views); GDS equal to the working build
+     - +1.381 lane, +1.747 top
+     - 0
+     - +0.078 lane, +0.127 top
+     -
+     - 0
+     - 370,301 lane, 368,370 top
+     - ``release_1_4.rst``
+
+   * - release-1.4
+     - 0d75915
+     - both
+     - ``make signoff`` from a clean checkout with the release bars, 66 minutes, exit 0: lane and top 1.4 SIGNOFF PASS (31 and 32 checks), chip-context drc and lane extra-rule drc pass, every own check, spare check, base-layer compare and case passes; package 1.4 written; GDS equal to the working build
+     - +1.381 lane, +1.747 top
+     - 0
+     - +0.078 lane, +0.127 top
+     -
+     - 0
+     - 370,301 lane, 368,370 top
+     - ``release_1_4.rst``

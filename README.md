@@ -71,12 +71,36 @@ are not counted by the frozen check) and 30 and 38 nets rerouted. The spare
 flip-flops join no tree, but the check counts every added flip-flop as a
 change of the clock tree, so they are named under its `except`.
 
+Release 1.4 was built by run release-1.4: `make signoff
+SIGNOFF_FLAGS=--release RUN=release-1.4` on a clean checkout of commit
+0d75915 with an empty build folder, 66 minutes on this machine (exit 0).
+It built both levels' 1.2 databases, applied both 1.3 ECOs and both 1.4
+insertions and, with the sign-off command's release bars,
+`reacq_lane_spares` and `reacq_top_spares` (the lane as a signed-off block)
+both give **SIGNOFF PASS** (31 and 32 checks), the lane's GDS also passes
+the kit's extra DRC rules, and the chip-context drc of the 1.4 GDS passes
+every density rule. Every project check, simulation, unit test (134),
+equivalence proof, mutant proof, reset-domain case, spare check and
+base-layer compare of `make signoff` passes in the same run, every bad input
+fails as it should, and `make package` writes the hand-off package of
+version 1.4 with the spare list and base-layer digest of each level. The
+GDS checksums equal those of the working build (lane 6bd564b6..., top
+7aa776c9...). `runs/release_1_4.rst` holds the record, with the earlier
+attempt that failed on the pin table's header.
+
+Release 1.3 is commits f37761c to 0dc3adb (run release-1.3), release 1.2 is
+e939f73 to 5e3d891 (run release-1.2), release 1.1 is f141047 to 35fa522 and
+release 1.0 is commit 7360843. Each builds from its own commit with `make
+signoff`. In this tree `make` still builds the 1.2 databases and the 1.3
+ECO of both levels, which are the insertion's start, and the 1.3 GDS beside
+the 1.4 GDS for the base-layer compare.
+
 ### Before and after the insertion
 
-Before: run release-1.3. After: the 1.4 sign-offs spares-lane-signoff-2 and
-spares-top-signoff-1 and the project's checks of run own-checks-1.4 on the
-same layouts (commit 9b8aa31); run release-1.4 repeats them from a clean
-checkout. Slack and skew are at the slow corner unless a row says fast.
+Before: run release-1.3. After: run release-1.4 (the sign-off command's
+figures, and `make checks`, `make fill-timing`, `make power` and `make
+density-report` in the same run), which repeated the working build's
+spares-lane-signoff-2, spares-top-signoff-1 and own-checks-1.4. Slack and skew are at the slow corner unless a row says fast.
 
 | figure | 1.3 | 1.4 | change |
 |---|---|---|---|
@@ -254,9 +278,8 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 
 ## Targets and measured results
 
-Figures are from the 1.4 layouts (sign-offs spares-lane-signoff-2 and
-spares-top-signoff-1, run own-checks-1.4, commit 9b8aa31), repeated by run
-release-1.4, unless a row names another run; earlier releases' figures are in
+Figures are from run release-1.4 (commit 0d75915) unless a row names
+another run; earlier releases' figures are in
 the tables above where they differ. Sign-off's timing reads the database, which holds no fill; the rows on
 fill give the figures with the fill in the extraction. The specification states its targets at the slow corner (1.08 V,
 125 C). Where it names both corners, or where a figure is measured at both,
@@ -413,8 +436,8 @@ the power and IR summary, the spare list (instance, master, place, group,
 clock net) and the base-layer digest, a README and a manifest with the
 version, commit, run and the SHA-256 of every file. The GDS of each level holds its metal
 fill. Nothing in it is committed; it is rebuilt
-from this checkout. The manifests of run release-1.3 are in
-`runs/release_1_3.rst`.
+from this checkout. The manifests of run release-1.4 are in
+`runs/release_1_4.rst`.
 
 ## Open items
 
@@ -574,8 +597,8 @@ machine; outputs go to `build/`, which is not part of the repository.
 The test command is `make ci`; CI runs it from `.ci/run`. It applies the
 reset patch and runs the 1.4 configurations' lock, design, bench, coverage
 and mutant checks on the patched RTL, with the unit tests, the alignment run
-and the 1.2 flow through placement (14 steps, 624 s on a clean checkout of
-7239a1e). The ECO, the spare insertion, their sign-offs, the reset-domain listing
+and the 1.2 flow through placement (14 steps, 691 s on a clean checkout of
+0d75915). The ECO, the spare insertion, their sign-offs, the reset-domain listing
 and cases, the spare check, the base-layer compare and their bad inputs
 need the routed layouts and run only in `make signoff`.
 
