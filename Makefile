@@ -350,6 +350,9 @@ signoff-top-chip: $(TOP_FINAL).gds
 # UNIT TESTBENCHES
 include tests/units.mk
 
+# RELEASE 1.5 CASES
+include tests/metal.mk
+
 # LAYOUT PICTURES
 # The pictures in doc/images are made from the final GDS of each level by
 # this target and committed with the README.
