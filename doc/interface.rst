@@ -384,7 +384,8 @@ back what was written. Fields not listed read 0.
      - ``RESULT_HI``
      - RO
      - 0
-     - bits 63:32 of the oldest record; the read removes the record
+     - bits 63:32 of the oldest record; the read removes the record that
+       it returned (see the collision table for a read against a push)
    * - 0x070
      - ``HO_COUNT``
      - RO

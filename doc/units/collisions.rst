@@ -54,6 +54,38 @@ Result queue push and pop
    * - read of ``RESULT_HI``, queue empty
      - returns 0, nothing is removed
 
+A record pushed into an empty queue becomes the head three core cycles
+after the push, when the head word has been read from the RAM. Until then
+both halves read 0. A read returns the head as it stands when the read data
+is registered at the ``ctl_clk`` edge, and from release 1.5 a ``RESULT_HI`` read removes the head only when it returned
+that record's upper half. A read against a push into an empty queue gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read, and the push's core cycle against the read data's edge
+     - outcome
+   * - ``RESULT_LO``, push in the three cycles before the edge
+     - returns 0, the record stays
+   * - ``RESULT_LO``, push earlier
+     - returns the lower half, the record stays
+   * - ``RESULT_HI``, push in the three cycles before the edge
+     - returns 0 and nothing is removed (releases 1.0 to 1.4: returns 0
+       and removes the new record, which is lost with no error bit)
+   * - ``RESULT_HI``, push earlier
+     - returns the upper half and removes the record
+   * - either, push at or after the edge
+     - as for an empty queue
+
+A ``RESULT_LO`` read of 0 cannot tell an empty queue from a record, and the
+``RESULT_HI`` read that follows it comes at least six core cycles later,
+when the head is valid, so a service that polls the two halves without the
+count can take a record with its lower half read as 0. Software therefore
+takes a record in this order, in every release: ``RESULT_COUNT`` (or
+``STATUS.queue_nonempty``, or the interrupt) first, and only when it shows a
+record, ``RESULT_LO`` and then ``RESULT_HI``. A record counted is already
+the head, so both halves are then that record's.
+
 A push and the head read that follows a pop never use the RAM in one cycle:
 the push goes first and the read follows in the next cycle without a push.
 

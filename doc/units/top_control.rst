@@ -623,6 +623,26 @@ outstanding at the handover unit.
 If ``search_enable`` falls, no further command is sent. The scheduler waits
 for the dwells already sent to be reported, lowers ``snap_hold`` and stops.
 It also stops before step 6 if ``aligned`` falls or no lane is active.
+
+In step 6 the lanes can be lost while ``search_enable`` stays set: a
+``CONTROL.align`` write, ``lane_enable`` cleared, or every lane dropped by
+its watchdog. From release 1.5 the satellite's search then ends early. The
+scheduler sends no further command, and a command is never sent while
+``aligned`` is low. It waits for the dwells already sent, which the lanes
+run and report whatever their alignment, lowers ``snap_hold`` and goes on
+to the next satellite. That satellite starts at step 1 once the lanes are
+aligned again, so its window holds only words written after the new
+alignment. A dwell of the ended satellite that is reported after the lanes
+are aligned again is still counted by ``peak_select`` and can pass the
+handover's window check against the restarted timestamp. This is open in
+release 1.5 (see the integration notes), and software avoids it as in the
+earlier releases.
+
+In releases 1.0 to 1.4 the scheduler stays in step 6 in that case and, with
+no lane active, sends a command every 13 cycles into slots that are still
+full. The lanes drop those commands, the count of outstanding dwells never
+returns to 0, and the scheduler keeps ``search_busy`` and ``snap_hold`` high
+until a core reset.
 ``STATUS.search_busy`` is high from the choice of a satellite until the
 scheduler is idle again, and software should change ``SNAP_LENGTH``,
 ``IF_STEP`` and ``QUANT`` only while it is low, because the lanes take them
