@@ -14,15 +14,20 @@
 # copy, and the synthesized netlists and hints are those of the patched RTL.
 # From release 1.4 the final netlists carry the spare cells and decaps, and
 # the synthesized netlists and hints stay those of the patched RTL.
+# From release 1.5 the top's final netlist and its synthesized reference come
+# from the metal change's folder, which EQUIV_FINAL_DIR_<level> and
+# EQUIV_SYNTH_DIR_<level> name, and its RTL carries both patches.
 EQUIV_FINAL_ROOT ?= $(ECO_DIR)
 EQUIV_SYNTH_ROOT ?= $(ECO_DIR)
-equivalence_final_dir = $(EQUIV_FINAL_ROOT)/$(1)/equivalence_final
+equivalence_level_dir = $(or $(EQUIV_FINAL_DIR_$(1)),$(EQUIV_FINAL_ROOT)/$(1))
+equivalence_synth_dir = $(or $(EQUIV_SYNTH_DIR_$(1)),$(EQUIV_SYNTH_ROOT)/$(1))
+equivalence_final_dir = $(call equivalence_level_dir,$(1))/equivalence_final
 
 EQUIV_SOURCES_$(LANE) = $(ECO_LANE_SOURCES)
 EQUIV_LIBERTY_$(LANE) = $(SLOW_LIBERTY)
 EQUIV_CLOCKS_$(LANE) := core_clk lane_clk
 
-EQUIV_SOURCES_$(TOP) = $(ECO_TOP_SOURCES)
+EQUIV_SOURCES_$(TOP) ?= $(ECO_TOP_SOURCES)
 EQUIV_LIBERTY_$(TOP) = $(SLOW_LIBERTY) $(FINAL_LANE_DIR)/$(LANE)_slow.lib
 EQUIV_CLOCKS_$(TOP) := core_clk ctl_clk lane0_clk lane1_clk lane2_clk lane3_clk scan_clk
 
@@ -63,10 +68,10 @@ $(call equivalence_final_dir,$(1))/reference.v: $$(EQUIV_SOURCES_$(1)) $$(filter
 	$$(call reference,$(1),$$(EQUIV_SOURCES_$(1)),$$(EQUIV_LIBERTY_$(1)),$$@,scan_out)
 	$$(if $$(filter $(TOP),$(1)),$$(call observe,$$@,word))
 
-$(call equivalence_final_dir,$(1))/final.v: $(EQUIV_FINAL_ROOT)/$(1)/final.v tools/equivalence.mk
+$(call equivalence_final_dir,$(1))/final.v: $(call equivalence_level_dir,$(1))/final.v tools/equivalence.mk
 	$$(call scan_off_copy,$(1))
 
-$(call equivalence_final_dir,$(1))/synth.v: $(EQUIV_SYNTH_ROOT)/$(1)/synth.v tools/equivalence.mk
+$(call equivalence_final_dir,$(1))/synth.v: $(call equivalence_synth_dir,$(1))/synth.v tools/equivalence.mk
 	$$(call scan_off_copy,$(1))
 
 endef
@@ -97,13 +102,13 @@ LANE_EQUIV := $(call equivalence_final_dir,$(LANE))
 TOP_EQUIV := $(call equivalence_final_dir,$(TOP))
 
 $(LANE_EQUIV)/rtl_final/passed: $(LANE_EQUIV)/reference.v $(LANE_EQUIV)/final.v tools/equivalence.yaml
-	$(call equivalence_inputs,$(@D),$<,reference.v,$(LANE_EQUIV)/final.v,$(EQUIV_SYNTH_ROOT)/$(LANE)/synth/stages)
+	$(call equivalence_inputs,$(@D),$<,reference.v,$(LANE_EQUIV)/final.v,$(call equivalence_synth_dir,$(LANE))/synth/stages)
 	$(call equivalence_job,$(@D),$(LANE),$(EQUIV_CLOCKS_$(LANE)),$(call real_paths,$(EQUIV_LIBERTY_$(LANE))),tools/equivalence.yaml)
 	$(call equivalence_run,$(@D))
 	touch $@
 
 $(TOP_EQUIV)/rtl_synth/passed: $(TOP_EQUIV)/reference.v $(TOP_EQUIV)/synth.v tools/equivalence_top.yaml
-	$(call equivalence_inputs,$(@D),$<,reference.v,$(TOP_EQUIV)/synth.v,$(EQUIV_SYNTH_ROOT)/$(TOP)/synth/stages)
+	$(call equivalence_inputs,$(@D),$<,reference.v,$(TOP_EQUIV)/synth.v,$(call equivalence_synth_dir,$(TOP))/synth/stages)
 	$(call equivalence_job,$(@D),$(TOP),$(EQUIV_CLOCKS_$(TOP)),$(call real_paths,$(EQUIV_LIBERTY_$(TOP))),tools/equivalence_top.yaml)
 	$(call equivalence_run,$(@D))
 	touch $@
@@ -136,7 +141,7 @@ endef
 
 $(LANE_EQUIV)/case/result: $(LANE_EQUIV)/reference.v $(LANE_EQUIV)/final.v tools/equivalence.yaml \
         tests/cases/equivalence/complement_driver.tcl
-	$(call equivalence_case,$(@D),$<,reference.v,$(LANE),tools/equivalence.yaml,$(EQUIV_SYNTH_ROOT)/$(LANE)/synth/stages)
+	$(call equivalence_case,$(@D),$<,reference.v,$(LANE),tools/equivalence.yaml,$(call equivalence_synth_dir,$(LANE))/synth/stages)
 
 $(TOP_EQUIV)/case/result: $(TOP_EQUIV)/synth.v $(TOP_EQUIV)/final.v tools/equivalence_netlists.yaml \
         tests/cases/equivalence/complement_driver.tcl
