@@ -632,11 +632,15 @@ scheduler sends no further command, and a command is never sent while
 run and report whatever their alignment, lowers ``snap_hold`` and goes on
 to the next satellite. That satellite starts at step 1 once the lanes are
 aligned again, so its window holds only words written after the new
-alignment. A dwell of the ended satellite that is reported after the lanes
-are aligned again is still counted by ``peak_select`` and can pass the
-handover's window check against the restarted timestamp. This is open in
-release 1.5 (see the integration notes), and software avoids it as in the
-earlier releases.
+alignment.
+
+The lanes can be aligned again before the last dwells of the ended
+satellite are reported, and on a restarted timestamp such a report would
+pass the handover's window check over the wrong interval. The scheduler
+therefore sets ``window_lost`` when ``aligned`` falls while ``snap_hold`` is
+high, and clears it when ``snap_hold`` falls. While it is set,
+``peak_select`` pushes each report's record with ``detected`` clear and
+hands nothing over.
 
 In releases 1.0 to 1.4 the scheduler stays in step 6 in that case and, with
 no lane active, sends a command every 13 cycles into slots that are still
