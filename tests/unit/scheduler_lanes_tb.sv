@@ -54,6 +54,7 @@ module scheduler_lanes_tb;
   logic [1:0]  cmd_beat;
   logic [15:0] cmd_data;
   logic        snap_hold;
+  logic        window_lost;   // release 1.5 port, left open here
   logic [9:0]  snap_end;
 
   logic        sched_read_valid;
