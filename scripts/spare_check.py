@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import csv
 import re
 import sys
 
@@ -16,6 +17,8 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 CLOCK_GATE = re.compile(r"lgcp")
 CLOCK_PIN = "CLK"
 STANDARD_CLASSES = ("CORE", "CORE ANTENNACELL", "CORE TIEHIGH", "CORE TIELOW")
+USED_COLUMNS = ["instance", "master", "group", "fault", "pins"]
+USED_FAULTS = ("scheduler", "result")
 
 failures = []
 
@@ -521,7 +524,7 @@ def check_ties(design, cells, spares, groups):
     return tie_nets
 
 
-def check_pins(design, cells, spares, groups, tie_nets, clock):
+def check_pins(design, cells, spares, groups, tie_nets, clock, used):
     """Every spare pin's net, and the clock net of each spare flip-flop in tree mode."""
     clock_nets = {}
     all_ties = {net for net, _ in tie_nets.values()}
@@ -529,10 +532,17 @@ def check_pins(design, cells, spares, groups, tie_nets, clock):
         tie_net, tie_cell = tie_nets.get(group, (None, None))
         for name in members:
             lef = cells[spares[name][0]]
-            for pin in lef["outputs"]:
-                net = design["pin_net"].get((name, pin))
-                if net is not None and name != tie_cell:
-                    fail(f"output drives a net: {name}/{pin} on {net}")
+            if used and name in used["spares"]:
+                check_used(design, lef, name, tie_net, used)
+                continue
+            driven = [(pin, design["pin_net"][(name, pin)]) for pin in lef["outputs"]
+                      if (name, pin) in design["pin_net"] and name != tie_cell]
+            if used and driven:
+                fail(f"used spare not listed: {name} ({spares[name][0]}) drives "
+                     f"{', '.join(f'{net} from {pin}' for pin, net in driven)}, not in {used['path']}")
+                continue
+            for pin, net in driven:
+                fail(f"output drives a net: {name}/{pin} on {net}")
             for pin in lef["inputs"]:
                 net = design["pin_net"].get((name, pin))
                 if pin == CLOCK_PIN and clock == "tree":
@@ -541,13 +551,75 @@ def check_pins(design, cells, spares, groups, tie_nets, clock):
                     if reason:
                         fail(f"clock rule (tree): {name}/{pin}: {reason}")
                     continue
-                if pin == CLOCK_PIN and net != tie_net:
+                if used and net != tie_net:
+                    fail(f"unlisted spare off its tie net: {name}/{pin} on {net or 'no net'}, "
+                         f"not on {tie_net} and not in {used['path']}")
+                elif pin == CLOCK_PIN and net != tie_net:
                     fail(f"clock rule (tied): {name}/{pin} on {net or 'no net'}, not on the tie net {tie_net}")
                 elif net != tie_net:
                     fail(f"input off tie: {name}/{pin} on {net or 'no net'}")
-                if net is not None and net not in all_ties:
+                if not used and net is not None and net not in all_ties:
                     fail(f"signal net {net} touches spare pin {name}/{pin}")
     return clock_nets
+
+
+# USED SPARES
+# A spare that the metal ECO connects is left out of the tie and open-output
+# rules, and its pins must be where the ECO's list puts them. A pin that the
+# list does not name stays as a spare's: an input on the group's tie net, an
+# output open.
+def read_used(path, spares, cells):
+    used = {"path": path, "spares": {}}
+    with open(path) as text:
+        rows = list(csv.reader(text, delimiter="\t"))
+    if not rows or [column.strip() for column in rows[0]] != USED_COLUMNS:
+        raise ParseError(f"{path}: the header must be {' '.join(USED_COLUMNS)}")
+    for number, row in enumerate(rows[1:], 2):
+        if not any(column.strip() for column in row):
+            continue
+        where = f"used list {path}:{number}"
+        if len(row) != len(USED_COLUMNS):
+            fail(f"{where}: {len(row)} columns, not {len(USED_COLUMNS)}")
+            continue
+        name, master, group, fault, pins = (column.strip() for column in row)
+        match = GROUP.match(name)
+        if name not in spares:
+            fail(f"{where}: {name} is not a spare of the layout")
+            continue
+        if name in used["spares"]:
+            fail(f"{where}: {name} is listed twice")
+        if master != spares[name][0]:
+            fail(f"{where}: {name} is a {spares[name][0]}, not a {master}")
+        if match is None or group != f"g{match.group(1)}":
+            fail(f"{where}: {name} is not in group {group}")
+        if fault not in USED_FAULTS:
+            fail(f"{where}: fault {fault} is none of {', '.join(USED_FAULTS)}")
+        connections = {}
+        lef = cells.get(spares[name][0], {"inputs": [], "outputs": []})
+        for item in filter(None, (item.strip() for item in pins.split(","))):
+            pin, _, net = item.partition("=")
+            if not net or pin not in lef["inputs"] + lef["outputs"] or pin in connections:
+                fail(f"{where}: {item} is not one PIN=NET of a pin of {spares[name][0]}")
+            connections[pin] = unescape(net)
+        if not connections:
+            fail(f"{where}: {name} has no pins")
+        used["spares"][name] = (fault, connections)
+    return used
+
+
+def check_used(design, lef, name, tie_net, used):
+    fault, listed = used["spares"][name]
+    actual = {pin: design["pin_net"].get((name, pin)) for pin in lef["inputs"] + lef["outputs"]}
+    if all(net in (None, tie_net) for net in actual.values()):
+        fail(f"listed spare still tied: {name}, listed in {used['path']} for the {fault} fix, has no pin "
+             f"off its tie net {tie_net}")
+        return
+    for pin, net in actual.items():
+        expected = listed.get(pin, tie_net if pin in lef["inputs"] else None)
+        if net != expected:
+            fail(f"listed spare pin differs: {name}/{pin} on {net or 'no net'}, expected {expected or 'no net'}")
+    if not any(actual[pin] for pin in lef["outputs"]):
+        fail(f"listed spare drives nothing: {name}")
 
 
 def check_latency(path, band, clock_nets):
@@ -559,15 +631,20 @@ def check_latency(path, band, clock_nets):
             fail(f"clock rule (latency): {name} on {net} at {value} ns, band {band[0]} to {band[1]} ns")
 
 
+def distances(judged, places):
+    """Manhattan distance from each judged cell's centre to the nearest place."""
+    centres = np.array([((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for _, box in judged]).reshape(-1, 2)
+    places = np.array(places).reshape(-1, 2)
+    return np.abs(centres[:, None, :] - places[None, :, :]).sum(axis=2).min(axis=1, initial=np.inf)
+
+
 def check_reach(cells, standard, spares, groups, exempt):
     judged = [(name, box) for name, box in standard if not (exempt and exempt.fullmatch(name))]
     positions = {}
     for group, members in sorted(groups.items()):
         boxes = np.array([cell_box(cells, *spares[name]) for name in members])
         positions[group] = ((boxes[:, 0].min() + boxes[:, 2].max()) / 2, (boxes[:, 1].min() + boxes[:, 3].max()) / 2)
-    centres = np.array([((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for _, box in judged]).reshape(-1, 2)
-    places = np.array(list(positions.values())).reshape(-1, 2)
-    distance = np.abs(centres[:, None, :] - places[None, :, :]).sum(axis=2).min(axis=1, initial=np.inf)
+    distance = distances(judged, list(positions.values()))
     far = np.argsort(-distance)
     beyond = int((distance > REACH).sum())
     for index in far[:min(beyond, 20)]:
@@ -575,7 +652,30 @@ def check_reach(cells, standard, spares, groups, exempt):
     if beyond > 20:
         fail(f"reach: {beyond - 20} more standard cells beyond {REACH:.0f} um")
     worst = (float(distance[far[0]]), judged[far[0]][0]) if judged else (float("nan"), "-")
-    return positions, worst, beyond, len(standard) - len(judged)
+    return positions, judged, worst, beyond, len(standard) - len(judged)
+
+
+def report_remaining(spares, groups, positions, judged, used):
+    """The spares that the ECO leaves, by master, and the reach of the groups that still hold one."""
+    masters = collections.Counter(master for master, _ in spares.values())
+    taken = collections.Counter(spares[name][0] for name in used["spares"])
+    print(f"used spares {len(used['spares'])} ({used['path']})")
+    for name, (fault, connections) in sorted(used["spares"].items()):
+        pins = ",".join(f"{pin}={net}" for pin, net in sorted(connections.items()))
+        print(f"  {name:24} {spares[name][0]:18} {fault:10} {pins}")
+    print(f"{'master':24} {'placed':>6} {'used':>5} {'unused':>6}")
+    for master, count in sorted(masters.items()):
+        print(f"  {master:22} {count:6} {taken[master]:5} {count - taken[master]:6}")
+    left = [group for group, members in groups.items()
+            if any(name not in used["spares"] and not spares[name][0].startswith("sg13g2_tie") for name in members)]
+    if not judged:
+        return float("nan")
+    distance = distances(judged, [positions[group] for group in left])
+    worst = int(np.argmax(distance))
+    beyond = int((distance > REACH).sum())
+    print(f"reach of the unused spares {distance[worst]:.1f} um ({judged[worst][0]}), {len(left)} of {len(groups)} "
+          f"groups with a spare left, {beyond} cells beyond {REACH:.0f} um")
+    return float(distance[worst])
 
 
 def main():
@@ -589,6 +689,7 @@ def main():
     parser.add_argument("--latency", help="table of clock net and latency in ns (tree mode)")
     parser.add_argument("--band", nargs=2, type=float, metavar=("LOW", "HIGH"))
     parser.add_argument("--list", dest="spare_list", help="spare list to write (TSV)")
+    parser.add_argument("--used", help="the metal ECO's list of used spares (instance, master, group, fault, pins)")
     args = parser.parse_args()
     if (args.latency is None) != (args.band is None):
         parser.error("--latency and --band go together")
@@ -618,6 +719,13 @@ def main():
         fail(f"{level} has no spare cell")
         return 1
     check_netlist(netlist, spares, instance_pins)
+    used = None
+    if args.used:
+        try:
+            used = read_used(args.used, spares, cells)
+        except (OSError, ParseError, csv.Error, UnicodeDecodeError) as error:
+            fail(f"unreadable used list: {error}")
+            return 1
 
     groups = collections.defaultdict(list)
     for name, (master, place) in sorted(spares.items()):
@@ -627,7 +735,7 @@ def main():
         else:
             groups[match.group(1)].append(name)
     tie_nets = check_ties(design, cells, spares, groups)
-    clock_nets = check_pins(design, cells, spares, groups, tie_nets, args.clock)
+    clock_nets = check_pins(design, cells, spares, groups, tie_nets, args.clock, used)
     if args.latency:
         check_latency(args.latency, args.band, clock_nets)
 
@@ -641,9 +749,16 @@ def main():
             fail(f"decap {name} ({master}) has no cell in the LEF or no place")
     boxes = [(name, cell_box(cells, master, place)) for name, (master, place) in {**spares, **decaps}.items()
              if master in cells and place is not None]
+    # A spare that a metal ECO connects leaves its group's tie net, which
+    # still runs beside it to the other spares, so that net counts as its own
+    # too. Whether the tie wiring keeps its distance from the new nets is the
+    # router's check and the layout trace's to judge.
     reported = set()
     for name, net, layer in near_wires(design, boxes):
         if name in decaps and net in {tie for tie, _ in tie_nets.values()}:
+            continue
+        group = GROUP.match(name)
+        if name in spares and group and net == tie_nets.get(group.group(1), (None,))[0]:
             continue
         if net not in instance_pins[name].values() and (name, net) not in reported:
             reported.add((name, net))
@@ -654,7 +769,7 @@ def main():
                 if cells.get(master, {}).get("class") in STANDARD_CLASSES and place is not None
                 and name not in spares and name not in decaps]
     exempt = re.compile(args.exempt) if args.exempt else None
-    positions, worst, beyond, exempted = check_reach(cells, standard, spares, groups, exempt)
+    positions, judged, worst, beyond, exempted = check_reach(cells, standard, spares, groups, exempt)
 
     # REPORT
     masters = collections.Counter(master for master, _ in spares.values())
@@ -669,6 +784,7 @@ def main():
     print(f"own standard cells {len(standard)}, share {share:.2f} %")
     print(f"reach {worst[0]:.1f} um ({worst[1]}), {beyond} cells beyond {REACH:.0f} um")
     print(f"exempt {exempted}" + (f" (pattern {args.exempt})" if exempt else ""))
+    remaining = report_remaining(spares, groups, positions, judged, used) if used else None
     print("group  x um      y um      cells")
     for group, (x, y) in positions.items():
         print(f"g{group:4} {x:9.2f} {y:9.2f} {len(groups[group]):5}")
@@ -689,7 +805,8 @@ def main():
         print(f"FAIL spare-check: {level}: {len(failures)} failures")
         return 1
     print(f"PASS spare-check: {level} groups {len(groups)}, spares {len(spares)}, decaps {len(decaps)}, "
-          f"share {share:.2f} %, reach {worst[0]:.1f} um, exempt {exempted}")
+          f"share {share:.2f} %, reach {worst[0]:.1f} um, exempt {exempted}"
+          + (f", used {len(used['spares'])}, reach of the unused {remaining:.1f} um" if used else ""))
     return 0
 
 

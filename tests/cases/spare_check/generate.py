@@ -6,9 +6,9 @@ import re
 
 # Writes bad copies of one level's final DEF and netlist, each with one fault
 # that the spare check must find, and a table of the cases: name, DEF,
-# netlist, clock rule and the failure expected. A file that a case leaves
-# alone is taken from the source. The clock nets are traced here on their
-# own, apart from the check's reader.
+# netlist, clock rule, the failure expected and the list of used spares (-
+# for none). A file that a case leaves alone is taken from the source. The
+# clock nets are traced here on their own, apart from the check's reader.
 parser = argparse.ArgumentParser()
 parser.add_argument("layout")
 parser.add_argument("netlist")
@@ -125,15 +125,16 @@ def place(text, instance, x, y):
 cases = []
 
 
-def case(name, clock, expect, layout_text=None, netlist_text=None):
+def case(name, clock, expect, layout_text=None, netlist_text=None, used_text=None):
     files = []
-    for text, source, suffix in ((layout_text, args.layout, "def"), (netlist_text, args.netlist, "v")):
+    for text, source, suffix in ((layout_text, args.layout, "def"), (netlist_text, args.netlist, "v"),
+                                 (used_text, "-", "used.tsv")):
         path = source
         if text is not None:
             path = os.path.join(args.folder, f"{name}.{suffix}")
             open(path, "w").write(text)
-        files.append(os.path.abspath(path))
-    cases.append("\t".join([name, *files, clock, expect]))
+        files.append(path if path == "-" else os.path.abspath(path))
+    cases.append("\t".join([name, *files[:2], clock, expect, files[2]]))
 
 
 # CASES
@@ -196,6 +197,38 @@ case("def_unparsed", "tied", "unreadable input:",
 case("no_spare", "tied", "has no spare cell", layout.replace("spare_", "kept_"), netlist.replace("spare_", "kept_"))
 case("netlist_differs", "tied", f"netlist and DEF differ on {other_flop}",
      netlist_text=connect(netlist, other_flop, "D", signal))
+
+# USED SPARES
+# A metal ECO's use of one spare: the NAND's inputs go onto two signal nets
+# and its output onto a new net that takes one load of the second. With the
+# list that names it, the check must pass.
+signals = [name for name, (pins, use) in sorted(nets.items())
+           if use == "SIGNAL" and re.match(r"^_\d+_$", name) and len(pins) > 1]
+second = next(name for name in signals if name != signal)
+load = next((instance, pin) for instance, pin in nets[second][0]
+            if re.match(r"^_\d+_$", instance) and pin not in outputs.get(masters.get(instance), ()))
+new_net = "eco_case_net"
+
+
+def add_net(text, name, pins):
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    statement = f"    - {name} " + " ".join(f"( {instance} {pin} )" for instance, pin in pins) + " + USE SIGNAL ;\n"
+    return edit(text, f"\nNETS {count} ;\n", f"\nNETS {count + 1} ;\n{statement}")
+
+
+used_layout = move_pin(layout, nand, "A", tie_net, signal)
+used_layout = edit(move_pin(used_layout, nand, "B", tie_net, second), f" ( {load[0]} {load[1]} )", "")
+used_layout = add_net(used_layout, new_net, [(nand, "Y"), load])
+used_netlist = connect(connect(connect(netlist, nand, "A", signal), nand, "B", second), nand, "Y", new_net)
+used_netlist = connect(used_netlist, load[0], load[1], new_net)
+header = "instance\tmaster\tgroup\tfault\tpins\n"
+listed = header + f"{nand}\tsg13g2_nand2_1\tg{group}\tresult\tA={signal},B={second},Y={new_net}\n"
+case("used_listed", "tied", "PASS", used_layout, used_netlist, listed)
+case("used_spare_not_listed", "tied", f"used spare not listed: {nand} (sg13g2_nand2_1) drives {new_net} from Y",
+     used_layout, used_netlist, header)
+case("listed_spare_still_tied", "tied", f"listed spare still tied: {nand}", used_text=listed)
+case("unlisted_spare_off_tie", "tied", f"unlisted spare off its tie net: {nor}/A on {signal}",
+     move_pin(used_layout, nor, "A", tie_net, signal), connect(used_netlist, nor, "A", signal), listed)
 
 with open(os.path.join(args.folder, "cases.tsv"), "w") as table:
     table.write("\n".join(cases) + "\n")
