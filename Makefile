@@ -82,7 +82,23 @@ FINAL_LANE_VIEWS := $(FINAL_LANE_DIR)/$(LANE).lef $(foreach corner,slow typ fast
 FINAL_ROOT := $(SPARES_DIR)
 EQUIV_FINAL_ROOT := $(FINAL_ROOT)
 ECO_LANE_NETLIST := $(LANE_FINAL).v
+
+# RELEASE 1.5
+# The release is the 1.4 top after a metal-only change that connects cells
+# already placed (scripts/metal.mk), with the lane's 1.4 results. Every view,
+# check, package and sign-off of the top reads that change's results, and
+# its equivalence runs against the RTL with both patches.
+METAL_DIR := $(BUILD)/metal
+METAL_TOP := $(METAL_DIR)/$(TOP)
+METAL_SRC := $(METAL_DIR)/src
+METAL_TOP_SOURCES = $(addprefix $(METAL_SRC)/,$(TOP_SOURCES))
+TOP_DB := $(METAL_TOP)/metal.odb
+TOP_FINAL := $(METAL_TOP)/final
+TOP_HANDOFF := $(METAL_TOP)/views
 ECO_TOP_NETLIST := $(TOP_FINAL).v
+EQUIV_FINAL_DIR_$(TOP) := $(METAL_TOP)
+EQUIV_SYNTH_DIR_$(TOP) := $(METAL_TOP)
+EQUIV_SOURCES_$(TOP) = $(METAL_TOP_SOURCES)
 
 # LAYOUT STAGES
 # Every stage script of a level is run alike, from flow/<folder>/<stage>.tcl,
@@ -201,7 +217,7 @@ handoff: $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
 # the level's locked limits and holds the layout to its routed 1.2 database.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures.
 SIGNOFF_LANE := $(LANE)_spares
-SIGNOFF_TOP := $(TOP)_spares
+SIGNOFF_TOP := $(TOP)_metal
 SIGNOFF_LANE_OUT ?= $(BUILD)/signoff/$(SIGNOFF_LANE)
 SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE_FINAL).gds $(ECO_DESIGNS) $(ECO_LANE)/synth.v
@@ -309,8 +325,10 @@ include scripts/fill.mk
 include scripts/fill_timing.mk
 include scripts/density.mk
 include scripts/spares.mk
+include scripts/metal.mk
 include scripts/spare_check.mk
 include scripts/base_layers.mk
+include scripts/gds_compare.mk
 
 $(TOP_HANDOFF)/views.sum: FORCE $(TOP_DB)
 	$(call stamp,$(TOP_DB) $(TOP_FINAL).spef flow/top/views.tcl flow/top/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(TOP).func.sdc $(FINAL_LANE_VIEWS),)
@@ -335,7 +353,7 @@ top-handoff: $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 	cp $(SDC_DIR)/$(TOP).func.sdc $(SDC_DIR)/$(TOP).shift.sdc $(TOP_HANDOFF)/
 
 SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/$(SIGNOFF_TOP)
-signoff-top: $(TOP_FINAL).gds $(ECO_DESIGNS) $(ECO_TOP)/synth.v
+signoff-top: $(TOP_FINAL).gds $(METAL_DESIGNS) $(METAL_TOP)/synth.v
 	nice signoff run signoff/$(SIGNOFF_TOP).toml --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_FLAGS)
 
 # The same filled GDS in the chip's context, with the kit's density rules.
@@ -364,7 +382,8 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 
 # SIGN-OFF OF EVERY LEVEL
 # Builds both levels' 1.2 databases, applies the reset ECO and the spare
-# insertion to each and takes the results to GDS and views, runs the
+# insertion to each and the metal change to the top, and takes the results
+# to GDS and views, runs the
 # sign-off command on the lane
 # and then on the top (whose levels check reads the lane's report), and the
 # project's own checks and simulations. The drc-only runs (the lane's extra
@@ -374,7 +393,7 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 # renew the same stamps at once. Every part runs, and the target fails if
 # any of them failed.
 .PHONY: signoff
-signoff: handoff top-handoff $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v
+signoff: handoff top-handoff $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v $(METAL_DESIGNS) $(METAL_TOP)/synth.v
 	status=0; mkdir -p $(BUILD)/signoff; \
 	$(if $(findstring --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_LANE_DRC) > $(BUILD)/signoff/lane_drc.log 2>&1 & lane_drc=$$!;) \
 	$(MAKE) signoff-lane || status=1; \
@@ -383,12 +402,13 @@ signoff: handoff top-handoff $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth
 	$(MAKE) signoff-top || status=1; \
 	wait $$top_chip || status=1; cat $(BUILD)/signoff/top_chip.log; \
 	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
-	    rdc-points eco-diff spares-diff spare-check base-layers \
+	    rdc-points eco-diff spares-diff spare-check base-layers gds-compare spare-check-metal metal-units metal-directed \
 	    eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist || status=1; \
 	$(MAKE) package || status=1; \
 	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
 	    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases \
-	    spare-check-cases base-layers-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 || status=1; \
+	    spare-check-cases base-layers-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 \
+	    gds-compare-cases metal-eco-cases metal-units-1.4 metal-units-cases metal-directed-1.4 || status=1; \
 	exit $$status
 
 # HAND-OFF PACKAGE AND DOCUMENT TABLES

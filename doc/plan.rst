@@ -1012,3 +1012,129 @@ typ) by the Liberty. The spare flip-flops' clocks are tied, so the spares
 add no clock power. The power records give both figures apart.
 
 .. include:: units/spare_clocks.rst
+
+Metal change of release 1.5
+---------------------------
+
+Release 1.5 makes the fixes of the second RTL patch (the scheduler's exit
+from step 6, the lost-window flag and the result queue's pop) in the routed
+1.4 top by moving pins between nets. No cell is added, moved, removed or
+resized, and the lane is its 1.4 result. The change was derived from the
+1.4 final netlist and DEF before any routing, and ``flow/metal/changes.tsv``
+holds it for the stage.
+
+Scheduler exit. The synthesized scheduler already forms ``search_enable &
+lanes_ready`` (net ``_01162_``) for the exits of FILL and FROZEN, while the
+exit of ISSUE reads ``search_enable`` alone through one inverter
+(``_12539_``). Every other use of ``search_enable`` in the next-state logic
+is already ANDed with ``lanes_ready``, so moving the inverter's input to
+``_01162_`` gives the patched function without a spare cell. The cycle
+counter keeps its own connection to ``search_enable``.
+
+Lost window. ``window_lost`` is a spare flip-flop of group ``g07``, next to
+the ``aligned`` decode (net ``_01159_``, which is ``~aligned``) and 60 um
+from a copy of ``snap_hold`` (net ``net1397``). Its D input is
+``~((window_lost | ~aligned) & snap_hold)`` inverted, from the group's
+``o21ai`` and inverter, its clear is the core reset net of the alignment
+registers (``net3290``), and its clock is the SRAMs' ``core_clk`` leaf
+``clknet_leaf_84__00355_``, which had two sinks and lies in the latency band
+(see the clock net table of the spare cells). The group's ``buf_4`` drives
+the flag 460 um east to a multiplexer of group ``g13``, beside
+``u_peak_select/detected``, which gates the selected pair's detection (net
+``_09621_``, moved off its ``a21o`` driver) with ``X = S ? 0 : A0``.
+
+Result pop. The pop needs an AND of the register file's decode (net
+``net3690``, the D input of ``u_axi_regs/pop_command``) and
+``u_results/head_valid``. No net of the 1.4 netlist carries it, so it is
+made by the multiplexer ``spare_g21_mux_a`` of group ``g21``, 38 um from the
+flip-flop, with ``A0`` left on the group's tie-low net: ``X = S ? A1 : 0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - pin
+     - net at 1.4
+     - net at 1.5
+   * - scheduler exit
+     - ``_12539_/A`` (``sg13g2_inv_1``)
+     - ``u_axi_regs/search_enable``
+     - ``_01162_``
+   * - lost window
+     - ``spare_g07_or_and/A1``, ``A2``, ``B1`` (``sg13g2_o21ai_1``)
+     - ``spare_g07_tie_low``
+     - ``eco_window_lost``, ``_01159_``, ``net1397``
+   * - lost window
+     - ``spare_g07_or_and/Y``
+     - open
+     - ``eco_window_next_n`` (new)
+   * - lost window
+     - ``spare_g07_inv_b/A``, ``Y`` (``sg13g2_inv_1``)
+     - tie, open
+     - ``eco_window_next_n``, ``eco_window_next`` (new)
+   * - lost window
+     - ``spare_g07_flop_a/D``, ``CLK``, ``RESET_B`` (``sg13g2_dfrbpq_1``)
+     - ``spare_g07_tie_low``
+     - ``eco_window_next``, ``clknet_leaf_84__00355_``, ``net3290``
+   * - lost window
+     - ``spare_g07_flop_a/Q``
+     - open
+     - ``eco_window_lost`` (new)
+   * - lost window
+     - ``spare_g07_buffer/A``, ``X`` (``sg13g2_buf_4``)
+     - tie, open
+     - ``eco_window_lost``, ``eco_window_lost_east`` (new)
+   * - lost window
+     - ``spare_g13_mux_b/S``, ``A0`` (``sg13g2_mux2_1``)
+     - ``spare_g13_tie_low``
+     - ``eco_window_lost_east``, ``eco_pair_detected``
+   * - lost window
+     - ``_20918_/X`` (``sg13g2_a21o_1``)
+     - ``_09621_``
+     - ``eco_pair_detected`` (new)
+   * - lost window
+     - ``spare_g13_mux_b/X``
+     - open
+     - ``_09621_``
+   * - result pop
+     - ``spare_g21_mux_a/A1``, ``S`` (``sg13g2_mux2_1``)
+     - ``spare_g21_tie_low``
+     - ``net3690``, ``u_results/head_valid``
+   * - result pop
+     - ``u_axi_regs/pop_command$_DFF_P_/D``
+     - ``net3690``
+     - ``eco_pop_command_d`` (new)
+   * - result pop
+     - ``spare_g21_mux_a/X``
+     - open
+     - ``eco_pop_command_d``
+
+Eighteen nets are rerouted: six new nets, the three tie nets, and
+``u_axi_regs/search_enable``, ``_01162_``, ``_01159_``, ``net1397``,
+``net3290``, ``clknet_leaf_84__00355_``, ``_09621_``, ``net3690`` and
+``u_results/head_valid``. A net that loses a pin loses only the wiring
+that led to it, up to the point where the rest of the net stays joined, and
+never a via or wire above Metal3. A net that gains a pin keeps all its
+wiring and gains one branch, joined to the kept Metal2 or Metal3 shape
+nearest the new pin. The clock net's shapes on those layers by the south
+SRAM's pin are shut in by the macro, so its branch joins at the leaf
+buffer's output instead.
+
+Spare cells were chosen where the tie net's kept wiring leaves the moved
+pins free: in ``g06`` and ``g08`` both multiplexers, and the first inverter
+of ``g07``, have a moved pin under the tie net's Metal2 or would leave a
+via's Metal2 below the minimum area, which the stage's plan rejects.
+
+The changed masks are chosen before routing: Metal1, Via1, Metal2, Via2 and
+Metal3. A Via1 onto a pin draws a Metal1 pad past the small gates' pin
+strips, and some moved pins can only be reached along Metal1, so Metal1
+cannot be held. Via3 and every layer above it (Metal4, Via4, Metal5,
+TopVia1, TopMetal1, TopVia2, TopMetal2), with their fill, stay exactly as at
+1.4, and so do the base layers of both levels.
+
+The stage holds every other net as special wiring in a scratch session,
+routes only the branches and the new nets on Metal1 to Metal3, splices
+their wiring into the 1.4 DEF and reads the patched DEF into a new
+database. It fails if the router's check of the result finds a violation,
+or if any net outside the change list, any cell or the supply wiring
+differs from the 1.4 DEF. The run records give the figures.

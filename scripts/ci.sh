@@ -63,12 +63,16 @@ step mutant_proofs make mutant-proofs mutant-proof-cases
 step gating_cases make clock-mux-cases synth-gating-cases
 step fill_cases make fill-cases
 
+# RELEASE 1.5 CASES
+# The unit cases fail on the 1.4 RTL and pass on the RTL with both patches.
+step metal_units make metal-units-1.4 metal-units metal-units-cases
+
 # FUNCTION
-# The release's RTL is the patched copy of the reset ECO, which the release
-# configurations read.
-step eco_source make eco-design
+# The lane's RTL is the patched copy of the reset ECO, and the top's carries
+# the second patch of release 1.5 as well.
+step eco_source make eco-design metal-design
 step function_lane signoff_function reacq_lane_spares
-step function_top signoff_function reacq_top_spares
+step function_top signoff_function reacq_top_metal
 
 # LAYOUT THROUGH PLACEMENT, EQUIVALENCE AND FLOORPLAN
 step flow_lane make ci-flow

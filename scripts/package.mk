@@ -1,6 +1,6 @@
 .PHONY: package scan-list scan-list-cases package-cases
 
-VERSION ?= 1.4
+VERSION ?= 1.5
 RUN ?= local
 PACKAGE_DIR ?= $(BUILD)/package
 PACKAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -52,16 +52,16 @@ scan-list-cases: $(LANE_FINAL).v $(TOP_FINAL).v
 # run's own parasitics and power figures. The sign-off run must already have
 # been made on this layout, since nothing here runs it.
 # $(call package_views,level,views folder)
-package_views = --file $(1).lef $(2)/$(1).lef 'views of the database after the spare insertion' \
+package_views = --file $(1).lef $(2)/$(1).lef 'views of the database after the $(3)' \
 	$(foreach corner,$(PACKAGE_CORNERS),--file $(1)_$(corner).lib $(2)/$(1)_$(corner).lib \
-	    'views of the database after the spare insertion at the $(corner) corner')
+	    'views of the database after the $(3) at the $(corner) corner')
 
 # $(call package_sdc,files)
 package_sdc = $(foreach file,$(1),--file $(file) $(SDC_DIR)/$(file) 'constraints of the commit with the reset patch')
 
 LANE_PACKAGE_FILES = \
 	--file $(LANE).gds $(LANE_FINAL).gds "GDS streamed from the spare insertion's DEF" \
-	$(call package_views,$(LANE),$(LANE_HANDOFF)) \
+	$(call package_views,$(LANE),$(LANE_HANDOFF),spare insertion) \
 	--file $(LANE).v $(LANE_FINAL).v 'netlist of the spare insertion' \
 	$(call package_sdc,$(LANE).func.sdc $(LANE).shift.sdc) \
 	--file $(LANE).scan_chains.txt $(SCAN_LIST_DIR)/$(LANE).txt 'scan chains traced in the final netlist' \
@@ -69,17 +69,21 @@ LANE_PACKAGE_FILES = \
 	--file $(LANE).base_layers.txt $(BASE_REPORTS)/$(LANE).digest 'digest of the base layers of the GDS'
 
 TOP_PACKAGE_FILES = \
-	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the spare insertion's DEF, the lane's GDS merged in" \
-	$(call package_views,$(TOP),$(TOP_HANDOFF)) \
-	--file $(TOP).v $(TOP_FINAL).v 'netlist of the spare insertion' \
+	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the metal change's DEF, the lane's GDS merged in" \
+	$(call package_views,$(TOP),$(TOP_HANDOFF),metal change) \
+	--file $(TOP).v $(TOP_FINAL).v 'netlist of the metal change' \
 	$(call package_sdc,$(TOP).func.sdc $(TOP).shift.sdc $(TOP).func.flat.sdc $(TOP).shift.flat.sdc) \
 	--file $(TOP).scan_chains.txt $(SCAN_LIST_DIR)/$(TOP).txt 'scan chains traced in the final netlists of both levels' \
-	--file $(TOP).spares.tsv $(SPARE_CHECK_DIR)/$(TOP)_spares.tsv 'spare cells listed by the spare check' \
-	--file $(TOP).base_layers.txt $(BASE_REPORTS)/$(TOP).digest 'digest of the base layers of the GDS'
+	--file $(TOP).spares.tsv $(METAL_SPARE_CHECK_DIR)/$(TOP)_spares.tsv 'spare cells listed by the spare check of the metal change' \
+	--file $(TOP).base_layers.txt $(BASE_REPORTS)/$(TOP).digest 'digest of the base layers of the 1.4 GDS, which the GDS compare holds equal at 1.5' \
+	--file $(TOP).metal_changes.tsv $(METAL_CHANGES) 'pins moved by the metal change, which redraws Metal1, Via1, Metal2, Via2 and Metal3 only' \
+	--file $(TOP).spares_used.tsv $(METAL_TOP)/spares_used.tsv 'spare cells that the metal change connects, with their pins' \
+	--file $(TOP).metal_nets.txt $(METAL_TOP)/compare.txt 'nets that the metal change reroutes, held to the 1.4 DEF' \
+	--file $(TOP).gds_compare.txt $(GDS_COMPARE_DIR)/$(TOP).txt 'layer digests of the GDS, held layers and base layers equal to 1.4'
 
 PACKAGE_COMMON = --version '$(VERSION)' --run '$(RUN)'
 
-package: scan-list spare-check base-layers-digest $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
+package: scan-list spare-check spare-check-metal gds-compare base-layers-digest $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 	@$(PACKAGE_PYTHON) scripts/package.py --level $(LANE) --out $(PACKAGE_DIR)/$(LANE) --signoff $(SIGNOFF_LANE_OUT) \
 	    $(PACKAGE_COMMON) $(LANE_PACKAGE_FILES)
 	@$(PACKAGE_PYTHON) scripts/package.py --level $(TOP) --out $(PACKAGE_DIR)/$(TOP) --signoff $(SIGNOFF_TOP_OUT) \
