@@ -88,3 +88,27 @@ power-cases: $(POWER_DIR)/workload.saif
 	        echo "$$case: no failure of $$item"; tail -5 $$log; failed=1; \
 	    fi; \
 	done; exit $$failed
+
+# IR DROP OF TWO RELEASES
+# Compares the top's ir folders of two sign-off runs and their final DEFs
+# (runs/ir_rise.rst). The runs are not prerequisites: point the variables at
+# kept runs of the 1.3 and 1.4 configurations.
+IR_BEFORE ?= $(BUILD)/signoff/$(TOP)_eco/ir
+IR_AFTER ?= $(BUILD)/signoff/$(TOP)_spares/ir
+IR_COMPARE_DIR ?= $(BUILD)/ir_rise
+IR_COMPARE = $(PYTHON_EXE) scripts/ir_compare.py
+
+.PHONY: ir-compare ir-compare-cases
+ir-compare:
+	@mkdir -p $(IR_COMPARE_DIR)
+	$(IR_COMPARE) $(IR_BEFORE) $(IR_AFTER) --def $(ECO_TOP)/final.def $(SPARE_TOP)/final.def \
+	    --lef $(SPARE_LANE)/views/$(LANE).lef > $(IR_COMPARE_DIR)/compare.log || { tail -5 $(IR_COMPARE_DIR)/compare.log; exit 1; }
+	@tail -5 $(IR_COMPARE_DIR)/compare.log
+
+# A copy of the later folder with its VDD current file cut short must fail.
+ir-compare-cases:
+	@rm -rf $(IR_COMPARE_DIR)/truncated && mkdir -p $(IR_COMPARE_DIR)/truncated
+	@cp $(IR_AFTER)/* $(IR_COMPARE_DIR)/truncated/ && cp tests/cases/ir_compare/VDD.current.csv $(IR_COMPARE_DIR)/truncated/
+	@if $(IR_COMPARE) $(IR_BEFORE) $(IR_COMPARE_DIR)/truncated > $(IR_COMPARE_DIR)/case.log 2>&1; then \
+	    echo "FAIL: the cut current file passed the compare"; exit 1; fi
+	@grep -m1 '^FAIL ir-compare:' $(IR_COMPARE_DIR)/case.log
