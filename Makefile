@@ -99,6 +99,10 @@ ECO_TOP_NETLIST := $(TOP_FINAL).v
 EQUIV_FINAL_DIR_$(TOP) := $(METAL_TOP)
 EQUIV_SYNTH_DIR_$(TOP) := $(METAL_TOP)
 EQUIV_SOURCES_$(TOP) = $(METAL_TOP_SOURCES)
+# The top's fill on Activ and on every layer above Metal3 is the 1.4 fill.
+TOP_FILL_HELD := 1/22 50/22 67/22 126/22 134/22
+TOP_FILL_INPUTS := flow/metal/held_fill.py $(SPARE_TOP)/final.gds
+TOP_FILL_AFTER = $(PYTHON_EXE) flow/metal/held_fill.py $@ $(SPARE_TOP)/final.gds --top $(TOP) --layers $(TOP_FILL_HELD) | tee -a $(@D)/fill.log
 
 # LAYOUT STAGES
 # Every stage script of a level is run alike, from flow/<folder>/<stage>.tcl,

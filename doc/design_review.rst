@@ -13,7 +13,11 @@ release. Entries 40 to 45 come from a review of the plan for release 1.2
 (density in the chip's context and fill to the kit's filler rules), and
 entries 46 to 49 from a review of the plan for release 1.3 (reset-domain
 crossings closed by a functional ECO), and entries 50 to 54 from a review of
-the plan for release 1.4 (spare cells and decoupling in the base layers). Each row holds a case that failed on the design as written, the fix now in the
+the plan for release 1.4 (spare cells and decoupling in the base layers).
+Entries 55 and 56 come from a functional review of the released RTL, and
+entries 57 to 61 from a review of the plan for release 1.5 (the two faults
+fixed in the metal layers); entry 62 was found by the release 1.5 directed
+run. Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -557,3 +561,84 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        placed by the reach alone. The note on it now covers words written
        by software as well as by aiding messages.
      - The README's open items and the integration notes (resets).
+   * - 55
+     - The scheduler sends commands into full lane slots when no lane is
+       active, and then waits in DRAIN for good: ``all_free`` is true with
+       ``lane_active`` 0, so a ``CONTROL.align`` write, ``lane_enable``
+       cleared or every lane lost in step 6 lets it send a command every 13
+       cycles; the lanes drop them and the count of outstanding dwells
+       never returns to 0.
+     - high
+     - ISSUE leaves for DRAIN when ``lanes_ready`` falls and sends nothing
+       while it is low; the satellite's search ends early. Made in metal by
+       moving one inverter's input in 1.5; errata for 1.0 to 1.4.
+     - ``scheduler_lanes_tb`` cases align and disable and the directed top
+       runs align and disable: fail on the 1.4 RTL and final netlists
+       (beat into a full slot, DRAIN for good), pass on 1.5
+       (``make metal-units metal-directed``).
+   * - 56
+     - A ``RESULT_HI`` read in the three core cycles after a push into an
+       empty queue returns 0 and removes the new record: the pop is judged
+       on ``queue_nonempty`` while the data is ``head_valid ? ram_rdata :
+       0``.
+     - high
+     - The pop is judged on the same ``head_valid`` (one AND before
+       ``pop_command``, from spare multiplexer ``spare_g21_mux_a``); errata
+       with the workaround (count first) for 1.0 to 1.4.
+     - ``result_read_tb`` cases hi and lo_hi (a push in each core cycle
+       around both data edges) and the directed poll run: fail on 1.4,
+       pass on 1.5.
+   * - 57
+     - A polling service that reads ``RESULT_LO`` and then ``RESULT_HI``
+       without the count can take half a record, in 1.5 too.
+     - high
+     - The software rule (count, queue flag or interrupt first, then
+       ``RESULT_LO``, then ``RESULT_HI``) for every release, and each half's
+       outcome against a push in the collision table.
+     - ``result_read_tb`` case lo_hi prints the half records (6 a run on
+       both releases) and case ordered always returns whole records.
+   * - 58
+     - Gating the send on the slots alone resumes on a stale window after a
+       realignment, and a detection passes the handover's window check.
+     - high
+     - ISSUE leaves for DRAIN on ``lanes_ready``; the next satellite waits
+       for a fresh window.
+     - Directed run align (fresh window, next satellite, no old-window
+       handover) on the 1.5 RTL and final netlist.
+   * - 59
+     - Incremental routing held to Metal2 and Metal3 on the routed top can
+       neither finish nor keep its neighbours.
+     - high
+     - The held-net method: every unchanged net special in a scratch
+       session, only branches and new nets routed, spliced into the patched
+       DEF; a compare holds every other net, cell and supply shape to 1.4.
+     - The 1.5 frozen check with its held layers and 18 nets rerouted;
+       ``make metal-eco-cases`` (a moved wire of another net fails the
+       compare).
+   * - 60
+     - Metal1 changes, and the held layers' fill is judged by nothing.
+     - high
+     - Metal1 to Metal3 and their vias are the changed masks; the GDS
+       compare holds the base layers and every layer from Via3 up, fill
+       included, to 1.4 with no allowance.
+     - ``make gds-compare`` and ``gds-compare-cases`` (one Metal4 fill
+       piece moved, one Activ shape moved: both fail).
+   * - 61
+     - A repair of the top's IR drop cannot go into this metal change.
+     - medium
+     - The cause of the 0.39% to 0.55% rise is stated: nodes on the decaps'
+       Metal1 pin fingers lengthen the channel rails in the analysis; grid,
+       sources and load are unchanged, and no repair is needed.
+     - ``runs/ir_rise.rst`` (``make ir-compare``).
+   * - 62
+     - With the ISSUE exit alone, the lanes can be aligned again before the
+       ended satellite's last dwells are reported, and such a report is
+       handed over on the restarted timestamp.
+     - high
+     - ``window_lost`` (set when ``aligned`` falls while ``snap_hold`` is
+       high, cleared with ``snap_hold``) clears the detection in
+       ``peak_select``; made from four spare cells of ``g07`` and a
+       multiplexer of ``g13``.
+     - Directed run align with the first patch alone failed
+       old_window_handover at seeds 1 to 4; with ``window_lost`` it passes at
+       seeds 1 to 5 on the RTL and on the 1.5 final netlist.

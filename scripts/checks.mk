@@ -325,9 +325,9 @@ RDC_DIR := $(CHECKS_DIR)/rdc
 RDC_TABLE := eco/rdc_dispositions.toml
 RDC_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 RDC_LIST = $(PYTHON_EXE) scripts/rdc_points.py --liberty $(RDC_LIBERTY)
-rdc_netlists_lane = $(1)/$(LANE)/final.v
-rdc_netlists_top = $(1)/$(TOP)/final.v
-rdc_netlists_flat = $(1)/$(TOP)/final.v $(1)/$(LANE)/final.v
+rdc_netlists_lane = $(LANE_FINAL).v
+rdc_netlists_top = $(TOP_FINAL).v
+rdc_netlists_flat = $(TOP_FINAL).v $(LANE_FINAL).v
 rdc_top_lane = $(LANE)
 rdc_top_top = $(TOP)
 rdc_top_flat = $(TOP)
@@ -336,9 +336,9 @@ rdc_top_flat = $(TOP)
 rdc-points: $(LANE_FINAL).v $(TOP_FINAL).v
 	@mkdir -p $(RDC_DIR); failed=0; \
 	for level in lane top flat; do \
-	    case $$level in lane) netlists="$(call rdc_netlists_lane,$(FINAL_ROOT))"; top=$(LANE);; \
-	        top) netlists="$(call rdc_netlists_top,$(FINAL_ROOT))"; top=$(TOP);; \
-	        flat) netlists="$(call rdc_netlists_flat,$(FINAL_ROOT))"; top=$(TOP);; esac; \
+	    case $$level in lane) netlists="$(rdc_netlists_lane)"; top=$(LANE);; \
+	        top) netlists="$(rdc_netlists_top)"; top=$(TOP);; \
+	        flat) netlists="$(rdc_netlists_flat)"; top=$(TOP);; esac; \
 	    $(RDC_LIST) --netlist $$netlists --top $$top --blocks $(LANE) --table $(RDC_TABLE) --level $$level \
 	        --pending signoff/pending --out $(RDC_DIR)/$$level.tsv > $(RDC_DIR)/$$level.log 2>&1 || failed=1; \
 	    grep -E '^(PASS|FAIL|OPEN|stands|[0-9]+ point)' $(RDC_DIR)/$$level.log; \

@@ -32,11 +32,14 @@ $(LANE_FINAL).fill.sum: FORCE $(LANE_FINAL)_unfilled.gds
 $(LANE_FINAL).gds: $(LANE_FINAL).fill.sum
 	$(call fill,$(LANE),$(LANE_FINAL)_unfilled.gds,$(LANE_FILL_LAYERS),$(LANE_FILL_KEEP_OUT),$(LANE_FINAL).def,$(LANE_FILL_LEF))
 
-$(TOP_FINAL).fill.sum: FORCE $(TOP_FINAL)_unfilled.gds
-	$(call stamp,$(TOP_FINAL)_unfilled.gds $(TOP_FINAL).def flow/common/fill.py $(KIT_FILL),$(TOP_FILL_LAYERS) $(TOP_FILL_KEEP_OUT))
+# A release that holds layers of an earlier one takes their fill from it
+# after the fill step (TOP_FILL_AFTER, with its inputs in TOP_FILL_INPUTS).
+$(TOP_FINAL).fill.sum: FORCE $(TOP_FINAL)_unfilled.gds $(TOP_FILL_INPUTS)
+	$(call stamp,$(TOP_FINAL)_unfilled.gds $(TOP_FINAL).def flow/common/fill.py $(KIT_FILL) $(TOP_FILL_INPUTS),$(TOP_FILL_LAYERS) $(TOP_FILL_KEEP_OUT) $(TOP_FILL_HELD))
 
 $(TOP_FINAL).gds: $(TOP_FINAL).fill.sum
 	$(call fill,$(TOP),$(TOP_FINAL)_unfilled.gds,$(TOP_FILL_LAYERS),$(TOP_FILL_KEEP_OUT),$(TOP_FINAL).def,$(TOP_FILL_LEF))
+	$(TOP_FILL_AFTER)
 
 # CASES
 # Each case in tests/cases/fill/ is a small layout in text. A case with

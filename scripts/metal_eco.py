@@ -481,8 +481,10 @@ def covered(box, rects):
 def joint(net, kept, routed, widths, vias):
     """A wire from a point of the kept wiring to a point of the branch, inside metal that both already draw.
 
-    The extraction joins wires at shared points only, and a branch that the
-    router ended inside a via's pad would otherwise stay apart.
+    The extraction joins a path to the wiring only where the path starts at
+    a point already drawn, and a branch that the router ended inside a
+    via's pad or beside a wire's points would otherwise stay apart. The
+    joint is none where the two share a point; the branch is rooted there.
     """
     rects = [rect for statement in kept + routed for rect in statement_rects(statement, widths, vias)]
     old = {point for statement in kept for point in statement_points(statement)}
@@ -493,15 +495,56 @@ def joint(net, kept, routed, widths, vias):
             if layer != other_layer or (x != u and y != v):
                 continue
             if (x, y) == (u, v):
-                return None
+                return None, (u, v)
             half = widths[layer] // 2
             box = (layer, min(x, u) - half, min(y, v) - half, max(x, u) + half, max(y, v) + half)
             length = abs(x - u) + abs(y - v)
             if covered(box, rects) and (best is None or length < best[0]):
-                best = (length, f"{layer} ( {x} {y} ) ( {u if u != x else '*'} {v if v != y else '*'} )")
+                best = (length, f"{layer} ( {x} {y} ) ( {u if u != x else '*'} {v if v != y else '*'} )", (u, v))
     if best is None:
         fail(f"{net}: no straight joint inside the drawn metal joins the branch to the kept wiring")
-    return best[1]
+    return best[1], best[2]
+
+
+def rooted(net, routed, start):
+    """The branch's statements in an order in which each path starts at a point already drawn, from start."""
+    items = []
+    for statement in routed:
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        layer = words[0]
+        values = []
+        index = 1
+        while index < len(words) and words[index] == "(":
+            values.append(words[index + 1:index + 3])
+            index += 4
+        tail = " ".join(words[index:])
+        first = (int(values[0][0]), int(values[0][1]))
+        if len(values) == 1:
+            items.append((statement, [first], None))
+        elif len(values) == 2 and not tail:
+            second = (first[0] if values[1][0] == "*" else int(values[1][0]), first[1] if values[1][1] == "*" else int(values[1][1]))
+            items.append((layer, [first, second], None))
+        else:
+            fail(f"{net}: branch statement not read: {statement}")
+    reached = {start}
+    order = []
+    while items:
+        progress = False
+        for item in list(items):
+            text, points, _ = item
+            if len(points) == 1 and points[0] in reached:
+                order.append(text)
+            elif len(points) == 2 and (points[0] in reached or points[1] in reached):
+                a, b = points if points[0] in reached else points[::-1]
+                order.append(f"{text} ( {a[0]} {a[1]} ) ( {b[0] if b[0] != a[0] else '*'} {b[1] if b[1] != a[1] else '*'} )")
+            else:
+                continue
+            reached.update(points)
+            items.remove(item)
+            progress = True
+        if not progress:
+            fail(f"{net}: {len(items)} statements of the branch do not join the rest, first {items[0][0]}")
+    return order
 
 
 def splice(arguments):
@@ -537,7 +580,8 @@ def splice(arguments):
                 _, _, _, routed = net_parts(scratch.nets[branch])
                 if not routed:
                     fail(f"the branch of {net} is not routed")
-                kept += routed + [statement for statement in [joint(net, kept, routed, widths, vias)] if statement]
+                link, start = joint(net, kept, routed, widths, vias)
+                kept += ([link] if link else []) + rooted(net, routed, start)
         else:
             if net not in scratch.nets:
                 fail(f"the scratch session wrote no net {net}")
