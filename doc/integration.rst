@@ -13,7 +13,8 @@ These notes give what the chip must provide and what it can rely on. The
 ports and registers are specified in the interface specification, and the
 structure, clocks, resets and budgets in the specification. Where a figure
 comes from a run, the table names the run as the run records do. These notes
-describe release 1.3. Release 1.1 gated the clocks, widened the TopMetal1
+describe release 1.5, whose layouts are those of 1.4 with a change of the
+top's metal layers (see Errata). Release 1.1 gated the clocks, widened the TopMetal1
 corridor over the lanes, kept every shape inside the block's outline and
 added metal fill; release 1.2 draws the fill to the kit's filler rules and
 judges the kit's density rules in the chip's context; release 1.3 changes the
@@ -888,6 +889,61 @@ wiring passes within spacing; in places with wiring over them decaps short
 the wiring (``runs/spares.rst``). Together the five partitions add 2.77 nF
 at the typical corner against a switched capacitance of 0.55 nF a core
 cycle, and the decaps leak 62 uW at typical and 229 uW at the fast corner.
+
+Errata
+------
+
+Releases 1.0 to 1.4 have two faults in the top's control logic. Release 1.5
+fixes both, and software written for the earlier releases works unchanged
+on 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault (releases 1.0 to 1.4)
+     - trigger
+     - effect
+     - workaround
+   * - scheduler with no lane active
+     - ``CONTROL.align`` written, ``CONTROL.lane_enable`` cleared, or every
+       lane lost, while the scheduler sends the dwells of a satellite
+     - commands go every 13 cycles into lane slots that are still full, and
+       the scheduler waits for their reports for good: ``search_busy`` and
+       ``snap_hold`` stay high, no search runs and no snapshot refills until
+       a core reset
+     - clear ``CONTROL.search_enable`` and wait for ``STATUS.search_busy``
+       low before writing ``CONTROL.align`` or changing ``lane_enable``; a
+       lane lost by its own watchdog has no workaround
+   * - result read against a new record
+     - a ``RESULT_HI`` read whose data is taken in the three core cycles
+       after a record is pushed into an empty queue
+     - the read returns 0 and removes the new record, which is lost with no
+       error bit
+     - take records by the rule below, count first
+
+In every release software takes a record by reading ``RESULT_COUNT`` (or
+``STATUS.queue_nonempty``, or on the interrupt) first, then ``RESULT_LO``,
+then ``RESULT_HI``, and only while the count shows a record. A service that
+polls ``RESULT_LO`` and ``RESULT_HI`` without the count can take a record
+with its lower half read as 0, in 1.5 too (the collision table of the
+interface specification gives each half's outcome).
+
+In 1.5 a search whose lanes are lost while it sends its dwells ends early:
+the scheduler sends nothing more, waits for the dwells already sent, and
+goes on to the next satellite, which takes a new window once the lanes are
+aligned again. Reports of the ended satellite that arrive after the lanes
+are aligned again are pushed with ``detected`` clear and never handed over.
+A ``RESULT_HI`` read that returns 0 removes nothing.
+
+Release 1.5 was made in the top's metal layers alone, by connecting one
+existing inverter and seven spare cells of groups ``g07``, ``g13`` and
+``g21`` (``reacq_top.spares_used.tsv`` and ``reacq_top.metal_changes.tsv``
+in the package). Only the masks of Metal1, Via1, Metal2, Via2 and Metal3
+of the top change. Every layer below Metal1 and every layer from Via3 up,
+fill included, is exactly as in 1.4, and the lane's GDS is the 1.4 file.
+The spare flip-flop of ``g07`` is clocked from the SRAMs' ``core_clk`` leaf
+and cleared by the core reset. The change list of the specification's
+section on the metal change names every pin moved.
 
 Metal fill and density
 ----------------------

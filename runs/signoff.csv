@@ -77,6 +77,21 @@ reacq_top_eco,setup_slack_ns,1.74672
 reacq_top_eco,synth_cells,14607
 reacq_top_eco,timed_endpoints,16072
 reacq_top_eco,wire_length_um,1.51784e+06
+reacq_top_metal,bench_align_cycles,2059
+reacq_top_metal,bench_dwell_cycles,1024
+reacq_top_metal,cell_area_um2,368370
+reacq_top_metal,core_area_um2,5.00111e+06
+reacq_top_metal,die_area_um2,5.01088e+06
+reacq_top_metal,excepted_endpoints,2968
+reacq_top_metal,exceptions,20
+reacq_top_metal,hold_slack_ns,0.116749
+reacq_top_metal,max_delays_ns,96.632
+reacq_top_metal,period_ns,8.695
+reacq_top_metal,power_mw,90.5757
+reacq_top_metal,setup_slack_ns,1.74667
+reacq_top_metal,synth_cells,14561
+reacq_top_metal,timed_endpoints,16076
+reacq_top_metal,wire_length_um,1.52334e+06
 reacq_top_spares,bench_align_cycles,2059
 reacq_top_spares,bench_dwell_cycles,1024
 reacq_top_spares,cell_area_um2,368370

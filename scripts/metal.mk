@@ -133,3 +133,14 @@ metal-eco-cases: $(METAL_TOP)/metal.odb
 	@if $(PYTHON_EXE) scripts/metal_eco.py compare --before $(SPARE_TOP)/final.def --after $(METAL_CASES_DIR)/moved.def \
 	    --changes $(METAL_CHANGES) > $(METAL_CASES_DIR)/moved.log 2>&1; then echo "FAIL: the moved wire passed the compare"; exit 1; fi
 	@grep -m1 'changed outside the change list' $(METAL_CASES_DIR)/moved.log
+
+# NEW PATHS
+# The paths through the changed pins, each corner in a session of its own
+# with that corner's lane view and parasitics.
+.PHONY: metal-paths
+metal-paths: $(METAL_TOP)/metal.odb
+	@for corner in slow fast; do \
+	    $(METAL_FLOW) FLOW_IN=$(METAL_TOP)/metal.odb FLOW_CORNER=$$corner FLOW_LANE_LIB=$(SPARE_LANE)/views/$(LANE)_$$corner.lib \
+	        FLOW_PATH_PINS="$(METAL_PATH_PINS)" $(call layout,flow/metal/paths.tcl,$(METAL_TOP)/paths_$$corner.txt) || exit 1; \
+	    grep -E '^corner' $(METAL_TOP)/paths_$$corner.txt; \
+	done

@@ -12,9 +12,84 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
 
+## Release 1.5
+
+This is release 1.5. It fixes two faults of the top's control logic that
+releases 1.0 to 1.4 share, in the top's metal layers alone: no cell is
+added, moved, removed or resized, every layer below Metal1 and every layer
+from Via3 up (fill included) is exactly as in 1.4, and the lane is its 1.4
+GDS. Only the masks of **Metal1, Via1, Metal2, Via2 and Metal3** of the top
+change.
+
+- The scheduler sent commands into full lane slots when no lane was active
+  (`CONTROL.align` written, `lane_enable` cleared or every lane lost while
+  a satellite's dwells were being sent) and then waited for their reports
+  for good, with `search_busy` and `snap_hold` high until a core reset. It
+  now ends that satellite's search: it sends nothing while `aligned` is
+  low, waits for the dwells already sent and goes on with the next
+  satellite on a fresh window. Reports of the ended satellite that come
+  back after the lanes are aligned again are pushed with `detected` clear
+  and never handed over (`window_lost`).
+- A `RESULT_HI` read in the three core cycles after a push into an empty
+  queue returned 0 and removed the new record. The pop is now judged on the
+  same `head_valid` as the read data, so a read that returns 0 removes
+  nothing. Software takes a record by the count (or the queue flag or the
+  interrupt) first, then `RESULT_LO`, then `RESULT_HI`, in every release.
+
+The specification (`doc/plan.rst`, the search scheduler and the collision
+table in `doc/interface.rst`) states the behaviour, the RTL change is the
+second patch `eco/metal.patch`, applied after the reset patch, and the
+integration notes give the errata and workarounds for 1.0 to 1.4. The cases
+were written first and fail on the 1.4 RTL and final netlists (run
+metal-cases-1.4): unit cases of the scheduler with a four-lane model and of
+the register file with the result queue and memory model, and directed runs
+of the whole top (`make metal-units metal-directed`, `tests/metal.mk`).
+
+The metal change (`flow/metal/`, `scripts/metal_eco.py`, driven by
+`scripts/metal.mk`) was derived from the 1.4 netlist and DEF before any
+routing (`flow/metal/changes.tsv`, and the specification's section on it).
+The scheduler's exit needs no spare cell: one inverter moves to the
+existing net `search_enable & lanes_ready`. `window_lost` takes the o21ai,
+an inverter, a flip-flop and the buffer of spare group g07 and a
+multiplexer of g13, and the pop a multiplexer of g21. The stage holds every
+other net as special wiring in a scratch session, routes only the branches
+and new nets on Metal1 to Metal3, splices them into the 1.4 DEF and checks
+that no other net, cell or supply shape changed; 18 nets are rerouted, six
+of them new (`runs/metal_eco.rst`).
+
+| change | cells | nets rerouted | masks |
+|---|---|---|---|
+| scheduler exit | `_12539_` (existing inverter) | 2 | Metal1 to Metal3 |
+| `window_lost` | `spare_g07_or_and`, `spare_g07_inv_b`, `spare_g07_flop_a`, `spare_g07_buffer`, `spare_g13_mux_b` | 12, 5 of them new | Metal1 to Metal3 |
+| result pop | `spare_g21_mux_a` | 4, 1 of them new | Metal1 to Metal3 |
+
+The sign-off configuration `signoff/reacq_top_metal.toml` holds the top to
+the routed 1.4 DEF: placement, base layers, pins, pin order, outline and
+clock tree (the spare flip-flop, clocked from the SRAMs' leaf, under
+`except`), and every layer from Via3 up with its vias, with goals of no
+cell added, removed, moved or resized and exactly 18 nets rerouted.
+`make gds-compare` compares the 1.4 and 1.5 GDS of both levels with no
+allowance on the base layers and, at the top, on every layer from Via3 up
+in every datatype, fill included; it fails on a 1.5 GDS with one Metal4
+fill piece moved and on one with an Activ shape moved. The fill step keeps
+its pieces clear of clock nets, so the top's fill on the held layers is
+taken from 1.4, which leaves the new clock branch under 1.4's Metal4 fill.
+`make spare-check-metal` reads the change's list of used spares.
+
+The top's static IR drop rose from 0.39% at 1.3 to 0.55% at 1.4 with no
+change of the grid, the sources or the load: the analysis puts nodes on the
+Metal1 fingers of the decaps' supply pins, which lengthens the channel
+rails that are fed only from the corridor (`runs/ir_rise.rst`). No repair
+is needed; one would take vias from TopMetal2 down to the channels' Metal1
+rails, on every layer from TopVia2 to Via1, which 1.5 holds.
+
+In the working build, run signoff-top-metal-4 (`make signoff-top
+SIGNOFF_FLAGS=--record`) gives **SIGNOFF PASS** for `reacq_top_metal` with
+the lane's 1.4 as its block (31 checks), and renewed `runs/signoff.csv`.
+
 ## Release 1.4
 
-This is release 1.4. It puts spare cells and decoupling into the base layers
+Release 1.4 puts spare cells and decoupling into the base layers
 of both levels, so that a later release can change the logic in the metal
 layers alone. Release 1.3 had neither: its own ECO took the places of fill
 cells and so changed the base layers, and its fill held no decap cells, on a
