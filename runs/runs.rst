@@ -817,3 +817,102 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 370,301 lane, 368,370 top
      - ``release_1_4.rst``
+   * - metal-cases-1.4
+     - 022fa19
+     - top
+     - release 1.5 unit cases on the 1.4 RTL and directed runs on the 1.4 RTL and final netlists: every disturbed case fails (beat into a full slot, DRAIN for good, a RESULT_HI read of 0 that removes the record), the plain cases pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``metal_eco.rst``
+   * - metal-trial-1 to 7
+     - (working tree)
+     - top
+     - scratch sessions of the metal change: one pin a branch, the nearest tap, patches kept with their wires, Metal1 for the branches, the clock tap at the leaf buffer, moved pins under kept Metal2 and pads under the minimum area rejected by the plan (g06 and g07 cells replaced)
+     -
+     -
+     -
+     -
+     - 0 in the last
+     -
+     - ``metal_eco.rst``
+   * - signoff-top-metal-1
+     - 08ab62d (6-net change)
+     - top
+     - sign-off of the plan's change (scheduler exit and pop, 6 nets): every check passes but record
+     - +1.747
+     - 0
+     - +0.127
+     -
+     - 0
+     - 368,370
+     - ``metal_eco.rst``
+   * - signoff-top-metal-2
+     - 08ab62d
+     - top
+     - with window_lost (18 nets): parasitics fail, _09621_ partly open to the sign-off's extraction; the top's equivalence reference was stale (make order), mended
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``metal_eco.rst``
+   * - signoff-top-metal-3
+     - 08ab62d
+     - top
+     - joint at a shared point: parasitics fail on _01159_; gds-compare finds 58 Metal4 fill pieces moved by the new clock branch
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``metal_eco.rst``
+   * - signoff-top-metal-4
+     - 592f35a
+     - top
+     - branches rooted at the joint, 1.4 fill on the held layers: SIGNOFF PASS (31 checks, --record), gds-compare passes on 27 layers, directed runs pass on the 1.5 netlist
+     - +1.747
+     - 0
+     - +0.117
+     -
+     - 0
+     - 368,370
+     - ``metal_eco.rst``
+   * - metal-paths-1
+     - 0a0abda
+     - top
+     - paths through the changed pins, one corner a session: worst setup +2.594 ns slow, worst hold +0.183 ns fast, largest data slew 0.463 ns slow
+     - +2.594
+     - 0
+     - +0.183
+     -
+     -
+     -
+     - ``metal_eco.rst``
+   * - own-checks-1.5
+     - 0a0abda
+     - both
+     - make checks sims equivalence-final rdc-points power fill-timing density-report on the 1.5 top: all pass, one reset-domain point open as at 1.3
+     - +1.314 flat
+     - 0
+     - +0.080 flat fast
+     -
+     -
+     -
+     - ``release_1_5.rst``
+   * - ci-1.5
+     - 0a0abda
+     - both
+     - .ci/run on a clean clone with an empty HOME: 15 steps passed, 0 failed, 644 s (the release 1.5 unit cases and the 1.5 configuration's function checks among them)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_5.rst``

@@ -489,9 +489,11 @@ def joint(net, kept, routed, widths, vias):
     rects = [rect for statement in kept + routed for rect in statement_rects(statement, widths, vias)]
     old = {point for statement in kept for point in statement_points(statement)}
     new = {point for statement in routed for point in statement_points(statement)}
+    # Points are taken in order, so that a tie between two joints of one
+    # length goes the same way in every run.
     best = None
-    for layer, x, y in old:
-        for other_layer, u, v in new:
+    for layer, x, y in sorted(old):
+        for other_layer, u, v in sorted(new):
             if layer != other_layer or (x != u and y != v):
                 continue
             if (x, y) == (u, v):
