@@ -41,4 +41,6 @@ for item in args.layers:
     top.shapes(target).insert(earlier_top.shapes(source))
     print(f"held fill {number}/{datatype}: {dropped} pieces of the fill step dropped, {top.shapes(target).size()} of the earlier release kept")
 
-layout.write(args.gds)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.gds, options)
