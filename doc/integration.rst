@@ -1186,5 +1186,9 @@ Open points
   each ran at once, more than its 48 GB, and the kernel ended them. The
   lane's GDS passes them at its own level, and the block's own cells, strip
   and channels are not checked by them.
+- Release 1.5 keeps the 1.4 fill on every layer from Via3 up, so the
+  Metal4 fill over the new clock branch to ``spare_g07_flop_a`` does not
+  keep the fill's 1.0 um clearance from clock nets. The timing with fill
+  and the clock slew check include that branch.
 - The Gray report reads the chip from its netlist and parasitics. It has
   run on the block itself and on a two-level wrapper of it, not on a chip.

@@ -83,6 +83,36 @@ rails that are fed only from the corridor (`runs/ir_rise.rst`). No repair
 is needed; one would take vias from TopMetal2 down to the channels' Metal1
 rails, on every layer from TopVia2 to Via1, which 1.5 holds.
 
+### Before and after the metal change
+
+Before: run release-1.4. After: run release-1.5 (the sign-off command's
+figures, and `make checks`, `make fill-timing`, `make power`, `make
+density-report` and `make metal-paths` in the working build, runs
+own-checks-1.5 and metal-paths-1, whose layout equals the release's). Slack
+and skew are at the slow corner unless a row says fast.
+
+| figure | 1.4 | 1.5 | change |
+|---|---|---|---|
+| lane setup / hold slack (sign-off, 3 corners) | +1.381 / +0.078 ns | +1.381 / +0.078 ns | none (the 1.4 lane) |
+| top setup / hold slack (sign-off, 3 corners) | +1.747 / +0.127 ns | +1.747 / +0.117 ns | hold -0.010 ns |
+| flat setup / hold, slow | +1.314 / +0.232 ns | +1.314 / +0.232 ns | none |
+| flat setup / hold, fast | +3.261 / +0.080 ns | +3.261 / +0.080 ns | none |
+| flat setup / hold with fill in the extraction; top hold with fill | +1.138 / +0.097 ns; +0.135 ns | +1.138 / +0.097 ns; +0.132 ns | top hold -0.003 ns |
+| paths through the changed pins, worst setup slow / hold fast | | +2.594 / +0.183 ns | new paths |
+| largest data slew on those paths, slow / fast | | 0.463 / 0.160 ns | limit 1.263 ns |
+| core_clk skew flat, slow / fast | 0.317 / 0.146 ns | 0.317 / 0.146 ns | none |
+| core_clk largest clock-path slew, flat, slow | 140.7 ps | 175.5 ps | result SRAM's clock pin, on the leaf with the new flip-flop |
+| Gray spread write / read, flat, slow | 0.257 / 0.177 ns | 0.257 / 0.177 ns | none |
+| cells added, removed, moved, resized | | 0 / 0 / 0 / 0 | spare cells connected |
+| spare cells used, top | 0 | 6 (and one existing inverter) | 602 unused, reach 149.9 um |
+| nets rerouted, top | | 18 (6 new) | Metal1 to Metal3 only |
+| wire added, top | | 1,494 um (1,426 um on Metal2 and Metal3) | branches and new nets |
+| power on the workload, top (sign-off) | 90.56 mW | 90.58 mW | +0.014 mW |
+| spare cell power, whole top (project's script, typ) | 0.52 uW | 2.95 uW | the six used spares switch |
+| static IR drop, top (sign-off) | 0.55% | 0.55% | none |
+| layers from Via3 up and base layers, top | | no difference on 27 layers | `make gds-compare` |
+| reset-domain point groups, flat | 1 (open) | 1 (open) | no new point |
+
 In the working build, run signoff-top-metal-4 (`make signoff-top
 SIGNOFF_FLAGS=--record`) gives **SIGNOFF PASS** for `reacq_top_metal` with
 the lane's 1.4 as its block (31 checks), and renewed `runs/signoff.csv`.
@@ -353,7 +383,7 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 
 ## Targets and measured results
 
-Figures are from run release-1.4 (commit 0d75915) unless a row names
+Figures are from run release-1.5 (commit 2c56bcd) unless a row names
 another run; earlier releases' figures are in
 the tables above where they differ. Sign-off's timing reads the database, which holds no fill; the rows on
 fill give the figures with the fill in the extraction. The specification states its targets at the slow corner (1.08 V,
@@ -364,13 +394,13 @@ the table gives slow and fast.
 |---|---|---|---|
 | die area, lane / top (locked goals) | 1,000,000 / 5,050,000 um2 | 995,438 / 5,010,883 um2 | closed |
 | every shape inside its outline, GDS and LEF, both levels | none outside | none outside | closed |
-| cells of both levels | about 83,000 | 80,112 (77,584 of 1.3, the reset ECO's 11 included, and 2,528 spare cells: 480 in each of the four lanes, 608 at the top) | closed |
+| cells of both levels | about 83,000 | 80,112 (77,584 of 1.3, the reset ECO's 11 included, and 2,528 spare cells: 480 in each of the four lanes, 608 at the top; 1.5 adds none) | closed |
 | own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,545 / 14,629 | measured |
 | dwell cycles per lane (bench workload) | <= 1,024 | 1,024 | closed |
 | alignment simulation, five seeds | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,911 to 5,833, run ends by 28,813, ERROR 0 | closed |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
 | lane setup / hold slack, 3 corners, both modes | >= 0 | +1.381 / +0.078 ns | closed |
-| top setup / hold slack, 3 corners, both modes | >= 0 | +1.747 / +0.127 ns | closed |
+| top setup / hold slack, 3 corners, both modes | >= 0 | +1.747 / +0.117 ns | closed |
 | clock-gating setup / hold, functional, every corner | >= 0 | within the setup and hold slack above | closed |
 | flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.314 / +0.232 ns; +3.261 / +0.080 ns | closed |
 | lane utilization | 56% | 57.6% (spares included) | closed (within 2 points) |
@@ -384,21 +414,21 @@ the table gives slow and fast.
 | core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.044 ns; within 0.036 ns | closed |
 | ctl_clk insertion, slow / fast | 5.1 ns | 2.193 ns; 0.934 ns | closed |
 | lane_clk insertion / skew per lane, slow / fast | 2.7 / 0.5 ns | 0.670 / 0.036 ns; 0.296 / 0.032 ns | closed |
-| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 140.7 / 137.4 / 113.9 ps | closed |
+| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 175.5 / 137.7 / 114.0 ps (core: the result SRAM's clock pin, on the leaf that also clocks `spare_g07_flop_a` since 1.5; 140.7 ps at 1.4) | closed |
 | data-pin transition, 3 corners | 1.263 ns | within, every pin | closed |
-| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.55% (0.39% at 1.3) | closed |
+| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.55% (0.39% at 1.3, the decaps' pin fingers in the analysis, `runs/ir_rise.rst`) | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um | no line wider than 5 um | closed |
 | the kit's density rules, top in the chip's context | every rule | every rule passes with the decaps in (spares-top-chip-2); Activ 38.27% global, windows 37.54 to 39.13% | closed |
 | metal fill to the kit's filler rules, both levels | 1 to 5 um, 0.42 um spacing | checked on every piece by the fill step; the lane's GDS passes the extra filler rules | closed (top's own fill not judged by the extra rules) |
-| fill clear of clock nets and Gray pointer bits | 1.0 um | 1.0 um on their layer and the layers next to them | closed |
+| fill clear of clock nets and Gray pointer bits | 1.0 um | 1.0 um on their layer and the layers next to them, except 1.4's Metal4 fill over the 246 um clock branch to `spare_g07_flop_a` | open (held layers keep the 1.4 fill) |
 | slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.138 ns (-0.176) / +1.626 ns (-0.044) | closed |
-| fast hold with fill, lane and flat / top | >= 0 | +0.097 / +0.135 ns | closed |
+| fast hold with fill, lane and flat / top | >= 0 | +0.097 / +0.132 ns | closed |
 | core_clk skew flat, Gray spread, with fill, slow | 0.8 / 1.0 ns | 0.323 ns (+0.006); 0.260 / 0.179 ns flat (+0.003 at most) | closed |
 | coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.1% / 97.3% | closed |
-| mutants, all / control | 85% / 70% | lane 90% / 75%; top 100% / 90% | closed |
+| mutants, all / control | 85% / 70% | lane 90% / 80%; top 100% / 85% (survivors as in 1.4) | closed |
 | scan shift on the gated final netlists, every chain | 19 chains | 19 chains shift | closed |
 | no control output, gated clock, clock pin or spare output unknown after reset, final netlists | none | none; spare outputs read: 480 in the lane, 2,528 in the top with its lanes | closed |
-| final netlists equal to the RTL | proved | the 1.4 netlists against the patched RTL: lane proved; top proved through synthesis | closed |
+| final netlists equal to the RTL | proved | lane (1.4) against the patched RTL; top (1.5) against the RTL with both patches, through synthesis | closed |
 | no reset changes a register between two edges of its clock | no point | 0 register points; 1 memory point (satellite enables), open | open |
 | reset-domain cases, every cycle of a transfer, with injection | fail on 1.2, pass on 1.3 | top write, command, core and lane cases fail on the 1.2 RTL and pass on the patched RTL and the ECO netlists | closed |
 | ECO: no placed cell moved, cells and nets within the patch's counts | 0 moved; 0 / 11 cells, 4 / 57 nets | 0 moved; 0 / 11 cells, 4 / 57 nets (frozen check, release 1.3) | closed |
@@ -407,7 +437,11 @@ the table gives slow and fast.
 | insertion: no placed cell moved or removed, cells added and nets rerouted as derived | 0; 480 / 608 cells, 30 / 38 nets | 0; 480 / 608 cells, 30 / 38 nets (frozen check) | closed |
 | base layers of 1.3 and 1.4 differ only in added cells | every difference | in added cells and in fill split again beside them (`make base-layers`) | closed, with the fill allowance |
 | decoupling against switched capacitance, block | given | 2.77 nF against 0.547 nF (5.1 times) | measured |
-| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (30 checks); top PASS (31 checks); chip-context drc passes | closed |
+| metal change: no cell added, removed, moved or resized; nets rerouted as derived | 0; 18 nets | 0; 18 nets (frozen check, `reacq_top_metal`) | closed |
+| base layers of both levels and every top layer from Via3 up, fill included, equal to 1.4 | no difference | none on 27 layers at the top and 8 in the lane; the lane's GDS is the 1.4 file (`make gds-compare`) | closed |
+| release 1.5 cases: fail on the 1.4 RTL and netlists, pass on 1.5 | every case | 4 unit and 3 directed cases fail on 1.4 and pass on 1.5 RTL and final netlist | closed |
+| spare cells after the change: used ones listed, the rest tied, reach of the rest | 150 um | 6 used at the top, listed; reach of the unused 149.9 um (`make spare-check-metal`) | closed |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, `reacq_lane_spares`); top PASS (32 checks, `reacq_top_metal`); chip-context drc passes | closed |
 
 ## The two deliverables of the specification
 
@@ -509,29 +543,43 @@ fast corners, the final netlist, the sign-off run's SPEF at each RC corner,
 the SDC of each mode (for the top also the flat files), the scan chain list,
 the power and IR summary, the spare list (instance, master, place, group,
 clock net) and the base-layer digest, a README and a manifest with the
-version, commit, run and the SHA-256 of every file. The GDS of each level holds its metal
-fill. Nothing in it is committed; it is rebuilt
-from this checkout. The manifests of run release-1.4 are in
-`runs/release_1_4.rst`.
+version, commit, run and the SHA-256 of every file. From version 1.5 the
+top's package also holds the metal change: the pins moved
+(`reacq_top.metal_changes.tsv`), the spare cells used with their pins
+(`reacq_top.spares_used.tsv`), the nets rerouted (`reacq_top.metal_nets.txt`)
+and the GDS compare's layer digests (`reacq_top.gds_compare.txt`); only
+Metal1, Via1, Metal2, Via2 and Metal3 of the top change. The GDS of each
+level holds its metal fill. Nothing in it is committed; it is rebuilt from
+this checkout. Run release-1.5 wrote version 1.5 (`runs/release_1_5.rst`).
 
 ## Open items
 
 These are skipped, unmet or known weak, each with its reason:
 
-- The top's static IR drop reads 0.55% in the 1.4 sign-off against 0.39%
-  at 1.3 (limit 1.0%), the lane's is unchanged (0.22%). The worst node moved
-  from the channel at (725, 2351) um to the strip's south edge at (758,
-  3137) um, and node voltages moved both ways by up to 4 mV; the spares and
-  decaps draw almost no current (0.08 mW on the workload in all), and the
-  cause was not found. The plan's review expected no change.
-- The base-layer compare of 1.3 and 1.4 allows, besides the added cells'
-  boxes, the fill split again beside them in the same row: the kit's fill
-  cells draw an Activ and a GatPoly block inside their own boxes, so a fill
-  run cut by a new cell draws differently next to it (30 Activ and 30
-  GatPoly pieces beside the 1.3 ECO's gates already did). It also allows a
-  shape that an added cell draws past its box (a decap's pSD, rail
-  contacts). Without those allowances the compare fails on 1.2 to 1.3 and on
-  1.3 to 1.4. Release 1.5 runs it with no difference allowed.
+- Release 1.5 keeps 1.4's fill on every layer from Via3 up, which the
+  metal change must hold, so the Metal4 fill over the new 246 um clock
+  branch to `spare_g07_flop_a` (Metal2 and Metal3) does not keep the fill
+  step's 1.0 um from clock nets; the timing with fill and the clock slew
+  check include that branch.
+- The top's static IR drop reads 0.55% since 1.4 (0.39% at 1.3, limit
+  1.0%). The grid, sources and load are unchanged; the analysis puts nodes
+  on the decaps' Metal1 pin fingers, which lengthens the channel rails that
+  are fed only from the corridor. A bare-rail estimate gives 0.52% in both
+  releases. No repair is needed; one would take every layer from TopVia2 to
+  Via1 (`runs/ir_rise.rst`, design review entry 61). Sign-off's analysis was
+  not run with the decaps left out.
+- A polling service that reads `RESULT_LO` and then `RESULT_HI` without the
+  count can still take a record with its lower half read as 0; the software
+  rule (count first) is stated for every release, and the hardware is not
+  changed for it.
+- The release 1.5 directed runs use `THRESHOLD` 0, random lane samples and
+  no reference model, so detections are judged by tag, window and
+  satellite only; the realignment comes about 1,290 cycles after the write
+  at every seed tried.
+- The base-layer compare of 1.3 and 1.4 allows the fill split again beside
+  the added cells and shapes that an added cell draws past its box (the
+  kit's fill cells draw Activ and GatPoly inside their boxes). Between 1.4
+  and 1.5 the compare runs with no allowance and finds no difference.
 - The base-layer digest in the package is a hash over the GDS's cell
   hierarchy, so equal shapes in another arrangement of cells give another
   digest; a flat digest took about 200 s a top and was not used.
@@ -593,8 +641,13 @@ These are skipped, unmet or known weak, each with its reason:
   same layout with different resistances; the views and the flat clock
   figures differ by that and by the port driver (`runs/views_latency.rst`).
   The integration notes say which figure the chip's tree balances against.
-- Seven lane mutants of the sign-off draw stay alive (2, 6, 91, 92, 100,
-  104, 106), each with its reason in `runs/mutant_proofs.rst`.
+- Mutants of the sign-off draw stay alive, the same in 1.4 and 1.5 (the
+  1.5 RTL draws the same mutants): in the lane 2, 6, 22, 91, 92, 103 and
+  105, at the top 96, 111 and 113 (control). By their change, lane 22 and
+  top 111 and 113 are the mutants that `make mutant-proofs` proves equal to
+  the RTL (lane-22, top-110 and top-112 of an earlier draw), and the lane's
+  others match those with a reason in `runs/mutant_proofs.rst`. Top 96
+  (`u_aiding.aid_write_valid` never reset) has no test and no proof yet.
 - The top's final netlist is proved equal to its RTL in two steps through
   the synthesized netlist. The top RTL proof lets the unknown value of
   `peak_select`'s read at index 3 be any value.
@@ -666,24 +719,30 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make spare-check`, `make spares-diff`, `make base-layers` (and `-cases`) | every spare and decap judged, what the insertion changed against 1.3, and the base layers of 1.3 against 1.4 |
 | `make spare-clocks`, `make decap-trial` | the clock nets for later spare flip-flops (the specification's table), and the decap trial |
 | `make eco-rdc-top`, `make eco-rdc-lane` (and `-1.2`, `-netlist`) | the reset-domain cases with metastability injection, on the patched RTL, the 1.2 RTL and the ECO netlists |
+| `make metal-top`, `make gds-1.4`, `make metal-paths` | the top's 1.5 metal change on its routed 1.4 database, the 1.4 top GDS beside 1.5, and the paths through the changed pins at each corner |
+| `make gds-compare`, `make spare-check-metal`, `make metal-eco-cases` (and `gds-compare-cases`) | 1.4 against 1.5 on the base layers and every layer from Via3 up, the spares after the change, and the stage's own checks on bad inputs |
+| `make metal-units`, `make metal-directed` (and `-1.4`, `metal-units-cases`) | the release 1.5 unit and directed cases on the 1.5 RTL and final netlists, and on 1.4 where they must fail |
+| `make ir-compare` | the top's IR figures of two sign-off runs compared (`runs/ir_rise.rst`) |
 | `make signoff` | everything above, then the sign-off command on the lane and the top, and its drc on the top in the chip's context (`make signoff-top-chip`); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make ci` | the test command: everything that CI runs |
 
-The test command is `make ci`; CI runs it from `.ci/run`. It applies the
-reset patch and runs the 1.4 configurations' lock, design, bench, coverage
-and mutant checks on the patched RTL, with the unit tests, the alignment run
-and the 1.2 flow through placement (14 steps, 691 s on a clean checkout of
-0d75915). The ECO, the spare insertion, their sign-offs, the reset-domain listing
-and cases, the spare check, the base-layer compare and their bad inputs
-need the routed layouts and run only in `make signoff`.
+The test command is `make ci`; CI runs it from `.ci/run`. It applies both
+patches and runs the lane's 1.4 and the top's 1.5 configurations' lock,
+design, bench, coverage and mutant checks, the release 1.5 unit cases on
+the 1.4 and 1.5 RTL, the unit tests, the alignment run and the 1.2 flow
+through placement (15 steps, 644 s on a clean checkout of 0a0abda, run
+ci-1.5). The ECOs, the spare insertion, the metal change, their sign-offs,
+the reset-domain listing and cases, the spare checks, the GDS compares, the
+directed runs and their bad inputs need the routed layouts and run only in
+`make signoff`.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command, is the project's sign-off; only
   `SIGNOFF PASS` counts as signed off. Its configuration is in `signoff/`:
-  release 1.4 is signed off by `reacq_lane_spares.toml`,
-  `reacq_top_spares.toml` and `reacq_top_spares_chip.toml`; the 1.3 and 1.2
-  configurations stay for their databases. `signoff/pending` holds the
+  release 1.5 is signed off by `reacq_lane_spares.toml` (the lane is its
+  1.4 result), `reacq_top_metal.toml` and `reacq_top_metal_chip.toml`; the
+  1.4, 1.3 and 1.2 configurations stay for their databases. `signoff/pending` holds the
   project's own open item (the satellite memory's reset-domain point, keys
   rdc-points-top and rdc-points-flat); the sign-off command has none.
 - Synthesis, placement and routing, simulation and equivalence run through the
