@@ -936,7 +936,7 @@ are aligned again are pushed with ``detected`` clear and never handed over.
 A ``RESULT_HI`` read that returns 0 removes nothing.
 
 Release 1.5 was made in the top's metal layers alone, by connecting one
-existing inverter and seven spare cells of groups ``g07``, ``g13`` and
+existing inverter and six spare cells of groups ``g07``, ``g13`` and
 ``g21`` (``reacq_top.spares_used.tsv`` and ``reacq_top.metal_changes.tsv``
 in the package). Only the masks of Metal1, Via1, Metal2, Via2 and Metal3
 of the top change. Every layer below Metal1 and every layer from Via3 up,

@@ -916,3 +916,47 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``release_1_5.rst``
+   * - release-1.5a
+     - 0a0abda
+     - both
+     - make signoff from a clean checkout with the release bars, 82 minutes, exit 0: lane 1.4 and top 1.5 SIGNOFF PASS (31 and 32 checks), every own check and case as expected; top GDS differed from the working build (a tie in the splice's joint, held fill written with timestamps), both mended
+     - +1.381 lane, +1.747 top
+     - 0
+     - +0.078 lane, +0.117 top
+     -
+     - 0
+     - 370,301 lane, 368,370 top
+     - ``release_1_5.rst``
+   * - release-1.5b
+     - 2c56bcd
+     - both
+     - the same, stopped after 7 minutes in the lane's 1.2 stages when the held fill's timestamps were found
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_5.rst``
+   * - ci-1.5b
+     - dbd220f
+     - both
+     - .ci/run on a clean clone with an empty HOME: 15 steps passed, 0 failed, 711 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_5.rst``
+   * - release-1.5
+     - dbd220f
+     - both
+     - make signoff from a clean checkout with the release bars, 83 minutes, exit 0: reacq_lane_spares and reacq_top_metal SIGNOFF PASS (31 and 32 checks), lane extra-rule drc and chip-context drc pass, every own check, compare, case and bad input as expected; package 1.5 written; top GDS 6c161983... equal to the working build, lane GDS the 1.4 file
+     - +1.381 lane, +1.747 top
+     - 0
+     - +0.078 lane, +0.117 top
+     -
+     - 0
+     - 370,301 lane, 368,370 top
+     - ``release_1_5.rst``

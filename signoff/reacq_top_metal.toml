@@ -106,7 +106,7 @@ reason = "the lanes' chains are read only in shift mode; in functional mode scan
 extra_rules = false
 
 # METAL CHANGE
-# One existing inverter of the scheduler and seven spare cells (the
+# One existing inverter of the scheduler and six spare cells (the
 # multiplexer of group g21, the o21ai, inverter, flip-flop and buffer of
 # group g07 and a multiplexer of group g13) move to other nets, so eighteen
 # nets are rerouted, six of them new. Only Metal1 to Metal3 and their vias
@@ -119,7 +119,7 @@ start = "build/spares/reacq_top/final.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_g07_flop_a"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.5 metal-only change on the routed 1.4 top: one existing inverter and seven spare cells connected to other nets on Metal1 to Metal3; the spare flip-flop spare_g07_flop_a holds window_lost and is clocked from the SRAMs' core_clk leaf clknet_leaf_84__00355_, which had two sinks"
+reason = "release 1.5 metal-only change on the routed 1.4 top: one existing inverter and six spare cells connected to other nets on Metal1 to Metal3; the spare flip-flop spare_g07_flop_a holds window_lost and is clocked from the SRAMs' core_clk leaf clknet_leaf_84__00355_, which had two sinks"
 
 [[goal]]
 figure = "cells_added"

@@ -113,9 +113,32 @@ and skew are at the slow corner unless a row says fast.
 | layers from Via3 up and base layers, top | | no difference on 27 layers | `make gds-compare` |
 | reset-domain point groups, flat | 1 (open) | 1 (open) | no new point |
 
-In the working build, run signoff-top-metal-4 (`make signoff-top
-SIGNOFF_FLAGS=--record`) gives **SIGNOFF PASS** for `reacq_top_metal` with
-the lane's 1.4 as its block (31 checks), and renewed `runs/signoff.csv`.
+Release 1.5 was built by run release-1.5: `make signoff
+SIGNOFF_FLAGS=--release RUN=release-1.5` on a clean checkout of commit
+dbd220f with an empty build folder, 83 minutes on this machine (exit 0).
+It built both levels' 1.2 databases, applied both 1.3 ECOs, both 1.4
+insertions and the top's 1.5 metal change and, with the sign-off command's
+release bars, `reacq_lane_spares` and `reacq_top_metal` (the lane as a
+signed-off block) both give **SIGNOFF PASS** (31 and 32 checks), the lane's
+GDS also passes the kit's extra DRC rules, and the chip-context drc of the
+1.5 GDS passes every density rule. Every project check, simulation, unit
+test, release 1.5 case, equivalence proof, compare and spare check of `make
+signoff` passes in the same run, every bad input fails as it should, and
+`make package` writes the hand-off package of version 1.5 with the change
+list. The top's GDS checksum equals the working build's (6c161983...), and
+the lane's GDS is the 1.4 file (6bd564b6...). `runs/release_1_5.rst` holds
+the record, with an earlier full run whose GDS differed from the working
+build's in one joint wire and in timestamps. `runs/signoff.csv` was renewed
+with `--record` by run signoff-top-metal-4.
+
+Release 1.5 is commits 022fa19 to the commit that holds this record;
+release 1.4 is commits 99aeec1 to 9372432 (run release-1.4), release 1.3
+f37761c to 0dc3adb (run release-1.3), release 1.2 e939f73 to 5e3d891 (run
+release-1.2), release 1.1 f141047 to 35fa522, and release 1.0 is commit
+7360843. Each builds from its own commit with `make signoff`. In this tree
+`make` still builds the 1.2 databases, the 1.3 ECO and the 1.4 insertion of
+both levels, which are the metal change's start, and the 1.3 and 1.4 GDS
+beside 1.5 for the compares.
 
 ## Release 1.4
 
@@ -383,7 +406,7 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 
 ## Targets and measured results
 
-Figures are from run release-1.5 (commit 2c56bcd) unless a row names
+Figures are from run release-1.5 (commit dbd220f) unless a row names
 another run; earlier releases' figures are in
 the tables above where they differ. Sign-off's timing reads the database, which holds no fill; the rows on
 fill give the figures with the fill in the extraction. The specification states its targets at the slow corner (1.08 V,
@@ -730,8 +753,8 @@ The test command is `make ci`; CI runs it from `.ci/run`. It applies both
 patches and runs the lane's 1.4 and the top's 1.5 configurations' lock,
 design, bench, coverage and mutant checks, the release 1.5 unit cases on
 the 1.4 and 1.5 RTL, the unit tests, the alignment run and the 1.2 flow
-through placement (15 steps, 644 s on a clean checkout of 0a0abda, run
-ci-1.5). The ECOs, the spare insertion, the metal change, their sign-offs,
+through placement (15 steps, 711 s on a clean checkout of dbd220f, run
+ci-1.5b). The ECOs, the spare insertion, the metal change, their sign-offs,
 the reset-domain listing and cases, the spare checks, the GDS compares, the
 directed runs and their bad inputs need the routed layouts and run only in
 `make signoff`.
