@@ -1,0 +1,1 @@
+`define AIDING_RESET_EDGES 2
