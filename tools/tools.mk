@@ -2,7 +2,11 @@ THREADS ?= 8
 
 # SYNTHESIS
 SYNTH_TOOL := gatesyn
-SYNTH_EFFORT ?= medium
+# The 140 MHz grade is built at high effort, which gave the lane 0.5% less
+# area than medium at that clock (599,067 against 602,336 um2 with the
+# macros), so that the grade keeps the 1.5 outline's utilization.
+SYNTH_EFFORT_g140 := high
+SYNTH_EFFORT ?= $(or $(SYNTH_EFFORT_$(GRADE)),medium)
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate4sd1_1 sg13g2_antennanp
 
 # CLOCK GATES
