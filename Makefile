@@ -7,6 +7,20 @@ SHELL := /bin/bash
         check-floorplan-cases equivalence FORCE
 
 BUILD := build
+
+# SPEED GRADE
+# Without GRADE, make builds release 1.5 at 115 MHz. GRADE=g140 builds the
+# 140 MHz grade of release 2.0 in a folder of its own, from the 1.5 RTL with
+# the grade's patch and the grade's constraints (scripts/grade.mk).
+GRADE ?=
+ifneq ($(GRADE),)
+BUILD := build/$(GRADE)
+LEVEL_SOURCE_ROOT := $(BUILD)/grade/src/
+LEVEL_SOURCE_READY := $(BUILD)/grade/src/applied
+LEVEL_SDC_DIR := constraints/$(GRADE)
+LEVEL_FLOW_INPUTS := flow/$(GRADE)/settings.tcl
+export FLOW_GRADE := $(GRADE)
+endif
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
@@ -42,17 +56,25 @@ TOP_LANE_DIR ?= $(BUILD)/$(LANE)/views
 TOP_LANE_VIEWS := $(TOP_LANE_DIR)/$(LANE).lef $(foreach corner,slow typ fast,$(TOP_LANE_DIR)/$(LANE)_$(corner).lib)
 
 # SYNTHESIS
-$(BUILD)/$(LANE)/synth.sum: FORCE
-	$(call stamp,$(LANE_SOURCES) constraints/$(LANE).func.sdc $(SYNTH_SCRIPTS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+# A grade synthesizes its own copy of the sources (LEVEL_SOURCE_ROOT) against
+# its own constraints (LEVEL_SDC_DIR). The clock multiplexer's stand-in is
+# read from its committed path.
+LEVEL_SOURCE_ROOT ?=
+LEVEL_SOURCE_READY ?=
+LEVEL_SDC_DIR ?= constraints
+level_sources = $(patsubst $(LEVEL_SOURCE_ROOT)$(CLOCK_MUX_RTL),$(CLOCK_MUX_RTL),$(addprefix $(LEVEL_SOURCE_ROOT),$(1)))
+
+$(BUILD)/$(LANE)/synth.sum: FORCE $(LEVEL_SOURCE_READY)
+	$(call stamp,$(call level_sources,$(LANE_SOURCES)) $(LEVEL_SDC_DIR)/$(LANE).func.sdc $(SYNTH_SCRIPTS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
 $(BUILD)/$(LANE)/synth.v: $(BUILD)/$(LANE)/synth.sum
-	$(call synthesize,$(LANE),$(LANE_SOURCES),$(SLOW_LIBERTY),constraints/$(LANE).func.sdc,$@,$(@D)/synth)
+	$(call synthesize,$(LANE),$(call level_sources,$(LANE_SOURCES)),$(SLOW_LIBERTY),$(LEVEL_SDC_DIR)/$(LANE).func.sdc,$@,$(@D)/synth)
 
-$(BUILD)/$(TOP)/synth.sum: FORCE $(TOP_LANE_VIEWS)
-	$(call stamp,$(TOP_SOURCES) constraints/$(TOP).func.sdc $(SYNTH_SCRIPTS) $(TOP_LANE_VIEWS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+$(BUILD)/$(TOP)/synth.sum: FORCE $(TOP_LANE_VIEWS) $(LEVEL_SOURCE_READY)
+	$(call stamp,$(call level_sources,$(TOP_SOURCES)) $(LEVEL_SDC_DIR)/$(TOP).func.sdc $(SYNTH_SCRIPTS) $(TOP_LANE_VIEWS),$(SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
 $(BUILD)/$(TOP)/synth.v: $(BUILD)/$(TOP)/synth.sum
-	$(call synthesize,$(TOP),$(TOP_SOURCES),$(SLOW_LIBERTY) $(TOP_LANE_DIR)/$(LANE)_slow.lib,constraints/$(TOP).func.sdc,$@,$(@D)/synth)
+	$(call synthesize,$(TOP),$(call level_sources,$(TOP_SOURCES)),$(SLOW_LIBERTY) $(TOP_LANE_DIR)/$(LANE)_slow.lib,$(LEVEL_SDC_DIR)/$(TOP).func.sdc,$@,$(@D)/synth)
 
 # RELEASE 1.3
 # The release is each level's routed 1.2 database after the reset ECO. The
@@ -104,6 +126,9 @@ TOP_FILL_HELD := 1/22 50/22 67/22 126/22 134/22
 TOP_FILL_INPUTS := flow/metal/held_fill.py $(SPARE_TOP)/final.gds
 TOP_FILL_AFTER = $(PYTHON_EXE) flow/metal/held_fill.py $@ $(SPARE_TOP)/final.gds --top $(TOP) --layers $(TOP_FILL_HELD) | tee -a $(@D)/fill.log
 
+# RELEASE 2.0
+include scripts/grade.mk
+
 # LAYOUT STAGES
 # Every stage script of a level is run alike, from flow/<folder>/<stage>.tcl,
 # with its inputs in FLOW_* variables, and reads the database of the level's
@@ -117,10 +142,10 @@ upto = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) $(call upto,
 # $(call stage_rules,level,folder,stage,input,extra inputs,extra variables)
 define stage_rules
 $(BUILD)/$(1)/$(3).sum: FORCE $(4) $(5)
-	$$(call stamp,$(4) flow/$(2)/$(3).tcl $(wildcard flow/$(2)/settings.tcl) $(FLOW_COMMON) constraints/$(1).func.sdc $(5),$(THREADS))
+	$$(call stamp,$(4) flow/$(2)/$(3).tcl $(wildcard flow/$(2)/settings.tcl) $(FLOW_COMMON) $(LEVEL_SDC_DIR)/$(1).func.sdc $(5) $(LEVEL_FLOW_INPUTS),$(THREADS))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).sum
-	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) $(if $(filter %.v,$(4)),FLOW_NETLIST,FLOW_IN)=$(4) FLOW_SDC=constraints/$(1).func.sdc \
+	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) $(if $(filter %.v,$(4)),FLOW_NETLIST,FLOW_IN)=$(4) FLOW_SDC=$(LEVEL_SDC_DIR)/$(1).func.sdc \
 	FLOW_OUT=$$@ FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_THREADS=$(THREADS) $(6) \
 	$$(call layout,flow/$(2)/$(3).tcl,$(BUILD)/$(1)/$(3).log)
 
@@ -147,11 +172,11 @@ top-%: $(BUILD)/$(TOP)/%.odb ;
 # open, and one Liberty view for each corner, each written in a session of
 # its own from constraints without port drivers.
 $(BUILD)/$(LANE)/abstract.sum: FORCE $(BUILD)/$(LANE)/place.odb
-	$(call stamp,$(BUILD)/$(LANE)/place.odb flow/lane/abstract.tcl flow/lane/settings.tcl $(FLOW_COMMON) constraints/$(LANE).func.sdc,)
+	$(call stamp,$(BUILD)/$(LANE)/place.odb flow/lane/abstract.tcl flow/lane/settings.tcl $(FLOW_COMMON) $(LEVEL_SDC_DIR)/$(LANE).func.sdc,)
 
 $(LANE_ABSTRACT)/$(LANE).lef: $(BUILD)/$(LANE)/abstract.sum
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' constraints/$(LANE).func.sdc > $(@D)/views.sdc
+	grep -v '^set_driving_cell' $(LEVEL_SDC_DIR)/$(LANE).func.sdc > $(@D)/views.sdc
 	for corner in slow typ fast; do \
 	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/place.odb FLOW_SDC=$(@D)/views.sdc \
 	    FLOW_OUT=$(@D) FLOW_CORNER=$$corner FLOW_REPORTS=$(BUILD)/$(LANE)/reports FLOW_THREADS=$(THREADS) \
@@ -205,7 +230,7 @@ $(foreach corner,slow typ fast,$(1)/$(LANE)_$(corner).lib): $(1)/$(LANE).lef
 
 endef
 
-$(eval $(call lane_views_rules,$(TOP_LANE_DIR),$(BUILD)/$(LANE)/finish.odb,constraints/$(LANE).func.sdc))
+$(eval $(call lane_views_rules,$(TOP_LANE_DIR),$(BUILD)/$(LANE)/finish.odb,$(LEVEL_SDC_DIR)/$(LANE).func.sdc))
 $(eval $(call lane_views_rules,$(LANE_HANDOFF),$(LANE_DB),$(SDC_DIR)/$(LANE).func.sdc))
 $(eval $(call lane_views_rules,$(ECO_LANE)/views,$(ECO_LANE)/eco.odb,$(SDC_DIR)/$(LANE).func.sdc))
 views: $(LANE_HANDOFF)/$(LANE).lef
@@ -220,11 +245,13 @@ handoff: $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
 # Release 1.3 is signed off by each level's ECO configuration, which keeps
 # the level's locked limits and holds the layout to its routed 1.2 database.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures.
-SIGNOFF_LANE := $(LANE)_spares
-SIGNOFF_TOP := $(TOP)_metal
+SIGNOFF_LANE ?= $(LANE)_spares
+SIGNOFF_TOP ?= $(TOP)_metal
+SIGNOFF_LANE_INPUTS ?= $(ECO_DESIGNS) $(ECO_LANE)/synth.v
+SIGNOFF_TOP_INPUTS ?= $(METAL_DESIGNS) $(METAL_TOP)/synth.v
 SIGNOFF_LANE_OUT ?= $(BUILD)/signoff/$(SIGNOFF_LANE)
 SIGNOFF_FLAGS ?=
-signoff-lane: $(LANE_FINAL).gds $(ECO_DESIGNS) $(ECO_LANE)/synth.v
+signoff-lane: $(LANE_FINAL).gds $(SIGNOFF_LANE_INPUTS)
 	nice signoff run signoff/$(SIGNOFF_LANE).toml --out $(SIGNOFF_LANE_OUT) $(SIGNOFF_FLAGS)
 
 # A release run of a block this size leaves out the kit's extra DRC rules, so
@@ -241,11 +268,11 @@ signoff-lane-drc: $(LANE_FINAL).gds $(ECO_DESIGNS)
 EQUIV_DIR := $(BUILD)/$(LANE)/equivalence
 $(EQUIV_DIR)/in/reference.v: $(BUILD)/$(LANE)/synth.sum
 	@mkdir -p $(@D)
-	$(call reference,$(LANE),$(LANE_SOURCES),$(SLOW_LIBERTY),$@,scan_out)
+	$(call reference,$(LANE),$(call level_sources,$(LANE_SOURCES)),$(SLOW_LIBERTY),$@,scan_out)
 
 $(EQUIV_DIR)/in/netlist.v: $(BUILD)/$(LANE)/place.odb
 	@mkdir -p $(@D)
-	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$< FLOW_SDC=constraints/$(LANE).func.sdc FLOW_OUT=$@ \
+	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$< FLOW_SDC=$(LEVEL_SDC_DIR)/$(LANE).func.sdc FLOW_OUT=$@ \
 	FLOW_REPORTS=$(BUILD)/$(LANE)/reports FLOW_THREADS=$(THREADS) \
 	$(call layout,flow/common/netlist.tcl,$(EQUIV_DIR)/netlist.log)
 
@@ -263,7 +290,7 @@ include tools/mutants/mutants.mk
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_DEF=$(BUILD)/$(LANE)/place.def \
-	FLOW_SDC=constraints/$(LANE).func.sdc FLOW_SETTINGS=flow/lane/settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl
+	FLOW_SDC=$(LEVEL_SDC_DIR)/$(LANE).func.sdc FLOW_SETTINGS=flow/lane/settings.tcl openroad -exit -no_init scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/$(LANE)/place.odb
 	$(FLOORPLAN_CHECK) > $(BUILD)/$(LANE)/reports/check_floorplan.txt 2>&1 || { cat $(BUILD)/$(LANE)/reports/check_floorplan.txt; exit 1; }
@@ -286,7 +313,7 @@ check-floorplan-cases: $(BUILD)/$(LANE)/place.odb
 # the floorplan targets.
 ci-flow: $(BUILD)/$(LANE)/place.odb
 	for mode in func shift; do \
-	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/place.odb FLOW_SDC=constraints/$(LANE).$$mode.sdc \
+	    FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(LANE) FLOW_IN=$(BUILD)/$(LANE)/place.odb FLOW_SDC=$(LEVEL_SDC_DIR)/$(LANE).$$mode.sdc \
 	    FLOW_REPORTS=$(BUILD)/$(LANE)/reports FLOW_THREADS=$(THREADS) \
 	    $(call layout,flow/common/check_stage.tcl,$(BUILD)/$(LANE)/check_$$mode.log) || exit 1; \
 	    ! grep -E $(LAYOUT_UNMATCHED) $(BUILD)/$(LANE)/check_$$mode.log || exit 1; \
@@ -357,7 +384,7 @@ top-handoff: $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 	cp $(SDC_DIR)/$(TOP).func.sdc $(SDC_DIR)/$(TOP).shift.sdc $(TOP_HANDOFF)/
 
 SIGNOFF_TOP_OUT ?= $(BUILD)/signoff/$(SIGNOFF_TOP)
-signoff-top: $(TOP_FINAL).gds $(METAL_DESIGNS) $(METAL_TOP)/synth.v
+signoff-top: $(TOP_FINAL).gds $(SIGNOFF_TOP_INPUTS)
 	nice signoff run signoff/$(SIGNOFF_TOP).toml --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_FLAGS)
 
 # The same filled GDS in the chip's context, with the kit's density rules.
@@ -374,6 +401,12 @@ include tests/units.mk
 
 # RELEASE 1.5 CASES
 include tests/metal.mk
+include tests/mutant96.mk
+
+# RELEASE 2.0 CASES
+include tests/grade.mk
+include scripts/pin_compare.mk
+include scripts/path_classes.mk
 
 # LAYOUT PICTURES
 # The pictures in doc/images are made from the final GDS of each level by
@@ -385,35 +418,52 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_FINAL).gds doc/images/reacq_top.png 300
 
 # SIGN-OFF OF EVERY LEVEL
-# Builds both levels' 1.2 databases, applies the reset ECO and the spare
-# insertion to each and the metal change to the top, and takes the results
-# to GDS and views, runs the
-# sign-off command on the lane
-# and then on the top (whose levels check reads the lane's report), and the
+# Builds both levels of a product, runs the sign-off command on the lane and
+# then on the top (whose levels check reads the lane's report), and the
 # project's own checks and simulations. The drc-only runs (the lane's extra
 # rules at a release, the top in the chip's context) run beside the level's
 # whole run, each in its own folder, and print their log after it. They call
 # the command itself, since the GDS is built by then and two makes must not
 # renew the same stamps at once. Every part runs, and the target fails if
 # any of them failed.
-.PHONY: signoff
-signoff: handoff top-handoff $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v $(METAL_DESIGNS) $(METAL_TOP)/synth.v
-	status=0; mkdir -p $(BUILD)/signoff; \
+#
+# Release 1.5 (signoff-1.5) builds both levels' 1.2 databases, applies the
+# reset ECO and the spare insertion to each and the metal change to the top.
+# Release 2.0 (signoff) builds the 140 MHz grade in build/g140.
+SIGNOFF_CHECKS ?= checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
+    rdc-points eco-diff spares-diff spare-check base-layers gds-compare spare-check-metal metal-units metal-directed \
+    eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist
+SIGNOFF_CASES ?= scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
+    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases \
+    spare-check-cases base-layers-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 \
+    gds-compare-cases metal-eco-cases metal-units-1.4 metal-units-cases metal-directed-1.4
+SIGNOFF_INPUTS ?= $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v $(METAL_DESIGNS) $(METAL_TOP)/synth.v
+
+define release_signoff
+	+status=0; mkdir -p $(BUILD)/signoff; \
 	$(if $(findstring --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_LANE_DRC) > $(BUILD)/signoff/lane_drc.log 2>&1 & lane_drc=$$!;) \
 	$(MAKE) signoff-lane || status=1; \
 	$(if $(findstring --release,$(SIGNOFF_FLAGS)),wait $$lane_drc || status=1; cat $(BUILD)/signoff/lane_drc.log;) \
 	$(SIGNOFF_TOP_CHIP) > $(BUILD)/signoff/top_chip.log 2>&1 & top_chip=$$!; \
 	$(MAKE) signoff-top || status=1; \
 	wait $$top_chip || status=1; cat $(BUILD)/signoff/top_chip.log; \
-	$(MAKE) -k checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
-	    rdc-points eco-diff spares-diff spare-check base-layers gds-compare spare-check-metal metal-units metal-directed \
-	    eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) package || status=1; \
-	$(MAKE) -k scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
-	    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases \
-	    spare-check-cases base-layers-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 \
-	    gds-compare-cases metal-eco-cases metal-units-1.4 metal-units-cases metal-directed-1.4 || status=1; \
+	$(MAKE) -k $(SIGNOFF_CASES) || status=1; \
 	exit $$status
+endef
+
+.PHONY: signoff signoff-1.5
+ifeq ($(GRADE),)
+signoff:
+	$(MAKE) GRADE=g140 signoff
+
+signoff-1.5: handoff top-handoff $(SIGNOFF_INPUTS)
+	$(release_signoff)
+else
+signoff: handoff top-handoff $(SIGNOFF_INPUTS)
+	$(release_signoff)
+endif
 
 # HAND-OFF PACKAGE AND DOCUMENT TABLES
 include scripts/package.mk

@@ -55,13 +55,16 @@ check-views-top:
 # GRAY POINTERS
 # The lane alone, with its clock pins as the clocks' sources, then every
 # lane's buses flat from the top's clock ports.
+# A grade gives its own bound on each bit (GRAY_BIT_LIMITS, clock and ns).
+GRAY_LIMITS = $(if $(GRAY_BIT_LIMITS),CHECK_BIT_LIMITS='$(GRAY_BIT_LIMITS)')
+
 check-gray: check-views-lane check-views-top
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
 	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_lane_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=lane \
-	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc $(CHECK_LANE_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(LANE).func.sdc $(CHECK_LANE_LEVELS) $(GRAY_LIMITS)); \
 	    $(call check_session,gray_report.tcl,$(CHECKS_DIR)/gray_flat_$$corner.log,CHECK_CORNER=$$corner CHECK_SCOPE=flat \
-	        CHECK_SDC=$(SDC_DIR)/$(TOP).func.sdc $(CHECK_BOTH_LEVELS)); \
+	        CHECK_SDC=$(SDC_DIR)/$(TOP).func.sdc $(CHECK_BOTH_LEVELS) $(GRAY_LIMITS)); \
 	done; \
 	exit $$failed
 

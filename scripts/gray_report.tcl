@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] check_common.tcl]
 # A pointer bit must reach its first synchronizer stage within 0.8 of the
 # capturing clock's period, and the bits of one bus within 1.0 ns of each other.
 set bit_limits {core_clk 6.95 lane*_clk 24.4}
+if {[info exists ::env(CHECK_BIT_LIMITS)]} {
+    set bit_limits $::env(CHECK_BIT_LIMITS)
+}
 set spread_limit 1.0
 set bus_width 6
 

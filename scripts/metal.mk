@@ -93,7 +93,9 @@ $(METAL_TOP)/metal.odb: $(METAL_TOP)/metal.sum
 metal-top: $(METAL_TOP)/metal.odb
 
 # RELEASE 1.4 TOP GDS
-# The 1.4 top stays buildable beside 1.5, for the GDS compare.
+# The 1.4 top stays buildable beside 1.5, for the GDS compare. A grade's
+# final top is its own spare insertion, built by the common rules.
+ifeq ($(GRADE),)
 $(SPARE_TOP)/final.def $(SPARE_TOP)/final.v $(SPARE_TOP)/final.spef $(SPARE_TOP)/final_slow.spef $(SPARE_TOP)/final_fast.spef: $(SPARE_TOP)/spares.odb ;
 
 $(SPARE_TOP)/final.gds.sum: FORCE $(SPARE_TOP)/final.def $(LANE_FINAL).gds $(SPARE_LANE)/views/$(LANE).lef
@@ -110,6 +112,7 @@ $(SPARE_TOP)/final.gds: $(SPARE_TOP)/final.fill.sum
 
 .PHONY: gds-1.4
 gds-1.4: $(LANE_FINAL).gds $(SPARE_TOP)/final.gds
+endif
 
 # CASES OF THE STAGE'S CHECKS
 # Each change list in tests/cases/metal_eco/ must stop the plan with the

@@ -21,7 +21,7 @@ POWER_LANE_INSTANCE ?= u_lane0
 POWER_MIN_ANNOTATED := 95
 POWER_SCOPE := reacq_tb/dut
 POWER_SOURCES = $(abspath $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST) model/reacq_model_pkg.sv tb/reacq_tb.sv tests/power/power_window.sv)
-POWER_RUN = $(SIM_NETLIST_FLAGS) +test=workload +seed=$(POWER_SEED)
+POWER_RUN = $(SIM_NETLIST_FLAGS) $(BENCH_PERIOD) +test=workload +seed=$(POWER_SEED)
 
 # ACTIVITY
 # The idle run repeats the workload run with the same seed, records from the

@@ -18,7 +18,7 @@ $(SPARES_DIR)/$(1)/places/runs.tsv: $(SPARES_DIR)/$(1)/places.sum
 
 $(SPARES_DIR)/$(1)/spares.sum: FORCE $(SPARES_DIR)/$(1)/places/runs.tsv $(5)
 	$$(call stamp,$(3) $(SPARES_DIR)/$(1)/places/runs.tsv scripts/spares_plan.py flow/spares/insert.tcl \
-	    flow/spares/places.tcl flow/$(2)/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(1).func.sdc $(5),$(THREADS) $(if $(filter $(TOP),$(1)),$(SPARE_EXEMPT_TOP)))
+	    flow/spares/places.tcl flow/$(2)/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(1).func.sdc $(5),$(THREADS) $(if $(filter $(TOP),$(1)),$(SPARE_EXEMPT_TOP))$(if $(SPARE_PLAN_OPTIONS_$(1)), $(SPARE_PLAN_OPTIONS_$(1))))
 
 # Where the router moves another net to reach a group, the insertion names
 # the places next to the change, and the plan is made again without them.
@@ -26,7 +26,7 @@ $(SPARES_DIR)/$(1)/spares.odb: $(SPARES_DIR)/$(1)/spares.sum
 	@rm -rf $$(@D)/plan && mkdir -p $$(@D)/plan && : > $$(@D)/plan/moved.tsv
 	@for round in 1 2 3 4; do \
 	    previous=$$$$([ $$$$round -gt 1 ] && echo "--previous $$(@D)/plan/spares.tsv"); \
-	    $(SPARE_PLAN) $(SPARES_DIR)/$(1)/places $(if $(filter $(TOP),$(1)),--exempt '$(SPARE_EXEMPT_TOP)') --blocked $$(@D)/plan/moved.tsv $$$$previous --out $$(@D)/plan \
+	    $(SPARE_PLAN) $(SPARES_DIR)/$(1)/places $(SPARE_PLAN_OPTIONS_$(1)) $(if $(filter $(TOP),$(1)),--exempt '$(SPARE_EXEMPT_TOP)') --blocked $$(@D)/plan/moved.tsv $$$$previous --out $$(@D)/plan \
 	        > $$(@D)/plan/plan_$$$$round.log 2>&1 || { tail -5 $$(@D)/plan/plan_$$$$round.log; exit 1; }; \
 	    grep -v ' group [0-9]* at ' $$(@D)/plan/plan_$$$$round.log; \
 	    lines=$$$$(wc -l < $$(@D)/plan/moved.tsv); \
@@ -53,8 +53,10 @@ SPARE_LANE_VIEWS := $(SPARE_LANE)/views/$(LANE).lef $(foreach corner,slow typ fa
 # and the west margin.
 SPARE_EXEMPT_TOP := ^(lane_repeater_[0-9]+|core_clk_pad[0-9]+|ANTENNA_[0-9]+|clkbuf_(3_0_0|4_0_0|4_1_0|5_0__f|leaf_0|leaf_1|leaf_2)__00355_)\Z
 
-$(eval $(call spare_rules,$(LANE),lane,$(ECO_LANE)/eco.odb))
-$(eval $(call spare_rules,$(TOP),top,$(ECO_TOP)/eco.odb,FLOW_LANE_LEF=$(SPARE_LANE)/views/$(LANE).lef FLOW_LANE_LIB=$(SPARE_LANE)/views/$(LANE)_slow.lib,$(SPARE_LANE_VIEWS)))
+SPARE_LANE_FROM ?= $(ECO_LANE)/eco.odb
+SPARE_TOP_FROM ?= $(ECO_TOP)/eco.odb
+$(eval $(call spare_rules,$(LANE),lane,$(SPARE_LANE_FROM)))
+$(eval $(call spare_rules,$(TOP),top,$(SPARE_TOP_FROM),FLOW_LANE_LEF=$(SPARE_LANE)/views/$(LANE).lef FLOW_LANE_LIB=$(SPARE_LANE)/views/$(LANE)_slow.lib,$(SPARE_LANE_VIEWS)))
 
 .PHONY: spares-lane spares-top
 spares-lane: $(SPARE_LANE)/spares.odb
@@ -138,6 +140,7 @@ decap-trial: $(DECAP_TRIAL_DIR)/wired/final.gds $(DECAP_TRIAL_DIR)/chosen/final.
 # that a later metal-only change can hang a spare flip-flop on, written into
 # the specification's table.
 SPARE_CLOCK_SLEW := 0.32
+SPARE_CLOCK_DOC ?= doc/units/spare_clocks.rst
 
 $(SPARES_DIR)/%/clock_nets.tsv: $(SPARES_DIR)/%/spares.odb flow/spares/clock_nets.tcl
 	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$* FLOW_IN=$< FLOW_SDC=$(SDC_DIR)/$*.func.sdc FLOW_OUT=$@ FLOW_REPORTS=$(@D)/reports \
@@ -149,7 +152,7 @@ $(SPARES_DIR)/%/clock_nets.tsv: $(SPARES_DIR)/%/spares.odb flow/spares/clock_net
 .PHONY: spare-clocks
 spare-clocks: $(SPARE_LANE)/clock_nets.tsv $(SPARE_TOP)/clock_nets.tsv
 	$(PYTHON_EXE) scripts/spare_clock_table.py $(LANE)=$(SPARE_LANE)/clock_nets.tsv $(TOP)=$(SPARE_TOP)/clock_nets.tsv \
-	    --limit $(SPARE_CLOCK_SLEW) --out doc/units/spare_clocks.rst
+	    --limit $(SPARE_CLOCK_SLEW) --out $(SPARE_CLOCK_DOC)
 
 # DIFFERENCES AGAINST 1.3
 # The cells and nets that the insertion changed against each level's 1.3
@@ -157,10 +160,12 @@ spare-clocks: $(SPARE_LANE)/clock_nets.tsv $(SPARE_TOP)/clock_nets.tsv
 # added cell must be a spare or a decap, and every net with a new connection
 # a tie net, with no net rerouted without one.
 .PHONY: spares-diff
-spares-diff: $(LANE_FINAL).def $(TOP_FINAL).def $(ECO_LANE)/final.def $(ECO_TOP)/final.def
+SPARES_BEFORE_DIR ?= $(ECO_DIR)
+SPARES_BEFORE_DEF ?= final.def
+spares-diff: $(LANE_FINAL).def $(TOP_FINAL).def $(foreach level,$(LANE) $(TOP),$(SPARES_BEFORE_DIR)/$(level)/$(SPARES_BEFORE_DEF))
 	@mkdir -p $(SPARES_DIR)/diff; failed=0; \
 	for level in $(LANE) $(TOP); do \
-	    $(PYTHON_EXE) scripts/eco_diff.py $(ECO_DIR)/$$level/final.def $(SPARES_DIR)/$$level/final.def \
+	    $(PYTHON_EXE) scripts/eco_diff.py $(SPARES_BEFORE_DIR)/$$level/$(SPARES_BEFORE_DEF) $(SPARES_DIR)/$$level/final.def \
 	        > $(SPARES_DIR)/diff/$$level.txt || { cat $(SPARES_DIR)/diff/$$level.txt; exit 1; }; \
 	    echo "$$level: $$(tail -1 $(SPARES_DIR)/diff/$$level.txt)"; \
 	    if grep -E '^added ' $(SPARES_DIR)/diff/$$level.txt | grep -v -E '^added (spare_g[0-9]+_[a-z_]+|decap_[0-9]+) '; then \

@@ -5,6 +5,7 @@
 # checks, and on release 1.5 every case must pass. The cases without a
 # disturbance pass on both.
 METAL_SRC ?= $(BUILD)/metal/src
+METAL_CASE_SRC ?= $(METAL_SRC)
 METAL_TOP_NETLIST ?= $(BUILD)/metal/$(TOP)/final.v
 METAL_LANE_NETLIST ?= $(SPARES_DIR)/$(LANE)/final.v
 METAL_BASE_TOP_NETLIST ?= $(SPARES_DIR)/$(TOP)/final.v
@@ -81,10 +82,10 @@ metal-units-1.4: $(ECO_SRC)/applied
 	$(call metal_expect,$(METAL_TEST_DIR)/units_1.4,pass,$(METAL_UNIT_PLAIN),the release 1.4 RTL)
 	$(call metal_expect,$(METAL_TEST_DIR)/units_1.4,fail,$(METAL_UNIT_DISTURBED),the release 1.4 RTL)
 
-metal-units: $(METAL_SRC)/applied
-	$(call metal_unit_lists,$(METAL_TEST_DIR)/units,$(METAL_SRC)/rtl)
+metal-units: $(METAL_CASE_SRC)/applied
+	$(call metal_unit_lists,$(METAL_TEST_DIR)/units,$(METAL_CASE_SRC)/rtl)
 	$(call metal_runs,$(METAL_TEST_DIR)/units,$(SIM_RTL_FLAGS),$(METAL_UNIT_PLAIN) $(METAL_UNIT_DISTURBED))
-	$(call metal_expect,$(METAL_TEST_DIR)/units,pass,$(METAL_UNIT_PLAIN) $(METAL_UNIT_DISTURBED),$(METAL_SRC)/rtl)
+	$(call metal_expect,$(METAL_TEST_DIR)/units,pass,$(METAL_UNIT_PLAIN) $(METAL_UNIT_DISTURBED),$(METAL_CASE_SRC)/rtl)
 
 metal-units-cases: metal-units-1.4
 	@test -n "$(METAL_UNIT_PATCHES)" || { echo "FAIL: no patch in tests/cases/metal_units"; exit 1; }
@@ -116,11 +117,11 @@ metal-directed-1.4: $(ECO_SRC)/applied
 	$(call metal_expect,$(METAL_TEST_DIR)/directed_1.4_rtl,fail,$(METAL_DIRECTED),the release 1.4 RTL)
 	$(call metal_expect,$(METAL_TEST_DIR)/directed_1.4_netlist,fail,$(METAL_DIRECTED),$(METAL_BASE_TOP_NETLIST))
 
-metal-directed: $(METAL_SRC)/applied
-	$(call file_list,$(METAL_TEST_DIR)/directed_rtl/directed_top_tb.f,$(call metal_top_rtl,$(METAL_SRC)) $(METAL_DIRECTED_BENCH))
+metal-directed: $(METAL_CASE_SRC)/applied
+	$(call file_list,$(METAL_TEST_DIR)/directed_rtl/directed_top_tb.f,$(call metal_top_rtl,$(METAL_CASE_SRC)) $(METAL_DIRECTED_BENCH))
 	$(call metal_runs,$(METAL_TEST_DIR)/directed_rtl,$(SIM_RTL_FLAGS),$(METAL_DIRECTED))
 	@for netlist in $(METAL_TOP_NETLIST) $(METAL_LANE_NETLIST); do test -f $$netlist || { echo "FAIL: no netlist $$netlist"; exit 1; }; done
 	$(call file_list,$(METAL_TEST_DIR)/directed_netlist/directed_top_tb.f,$(abspath $(METAL_TOP_NETLIST) $(METAL_LANE_NETLIST)) $(METAL_DIRECTED_BENCH))
 	$(call metal_runs,$(METAL_TEST_DIR)/directed_netlist,$(METAL_NETLIST_OPTIONS),$(METAL_DIRECTED))
-	$(call metal_expect,$(METAL_TEST_DIR)/directed_rtl,pass,$(METAL_DIRECTED),$(METAL_SRC)/rtl)
+	$(call metal_expect,$(METAL_TEST_DIR)/directed_rtl,pass,$(METAL_DIRECTED),$(METAL_CASE_SRC)/rtl)
 	$(call metal_expect,$(METAL_TEST_DIR)/directed_netlist,pass,$(METAL_DIRECTED),$(METAL_TOP_NETLIST))

@@ -31,12 +31,13 @@ sim-cases: sim-reset-cases sim-reset-netlist-cases sim-reset-spare-cases sim-sca
 # The RTL of each level from X, every reset port asserted for its minimum
 # length with the clocks running, then every control output must be known.
 RESET_DIR := $(SIM_DIR)/reset
-# The RTL of the release is the patched copy of the ECO (scripts/eco.mk).
-SIM_RTL_DIR := $(ECO_SRC)/rtl
-RESET_RTL = $(abspath $(ECO_LANE_SOURCES) $(filter-out $(ECO_LANE_SOURCES),$(ECO_TOP_SOURCES)))
+# The RTL of the release is the patched copy of the ECO (scripts/eco.mk), or
+# the grade's copy (scripts/grade.mk).
+SIM_RTL_DIR := $(RELEASE_SRC)/rtl
+RESET_RTL = $(abspath $(RELEASE_LANE_SOURCES) $(filter-out $(RELEASE_LANE_SOURCES),$(RELEASE_TOP_SOURCES)))
 
-sim-reset: $(ECO_SRC)/applied
-	$(call file_list,$(RESET_DIR)/lane.f,$(abspath $(ECO_LANE_SOURCES)) $(abspath tests/reset/reset_lane_tb.sv))
+sim-reset: $(RELEASE_SRC)/applied
+	$(call file_list,$(RESET_DIR)/lane.f,$(abspath $(RELEASE_LANE_SOURCES)) $(abspath tests/reset/reset_lane_tb.sv))
 	$(call run_check,$(RESET_DIR)/lane.f,reset_lane_tb,$(RESET_DIR)/lane.log,$(SIM_RTL_FLAGS))
 	$(call file_list,$(RESET_DIR)/top.f,$(RESET_RTL) $(abspath tests/reset/reset_top_tb.sv))
 	$(call run_check,$(RESET_DIR)/top.f,reset_top_tb,$(RESET_DIR)/top.log,$(SIM_RTL_FLAGS))
@@ -163,7 +164,7 @@ sim-scan-cases: sim-scan
 # to the record at the port, with credits counted and the queue empty.
 HANDOVER_DIR := $(SIM_DIR)/handover
 
-sim-handover: $(ECO_SRC)/applied
+sim-handover: $(RELEASE_SRC)/applied
 	$(call file_list,$(HANDOVER_DIR)/top.f,$(RESET_RTL) $(abspath tests/handover/handover_latency_tb.sv))
 	$(call run_check,$(HANDOVER_DIR)/top.f,handover_latency_tb,$(HANDOVER_DIR)/top.log,$(SIM_RTL_FLAGS))
 
@@ -189,11 +190,11 @@ ALIGN_SEEDS ?= 1 2 3 4 5
 ALIGN_RTL = $(RESET_RTL) $(abspath model/reacq_model_pkg.sv tb/reacq_tb.sv)
 
 .PHONY: sim-align
-sim-align: $(ECO_SRC)/applied
+sim-align: $(RELEASE_SRC)/applied
 	$(call file_list,$(ALIGN_DIR)/top.f,$(ALIGN_RTL))
 	@status=0; for seed in $(ALIGN_SEEDS); do \
 	    log=$(ALIGN_DIR)/seed_$$seed.log; \
-	    $(call simulation,$(ALIGN_DIR)/top.f,reacq_tb,$$seed,$(SIM_RTL_FLAGS) +test=align +seed=$$seed,$$log); \
+	    $(call simulation,$(ALIGN_DIR)/top.f,reacq_tb,$$seed,$(SIM_RTL_FLAGS) $(BENCH_PERIOD) +test=align +seed=$$seed,$$log); \
 	    echo "seed $$seed:"; \
 	    grep -E '^bench: (lane [0-3] clock|aligned at|ERROR)|^FIGURE align_cycles|^BENCH (PASS|FAIL)|^FAIL' $$log | sed 's/^/    /'; \
 	    grep -q '^BENCH PASS' $$log || { echo "FAIL: alignment run, seed $$seed, see $$log"; status=1; }; \
@@ -207,7 +208,7 @@ sim-align-cases: sim-align
 	    name=$$(basename $$patch .patch); copy=$(ALIGN_DIR)/case_$$name; seed=$(firstword $(ALIGN_SEEDS)); \
 	    rm -rf $$copy && mkdir -p $$copy && cp -r $(SIM_RTL_DIR) $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
 	    sed "s|$(abspath $(SIM_RTL_DIR))/|$(abspath $(ALIGN_DIR))/case_$$name/rtl/|" $(ALIGN_DIR)/top.f > $$copy/top.f; \
-	    $(call simulation,$$copy/top.f,reacq_tb,$$seed,$(SIM_RTL_FLAGS) +test=align +seed=$$seed,$$copy/top.log); \
+	    $(call simulation,$$copy/top.f,reacq_tb,$$seed,$(SIM_RTL_FLAGS) $(BENCH_PERIOD) +test=align +seed=$$seed,$$copy/top.log); \
 	    echo "$$name:"; grep -E '^(FAIL|BENCH)' $$copy/top.log | head -5 | sed 's/^/    /'; \
 	    if grep -q '^BENCH PASS' $$copy/top.log; then echo "FAIL: $$patch passed the alignment run"; exit 1; fi; \
 	    grep -q '^BENCH FAIL' $$copy/top.log || { echo "FAIL: $$patch gave no verdict"; exit 1; }; \

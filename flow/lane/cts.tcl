@@ -14,7 +14,7 @@ estimate_parasitics -placement
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so the leaf clusters
-# stay at 8 sinks.
+# stay at clock_leaf_sinks.
 # The builder aims each tree at the clock-path transition limit, with
 # placement wires. Routing and sign-off extraction add up to 15%, and
 # sign-off holds clock pins to 150 ps at the typical corner, so the trees are
@@ -24,7 +24,7 @@ foreach mode {func shift} {
     set_max_transition 0.15 -clock_path [all_clocks]
 }
 set_mode func
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2
+clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew 0.2
 report_cts -out_file $reports/cts_tree.txt
 
 # CONSTRAINTS WITH THE TREE

@@ -71,3 +71,12 @@ set scan_chains {core_clk 3 lane_clk 1}
 
 # PLACEMENT
 set placement_density 0.65
+
+# CLOCK TREE
+set clock_leaf_sinks 8               ;# the kit's fanout limit
+
+# SPEED GRADE
+# A grade's own settings follow the common ones and may change any of them.
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_ROOT)/flow/$::env(FLOW_GRADE)/settings.tcl
+}

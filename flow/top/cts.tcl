@@ -13,7 +13,8 @@ foreach {layer adjustment} $layer_adjustments {
 # though it reaches no register and stays as it is. The lanes' core_clk pins
 # carry the lane's own insertion in their timing view, so the builder hangs
 # the top's registers and SRAMs that much later than the lane pins. Leaf
-# clusters stay at the kit's fanout limit of 8.
+# clusters stay at the kit's fanout limit of 8, or at clock_leaf_sinks below
+# the roots.
 set roots [get_full_name [get_nets -of_objects [get_ports scan_clk]]]
 foreach mux [get_cells -filter "ref_name =~ sg13g2_mux2_*" u_clock_reset/*] {
     lappend roots [get_full_name [get_nets -of_objects [get_pins [get_full_name $mux]/X]]]
@@ -55,7 +56,7 @@ if {[llength $gated]} {
     }
     set_dont_touch $gated_trees
 }
-clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -max_skew 0.2 -no_gate_clones
+clock_tree_synthesis -clk_nets $roots -sink_clustering_size $clock_leaf_sinks -max_skew 0.2 -no_gate_clones
 report_cts -out_file $reports/cts_tree.txt
 if {[llength $gated_trees]} {
     unset_dont_touch $gated_trees

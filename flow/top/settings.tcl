@@ -174,3 +174,12 @@ set placement_density 0.62
 set lane_repeater sg13g2_buf_4       ;# one TopMetal1 hop over a lane, about 0.2 ns of transition
 set lane_wire_buffer sg13g2_buf_16   ;# repair buffers on wires longer than a lane's height
 set lane_clock_pins {lane_clk core_clk}
+
+# CLOCK TREE
+set clock_leaf_sinks 8               ;# the kit's fanout limit
+
+# SPEED GRADE
+# A grade's own settings follow the common ones and may change any of them.
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_ROOT)/flow/$::env(FLOW_GRADE)/settings.tcl
+}
