@@ -68,9 +68,15 @@ SDC_DIR := $(GRADE_SDC)
 SPARE_LANE_FROM := $(BUILD)/$(LANE)/finish.odb
 SPARE_TOP_FROM := $(BUILD)/$(TOP)/finish.odb
 # The grade's clean places fall so that groups spread over 30 um cover the
-# lane only with 35 groups (2.76% of its cells). Over 40 um, 31 groups
-# (2.45%) cover it, near the 2.40% of release 1.4.
+# lane only with 35 groups (2.76% of its cells) and the top with 41 (3.35%).
+# Over 40 um, 31 groups (2.45%) and 40 (3.27%) cover them, near the 2.40%
+# and 3.07% of release 1.4.
 SPARE_PLAN_OPTIONS_$(LANE) := --spread 40
+SPARE_PLAN_OPTIONS_$(TOP) := --spread 40
+
+# The channels' cells of the grade's top, exempt from the reach as at 1.4,
+# under the names that the grade's trees give them.
+SPARE_EXEMPT_TOP := ^(lane_repeater_[0-9]+|core_clk_pad[0-9]+|ANTENNA_[0-9]+|clkbuf_(3_0_0|4_0_0|4_1_0|5_0_0|6_0__f|6_1__f|leaf_0|leaf_1|leaf_2)__00356_)\Z
 SPARES_BEFORE_DIR := $(BUILD)
 SPARES_BEFORE_DEF := finish.def
 $(BUILD)/$(LANE)/finish.def: $(BUILD)/$(LANE)/finish.odb ;

@@ -51,7 +51,7 @@ SPARE_LANE_VIEWS := $(SPARE_LANE)/views/$(LANE).lef $(foreach corner,slow typ fa
 # branch, antenna diodes) are no logic that a metal-only change would alter,
 # so they are left out of the reach and the groups stay in the north strip
 # and the west margin.
-SPARE_EXEMPT_TOP := ^(lane_repeater_[0-9]+|core_clk_pad[0-9]+|ANTENNA_[0-9]+|clkbuf_(3_0_0|4_0_0|4_1_0|5_0__f|leaf_0|leaf_1|leaf_2)__00355_)\Z
+SPARE_EXEMPT_TOP ?= ^(lane_repeater_[0-9]+|core_clk_pad[0-9]+|ANTENNA_[0-9]+|clkbuf_(3_0_0|4_0_0|4_1_0|5_0__f|leaf_0|leaf_1|leaf_2)__00355_)\Z
 
 SPARE_LANE_FROM ?= $(ECO_LANE)/eco.odb
 SPARE_TOP_FROM ?= $(ECO_TOP)/eco.odb

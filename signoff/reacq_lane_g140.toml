@@ -129,8 +129,8 @@ except = ["spare_g*_flop_*"]
 reason = "spare cells and decaps in the fill places of the grade's routed lane; the spare flip-flops are clocked by their group's tie-low net and join no clock tree"
 [[goal]]
 figure = "cells_added"
-min = 480
-max = 480
+min = 496
+max = 496
 
 [[goal]]
 figure = "cells_removed"
@@ -142,5 +142,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 30
-max = 30
+min = 31
+max = 31

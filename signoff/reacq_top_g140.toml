@@ -118,8 +118,8 @@ except = ["spare_g*_flop_*"]
 reason = "spare cells and decaps in the fill places of the grade's routed top; the spare flip-flops are clocked by their group's tie-low net and join no clock tree"
 [[goal]]
 figure = "cells_added"
-min = 608
-max = 608
+min = 672
+max = 672
 
 [[goal]]
 figure = "cells_removed"
@@ -131,5 +131,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 38
-max = 38
+min = 42
+max = 42

@@ -20,6 +20,7 @@ UNIT_MACROS_search_back_tb := 2P_256x16 2P_512x16
 UNIT_MACROS_snapshot_tb := 1P_512x32
 UNIT_MACROS_result_queue_tb := 1P_64x64
 UNIT_MACROS_satellite_store_tb := 1P_256x64
+UNIT_MACROS_aiding_reset_tb := 1P_256x64
 
 unit_core_1P := RM_IHPSG13_1P_core_behavioral_bm_bist.v
 unit_core_2P := RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -99,7 +100,7 @@ $(foreach case,0 1 2 3 4 5,$(foreach seed,1 2 3 4 5 6 7 8, \
 $(eval $(call unit_seeds,snapshot_tb,1 2 3 4 5))
 
 # TOP CONTROL
-$(foreach testbench,axi_regs_tb config_copy_tb result_queue_tb satellite_store_tb window_planner_tb search_scheduler_tb, \
+$(foreach testbench,axi_regs_tb config_copy_tb result_queue_tb satellite_store_tb aiding_reset_tb window_planner_tb search_scheduler_tb, \
     $(eval $(call unit_single,$(testbench),)))
 $(eval $(call unit_seeds,handover_tb,1 2 3 4 5 6 7 8 9 10))
 $(eval $(call unit_seeds,peak_select_tb,1 2 3 4 5))
