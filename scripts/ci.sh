@@ -38,6 +38,13 @@ signoff_function() {
     verdict "$out/signoff_$level.txt"
 }
 
+signoff_design() {
+    local level=$1
+    signoff run "signoff/$level.toml" --only lock,design,bench --out "$out/signoff_$level" \
+        | tee "$out/signoff_$level.txt"
+    verdict "$out/signoff_$level.txt"
+}
+
 signoff_early() {
     local level=$1
     local input=$2
@@ -67,6 +74,12 @@ step fill_cases make fill-cases
 # The unit cases fail on the 1.4 RTL and pass on the RTL with both patches.
 step metal_units make metal-units-1.4 metal-units metal-units-cases
 
+# RELEASE 2.0 CASES
+# The deskew cases fail on the 1.5 RTL at the grade's period and pass on the
+# grade's RTL, and the mutant 96 bench catches its mutant.
+step grade_units make grade-units-1.5 grade-units grade-units-115 grade-units-cases
+step mutant96 make mutant96-test mutant96-cases
+
 # FUNCTION
 # The lane's RTL is the patched copy of the reset ECO, and the top's carries
 # the second patch of release 1.5 as well.
@@ -82,6 +95,17 @@ step floorplan_cases make check-floorplan-cases
 step early_lane signoff_early reacq_lane build/reacq_lane/place.def
 step synth_top make top-synth TOP_LANE_DIR=build/reacq_lane/abstract
 step early_top signoff_early reacq_top build/reacq_top/synth.v -D lane_views=build/reacq_lane/abstract
+
+# THE 140 MHZ GRADE
+# Its configurations with the locked testbench at 7.142 ns, and the early
+# sign-off of its placed lane and of its top's synthesis on that lane.
+step grade_source make GRADE=g140 grade-design
+step function_lane_g140 signoff_design reacq_lane_g140
+step function_top_g140 signoff_design reacq_top_g140
+step flow_lane_g140 make GRADE=g140 place abstract
+step early_lane_g140 signoff_early reacq_lane_g140 build/g140/reacq_lane/place.def
+step synth_top_g140 make GRADE=g140 top-synth TOP_LANE_DIR=build/g140/reacq_lane/abstract
+step early_top_g140 signoff_early reacq_top_g140 build/g140/reacq_top/synth.v -D lane_views=build/g140/reacq_lane/abstract
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
