@@ -642,3 +642,34 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
      - Directed run align with the first patch alone failed
        old_window_handover at seeds 1 to 4; with ``window_lost`` it passes at
        seeds 1 to 5 on the RTL and on the 1.5 final netlist.
+   * - 63
+     - The deskew window (72 core cycles) and the seek limit (7.0625 x
+       ``FRAME_PERIOD``) are counted in core cycles, so at 140 MHz they hold
+       16.8 samples and 1.65 frames, and marks 16 samples apart are not
+       aligned.
+     - high
+     - Every count of core cycles in the RTL was read and listed with its
+       unit and value at each grade; the grade's patch makes the two a
+       parameter with the 1.5 value as default and sets 88 cycles and
+       138 sixteenths of ``FRAME_PERIOD``.
+     - ``make grade-units-1.5`` (first alignment, rejoin and seek at
+       7.142 ns fail on the 1.5 RTL), ``grade-units`` (pass on the grade),
+       ``grade-units-115`` and ``grade-units-cases``.
+   * - 64
+     - The utilization allowance was several times the room that the
+       outline has (0.4 point in the lane, 1.0 in the strip).
+     - high
+     - Utilization is judged by the project's check with spares counted;
+       synthesis at high effort pays for the grade's faster logic, and the
+       spare groups spread over 40 um keep near 1.4's share.
+     - The utilization check on the grade's final layouts (``make
+       GRADE=g140 check-utilization``); the trial's area against the room
+       in ``runs/grade_trial.rst``.
+   * - 65
+     - The single-cycle SRAM read budget left out the macro's derate and
+       the capturing register's setup, about 1.0 ns for the wire, not 1.7.
+     - medium
+     - The first register of every single-cycle read stays at the macro's
+       pins with no logic before it, as the 1.5 wrappers have it.
+     - The SRAM read class of the trial and of the grade at the slow corner
+       (``make GRADE=g140 path-classes``).

@@ -1138,3 +1138,278 @@ their wiring into the 1.4 DEF and reads the patched DEF into a new
 database. It fails if the router's check of the result finds a violation,
 or if any net outside the change list, any cell or the supply wiring
 differs from the 1.4 DEF. The run records give the figures.
+
+Release 2.0: the 140 MHz grade
+------------------------------
+
+Release 2.0 is a second product, the same block with ``core_clk`` at 140 MHz,
+laid out afresh from the 1.5 RTL with the grade's own patch on the 1.5
+outlines, pins and floorplans. A chip can take either grade in the same
+place. Release 1.5 stays the 115 MHz product, built unchanged from the same
+tree (``make signoff-1.5``), and ``make GRADE=g140`` builds the grade in
+``build/g140``.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 1.5
+     - grade
+     - setup uncertainty (3%)
+   * - ``core_clk``
+     - 8.695 ns
+     - 7.142 ns
+     - 0.215 ns
+   * - ``ctl_clk`` (core divided by 2, edge-aligned)
+     - 17.39 ns
+     - 14.284 ns
+     - 0.429 ns
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 30.547 ns
+     - 30.547 ns
+     - 0.917 ns
+   * - ``scan_clk`` (shift only)
+     - 40 ns
+     - 40 ns
+     - 1.2 ns
+
+Hold uncertainty stays 0.05 ns, with the same modes, corners and 5% OCV.
+Paths between ``ctl_clk`` and ``core_clk`` get one core period either way.
+
+- Port budgets stay in nanoseconds, because the neighbours do not get faster
+  with our clock: lane samples 3.0 to 14.0 ns after the lane clock at the
+  pin, AXI 7.8 ns, aiding 4.3 ns, handover 3.5 ns, epoch 4.3 ns. The block's
+  own share thus shrinks by 1.553 ns on ``core_clk`` ports and by 3.106 ns
+  on ``ctl_clk`` ports (AXI from 9.59 to 6.48 ns).
+- Crossing and reset bounds that were 0.8 of a core period (6.95 ns) become
+  5.714 ns: the lane's reset ports, each Gray bit of the elastic buffer into
+  ``core_clk``, and the lane-clock crossings in flat timing. The top's reset
+  and functional scan ports keep one period of their domain (7.142 and
+  14.284 ns). Bounds into a lane clock stay 24.4 ns.
+- The throughput stays 1,024 core cycles a dwell, 7.31 us instead of
+  8.90 us, and the handover at most 14 core cycles (100 ns instead of
+  122 ns).
+
+Lane boundary
+~~~~~~~~~~~~~
+
+Every core-domain lane pin keeps a register next to it on both sides. The
+lane's constraints give the outside a fixed share of the core period on each
+pin, counted from the mean ``core_clk`` arrival at the lane's registers; at
+115 MHz it was 5.5 ns, which at 7.142 ns would leave the lane 1.43 ns. We
+split the period again from the 1.5 flat paths at the slow corner: each of
+the 364 paths through a lane's 91 core pins was cut at the pin into the
+lane's share and the top's wire, repeaters and register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - worst lane share
+     - worst top share
+     - outside at 7.142 ns
+     - lane keeps
+   * - inputs (``cfg_``, ``cmd_``, ``snap_``, ``dsk_mode``, ``dsk_pop``)
+     - 0.988 ns
+     - 3.039 ns
+     - 4.5 ns
+     - 2.427 ns
+   * - outputs (``dsk_held``, ``dsk_level``, ``dsk_alive``, ``pk_``, ``st_``)
+     - 1.350 ns
+     - 2.256 ns
+     - 4.0 ns
+     - 2.927 ns
+
+Each value gives both sides about equal room over their worst share at
+6.927 ns (period less uncertainty), at least 1.44 ns a side. That room
+covers the input slew that the lane's own check does not see (0.15 ns), the
+port registers' clock moving with new trees (0.2 ns), fill in the
+extraction (0.3 ns, not measured on these paths) and a delay cell of the
+grade's hold repair (0.5 ns). The core scan ports follow the same values.
+Top registers and lane pins lie up to 3.03 mm apart on 1.5, more than the
+2.5 mm that the 115 MHz constraints named. ``st_overflow`` and
+``st_underflow`` pass one AND-OR gate in front of the top's sticky error
+flags, the one exception to the register rule, with 1.74 ns of room.
+
+SRAM reads
+~~~~~~~~~~
+
+A single-cycle read takes 5.13 to 5.33 ns at the slow corner at the
+layout's clock slew and load. With the 5% late derate on the macro and the
+capturing flip-flop's setup of about 0.32 ns, 7.142 ns leaves about 1.0 ns
+(partial RAM) to 1.2 ns (power RAM) for the wire, so the first register of
+each read stays at the macro's pins with no logic before it, as the 1.5
+wrappers have it. The snapshot macros keep their two-cycle read (14.28 ns),
+which the RTL asserts. SRAM hold times do not change with the period.
+
+Utilization, pins and outlines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines are the die cost and do not grow. Utilization is judged as the
+project's check judges it, spare cells counted, at 56% within 2 points.
+Release 1.5 stands at 57.6% in the lane and 57.0% in the top strip, so the
+grade has about 0.4 point (2,600 um2) of room in the lane and 1.0 point in
+the strip. Port names, sides, order, layers and rectangles of both levels
+equal 1.5's, so that the two grades' LEF abstracts differ only inside the
+outline.
+
+Constraints by mode
+~~~~~~~~~~~~~~~~~~~
+
+``constraints/g140/`` holds the grade's full set: the lane's and the top's
+functional and shift constraints, and the lane exceptions that flat timing
+reads after the top's (``*.flat.sdc``). Shift mode is unchanged, since
+``scan_clk`` stays at 40 ns. The functional files differ from 1.5's only in
+the periods, uncertainties, the 5.714 ns and one-period bounds above, and
+the lane's core pin budgets.
+
+Times counted in core cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most counters of the RTL count events of their own kind (samples popped,
+words written, dwells, epochs) or core cycles of a pipeline that lies wholly
+in ``core_clk``. A few count core cycles for a time that belongs to the lanes
+or the frames, and such a time shrinks with a faster core. A lane sample
+takes 3.513 core cycles at 115 MHz and 4.277 at 140 MHz. We read every
+counter, timer and fixed latency of both levels for this fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - unit
+     - what it must hold
+     - 115 MHz
+     - 140 MHz
+   * - ``deskew_control`` ``WINDOW_CYCLES``
+     - core cycles
+     - 16 samples of skew, one lane period of phase, one synchronizer cycle
+     - 72 (20.5 samples)
+     - 88 (20.6 samples)
+   * - ``deskew_control`` ``SEEK_LIMIT_SIXTEENTHS``
+     - sixteenths of ``FRAME_PERIOD``
+     - two frames of seek before a lane is flagged in ``STATUS.lane_nomark``
+     - 113 (2.010 frames)
+     - 138 (2.017 frames)
+   * - ``elastic_read`` ``QUIET_CYCLES``
+     - core cycles
+     - more than a sample and a synchronizer cycle (5 and 6 cycles), less
+       than a lane's 13 free words (45 and 55 cycles)
+     - 16
+     - 16
+   * - ``deskew_control`` pop spacing
+     - core cycles
+     - one common pop in 3 cycles, shorter than a sample
+     - 3
+     - 3
+   * - ``deskew_control`` ``SETTLE_CYCLES``, ``RELEASE_WAIT``, pop history
+     - core cycles
+     - core round trips only
+     - 6, 8, 4
+     - 6, 8, 4
+   * - ``search_scheduler`` ``COMMAND_GUARD``
+     - core cycles
+     - pin registers of both levels, core only
+     - 8
+     - 8
+   * - dwell and snapshot read
+     - core cycles
+     - throughput, counted in cycles by the requirements
+     - 1,024
+     - 1,024
+   * - handover latency
+     - core cycles
+     - counted in cycles by the requirements
+     - 14 at most
+     - 14 at most
+   * - ``sync_cell`` and ``reset_sync`` stages
+     - core cycles
+     - resolution time of the first stage
+     - 2
+     - 2
+
+The window derivation: marks 16 samples apart on clocks up to one lane
+period apart in phase are written up to 17 x 30.547 = 519.3 ns apart, and
+the crossing adds up to one core cycle, so ``WINDOW_CYCLES`` + 1 must be at
+least ceil((519.3 + T) / T). That is 60 or more at 115 MHz and 73 or more at
+140 MHz, where 72 misses by one. The grade takes 88, 20.6 samples as 72 are
+at 115 MHz, and the window still ends with the level limit of 22 words. Two
+frames take 7.026 x ``FRAME_PERIOD`` core cycles at 115 MHz and 8.553 x at
+140 MHz; rounded up to sixteenths these are 113 and 138, where 113 gives
+1.651 frames at 140 MHz.
+
+``LEVEL_LIMIT`` (words), the snapshot freeze two words ahead, the
+handover's 4,092 samples an epoch, the window planner's epochs and
+``FRAME_PERIOD`` are not core cycles and hold at either grade. The
+register file's copy into ``core_clk`` relies on ``ctl_clk`` being
+``core_clk`` divided by 2, which the grade keeps. Software that converts
+``CYCLE_COUNT`` into time uses its grade's period. The core and lane resets
+keep their 4 lane clock cycles (123 ns), 17 core cycles at 140 MHz, and
+``ctl_rst_n`` its 3 ctl cycles (42.85 ns).
+
+The grade's patch (applied after the reset and metal patches) adds both
+constants as parameters of ``deskew_control`` with the 1.5 values as
+defaults, and ``reacq_top`` sets the grade's values (``DESKEW_WINDOW_CYCLES``
+88, ``SEEK_LIMIT_SIXTEENTHS`` 138). The window counter is
+ceil(log2(``WINDOW_CYCLES`` + 1)) bits wide, 7 at both values. The seek
+limit is floor(``FRAME_PERIOD`` x ``SEEK_LIMIT_SIXTEENTHS`` / 16), which at
+113 equals 1.5's 7 x F + floor(F / 16) for every F, and the limit and the
+seek timers are 21 bits at 113 and 22 at 138. With the top's parameters at
+72 and 113 the grade's RTL is the 1.5 RTL. No lane constant changes.
+
+The unit bench ``deskew_grade_tb`` runs ``deskew_control`` with four lanes
+of ``lane_capture`` and ``elastic_read`` at a core period given at run time.
+The late lanes lag by nearly one lane period and their write pointers reach
+the synchronizers 0.8 of a core period late, the slowest Gray bit that the
+budget allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+     - 1.5 RTL at 7.142 ns
+   * - ``first_15``
+     - first alignment, marks 15 samples apart
+     - passes
+   * - ``first_16``
+     - first alignment, marks 16 samples apart at the worst phase
+     - fails
+   * - ``rejoin_16``
+     - lane 3 reset after alignment, back 16 samples ahead
+     - fails
+   * - ``seek``
+     - lane 1 misses its first mark (1.8 frames of seek), lane 2 has none
+     - fails
+
+Every case passes on the grade's RTL at 7.142 ns and on the 1.5 RTL at
+8.695 ns.
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis at high effort. At 7.142 ns the lane's synthesis at medium
+  effort grew by 1,745 um2 over 1.5's, and with 1.4's spare share the lane
+  would have ended at 58.1%. High effort gives 599,067 um2 with the macros,
+  less than 1.5's 600,591, and builds the carrier phase accumulator
+  (``u_wipeoff`` ``step_1`` to ``word_phase[31]``) in 37 stages instead of
+  46.
+- Leaf clusters of seven sinks in the root trees, so that every ungated leaf
+  has a sink free under the kit's fanout limit of 8 and a spare flip-flop
+  can be clocked from the nearest leaf by a later metal change without a
+  long branch (release 1.5 needed 246 um of Metal2 and Metal3).
+- Spare cells and decaps as at release 1.4: groups of sixteen in clean fill
+  places of each routed database within 150 um of every standard cell and
+  out of the channels, decaps in the remaining places, only the tie nets
+  routed. The lane's groups spread over 40 um instead of 30, which covers
+  it with 31 groups (2.45% of its cells, 1.4 had 30 and 2.40%) where 30 um
+  needed 35.
+- The locked testbench runs at the grade's period. Its lane-phase runs clock
+  a lane at exactly 3.5 core periods, whose half at 7.142 ns (12.4985 ns) is
+  no whole picosecond, so the bench runs at a precision of 10 fs. At 1 ps the
+  lane drifts against ``core_clk`` during the seek sweep of ``test=lanes``,
+  and one trial pair sees its mark on different sides of a core edge, on
+  the 1.5 RTL as on the grade's.

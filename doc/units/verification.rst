@@ -428,7 +428,7 @@ proved equivalent). The runs added since catch these survivors:
      - ``lanes``, peak in bin 0
    * - 96
      - ``aid_write_valid`` without reset
-     - ``corners``, core reset after a handshake
+     - ``corners``, core reset after a handshake (1.2 RTL only, see below)
    * - 115
      - a ``QUANT`` write without ``write_now``
      - ``corners``, data beat before the address
@@ -466,6 +466,28 @@ With the twelve runs the sign-off draw of the top, which moved with the RTL
 of the register file and the elastic buffer, has 30 of 30 caught over all
 modules (2 others proved equivalent) and 18 of 20 in control logic (6
 others proved equivalent). Its survivors are 110 and 112 above.
+
+Mutant 96 survives the draws of releases 1.3 to 1.5. The reset change of
+1.3 clears the core just after the second clock edge at which the
+synchronizer sees ``core_rst_n`` low, and stops the satellite memory at
+once through its enable. A message that the aiding port's register takes on
+the edge at which the synchronized reset falls is held by the mutant for one
+more cycle, in which the memory is already stopped, so the ``corners`` case
+passes with the mutant. No port of the top can show it while ``core_rst_n``
+is seen low at three edges or more: the proof ``top-96`` (``make
+mutant96-proof``) compares the aiding port and the store behind the reset
+synchronizer in functional mode, and with a reset seen at two edges only,
+under the specification's minimum, it reports the difference (``make
+mutant96-proof-cases``). The unit bench ``aiding_reset_tb`` wires the port,
+the store, the synchronizer and the memory as in the top and sends a
+message at seven positions around a core reset of 130 ns. Its check that
+the store requests no memory access while in reset fails on the mutant at
+the one position that puts the handshake on the reset's edge (``make
+mutant96-cases``), and every check at the port and on the memory's words
+passes. Its aiding port starts from random two-state values, because in
+four states the mutant's register feeds back through its own grant and
+stays unknown; for that reason the four-state reset simulation fails on
+the same change, which is its bad input ``aiding_write_unreset``.
 
 Mutants of the lane, tested as the four lanes of the top: 27 of 30 are
 caught over all modules and 15 of 20 in control logic (2 others proved

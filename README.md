@@ -670,7 +670,13 @@ These are skipped, unmet or known weak, each with its reason:
   top 111 and 113 are the mutants that `make mutant-proofs` proves equal to
   the RTL (lane-22, top-110 and top-112 of an earlier draw), and the lane's
   others match those with a reason in `runs/mutant_proofs.rst`. Top 96
-  (`u_aiding.aid_write_valid` never reset) has no test and no proof yet.
+  (`u_aiding.aid_write_valid` never reset) was caught by the bench's
+  `corners` run up to 1.2; since the reset change of 1.3 no top port can
+  show it, so the sign-off check, which runs the top's bench alone, still
+  counts it. `make mutant96-proof` proves that on the 1.5 RTL for every
+  core reset seen low at three edges or more, and the unit bench
+  `aiding_reset_tb` catches it at the store's own memory request (`make
+  mutant96-test`, `make mutant96-cases`).
 - The top's final netlist is proved equal to its RTL in two steps through
   the synthesized netlist. The top RTL proof lets the unknown value of
   `peak_select`'s read at index 3 be any value.
