@@ -18,7 +18,7 @@ BUILD := build/$(GRADE)
 LEVEL_SOURCE_ROOT := $(BUILD)/grade/src/
 LEVEL_SOURCE_READY := $(BUILD)/grade/src/applied
 LEVEL_SDC_DIR := constraints/$(GRADE)
-LEVEL_FLOW_INPUTS := flow/$(GRADE)/settings.tcl
+LEVEL_FLOW_INPUTS := $(sort $(wildcard flow/$(GRADE)/*.tcl))
 export FLOW_GRADE := $(GRADE)
 endif
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -12,8 +12,9 @@ east edge. The block needs one supply pair, which it takes on TopMetal2.
 These notes give what the chip must provide and what it can rely on. The
 ports and registers are specified in the interface specification, and the
 structure, clocks, resets and budgets in the specification. Where a figure
-comes from a run, the table names the run as the run records do. These notes
-describe release 1.5, whose layouts are those of 1.4 with a change of the
+comes from a run, the table names the run as the run records do. The section
+on speed grades gives what differs in the 140 MHz grade of release 2.0; the
+rest describes release 1.5, whose layouts are those of 1.4 with a change of the
 top's metal layers (see Errata). Release 1.1 gated the clocks, widened the TopMetal1
 corridor over the lanes, kept every shape inside the block's outline and
 added metal fill; release 1.2 draws the fill to the kit's filler rules and
@@ -23,6 +24,51 @@ the fill are those of release 1.1, so the figures of run release-1.1 stand
 unless a table names a run of 1.2 or 1.3. A table that names a run of release 1.0
 (lane-signoff-3, top-signoff-4, closure-checks) holds figures of that
 release.
+
+Speed grades
+------------
+
+The block comes in two grades with the same outline, pins, pin order,
+layers, supplies and floorplan, so a chip takes either in the same place.
+Release 1.5 is the 115 MHz grade and release 2.0 the 140 MHz grade, each
+with its own hand-off package (version 1.5 or 2.0). Their LEF abstracts
+differ only inside the outline (``make pin-compare``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.5 (115 MHz)
+     - 2.0 (140 MHz)
+   * - ``core_clk`` / ``ctl_clk``
+     - 8.695 / 17.39 ns
+     - 7.142 / 14.284 ns
+   * - lane clocks, ``scan_clk``
+     - 30.547 ns, 40 ns
+     - 30.547 ns, 40 ns
+   * - port budgets (lane samples, AXI, aiding, handover, epoch)
+     - 3.0 to 14.0, 7.8, 4.3, 3.5, 4.3 ns
+     - the same in nanoseconds
+   * - dwell, handover latency
+     - 1,024 cycles (8.90 us), at most 14 cycles
+     - 1,024 cycles (7.31 us), at most 14 cycles
+   * - deskew window, seek limit
+     - 72 core cycles, 7.0625 x ``FRAME_PERIOD``
+     - 88 core cycles, 8.625 x ``FRAME_PERIOD``
+   * - constraints
+     - ``reacq_*.func.sdc`` of the 1.5 package
+     - ``constraints/g140/``, in the 2.0 package
+
+Software sees the same registers in both grades. ``CYCLE_COUNT`` counts core
+cycles, so it converts to time with the grade's period, and the deskew
+window and seek limit are fixed in each grade's RTL with no register to
+set. The ``ctl_clk`` ports keep their 7.8 ns budget, which at 14.284 ns
+leaves the block 6.48 ns of each ctl period.
+
+The grade's Gray pointer bits are bounded to 5.714 ns into ``core_clk``
+(0.8 of its period), and the reset and crossing bounds of 0.8 of a core
+period likewise. The chip's tree delivers ``core_clk`` and ``ctl_clk``
+edge-aligned as for 1.5.
 
 Views
 -----

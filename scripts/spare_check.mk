@@ -20,7 +20,7 @@ spare_check = $(SPARE_CHECK) --def $(2)/final.def --netlist $(2)/final.v --clock
 spare-check:
 	@mkdir -p $(SPARE_CHECK_DIR); failed=0; \
 	$(call spare_check,$(LANE),$(SPARE_CHECK_LANE_DIR),); \
-	$(call spare_check,$(TOP),$(SPARE_CHECK_TOP_DIR),$(if $(SPARE_EXEMPT_TOP),--exempt '$(SPARE_EXEMPT_TOP)')); \
+	$(call spare_check,$(TOP),$(SPARE_CHECK_TOP_DIR),$(if $(SPARE_EXEMPT_TOP),--exempt '$(SPARE_EXEMPT_TOP)') $(SPARE_CHECK_OPTIONS_$(TOP))); \
 	exit $$failed
 
 # METAL ECO
@@ -35,7 +35,7 @@ spare-check-metal:
 	@mkdir -p $(METAL_SPARE_CHECK_DIR)
 	@$(SPARE_CHECK) --def $(METAL_TOP_DEF) --netlist $(METAL_TOP_NETLIST) --clock $(SPARE_CLOCK) \
 	    --used $(METAL_SPARES_USED) --list $(METAL_SPARE_CHECK_DIR)/$(TOP)_spares.tsv \
-	    $(if $(SPARE_EXEMPT_TOP),--exempt '$(SPARE_EXEMPT_TOP)') < /dev/null | tee $(METAL_SPARE_CHECK_DIR)/$(TOP).rpt
+	    $(if $(SPARE_EXEMPT_TOP),--exempt '$(SPARE_EXEMPT_TOP)') $(SPARE_CHECK_OPTIONS_$(TOP)) < /dev/null | tee $(METAL_SPARE_CHECK_DIR)/$(TOP).rpt
 
 # CASES
 # Bad copies of the lane's final DEF and netlist, written by the generator in

@@ -638,8 +638,9 @@ def distances(judged, places):
     return np.abs(centres[:, None, :] - places[None, :, :]).sum(axis=2).min(axis=1, initial=np.inf)
 
 
-def check_reach(cells, standard, spares, groups, exempt):
-    judged = [(name, box) for name, box in standard if not (exempt and exempt.fullmatch(name))]
+def check_reach(cells, standard, spares, groups, exempt, exempt_boxes=()):
+    judged = [(name, box) for name, box in standard if not (exempt and exempt.fullmatch(name))
+              and not any(x0 <= box[0] < x1 and y0 <= box[1] < y1 for x0, y0, x1, y1 in exempt_boxes)]
     positions = {}
     for group, members in sorted(groups.items()):
         boxes = np.array([cell_box(cells, *spares[name]) for name in members])
@@ -686,6 +687,8 @@ def main():
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--clock", choices=("tied", "tree"), required=True)
     parser.add_argument("--exempt", help="cells left out of the reach, matched against the whole instance name")
+    parser.add_argument("--exempt-box", nargs=4, type=float, action="append", default=[], metavar=("X0", "Y0", "X1", "Y1"),
+                        help="area in um whose cells (by their origin) are left out of the reach")
     parser.add_argument("--latency", help="table of clock net and latency in ns (tree mode)")
     parser.add_argument("--band", nargs=2, type=float, metavar=("LOW", "HIGH"))
     parser.add_argument("--list", dest="spare_list", help="spare list to write (TSV)")
@@ -769,7 +772,7 @@ def main():
                 if cells.get(master, {}).get("class") in STANDARD_CLASSES and place is not None
                 and name not in spares and name not in decaps]
     exempt = re.compile(args.exempt) if args.exempt else None
-    positions, judged, worst, beyond, exempted = check_reach(cells, standard, spares, groups, exempt)
+    positions, judged, worst, beyond, exempted = check_reach(cells, standard, spares, groups, exempt, args.exempt_box)
 
     # REPORT
     masters = collections.Counter(master for master, _ in spares.values())

@@ -18,7 +18,7 @@ $(SPARES_DIR)/$(1)/places/runs.tsv: $(SPARES_DIR)/$(1)/places.sum
 
 $(SPARES_DIR)/$(1)/spares.sum: FORCE $(SPARES_DIR)/$(1)/places/runs.tsv $(5)
 	$$(call stamp,$(3) $(SPARES_DIR)/$(1)/places/runs.tsv scripts/spares_plan.py flow/spares/insert.tcl \
-	    flow/spares/places.tcl flow/$(2)/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(1).func.sdc $(5),$(THREADS) $(if $(filter $(TOP),$(1)),$(SPARE_EXEMPT_TOP))$(if $(SPARE_PLAN_OPTIONS_$(1)), $(SPARE_PLAN_OPTIONS_$(1))))
+	    flow/spares/places.tcl flow/$(2)/settings.tcl $(FLOW_COMMON) $(SDC_DIR)/$(1).func.sdc $(5),$(THREADS) $(if $(filter $(TOP),$(1)),$(SPARE_EXEMPT_TOP))$(if $(SPARE_PLAN_OPTIONS_$(1)), $(SPARE_PLAN_OPTIONS_$(1)))$(if $(SPARE_FLOW_VARS_$(1)), $(SPARE_FLOW_VARS_$(1))))
 
 # Where the router moves another net to reach a group, the insertion names
 # the places next to the change, and the plan is made again without them.
@@ -32,10 +32,10 @@ $(SPARES_DIR)/$(1)/spares.odb: $(SPARES_DIR)/$(1)/spares.sum
 	    lines=$$$$(wc -l < $$(@D)/plan/moved.tsv); \
 	    if FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_FOLDER=$(2) FLOW_IN=$(3) FLOW_SDC=$(SDC_DIR)/$(1).func.sdc \
 	        FLOW_SPARES=$$(@D)/plan/spares.tsv FLOW_DECAPS=$$(@D)/plan/decaps.tsv FLOW_CONFLICTS=$$(@D)/plan/moved.tsv \
-	        FLOW_OUT=$$@ FLOW_REPORTS=$$(@D)/reports FLOW_THREADS=$(THREADS) $(4) \
+	        FLOW_OUT=$$@ FLOW_REPORTS=$$(@D)/reports FLOW_THREADS=$(THREADS) $(4) $(SPARE_FLOW_VARS_$(1)) \
 	        $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/spares/insert.tcl > $$(@D)/spares_$$$$round.log 2>&1; then \
 	        cp $$(@D)/spares_$$$$round.log $$(@D)/spares.log; \
-	        grep -E '^(spares|before|after)' $$(@D)/spares.log; exit 0; \
+	        grep -E '^(spares: [0-9]|spares: (no net|the router moved [0-9])|before|after)' $$(@D)/spares.log; exit 0; \
 	    fi; \
 	    grep -E '^(spares|ERROR)' $$(@D)/spares_$$$$round.log; \
 	    [ $$$$(wc -l < $$(@D)/plan/moved.tsv) -gt $$$$lines ] || exit 1; \

@@ -126,6 +126,9 @@ def main():
     parser.add_argument("--reach", type=float, default=150.0)
     parser.add_argument("--spread", type=float, default=30.0, help="largest distance of a spare from its group's target")
     parser.add_argument("--exempt", default="", help="regular expression of cells left out of the reach")
+    parser.add_argument("--exempt-box", nargs=4, type=float, action="append", default=[],
+                        metavar=("X0", "Y0", "X1", "Y1"),
+                        help="area in um whose cells are left out of the reach and which takes no spare")
     parser.add_argument("--pitch", type=float, default=10.0)
     parser.add_argument("--blocked", action="append", default=[], help="places that an earlier insertion could not route")
     parser.add_argument("--previous", help="an earlier plan whose groups stay where they can")
@@ -135,6 +138,17 @@ def main():
     masters = sorted({master for _, master in GROUP} | {master for master, _ in DECAPS})
     sizes, pins = read_lef(args.lef, masters)
     intervals = clean_intervals(args.folder, args.origin, args.blocked)
+    for x0, y0, x1, y1 in args.exempt_box:
+        low = -(-(round(x0 * 1000) - args.origin) // SITE)
+        high = (round(x1 * 1000) - args.origin) // SITE
+        kept = []
+        for y, orient, first, last in intervals:
+            if round(y0 * 1000) <= y < round(y1 * 1000):
+                pieces = [(first, min(last, low)), (max(first, high), last)]
+                kept += [[y, orient, start, end] for start, end in pieces if end > start]
+            else:
+                kept.append([y, orient, first, last])
+        intervals = kept
     metal2 = metal2_by_row(args.folder)
     if not intervals:
         fail("no clean place")
@@ -143,6 +157,9 @@ def main():
     for line in open(f"{args.folder}/cells.tsv"):
         name, master, x, y = line.split("\t")
         if args.exempt and re.search(args.exempt, name.replace("\\", "")):
+            exempt.append(name)
+            continue
+        if any(x0 <= int(x) / 1000 < x1 and y0 <= int(y) / 1000 < y1 for x0, y0, x1, y1 in args.exempt_box):
             exempt.append(name)
             continue
         cells.append((int(x), int(y)))

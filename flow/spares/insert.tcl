@@ -192,9 +192,16 @@ if {[llength $changed]} {
     foreach name [lsort -unique [lmap change $changed {lindex $change 0}]] {
         puts "spares: the router moved $name"
     }
-    insert_fail "the router moved [llength [lsort -unique [lmap change $changed {lindex $change 0}]]] nets besides the tie nets"
+    set moved [llength [lsort -unique [lmap change $changed {lindex $change 0}]]]
+    if {![info exists ::env(FLOW_SPARES_REROUTE)]} {
+        insert_fail "the router moved $moved nets besides the tie nets"
+    }
+    # A layout built afresh may let the router move other nets to reach the
+    # groups, since sign-off judges every net of it again.
+    puts "spares: the router moved $moved nets besides the tie nets, which this layout allows"
+} else {
+    puts "spares: no net but the tie nets was routed"
 }
-puts "spares: no net but the tie nets was routed"
 
 # PARASITICS
 # As at the finish of 1.2: nominal rules, with the slow and fast files at

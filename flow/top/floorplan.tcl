@@ -234,6 +234,11 @@ if {$sram_x < $die_width / 2} {
 set_io_pin_constraint -region top:$north_region -pin_names $north_names
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 
+# A speed grade takes every pin where release 1.5 has it.
+if {$pin_places ne ""} {
+    source $::env(FLOW_ROOT)/$pin_places
+}
+
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -175,6 +175,10 @@ set lane_repeater sg13g2_buf_4       ;# one TopMetal1 hop over a lane, about 0.2
 set lane_wire_buffer sg13g2_buf_16   ;# repair buffers on wires longer than a lane's height
 set lane_clock_pins {lane_clk core_clk}
 
+# PIN PLACES
+# Commands that place every pin as an earlier release has it; empty for none.
+set pin_places ""
+
 # CLOCK TREE
 set clock_leaf_sinks 8               ;# the kit's fanout limit
 
