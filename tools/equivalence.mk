@@ -23,7 +23,7 @@ equivalence_level_dir = $(or $(EQUIV_FINAL_DIR_$(1)),$(EQUIV_FINAL_ROOT)/$(1))
 equivalence_synth_dir = $(or $(EQUIV_SYNTH_DIR_$(1)),$(EQUIV_SYNTH_ROOT)/$(1))
 equivalence_final_dir = $(call equivalence_level_dir,$(1))/equivalence_final
 
-EQUIV_SOURCES_$(LANE) = $(ECO_LANE_SOURCES)
+EQUIV_SOURCES_$(LANE) ?= $(ECO_LANE_SOURCES)
 EQUIV_LIBERTY_$(LANE) = $(SLOW_LIBERTY)
 EQUIV_CLOCKS_$(LANE) := core_clk lane_clk
 
