@@ -405,6 +405,7 @@ include tests/mutant96.mk
 
 # RELEASE 2.0 CASES
 include tests/grade.mk
+include tests/grade_proof.mk
 include scripts/pin_compare.mk
 include scripts/path_classes.mk
 

@@ -31,6 +31,22 @@ reacq_lane_eco,setup_slack_ns,1.38153
 reacq_lane_eco,synth_cells,16550
 reacq_lane_eco,timed_endpoints,13694
 reacq_lane_eco,wire_length_um,824602
+reacq_lane_g140,bench_align_cycles,2491
+reacq_lane_g140,bench_dwell_cycles,1027
+reacq_lane_g140,cell_area_um2,371830
+reacq_lane_g140,core_area_um2,982679
+reacq_lane_g140,die_area_um2,995438
+reacq_lane_g140,excepted_endpoints,270
+reacq_lane_g140,exceptions,13
+reacq_lane_g140,hold_slack_ns,0.075505
+reacq_lane_g140,max_delays_ns,30.114
+reacq_lane_g140,multicycles,3
+reacq_lane_g140,period_ns,7.142
+reacq_lane_g140,power_mw,23.4366
+reacq_lane_g140,setup_slack_ns,0.824389
+reacq_lane_g140,synth_cells,16489
+reacq_lane_g140,timed_endpoints,13694
+reacq_lane_g140,wire_length_um,869441
 reacq_lane_spares,bench_align_cycles,2059
 reacq_lane_spares,bench_dwell_cycles,1024
 reacq_lane_spares,cell_area_um2,370301
@@ -77,6 +93,21 @@ reacq_top_eco,setup_slack_ns,1.74672
 reacq_top_eco,synth_cells,14607
 reacq_top_eco,timed_endpoints,16072
 reacq_top_eco,wire_length_um,1.51784e+06
+reacq_top_g140,bench_align_cycles,2491
+reacq_top_g140,bench_dwell_cycles,1027
+reacq_top_g140,cell_area_um2,363285
+reacq_top_g140,core_area_um2,5.00111e+06
+reacq_top_g140,die_area_um2,5.01088e+06
+reacq_top_g140,excepted_endpoints,2984
+reacq_top_g140,exceptions,20
+reacq_top_g140,hold_slack_ns,0.101127
+reacq_top_g140,max_delays_ns,91.973
+reacq_top_g140,period_ns,7.142
+reacq_top_g140,power_mw,108.192
+reacq_top_g140,setup_slack_ns,1.03822
+reacq_top_g140,synth_cells,14436
+reacq_top_g140,timed_endpoints,16106
+reacq_top_g140,wire_length_um,1.54775e+06
 reacq_top_metal,bench_align_cycles,2059
 reacq_top_metal,bench_dwell_cycles,1024
 reacq_top_metal,cell_area_um2,368370

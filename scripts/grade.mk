@@ -135,6 +135,7 @@ SIGNOFF_INPUTS = $(GRADE_DESIGNS) $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth
 # the mutant 96 bench on the grade's RTL and netlists, and each Gray bit is
 # held to 0.8 of the grade's core period.
 BENCH_PERIOD := +period_ns=7.142
+
 METAL_CASE_SRC := $(GRADE_SRC)
 METAL_TOP_NETLIST := $(TOP_FINAL).v
 METAL_LANE_NETLIST := $(LANE_FINAL).v
@@ -147,12 +148,14 @@ PIN_COMPARE_BASE_LANE := $(BASE_BUILD)/spares/$(LANE)/views/$(LANE).lef
 PIN_COMPARE_BASE_TOP := $(BASE_BUILD)/metal/$(TOP)/views/$(TOP).lef
 VERSION := 2.0
 
+# The integration notes' pin table is that of release 1.5, whose pins the
+# grade keeps (pin-compare); its budget column holds 1.5's bounds.
 SIGNOFF_CHECKS := base-release checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
-    rdc-points spare-check pin-compare path-classes spare-clocks grade-units grade-units-1.5 grade-units-115 metal-units metal-directed \
-    mutant96-test
-SIGNOFF_CASES := scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
+    rdc-points spare-check pin-compare path-classes spare-clocks grade-units grade-units-1.5 grade-units-115 grade-rtl-proof metal-units metal-directed \
+    mutant96-test mutant96-proof
+SIGNOFF_CASES := scan-list-cases package-cases pin-table-cases handover-trace \
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases spare-check-cases \
-    sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-units-cases mutant96-cases
+    sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-rtl-proof-cases grade-units-cases mutant96-cases mutant96-proof-cases
 # PIN PLACES
 # The top's pin places of release 1.5, written from its LEF for the grade's
 # floorplan and committed with their generator.

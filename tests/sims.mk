@@ -38,9 +38,9 @@ RESET_RTL = $(abspath $(RELEASE_LANE_SOURCES) $(filter-out $(RELEASE_LANE_SOURCE
 
 sim-reset: $(RELEASE_SRC)/applied
 	$(call file_list,$(RESET_DIR)/lane.f,$(abspath $(RELEASE_LANE_SOURCES)) $(abspath tests/reset/reset_lane_tb.sv))
-	$(call run_check,$(RESET_DIR)/lane.f,reset_lane_tb,$(RESET_DIR)/lane.log,$(SIM_RTL_FLAGS))
+	$(call run_check,$(RESET_DIR)/lane.f,reset_lane_tb,$(RESET_DIR)/lane.log,$(SIM_RTL_FLAGS) $(BENCH_PERIOD))
 	$(call file_list,$(RESET_DIR)/top.f,$(RESET_RTL) $(abspath tests/reset/reset_top_tb.sv))
-	$(call run_check,$(RESET_DIR)/top.f,reset_top_tb,$(RESET_DIR)/top.log,$(SIM_RTL_FLAGS))
+	$(call run_check,$(RESET_DIR)/top.f,reset_top_tb,$(RESET_DIR)/top.log,$(SIM_RTL_FLAGS) $(BENCH_PERIOD))
 
 # Each patch removes a reset from a control register of a copy of the RTL,
 # and the top's run must then fail on an unknown output.
@@ -75,10 +75,10 @@ sim-reset-netlist: $(RESET_LANE_NETLIST) $(RESET_TOP_NETLIST)
 	@mkdir -p $(RESET_DIR)
 	$(call netlist_clocks,$(RESET_DIR)/lane_clocks.sv,reset_lane_tb.dut,$(LANE),$(RESET_LANE_NETLIST),$(RESET_DIR)/lane_clocks.log)
 	$(call file_list,$(RESET_DIR)/lane_netlist.f,$(abspath $(RESET_LANE_NETLIST) $(RESET_DIR)/lane_clocks.sv tests/reset/reset_lane_tb.sv))
-	$(call run_check,$(RESET_DIR)/lane_netlist.f,reset_lane_tb,$(RESET_DIR)/lane_netlist.log,$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)NETLIST)
+	$(call run_check,$(RESET_DIR)/lane_netlist.f,reset_lane_tb,$(RESET_DIR)/lane_netlist.log,$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)NETLIST $(BENCH_PERIOD))
 	$(call netlist_clocks,$(RESET_DIR)/top_clocks.sv,reset_top_tb.dut,$(TOP),$(RESET_TOP_NETLIST) $(RESET_LANE_NETLIST),$(RESET_DIR)/top_clocks.log)
 	$(call file_list,$(RESET_DIR)/top_netlist.f,$(abspath $(RESET_TOP_NETLIST) $(RESET_LANE_NETLIST) $(RESET_DIR)/top_clocks.sv tests/reset/reset_top_tb.sv))
-	$(call run_check,$(RESET_DIR)/top_netlist.f,reset_top_tb,$(RESET_DIR)/top_netlist.log,$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)NETLIST)
+	$(call run_check,$(RESET_DIR)/top_netlist.f,reset_top_tb,$(RESET_DIR)/top_netlist.log,$(SIM_NETLIST_FLAGS) $(SIM_DEFINE)NETLIST $(BENCH_PERIOD))
 
 # Each case changes a copy of the lane's gated netlist so that a gated bank
 # takes its enable from a register without reset. The lane's run must then

@@ -2,7 +2,6 @@
 
 module reset_lane_tb;
 
-  localparam real CORE_HALF  = 4.3475;
   localparam real LANE_HALF  = 15.2735;
   localparam real CORE_RESET = 123.0;      // 4 lane clock cycles
   localparam real LANE_RESET = 123.0;      // 4 lane clock cycles
@@ -47,9 +46,15 @@ module reset_lane_tb;
 
   // CLOCKS
 
+  // A grade gives its core period with +period_ns.
+  real core_half = 4.3475;
+
   initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_half = period / 2.0;
     core_clk = 1'b0;
-    forever #(CORE_HALF) core_clk = ~core_clk;
+    forever #(core_half) core_clk = ~core_clk;
   end
 
   initial begin

@@ -2,11 +2,9 @@
 
 module reset_top_tb;
 
-  localparam real CORE_HALF  = 4.3475;
   localparam real LANE_HALF  = 15.2735;
   localparam real SCAN_HALF  = 20.0;
   localparam real CORE_RESET = 123.0;      // 4 lane clock cycles
-  localparam real CTL_RESET  = 52.17;      // 3 ctl clock cycles
   localparam real LANE_RESET = 123.0;      // 4 lane clock cycles
   localparam int  RUN_CYCLES = 2000;
 
@@ -78,14 +76,22 @@ module reset_top_tb;
   // ctl_clk toggles on every rising core edge in the same process, so the
   // two are edge-aligned without a delta between them.
 
+  // A grade gives its core period with +period_ns; the ctl reset lasts 3 ctl
+  // clock cycles of that grade.
+  real core_half = 4.3475;
+  real ctl_reset = 52.17;
+
   initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_half = period / 2.0;
     core_clk = 1'b0;
     ctl_clk = 1'b0;
     forever begin
-      #(CORE_HALF);
+      #(core_half);
       core_clk = 1'b1;
       ctl_clk = ~ctl_clk;
-      #(CORE_HALF);
+      #(core_half);
       core_clk = 1'b0;
     end
   end
@@ -169,12 +175,14 @@ module reset_top_tb;
     checking = 1'b0;
 
     // RESET
+    if ($value$plusargs("period_ns=%f", ctl_reset))
+      ctl_reset = 6.0 * ctl_reset;
     core_rst_n = 1'b0;
     ctl_rst_n = 1'b0;
     lane_rst_n = '0;
     fork
       #(CORE_RESET) core_rst_n = 1'b1;
-      #(CTL_RESET) ctl_rst_n = 1'b1;
+      #(ctl_reset) ctl_rst_n = 1'b1;
       #(LANE_RESET) lane_rst_n = '1;
     join
     checking = 1'b1;
@@ -201,7 +209,7 @@ module reset_top_tb;
 `endif
     if (failures == 0 && checks > 0 && unknown_clocks == 0 && clocks_checked) begin
       $display("PASS reset_top: no control output%s unknown in %0d core cycles after the resets of %0.0f, %0.2f and %0.0f ns",
-               CLOCK_WORDS, RUN_CYCLES, CORE_RESET, CTL_RESET, LANE_RESET);
+               CLOCK_WORDS, RUN_CYCLES, CORE_RESET, ctl_reset, LANE_RESET);
     end else begin
       $display("FAIL reset_top: %0d unknown control outputs, %0d unknown clocks or spare outputs", failures, unknown_clocks);
       $fatal(1, "reset_top");
