@@ -1403,13 +1403,28 @@ How the grade is built
   long branch (release 1.5 needed 246 um of Metal2 and Metal3).
 - Spare cells and decaps as at release 1.4: groups of sixteen in clean fill
   places of each routed database within 150 um of every standard cell and
-  out of the channels, decaps in the remaining places, only the tie nets
-  routed. The lane's groups spread over 40 um instead of 30, which covers
-  it with 31 groups (2.45% of its cells, 1.4 had 30 and 2.40%) where 30 um
-  needed 35.
+  out of the channels, decaps in the remaining places. The lane's groups
+  spread over 40 um instead of 30, which covers it with 31 groups (2.45% of
+  its cells, 1.4 had 30 and 2.40%) where 30 um needed 35. At the top the
+  whole lane column (the lanes and the channels up to the strip) is left
+  out of the reach and takes neither spares nor decaps, because the channel
+  cells' names change with each tree; 34 groups cover the strip and the
+  west margin (2.81%). The grade's top is laid out afresh, so its insertion
+  lets the router move strip nets to reach a group's pins (168), which
+  sign-off judges with every other net.
+- The top's pins are placed where the 1.5 LEF has them
+  (``flow/g140/reacq_top.pins.tcl``), because the placer spreads the north
+  and east pins by the netlist; the lane's are placed in a fixed order and
+  come out equal.
 - The locked testbench runs at the grade's period. Its lane-phase runs clock
   a lane at exactly 3.5 core periods, whose half at 7.142 ns (12.4985 ns) is
   no whole picosecond, so the bench runs at a precision of 10 fs. At 1 ps the
   lane drifts against ``core_clk`` during the seek sweep of ``test=lanes``,
   and one trial pair sees its mark on different sides of a core edge, on
   the 1.5 RTL as on the grade's.
+
+The throughput of 1,024 core cycles a dwell holds at 140 MHz: every dwell
+ends exactly 1,024 cycles after the one before (``make dwell-spacing``).
+The locked bench's workload figure polls the dwell and cycle counts every
+30 core cycles and a read and so reads 1,024 plus or minus 3 with the
+period; it reads 1,027 at 7.142 ns.

@@ -960,3 +960,135 @@ macros. Figures from placement use placement wire estimates.
      - 0
      - 370,301 lane, 368,370 top
      - ``release_1_5.rst``
+   * - grade-units-1
+     - 43f175c
+     - top
+     - deskew cases at 7.142 ns: first_16, rejoin_16 and seek fail on the 1.5 RTL, first_15 passes; all pass on the grade's RTL and on 1.5 at 8.695 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``grade_deskew.rst``
+   * - grade-trial-1
+     - 0291b40
+     - both
+     - the 1.5 RTL at the grade's constraints through finish; no class fails at the slow corner (flat worst +0.747 ns); lane 56.9% before spares
+     - +0.747 flat
+     - 0
+     -
+     - 0
+     - 0
+     - 365,957 lane
+     - ``grade_trial.rst``
+   * - grade-build-1
+     - 0291b40
+     - both
+     - leaf clusters of 7 and area recovery: top +0.213 ns on a buf_1 repair chain, recovery rejected
+     - +0.574 lane, +0.213 top
+     - 0
+     -
+     - 0
+     - 0
+     - 365,144 lane
+     - ``grade_build.rst``
+   * - grade-build-2
+     - 0291b40
+     - both
+     - synthesis at high effort: lane +0.839 ns, top +0.956 ns; lane spare plan 35 groups at 30 um
+     - +0.839 lane, +0.956 top
+     - 0
+     - +0.096 lane
+     - 0
+     - 0
+     - 364,012 lane
+     - ``grade_build.rst``
+   * - grade-build-4
+     - ccbe5b0
+     - both
+     - lane groups over 40 um (31), top channel cells by the grade's names; both inserted
+     - +0.748 lane
+     - 0
+     - +0.081 lane
+     - 0
+     - 0
+     - 371,830 lane
+     - ``grade_build.rst``
+   * - g140-lane-signoff-2
+     - ccbe5b0
+     - lane
+     - sign-off with --record: SIGNOFF PASS, 30 checks
+     - +0.824
+     - 0
+     - +0.076
+     -
+     - 0
+     - 371,830
+     - ``grade_build.rst``
+   * - base-release-1
+     - 0291b40
+     - both
+     - release 1.5 built from the grade's tree on a clean clone: both GDS with the release 1.5 checksums
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``grade_build.rst``
+   * - pin-compare-1
+     - db13175
+     - both
+     - grade-build-5 against 1.5: lane equal, top 311 pin differences (placer spread by the netlist)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``grade_build.rst``
+   * - grade-build-8
+     - db13175
+     - both
+     - top pins placed as 1.5's, lane column closed to spares, router may move strip nets: top 34 groups, 168 nets moved; pin compare equal at both levels
+     - +1.053 top
+     - 0
+     - +0.112 top
+     - 0
+     - 0
+     - 363,285 top
+     - ``grade_build.rst``
+   * - g140-top-signoff-1
+     - 9ac6b57
+     - top
+     - sign-off with --record: 30 checks pass, goals fail on bench_dwell_cycles 1027 (at most 1024)
+     - +1.038
+     - 0
+     - +0.101
+     -
+     - 0
+     - 363,285
+     - ``grade_build.rst``
+   * - own-checks-2.0
+     - 9ac6b57
+     - both
+     - flat timing, clock, slew, Gray, utilization (57.8% / 56.2%), spare check, scan, reset, fill timing (+0.564 / +0.097 ns), power, equivalence, release 1.5 cases on the grade: pass; three unit benches do not build on the metal patch's ports
+     - +0.752 flat
+     - 0
+     - +0.082 flat fast
+     -
+     -
+     -
+     - ``grade_build.rst``
+   * - dwell-spacing-1
+     - 9ac6b57
+     - top
+     - workload at 7.142 ns with a monitor: every dwell 1,024 cycles; the bench's figure 1,027
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``grade_build.rst``

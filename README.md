@@ -1,7 +1,8 @@
 # Kotka-Reacq
 
 Kotka-Reacq is the reacquisition engine of a flight-safety GNSS receiver, in
-IHP SG13G2 at 115 MHz. Four antenna front-ends each deliver 2-bit I/Q samples
+IHP SG13G2, in two speed grades: 115 MHz (release 1.5) and 140 MHz
+(release 2.0). Four antenna front-ends each deliver 2-bit I/Q samples
 on their own clock. The block brings the four streams into one core clock
 through elastic buffers, aligns them on their 1 ms frame marks, keeps a 2 ms
 snapshot per antenna in SRAM, searches code phase and Doppler on all four
@@ -11,6 +12,128 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 0.76 mm) and 18 SRAMs.
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
+
+## Release 2.0: the 140 MHz grade
+
+This is release 2.0. It adds a second product: the same block with
+`core_clk` at 140 MHz (7.142 ns), laid out afresh from the 1.5 RTL with the
+grade's own patch, on the 1.5 outlines, pins and floorplans, so that a chip
+can take either grade in the same place. Release 1.5 stays the 115 MHz
+product and is built unchanged from this tree.
+
+| | release 1.5 | release 2.0 |
+|---|---|---|
+| product | 115 MHz grade | 140 MHz grade |
+| `core_clk` / `ctl_clk` | 8.695 / 17.39 ns | 7.142 / 14.284 ns |
+| dwell (1,024 core cycles) | 8.90 us | 7.31 us |
+| handover, at most 14 core cycles | 122 ns | 100 ns |
+| deskew window / seek limit | 72 cycles / 7.0625 x `FRAME_PERIOD` | 88 cycles / 8.625 x `FRAME_PERIOD` |
+| power on the workload, top with its lanes (sign-off, typ) | 90.58 mW | 108.19 mW |
+| outline, pins, floorplans | | the same as 1.5 (pin compare: equal) |
+| make targets | `make signoff-1.5`, `make GRADE= ...` in `build/` | `make signoff`, `make GRADE=g140 ...` in `build/g140/` |
+| hand-off package | version 1.5 | version 2.0 |
+
+What differs, and why:
+
+- Constraints by mode for both levels and flat in `constraints/g140/`:
+  the periods, 3% setup uncertainty, bounds of 0.8 of a core period
+  (5.714 ns), and the lane's core pin budget split again from the 1.5 flat
+  paths: the top takes 4.5 ns on lane inputs and 4.0 ns on lane outputs
+  (5.5 ns at 1.5), so the lane keeps 2.427 and 2.927 ns. Port budgets stay
+  in nanoseconds.
+- Two constants of the RTL count core cycles for a time in samples or
+  frames: the deskew window and the seek limit. The grade's patch
+  (`eco/g140.patch`, after the reset and metal patches) makes both
+  parameters with the 1.5 values as defaults and sets 88 cycles and
+  138/16 of `FRAME_PERIOD`. A deskew unit case with marks 16 samples apart
+  at the worst phase fails on the 1.5 RTL at 7.142 ns (first alignment,
+  rejoin and seek) and passes on the grade's (`make grade-units-1.5
+  grade-units`, `runs/grade_deskew.rst`). Every other count of core cycles
+  was read and holds (specification, "Times counted in core cycles").
+- The trial (the 1.5 RTL synthesized against the grade's constraints and
+  laid out on the 1.5 floorplans) met every path class at the slow
+  corner; synthesis at 7.142 ns builds the carrier phase accumulator in 37
+  stages (46 at 1.5) and the handover's product in 27 (38), so no RTL
+  change was needed for timing (`runs/grade_trial.rst`). Its cost was
+  area: the lane would have reached 58.1% with its spare cells, and the
+  grade synthesizes at high effort, which makes the lane smaller than 1.5's
+  synthesis.
+- Leaf clusters of seven in the root trees, so that every spare group has a
+  `core_clk` leaf with a free sink within 2.1 um
+  (`doc/units/spare_clocks_g140.rst`); release 1.5 needed a 246 um branch.
+- The top's pins are placed where 1.5 has them
+  (`flow/g140/reacq_top.pins.tcl`), since the placer spread them by the
+  netlist.
+- Spare cells and decaps as at 1.4, in each routed database: 31 groups in
+  the lane (2.45% of its cells) and 34 at the top (2.81%), every standard
+  cell within 150 um of a group; the top's lane column takes none, and the
+  router may move strip nets to reach a group (168 at the top).
+- The locked testbench runs at 7.142 ns with 10 fs precision: at 1 ps one
+  seek trial pair of `test=lanes` saw its mark on different sides of a core
+  edge, on the 1.5 RTL as on the grade's, because the bench's lane at
+  3.5 core periods drifts when half of it is no whole picosecond.
+
+### Before and after: 1.5 and 2.0
+
+Before: run release-1.5. After: run release-2.0 (the sign-off command's
+figures, and the project's checks in the same run; the working build's runs
+g140-lane-signoff-2, g140-top-signoff-1 and own-checks-2.0 gave the same
+layout). Slack at the slow corner unless a row says fast; the worst path of
+each class is flat (`make path-classes`).
+
+| figure | 1.5 (115 MHz) | 2.0 (140 MHz) |
+|---|---|---|
+| lane setup / hold slack (sign-off, 3 corners) | +1.381 / +0.078 ns | +0.824 / +0.076 ns |
+| top setup / hold slack (sign-off, 3 corners) | +1.747 / +0.117 ns | +1.038 / +0.101 ns |
+| flat setup / hold, slow | +1.314 / +0.232 ns | +0.752 / +0.234 ns |
+| flat setup / hold, fast | +3.261 / +0.080 ns | +1.959 / +0.082 ns |
+| flat setup with fill in the extraction, slow; top alone | +1.138 / +1.626 ns | +0.564 / +0.951 ns |
+| hold with fill, fast, flat / top | +0.097 / +0.132 ns | +0.097 / +0.120 ns |
+| register to register (worst unit) | +1.314 ns (`u_correlators`) | +0.752 ns (`u_correlators`) |
+| carrier phase accumulator, `u_wipeoff` `step_1` to `word_phase[31]` | +1.522 ns, 46 stages | +0.806 ns, 37 stages |
+| handover product, `u_handover` `product_carry` to `carrier[31]` | +1.796 ns, 38 stages | +1.287 ns, 27 stages |
+| SRAM read (first register at the macro's pins) | +1.917 ns | +0.867 ns (partial RAM, 2 stages) |
+| SRAM write | +2.678 ns | +1.720 ns |
+| lane boundary, flat / lane alone | +4.531 / +1.574 ns | +3.031 / +1.586 ns |
+| top ports | +2.036 ns | +0.973 ns |
+| clock gate enables | +1.496 ns | +1.020 ns |
+| `ctl_clk` and `core_clk` | +3.828 ns | +2.798 ns |
+| lane clock crossing (bound 6.95 / 5.714 ns) | +2.341 ns | +4.245 ns |
+| failing endpoints of any class | 0 | 0 |
+| utilization, lane core / top strip (spares counted) | 57.6% / 57.0% | 57.8% / 56.2% |
+| cell area, lane / top (sign-off) | 370,301 / 368,370 um2 | 371,830 / 363,285 um2 |
+| synthesized cells, lane / top | 16,550 / 14,561 | 16,489 / 14,436 |
+| spare groups, lane / top | 30 / 38 (2.40% / 3.07%) | 31 / 34 (2.45% / 2.81%) |
+| nearest `core_clk` leaf with a free sink, worst group | over 150 um for most groups | 2.1 um |
+| core_clk insertion / skew flat, slow | 2.201 / 0.317 ns | 2.188 / 0.339 ns |
+| core_clk largest clock-path slew, flat, slow | 175.5 ps | 150.2 ps |
+| Gray bit into core_clk, lane, slow (bound) | 0.760 ns (6.95) | 0.770 ns (5.714) |
+| power on the workload, lane / top with lanes (sign-off) | 19.71 / 90.58 mW | 23.44 / 108.19 mW |
+| power on the workload, lane / top (project's script, typ) | 15.21 / 69.45 mW | 17.85 / 81.98 mW |
+| static IR drop, lane / top (sign-off) | 0.22% / 0.55% | 0.28% / 0.57% |
+| dwell time (1,024 cycles) | 8.90 us | 7.31 us |
+
+### Targets of the grade
+
+| target (the specification's) | limit | measured | state |
+|---|---|---|---|
+| die area, lane / top | 1,000,000 / 5,050,000 um2 | the 1.5 outlines (995,438 / 5,010,883 um2) | closed |
+| pins and outlines equal to 1.5's, both levels | no difference | 112 and 380 pins equal (`make pin-compare`) | closed |
+| dwell cycles per lane (bench workload) | <= 1,024 | every dwell 1,024 cycles (run dwell-spacing-1); the locked bench's figure reads 1,027 | open (`signoff/pending`) |
+| handover latency with a credit | <= 14 cycles | 11 cycles | closed |
+| deskew at 140 MHz, marks 16 samples apart, first alignment and rejoin | aligned | pass on the grade, fail on 1.5 (`make grade-units`) | closed |
+| lane / top setup and hold, 3 corners, both modes | >= 0 | +0.824 / +0.076 ns; +1.038 / +0.101 ns | closed |
+| flat setup / hold, slow and fast, both modes | >= 0 | +0.752 / +0.082 ns worst | closed |
+| timing with fill in the extraction | >= 0 | +0.564 ns setup, +0.097 ns hold | closed |
+| lane / top strip utilization, spares counted | 56% within 2 points | 57.8% / 56.2% | closed |
+| Gray spread / bit delay into core_clk | 1.0 / 5.714 ns | 0.239 / 0.770 ns (lane), flat within | closed |
+| core_clk skew / insertion flat; lane_clk | 0.8 / 5.1 ns; 0.5 / 2.7 ns | 0.339 / 2.188 ns; 0.035 / 0.642 ns | closed |
+| clock-path transition | 0.32 ns | 150.2 ps | closed |
+| static IR drop, lane / top | 2.0% / 1.0% | 0.28% / 0.57% | closed |
+| spare cells within 150 um of every standard cell | 150 um | 149.1 / 149.8 um | closed |
+| coverage, mutants (lane / top) | 90%; 85% / 70% | as the release run gives them; survivors the same mutants as 1.5 | closed |
+| final netlists equal to the grade's RTL; the grade's RTL equal to 1.5 at 72 and 113 | proved | proved (`make equivalence-final`, `make grade-rtl-proof`) | closed |
+| sign-off with the release bars | SIGNOFF PASS | lane PASS; top all checks pass but the dwell goal (see above) | open |
 
 ## Release 1.5
 
@@ -579,6 +702,35 @@ this checkout. Run release-1.5 wrote version 1.5 (`runs/release_1_5.rst`).
 
 These are skipped, unmet or known weak, each with its reason:
 
+- Release 2.0: the goal of at most 1,024 core cycles a dwell fails at the
+  top's sign-off. Every dwell of the grade takes exactly 1,024 cycles (run
+  dwell-spacing-1, a monitor on `DWELL_COUNT` in the locked bench's
+  workload), but the bench polls `DWELL_COUNT` every 30 core cycles plus a
+  read and divides the `CYCLE_COUNT` difference over nine dwells, so its
+  figure reads 1,024 plus or minus 3 with the phase of the polls: 1,027 at
+  7.142 ns, and 1,021 to 1,027 between 7.0 and 8.695 ns on the same RTL.
+  The bench is locked, so the row stands in `signoff/pending` and the
+  grade's top is not signed off with the release bars.
+- Release 2.0: the locked testbench runs at 10 fs precision in the grade's
+  configurations. At 1 ps its lane-phase runs (a lane at 3.5 core periods)
+  drift against `core_clk` at 7.141 and 7.142 ns, and `test=lanes` failed
+  one seek trial pair on the grade's and on the 1.5 RTL alike.
+- Release 2.0: the top's spare insertion lets the router move other nets of
+  the strip (168) to reach the groups, where 1.4 moved none; the top's lane
+  column takes neither spares nor decaps (24,896 decaps at the top against
+  28,693 at 1.4). Spare share 2.81% at the top against 3.07%, at the same
+  reach.
+- Release 2.0: three unit benches (`axi_regs_tb`, `result_queue_tb`,
+  `search_scheduler_tb`) do not build on the ports that the metal patch
+  adds, so every unit bench runs on the RTL of the reset ECO, as at 1.5;
+  those units are covered on the grade's RTL by the release 1.5 cases.
+- Release 2.0: the lane's `lane_clk` spare clocks are 365 to 870 um from the
+  nearest leaf with a free sink (the lane clock's tree stays in its 160 um
+  region); only `core_clk` groups have a leaf within 2.1 um.
+- Release 2.0: the mutant 96 proof covers the aiding port and the store, and
+  the equality of the grade's `reacq_top` with 1.5's at 72 and 113 rests on
+  reading its two hunks (parameters passed to `u_deskew`); the proof covers
+  `deskew_control`.
 - Release 1.5 keeps 1.4's fill on every layer from Via3 up, which the
   metal change must hold, so the Metal4 fill over the new 246 um clock
   branch to `spare_g07_flop_a` (Metal2 and Metal3) does not keep the fill
@@ -752,7 +904,13 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make gds-compare`, `make spare-check-metal`, `make metal-eco-cases` (and `gds-compare-cases`) | 1.4 against 1.5 on the base layers and every layer from Via3 up, the spares after the change, and the stage's own checks on bad inputs |
 | `make metal-units`, `make metal-directed` (and `-1.4`, `metal-units-cases`) | the release 1.5 unit and directed cases on the 1.5 RTL and final netlists, and on 1.4 where they must fail |
 | `make ir-compare` | the top's IR figures of two sign-off runs compared (`runs/ir_rise.rst`) |
-| `make signoff` | everything above, then the sign-off command on the lane and the top, and its drc on the top in the chip's context (`make signoff-top-chip`); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make GRADE=g140 handoff top-handoff` | the 140 MHz grade of both levels in `build/g140`: synthesis, layout, spare insertion, GDS and views |
+| `make GRADE=g140 path-classes`, `make pin-compare` | the worst path of each class at the slow corner; each level's LEF against 1.5's |
+| `make grade-units`, `make grade-units-1.5`, `make grade-rtl-proof` (and `-cases`) | the deskew cases at 7.142 ns on the grade's and on the 1.5 RTL, and the grade's `deskew_control` proved equal to 1.5's at 72 and 113 |
+| `make mutant96-test`, `make mutant96-proof` (and `-cases`) | top mutant 96: the unit bench of the aiding port and store, and the proof that no top port shows it |
+| `make base-release` | release 1.5 built from this commit in `build/`, its GDS held to the checksums of run release-1.5 |
+| `make signoff` | release 2.0: the grade, its sign-off on the lane and the top with the chip-context drc, release 1.5's build for the compares, and every own check of the grade; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-1.5` | release 1.5 as before: everything above the grade's rows, then its sign-off |
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci`; CI runs it from `.ci/run`. It applies both
