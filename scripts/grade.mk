@@ -148,6 +148,22 @@ PIN_COMPARE_BASE_LANE := $(BASE_BUILD)/spares/$(LANE)/views/$(LANE).lef
 PIN_COMPARE_BASE_TOP := $(BASE_BUILD)/metal/$(TOP)/views/$(TOP).lef
 VERSION := 2.0
 
+# HAND-OFF PACKAGE
+# The grade's own files: its constraints, its spare list, its base-layer
+# digest and the pin compare against 1.5.
+PACKAGE_SDC_NOTE := constraints of the 140 MHz grade
+PACKAGE_CHECKS := scan-list spare-check base-layers-digest pin-compare
+TOP_PACKAGE_FILES = \
+	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the spare insertion's DEF, the lane's GDS merged in" \
+	$(call package_views,$(TOP),$(TOP_HANDOFF),spare insertion) \
+	--file $(TOP).v $(TOP_FINAL).v 'netlist of the spare insertion' \
+	$(call package_sdc,$(TOP).func.sdc $(TOP).shift.sdc $(TOP).func.flat.sdc $(TOP).shift.flat.sdc) \
+	--file $(TOP).scan_chains.txt $(SCAN_LIST_DIR)/$(TOP).txt 'scan chains traced in the final netlists of both levels' \
+	--file $(TOP).spares.tsv $(SPARE_CHECK_DIR)/$(TOP)_spares.tsv 'spare cells listed by the spare check' \
+	--file $(TOP).base_layers.txt $(BASE_REPORTS)/$(TOP).digest 'digest of the base layers of the GDS' \
+	--file $(TOP).pin_compare.txt $(BUILD)/pin_compare/$(TOP).txt 'pins against the release 1.5 LEF' \
+	--file $(LANE).pin_compare.txt $(BUILD)/pin_compare/$(LANE).txt 'lane pins against the release 1.5 LEF'
+
 # The integration notes' pin table is that of release 1.5, whose pins the
 # grade keeps (pin-compare); its budget column holds 1.5's bounds.
 SIGNOFF_CHECKS := base-release checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \

@@ -57,7 +57,8 @@ package_views = --file $(1).lef $(2)/$(1).lef 'views of the database after the $
 	    'views of the database after the $(3) at the $(corner) corner')
 
 # $(call package_sdc,files)
-package_sdc = $(foreach file,$(1),--file $(file) $(SDC_DIR)/$(file) 'constraints of the commit with the reset patch')
+PACKAGE_SDC_NOTE ?= constraints of the commit with the reset patch
+package_sdc = $(foreach file,$(1),--file $(file) $(SDC_DIR)/$(file) '$(PACKAGE_SDC_NOTE)')
 
 LANE_PACKAGE_FILES = \
 	--file $(LANE).gds $(LANE_FINAL).gds "GDS streamed from the spare insertion's DEF" \
@@ -68,7 +69,7 @@ LANE_PACKAGE_FILES = \
 	--file $(LANE).spares.tsv $(SPARE_CHECK_DIR)/$(LANE)_spares.tsv 'spare cells listed by the spare check' \
 	--file $(LANE).base_layers.txt $(BASE_REPORTS)/$(LANE).digest 'digest of the base layers of the GDS'
 
-TOP_PACKAGE_FILES = \
+TOP_PACKAGE_FILES ?= \
 	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the metal change's DEF, the lane's GDS merged in" \
 	$(call package_views,$(TOP),$(TOP_HANDOFF),metal change) \
 	--file $(TOP).v $(TOP_FINAL).v 'netlist of the metal change' \
@@ -83,7 +84,8 @@ TOP_PACKAGE_FILES = \
 
 PACKAGE_COMMON = --version '$(VERSION)' --run '$(RUN)'
 
-package: scan-list spare-check spare-check-metal gds-compare base-layers-digest $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
+PACKAGE_CHECKS ?= scan-list spare-check spare-check-metal gds-compare base-layers-digest
+package: $(PACKAGE_CHECKS) $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef $(TOP_FINAL).gds $(TOP_HANDOFF)/$(TOP).lef
 	@$(PACKAGE_PYTHON) scripts/package.py --level $(LANE) --out $(PACKAGE_DIR)/$(LANE) --signoff $(SIGNOFF_LANE_OUT) \
 	    $(PACKAGE_COMMON) $(LANE_PACKAGE_FILES)
 	@$(PACKAGE_PYTHON) scripts/package.py --level $(TOP) --out $(PACKAGE_DIR)/$(TOP) --signoff $(SIGNOFF_TOP_OUT) \
