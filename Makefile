@@ -20,6 +20,8 @@ LEVEL_SOURCE_READY := $(BUILD)/grade/src/applied
 LEVEL_SDC_DIR := constraints/$(GRADE)
 LEVEL_FLOW_INPUTS := $(sort $(wildcard flow/$(GRADE)/*.tcl))
 export FLOW_GRADE := $(GRADE)
+else
+unexport FLOW_GRADE
 endif
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

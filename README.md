@@ -137,7 +137,7 @@ each class is flat (`make path-classes`).
 
 ## Release 1.5
 
-This is release 1.5. It fixes two faults of the top's control logic that
+Release 1.5 is the 115 MHz grade. It fixes two faults of the top's control logic that
 releases 1.0 to 1.4 share, in the top's metal layers alone: no cell is
 added, moved, removed or resized, every layer below Metal1 and every layer
 from Via3 up (fill included) is exactly as in 1.4, and the lane is its 1.4
@@ -217,7 +217,7 @@ and skew are at the slow corner unless a row says fast.
 | figure | 1.4 | 1.5 | change |
 |---|---|---|---|
 | lane setup / hold slack (sign-off, 3 corners) | +1.381 / +0.078 ns | +1.381 / +0.078 ns | none (the 1.4 lane) |
-| top setup / hold slack (sign-off, 3 corners) | +1.747 / +0.127 ns | +1.747 / +0.117 ns | hold -0.010 ns |
+| top setup / hold slack (sign-off, 3 corners) | +1.747 / +0.127 ns | +1.747 / +0.117 ns | hold -0.010 ns: the result SRAM's clock leaf also clocks the spare flip-flop, another path was the worst at 1.4 (`runs/metal_hold.rst`) |
 | flat setup / hold, slow | +1.314 / +0.232 ns | +1.314 / +0.232 ns | none |
 | flat setup / hold, fast | +3.261 / +0.080 ns | +3.261 / +0.080 ns | none |
 | flat setup / hold with fill in the extraction; top hold with fill | +1.138 / +0.097 ns; +0.135 ns | +1.138 / +0.097 ns; +0.132 ns | top hold -0.003 ns |
@@ -529,7 +529,8 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 
 ## Targets and measured results
 
-Figures are from run release-1.5 (commit dbd220f) unless a row names
+This table is release 1.5's (the 115 MHz grade); the 140 MHz grade's is
+under release 2.0 above. Figures are from run release-1.5 (commit dbd220f) unless a row names
 another run; earlier releases' figures are in
 the tables above where they differ. Sign-off's timing reads the database, which holds no fill; the rows on
 fill give the figures with the fill in the extraction. The specification states its targets at the slow corner (1.08 V,
@@ -697,6 +698,13 @@ and the GDS compare's layer digests (`reacq_top.gds_compare.txt`); only
 Metal1, Via1, Metal2, Via2 and Metal3 of the top change. The GDS of each
 level holds its metal fill. Nothing in it is committed; it is rebuilt from
 this checkout. Run release-1.5 wrote version 1.5 (`runs/release_1_5.rst`).
+
+Release 2.0's package is the grade's (`make signoff`, in
+`build/g140/package`): the same files of the grade's layouts, its
+constraints from `constraints/g140`, and the pin compare of each level
+against the 1.5 LEF (`reacq_top.pin_compare.txt`, `reacq_lane.pin_compare.txt`)
+in place of the metal change's files. `make signoff-1.5` writes version 1.5
+as before.
 
 ## Open items
 
