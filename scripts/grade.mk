@@ -130,6 +130,8 @@ grade-design: $(GRADE_DESIGNS)
 SIGNOFF_LANE := $(LANE)_$(GRADE)
 SIGNOFF_TOP := $(TOP)_$(GRADE)
 SIGNOFF_INPUTS = $(GRADE_DESIGNS) $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth.v
+SIGNOFF_LANE_INPUTS = $(GRADE_DESIGNS) $(BUILD)/$(LANE)/synth.v
+SIGNOFF_TOP_INPUTS = $(GRADE_DESIGNS) $(BUILD)/$(TOP)/synth.v
 # SIMULATIONS AND CHECKS
 # The locked testbench runs at the grade's period, the release 1.5 cases and
 # the mutant 96 bench on the grade's RTL and netlists, and each Gray bit is
