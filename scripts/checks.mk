@@ -353,9 +353,11 @@ rdc-points: $(LANE_FINAL).v $(TOP_FINAL).v
 # netlist with the message that its "expect:" line gives.
 RDC_NAMED := 'u_axi_regs/config_write\[\*\] -> u_axi_regs/copy_write\[\*\]' \
     'u_axi_regs/(ar_held|axi_rvalid) -> u_axi_regs/pop_command' 'u_lane0/u_capture/write_run -> u_lane0/u_capture/write_bin\[\*\]'
+# The 1.2 netlists are the 115 MHz build's, also beside a grade.
+RDC_BASE_BUILD ?= $(BUILD)
 rdc-points-cases: $(TOP_FINAL).v
 	@mkdir -p $(RDC_DIR); failed=0; \
-	if $(RDC_LIST) --netlist $(BUILD)/$(TOP)/final.v $(BUILD)/$(LANE)/final.v --top $(TOP) --blocks $(LANE) \
+	if $(RDC_LIST) --netlist $(RDC_BASE_BUILD)/$(TOP)/final.v $(RDC_BASE_BUILD)/$(LANE)/final.v --top $(TOP) --blocks $(LANE) \
 	    --table $(RDC_TABLE) --level flat --out $(RDC_DIR)/release_1_2.tsv > $(RDC_DIR)/release_1_2.log 2>&1; then \
 	    echo "1.2 netlists: the listing passed"; failed=1; \
 	fi; \
@@ -363,7 +365,7 @@ rdc-points-cases: $(TOP_FINAL).v
 	for named in $(RDC_NAMED); do \
 	    grep -m1 -E "^FAIL point $$named: no disposition" $(RDC_DIR)/release_1_2.log || { echo "1.2 netlists: $$named not named"; failed=1; }; \
 	done; \
-	if $(RDC_LIST) --netlist $(BUILD)/$(LANE)/final.v --top $(LANE) --table $(RDC_TABLE) --level lane \
+	if $(RDC_LIST) --netlist $(RDC_BASE_BUILD)/$(LANE)/final.v --top $(LANE) --table $(RDC_TABLE) --level lane \
 	    > $(RDC_DIR)/release_1_2_lane.log 2>&1; then echo "1.2 lane: the listing passed"; failed=1; fi; \
 	grep -m1 -E "^FAIL point u_capture/write_run -> u_capture/write_bin" $(RDC_DIR)/release_1_2_lane.log || failed=1; \
 	for case in tests/cases/rdc_points/*.toml; do \

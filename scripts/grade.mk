@@ -146,6 +146,7 @@ GRAY_BIT_LIMITS := core_clk 5.714 lane*_clk 24.4
 SPARE_CLOCK_DOC := doc/units/spare_clocks_$(GRADE).rst
 PIN_COMPARE_LANE := $(LANE_HANDOFF)/$(LANE).lef
 PIN_COMPARE_TOP := $(TOP_HANDOFF)/$(TOP).lef
+RDC_BASE_BUILD := $(BASE_BUILD)
 PIN_COMPARE_BASE_LANE := $(BASE_BUILD)/spares/$(LANE)/views/$(LANE).lef
 PIN_COMPARE_BASE_TOP := $(BASE_BUILD)/metal/$(TOP)/views/$(TOP).lef
 VERSION := 2.0

@@ -151,15 +151,28 @@ case("signal_net_on_input", "tied", f"signal net {signal} touches spare pin {nor
      move_pin(layout, nor, "A", tie_net, signal), connect(netlist, nor, "A", signal))
 
 flop, other_flop = member("sg13g2_dfrbpq_1"), member("sg13g2_dfrbpq_1", 1)
-full, gated_leaf, free = leaf(8, False), leaf(7, True), leaf(6, False)
+gated_leaf, free = leaf(7, True), leaf(6, False)
+
+# A layout whose ungated leaves keep a sink free has no full leaf, so one
+# more spare flip-flop fills a leaf of seven first.
+fillers = []
+try:
+    full = leaf(8, False)
+except SystemExit:
+    full = leaf(7, False)
+    fillers = [next(name for name in spares if masters[name] == "sg13g2_dfrbpq_1" and name not in members)]
 case("clock_off_tie", "tied", f"clock rule (tied): {flop}/CLK on {free}",
      move_pin(layout, flop, "CLK", tie_net, free), connect(netlist, flop, "CLK", free))
 
 # The other flip-flop goes on a free ungated leaf and must not fail.
 tree_layout = move_pin(layout, other_flop, "CLK", tie_net, free)
 tree_netlist = connect(netlist, other_flop, "CLK", free)
+full_layout, full_netlist = tree_layout, tree_netlist
+for filler in fillers:
+    full_layout = move_pin(full_layout, filler, "CLK", pin_net[(filler, "CLK")], full)
+    full_netlist = connect(full_netlist, filler, "CLK", full)
 case("clock_full_leaf", "tree", f"clock rule (tree): {flop}/CLK: {full} has 9 sinks",
-     move_pin(tree_layout, flop, "CLK", tie_net, full), connect(tree_netlist, flop, "CLK", full))
+     move_pin(full_layout, flop, "CLK", tie_net, full), connect(full_netlist, flop, "CLK", full))
 case("clock_gated_leaf", "tree", f"clock rule (tree): {flop}/CLK: {gated_leaf} is gated by",
      move_pin(tree_layout, flop, "CLK", tie_net, gated_leaf), connect(tree_netlist, flop, "CLK", gated_leaf))
 
