@@ -1245,6 +1245,38 @@ each read stays at the macro's pins with no logic before it, as the 1.5
 wrappers have it. The snapshot macros keep their two-cycle read (14.28 ns),
 which the RTL asserts. SRAM hold times do not change with the period.
 
+.. list-table:: Read budget of each SRAM at 7.142 ns, slow corner
+   :header-rows: 1
+
+   * - macro
+     - use
+     - read
+     - left for the wire
+   * - ``RM_IHPSG13_2P_256x32`` (and 512x32 above 16 hypotheses)
+     - partial buffer, single cycle
+     - 5.33 ns at the layout's clock
+     - 7.142 - 0.215 - 1.05 x 5.33 - 0.32 = 1.01 ns
+   * - ``RM_IHPSG13_2P_256x16`` (and 512x16)
+     - power accumulator, single cycle
+     - 5.13 ns at the layout's clock
+     - 1.22 ns
+   * - ``RM_IHPSG13_1P_256x64``
+     - satellite store, single cycle
+     - 5.15 ns at the table's smallest slew
+     - 1.20 ns less the layout's clock slew
+   * - ``RM_IHPSG13_1P_64x64``
+     - result queue, single cycle
+     - 5.15 ns at the table's smallest slew
+     - 1.20 ns less the layout's clock slew
+   * - ``RM_IHPSG13_1P_512x32``
+     - snapshot, two cycles
+     - 6.38 ns
+     - 14.284 - 0.215 - 1.05 x 6.38 - 0.32 = 7.05 ns
+
+The grade's worst single-cycle read (the partial RAM into its read
+register, two stages) has +0.867 ns at the slow corner (``make GRADE=g140
+path-classes``).
+
 Utilization, pins and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

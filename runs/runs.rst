@@ -1092,3 +1092,14 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``grade_build.rst``
+   * - ci-2.0
+     - 9ac6b57
+     - both
+     - .ci/run on a clean clone with an empty HOME, a release run beside it: 24 steps passed, 0 failed, 917 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -73,6 +73,15 @@ What differs, and why:
   edge, on the 1.5 RTL as on the grade's, because the bench's lane at
   3.5 core periods drifts when half of it is no whole picosecond.
 
+Release 2.0 is commits b788230 to the commit that holds its release
+record (tools/ changes in commits a08cfec and 4b321f1); release 1.5 is
+commits 022fa19 to 8d50a4f, release 1.4 99aeec1 to 9372432, release 1.3
+f37761c to 0dc3adb, release 1.2 e939f73 to 5e3d891, release 1.1 f141047 to
+35fa522, and release 1.0 is commit 7360843. `make base-release` builds
+release 1.5 from this tree and holds both its GDS to the checksums of run
+release-1.5 (run base-release-1 on commit 0291b40, and again in the release
+run).
+
 ### Before and after: 1.5 and 2.0
 
 Before: run release-1.5. After: run release-2.0 (the sign-off command's
@@ -921,15 +930,20 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make signoff-1.5` | release 1.5 as before: everything above the grade's rows, then its sign-off |
 | `make ci` | the test command: everything that CI runs |
 
-The test command is `make ci`; CI runs it from `.ci/run`. It applies both
+The test command is `make ci`; CI runs it from `.ci/run`. It applies the
 patches and runs the lane's 1.4 and the top's 1.5 configurations' lock,
 design, bench, coverage and mutant checks, the release 1.5 unit cases on
-the 1.4 and 1.5 RTL, the unit tests, the alignment run and the 1.2 flow
-through placement (15 steps, 711 s on a clean checkout of dbd220f, run
-ci-1.5b). The ECOs, the spare insertion, the metal change, their sign-offs,
-the reset-domain listing and cases, the spare checks, the GDS compares, the
-directed runs and their bad inputs need the routed layouts and run only in
-`make signoff`.
+the 1.4 and 1.5 RTL, the grade's deskew cases (on the 1.5 RTL at 7.142 ns,
+where they fail, and on the grade's) and the mutant 96 bench, the unit
+tests, the alignment run, the 1.2 flow through placement, and for the
+140 MHz grade its configurations' lock, design and bench checks with the
+locked testbench at 7.142 ns and the early sign-off of its placed lane and
+of its top's synthesis (24 steps, 917 s on a clean checkout of 9ac6b57 with
+a release run beside it, run ci-2.0). The ECOs, the spare insertions, the
+metal change, the grade's layouts, their sign-offs, the reset-domain
+listing and cases, the spare checks, the compares, the directed runs and
+their bad inputs need the routed layouts and run only in `make signoff`
+(release 2.0) or `make signoff-1.5`.
 
 ## Tools
 
