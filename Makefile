@@ -415,10 +415,11 @@ include scripts/path_classes.mk
 # The pictures in doc/images are made from the final GDS of each level by
 # this target and committed with the README.
 PYTHON_EXE ?= python3
+PICTURE_TAG ?= $(if $(GRADE),_$(GRADE))
 .PHONY: pictures
 pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
-	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_FINAL).gds doc/images/reacq_lane.png 700
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_FINAL).gds doc/images/reacq_top.png 300
+	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_FINAL).gds doc/images/reacq_lane$(PICTURE_TAG).png 700
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_FINAL).gds doc/images/reacq_top$(PICTURE_TAG).png 300
 
 # SIGN-OFF OF EVERY LEVEL
 # Builds both levels of a product, runs the sign-off command on the lane and

@@ -33,6 +33,11 @@ product and is built unchanged from this tree.
 | make targets | `make signoff-1.5`, `make GRADE= ...` in `build/` | `make signoff`, `make GRADE=g140 ...` in `build/g140/` |
 | hand-off package | version 1.5 | version 2.0 |
 
+<img src="doc/images/reacq_top_g140.png" alt="top level layout of the 140 MHz grade" width="150"> <img src="doc/images/reacq_lane_g140.png" alt="lane partition layout of the 140 MHz grade" width="420">
+
+The layouts of the grade (`make GRADE=g140 pictures`, from the working
+build's GDS, whose checksums the release run gave again).
+
 What differs, and why:
 
 - Constraints by mode for both levels and flat in `constraints/g140/`:
