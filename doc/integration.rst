@@ -58,6 +58,12 @@ differ only inside the outline (``make pin-compare``).
    * - constraints
      - ``reacq_*.func.sdc`` of the 1.5 package
      - ``constraints/g140/``, in the 2.0 package
+   * - power on the workload, whole block (sign-off, typical)
+     - 90.58 mW (release-1.5)
+     - 108.19 mW (release-2.0)
+   * - static IR drop, lane / top
+     - 0.22% / 0.55%
+     - 0.28% / 0.57%
 
 Software sees the same registers in both grades. ``CYCLE_COUNT`` counts core
 cycles, so it converts to time with the grade's period, and the deskew
@@ -65,7 +71,10 @@ window and seek limit are fixed in each grade's RTL with no register to
 set. The ``ctl_clk`` ports keep their 7.8 ns budget, which at 14.284 ns
 leaves the block 6.48 ns of each ctl period.
 
-The grade's Gray pointer bits are bounded to 5.714 ns into ``core_clk``
+The grade's lane is signed off; its top passes every sign-off check but
+the goal of at most 1,024 cycles a dwell, which the locked bench's polled
+figure reads as 1,027 while every dwell takes 1,024 cycles (see the README's
+open items). The grade's Gray pointer bits are bounded to 5.714 ns into ``core_clk``
 (0.8 of its period), and the reset and crossing bounds of 0.8 of a core
 period likewise. The chip's tree delivers ``core_clk`` and ``ctl_clk``
 edge-aligned as for 1.5.

@@ -1103,3 +1103,37 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      -
+   * - ci-2.0b
+     - 5253b1a
+     - both
+     - .ci/run on a clean clone with an empty HOME, the release run beside it: 24 steps passed, 0 failed, 825 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-2.0
+     - 7ddd844
+     - both
+     - make signoff from a clean checkout with the release bars, 66 minutes, exit 2: reacq_lane_g140 SIGNOFF PASS (31 checks), lane extra-rule drc and chip-context drc pass; reacq_top_g140 31 checks pass, goals fail on bench_dwell_cycles 1027 (open); every own check, proof, case and bad input as expected; release 1.5 from the same tree with its checksums; package 2.0 written; GDS equal to the working build
+     - +0.824 lane, +1.038 top
+     - 0
+     - +0.076 lane, +0.101 top
+     -
+     - 0
+     - 371,830 lane, 363,285 top
+     - ``release_2_0.rst``
+
+   * - cases-2.0
+     - 7ddd844
+     - both
+     - package-cases, rdc-points-cases and spare-check-cases in the grade's build after the cases were made to serve both products: pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_2_0.rst``

@@ -145,9 +145,24 @@ each class is flat (`make path-classes`).
 | clock-path transition | 0.32 ns | 150.2 ps | closed |
 | static IR drop, lane / top | 2.0% / 1.0% | 0.28% / 0.57% | closed |
 | spare cells within 150 um of every standard cell | 150 um | 149.1 / 149.8 um | closed |
-| coverage, mutants (lane / top) | 90%; 85% / 70% | as the release run gives them; survivors the same mutants as 1.5 | closed |
+| coverage lines / branches; mutants all / control | 90%; 85% / 70% | lane 100 / 99.7%, top 98.2 / 97.5%; lane 90 / 80%, top 100 / 85% (survivors the same mutants as 1.5) | closed |
 | final netlists equal to the grade's RTL; the grade's RTL equal to 1.5 at 72 and 113 | proved | proved (`make equivalence-final`, `make grade-rtl-proof`) | closed |
 | sign-off with the release bars | SIGNOFF PASS | lane PASS; top all checks pass but the dwell goal (see above) | open |
+
+Release 2.0 was built by run release-2.0: `make signoff
+SIGNOFF_FLAGS=--release RUN=release-2.0` on a clean checkout of commit
+7ddd844 with an empty build folder, 66 minutes on this machine, exit 2.
+With the release bars `reacq_lane_g140` gives **SIGNOFF PASS** (31 checks)
+and its GDS passes the kit's extra DRC rules; `reacq_top_g140` passes 31
+checks and fails the goal of at most 1,024 cycles a dwell on the locked
+bench's figure (1,027), so **the grade's top is not signed off**; the
+chip-context drc of the grade's GDS passes every density rule. Every own
+check, proof, case and bad input of the grade passed in the same run,
+release 1.5 built from the same commit carried its GDS checksums, and `make
+package` wrote version 2.0 (the top's manifest records its FAIL). Both GDS
+equal the working build's, so the figures above are this run's
+(`runs/release_2_0.rst`, with four earlier attempts stopped on faults of
+the make rules).
 
 ## Release 1.5
 
@@ -943,8 +958,8 @@ where they fail, and on the grade's) and the mutant 96 bench, the unit
 tests, the alignment run, the 1.2 flow through placement, and for the
 140 MHz grade its configurations' lock, design and bench checks with the
 locked testbench at 7.142 ns and the early sign-off of its placed lane and
-of its top's synthesis (24 steps, 917 s on a clean checkout of 9ac6b57 with
-a release run beside it, run ci-2.0). The ECOs, the spare insertions, the
+of its top's synthesis (24 steps, 825 s on a clean checkout of 5253b1a with
+a release run beside it, run ci-2.0b; 917 s on 9ac6b57, run ci-2.0). The ECOs, the spare insertions, the
 metal change, the grade's layouts, their sign-offs, the reset-domain
 listing and cases, the spare checks, the compares, the directed runs and
 their bad inputs need the routed layouts and run only in `make signoff`
