@@ -408,6 +408,10 @@ include tests/mutant96.mk
 # RELEASE 2.0 CASES
 include tests/grade.mk
 include tests/grade_proof.mk
+
+# THROUGHPUT CASES
+include tests/dwell.mk
+include tests/precision.mk
 include scripts/pin_compare.mk
 include scripts/path_classes.mk
 
@@ -436,11 +440,12 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 # Release 2.0 (signoff) builds the 140 MHz grade in build/g140.
 SIGNOFF_CHECKS ?= checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
     rdc-points eco-diff spares-diff spare-check base-layers gds-compare spare-check-metal metal-units metal-directed \
-    eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist
+    eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist dwell-figure dwell-spacing
 SIGNOFF_CASES ?= scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases \
     spare-check-cases base-layers-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 \
-    gds-compare-cases metal-eco-cases metal-units-1.4 metal-units-cases metal-directed-1.4
+    gds-compare-cases metal-eco-cases metal-units-1.4 metal-units-cases metal-directed-1.4 dwell-figure-cases \
+    dwell-spacing-cases
 SIGNOFF_INPUTS ?= $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v $(METAL_DESIGNS) $(METAL_TOP)/synth.v
 
 define release_signoff

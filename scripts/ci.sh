@@ -80,6 +80,12 @@ step metal_units make metal-units-1.4 metal-units metal-units-cases
 step grade_units make grade-units-1.5 grade-units grade-units-115 grade-units-cases
 step mutant96 make mutant96-test mutant96-cases
 
+# THROUGHPUT
+# The workload's figure and the scheduler monitor at 7.142 ns on the grade's
+# RTL, with the broken copies that each must catch.
+step throughput make GRADE=g140 dwell-figure-rtl dwell-figure-cases dwell-spacing dwell-spacing-cases \
+    DWELL_PERIODS=7.142 DWELL_SPACING_PERIODS=7.142
+
 # FUNCTION
 # The lane's RTL is the patched copy of the reset ECO, and the top's carries
 # the second patch of release 1.5 as well.

@@ -58,6 +58,14 @@ endif
 RELEASE_LANE_SOURCES = $(addprefix $(RELEASE_SRC)/,$(LANE_SOURCES))
 RELEASE_TOP_SOURCES = $(addprefix $(RELEASE_SRC)/,$(TOP_SOURCES))
 
+# The RTL that each product ships: release 1.5 with the reset and metal
+# patches, the grade with its own patch as well.
+ifneq ($(GRADE),)
+SHIPPED_SRC := $(GRADE_SRC)
+else
+SHIPPED_SRC := $(METAL_SRC)
+endif
+
 ifneq ($(GRADE),)
 
 SDC_DIR := $(GRADE_SDC)
@@ -171,10 +179,10 @@ TOP_PACKAGE_FILES = \
 # grade keeps (pin-compare); its budget column holds 1.5's bounds.
 SIGNOFF_CHECKS := base-release checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
     rdc-points spare-check pin-compare path-classes spare-clocks grade-units grade-units-1.5 grade-units-115 grade-rtl-proof metal-units metal-directed \
-    mutant96-test mutant96-proof dwell-spacing
+    mutant96-test mutant96-proof dwell-figure dwell-spacing
 SIGNOFF_CASES := scan-list-cases package-cases pin-table-cases handover-trace \
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases spare-check-cases \
-    sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-rtl-proof-cases grade-units-cases mutant96-cases mutant96-proof-cases dwell-spacing-cases
+    sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-rtl-proof-cases grade-units-cases mutant96-cases mutant96-proof-cases dwell-figure-cases dwell-spacing-cases
 # PIN PLACES
 # The top's pin places of release 1.5, written from its LEF for the grade's
 # floorplan and committed with their generator.

@@ -67,31 +67,3 @@ grade-units-cases: grade-units
 	    if [ "$$verdict" = fail ]; then echo "$$case_name: fails, as it must"; \
 	    else echo "FAIL: $$patch gives '$$verdict'"; exit 1; fi; \
 	done
-
-# DWELL SPACING
-# The locked bench's workload run at the grade's period, with a monitor on
-# the scheduler's dwell and cycle counts: every dwell after the first ends
-# exactly 1,024 core cycles after the one before. The bench's own figure
-# polls the counts and reads 1,024 plus or minus 3. The case expects 1,023
-# cycles and must fail.
-DWELL_DIR := $(BUILD)/dwell_spacing
-DWELL_RTL = $(abspath $(RELEASE_LANE_SOURCES) $(filter-out $(RELEASE_LANE_SOURCES),$(RELEASE_TOP_SOURCES)))
-DWELL_SOURCES = $(DWELL_RTL) $(abspath model/reacq_model_pkg.sv tb/reacq_tb.sv tests/dwell/dwell_monitor.sv)
-
-# $(call dwell_run,log,options)
-define dwell_run
-	$(call simulation,$(DWELL_DIR)/top.f,reacq_tb --top dwell_monitor,1,$(SIM_RTL_FLAGS) $(BENCH_PERIOD) +test=workload +seed=1 $(2),$(1)); \
-	    echo $$? > $(1).status; grep -E '^(FIGURE dwell|PASS|FAIL|BENCH)' $(1)
-endef
-
-.PHONY: dwell-spacing dwell-spacing-cases
-dwell-spacing: $(RELEASE_SRC)/applied
-	$(call file_list,$(DWELL_DIR)/top.f,$(DWELL_SOURCES))
-	@$(call dwell_run,$(DWELL_DIR)/workload.log,)
-	@grep -q '^PASS dwell_spacing:' $(DWELL_DIR)/workload.log && grep -q '^BENCH PASS' $(DWELL_DIR)/workload.log
-
-dwell-spacing-cases: $(RELEASE_SRC)/applied
-	$(call file_list,$(DWELL_DIR)/top.f,$(DWELL_SOURCES))
-	@$(call dwell_run,$(DWELL_DIR)/case.log,+dwell_cycles=1023)
-	@grep -q '^FAIL dwell_spacing: dwell' $(DWELL_DIR)/case.log || { echo "FAIL: the monitor passed dwells of 1,024 cycles against 1,023"; exit 1; }
-	@echo "dwell-spacing-cases: the monitor fails on an expected spacing of 1,023 cycles, as it must"
