@@ -445,7 +445,7 @@ SIGNOFF_CASES ?= scan-list-cases package-cases pin-table-current pin-table-curre
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases \
     spare-check-cases base-layers-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 \
     gds-compare-cases metal-eco-cases metal-units-1.4 metal-units-cases metal-directed-1.4 dwell-figure-cases \
-    dwell-spacing-cases
+    dwell-spacing-cases unit-bench-cases
 SIGNOFF_INPUTS ?= $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v $(METAL_DESIGNS) $(METAL_TOP)/synth.v
 
 define release_signoff

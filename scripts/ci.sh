@@ -58,7 +58,7 @@ signoff_early() {
 step tools bash -c 'for tool in signoff make verilator openroad klayout; do command -v $tool || exit 1; done'
 
 # UNIT TESTBENCHES
-step unit_tests make unit-tests THREADS=4
+step unit_tests make unit-tests unit-bench-cases THREADS=4
 
 # ALIGNMENT RUN AT FIVE SEEDS
 step alignment make sim-align sim-align-cases

@@ -48,8 +48,8 @@ base-release-cases:
 	    echo "FAIL: the grade's lane GDS passed as release 1.5's"; exit 1; fi
 
 # RELEASE SOURCES
-# The simulations and unit benches of a release read its patched copy of the
-# RTL: the ECO's for release 1.5, the grade's for a grade.
+# The simulations of a release read its patched copy of the RTL: the ECO's
+# for release 1.5, the grade's for a grade.
 ifneq ($(GRADE),)
 RELEASE_SRC := $(GRADE_SRC)
 else
@@ -182,7 +182,8 @@ SIGNOFF_CHECKS := base-release checks sims unit-tests equivalence-final mutant-p
     mutant96-test mutant96-proof dwell-figure dwell-spacing
 SIGNOFF_CASES := scan-list-cases package-cases pin-table-cases handover-trace \
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases spare-check-cases \
-    sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-rtl-proof-cases grade-units-cases mutant96-cases mutant96-proof-cases dwell-figure-cases dwell-spacing-cases
+    sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-rtl-proof-cases grade-units-cases mutant96-cases mutant96-proof-cases dwell-figure-cases dwell-spacing-cases \
+    unit-bench-cases
 # PIN PLACES
 # The top's pin places of release 1.5, written from its LEF for the grade's
 # floorplan and committed with their generator.

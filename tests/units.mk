@@ -41,12 +41,9 @@ UNIT_PASS := '^(PASS|[1-9][0-9]* passed, 0 failed)'
 UNIT_ERROR := '^(%Error|%Fatal|ERROR|FAIL|[0-9]+ passed, [1-9][0-9]* failed)'
 
 # $(call unit_build,build,testbench,options)
-# The benches read the RTL of the reset ECO, which they were written for, in
-# release 1.5 and in the grade too: three of them (axi_regs_tb,
-# result_queue_tb, search_scheduler_tb) do not build on the ports that the
-# metal patch adds. The units that the metal and grade patches change have
-# cases of their own (metal-units, grade-units).
-UNIT_RTL_DIR ?= $(ECO_SRC)/rtl
+# The benches read the RTL that the product ships: release 1.5 with the reset
+# and metal patches, the grade with its own patch as well.
+UNIT_RTL_DIR ?= $(SHIPPED_SRC)/rtl
 define unit_build
 $(UNIT_DIR)/$(1)/V$(2): tests/unit/$(2).f $(shell cat tests/unit/$(2).f 2>/dev/null) tests/units.mk $(patsubst %/rtl,%/applied,$(UNIT_RTL_DIR))
 	@rm -rf $$(@D) && mkdir -p $$(@D)
@@ -124,3 +121,28 @@ unit-tests:
 	failed=$$(( $(words $(UNIT_RESULTS)) - passed )); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# BAD INPUTS
+# Each patch breaks a copy of the shipped RTL, and the bench named at the
+# start of the patch's name must then fail.
+UNIT_CASE_PATCHES := $(wildcard tests/cases/unit_benches/*.patch)
+rparen := )
+
+.PHONY: unit-bench-cases
+unit-bench-cases: $(patsubst %/rtl,%/applied,$(UNIT_RTL_DIR))
+	@test -n "$(UNIT_CASE_PATCHES)" || { echo "FAIL: no patch in tests/cases/unit_benches"; exit 1; }
+	@for patch in $(UNIT_CASE_PATCHES); do \
+	    name=$$(basename $$patch .patch); bench=$${name%%.*}; copy=$(UNIT_DIR)/cases/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(UNIT_RTL_DIR) $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
+	    sed "s|^rtl/|$$copy/rtl/|" tests/unit/$$bench.f > $$copy/sources.f; \
+	    case $$bench in \
+	        $(foreach bench,$(patsubst UNIT_MACROS_%,%,$(filter UNIT_MACROS_%,$(.VARIABLES))),$(bench)$(rparen) models="$(call unit_models,$(bench))";;) \
+	        *) models="";; \
+	    esac; \
+	    timeout $(UNIT_BUILD_TIMEOUT) $(VERILATOR) $(UNIT_FLAGS) $$models --top-module $$bench -Mdir $$copy/obj -f $$copy/sources.f \
+	        > $$copy/build.log 2>&1 || { tail -5 $$copy/build.log; echo "FAIL: $$name did not build"; exit 1; }; \
+	    timeout $(UNIT_RUN_TIMEOUT) $$copy/obj/V$$bench > $$copy/run.log 2>&1; status=$$?; \
+	    if [ $$status -ne 124 ] && { [ $$status -ne 0 ] || grep -q -E $(UNIT_ERROR) $$copy/run.log; }; then \
+	        echo "$$name: fails, as it must"; grep -m2 -E '^(FAIL|%Error)' $$copy/run.log | sed 's/^/    /'; \
+	    else echo "FAIL: $$bench passed or timed out on $$patch (exit $$status)"; exit 1; fi; \
+	done

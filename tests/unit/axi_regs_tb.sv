@@ -62,8 +62,10 @@ module axi_regs_tb;
   logic        queue_nonempty = 1'b0;
   logic        queue_full = 1'b0;
   logic        queue_overflow = 1'b0;
+  logic        head_valid = 1'b1;
   logic [6:0]  result_count = 7'd3;
-  logic [63:0] result_head = 64'h0123_4567_89AB_CDEF;
+  logic [63:0] head_record = 64'h0123_4567_89AB_CDEF;
+  logic [63:0] result_head;
   logic        search_busy = 1'b1;
   logic [31:0] dwell_count = 32'd1234;
   logic [31:0] cycle_count = 32'd99;
@@ -85,6 +87,9 @@ module axi_regs_tb;
   int pulses_align = 0;
 
   axi_regs dut (.*);
+
+  // The queue's head reads 0 while no valid head is held.
+  assign result_head = head_valid ? head_record : 64'd0;
 
   // HANDOVER CREDIT FLAG
   // As the handover keeps it: set by an excess credit, cleared by
@@ -261,6 +266,28 @@ module axi_regs_tb;
   always @(posedge core_clk) begin
     written_strobes <= written_strobes + int'(snap_length_written);
   end
+
+  // A result read while the head becomes valid, offset core cycles after
+  // the read starts. The read returns the upper half and pops once, or
+  // returns 0 and pops nothing.
+  task automatic read_against_head(input logic [11:0] address, input int offset, output logic [31:0] data, output int pops);
+    logic [1:0] response;
+    int pops_before;
+    head_valid = 1'b0;
+    core_cycles(4);
+    pops_before = pulses_pop;
+    fork
+      axi_read(address, data, response);
+      begin
+        repeat (offset) @(negedge core_clk);
+        @(negedge core_clk);
+        head_valid = 1'b1;
+      end
+    join
+    core_cycles(4);
+    pops = pulses_pop - pops_before;
+    check($sformatf("rresp %h, head valid %0d cycles after the read", address, offset), {62'd0, response}, 64'd0);
+  endtask
 
   initial begin
     // READIES LOW IN RESET
@@ -518,6 +545,49 @@ module axi_regs_tb;
     check("copy reloaded: sched_mask", {48'd0, sched_mask}, 64'h8001);
     check("copy reloaded: timestamp_start", {32'd0, timestamp_start}, 64'h8000_0041);
     expect_read(12'h02C, 32'h0000_8001, 2'b00);
+
+    // RESULT READS AGAINST THE HEAD
+    begin
+      int pops_before;
+      int hits;
+      int misses;
+      int pops;
+      pops_before = pulses_pop;
+      hits = 0;
+      misses = 0;
+      head_valid = 1'b0;
+      expect_read(12'h068, 32'd0, 2'b00);
+      expect_read(12'h064, 32'd0, 2'b00);
+      core_cycles(4);
+      check("no pop without a valid head", pulses_pop - pops_before, 0);
+      head_valid = 1'b1;
+      pops_before = pulses_pop;
+      expect_read(12'h064, 32'h89AB_CDEF, 2'b00);
+      core_cycles(4);
+      check("no pop by RESULT_LO", pulses_pop - pops_before, 0);
+
+      for (int offset = 0; offset <= 10; offset++) begin
+        read_against_head(12'h068, offset, data, pops);
+        if (data == 32'h0123_4567) begin
+          hits++;
+          check($sformatf("pop with the upper half, head valid %0d cycles after the read", offset), pops, 1);
+        end else begin
+          misses++;
+          check($sformatf("RESULT_HI before the head, valid %0d cycles after the read", offset), {32'd0, data}, 64'd0);
+          check($sformatf("no pop with 0 read, head valid %0d cycles after the read", offset), pops, 0);
+        end
+        read_against_head(12'h064, offset, data, pops);
+        if (data != 32'h89AB_CDEF) begin
+          check($sformatf("RESULT_LO before the head, valid %0d cycles after the read", offset), {32'd0, data}, 64'd0);
+        end
+        check($sformatf("no pop by RESULT_LO, head valid %0d cycles after the read", offset), pops, 0);
+      end
+
+      // The offsets must span the read data edge.
+      check("RESULT_HI reads that met the head", {63'd0, hits > 0}, 64'd1);
+      check("RESULT_HI reads before the head", {63'd0, misses > 0}, 64'd1);
+      $display("RESULT_HI against a new head: %0d reads met it, %0d came before it", hits, misses);
+    end
 
     if (errors == 0) begin
       $display("PASS axi_regs_tb");

@@ -12,6 +12,7 @@ module result_queue_tb;
   logic        queue_nonempty;
   logic        queue_full;
   logic        queue_overflow;
+  logic        head_valid;
   logic        ram_enable;
   logic        ram_write;
   logic [5:0]  ram_addr;
@@ -52,7 +53,17 @@ module result_queue_tb;
     end
   endtask
 
-  // One cycle of traffic, applied overflows_before the rising edge and mirrored in the model.
+  // A valid head is the oldest record, and the head reads 0 while none is held.
+  task automatic check_head(input string name);
+    if (head_valid === 1'b1) begin
+      check({name, " valid head"}, result_head, model.size() > 0 ? model[0] : 64'hX);
+    end else begin
+      check({name, " head_valid"}, {63'd0, head_valid}, 64'd0);
+      check({name, " head without a valid head"}, result_head, 64'd0);
+    end
+  endtask
+
+  // One cycle of traffic, applied before the rising edge and mirrored in the model.
   task automatic step(input bit push, input bit pop);
     logic [63:0] record;
     @(negedge clk);
@@ -70,6 +81,7 @@ module result_queue_tb;
     if (push && (model.size() < 64)) begin
       model.push_back(record);
     end
+    check_head("step");
   endtask
 
   task automatic settle_and_check(input string name);
@@ -78,6 +90,7 @@ module result_queue_tb;
     check({name, " head"}, result_head, model.size() > 0 ? model[0] : 64'd0);
     check({name, " full"}, {63'd0, queue_full}, {63'd0, model.size() == 64});
     check({name, " nonempty"}, {63'd0, queue_nonempty}, {63'd0, model.size() != 0});
+    check({name, " head_valid"}, {63'd0, head_valid}, {63'd0, model.size() != 0});
   endtask
 
   int overflows_before;
@@ -95,7 +108,13 @@ module result_queue_tb;
     rq_push = 1'b0;
     model.push_back(64'hAAAA_0000_0000_0001);
     check("count right after push", {57'd0, result_count}, 64'd1);
-    repeat (2) @(negedge clk);
+    check("no valid head one cycle after the push", {63'd0, head_valid}, 64'd0);
+    check_head("one cycle after the push");
+    @(negedge clk);
+    check("no valid head two cycles after the push", {63'd0, head_valid}, 64'd0);
+    check_head("two cycles after the push");
+    @(negedge clk);
+    check("valid head three cycles after the push", {63'd0, head_valid}, 64'd1);
     check("head three cycles after the push", result_head, 64'hAAAA_0000_0000_0001);
 
     // POP OF AN EMPTY QUEUE AND PUSH WITH POP AT ONE RECORD
@@ -149,6 +168,7 @@ module result_queue_tb;
     #1;
     check("count in reset", {57'd0, result_count}, 64'd0);
     check("head in reset", result_head, 64'd0);
+    check("head_valid in reset", {63'd0, head_valid}, 64'd0);
     @(negedge clk);
     rq_push = 1'b0;
     rst_n = 1'b1;

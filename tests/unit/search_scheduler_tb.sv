@@ -7,6 +7,8 @@ module search_scheduler_tb;
   localparam int REPORT_DELAY = 400;
   localparam int STEP_DELAY = 150;
   localparam int SNAP_WORDS = 16;
+  localparam int OUTAGE = 300;
+  localparam int DRAIN_LIMIT = 3 * DWELL_CYCLES + STEP_DELAY + REPORT_DELAY + 200;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -41,6 +43,7 @@ module search_scheduler_tb;
   logic [1:0]  cmd_beat;
   logic [15:0] cmd_data;
   logic        snap_hold;
+  logic        window_lost;
   logic [9:0]  snap_end;
 
   logic        sched_read_valid;
@@ -255,6 +258,35 @@ module search_scheduler_tb;
     hold_before <= snap_hold;
   end
 
+  // LOST WINDOW
+  // Set in the cycle after aligned is seen low with the window frozen, and
+  // cleared in the cycle after snap_hold falls.
+  logic lost_expected = 1'b0;
+  logic lost_wrong = 1'b0;
+  int   lost_reports = 0;
+  int   kept_reports = 0;
+
+  // Each cycle with the flag wrong counts, and the first of a run is printed.
+  always @(posedge clk) begin
+    lost_wrong <= rst_n && (window_lost !== lost_expected);
+    if (rst_n) begin
+      if ((window_lost !== lost_expected) && !lost_wrong) begin
+        $display("FAIL window_lost at cycle %0d: got %b expected %b (snap_hold %b, aligned %b)", cycle, window_lost, lost_expected, snap_hold, aligned);
+      end
+      if (window_lost !== lost_expected) begin
+        errors++;
+      end
+      if (dwell_done) begin
+        if (window_lost) begin
+          lost_reports++;
+        end else begin
+          kept_reports++;
+        end
+      end
+    end
+    lost_expected <= snap_hold && (lost_expected || !aligned);
+  end
+
   // EXPECTED COMMANDS
   function automatic longint wrap(input longint value, input longint modulus);
     return ((value % modulus) + modulus) % modulus;
@@ -403,6 +435,87 @@ module search_scheduler_tb;
     check("outstanding after stop", outstanding_model, 0);
     check("dwell count", dwell_count, dwell_done_total);
     check("tag", ctx_tag, (dwell_done_total - 1) % 256);
+    check("no lost window without a loss", lost_reports, 0);
+
+    // LANES LOST IN STEP 6 AND BACK BEFORE THE DRAIN ENDS
+    // Satellite 5 is lost after its third command and its search ends early.
+    // Its remaining reports come after the lanes are aligned again, with the
+    // window marked lost, and satellite 15 follows on a fresh window.
+    seen_commands.delete();
+    window_ends.delete();
+    search_enable = 1'b1;
+    begin
+      longint loss_cycle;
+      longint regain_cycle;
+      longint hold_fall_cycle;
+      int     commands_at_loss;
+      int     outstanding_at_loss;
+      int     reports_at_loss;
+      int     reports_at_regain;
+      int     reports_at_hold_fall;
+      int     late_commands;
+      while (seen_commands.size() < 3 && cycle < 800000) begin
+        @(negedge clk);
+      end
+      repeat (20) @(negedge clk);
+      check("satellite lost", seen_commands[0].sat, 5);
+      check("state before the loss", dut.state, dut.ISSUE);
+      commands_at_loss = seen_commands.size();
+      reports_at_loss = dwell_done_total;
+      outstanding_at_loss = outstanding_model;
+      loss_cycle = cycle;
+      aligned = 1'b0;
+      lane_active = 4'b0000;
+      late_commands = 0;
+      repeat (OUTAGE) begin
+        @(negedge clk);
+        late_commands += int'(cmd_valid);
+      end
+      check("busy while lanes lost", search_busy, 1);
+      aligned = 1'b1;
+      lane_active = 4'b1011;
+      regain_cycle = cycle;
+      reports_at_regain = dwell_done_total;
+      while (snap_hold && cycle < loss_cycle + DRAIN_LIMIT) begin
+        @(negedge clk);
+        late_commands += int'(cmd_valid);
+      end
+      hold_fall_cycle = cycle;
+      reports_at_hold_fall = dwell_done_total;
+      $display("lanes lost at cycle %0d after %0d commands with %0d outstanding, aligned again at %0d, hold released at %0d",
+               loss_cycle, commands_at_loss, outstanding_at_loss, regain_cycle, hold_fall_cycle);
+      check("hold released after the loss", snap_hold, 0);
+      check("command beats after the loss", late_commands, 0);
+      check("commands on the lost window", seen_commands.size(), commands_at_loss);
+      check("reports after the lanes returned", {63'd0, dwell_done_total > reports_at_regain}, 1);
+      check("reports of the lost window", lost_reports, dwell_done_total - reports_at_loss);
+      while (seen_commands.size() > 0) begin
+        command_t c;
+        c = seen_commands.pop_front();
+        check("satellite of the lost window", c.sat, 5);
+      end
+      void'(window_ends.pop_front());
+
+      // the next satellite on a fresh window
+      kept_reports = 0;
+      while (window_ends.size() == 0 && cycle < hold_fall_cycle + 20000) begin
+        @(negedge clk);
+      end
+      check("window after the loss", window_ends.size(), 1);
+      while (snap_hold && cycle < hold_fall_cycle + 40000) begin
+        @(negedge clk);
+      end
+      check("satellite after the loss ended", snap_hold, 0);
+      expect_satellite(15, window_ends.pop_front());
+      check("commands left over after the loss", seen_commands.size(), 0);
+      check("reports of the fresh window", {63'd0, dwell_done_total > reports_at_hold_fall}, 1);
+      check("reports of the fresh window kept", kept_reports, dwell_done_total - reports_at_hold_fall);
+    end
+    search_enable = 1'b0;
+    repeat (REPORT_DELAY + 100) @(negedge clk);
+    check("busy after the lost window", search_busy, 0);
+    check("outstanding after the lost window", outstanding_model, 0);
+    check("dwell count after the lost window", dwell_count, dwell_done_total);
 
     if (errors == 0) begin
       $display("PASS search_scheduler_tb (%0d dwells, %0d cycles counted)", dwell_count, cycle_count);
