@@ -1137,3 +1137,179 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``release_2_0.rst``
+   * - figure-2.0-g140
+     - 9910bce
+     - top
+     - make GRADE=g140 dwell-figure-2.0: release 2.0's testbench on the grade's RTL reads 1,024 / 1,027 / 1,021 / 1,027 at 7.0 / 7.142 / 8.0 / 8.695 ns; on a copy with dwells of 1,025 cycles 1,024 / 1,027 / 1,024 / 1,027 (goal met at 7.0 and 8.0 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - figure-2.0-15
+     - 9910bce
+     - top
+     - make dwell-figure-2.0 on the 1.5 RTL: the same figures as figure-2.0-g140
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - mutants-g140-2
+     - e97ea39
+     - top
+     - signoff --only mutants on reacq_top_g140 with the new testbench: 100% / 85%, survivors 97, 111, 113 as at 2.0
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - figure-g140-1
+     - 9910bce
+     - both
+     - make GRADE=g140 dwell-figure dwell-figure-cases dwell-spacing dwell-spacing-cases: 1,024 at 7.0, 7.142, 8.0 and 8.695 ns on the RTL and final netlists; long copy 1,026 (goal missed), short copy 1,024 (met); monitor passes, fails on dwell 6 of the late copy and on an expected 1,023
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - figure-15-1
+     - 9910bce
+     - both
+     - the same on the 1.5 RTL and final netlists: the same figures and verdicts
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - late-4-g140, late-4-15
+     - 9910bce
+     - top
+     - dwell-spacing-cases at all four periods: the monitor fails on dwell 6 at each; the figure on the late copy reads 1,026 / 1,024 / 1,024 / 1,026
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - bench-precision-1
+     - 9910bce
+     - top
+     - make GRADE=g140 bench-precision: test=lanes at 7.142 ns fails one seek trial pair at 1 ps (lane 0 set to 24.997 ns runs at 24.996 ns, edges drift 0.001 to 7.141 ns after core_clk) and passes at 10 fs (24.997 ns, edges 2.000 and 5.571 ns after core_clk)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - units-15-1, units-g140-1
+     - 771a54b
+     - both
+     - the 135 unit runs on each product's shipped RTL with the three benches on the metal patch's ports: 135 passed on each; each bench fails on its broken copy
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - record-2.1
+     - 9910bce
+     - both
+     - signoff --only bench,power --record on reacq_lane_g140, reacq_top_g140, reacq_lane_spares, reacq_top_metal: bench_dwell_cycles 1,024 on all four (1,027 before on the grade's), power within 0.001 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - signoff-2.1-lane-g140
+     - 771a54b
+     - lane
+     - sign-off with the release bars: SIGNOFF PASS (31 checks); the lane's extra-rule drc passes
+     - +0.824
+     - 0
+     - +0.076
+     -
+     - 0
+     - 371,830
+     - ``dwell_figure.rst``
+   * - signoff-2.1-top-g140
+     - 771a54b
+     - top
+     - sign-off with the release bars: SIGNOFF PASS (32 checks, goals 8 of 8); chip-context drc passes
+     - +1.038
+     - 0
+     - +0.101
+     -
+     - 0
+     - 363,285
+     - ``dwell_figure.rst``
+   * - signoff-2.1-lane-15
+     - 771a54b
+     - lane
+     - reacq_lane_spares with the release bars: SIGNOFF PASS (31 checks); extra-rule drc passes
+     - +1.381
+     - 0
+     - +0.078
+     -
+     - 0
+     - 370,301
+     - ``dwell_figure.rst``
+   * - signoff-2.1-top-15
+     - 771a54b
+     - top
+     - reacq_top_metal with the release bars: SIGNOFF PASS (32 checks); chip-context drc passes
+     - +1.747
+     - 0
+     - +0.117
+     -
+     - 0
+     - 368,370
+     - ``dwell_figure.rst``
+   * - stamps-15
+     - 9910bce
+     - lane
+     - make THREADS=8 handoff top-handoff on the working build ran the 1.5 lane's stages again, since their stamps no longer matched the current make rules' content; the lane's GDS came back with the sha256 of release-1.5 and the top's was untouched
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - lists-2.1-g140
+     - 771a54b
+     - both
+     - the grade's release list on the working build (checks, package and cases; base-release left out, its GDS checksums compared with sha256sum): every target passed, unit-tests 135 passed, dwell-figure and dwell-spacing as in figure-g140-1, package written with both sign-offs PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``
+   * - lists-2.1-15
+     - 771a54b
+     - both
+     - release 1.5's list on the working build (checks, package and cases): every target passed, unit-tests 135 passed, dwell-figure and dwell-spacing as in figure-15-1, package written with both sign-offs PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``dwell_figure.rst``

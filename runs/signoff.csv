@@ -32,7 +32,7 @@ reacq_lane_eco,synth_cells,16550
 reacq_lane_eco,timed_endpoints,13694
 reacq_lane_eco,wire_length_um,824602
 reacq_lane_g140,bench_align_cycles,2491
-reacq_lane_g140,bench_dwell_cycles,1027
+reacq_lane_g140,bench_dwell_cycles,1024
 reacq_lane_g140,cell_area_um2,371830
 reacq_lane_g140,core_area_um2,982679
 reacq_lane_g140,die_area_um2,995438
@@ -42,7 +42,7 @@ reacq_lane_g140,hold_slack_ns,0.075505
 reacq_lane_g140,max_delays_ns,30.114
 reacq_lane_g140,multicycles,3
 reacq_lane_g140,period_ns,7.142
-reacq_lane_g140,power_mw,23.4366
+reacq_lane_g140,power_mw,23.4361
 reacq_lane_g140,setup_slack_ns,0.824389
 reacq_lane_g140,synth_cells,16489
 reacq_lane_g140,timed_endpoints,13694
@@ -58,7 +58,7 @@ reacq_lane_spares,hold_slack_ns,0.077524
 reacq_lane_spares,max_delays_ns,31.35
 reacq_lane_spares,multicycles,3
 reacq_lane_spares,period_ns,8.695
-reacq_lane_spares,power_mw,19.7142
+reacq_lane_spares,power_mw,19.7134
 reacq_lane_spares,setup_slack_ns,1.38105
 reacq_lane_spares,synth_cells,16550
 reacq_lane_spares,timed_endpoints,13694
@@ -94,7 +94,7 @@ reacq_top_eco,synth_cells,14607
 reacq_top_eco,timed_endpoints,16072
 reacq_top_eco,wire_length_um,1.51784e+06
 reacq_top_g140,bench_align_cycles,2491
-reacq_top_g140,bench_dwell_cycles,1027
+reacq_top_g140,bench_dwell_cycles,1024
 reacq_top_g140,cell_area_um2,363285
 reacq_top_g140,core_area_um2,5.00111e+06
 reacq_top_g140,die_area_um2,5.01088e+06
@@ -103,7 +103,7 @@ reacq_top_g140,exceptions,20
 reacq_top_g140,hold_slack_ns,0.101127
 reacq_top_g140,max_delays_ns,91.973
 reacq_top_g140,period_ns,7.142
-reacq_top_g140,power_mw,108.192
+reacq_top_g140,power_mw,108.191
 reacq_top_g140,setup_slack_ns,1.03822
 reacq_top_g140,synth_cells,14436
 reacq_top_g140,timed_endpoints,16106
@@ -118,7 +118,7 @@ reacq_top_metal,exceptions,20
 reacq_top_metal,hold_slack_ns,0.116749
 reacq_top_metal,max_delays_ns,96.632
 reacq_top_metal,period_ns,8.695
-reacq_top_metal,power_mw,90.5757
+reacq_top_metal,power_mw,90.5754
 reacq_top_metal,setup_slack_ns,1.74667
 reacq_top_metal,synth_cells,14561
 reacq_top_metal,timed_endpoints,16076
