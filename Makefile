@@ -437,7 +437,8 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 #
 # Release 1.5 (signoff-1.5) builds both levels' 1.2 databases, applies the
 # reset ECO and the spare insertion to each and the metal change to the top.
-# Release 2.0 (signoff) builds the 140 MHz grade in build/g140.
+# GRADE=g140 signoff builds the 140 MHz grade in build/g140. A release signs
+# off both products: signoff runs the grade's and then release 1.5's.
 SIGNOFF_CHECKS ?= checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
     rdc-points eco-diff spares-diff spare-check base-layers gds-compare spare-check-metal metal-units metal-directed \
     eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist dwell-figure dwell-spacing
@@ -465,7 +466,7 @@ endef
 .PHONY: signoff signoff-1.5
 ifeq ($(GRADE),)
 signoff:
-	$(MAKE) GRADE=g140 signoff
+	+status=0; $(MAKE) GRADE=g140 signoff || status=1; $(MAKE) signoff-1.5 || status=1; exit $$status
 
 signoff-1.5: handoff top-handoff $(SIGNOFF_INPUTS)
 	$(release_signoff)
