@@ -17,7 +17,9 @@ the plan for release 1.4 (spare cells and decoupling in the base layers).
 Entries 55 and 56 come from a functional review of the released RTL, and
 entries 57 to 61 from a review of the plan for release 1.5 (the two faults
 fixed in the metal layers); entry 62 was found by the release 1.5 directed
-run. Each row holds a case that failed on the design as written, the fix now in the
+run. Entries 63 to 65 come from a review of the plan for release 2.0 (the
+140 MHz grade), and entries 66 to 68 from a review of the plan for release
+2.1 (the throughput figure measured exactly). Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -673,3 +675,37 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        pins with no logic before it, as the 1.5 wrappers have it.
      - The SRAM read class of the trial and of the grade at the slow corner
        (``make GRADE=g140 path-classes``).
+   * - 66
+     - A figure timed by ``irq`` cannot see one dwell that is a cycle long:
+       ``irq`` is a ``ctl_clk`` register, and at one ``ctl_clk`` phase a
+       single dwell of 1,025 cycles leaves every spacing at 1,024. No
+       ``core_clk`` port pulses once a dwell.
+     - high
+     - The figure's precision is stated (a uniform dwell of N cycles reads
+       N when N is even and N + 1 when odd), and every dwell is checked at
+       full resolution by the scheduler monitor in both products' release
+       lists at 7.142 and 8.695 ns.
+     - ``make dwell-spacing-cases``: the monitor fails on a copy in which
+       dwell 6 starts a cycle late, at 7.0, 7.142, 8.0 and 8.695 ns, where
+       the figure reads 1,024 at 7.142 and 8.0 ns; ``make
+       dwell-figure-cases``: a copy whose every dwell is a cycle longer
+       reads 1,026 and misses the goal (``runs/dwell_figure.rst``).
+   * - 67
+     - The plan expected 1,023 from a copy with dwells a cycle short; with
+       pushes 1,023 cycles apart the spacings are 1,024 and 1,022 and the
+       figure reads 1,024, and the long copy reads 1,026, not 1,025.
+     - medium
+     - The broken copies are judged by the goal, not by exact values: the
+       long copy must miss it and the short copy meet it.
+     - ``make dwell-figure-cases`` at 7.0, 7.142, 8.0 and 8.695 ns on both
+       products' RTL (runs figure-g140-1 and figure-15-1).
+   * - 68
+     - The release would be signed off on a testbench outside the lock, and
+       the figure of the goal that failed would be rewritten and signed off
+       in the same job.
+     - high
+     - The testbench leaves the lock only while its figure is rewritten,
+       by an engineer who did not write the RTL; its diff is read and the
+       project's copy is locked again before release 2.1 is run.
+     - The testbench's diff in ``runs/dwell_figure.rst``; release 2.1 with
+       the lock check comparing the new testbench (not run yet).

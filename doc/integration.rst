@@ -71,10 +71,12 @@ window and seek limit are fixed in each grade's RTL with no register to
 set. The ``ctl_clk`` ports keep their 7.8 ns budget, which at 14.284 ns
 leaves the block 6.48 ns of each ctl period.
 
-The grade's lane is signed off; its top passes every sign-off check but
-the goal of at most 1,024 cycles a dwell, which the locked bench's polled
-figure reads as 1,027 while every dwell takes 1,024 cycles (see the README's
-open items). The grade's Gray pointer bits are bounded to 5.714 ns into ``core_clk``
+Every dwell takes 1,024 core cycles in both grades. Release 2.0 signed off
+the grade's lane, and its top failed only the goal of at most 1,024 cycles a
+dwell on the testbench's polled figure (1,027). With the testbench of
+release 2.1, which times each dwell by its ``irq`` rise, both levels of both
+grades pass sign-off with the release bars on the released layouts; the
+release run of 2.1 is still to be made (see the README). The grade's Gray pointer bits are bounded to 5.714 ns into ``core_clk``
 (0.8 of its period), and the reset and crossing bounds of 0.8 of a core
 period likewise. The chip's tree delivers ``core_clk`` and ``ctl_clk``
 edge-aligned as for 1.5.

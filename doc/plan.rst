@@ -1448,15 +1448,57 @@ How the grade is built
   (``flow/g140/reacq_top.pins.tcl``), because the placer spreads the north
   and east pins by the netlist; the lane's are placed in a fixed order and
   come out equal.
-- The locked testbench runs at the grade's period. Its lane-phase runs clock
-  a lane at exactly 3.5 core periods, whose half at 7.142 ns (12.4985 ns) is
-  no whole picosecond, so the bench runs at a precision of 10 fs. At 1 ps the
-  lane drifts against ``core_clk`` during the seek sweep of ``test=lanes``,
-  and one trial pair sees its mark on different sides of a core edge, on
-  the 1.5 RTL as on the grade's.
+- The testbench runs at the grade's period and at a precision of 10 fs.
+  Its lanes run at 30.547 ns, 4.28 core periods, within 50 ppm, and in the
+  seek sweep of ``test=lanes`` it sets lane 0 to exactly 3.5 core periods
+  (24.997 ns) with its edges 2 ns after core edges. Neither is a whole
+  number of picoseconds in half periods (12.4985 ns in the sweep), so at
+  1 ps the simulator rounds each delay and the lane runs at 24.996 ns. Its
+  edges then drift against ``core_clk`` through the sweep, 1 ps a lane
+  cycle, and one trial pair sees its mark on different sides of a core
+  edge, on the 1.5 RTL as on the grade's. At 10 fs the lane keeps
+  24.997 ns and its edges stay 2.0 and 5.571 ns after core edges
+  (``make GRADE=g140 bench-precision``).
 
-The throughput of 1,024 core cycles a dwell holds at 140 MHz: every dwell
-ends exactly 1,024 cycles after the one before (``make dwell-spacing``).
-The locked bench's workload figure polls the dwell and cycle counts every
-30 core cycles and a read and so reads 1,024 plus or minus 3 with the
-period; it reads 1,027 at 7.142 ns.
+Release 2.1: the throughput figure
+----------------------------------
+
+Release 2.1 changes no RTL and no layout. It measures the throughput of
+both products exactly and signs both off again with that measurement.
+
+The target is one dwell every 1,024 core cycles, for each dwell. The
+testbench's workload figure ``dwell_cycles`` is the largest spacing, in
+core cycles, between the ``irq`` rises of the ten pushes of its sustained
+search (nine spacings). The bench empties the result queue between dwells,
+so each push meets an empty queue and raises ``irq`` one core edge later,
+on the next ``ctl_clk`` edge. Each spacing is therefore good to one core
+cycle: dwells of a uniform length N read N when N is even and N + 1 when
+odd, so 1,025 reads 1,026 and fails the goal, and 1,023 reads 1,024. A
+single dwell one cycle longer than the rest can read 1,024 at one
+``ctl_clk`` phase, and no ``core_clk`` port pulses once a dwell.
+
+Every dwell is therefore also checked at full resolution by a monitor on
+the scheduler's dwell and cycle counts, which requires each dwell after the
+first to end exactly 1,024 core cycles after the one before. Both checks
+run in each product's release list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - designs
+     - core periods
+     - bad inputs
+   * - ``dwell-figure``
+     - shipped RTL and final netlists
+     - 7.0, 7.142, 8.0, 8.695 ns
+     - every dwell 1,025 cycles (must miss the goal), pushes 1,023 apart
+       (must meet it)
+   * - ``dwell-spacing``
+     - shipped RTL
+     - 7.142, 8.695 ns
+     - dwell 6 of ten a cycle late, an expected spacing of 1,023
+
+The unit testbenches of each product run on the RTL that it ships: the
+reset and metal patches for release 1.5, and the grade's patch as well for
+release 2.0.

@@ -114,6 +114,11 @@ one net. ``clk`` and ``rst_n`` are ``core_clk`` and ``core_rst_n``.
      - 1, 1, 1, 7, 64
      - ``core_clk``
      - result queue
+   * - ``head_valid`` (from release 1.5)
+     - in
+     - 1
+     - ``core_clk``
+     - result queue
    * - ``search_busy``, ``dwell_count``, ``cycle_count``, ``snap_end_word``
      - in
      - 1, 32, 32, 32
@@ -268,6 +273,10 @@ one net. ``clk`` and ``rst_n`` are ``core_clk`` and ``core_rst_n``.
      - in
      - 1
      - ``peak_select``
+   * - ``window_lost`` (from release 1.5)
+     - out
+     - 1
+     - ``peak_select``
    * - ``search_busy``, ``dwell_count``, ``cycle_count``, ``snap_end_word``
      - out
      - 1, 32, 32, 32
@@ -298,6 +307,10 @@ one net. ``clk`` and ``rst_n`` are ``core_clk`` and ``core_rst_n``.
      - out
      - 1 each
      - register file
+   * - ``head_valid`` (from release 1.5)
+     - out
+     - 1
+     - register file
    * - ``ram_enable``, ``ram_write``, ``ram_addr``, ``ram_wdata``
      - out
      - 1, 1, 6, 64
@@ -321,8 +334,10 @@ held. ``axi_bvalid`` rises with the write, and ``axi_awready`` and
 ``axi_wready`` stay low from their handshake until the response has been
 taken. A read address is held, the data is registered in the next cycle with
 ``axi_rvalid``, and ``axi_arready`` stays low until the data has been taken.
-A read of ``RESULT_HI`` pops the queue in the cycle in which its data is
-registered.
+A read of ``RESULT_HI`` that returns the upper half of a valid head pops
+the queue in the cycle in which its data is registered, and a read while no
+valid head is held returns 0 and pops nothing. In releases 1.0 to 1.4 every
+read of ``RESULT_HI`` popped.
 Address bits 1:0 are ignored. A write to a read-only register gives OKAY and
 changes nothing. ``SAT_CMD`` bits 1:0 and ``CONTROL.align`` are commands and
 read 0.
@@ -463,6 +478,15 @@ lane, the queue and the credit overflow (with the handover's flag modelled),
 and ``irq`` from an error bit. It writes ``TIMESTAMP_START`` whole and by
 byte, checks its copy through both resets, and checks that 0x07C after it
 is unmapped.
+From release 1.5 it also sweeps the arrival of a valid head from 0 to 10
+core cycles after a ``RESULT_HI`` read and requires exactly one pop when the
+read returned the upper half and none when it returned 0, with reads both
+before and after the head. ``result_queue_tb`` checks that the head is valid
+exactly three core cycles after a push into an empty queue and reads 0 before,
+and ``search_scheduler_tb`` loses the lanes while dwells are outstanding and
+checks that ``window_lost`` holds until ``snap_hold`` falls and that no
+command is sent on the lost window. Each has a broken copy of the RTL that
+it must fail on (``make unit-bench-cases``).
 
 ``config_copy_tb`` runs ``axi_regs`` behind two ``reset_sync`` as in the top,
 with ``core_clk`` at 8.695 ns and ``ctl_clk`` edge-aligned at twice that. It

@@ -128,8 +128,9 @@ Runs
      - Four lanes, SNAP_LENGTH 64, one satellite of 5 by 2 back-to-back
        dwells. Every result and handover record against the model,
        ``DWELL_COUNT`` against the records read, ``HO_COUNT``, no error.
-       Prints ``FIGURE dwell_cycles`` from ``CYCLE_COUNT`` and
-       ``DWELL_COUNT`` read after the first and the tenth dwell.
+       Prints ``FIGURE dwell_cycles``, the largest spacing in core cycles
+       between the ``irq`` rises of the ten pushes, and fails unless each
+       of the ten records has its own rise.
      - lane data path, scheduler, peak selection, handover, result record
      - 1, 5, 7
      - 30,000
@@ -354,7 +355,11 @@ reduction modulo 2^29 (the record across the wrap is dropped). No fault of
 the RTL was found at the wrap.
 
 ``FIGURE dwell_cycles`` reads 1,024 and alignment comes within 2,059 to
-6,331 core cycles.
+6,331 core cycles. Until release 2.0 the figure was the mean of the dwells
+from polled reads of ``CYCLE_COUNT`` and ``DWELL_COUNT``, which moved by up
+to four cycles either way with the polls' phase; release 2.1 times each push
+by its ``irq`` rise, and the scheduler monitor of ``make dwell-spacing``
+checks every dwell to the cycle (``runs/dwell_figure.rst``).
 
 The build of the bench was measured before and after the queue-driven AXI
 and aiding processes and the split into one process a run, the later bench

@@ -13,6 +13,51 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
 
+## Release 2.1, prepared and not yet run: the throughput measured exactly
+
+Release 2.1 has not been run. This tree prepares it: the testbench's
+workload figure is timed at the port, every dwell is checked to the cycle,
+each product's unit testbenches run on the RTL that it ships, and both
+products were signed off again on the working build with the new testbench
+and the release bars. No RTL and no layout changed, and the four GDS keep
+the checksums of runs release-2.0 and release-1.5.
+
+- The workload's figure `dwell_cycles` (commit e97ea39, the testbench's
+  only change) is the largest spacing, in core cycles, between the `irq`
+  rises of the ten pushes of the sustained search. Release 2.0's figure was
+  a polled mean: on dwells of exactly 1,024 cycles it read 1,021 to 1,027
+  with the core period, and on dwells of 1,025 it read 1,024 at 7.0 and
+  8.0 ns (runs figure-2.0-g140 and figure-2.0-15, `runs/dwell_figure.rst`).
+- `irq` is a `ctl_clk` register, so each spacing is good to one core cycle:
+  dwells of N cycles read N when N is even and N + 1 when odd. One dwell a
+  cycle long can read 1,024, so the scheduler monitor (`make
+  dwell-spacing`) checks every dwell to the cycle in both release lists.
+- `axi_regs_tb`, `result_queue_tb` and `search_scheduler_tb` now connect
+  the metal patch's ports and check its rules, and `make unit-tests` reads
+  each product's shipped RTL (1.5: the reset and metal patches; 2.0: the
+  grade's patch as well).
+
+| check (runs) | 1.5 (115 MHz) | 2.0 (140 MHz) |
+|---|---|---|
+| sign-off's workload figure (signoff-2.1-top-15, signoff-2.1-top-g140) | 1,024 at 8.695 ns | 1,024 at 7.142 ns |
+| `make dwell-figure`, RTL and final netlists at 7.0, 7.142, 8.0 and 8.695 ns (figure-15-1, figure-g140-1) | 1,024 at each | 1,024 at each |
+| copy with dwells of 1,025 cycles / with pushes 1,023 apart (`dwell-figure-cases`) | 1,026, goal missed / 1,024, goal met | the same |
+| scheduler monitor at 7.142 and 8.695 ns; copy with dwell 6 a cycle late | every dwell 1,024 cycles; fails on dwell 6 | the same |
+| unit testbenches on the shipped RTL (`make unit-tests`, lists-2.1-15, lists-2.1-g140) | 135 passed, 0 failed | 135 passed, 0 failed |
+| sign-off with the release bars, lane / top (signoff-2.1-*) | PASS (31 checks) / PASS (32 checks) | PASS (31 checks) / PASS (32 checks) |
+| chip-context drc of the top; the lane's extra DRC rules | pass; pass | pass; pass |
+| GDS sha256, lane / top | 6bd564b6... / 6c161983... (release-1.5) | 91cc4aef... / 846b4c05... (release-2.0) |
+
+The sign-off runs were made on the working build of commit 771a54b with
+the documentation of this landing uncommitted: `signoff run --only
+bench,power --record` for each configuration (`runs/signoff.csv` holds the
+new figures: 1,024 on all four, power within 0.001 mW), then each level in
+turn with `--release`. Both products' own checks, proofs, cases and bad
+inputs of the release lists passed on the same build (the grade's list
+without `base-release`, whose checksums were compared by hand). The
+testbench goes back into the lock from this copy before release 2.1 is run,
+so that the release's lock check compares it.
+
 ## Release 2.0: the 140 MHz grade
 
 This is release 2.0. It adds a second product: the same block with
@@ -73,13 +118,17 @@ What differs, and why:
   the lane (2.45% of its cells) and 34 at the top (2.81%), every standard
   cell within 150 um of a group; the top's lane column takes none, and the
   router may move strip nets to reach a group (168 at the top).
-- The locked testbench runs at 7.142 ns with 10 fs precision: at 1 ps one
-  seek trial pair of `test=lanes` saw its mark on different sides of a core
-  edge, on the 1.5 RTL as on the grade's, because the bench's lane at
-  3.5 core periods drifts when half of it is no whole picosecond.
+- The testbench runs at 7.142 ns with 10 fs precision. Its lanes run at
+  30.547 ns (4.28 core periods), and the seek sweep of `test=lanes` sets
+  lane 0 to 3.5 core periods (24.997 ns); at 1 ps the simulator rounds
+  the lane's delays to whole picoseconds, the lane runs at 24.996 ns and
+  drifts against `core_clk`, and one seek trial pair saw its mark on
+  different sides of a core edge, on the 1.5 RTL as on the grade's (run
+  bench-precision-1).
 
-Release 2.0 is commits b788230 to the commit that holds its release
-record (tools/ changes in commits a08cfec and 4b321f1); release 1.5 is
+The preparation of release 2.1 is commits e97ea39 to the commit that holds
+its run record; release 2.0 is commits b788230 to c76e86e (tools/ changes
+in commits a08cfec and 4b321f1); release 1.5 is
 commits 022fa19 to 8d50a4f, release 1.4 99aeec1 to 9372432, release 1.3
 f37761c to 0dc3adb, release 1.2 e939f73 to 5e3d891, release 1.1 f141047 to
 35fa522, and release 1.0 is commit 7360843. `make base-release` builds
@@ -133,7 +182,7 @@ each class is flat (`make path-classes`).
 |---|---|---|---|
 | die area, lane / top | 1,000,000 / 5,050,000 um2 | the 1.5 outlines (995,438 / 5,010,883 um2) | closed |
 | pins and outlines equal to 1.5's, both levels | no difference | 112 and 380 pins equal (`make pin-compare`) | closed |
-| dwell cycles per lane (bench workload) | <= 1,024 | every dwell 1,024 cycles (run dwell-spacing-1); the locked bench's figure reads 1,027 | open (`signoff/pending`) |
+| dwell cycles per lane (bench workload) | <= 1,024 | 1,024 with the 2.1 testbench's figure (signoff-2.1-top-g140) and every dwell 1,024 cycles by the monitor (figure-g140-1); release-2.0's polled figure read 1,027 | closed on the working build; release run of 2.1 to come |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
 | deskew at 140 MHz, marks 16 samples apart, first alignment and rejoin | aligned | pass on the grade, fail on 1.5 (`make grade-units`) | closed |
 | lane / top setup and hold, 3 corners, both modes | >= 0 | +0.824 / +0.076 ns; +1.038 / +0.101 ns | closed |
@@ -147,7 +196,7 @@ each class is flat (`make path-classes`).
 | spare cells within 150 um of every standard cell | 150 um | 149.1 / 149.8 um | closed |
 | coverage lines / branches; mutants all / control | 90%; 85% / 70% | lane 100 / 99.7%, top 98.2 / 97.5%; lane 90 / 80%, top 100 / 85% (survivors the same mutants as 1.5) | closed |
 | final netlists equal to the grade's RTL; the grade's RTL equal to 1.5 at 72 and 113 | proved | proved (`make equivalence-final`, `make grade-rtl-proof`) | closed |
-| sign-off with the release bars | SIGNOFF PASS | lane PASS; top all checks pass but the dwell goal (see above) | open |
+| sign-off with the release bars | SIGNOFF PASS | release-2.0: lane PASS, top all checks but the dwell goal; working build with the 2.1 testbench: lane and top PASS (signoff-2.1-lane-g140, signoff-2.1-top-g140) | closed on the working build; release run of 2.1 to come |
 
 Release 2.0 was built by run release-2.0: `make signoff
 SIGNOFF_FLAGS=--release RUN=release-2.0` on a clean checkout of commit
@@ -162,7 +211,9 @@ release 1.5 built from the same commit carried its GDS checksums, and `make
 package` wrote version 2.0 (the top's manifest records its FAIL). Both GDS
 equal the working build's, so the figures above are this run's
 (`runs/release_2_0.rst`, with four earlier attempts stopped on faults of
-the make rules).
+the make rules). With the 2.1 testbench the grade's top passes with the
+release bars on the same layout (run signoff-2.1-top-g140, see release 2.1
+above).
 
 ## Release 1.5
 
@@ -572,7 +623,7 @@ the table gives slow and fast.
 | every shape inside its outline, GDS and LEF, both levels | none outside | none outside | closed |
 | cells of both levels | about 83,000 | 80,112 (77,584 of 1.3, the reset ECO's 11 included, and 2,528 spare cells: 480 in each of the four lanes, 608 at the top; 1.5 adds none) | closed |
 | own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,545 / 14,629 | measured |
-| dwell cycles per lane (bench workload) | <= 1,024 | 1,024 | closed |
+| dwell cycles per lane (bench workload) | <= 1,024 | 1,024; with the 2.1 testbench's figure 1,024 (signoff-2.1-top-15) and every dwell 1,024 cycles by the monitor (figure-15-1) | closed |
 | alignment simulation, five seeds | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,911 to 5,833, run ends by 28,813, ERROR 0 | closed |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
 | lane setup / hold slack, 3 corners, both modes | >= 0 | +1.381 / +0.078 ns | closed |
@@ -739,28 +790,34 @@ as before.
 
 These are skipped, unmet or known weak, each with its reason:
 
-- Release 2.0: the goal of at most 1,024 core cycles a dwell fails at the
-  top's sign-off. Every dwell of the grade takes exactly 1,024 cycles (run
-  dwell-spacing-1, a monitor on `DWELL_COUNT` in the locked bench's
-  workload), but the bench polls `DWELL_COUNT` every 30 core cycles plus a
-  read and divides the `CYCLE_COUNT` difference over nine dwells, so its
-  figure reads 1,024 plus or minus 3 with the phase of the polls: 1,027 at
-  7.142 ns, and 1,021 to 1,027 between 7.0 and 8.695 ns on the same RTL.
-  The bench is locked, so the row stands in `signoff/pending` and the
-  grade's top is not signed off with the release bars.
-- Release 2.0: the locked testbench runs at 10 fs precision in the grade's
-  configurations. At 1 ps its lane-phase runs (a lane at 3.5 core periods)
-  drift against `core_clk` at 7.141 and 7.142 ns, and `test=lanes` failed
-  one seek trial pair on the grade's and on the 1.5 RTL alike.
+- Release 2.1 has not been run. Both products were signed off with the
+  new testbench and the release bars on the working build only; the
+  testbench is outside the lock until its copy is locked again, and the
+  release run from a clean checkout follows.
+- Release 2.1: the workload's figure is good to one core cycle a spacing,
+  so one dwell a cycle long can read 1,024 (the late copy at 7.142 and
+  8.0 ns), and a dwell that is too short is never flagged, since the
+  figure is the largest spacing. The scheduler monitor covers both, on the
+  RTL only: it reads the scheduler's counters by name, so it does not run
+  on the netlists.
+- Release 2.1: the workload no longer reads `CYCLE_COUNT`. Sign-off's
+  mutant check of the grade's top kept the same survivors (run
+  mutants-g140-2), so no mutant was caught by the old figure alone.
+- Release 2.0: the testbench runs at 10 fs precision in the grade's
+  configurations. Its lanes run at 30.547 ns, 4.28 core periods, and in
+  the seek sweep of `test=lanes` it sets lane 0 to exactly 3.5 core
+  periods (24.997 ns), whose half period is no whole picosecond. At 1 ps
+  the simulator rounds the lane's delays and the lane runs at 24.996 ns, so
+  its edges drift 1 ps a lane cycle against `core_clk` through the sweep,
+  and one seek trial pair failed on the grade's and on the 1.5 RTL alike.
+  At 10 fs the lane keeps 24.997 ns and its edges stay 2.0 and 5.571 ns
+  after core edges (run bench-precision-1, `make GRADE=g140
+  bench-precision`).
 - Release 2.0: the top's spare insertion lets the router move other nets of
   the strip (168) to reach the groups, where 1.4 moved none; the top's lane
   column takes neither spares nor decaps (24,896 decaps at the top against
   28,693 at 1.4). Spare share 2.81% at the top against 3.07%, at the same
   reach.
-- Release 2.0: three unit benches (`axi_regs_tb`, `result_queue_tb`,
-  `search_scheduler_tb`) do not build on the ports that the metal patch
-  adds, so every unit bench runs on the RTL of the reset ECO, as at 1.5;
-  those units are covered on the grade's RTL by the release 1.5 cases.
 - Release 2.0: the lane's `lane_clk` spare clocks are 365 to 870 um from the
   nearest leaf with a free sink (the lane clock's tree stays in its 160 um
   region); only `core_clk` groups have a leaf within 2.1 um.
@@ -946,8 +1003,12 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make grade-units`, `make grade-units-1.5`, `make grade-rtl-proof` (and `-cases`) | the deskew cases at 7.142 ns on the grade's and on the 1.5 RTL, and the grade's `deskew_control` proved equal to 1.5's at 72 and 113 |
 | `make mutant96-test`, `make mutant96-proof` (and `-cases`) | top mutant 96: the unit bench of the aiding port and store, and the proof that no top port shows it |
 | `make base-release` | release 1.5 built from this commit in `build/`, its GDS held to the checksums of run release-1.5 |
-| `make signoff` | release 2.0: the grade, its sign-off on the lane and the top with the chip-context drc, release 1.5's build for the compares, and every own check of the grade; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff-1.5` | release 1.5 as before: everything above the grade's rows, then its sign-off |
+| `make dwell-figure`, `make dwell-spacing` (and `-cases`) | the workload's figure at 7.0, 7.142, 8.0 and 8.695 ns on the shipped RTL and final netlists against the locked goal, the scheduler monitor at 7.142 and 8.695 ns, and the broken copies each must catch; `GRADE=g140` for the grade |
+| `make dwell-figure-2.0`, `make GRADE=g140 bench-precision` | the 2.0 testbench's polled figure for the record; lane 0's period and phase in `test=lanes` at 1 ps and 10 fs |
+| `make unit-bench-cases` | one broken copy of the shipped RTL for each of `axi_regs_tb`, `result_queue_tb` and `search_scheduler_tb`, each of which must fail |
+| `make GRADE=g140 signoff` | the grade: its build, its sign-off on the lane and the top with the chip-context drc, release 1.5's build for the compares, and every own check of the grade; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-1.5` | release 1.5: everything above the grade's rows, then its sign-off and every own check |
+| `make signoff` | both products, the grade first and then release 1.5, as a release signs them off |
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci`; CI runs it from `.ci/run`. It applies the
