@@ -1313,3 +1313,14 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``dwell_figure.rst``
+   * - ci-2.1
+     - 5fa69cd
+     - both
+     - .ci/run on a clean clone with an empty HOME: 25 steps passed, 0 failed, 787 s (the throughput step new)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -54,7 +54,7 @@ bench,power --record` for each configuration (`runs/signoff.csv` holds the
 new figures: 1,024 on all four, power within 0.001 mW), then each level in
 turn with `--release`. Both products' own checks, proofs, cases and bad
 inputs of the release lists passed on the same build (the grade's list
-without `base-release`, whose checksums were compared by hand). The
+without `base-release`, whose GDS checksums were compared with sha256sum). The
 testbench goes back into the lock from this copy before release 2.1 is run,
 so that the release's lock check compares it.
 
@@ -1015,12 +1015,15 @@ The test command is `make ci`; CI runs it from `.ci/run`. It applies the
 patches and runs the lane's 1.4 and the top's 1.5 configurations' lock,
 design, bench, coverage and mutant checks, the release 1.5 unit cases on
 the 1.4 and 1.5 RTL, the grade's deskew cases (on the 1.5 RTL at 7.142 ns,
-where they fail, and on the grade's) and the mutant 96 bench, the unit
-tests, the alignment run, the 1.2 flow through placement, and for the
-140 MHz grade its configurations' lock, design and bench checks with the
-locked testbench at 7.142 ns and the early sign-off of its placed lane and
-of its top's synthesis (24 steps, 825 s on a clean checkout of 5253b1a with
-a release run beside it, run ci-2.0b; 917 s on 9ac6b57, run ci-2.0). The ECOs, the spare insertions, the
+where they fail, and on the grade's) and the mutant 96 bench, the
+throughput checks at 7.142 ns on the grade's RTL (the workload's figure,
+its long and short copies, the scheduler monitor and its late copy), the
+unit tests on the 1.5 RTL with their broken copies, the alignment run, the
+1.2 flow through placement, and for the 140 MHz grade its configurations'
+lock, design and bench checks with the testbench at 7.142 ns and the early
+sign-off of its placed lane and of its top's synthesis (25 steps, 787 s on
+a clean checkout of 5fa69cd, run ci-2.1; 24 steps, 825 s at release 2.0,
+run ci-2.0b). The ECOs, the spare insertions, the
 metal change, the grade's layouts, their sign-offs, the reset-domain
 listing and cases, the spare checks, the compares, the directed runs and
 their bad inputs need the routed layouts and run only in `make signoff`
