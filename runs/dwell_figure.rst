@@ -222,6 +222,11 @@ Other effects of the change
   the grade's top with the new testbench (run mutants-g140-2, ``--only
   mutants``, 244 s) kept 100% and 85% with the same survivors as release
   2.0 (97, 111 and 113), so no mutant was caught by the old figure alone.
+- An ERROR bit raised in the last record's interval before its push would
+  give ``irq`` a rise that stands in for the push, and the count of ten
+  would still hold. The bench's check that no error bit is set after the
+  workload fails such a run, so no figure from it is used, but the figure
+  itself does not read ``ERROR`` (not injected).
 - The figure's line now comes after ``finish_search``. The workload makes
   a few fewer AXI reads, so its activity for power differs slightly.
 

@@ -661,8 +661,9 @@ alignment.
 The lanes can be aligned again before the last dwells of the ended
 satellite are reported, and on a restarted timestamp such a report would
 pass the handover's window check over the wrong interval. The scheduler
-therefore sets ``window_lost`` when ``aligned`` falls while ``snap_hold`` is
-high, and clears it when ``snap_hold`` falls. While it is set,
+therefore sets ``window_lost`` when the lanes stop being ready (``aligned``
+falls or no lane is active) while ``snap_hold`` is high, and clears it when
+``snap_hold`` falls. While it is set,
 ``peak_select`` pushes each report's record with ``detected`` clear and
 hands nothing over.
 
