@@ -1,4 +1,4 @@
-// Directed runs of the whole top: lanes lost in step 6 of a search, and result reads against a push.
+// Directed runs of the whole top: lanes lost in step 6 of a search, result reads against a push, rejoins and the seek watchdog.
 `timescale 1ns/1ps
 
 // REGISTER PROBES
@@ -17,12 +17,23 @@
 `define RESULT_PUSH dut.u_peak_select.rq_push
 `endif
 
+// The snapshot words are read from the kit's SRAM models, which keep their
+// instance names in both views.
+`ifdef NETLIST
+`define SNAPSHOT_EVEN(lane) dut.u_lane``lane.\u_snapshot_even/u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+`define SNAPSHOT_ODD(lane) dut.u_lane``lane.\u_snapshot_odd/u_macro .i_SRAM_1P_behavioral_bm_bist.memory
+`else
+`define SNAPSHOT_EVEN(lane) dut.u_lane``lane.u_snapshot_even.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+`define SNAPSHOT_ODD(lane) dut.u_lane``lane.u_snapshot_odd.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+`endif
+
 module directed_top_tb;
 
   // REGISTER MAP
   localparam bit [11:0] CONTROL         = 12'h004;
   localparam bit [11:0] STATUS          = 12'h008;
   localparam bit [11:0] ERROR           = 12'h00C;
+  localparam bit [11:0] IF_STEP         = 12'h010;
   localparam bit [11:0] SNAP_LENGTH     = 12'h018;
   localparam bit [11:0] THRESHOLD       = 12'h01C;
   localparam bit [11:0] FRAME_PERIOD    = 12'h020;
@@ -56,6 +67,13 @@ module directed_top_tb;
   localparam int REFILL_LIMIT = 20000;
   localparam int STOP_LIMIT = 4500;
   localparam int HANDOVER_LIMIT = 64;   // from a detection to its record with credits at hand
+  localparam int REPORT_LIMIT = 4000;
+  localparam int REJOIN_LIMIT = 40000;
+  // from the end of the seek limit to the flag seen in STATUS: the write, the
+  // entry into the rejoin, the cycles between retries and the polling
+  localparam int NOMARK_MARGIN = 256;
+  localparam int WRITE_LATENCY = 8;    // from a write's core copy to its response, at most
+  localparam int SEEK_BEFORE_WRITE = 12000;   // lane seek at the reset FRAME_PERIOD, past the lowered limit
 
   // PINS
   logic        core_clk = 1'b0;
@@ -125,6 +143,7 @@ module directed_top_tb;
   string case_name = "align";
   int    epoch_gap = 2000;
   bit    tracker_on = 1'b0;  // the monitors and the tracking side start after reset
+  bit    check_windows = 1'b0;  // the window, release and handover checks of the rejoin and watchdog runs
   int    failed_checks = 0;
   int    failures[string];
   longint edge_count = 0;
@@ -140,13 +159,24 @@ module directed_top_tb;
 
   // CORE AND CTL CLOCKS
   // ctl_clk toggles at every rising core_clk edge, so it rises at the odd core edges.
+  // The core period can be given in ps (+core_period) for the 140 MHz grade.
+  function automatic real core_period();
+    int period_ps;
+    if ($value$plusargs("core_period=%d", period_ps)) begin
+      return real'(period_ps) / 1000.0;
+    end
+    return CORE_PERIOD;
+  endfunction
+
   initial begin
+    real period;
+    period = core_period();
     forever begin
-      #(CORE_PERIOD / 2.0);
+      #(period / 2.0);
       edge_count++;
       core_clk = 1'b1;
       ctl_clk = ~ctl_clk;
-      #(CORE_PERIOD / 2.0);
+      #(period / 2.0);
       core_clk = 1'b0;
     end
   end
@@ -163,11 +193,15 @@ module directed_top_tb;
   endtask
 
   // LANE SOURCES
-  // Random samples, and a frame mark every FRAME_SAMPLES samples, a few
+  // Random samples, and a frame mark every frame_samples samples, a few
   // samples apart between the lanes. Each lane clock has its own phase and
   // rate, and the data changes within the port's window after the edge.
-  longint lane_count[4];
-  longint first_mark[4];
+  // Every sample is kept, {i, q} at the index of its count.
+  longint   lane_count[4];
+  longint   first_mark[4];
+  int       frame_samples = FRAME_SAMPLES;
+  bit [3:0] marks_on = 4'hF;
+  bit [3:0] lane_samples[4][$];
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
     initial begin
@@ -185,7 +219,8 @@ module directed_top_tb;
         #(drive);
         lane_i[n] = 2'($urandom);
         lane_q[n] = 2'($urandom);
-        lane_frame[n] = (lane_count[n] >= first_mark[n]) && (((lane_count[n] - first_mark[n]) % FRAME_SAMPLES) == 0);
+        lane_frame[n] = marks_on[n] && (lane_count[n] >= first_mark[n]) && (((lane_count[n] - first_mark[n]) % frame_samples) == 0);
+        lane_samples[n].push_back({lane_i[n], lane_q[n]});
         lane_count[n]++;
         #(period / 2.0 - drive);
         lane_clk[n] = 1'b0;
@@ -439,6 +474,9 @@ module directed_top_tb;
       hold_before = 1'b0;
     end else begin
       watch_lanes();
+      if (check_windows) begin
+        watch_windows();
+      end
     end
   end
 
@@ -512,9 +550,386 @@ module directed_top_tb;
     return difference;
   endfunction
 
+  // RELEASES
+  // A release is seen at a lane's pins as dsk_pop in run mode after seek or
+  // stop. A lane joins when it comes from seek, and a lane that comes from
+  // stop was running before. The release time is the last release-time beat
+  // on the configuration bus, widened with the bench's own count of samples,
+  // or TIMESTAMP_START when no lane was running. The released mark is the
+  // lane's last mark driven, which gives the timestamp of each of its samples.
+  localparam logic [1:0] MODE_RUN  = 2'd0;
+  localparam logic [1:0] MODE_SEEK = 2'd1;
+  localparam logic [1:0] MODE_STOP = 2'd2;
+
+  typedef struct {
+    longint at_edge;
+    longint mark_time;     // timestamp of the released mark
+    longint offset;        // timestamp less sample count
+    bit     joined;
+  } release_t;
+
+  logic [1:0]  pin_mode[4];
+  logic [3:0]  pin_pop;
+  logic        pin_cfg_valid;
+  logic [2:0]  pin_cfg_addr;
+  logic [15:0] pin_cfg_data;
+  logic [9:0]  pin_snap_end;
+  logic [15:0] pin_power[4];
+
+  assign pin_mode[0] = dut.u_lane0.dsk_mode;
+  assign pin_mode[1] = dut.u_lane1.dsk_mode;
+  assign pin_mode[2] = dut.u_lane2.dsk_mode;
+  assign pin_mode[3] = dut.u_lane3.dsk_mode;
+  assign pin_pop = {dut.u_lane3.dsk_pop, dut.u_lane2.dsk_pop, dut.u_lane1.dsk_pop, dut.u_lane0.dsk_pop};
+  assign pin_cfg_valid = dut.u_lane0.cfg_valid;
+  assign pin_cfg_addr = dut.u_lane0.cfg_addr;
+  assign pin_cfg_data = dut.u_lane0.cfg_data;
+  assign pin_snap_end = dut.u_lane0.snap_end;
+  assign pin_power[0] = dut.u_lane0.pk_power;
+  assign pin_power[1] = dut.u_lane1.pk_power;
+  assign pin_power[2] = dut.u_lane2.pk_power;
+  assign pin_power[3] = dut.u_lane3.pk_power;
+
+  longint      start_time = 0;        // TIMESTAMP_START as written
+  bit [31:0]   if_step_value = '0;
+  int          quant_threshold = 8'h18;
+  int          snap_words = SNAP_WORDS;
+  release_t    releases[4][$];
+  bit [3:0]    lane_running = '0;
+  longint      join_time[4] = '{0, 0, 0, 0};
+  logic [1:0]  mode_before[4] = '{2'd3, 2'd3, 2'd3, 2'd3};
+  logic [15:0] release_beat = '0;
+  longint      last_release_time = 0;
+  longint      last_release_edge = 0;
+  longint      stop_watch_from = -1;
+  int          stop_entries = 0;
+
+  function automatic longint last_mark(input int n);
+    if (lane_count[n] <= first_mark[n]) begin
+      return -1;
+    end
+    return first_mark[n] + ((lane_count[n] - 1 - first_mark[n]) / frame_samples) * frame_samples;
+  endfunction
+
+  function automatic longint timestamp_near(input longint at_edge);
+    return last_release_time + longint'(real'(at_edge - last_release_edge) * core_period() / LANE_PERIOD);
+  endfunction
+
+  task automatic watch_releases();
+    bit [3:0] released;
+    bit [3:0] joining;
+    if ((pin_cfg_valid === 1'b1) && (pin_cfg_addr === 3'd4)) begin
+      release_beat = pin_cfg_data;
+    end
+    released = '0;
+    for (int n = 0; n < 4; n++) begin
+      if ((pin_pop[n] === 1'b1) && (pin_mode[n] === MODE_RUN) && ((mode_before[n] === MODE_SEEK) || (mode_before[n] === MODE_STOP))) begin
+        released[n] = 1'b1;
+      end
+    end
+    if (released != 4'd0) begin
+      longint mark_time;
+      if (lane_running == 4'd0) begin
+        mark_time = start_time;
+      end else begin
+        longint near;
+        longint step;
+        near = timestamp_near(edge_count);
+        step = longint'(16'(release_beat - 16'(near)));
+        mark_time = near + ((step >= 32768) ? step - 65536 : step);
+      end
+      if (16'(mark_time) != release_beat) begin
+        fail("bench_release", $sformatf("release beat 0x%04h, the bench took the mark's timestamp to be 0x%08h", release_beat, 32'(mark_time)));
+      end
+      last_release_time = mark_time;
+      last_release_edge = edge_count;
+      joining = '0;
+      for (int n = 0; n < 4; n++) begin
+        if (released[n]) begin
+          release_t entry;
+          entry.at_edge = edge_count;
+          entry.mark_time = mark_time;
+          entry.offset = mark_time - last_mark(n);
+          entry.joined = (mode_before[n] === MODE_SEEK);
+          releases[n].push_back(entry);
+          if (entry.joined) begin
+            join_time[n] = mark_time;
+            joining[n] = 1'b1;
+          end
+          lane_running[n] = 1'b1;
+        end
+      end
+      $display("%s: lanes %b released at cycle %0d, mark at timestamp 0x%08h (word 0x%07h, sample %0d), lanes %b joining", case_name,
+               released, edge_count, 32'(mark_time), 26'(mark_time >> 6), mark_time & 63, joining);
+    end
+    for (int n = 0; n < 4; n++) begin
+      if ((pin_mode[n] !== MODE_RUN) && (pin_mode[n] !== MODE_STOP)) begin
+        lane_running[n] = 1'b0;
+      end
+      if ((stop_watch_from >= 0) && (edge_count >= stop_watch_from) && (pin_mode[n] === MODE_STOP) && (mode_before[n] === MODE_RUN)) begin
+        stop_entries++;
+        fail("stop_after_flag", $sformatf("lane %0d put in stop again after the seek limit of the lane without marks", n));
+      end
+      mode_before[n] = pin_mode[n];
+    end
+  endtask
+
+  // WINDOWS
+  // At each freeze the bench takes E from snap_end at the lane pins, widened
+  // as the release time is. The lanes that take part in the window's dwells
+  // are those that joined at or before its first sample and run on. When
+  // snap_hold falls, every word of the window in each such lane's snapshot
+  // must hold all 64 samples of the lane, mixed with the IF NCO started at
+  // one of the lane's releases before the window.
+  typedef struct {
+    longint   frozen_edge;
+    longint   first_word;
+    longint   last_word;
+    bit [3:0] writers;
+    longint   joins[4];
+    bit       checked;
+  } window_t;
+
+  window_t window_list[int];
+  bit      window_open = 1'b0;
+
+  typedef struct {
+    longint      at_edge;
+    logic [15:0] power[4];
+  } report_t;
+
+  report_t reports[$];             // lane powers at each peak, in the order of the commands
+
+  // IF NCO rotation by the top three phase bits
+  localparam int COSINE[8] = '{3, 2, 0, -2, -3, -2, 0, 2};
+  localparam int SINE[8]   = '{0, 2, 3, 2, 0, -2, -3, -2};
+
+  function automatic int sample_level(input bit [1:0] code);
+    return code[1] ? (code[0] ? -3 : -1) : (code[0] ? 3 : 1);
+  endfunction
+
+  function automatic logic [31:0] model_word(input int n, input longint word, input longint offset, input longint nco_start);
+    logic [31:0] value;
+    value = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      int sum_i;
+      int sum_q;
+      sum_i = 0;
+      sum_q = 0;
+      for (int k = 0; k < 8; k++) begin
+        longint    t;
+        longint    count;
+        bit [31:0] phase;
+        bit [2:0]  rotation;
+        int        i_value;
+        int        q_value;
+        t = word * 64 + slot * 8 + k;
+        count = t - offset;
+        if ((count < 0) || (count >= lane_samples[n].size())) begin
+          return 'x;
+        end
+        i_value = sample_level(lane_samples[n][count][3:2]);
+        q_value = sample_level(lane_samples[n][count][1:0]);
+        phase = 32'((t - nco_start) * longint'(if_step_value));
+        rotation = phase[31:29];
+        sum_i += i_value * COSINE[rotation] + q_value * SINE[rotation];
+        sum_q += q_value * COSINE[rotation] - i_value * SINE[rotation];
+      end
+      value[4 * slot +: 4] = {sum_i < 0, ((sum_i < 0) ? -sum_i : sum_i) >= quant_threshold,
+                              sum_q < 0, ((sum_q < 0) ? -sum_q : sum_q) >= quant_threshold};
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] snapshot_word(input int n, input longint word);
+    int address;
+    address = int'(word & 1023) >> 1;
+    case ({n[1:0], word[0]})
+      3'b000: return `SNAPSHOT_EVEN(0)[address];
+      3'b001: return `SNAPSHOT_ODD(0)[address];
+      3'b010: return `SNAPSHOT_EVEN(1)[address];
+      3'b011: return `SNAPSHOT_ODD(1)[address];
+      3'b100: return `SNAPSHOT_EVEN(2)[address];
+      3'b101: return `SNAPSHOT_ODD(2)[address];
+      3'b110: return `SNAPSHOT_EVEN(3)[address];
+      default: return `SNAPSHOT_ODD(3)[address];
+    endcase
+  endfunction
+
+  task automatic check_words(input int index);
+    window_t  window;
+    bit [3:0] checked;
+    window = window_list[index];
+    window_list[index].checked = 1'b1;
+    checked = '0;
+    for (int n = 0; n < 4; n++) begin
+      bit     matched;
+      longint bad_word;
+      logic [31:0] seen;
+      logic [31:0] expected;
+      longint offset;
+      if (!window.writers[n] || !lane_running[n] || (join_time[n] != window.joins[n])) begin
+        continue;
+      end
+      offset = 0;
+      for (int r = 0; r < releases[n].size(); r++) begin
+        if (releases[n][r].mark_time <= window.first_word * 64) begin
+          offset = releases[n][r].offset;
+        end
+      end
+      checked[n] = 1'b1;
+      matched = 1'b0;
+      bad_word = -1;
+      for (int r = releases[n].size() - 1; (r >= 0) && !matched; r--) begin
+        longint wrong;
+        if (releases[n][r].mark_time > window.first_word * 64) begin
+          continue;
+        end
+        wrong = -1;
+        for (longint word = window.first_word; (word <= window.last_word) && (wrong < 0); word++) begin
+          if (snapshot_word(n, word) !== model_word(n, word, offset, releases[n][r].mark_time)) begin
+            wrong = word;
+          end
+        end
+        if (wrong < 0) begin
+          matched = 1'b1;
+        end else if (bad_word < 0) begin
+          bad_word = wrong;
+          seen = snapshot_word(n, wrong);
+          expected = model_word(n, wrong, offset, releases[n][r].mark_time);
+        end
+      end
+      if (!matched) begin
+        fail("window_words", $sformatf("lane %0d, word 0x%07h of window %0d (0x%07h to 0x%07h) holds %h where its samples give %h",
+             n, 26'(bad_word), index, 26'(window.first_word), 26'(window.last_word), seen, expected));
+      end
+    end
+    $display("%s: window %0d, %0d words of lanes %b checked against their samples", case_name, index,
+             window.last_word - window.first_word + 1, checked);
+  endtask
+
+  task automatic watch_windows();
+    watch_releases();
+
+    if (hold_rise_edge == edge_count) begin
+      window_t window;
+      longint  near;
+      longint  step;
+      near = (timestamp_near(edge_count) >>> 6) + 2;
+      step = longint'(10'(pin_snap_end - 10'(near)));
+      window.last_word = near + ((step >= 512) ? step - 1024 : step);
+      window.first_word = window.last_word - snap_words + 1;
+      window.writers = '0;
+      for (int n = 0; n < 4; n++) begin
+        window.joins[n] = join_time[n];
+        window.writers[n] = lane_running[n] && (join_time[n] <= window.first_word * 64);
+      end
+      window.checked = 1'b0;
+      window.frozen_edge = edge_count;
+      window_list[window_index] = window;
+      window_open = 1'b1;
+      $display("%s: window %0d frozen at cycle %0d, words 0x%07h to 0x%07h, lanes running %b, taking part %b", case_name, window_index,
+               edge_count, 26'(window.first_word), 26'(window.last_word), lane_running, window.writers);
+    end
+    if (window_open && (pin_hold === 1'b0)) begin
+      window_open = 1'b0;
+      check_words(window_index);
+    end
+
+    if (pin_peak === 1'b1) begin
+      report_t report;
+      report.at_edge = edge_count;
+      foreach (report.power[n]) begin
+        report.power[n] = pin_power[n];
+      end
+      reports.push_back(report);
+    end
+
+    if ($isunknown(ho_valid)) begin
+      fail("handover_unknown", $sformatf("ho_valid %b", ho_valid));
+    end else if (ho_valid) begin
+      int window;
+      if ($isunknown(ho_data)) begin
+        fail("handover_unknown", $sformatf("ho_data %h", ho_data));
+      end else begin
+        window = window_of_tag(ho_data[7:0]);
+        if (!window_list.exists(window)) begin
+          fail("handover_lane", $sformatf("record of tag %0d from no window seen", ho_data[7:0]));
+        end else if (!window_list[window].writers[ho_data[117:116]]) begin
+          fail("handover_lane", $sformatf("record of tag %0d handed over from lane %0d, which did not write window %0d (lanes taking part %b)",
+               ho_data[7:0], ho_data[117:116], window, window_list[window].writers));
+        end
+      end
+    end
+  endtask
+
+  // REPORTS AND RECORDS
+  // The lanes report in the order of the commands, and the queue keeps the
+  // order, so record k belongs to command k and to the k-th report. Its lane
+  // and power must be those of the strongest lane that takes part in its
+  // window, the lower lane on a tie.
+  task automatic check_records();
+    bit [31:0] count;
+    bit [31:0] low;
+    bit [31:0] high;
+    int index;
+    axi_read(RESULT_COUNT, count);
+    index = 0;
+    while (count != 0) begin
+      axi_read(RESULT_LO, low);
+      axi_read(RESULT_HI, high);
+      check_record(index, {high, low});
+      index++;
+      count--;
+    end
+    $display("%s: %0d records, %0d reports, %0d commands", case_name, index, reports.size(), commands.size());
+    if ((index != reports.size()) || (index != commands.size())) begin
+      fail("records", $sformatf("%0d records for %0d reports and %0d commands", index, reports.size(), commands.size()));
+    end
+  endtask
+
+  task automatic check_record(input int index, input bit [63:0] record);
+    int window;
+    int lane;
+    int tag;
+    int best;
+    bit [15:0] power;
+    bit [3:0] writers;
+    tag = record[18:11];
+    lane = record[62:61];
+    power = record[34:19];
+    if ((index >= commands.size()) || (index >= reports.size()) || (commands[index].tag != tag)) begin
+      fail("records", $sformatf("record %0d of tag %0d has no command or report in its place", index, tag));
+      return;
+    end
+    window = commands[index].window;
+    if (!window_list.exists(window)) begin
+      fail("records", $sformatf("record %0d of tag %0d from no window seen", index, tag));
+      return;
+    end
+    writers = window_list[window].writers;
+    if (!writers[lane]) begin
+      fail("window_lane", $sformatf("record of tag %0d won by lane %0d (power %0d), which did not write window %0d (lanes taking part %b)",
+           tag, lane, power, window, writers));
+    end
+    best = -1;
+    for (int n = 0; n < 4; n++) begin
+      if (writers[n]) begin
+        if ($isunknown(reports[index].power[n])) begin
+          fail("report_unknown", $sformatf("lane %0d reported power %h for tag %0d", n, reports[index].power[n], tag));
+        end else if ((best < 0) || (reports[index].power[n] > reports[index].power[best])) begin
+          best = n;
+        end
+      end
+    end
+    if ((best >= 0) && ((lane != best) || (power != reports[index].power[best]))) begin
+      fail("record_power", $sformatf("record of tag %0d gives lane %0d power %0d, the strongest lane taking part is %0d with %0d",
+           tag, lane, power, best, reports[index].power[best]));
+    end
+  endtask
+
   // BRING-UP
-  task automatic reset_and_align();
-    bit [31:0] status;
+  task automatic reset_block();
     #1;
     core_rst_n = 1'b0;
     ctl_rst_n = 1'b0;
@@ -526,6 +941,11 @@ module directed_top_tb;
     core_rst_n = 1'b1;
     core_cycles(8);
     tracker_on = 1'b1;
+  endtask
+
+  task automatic reset_and_align();
+    bit [31:0] status;
+    reset_block();
 
     write_register(SNAP_LENGTH, SNAP_WORDS);
     write_register(FRAME_PERIOD, FRAME_SAMPLES);
@@ -539,16 +959,20 @@ module directed_top_tb;
     aid_satellite(1, 3000, 32'hFFE0_0000, 9);
   endtask
 
-  task automatic wait_aligned(output bit [31:0] status);
+  task automatic wait_lanes(input bit [3:0] lanes, input int limit, output bit [31:0] status);
     longint start;
     start = edge_count;
     do begin
       core_cycles(40);
       axi_read(STATUS, status);
-    end while (!((status[3:0] == 4'hF) && status[12]) && (edge_count < start + ALIGN_LIMIT));
-    if (!((status[3:0] == 4'hF) && status[12])) begin
-      fail("aligned", $sformatf("STATUS 0x%08h %0d cycles after the lanes were enabled", status, ALIGN_LIMIT));
+    end while (!((status[3:0] == lanes) && status[12]) && (edge_count < start + limit));
+    if (!((status[3:0] == lanes) && status[12])) begin
+      fail("aligned", $sformatf("STATUS 0x%08h %0d cycles after the lanes were enabled", status, limit));
     end
+  endtask
+
+  task automatic wait_aligned(output bit [31:0] status);
+    wait_lanes(4'hF, ALIGN_LIMIT, status);
   endtask
 
   task automatic wait_commands(input int count, input int window);
@@ -828,15 +1252,247 @@ module directed_top_tb;
     end
   endtask
 
+  // RUNS: REJOINS AND THE SEEK WATCHDOG
+  // Each run enables its own lanes and frame, and starts with search idle.
+  // Every record and handover is held to the lanes that take part in its
+  // window, and every window's words to the samples of those lanes.
+  int seek_sixteenths = 113;         // seek limit in sixteenths of FRAME_PERIOD, 138 at 140 MHz
+
+  localparam bit [31:0] WINDOW_20 = {8'd0, 8'd24, 4'd0, 12'd48};   // 5 code steps by 4 Doppler steps
+
+  function automatic int frame_cycles();
+    return int'(real'(frame_samples) * LANE_PERIOD / core_period());
+  endfunction
+
+  task automatic start_lanes(input bit [3:0] lanes, input int words, input bit [31:0] step, input bit [31:0] start);
+    bit [31:0] status;
+    check_windows = 1'b1;
+    reset_block();
+    snap_words = words;
+    if_step_value = step;
+    start_time = start;
+    write_register(SNAP_LENGTH, words);
+    write_register(FRAME_PERIOD, frame_samples);
+    write_register(THRESHOLD, 32'd0);
+    write_register(IF_STEP, step);
+    write_register(TIMESTAMP_START, start);
+    write_register(WINDOW, WINDOW_20);
+    write_register(GROWTH, 32'd0);
+    write_register(CONTROL, control_word(lanes, 1'b0, 1'b0));
+    wait_lanes(lanes, ALIGN_LIMIT, status);
+    $display("%s: lanes %b aligned at cycle %0d, frames of %0d samples", case_name, status[3:0], edge_count, frame_samples);
+    aid_satellite(0, 1000, 32'h0123_4567, 5);
+  endtask
+
+  // until a few samples after the next mark that lane n drives
+  task automatic wait_mark(input int n);
+    longint mark;
+    mark = (last_mark(n) < 0) ? first_mark[n] : last_mark(n) + frame_samples;
+    while (lane_count[n] <= mark + 2) begin
+      core_cycles(1);
+    end
+  endtask
+
+  task automatic reset_lane(input int n);
+    lane_rst_n[n] = 1'b0;
+    repeat (4) begin
+      @(posedge lane_clk[n]);
+    end
+    #1;
+    lane_rst_n[n] = 1'b1;
+    $display("%s: lane %0d reset at cycle %0d, %0d samples after its mark", case_name, n, edge_count, lane_count[n] - last_mark(n));
+  endtask
+
+  function automatic int join_count(input int n);
+    int seen;
+    seen = 0;
+    for (int r = 0; r < releases[n].size(); r++) begin
+      seen += releases[n][r].joined ? 1 : 0;
+    end
+    return seen;
+  endfunction
+
+  // until lane n has joined more often than the count given
+  task automatic wait_join(input int n, input int joins);
+    longint start;
+    start = edge_count;
+    while ((join_count(n) <= joins) && (edge_count < start + REJOIN_LIMIT)) begin
+      core_cycles(1);
+    end
+    if (join_count(n) <= joins) begin
+      fail("rejoin", $sformatf("lane %0d not released %0d cycles after it was enabled or reset", n, REJOIN_LIMIT));
+    end
+  endtask
+
+  // Satellite 0 on one window: its dwells are sent and reported, search is
+  // stopped, and every record is checked.
+  task automatic search_window(input bit [3:0] lanes, input bit [31:0] window_value, input int dwells, output int window,
+                               output longint last_report);
+    bit [31:0] value;
+    longint start;
+    int last_command;
+    write_register(SCHED_MASK, 32'h0001);
+    write_register(WINDOW, window_value);
+    write_register(CONTROL, control_word(lanes, 1'b1, 1'b0));
+    window = window_index + 1;
+    wait_commands(1, window);
+    axi_read(SNAP_END, value);
+    if (!window_list.exists(window) || (value[25:0] != 26'(window_list[window].last_word))) begin
+      fail("bench_window", $sformatf("SNAP_END 0x%07h, the bench took window %0d to end at 0x%07h", value, window,
+           window_list.exists(window) ? 26'(window_list[window].last_word) : 26'd0));
+    end
+    wait_commands(dwells, window);
+    last_command = -1;
+    foreach (commands[k]) begin
+      if (commands[k].window == window) begin
+        last_command = k;
+      end
+    end
+    start = edge_count;
+    while ((reports.size() <= last_command) && (edge_count < start + REPORT_LIMIT)) begin
+      core_cycles(10);
+    end
+    last_report = (reports.size() > last_command) ? reports[last_command].at_edge : edge_count;
+    stop_search();
+    core_cycles(200);
+    check_records();
+  endtask
+
+  // A window frozen while lane 1 seeks after its reset, and lane 1 back in
+  // the middle of its dwells.
+  task automatic run_rejoin_dwells();
+    int window;
+    longint last_report;
+    bit rejoined;
+    frame_samples = 4096;
+    start_lanes(4'h3, 16, 32'd0, 32'd0);
+    wait_mark(1);
+    reset_lane(1);
+    search_window(4'h3, WINDOW_20, 20, window, last_report);
+    rejoined = 1'b0;
+    for (int r = 0; r < releases[1].size(); r++) begin
+      if (releases[1][r].joined && window_list.exists(window)) begin
+        rejoined |= (releases[1][r].at_edge > window_list[window].frozen_edge) && (releases[1][r].at_edge < last_report);
+      end
+    end
+    if (!rejoined) begin
+      fail("scenario", $sformatf("lane 1 did not rejoin during the dwells of window %0d", window));
+    end
+  endtask
+
+  // Search started at once after lane 1 rejoined, with a window of 64 words.
+  task automatic run_rejoin_fill();
+    int window;
+    longint last_report;
+    frame_samples = 4096;
+    start_lanes(4'h3, 64, 32'd0, 32'd0);
+    wait_mark(1);
+    reset_lane(1);
+    wait_join(1, join_count(1));
+    search_window(4'h3, WINDOW_20, 20, window, last_report);
+  endtask
+
+  // Lane 3 rejoins lanes 0 to 2 at a mark in mid-word and leaves again, and
+  // a window is frozen soon after. A frame does not turn the IF NCO by whole
+  // turns at this IF_STEP, so a restart of its phase at the mark shows.
+  task automatic run_rejoin_running();
+    int window;
+    longint last_report;
+    frame_samples = 4096;
+    start_lanes(4'h7, 16, 32'h0D0A_5000, 32'hCEB7_8F21);
+    write_register(CONTROL, control_word(4'hF, 1'b0, 1'b0));
+    wait_join(3, join_count(3));
+    write_register(CONTROL, control_word(4'h7, 1'b0, 1'b0));
+    search_window(4'h7, 32'd0, 1, window, last_report);
+  endtask
+
+  // Polls STATUS until lane 3 is flagged, for at most the seek limit and a margin.
+  task automatic wait_nomark(input longint from_edge, input int limit, output longint flag_edge);
+    bit [31:0] status;
+    longint data_edge;
+    do begin
+      core_cycles(20);
+      axi_read_at(STATUS, status, data_edge);
+    end while (!status[11] && (edge_count < from_edge + limit + NOMARK_MARGIN));
+    flag_edge = status[11] ? data_edge : edge_count;
+    if (!status[11]) begin
+      fail("nomark_late", $sformatf("STATUS 0x%08h %0d cycles after the write, the seek limit is %0d cycles", status,
+           edge_count - from_edge, limit));
+    end else begin
+      $display("%s: lane_nomark %b seen %0d cycles after the write, the seek limit is %0d cycles", case_name, status[11:8],
+               data_edge - from_edge, limit);
+    end
+  endtask
+
+  // Lane 3 sends no marks and is enabled beside lanes 0 to 2.
+  task automatic run_nomark_rejoin();
+    bit [31:0] status;
+    longint write_edge;
+    longint flag_edge;
+    int limit;
+    frame_samples = 1024;
+    marks_on = 4'b0111;
+    start_lanes(4'h7, 16, 32'd0, 32'd0);
+    limit = (frame_samples * seek_sixteenths) / 16;
+    axi_write(CONTROL, control_word(4'hF, 1'b0, 1'b0), write_edge);
+    wait_nomark(write_edge, limit, flag_edge);
+    if (flag_edge + WRITE_LATENCY < write_edge + limit) begin
+      fail("nomark_early", $sformatf("lane_nomark seen %0d cycles after the write, the seek limit is %0d cycles", flag_edge - write_edge, limit));
+    end
+
+    // the running lanes stop no more
+    stop_watch_from = flag_edge + 1;
+    core_cycles(3 * frame_cycles());
+    axi_read(STATUS, status);
+    $display("%s: STATUS 0x%08h, %0d entries into stop in %0d cycles after the flag", case_name, status, stop_entries, 3 * frame_cycles());
+    if ((status[3:0] != 4'h7) || !status[12] || (status[11:8] != 4'h8)) begin
+      fail("nomark_status", $sformatf("STATUS 0x%08h three frames after the flag", status));
+    end
+  endtask
+
+  // Lane 3 sends no marks from the core reset on, and FRAME_PERIOD is lowered
+  // from its reset value while lane 3 seeks.
+  task automatic run_nomark_period();
+    bit [31:0] status;
+    longint reset_edge;
+    longint write_edge;
+    longint flag_edge;
+    int limit;
+    frame_samples = 1024;
+    marks_on = 4'b0111;
+    check_windows = 1'b1;
+    reset_block();
+    reset_edge = edge_count;
+    wait_edge(reset_edge + SEEK_BEFORE_WRITE);
+    axi_read(STATUS, status);
+    $display("%s: STATUS 0x%08h %0d cycles after the core reset", case_name, status, edge_count - reset_edge);
+    limit = (frame_samples * seek_sixteenths) / 16;
+    axi_write(FRAME_PERIOD, frame_samples, write_edge);
+    wait_nomark(write_edge, limit, flag_edge);
+    wait_lanes(4'h7, 4 * frame_cycles(), status);
+    $display("%s: STATUS 0x%08h at cycle %0d", case_name, status, edge_count);
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("epoch_gap=%d", epoch_gap));
+    void'($value$plusargs("seek_sixteenths=%d", seek_sixteenths));
     case (case_name)
       "align": run_lanes_lost(1'b0);
       "disable": run_lanes_lost(1'b1);
       "poll": run_poll();
+      "rejoin_dwells": run_rejoin_dwells();
+      "rejoin_fill": run_rejoin_fill();
+      "rejoin_running": run_rejoin_running();
+      "nomark_rejoin": run_nomark_rejoin();
+      "nomark_period": run_nomark_period();
       default: $fatal(1, "FAIL directed_top_tb: unknown case %s", case_name);
     endcase
+    foreach (window_list[w]) begin
+      if (!window_list[w].checked) begin
+        check_words(w);
+      end
+    end
     $display("%s: %0d core cycles", case_name, edge_count);
     if (failed_checks == 0) begin
       $display("PASS directed_top_tb %s", case_name);
@@ -847,7 +1503,7 @@ module directed_top_tb;
   end
 
   initial begin
-    #(CORE_PERIOD * 200000.0);
+    #(core_period() * 200000.0);
     $display("FAIL directed_top_tb %s: time-out at cycle %0d", case_name, edge_count);
     $finish;
   end

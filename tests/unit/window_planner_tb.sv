@@ -19,6 +19,20 @@ module window_planner_tb;
 
   window_planner dut (.*);
 
+  // CASE AND VERDICT
+  string case_name = "";
+  int    failed_checks = 0;
+  int    failures[string];
+
+  function automatic void fail(input string check_name, input string detail);
+    if (!failures.exists(check_name)) begin
+      failures[check_name] = 0;
+      failed_checks++;
+      $display("FAIL %s %s at %0t ns: %s", case_name, check_name, $time, detail);
+    end
+    failures[check_name]++;
+  endfunction
+
   initial begin
     forever begin
       #5 clk = ~clk;
@@ -58,9 +72,123 @@ module window_planner_tb;
     check("code half-width", code_half_width, wc);
   endtask
 
+  // SAMPLING
+  // WINDOW and GROWTH are written during a plan, GROWTH 14 cycles after
+  // WINDOW, at every offset from before plan_start to after plan_done, with
+  // a dropout of 4 ms. The widths must be those of the values held at one
+  // instant: both old, WINDOW new with GROWTH old, or both new.
+  localparam int PLAN_CYCLES = 51;
+  localparam int GROWTH_DELAY = 14;
+  localparam bit [31:0] WINDOW_OLD = 32'h0002_0009;
+  localparam bit [31:0] GROWTH_OLD = 32'h008C_0002;
+  localparam bit [31:0] WINDOW_NEW = 32'h0006_000A;
+  localparam bit [31:0] GROWTH_NEW = 32'h0043_0000;
+
+  task automatic write_window(input bit [31:0] value);
+    code_base = value[11:0];
+    doppler_base = value[23:16];
+  endtask
+
+  task automatic write_growth(input bit [31:0] value);
+    jerk = value[15:0];
+    code_rate = value[31:16];
+  endtask
+
+  // Wc and Wd of the specification for one pair of register values
+  function automatic longint code_width(input bit [31:0] window, input bit [31:0] growth, input longint d);
+    longint width;
+    width = window[11:0] + ((longint'(growth[31:16]) * d) >> 8);
+    return (width > 2046) ? 2046 : width;
+  endfunction
+
+  function automatic longint doppler_width(input bit [31:0] window, input bit [31:0] growth, input longint d);
+    longint width;
+    width = window[23:16] + ((longint'(growth[15:0]) * d * d) >> 16);
+    return (width > 255) ? 255 : width;
+  endfunction
+
+  task automatic plan_with_writes(input int window_cycle, output longint code_seen, output longint doppler_seen, output bit done);
+    write_window(WINDOW_OLD);
+    write_growth(GROWTH_OLD);
+    done = 1'b0;
+    repeat (4) @(negedge clk);
+
+    // cycle 0 raises plan_start
+    for (int cycle = -2 * GROWTH_DELAY; cycle < 2 * PLAN_CYCLES; cycle++) begin
+      if (cycle == window_cycle) begin
+        write_window(WINDOW_NEW);
+      end
+      if (cycle == window_cycle + GROWTH_DELAY) begin
+        write_growth(GROWTH_NEW);
+      end
+      plan_start = (cycle == 0);
+      @(negedge clk);
+      if (plan_done && !done) begin
+        done = 1'b1;
+        code_seen = code_half_width;
+        doppler_seen = doppler_half_width;
+      end
+    end
+  endtask
+
+  task automatic run_sampling();
+    longint d;
+    longint code_plans[3];
+    longint doppler_plans[3];
+    int plans;
+    int mixed;
+    d = 4;
+    epoch_count = 32'd1004;
+    dropout_epoch = 32'd1000;
+    code_plans[0] = code_width(WINDOW_OLD, GROWTH_OLD, d);
+    doppler_plans[0] = doppler_width(WINDOW_OLD, GROWTH_OLD, d);
+    code_plans[1] = code_width(WINDOW_NEW, GROWTH_OLD, d);
+    doppler_plans[1] = doppler_width(WINDOW_NEW, GROWTH_OLD, d);
+    code_plans[2] = code_width(WINDOW_NEW, GROWTH_NEW, d);
+    doppler_plans[2] = doppler_width(WINDOW_NEW, GROWTH_NEW, d);
+    plans = 0;
+    mixed = 0;
+    for (int window_cycle = -GROWTH_DELAY - 2; window_cycle <= PLAN_CYCLES + 5; window_cycle++) begin
+      longint code_seen;
+      longint doppler_seen;
+      bit done;
+      bit single;
+      plan_with_writes(window_cycle, code_seen, doppler_seen, done);
+      plans++;
+      if (!done) begin
+        fail("plan_done", $sformatf("no plan_done with WINDOW written at cycle %0d", window_cycle));
+        continue;
+      end
+      single = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        single |= (code_seen == code_plans[k]) && (doppler_seen == doppler_plans[k]);
+      end
+      if (!single) begin
+        mixed++;
+        fail("single_sampling", $sformatf("WINDOW written at cycle %0d of the plan and GROWTH at %0d give Wc %0d and Wd %0d, where the values of one instant give %0d and %0d, %0d and %0d, or %0d and %0d",
+             window_cycle, window_cycle + GROWTH_DELAY, code_seen, doppler_seen, code_plans[0], doppler_plans[0],
+             code_plans[1], doppler_plans[1], code_plans[2], doppler_plans[2]));
+      end
+    end
+    $display("sampling: %0d of %0d plans with widths from no single instant", mixed, plans);
+  endtask
+
   initial begin
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
+
+    if ($value$plusargs("case=%s", case_name)) begin
+      case (case_name)
+        "sampling": run_sampling();
+        default: $fatal(1, "FAIL window_planner_tb: unknown case %s", case_name);
+      endcase
+      if (failed_checks == 0) begin
+        $display("PASS window_planner_tb %s", case_name);
+      end else begin
+        $display("FAIL window_planner_tb %s: %0d checks failed", case_name, failed_checks);
+      end
+      $finish;
+    end
 
     // CORNERS
     epoch_count = 32'd5000;
