@@ -303,7 +303,8 @@ back what was written. Fields not listed read 0.
      - ``FRAME_PERIOD``
      - RW
      - 32736
-     - 17:0 samples per frame, for the missing-mark watchdog
+     - 17:0 samples per frame, for the missing-mark watchdog; a new value
+       applies also to a lane that is already seeking
    * - 0x024
      - ``WINDOW``
      - RW
@@ -415,7 +416,10 @@ released marks take the time ``TIMESTAMP_START``, and the timestamp counts
 on from there modulo 2^32. The value is taken in the core cycle in which the release
 time is sent to the lanes, so a write that reaches the core later takes
 effect at the next initial alignment. A lane that rejoins takes the running
-timestamp. Any value is allowed, including one that is not a multiple of 64
+timestamp. The running lanes are released with it and pack afresh from the
+held mark, and no search window holds the word of that mark or any word
+before it. A lane that joins while a window is frozen takes no part in that
+window's dwells. Any value is allowed, including one that is not a multiple of 64
 samples, and the first word packed after such a release holds zeros before
 the released sample.
 

@@ -194,17 +194,28 @@ since alignment, and the set of enabled lanes (``CONTROL.lane_enable`` and
    samples of skew.
 3. A lane whose ``dsk_alive`` falls is dropped from the set and flagged in
    ``STATUS.lane_dead``; the others run on.
-4. A lane that rejoins (after its own reset, or when its clock returns) is put
-   in seek, and the running lanes are put in stop, so they halt at their
-   next mark while their buffers absorb the wait (at most 16 samples plus
-   latency). When every lane holds, all are released together and the
-   rejoining lane takes the release time (design review entry 11). If the
-   rejoining lane does not hold within the window after the running lanes
-   do, the running lanes are released without it and it is flushed and
-   seeks again.
-5. A lane that seeks for more than two frames (``FRAME_PERIOD`` samples
-   each, counted in core cycles as 2 x 3.52 x ``FRAME_PERIOD``) without
-   holding is dropped and flagged in ``STATUS.lane_nomark``.
+4. A lane that rejoins (after its own reset, when its clock returns, or
+   when ``lane_enable`` sets it again) is put in seek, and the running lanes
+   are put in stop, so they halt at their next mark while their buffers
+   absorb the wait (at most 16 samples plus latency). When every lane
+   holds, all are released together and the rejoining lane takes the
+   release time (design review entry 11). If the rejoining lane does not
+   hold within the window after the running lanes do, the running lanes are
+   released without it and it is flushed and seeks again.
+   A rejoin releases the running lanes as well. Each released lane starts
+   its IF NCO at zero and its packing afresh at the held mark, as at an
+   initial release, so the running lanes keep every word written before the
+   mark and the word that holds the mark has zeros in the slots before it.
+   No window holds that word or any word before it (search scheduler,
+   step 1).
+5. A lane that seeks, or waits in stop, for more than two frames
+   (``FRAME_PERIOD`` samples each, counted in core cycles as 2 x 3.52 x
+   ``FRAME_PERIOD``) without holding is dropped and flagged in
+   ``STATUS.lane_nomark``. A rejoining lane is timed over its retries: its
+   time runs from its first seek, also between two retries, and only a hold
+   clears it. The limit follows ``FRAME_PERIOD`` from the next core cycle,
+   so a lane whose time is already past a lowered limit is flagged at
+   once.
 
 Mixer, decimation and packing (``if_mixer``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -196,7 +196,12 @@ A lane is eligible while it is enabled, ``dsk_alive`` is high and it is not
 flagged ``lane_nomark``. ``lane_dead`` is enabled and not alive, as a level.
 ``lane_nomark`` is set when a lane seeks, or waits in stop, for
 ``7 x FRAME_PERIOD + FRAME_PERIOD / 16`` core cycles without a hold
-(7.06 frames' worth of cycles per two frames, against 7.03 measured). It
+(7.06 frames' worth of cycles per two frames, against 7.03 measured). A
+joining lane's timer runs in every state, between its retries as well, and
+clears only on a hold or when the lane stops joining. The limit is a
+register that follows ``FRAME_PERIOD`` one cycle after a write, and a lane
+is flagged once its timer is at or above the limit, so a lowered limit
+flags a lane that has already sought past it in the next cycles. It
 is cleared by ``CONTROL.align``, by disabling the lane, and while the lane
 is not alive, so a lane reset gives the lane a new try.
 

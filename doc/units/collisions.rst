@@ -96,8 +96,8 @@ Registers and the core
   the ``ctl_clk`` edge of the write. A read registered at the same ``ctl_clk``
   edge as a write to that register returns the old value.
 - The scheduler samples ``SCHED_MASK`` when it chooses a satellite,
-  ``WINDOW``, ``GROWTH`` and ``EPOCH_COUNT`` when it plans one, and
-  ``SNAP_LENGTH`` when it freezes the snapshot. Clearing
+  ``WINDOW``, ``GROWTH`` and ``EPOCH_COUNT`` in the cycle in which it
+  starts a plan, and ``SNAP_LENGTH`` when it freezes the snapshot. Clearing
   ``CONTROL.search_enable`` stops the commands at once, and the dwells
   already sent are completed.
 - ``IF_STEP``, ``QUANT`` and ``SNAP_LENGTH`` are sent to the lanes within a

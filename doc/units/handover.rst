@@ -3,8 +3,9 @@ Peak selection (``peak_select``)
 
 The lanes run in lock step, so every dwell ends with one peak report from
 each lane in the same cycle. ``peak_select`` registers the four reports,
-which it holds in cycle 5, and picks the strongest of the lanes set in
-``lane_active`` (see the latency table below). A report of an inactive lane
+which it holds in cycle 5, and picks the strongest of the lanes that take
+part in the window's dwells (the scheduler's ``window_lanes``, on the port
+``lane_active``; see the latency table below). A report of any other lane
 marks the end of the dwell but takes no part in the choice.
 
 We compare in two stages. Lane 0 is compared with lane 1 and lane 2 with
@@ -46,7 +47,8 @@ at least four cycles apart.
    * - ``lane_active``
      - in
      - 4
-     - lanes that take part, from ``deskew_control``
+     - lanes that take part in the window's dwells, ``window_lanes`` from
+       the scheduler
    * - ``threshold``
      - in
      - 16

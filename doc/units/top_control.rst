@@ -277,6 +277,10 @@ one net. ``clk`` and ``rst_n`` are ``core_clk`` and ``core_rst_n``.
      - out
      - 1
      - ``peak_select``
+   * - ``window_lanes`` (from release 2.1)
+     - out
+     - 4
+     - ``peak_select``
    * - ``search_busy``, ``dwell_count``, ``cycle_count``, ``snap_end_word``
      - out
      - 1, 32, 32, 32
@@ -566,7 +570,10 @@ Window planner
 The planner sizes the search window of a satellite from the time since it
 was lost. It works sequentially with one 16-bit by 24-bit shift-and-add
 multiplier. ``plan_done`` is high for one cycle, 51 core cycles after the
-cycle in which ``plan_start`` is high.
+cycle in which ``plan_start`` is high. Every input (``code_base``,
+``doppler_base``, ``jerk``, ``code_rate``, ``EPOCH_COUNT`` and the dropout
+epoch) is taken in the cycle of ``plan_start``, so a plan never mixes
+register values of different writes.
 With the satellite's dropout epoch ``e0`` (word 1) and ``EPOCH_COUNT`` ``e``:
 
 - the dropout ``d`` in ms is ``e - e0`` taken as a signed 32-bit number,
@@ -603,19 +610,28 @@ index order, one after the other, and starts again from satellite 0 after 15.
 
 1. Wait until the timestamp has crossed ``L`` word boundaries (``L`` =
    ``SNAP_LENGTH``, a word being 64 samples) since the last release of
-   ``snap_hold``, or since ``aligned`` rose. The window then starts three
+   ``snap_hold``, since ``aligned`` rose, or since the last release of
+   lanes, a rejoin's included (the release time accepted from
+   ``deskew_control``). The window then starts three
    words after the word that was being packed at the release. A window
-   frozen earlier would hold words written before the previous freeze.
+   frozen earlier would hold words written before the previous freeze, or
+   the word of a release's mark, which the released lanes pack afresh.
    When the restart of the timestamp at an initial alignment changes its
    bit 6, the restart itself counts as a crossing and the window starts two
    words after the release word, which still holds no word from before the
    release.
 2. Read words 0, 1 and 2 of ``s`` from the store.
-3. Run the window planner with ``EPOCH_COUNT`` as it is then.
+3. Run the window planner with ``EPOCH_COUNT``, ``WINDOW`` and ``GROWTH`` as
+   they are in the cycle in which it starts.
 4. Freeze: ``E = (timestamp div 64) + 2`` (26 bits), ``snap_end = E mod
    1024``, ``snap_hold`` high, and ``SNAP_END = E``. Wait at least 8
    cycles, and until ``st_frozen`` is high for every lane in
-   ``lane_active``.
+   ``lane_active``. If lanes are released after the wait of step 1 and
+   before the freeze, the scheduler does not freeze and returns to step 1.
+   If they are released after the freeze and before ``st_frozen`` is high
+   for every lane in ``lane_active``, it lowers ``snap_hold`` and returns
+   to step 1 with the same satellite, since the released lanes would pack
+   the rest of the window afresh from the mark.
 5. Window start ``t_w = 8 * (E - L + 1)``, in decimated samples, modulo
    2^29 (the decimated timestamp is ``timestamp >> 3``). Centre code phase
    ``P_c = (P0 - t_w) mod 4092``. Here ``t_w mod 4092`` is found as
@@ -638,6 +654,11 @@ index order, one after the other, and starts again from satellite 0 after 15.
    command waiting at every dwell start, dwells run back to back.
 7. When every dwell of ``s`` has been reported by a ``dwell_done`` pulse,
    lower ``snap_hold`` and go on to the next satellite.
+
+The lanes that take part in the dwells of a window (``window_lanes``) are
+those in ``lane_active`` at the freeze that have stayed in it since. A lane
+that joins or returns while the window is frozen did not write it, and its
+reports count as an inactive lane's until the next freeze.
 
 The scheduler counts dwells issued less ``dwell_done`` pulses. Because a
 command waits in the lane's pending slot while the previous dwell runs and
