@@ -109,24 +109,16 @@ ECO_LANE_NETLIST := $(LANE_FINAL).v
 
 # RELEASE 1.5
 # The release is the 1.4 top after a metal-only change that connects cells
-# already placed (scripts/metal.mk), with the lane's 1.4 results. Every view,
-# check, package and sign-off of the top reads that change's results, and
-# its equivalence runs against the RTL with both patches.
+# already placed (scripts/metal.mk), with the lane's 1.4 results. The
+# change's own targets stay in the tree for the record, and its patch is
+# applied to every later copy of the sources.
 METAL_DIR := $(BUILD)/metal
 METAL_TOP := $(METAL_DIR)/$(TOP)
 METAL_SRC := $(METAL_DIR)/src
 METAL_TOP_SOURCES = $(addprefix $(METAL_SRC)/,$(TOP_SOURCES))
-TOP_DB := $(METAL_TOP)/metal.odb
-TOP_FINAL := $(METAL_TOP)/final
-TOP_HANDOFF := $(METAL_TOP)/views
-ECO_TOP_NETLIST := $(TOP_FINAL).v
-EQUIV_FINAL_DIR_$(TOP) := $(METAL_TOP)
-EQUIV_SYNTH_DIR_$(TOP) := $(METAL_TOP)
-EQUIV_SOURCES_$(TOP) = $(METAL_TOP_SOURCES)
-# The top's fill on Activ and on every layer above Metal3 is the 1.4 fill.
-TOP_FILL_HELD := 1/22 50/22 67/22 126/22 134/22
-TOP_FILL_INPUTS := flow/metal/held_fill.py $(SPARE_TOP)/final.gds
-TOP_FILL_AFTER = $(PYTHON_EXE) flow/metal/held_fill.py $@ $(SPARE_TOP)/final.gds --top $(TOP) --layers $(TOP_FILL_HELD) | tee -a $(@D)/fill.log
+
+# RELEASE 2.1
+include scripts/repair.mk
 
 # RELEASE 2.0
 include scripts/grade.mk
@@ -141,25 +133,30 @@ level_stages = $(foreach stage,$(STAGES),$(if $(wildcard flow/$(1)/$(stage).tcl)
 position = $(words $(call upto,$(1),$(2)))
 upto = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) $(call upto,$(1),$(wordlist 2,$(words $(2)),$(2))))
 
-# $(call stage_rules,level,folder,stage,input,extra inputs,extra variables)
+# A level's stages run in $(BUILD)/<level> against LEVEL_SDC_DIR, unless the
+# call names another build folder and constraints folder.
+# $(call stage_rules,level,folder,stage,input,extra inputs,extra variables[,build folder,constraints folder])
 define stage_rules
-$(BUILD)/$(1)/$(3).sum: FORCE $(4) $(5)
-	$$(call stamp,$(4) flow/$(2)/$(3).tcl $(wildcard flow/$(2)/settings.tcl) $(FLOW_COMMON) $(LEVEL_SDC_DIR)/$(1).func.sdc $(5) $(LEVEL_FLOW_INPUTS),$(THREADS))
+$(or $(7),$(BUILD)/$(1))/$(3).sum: FORCE $(4) $(5)
+	$$(call stamp,$(4) flow/$(2)/$(3).tcl $(wildcard flow/$(2)/settings.tcl) $(FLOW_COMMON) $(or $(8),$(LEVEL_SDC_DIR))/$(1).func.sdc $(5) $(LEVEL_FLOW_INPUTS),$(THREADS))
 
-$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).sum
-	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) $(if $(filter %.v,$(4)),FLOW_NETLIST,FLOW_IN)=$(4) FLOW_SDC=$(LEVEL_SDC_DIR)/$(1).func.sdc \
-	FLOW_OUT=$$@ FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_THREADS=$(THREADS) $(6) \
-	$$(call layout,flow/$(2)/$(3).tcl,$(BUILD)/$(1)/$(3).log)
+$(or $(7),$(BUILD)/$(1))/$(3).odb: $(or $(7),$(BUILD)/$(1))/$(3).sum
+	FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) $(if $(filter %.v,$(4)),FLOW_NETLIST,FLOW_IN)=$(4) FLOW_SDC=$(or $(8),$(LEVEL_SDC_DIR))/$(1).func.sdc \
+	FLOW_OUT=$$@ FLOW_REPORTS=$(or $(7),$(BUILD)/$(1))/reports FLOW_THREADS=$(THREADS) $(6) \
+	$$(call layout,flow/$(2)/$(3).tcl,$(or $(7),$(BUILD)/$(1))/$(3).log)
 
 endef
 
-# $(call level_rules,level,folder,extra inputs,extra variables)
+# $(call level_rules,level,folder,extra inputs,extra variables[,build folder,constraints folder])
 define level_rules
-$(foreach stage,$(call level_stages,$(2)),$(call stage_rules,$(1),$(2),$(stage),$(if $(filter floorplan,$(stage)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(word $(call position,$(stage),$(call level_stages,$(2))),x $(call level_stages,$(2))).odb),$(3),$(4)))
+$(foreach stage,$(call level_stages,$(2)),$(call stage_rules,$(1),$(2),$(stage),$(if $(filter floorplan,$(stage)),$(or $(5),$(BUILD)/$(1))/synth.v,$(or $(5),$(BUILD)/$(1))/$(word $(call position,$(stage),$(call level_stages,$(2))),x $(call level_stages,$(2))).odb),$(3),$(4),$(5),$(6)))
 endef
 
 $(eval $(call level_rules,$(LANE),lane))
 $(eval $(call level_rules,$(TOP),top,$(TOP_LANE_VIEWS),FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_slow.lib))
+ifeq ($(GRADE),)
+$(eval $(call level_rules,$(TOP),top,$(REPAIR_LANE_VIEWS) $(REPAIR_FLOW_INPUTS),$(REPAIR_FLOW_VARIABLES),$(REPAIR_TOP),$(SDC_DIR)))
+endif
 
 synth: $(BUILD)/$(LANE)/synth.v
 floorplan: $(BUILD)/$(LANE)/floorplan.odb
@@ -248,9 +245,9 @@ handoff: $(LANE_FINAL).gds $(LANE_HANDOFF)/$(LANE).lef
 # the level's locked limits and holds the layout to its routed 1.2 database.
 # SIGNOFF_FLAGS takes --record after a change that moves the figures.
 SIGNOFF_LANE ?= $(LANE)_spares
-SIGNOFF_TOP ?= $(TOP)_metal
+SIGNOFF_TOP ?= $(TOP)_repair
 SIGNOFF_LANE_INPUTS ?= $(ECO_DESIGNS) $(ECO_LANE)/synth.v
-SIGNOFF_TOP_INPUTS ?= $(METAL_DESIGNS) $(METAL_TOP)/synth.v
+SIGNOFF_TOP_INPUTS ?= $(REPAIR_DESIGNS) $(REPAIR_TOP)/synth.v
 SIGNOFF_LANE_OUT ?= $(BUILD)/signoff/$(SIGNOFF_LANE)
 SIGNOFF_FLAGS ?=
 signoff-lane: $(LANE_FINAL).gds $(SIGNOFF_LANE_INPUTS)
@@ -409,6 +406,9 @@ include tests/mutant96.mk
 include tests/grade.mk
 include tests/grade_proof.mk
 
+# REPAIR CASES
+include tests/repair.mk
+
 # THROUGHPUT CASES
 include tests/dwell.mk
 include tests/precision.mk
@@ -435,19 +435,20 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 # renew the same stamps at once. Every part runs, and the target fails if
 # any of them failed.
 #
-# Release 1.5 (signoff-1.5) builds both levels' 1.2 databases, applies the
-# reset ECO and the spare insertion to each and the metal change to the top.
-# GRADE=g140 signoff builds the 140 MHz grade in build/g140. A release signs
-# off both products: signoff runs the grade's and then release 1.5's.
-SIGNOFF_CHECKS ?= checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
-    rdc-points eco-diff spares-diff spare-check base-layers gds-compare spare-check-metal metal-units metal-directed \
-    eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist dwell-figure dwell-spacing
+# The 115 MHz product (signoff-115) builds the lane's 1.2 database and
+# applies the reset ECO and the spare insertion to it, and lays the top out
+# from the repaired RTL on that lane. GRADE=g140 signoff builds the 140 MHz
+# grade in build/g140. A release signs off both products: signoff runs the
+# grade's and then the 115 MHz product's.
+SIGNOFF_CHECKS ?= lane-release checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
+    rdc-points spare-check spare-clocks path-classes metal-units metal-directed \
+    eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist dwell-figure dwell-spacing repair-cases
 SIGNOFF_CASES ?= scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
-    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases eco-diff-cases \
-    spare-check-cases base-layers-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 \
-    gds-compare-cases metal-eco-cases metal-units-1.4 metal-units-cases metal-directed-1.4 dwell-figure-cases \
-    dwell-spacing-cases unit-bench-cases
-SIGNOFF_INPUTS ?= $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(ECO_TOP)/synth.v $(METAL_DESIGNS) $(METAL_TOP)/synth.v
+    fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases \
+    spare-check-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 \
+    metal-units-1.4 metal-units-cases path-classes-cases lane-release-cases dwell-figure-cases \
+    dwell-spacing-cases unit-bench-cases repair-cases-before
+SIGNOFF_INPUTS ?= $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(REPAIR_DESIGNS) $(REPAIR_TOP)/synth.v
 
 define release_signoff
 	+status=0; mkdir -p $(BUILD)/signoff; \
@@ -463,12 +464,12 @@ define release_signoff
 	exit $$status
 endef
 
-.PHONY: signoff signoff-1.5
+.PHONY: signoff signoff-115
 ifeq ($(GRADE),)
 signoff:
-	+status=0; $(MAKE) GRADE=g140 signoff || status=1; $(MAKE) signoff-1.5 || status=1; exit $$status
+	+status=0; $(MAKE) GRADE=g140 signoff || status=1; $(MAKE) signoff-115 || status=1; exit $$status
 
-signoff-1.5: handoff top-handoff $(SIGNOFF_INPUTS)
+signoff-115: handoff top-handoff $(SIGNOFF_INPUTS)
 	$(release_signoff)
 else
 signoff: handoff top-handoff $(SIGNOFF_INPUTS)

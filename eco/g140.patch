@@ -11,7 +11,7 @@ diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
    // west edge, one group per lane
    input  logic          lane0_clk,
    input  logic          lane0_rst_n,
-@@ -491,7 +494,10 @@
+@@ -492,7 +495,10 @@
    logic [15:0]  release_cfg_data;
    logic         release_cfg_ready;
  
@@ -132,14 +132,16 @@ diff -ruN a/rtl/top/deskew_control.sv b/rtl/top/deskew_control.sv
                              end
                              if (window_open && all_hold) begin
                                  state           <= DRAIN;
-@@ -343,20 +352,20 @@
- 
-     // SEEK WATCHDOG
- 
+@@ -347,7 +356,7 @@
+     // seeks nor waits, until it holds. A timer past a lowered limit flags the
+     // lane at once.
+     logic [3:0]  watched;
 -    logic [20:0] seek_timer [4];
 +    logic [SEEK_WIDTH-1:0] seek_timer [4];
  
-     always_ff @(posedge core_clk or negedge core_rst_n) begin
+     assign watched = seeking | joiners;
+ 
+@@ -355,14 +364,14 @@
          if (!core_rst_n) begin
              nomark <= 4'd0;
              for (int l = 0; l < 4; l++) begin
@@ -148,10 +150,10 @@ diff -ruN a/rtl/top/deskew_control.sv b/rtl/top/deskew_control.sv
              end
          end else begin
              for (int l = 0; l < 4; l++) begin
-                 if (!seeking[l] || held_valid[l]) begin
+                 if (!watched[l] || held_valid[l]) begin
 -                    seek_timer[l] <= 21'd0;
 +                    seek_timer[l] <= '0;
-                 end else if (seek_timer[l] != seek_limit) begin
+                 end else if (seek_timer[l] < seek_limit) begin
 -                    seek_timer[l] <= seek_timer[l] + 21'd1;
 +                    seek_timer[l] <= seek_timer[l] + 1'b1;
                  end

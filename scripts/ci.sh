@@ -88,10 +88,10 @@ step throughput make GRADE=g140 dwell-figure-rtl dwell-figure-cases dwell-spacin
 
 # FUNCTION
 # The lane's RTL is the patched copy of the reset ECO, and the top's carries
-# the second patch of release 1.5 as well.
-step eco_source make eco-design metal-design
+# the metal and repair patches as well.
+step eco_source make eco-design repair-design
 step function_lane signoff_function reacq_lane_spares
-step function_top signoff_function reacq_top_metal
+step function_top signoff_function reacq_top_repair
 
 # LAYOUT THROUGH PLACEMENT, EQUIVALENCE AND FLOORPLAN
 step flow_lane make ci-flow
@@ -99,8 +99,8 @@ step floorplan_cases make check-floorplan-cases
 
 # EARLY SIGN-OFF
 step early_lane signoff_early reacq_lane build/reacq_lane/place.def
-step synth_top make top-synth TOP_LANE_DIR=build/reacq_lane/abstract
-step early_top signoff_early reacq_top build/reacq_top/synth.v -D lane_views=build/reacq_lane/abstract
+step synth_top make repair-synth REPAIR_LANE_DIR=build/reacq_lane/abstract
+step early_top signoff_early reacq_top_repair build/repair/reacq_top/synth.v -D lane_views=build/reacq_lane/abstract
 
 # THE 140 MHZ GRADE
 # Its configurations with the locked testbench at 7.142 ns, and the early

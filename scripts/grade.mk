@@ -8,7 +8,7 @@ GRADE_DIR := $(BUILD)/grade
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_PATCH ?= eco/$(GRADE_NAME).patch
 GRADE_SDC := constraints/$(GRADE_NAME)
-GRADE_PATCHES = $(ECO_PATCH) $(METAL_PATCH) $(GRADE_PATCH)
+GRADE_PATCHES = $(REPAIR_PATCHES) $(GRADE_PATCH)
 
 $(GRADE_DIR)/src.sum: FORCE
 	$(call stamp,$(GRADE_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),)
@@ -22,13 +22,13 @@ $(GRADE_SRC)/applied: $(GRADE_DIR)/src.sum
 .PHONY: grade-source
 grade-source: $(GRADE_SRC)/applied
 
-# RELEASE 1.5 BESIDE THE GRADE
-# Release 1.5 is built in its own folder from the same commit, its GDS must
-# carry the checksums of run release-1.5, and its views are the base of the
-# pin compare.
+# THE 115 MHZ PRODUCT BESIDE THE GRADE
+# The 115 MHz product is built in its own folder from the same commit, its
+# lane's GDS must carry the checksum of runs release-1.4 and release-1.5, its
+# views are the base of the pin compare, and its 1.2 netlists are the
+# reset-domain listing's bad input.
 BASE_BUILD := build
-RELEASE_15_GDS := $(BASE_BUILD)/spares/$(LANE)/final.gds=6bd564b6a64ce080b7e4a4324fcbbf43216815c3bb7d351e33cb331391119541 \
-    $(BASE_BUILD)/metal/$(TOP)/final.gds=6c1619831373476af9e5356d6f6c9160cd681d0f6298f01829186ac36bd7a6d8
+RELEASE_15_GDS := $(BASE_BUILD)/spares/$(LANE)/final.gds=6bd564b6a64ce080b7e4a4324fcbbf43216815c3bb7d351e33cb331391119541
 
 .PHONY: base-release base-release-cases
 # $(call checksums,file=sha256 ...)
@@ -39,7 +39,7 @@ checksums = failed=0; for pair in $(1); do \
 	done; test $$failed = 0
 
 base-release:
-	$(MAKE) GRADE= BUILD=$(BASE_BUILD) gds top-gds handoff top-handoff
+	$(MAKE) GRADE= BUILD=$(BASE_BUILD) gds top-gds handoff top-handoff $(BASE_BUILD)/$(LANE)/finish.odb $(BASE_BUILD)/$(TOP)/finish.odb
 	@$(call checksums,$(RELEASE_15_GDS))
 
 # The grade's GDS in place of 1.5's must fail.
@@ -53,22 +53,36 @@ base-release-cases:
 ifneq ($(GRADE),)
 RELEASE_SRC := $(GRADE_SRC)
 else
-RELEASE_SRC := $(ECO_SRC)
+RELEASE_SRC := $(REPAIR_SRC)
 endif
 RELEASE_LANE_SOURCES = $(addprefix $(RELEASE_SRC)/,$(LANE_SOURCES))
 RELEASE_TOP_SOURCES = $(addprefix $(RELEASE_SRC)/,$(TOP_SOURCES))
 
-# The RTL that each product ships: release 1.5 with the reset and metal
-# patches, the grade with its own patch as well.
+# The RTL that each product ships: the reset, metal and repair patches, and
+# for the grade its own patch as well.
 ifneq ($(GRADE),)
 SHIPPED_SRC := $(GRADE_SRC)
 else
-SHIPPED_SRC := $(METAL_SRC)
+SHIPPED_SRC := $(REPAIR_SRC)
 endif
 
 ifneq ($(GRADE),)
 
 SDC_DIR := $(GRADE_SDC)
+
+# RELEASE 2.0 RTL
+# The repairs' cases must fail on the grade's RTL of release 2.0, which is
+# the 1.5 RTL with the grade's patch as it stood before the repairs.
+GRADE_20_COMMIT := eb6943e
+GRADE_20_SRC := $(BUILD)/grade_2_0/src
+
+$(GRADE_20_SRC)/applied: $(METAL_SRC)/applied
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(METAL_SRC)/rtl $(@D)/
+	git show $(GRADE_20_COMMIT):$(GRADE_PATCH) | patch -s -p1 -d $(@D)
+	touch $@
+
+REPAIR_BASE_SRC := $(GRADE_20_SRC)
 
 # LAYOUT RESULTS
 # Spare cells and decaps go into the finished databases of the grade's own
@@ -80,20 +94,6 @@ SPARE_TOP_FROM := $(BUILD)/$(TOP)/finish.odb
 # (2.45%) cover it, near the 2.40% of release 1.4.
 SPARE_PLAN_OPTIONS_$(LANE) := --spread 40
 
-# The top's lane column (the lanes and the channels between them, up to the
-# strip) takes no spare and no decap, and its cells are left out of the
-# reach. Named by instance as at 1.4, the channel cells change with each new
-# tree, and groups put into the channels made the router move 170 crossing
-# nets (run grade-build-6).
-SPARE_PLAN_OPTIONS_$(TOP) := --exempt-box 24.96 0 1328.64 3141.18
-SPARE_CHECK_OPTIONS_$(TOP) := --exempt-box 24.96 0 1328.64 3141.18
-SPARE_EXEMPT_TOP := ^(lane_repeater_[0-9]+|core_clk_pad[0-9]+|ANTENNA_[0-9]+)\Z
-
-# The grade's top is laid out afresh, so the router may move other nets in
-# the strip to reach a group's pins (about 180 in runs grade-build-6 and 7,
-# where the 1.4 insertion allowed none). Sign-off judges every net again,
-# and the frozen check counts them.
-SPARE_FLOW_VARS_$(TOP) := FLOW_SPARES_REROUTE=1
 SPARES_BEFORE_DIR := $(BUILD)
 SPARES_BEFORE_DEF := finish.def
 $(BUILD)/$(LANE)/finish.def: $(BUILD)/$(LANE)/finish.odb ;
@@ -156,8 +156,8 @@ PIN_COMPARE_LANE := $(LANE_HANDOFF)/$(LANE).lef
 PIN_COMPARE_TOP := $(TOP_HANDOFF)/$(TOP).lef
 RDC_BASE_BUILD := $(BASE_BUILD)
 PIN_COMPARE_BASE_LANE := $(BASE_BUILD)/spares/$(LANE)/views/$(LANE).lef
-PIN_COMPARE_BASE_TOP := $(BASE_BUILD)/metal/$(TOP)/views/$(TOP).lef
-VERSION := 2.0
+PIN_COMPARE_BASE_TOP := $(BASE_BUILD)/spares/$(TOP)/views/$(TOP).lef
+VERSION := 2.1
 
 # HAND-OFF PACKAGE
 # The grade's own files: its constraints, its spare list, its base-layer
@@ -179,11 +179,11 @@ TOP_PACKAGE_FILES = \
 # grade keeps (pin-compare); its budget column holds 1.5's bounds.
 SIGNOFF_CHECKS := base-release checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
     rdc-points spare-check pin-compare path-classes spare-clocks grade-units grade-units-1.5 grade-units-115 grade-rtl-proof metal-units metal-directed \
-    mutant96-test mutant96-proof dwell-figure dwell-spacing
+    mutant96-test mutant96-proof dwell-figure dwell-spacing repair-cases
 SIGNOFF_CASES := scan-list-cases package-cases pin-table-cases handover-trace \
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases spare-check-cases \
     sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-rtl-proof-cases grade-units-cases mutant96-cases mutant96-proof-cases dwell-figure-cases dwell-spacing-cases \
-    unit-bench-cases
+    unit-bench-cases repair-cases-before
 # PIN PLACES
 # The top's pin places of release 1.5, written from its LEF for the grade's
 # floorplan and committed with their generator.

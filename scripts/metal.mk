@@ -3,6 +3,9 @@
 # a copy of the sources. The layout change is made on the routed 1.4 top by
 # connecting cells already placed: the change list names each pin that moves
 # and its net before and after, and flow/metal/ holds the stage's scripts.
+# From release 2.1 the spare insertion's folder holds the top laid out again,
+# so the layout targets below (metal-top, metal-paths, metal-eco-cases) run
+# only at commit eb6943e, which builds the 1.4 top.
 METAL_DIR ?= $(BUILD)/metal
 METAL_SRC ?= $(METAL_DIR)/src
 METAL_PATCH := eco/metal.patch
@@ -91,28 +94,6 @@ $(METAL_TOP)/metal.odb: $(METAL_TOP)/metal.sum
 
 .PHONY: metal-top
 metal-top: $(METAL_TOP)/metal.odb
-
-# RELEASE 1.4 TOP GDS
-# The 1.4 top stays buildable beside 1.5, for the GDS compare. A grade's
-# final top is its own spare insertion, built by the common rules.
-ifeq ($(GRADE),)
-$(SPARE_TOP)/final.def $(SPARE_TOP)/final.v $(SPARE_TOP)/final.spef $(SPARE_TOP)/final_slow.spef $(SPARE_TOP)/final_fast.spef: $(SPARE_TOP)/spares.odb ;
-
-$(SPARE_TOP)/final.gds.sum: FORCE $(SPARE_TOP)/final.def $(LANE_FINAL).gds $(SPARE_LANE)/views/$(LANE).lef
-	$(call stamp,$(SPARE_TOP)/final.def $(LANE_FINAL).gds $(SPARE_LANE)/views/$(LANE).lef flow/common/stream.py,)
-
-$(SPARE_TOP)/final_unfilled.gds: $(SPARE_TOP)/final.gds.sum
-	$(call stream_gds,$(SPARE_TOP)/final.def,$(TOP),$(abspath $(SPARE_LANE)/views/$(LANE).lef),$(abspath $(LANE_FINAL).gds))
-
-$(SPARE_TOP)/final.fill.sum: FORCE $(SPARE_TOP)/final_unfilled.gds
-	$(call stamp,$(SPARE_TOP)/final_unfilled.gds $(SPARE_TOP)/final.def flow/common/fill.py $(KIT_FILL),$(TOP_FILL_LAYERS) $(TOP_FILL_KEEP_OUT))
-
-$(SPARE_TOP)/final.gds: $(SPARE_TOP)/final.fill.sum
-	$(call fill,$(TOP),$(SPARE_TOP)/final_unfilled.gds,$(TOP_FILL_LAYERS),$(TOP_FILL_KEEP_OUT),$(SPARE_TOP)/final.def,$(LANE_FILL_LEF) $(SPARE_LANE)/views/$(LANE).lef)
-
-.PHONY: gds-1.4
-gds-1.4: $(LANE_FINAL).gds $(SPARE_TOP)/final.gds
-endif
 
 # CASES OF THE STAGE'S CHECKS
 # Each change list in tests/cases/metal_eco/ must stop the plan with the

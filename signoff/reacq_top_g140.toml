@@ -7,8 +7,9 @@ design = "build/g140/grade/designs/reacq_top.json"
 lane_views = "build/g140/spares/reacq_lane/views"
 lane_report = "build/g140/signoff/reacq_lane_g140/report.json"
 
-# Release 2.0: the top laid out at 140 MHz from the grade's RTL on the grade
-# lane's views and GDS, with spare cells and decaps in its fill places.
+# The 140 MHz grade: the top laid out at 140 MHz from the grade's RTL, with
+# the repairs of release 2.1, on the grade lane's views and GDS, with spare
+# cells and decaps in its fill places.
 [files]
 synth = "build/g140/reacq_top/synth.v"
 def = "build/g140/spares/reacq_top/final.def"
@@ -106,21 +107,22 @@ extra_rules = false
 
 # SPARE CELLS AND DECAPS
 # Spare cell groups and decaps go into clean fill places of the routed top,
-# in the north strip and the west margin, as at release 1.4, and no placed
-# cell moves. The 34 tie nets are routed, and the router may move other
-# nets of the strip to reach the groups: the insertion reported 168, so at
-# most 202 nets are rerouted. The spare flip-flops' clock pins are on their
-# group's tie net, so they join no tree, but the check counts every added
-# flip-flop as a change of the clock tree; they are named under except.
+# in the north strip and the west margin, and no placed cell moves. The
+# 37 groups of sixteen cells add 592 cells, and their 37 tie nets are routed.
+# The router may move other nets of the strip to reach the groups: the
+# insertion reported 6, so at most 43 nets are rerouted. The spare
+# flip-flops' clock pins are on their group's tie net, so they join no tree,
+# but the check counts every added flip-flop as a change of the clock tree;
+# they are named under except.
 [frozen]
 start = "build/g140/reacq_top/finish.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_g*_flop_*"]
-reason = "spare cells and decaps in the fill places of the grade's routed top; the spare flip-flops are clocked by their group's tie-low net and join no clock tree"
+reason = "spare cells and decaps in the fill places of the routed top; the spare flip-flops are clocked by their group's tie-low net and join no clock tree"
 [[goal]]
 figure = "cells_added"
-min = 544
-max = 544
+min = 592
+max = 592
 
 [[goal]]
 figure = "cells_removed"
@@ -132,5 +134,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 34
-max = 202
+min = 37
+max = 43

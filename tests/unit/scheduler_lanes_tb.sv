@@ -55,6 +55,7 @@ module scheduler_lanes_tb;
   logic [15:0] cmd_data;
   logic        snap_hold;
   logic        window_lost;   // release 1.5 port, left open here
+  logic [3:0]  window_lanes;  // release 2.1 port, left open here
   logic [9:0]  snap_end;
 
   logic        sched_read_valid;

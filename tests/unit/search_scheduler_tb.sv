@@ -44,6 +44,7 @@ module search_scheduler_tb;
   logic [15:0] cmd_data;
   logic        snap_hold;
   logic        window_lost;
+  logic [3:0]  window_lanes;
   logic [9:0]  snap_end;
 
   logic        sched_read_valid;
