@@ -1,3 +1,16 @@
+diff -ruN a/doc/plan.rst b/doc/plan.rst
+--- a/doc/plan.rst
++++ b/doc/plan.rst
+@@ -767,7 +767,8 @@
+      - the register file cleared two to three ctl cycles after the port
+        falls, back to its reset values; the core side holds the
+        configuration it had, and a command or clear from the register file
+-       is ignored until the reset is released
++       is ignored until the reset is released; ``ERROR``, a ``core_clk``
++       register, keeps its bits, and ``core_rst_n`` clears it
+      - 3 ctl clock cycles (52.17 ns), so that two edges see it low
+ 
+ Some outputs act at once, because what lies beyond them cannot wait for the
 diff -ruN a/rtl/reacq_top.sv b/rtl/reacq_top.sv
 --- a/rtl/reacq_top.sv
 +++ b/rtl/reacq_top.sv

@@ -102,7 +102,11 @@ Registers and the core
   already sent are completed.
 - ``IF_STEP``, ``QUANT`` and ``SNAP_LENGTH`` are sent to the lanes within a
   few cycles of a write, also during a dwell, which then gives an undefined
-  result. Software changes them while ``STATUS.search_busy`` is low.
+  result. Software changes them while ``STATUS.search_busy`` is low. The
+  sample from which a new ``IF_STEP`` or ``QUANT`` applies is not defined.
+  The NCO runs on from its phase with the new step, and words packed earlier
+  keep the old values, so a window frozen within ``SNAP_LENGTH`` words of
+  the change holds both.
 - An ``ERROR`` clear and an event of the same flag in one cycle leave the
   flag set (bit 9 one core cycle later, see the error flags).
 - A command from the register file (``CONTROL.align``, ``SAT_CMD``, the pop

@@ -120,6 +120,8 @@ Power accumulation
 
 ``power_accumulator`` forms ``|Re X| + |Im X|`` in the cycle after the bin
 arrives, then shifts by ``mag_shift`` and saturates to 16 bits in the next.
+A read and a write of one address in one cycle are not allowed in the RAM
+wrappers, and the units never make one.
 The result ``M`` is written to address ``16h + k`` for block 0. For block 1
 the read of the same address leaves in the cycle the bin arrives, straight
 from the ``fft16`` output registers, so the RAM data is in the wrapper's pin

@@ -186,7 +186,8 @@ Partial RAM
 The unit exposes the RAM ports and ``u_partial_ram`` is placed at the lane
 level. Port A of the macro writes and port B reads. The write and read
 enables come from registers cleared by ``core_rst_n``, so the RAM takes no
-transfer in reset.
+transfer in reset. A read and a write of one address in one cycle are not
+allowed, and the unit never makes one.
 
 .. list-table::
    :header-rows: 1

@@ -339,7 +339,8 @@ held. ``axi_bvalid`` rises with the write, and ``axi_awready`` and
 taken. A read address is held, the data is registered in the next cycle with
 ``axi_rvalid``, and ``axi_arready`` stays low until the data has been taken.
 A read of ``RESULT_HI`` that returns the upper half of a valid head pops
-the queue in the cycle in which its data is registered, and a read while no
+the queue in the first core cycle after the ``ctl_clk`` edge at which its
+data is registered, and a read while no
 valid head is held returns 0 and pops nothing. In releases 1.0 to 1.4 every
 read of ``RESULT_HI`` popped.
 Address bits 1:0 are ignored. A write to a read-only register gives OKAY and
@@ -605,6 +606,10 @@ Search scheduler
 While ``CONTROL.search_enable`` is set and ``aligned`` is high with at least
 one lane active, the scheduler visits the satellites set in ``SCHED_MASK`` in
 index order, one after the other, and starts again from satellite 0 after 15.
+After core reset it starts from satellite 0. A satellite whose search stops
+in step 1 is chosen again when the search resumes. One whose search stops
+in a later step is skipped, and the scheduler goes on with the next
+satellite of ``SCHED_MASK``.
 ``SCHED_MASK`` is read when the next satellite is chosen. For each satellite
 ``s`` it runs these steps:
 
@@ -685,8 +690,8 @@ pass the handover's window check over the wrong interval. The scheduler
 therefore sets ``window_lost`` when the lanes stop being ready (``aligned``
 falls or no lane is active) while ``snap_hold`` is high, and clears it when
 ``snap_hold`` falls. While it is set,
-``peak_select`` pushes each report's record with ``detected`` clear and
-hands nothing over.
+``peak_select`` pushes each report's record with ``detected`` clear, its
+lane, code phase, bin and power not defined, and hands nothing over.
 
 In releases 1.0 to 1.4 the scheduler stays in step 6 in that case and, with
 no lane active, sends a command every 13 cycles into slots that are still
