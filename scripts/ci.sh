@@ -74,6 +74,14 @@ step fill_cases make fill-cases
 # The unit cases fail on the 1.4 RTL and pass on the RTL with both patches.
 step metal_units make metal-units-1.4 metal-units metal-units-cases
 
+# RELEASE 2.1 REPAIR CASES
+# The cases of the rejoin, the seek watchdog and the planner fail on the RTL
+# of release 1.5 and pass on both products' repaired RTL. Their run on the
+# RTL of release 2.0 reads the grade's old patch from the history, and is
+# left to the release lists.
+step repair_cases make repair-cases-before repair-cases
+step repair_cases_g140 make GRADE=g140 repair-cases
+
 # RELEASE 2.0 CASES
 # The deskew cases fail on the 1.5 RTL at the grade's period and pass on the
 # grade's RTL, and the mutant 96 bench catches its mutant.

@@ -179,7 +179,7 @@ TOP_PACKAGE_FILES = \
 # grade keeps (pin-compare); its budget column holds 1.5's bounds.
 SIGNOFF_CHECKS := base-release checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
     rdc-points spare-check pin-compare path-classes spare-clocks grade-units grade-units-1.5 grade-units-115 grade-rtl-proof metal-units metal-directed \
-    mutant96-test mutant96-proof dwell-figure dwell-spacing repair-cases
+    mutant96-test mutant96-proof dwell-figure dwell-spacing repair-cases repair-cases-netlist
 SIGNOFF_CASES := scan-list-cases package-cases pin-table-cases handover-trace \
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases spare-check-cases \
     sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-rtl-proof-cases grade-units-cases mutant96-cases mutant96-proof-cases dwell-figure-cases dwell-spacing-cases \
