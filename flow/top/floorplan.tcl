@@ -79,6 +79,16 @@ set strip_bottom $bottom
 # them and the end cells' wells stay inside the outline. The south inset lies
 # in the south margin, and the die grows by the north one.
 set die_height [expr {$strip_bottom + $strip_height + $core_inset_north}]
+
+# A top that takes an earlier release's pin places keeps that release's
+# height, since the north pins stand on its edge. The strip takes what the
+# lanes leave, and the utilization check judges it.
+if {$pin_places ne ""} {
+    set kept_strip [expr {$pin_places_height - $core_inset_north - $strip_bottom}]
+    puts [format "strip: %.2f um for the cells, %.2f um kept under the pinned outline" $strip_height $kept_strip]
+    set strip_height $kept_strip
+    set die_height $pin_places_height
+}
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_inset_x $core_inset_south [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_north}]]

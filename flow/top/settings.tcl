@@ -177,7 +177,9 @@ set lane_clock_pins {lane_clk core_clk}
 
 # PIN PLACES
 # Commands that place every pin as an earlier release has it; empty for none.
+# Their outline's height, that of release 1.5.
 set pin_places ""
+set pin_places_height 3743.04
 
 # CLOCK TREE
 set clock_leaf_sinks 8               ;# the kit's fanout limit
