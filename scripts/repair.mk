@@ -93,6 +93,41 @@ lane-release-cases: $(TOP_FINAL).gds
 	@if $(call checksums,$(TOP_FINAL).gds=$(RELEASE_15_LANE_SHA256)); then \
 	    echo "FAIL: the top's GDS passed as the lane's"; exit 1; fi
 
+# PIN PLACES OF RELEASE 1.5
+# The top's abstract, written back into pin places, must equal the committed
+# places of release 1.5, and its outline must be that release's. A copy with
+# one pin moved by a track and a copy one row higher must each fail.
+PIN_PLACES_FILE := flow/g115/reacq_top.pins.tcl
+PIN_PLACES_SIZE := 1338.72 BY 3743.04
+PIN_PLACES_DIR := $(BUILD)/pin_places
+
+# $(call pin_places_check,abstract,folder): shell text, failed=1 on a difference
+pin_places_check = mkdir -p $(2); \
+	if ! $(PYTHON_EXE) scripts/pin_places.py $(1) --out $(2)/places.tcl > $(2)/places.log 2>&1; then \
+	    cat $(2)/places.log; failed=1; \
+	elif ! diff <(tail -n +2 $(2)/places.tcl) <(tail -n +2 $(PIN_PLACES_FILE)) > $(2)/places.diff; then \
+	    echo "FAIL pin-places: $(1): $$(grep -c '^[<>]' $(2)/places.diff) lines differ from $(PIN_PLACES_FILE)"; failed=1; \
+	elif ! grep -q '^  SIZE $(PIN_PLACES_SIZE) ;' $(1); then \
+	    echo "FAIL pin-places: $(1): $$(grep -m1 '^  SIZE' $(1) | tr -s ' '), not $(PIN_PLACES_SIZE)"; failed=1; \
+	else \
+	    echo "PASS pin-places: $(1): $$(tail -n +2 $(2)/places.tcl | wc -l) pins where release 1.5 has them, SIZE $(PIN_PLACES_SIZE)"; \
+	fi
+
+.PHONY: pin-places-check pin-places-check-cases
+pin-places-check: $(TOP_HANDOFF)/$(TOP).lef
+	@failed=0; $(call pin_places_check,$<,$(PIN_PLACES_DIR)); exit $$failed
+
+pin-places-check-cases: $(TOP_HANDOFF)/$(TOP).lef
+	@mkdir -p $(PIN_PLACES_DIR)/cases; failed=0; \
+	awk '/^  PIN axi_awaddr\[2\]$$/ { moved = 1 } moved && /^ *RECT / { $$2 += 0.48; $$4 += 0.48; moved = 0 } { print }' $< \
+	    > $(PIN_PLACES_DIR)/cases/moved.lef; \
+	sed 's/^  SIZE 1338.72 BY 3743.04 ;/  SIZE 1338.72 BY 3746.82 ;/' $< > $(PIN_PLACES_DIR)/cases/higher.lef; \
+	for case in moved higher; do \
+	    result=$$(failed=0; $(call pin_places_check,$(PIN_PLACES_DIR)/cases/$$case.lef,$(PIN_PLACES_DIR)/cases/$$case); echo "failed=$$failed"); \
+	    echo "$$result" | grep -v '^failed='; \
+	    echo "$$result" | grep -q '^failed=1$$' || { echo "FAIL: the $$case copy passed"; failed=1; }; \
+	done; exit $$failed
+
 # REPAIR CASES
 # The repairs' cases must fail on the RTL of release 1.5.
 REPAIR_BASE_SRC := $(METAL_SRC)
