@@ -447,7 +447,7 @@ SIGNOFF_CASES ?= scan-list-cases package-cases pin-table-current pin-table-curre
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases \
     spare-check-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 \
     metal-units-1.4 metal-units-cases path-classes-cases lane-release-cases pin-places-check-cases dwell-figure-cases \
-    dwell-spacing-cases unit-bench-cases repair-cases-before
+    dwell-spacing-cases unit-bench-cases repair-cases-before repair-cases-broken
 SIGNOFF_INPUTS ?= $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(REPAIR_DESIGNS) $(REPAIR_TOP)/synth.v
 
 define release_signoff

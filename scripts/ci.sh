@@ -79,8 +79,8 @@ step metal_units make metal-units-1.4 metal-units metal-units-cases
 # of release 1.5 and pass on both products' repaired RTL. Their run on the
 # RTL of release 2.0 reads the grade's old patch from the history, and is
 # left to the release lists.
-step repair_cases make repair-cases-before repair-cases
-step repair_cases_g140 make GRADE=g140 repair-cases
+step repair_cases make repair-cases-before repair-cases repair-cases-broken
+step repair_cases_g140 make GRADE=g140 repair-cases repair-cases-broken
 
 # RELEASE 2.0 CASES
 # The deskew cases fail on the 1.5 RTL at the grade's period and pass on the

@@ -183,7 +183,7 @@ SIGNOFF_CHECKS := base-release checks sims unit-tests equivalence-final mutant-p
 SIGNOFF_CASES := scan-list-cases package-cases pin-table-cases handover-trace \
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases spare-check-cases \
     sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-rtl-proof-cases grade-units-cases mutant96-cases mutant96-proof-cases dwell-figure-cases dwell-spacing-cases \
-    unit-bench-cases repair-cases-before
+    unit-bench-cases repair-cases-before repair-cases-broken
 # PIN PLACES
 # The top's pin places of release 1.5, written from its LEF for the grade's
 # floorplan and committed with their generator.

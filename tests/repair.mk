@@ -45,3 +45,23 @@ repair-cases-netlist:
 	$(call file_list,$(REPAIR_TEST_DIR)/netlist/directed_top_tb.f,$(abspath $(METAL_TOP_NETLIST) $(METAL_LANE_NETLIST)) $(METAL_DIRECTED_BENCH))
 	$(call metal_runs,$(REPAIR_TEST_DIR)/netlist,$(METAL_NETLIST_OPTIONS) $(REPAIR_OPTIONS),$(REPAIR_DIRECTED))
 	$(call metal_expect,$(REPAIR_TEST_DIR)/netlist,pass,$(REPAIR_DIRECTED),$(METAL_TOP_NETLIST))
+
+# BROKEN COPIES
+# Each patch in tests/cases/repair breaks a copy of the shipped RTL, and the
+# case that its name gives (bench.case.what) must then fail on its checks.
+REPAIR_CASE_PATCHES := $(wildcard tests/cases/repair/*.patch)
+
+.PHONY: repair-cases-broken
+repair-cases-broken: $(SHIPPED_SRC)/applied
+	@test -n "$(REPAIR_CASE_PATCHES)" || { echo "FAIL: no patch in tests/cases/repair"; exit 1; }
+	$(call repair_lists,$(REPAIR_TEST_DIR)/rtl,$(SHIPPED_SRC))
+	@for patch in $(REPAIR_CASE_PATCHES); do \
+	    case_name=$$(basename $$patch .patch); bench=$${case_name%%.*}; rest=$${case_name#*.}; \
+	    copy=$(REPAIR_TEST_DIR)/broken/$$case_name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r $(SHIPPED_SRC)/rtl $$copy/ && patch -s -p1 -d $$copy < $$patch || exit 1; \
+	    sed "s|$(abspath $(SHIPPED_SRC))/rtl/|$$(cd $$copy && pwd)/rtl/|" $(REPAIR_TEST_DIR)/rtl/$$bench.f > $$copy/$$bench.f || exit 1; \
+	    $(call metal_run,$$copy,$(SIM_RTL_FLAGS) $(REPAIR_OPTIONS),$$bench:$${rest%%.*}); \
+	    verdict=$$(awk '{print $$2}' $$copy/verdicts); \
+	    if [ "$$verdict" = fail ]; then echo "$$case_name: fails, as it must"; \
+	    else echo "FAIL: $$patch gives '$$verdict'"; exit 1; fi; \
+	done

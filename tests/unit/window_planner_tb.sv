@@ -76,13 +76,16 @@ module window_planner_tb;
   // WINDOW and GROWTH are written during a plan, GROWTH 14 cycles after
   // WINDOW, at every offset from before plan_start to after plan_done, with
   // a dropout of 4 ms. The widths must be those of the values held at one
-  // instant: both old, WINDOW new with GROWTH old, or both new.
+  // instant: both old, WINDOW new with GROWTH old, or both new. The first
+  // set of values is the one of the fault report. In it a late doppler_base
+  // alone gives the widths of both new values, so a second set changes every
+  // field, which makes each field's sampling instant show.
   localparam int PLAN_CYCLES = 51;
   localparam int GROWTH_DELAY = 14;
-  localparam bit [31:0] WINDOW_OLD = 32'h0002_0009;
-  localparam bit [31:0] GROWTH_OLD = 32'h008C_0002;
-  localparam bit [31:0] WINDOW_NEW = 32'h0006_000A;
-  localparam bit [31:0] GROWTH_NEW = 32'h0043_0000;
+  localparam bit [31:0] WINDOW_OLD [2] = '{32'h0002_0009, 32'h0002_0009};
+  localparam bit [31:0] GROWTH_OLD [2] = '{32'h008C_0002, 32'h008C_0002};
+  localparam bit [31:0] WINDOW_NEW [2] = '{32'h0006_000A, 32'h0014_0028};
+  localparam bit [31:0] GROWTH_NEW [2] = '{32'h0043_0000, 32'h0400_3000};
 
   task automatic write_window(input bit [31:0] value);
     code_base = value[11:0];
@@ -107,19 +110,20 @@ module window_planner_tb;
     return (width > 255) ? 255 : width;
   endfunction
 
-  task automatic plan_with_writes(input int window_cycle, output longint code_seen, output longint doppler_seen, output bit done);
-    write_window(WINDOW_OLD);
-    write_growth(GROWTH_OLD);
+  task automatic plan_with_writes(input int set, input int window_cycle, output longint code_seen, output longint doppler_seen,
+                                  output bit done);
+    write_window(WINDOW_OLD[set]);
+    write_growth(GROWTH_OLD[set]);
     done = 1'b0;
     repeat (4) @(negedge clk);
 
     // cycle 0 raises plan_start
     for (int cycle = -2 * GROWTH_DELAY; cycle < 2 * PLAN_CYCLES; cycle++) begin
       if (cycle == window_cycle) begin
-        write_window(WINDOW_NEW);
+        write_window(WINDOW_NEW[set]);
       end
       if (cycle == window_cycle + GROWTH_DELAY) begin
-        write_growth(GROWTH_NEW);
+        write_growth(GROWTH_NEW[set]);
       end
       plan_start = (cycle == 0);
       @(negedge clk);
@@ -140,34 +144,36 @@ module window_planner_tb;
     d = 4;
     epoch_count = 32'd1004;
     dropout_epoch = 32'd1000;
-    code_plans[0] = code_width(WINDOW_OLD, GROWTH_OLD, d);
-    doppler_plans[0] = doppler_width(WINDOW_OLD, GROWTH_OLD, d);
-    code_plans[1] = code_width(WINDOW_NEW, GROWTH_OLD, d);
-    doppler_plans[1] = doppler_width(WINDOW_NEW, GROWTH_OLD, d);
-    code_plans[2] = code_width(WINDOW_NEW, GROWTH_NEW, d);
-    doppler_plans[2] = doppler_width(WINDOW_NEW, GROWTH_NEW, d);
     plans = 0;
     mixed = 0;
-    for (int window_cycle = -GROWTH_DELAY - 2; window_cycle <= PLAN_CYCLES + 5; window_cycle++) begin
-      longint code_seen;
-      longint doppler_seen;
-      bit done;
-      bit single;
-      plan_with_writes(window_cycle, code_seen, doppler_seen, done);
-      plans++;
-      if (!done) begin
-        fail("plan_done", $sformatf("no plan_done with WINDOW written at cycle %0d", window_cycle));
-        continue;
-      end
-      single = 1'b0;
-      for (int k = 0; k < 3; k++) begin
-        single |= (code_seen == code_plans[k]) && (doppler_seen == doppler_plans[k]);
-      end
-      if (!single) begin
-        mixed++;
-        fail("single_sampling", $sformatf("WINDOW written at cycle %0d of the plan and GROWTH at %0d give Wc %0d and Wd %0d, where the values of one instant give %0d and %0d, %0d and %0d, or %0d and %0d",
-             window_cycle, window_cycle + GROWTH_DELAY, code_seen, doppler_seen, code_plans[0], doppler_plans[0],
-             code_plans[1], doppler_plans[1], code_plans[2], doppler_plans[2]));
+    for (int set = 0; set < 2; set++) begin
+      code_plans[0] = code_width(WINDOW_OLD[set], GROWTH_OLD[set], d);
+      doppler_plans[0] = doppler_width(WINDOW_OLD[set], GROWTH_OLD[set], d);
+      code_plans[1] = code_width(WINDOW_NEW[set], GROWTH_OLD[set], d);
+      doppler_plans[1] = doppler_width(WINDOW_NEW[set], GROWTH_OLD[set], d);
+      code_plans[2] = code_width(WINDOW_NEW[set], GROWTH_NEW[set], d);
+      doppler_plans[2] = doppler_width(WINDOW_NEW[set], GROWTH_NEW[set], d);
+      for (int window_cycle = -GROWTH_DELAY - 2; window_cycle <= PLAN_CYCLES + 5; window_cycle++) begin
+        longint code_seen;
+        longint doppler_seen;
+        bit done;
+        bit single;
+        plan_with_writes(set, window_cycle, code_seen, doppler_seen, done);
+        plans++;
+        if (!done) begin
+          fail("plan_done", $sformatf("no plan_done with WINDOW written at cycle %0d", window_cycle));
+          continue;
+        end
+        single = 1'b0;
+        for (int k = 0; k < 3; k++) begin
+          single |= (code_seen == code_plans[k]) && (doppler_seen == doppler_plans[k]);
+        end
+        if (!single) begin
+          mixed++;
+          fail("single_sampling", $sformatf("set %0d: WINDOW written at cycle %0d of the plan and GROWTH at %0d give Wc %0d and Wd %0d, where the values of one instant give %0d and %0d, %0d and %0d, or %0d and %0d",
+               set, window_cycle, window_cycle + GROWTH_DELAY, code_seen, doppler_seen, code_plans[0], doppler_plans[0],
+               code_plans[1], doppler_plans[1], code_plans[2], doppler_plans[2]));
+        end
       end
     end
     $display("sampling: %0d of %0d plans with widths from no single instant", mixed, plans);
