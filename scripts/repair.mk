@@ -62,6 +62,9 @@ repair-top: $(REPAIR_TOP)/finish.odb
 
 SPARE_TOP_FROM := $(REPAIR_TOP)/finish.odb
 
+# The final top netlist is the one that the reset-domain cases run.
+ECO_TOP_NETLIST := $(TOP_FINAL).v
+
 # EQUIVALENCE
 # The top's final netlist against the repaired RTL, through its own
 # synthesis and hints.
