@@ -93,21 +93,21 @@ reacq_top_eco,setup_slack_ns,1.74672
 reacq_top_eco,synth_cells,14607
 reacq_top_eco,timed_endpoints,16072
 reacq_top_eco,wire_length_um,1.51784e+06
-reacq_top_g140,bench_align_cycles,2491
+reacq_top_g140,bench_align_cycles,2507
 reacq_top_g140,bench_dwell_cycles,1024
-reacq_top_g140,cell_area_um2,363285
+reacq_top_g140,cell_area_um2,369365
 reacq_top_g140,core_area_um2,5.00111e+06
 reacq_top_g140,die_area_um2,5.01088e+06
-reacq_top_g140,excepted_endpoints,2984
+reacq_top_g140,excepted_endpoints,2996
 reacq_top_g140,exceptions,20
-reacq_top_g140,hold_slack_ns,0.101127
+reacq_top_g140,hold_slack_ns,0.109518
 reacq_top_g140,max_delays_ns,91.973
 reacq_top_g140,period_ns,7.142
-reacq_top_g140,power_mw,108.191
-reacq_top_g140,setup_slack_ns,1.03822
-reacq_top_g140,synth_cells,14436
-reacq_top_g140,timed_endpoints,16106
-reacq_top_g140,wire_length_um,1.54775e+06
+reacq_top_g140,power_mw,108.294
+reacq_top_g140,setup_slack_ns,1.04901
+reacq_top_g140,synth_cells,14580
+reacq_top_g140,timed_endpoints,16373
+reacq_top_g140,wire_length_um,1.56938e+06
 reacq_top_metal,bench_align_cycles,2059
 reacq_top_metal,bench_dwell_cycles,1024
 reacq_top_metal,cell_area_um2,368370
@@ -123,6 +123,21 @@ reacq_top_metal,setup_slack_ns,1.74667
 reacq_top_metal,synth_cells,14561
 reacq_top_metal,timed_endpoints,16076
 reacq_top_metal,wire_length_um,1.52334e+06
+reacq_top_repair,bench_align_cycles,2067
+reacq_top_repair,bench_dwell_cycles,1024
+reacq_top_repair,cell_area_um2,372752
+reacq_top_repair,core_area_um2,5.00111e+06
+reacq_top_repair,die_area_um2,5.01088e+06
+reacq_top_repair,excepted_endpoints,2968
+reacq_top_repair,exceptions,20
+reacq_top_repair,hold_slack_ns,0.115962
+reacq_top_repair,max_delays_ns,96.632
+reacq_top_repair,period_ns,8.695
+reacq_top_repair,power_mw,90.9224
+reacq_top_repair,setup_slack_ns,1.60936
+reacq_top_repair,synth_cells,14714
+reacq_top_repair,timed_endpoints,16326
+reacq_top_repair,wire_length_um,1.56771e+06
 reacq_top_spares,bench_align_cycles,2059
 reacq_top_spares,bench_dwell_cycles,1024
 reacq_top_spares,cell_area_um2,368370
