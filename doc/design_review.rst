@@ -19,7 +19,10 @@ entries 57 to 61 from a review of the plan for release 1.5 (the two faults
 fixed in the metal layers); entry 62 was found by the release 1.5 directed
 run. Entries 63 to 65 come from a review of the plan for release 2.0 (the
 140 MHz grade), and entries 66 to 68 from a review of the plan for release
-2.1 (the throughput figure measured exactly). Each row holds a case that failed on the design as written, the fix now in the
+2.1 (the throughput figure measured exactly). Entries 69 to 73 are faults
+of both products' released RTL seen at the top's ports (the rejoin, the
+seek watchdog and the planner), repaired in release 2.1, and entry 74 a gap
+of the alignment simulation. Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -709,3 +712,59 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        project's copy is locked again before release 2.1 is run.
      - The testbench's diff in ``runs/dwell_figure.rst``; release 2.1 with
        the lock check comparing the new testbench (not run yet).
+   * - 69
+     - A lane that rejoins while a window is frozen, or just before it, takes
+       part in the peak choice: with lanes 0 and 1, lane 1 reset after its
+       mark and back during 20 dwells, a record is won by lane 1 (power
+       33,973), which wrote none of the window, and its unwritten words make
+       ``ho_valid`` unknown in four states.
+     - high
+     - Every release restarts the scheduler's refill count, a release
+       before the freeze or before every lane is frozen refills the
+       window, and only the lanes active at the freeze that stay active
+       take part (``window_lanes``).
+     - ``directed_top_tb`` cases ``rejoin_dwells`` and ``rejoin_fill`` on
+       RTL and final netlists (``make repair-cases``).
+   * - 70
+     - At every rejoin the running lanes are released with the joining
+       lane and restart their packing and IF NCO at the mark, so a window
+       holding that word gives a power from zeroed slots (30,912 against
+       31,872).
+     - high
+     - The words of a release's mark and before it are kept out of every
+       window (row 69's refill); the specification states that a rejoin
+       releases the running lanes. Keeping their samples would change the
+       lanes.
+     - ``directed_top_tb`` case ``rejoin_running``, every window word
+       against the bench's packing.
+   * - 71
+     - A rejoining lane without marks is never flagged: its seek timer
+       clears between retries, and the running lanes stop at every frame
+       (``STATUS`` 0x00081007 after 9,246 cycles, limit 7,232).
+     - high
+     - The timer runs while the lane seeks or joins and clears only on a
+       hold.
+     - ``directed_top_tb`` case ``nomark_rejoin``.
+   * - 72
+     - A ``FRAME_PERIOD`` lowered during a seek flags the lane about 2^21
+       core cycles late, because the flag needs the timer equal to the
+       limit.
+     - medium
+     - The lane is flagged once its timer is at or above the limit, and the
+       timer stops at the limit.
+     - ``directed_top_tb`` case ``nomark_period``.
+   * - 73
+     - A ``WINDOW`` or ``GROWTH`` write during a plan gives a plan of fields
+       from different writes, since the planner reads each input in a
+       different state.
+     - medium
+     - The planner registers every input in the cycle of ``plan_start``.
+     - ``window_planner_tb`` case ``sampling``, 73 write offsets.
+   * - 74
+     - The alignment simulation drew each mark up to 15 samples after the
+       first, so no seed tested the 16 samples that the requirements name.
+     - medium
+     - Offsets are drawn up to 16, and in every seed the lane whose clock
+       edge comes first takes 0 and the one whose edge comes last takes 16.
+     - ``make sim-align``, five seeds; on a copy with a deskew window of 56
+       cycles seeds 2 to 4 fail.

@@ -15,7 +15,10 @@ structure, clocks, resets and budgets in the specification. Where a figure
 comes from a run, the table names the run as the run records do. The section
 on speed grades gives what differs in the 140 MHz grade of release 2.0; the
 rest describes release 1.5, whose layouts are those of 1.4 with a change of the
-top's metal layers (see Errata). Release 1.1 gated the clocks, widened the TopMetal1
+top's metal layers (see Errata). Release 2.1 keeps both grades' lanes and
+lays each top out again with the repaired RTL, on the same outline, pins and
+floorplan; where a table names a run of 1.5 or earlier, the README's tables
+give the figures of the 2.1 tops. Release 1.1 gated the clocks, widened the TopMetal1
 corridor over the lanes, kept every shape inside the block's outline and
 added metal fill; release 1.2 draws the fill to the kit's filler rules and
 judges the kit's density rules in the chip's context; release 1.3 changes the
@@ -59,11 +62,13 @@ differ only inside the outline (``make pin-compare``).
      - ``reacq_*.func.sdc`` of the 1.5 package
      - ``constraints/g140/``, in the 2.0 package
    * - power on the workload, whole block (sign-off, typical)
-     - 90.58 mW (release-1.5)
-     - 108.19 mW (release-2.0)
+     - 90.58 mW (release-1.5); 90.92 mW with the 2.1 top
+       (signoff-2.1r-top-15)
+     - 108.19 mW (release-2.0); 108.29 mW with the 2.1 top
+       (signoff-2.1r-top-g140)
    * - static IR drop, lane / top
-     - 0.22% / 0.55%
-     - 0.28% / 0.57%
+     - 0.22% / 0.55%; 0.22% / 0.49% with the 2.1 top
+     - 0.28% / 0.57%; 0.28% / 0.39% with the 2.1 top
 
 Software sees the same registers in both grades. ``CYCLE_COUNT`` counts core
 cycles, so it converts to time with the grade's period, and the deskew
@@ -1001,6 +1006,50 @@ fill included, is exactly as in 1.4, and the lane's GDS is the 1.4 file.
 The spare flip-flop of ``g07`` is clocked from the SRAMs' ``core_clk`` leaf
 and cleared by the core reset. The change list of the specification's
 section on the metal change names every pin moved.
+
+Releases 1.5 and 2.0 have five faults of the rejoin, the seek watchdog and
+the planner, which release 2.1 repairs in both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault (releases 1.5 and 2.0)
+     - trigger
+     - effect
+     - workaround
+   * - rejoined lane in an old window
+     - a lane rejoins (lane reset, clock return, ``lane_enable`` set again)
+       while a window is frozen or just before a freeze
+     - records and handovers of that window can come from the lane that
+       did not write it
+     - clear ``CONTROL.search_enable`` and wait for ``STATUS.search_busy``
+       low before a lane is enabled again; a lane reset or clock return has
+       none
+   * - running lanes at a rejoin
+     - any rejoin, also one that fails
+     - the running lanes' word of the mark loses the samples before it and
+       their IF phase restarts, and a window may hold that word
+     - as above
+   * - rejoining lane without marks
+     - an enabled lane whose front-end sends samples but no marks, after
+       alignment
+     - ``lane_nomark`` is never set, and the running lanes stop at every
+       frame
+     - clear the lane's bit of ``lane_enable``
+   * - ``FRAME_PERIOD`` lowered during a seek
+     - a write that lowers the seek limit below the time a lane has
+       already sought
+     - ``lane_nomark`` comes about 2^21 core cycles late
+     - write ``FRAME_PERIOD`` before enabling the lanes
+   * - ``WINDOW`` or ``GROWTH`` written during a plan
+     - a write while the scheduler plans a satellite
+     - one plan mixes fields of different writes
+     - write them while ``STATUS.search_busy`` is low
+
+In 2.1 a rejoin releases the running lanes with the joining lane, and no
+search window holds a word from before a release, so a search waits one
+window length after every rejoin. The lanes that take part in a window's
+dwells are those active when it was frozen that stay active.
 
 Metal fill and density
 ----------------------

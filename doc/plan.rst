@@ -1451,10 +1451,10 @@ How the grade is built
   its cells, 1.4 had 30 and 2.40%) where 30 um needed 35. At the top the
   whole lane column (the lanes and the channels up to the strip) is left
   out of the reach and takes neither spares nor decaps, because the channel
-  cells' names change with each tree; 34 groups cover the strip and the
-  west margin (2.81%). The grade's top is laid out afresh, so its insertion
-  lets the router move strip nets to reach a group's pins (168), which
-  sign-off judges with every other net.
+  cells' names change with each tree; the groups cover the strip and the
+  west margin. The grade's top is laid out afresh, so its insertion lets
+  the router move strip nets to reach a group's pins, which sign-off judges
+  with every other net (the counts of each layout are in its run record).
 - The top's pins are placed where the 1.5 LEF has them
   (``flow/g140/reacq_top.pins.tcl``), because the placer spreads the north
   and east pins by the netlist; the lane's are placed in a fixed order and
@@ -1474,8 +1474,9 @@ How the grade is built
 Release 2.1: the throughput figure
 ----------------------------------
 
-Release 2.1 changes no RTL and no layout. It measures the throughput of
-both products exactly and signs both off again with that measurement.
+Release 2.1 measures the throughput of both products exactly, repairs the
+rejoin, the seek watchdog and the planner (next section), and lays each
+product's top out again with the repaired RTL.
 
 The target is one dwell every 1,024 core cycles, for each dwell. The
 testbench's workload figure ``dwell_cycles`` is the largest spacing, in
@@ -1511,5 +1512,45 @@ run in each product's release list:
      - dwell 6 of ten a cycle late, an expected spacing of 1,023
 
 The unit testbenches of each product run on the RTL that it ships: the
-reset and metal patches for release 1.5, and the grade's patch as well for
-release 2.0.
+reset, metal and repair patches for the 115 MHz product, and the grade's
+patch as well for the 140 MHz grade.
+
+Release 2.1: the repairs and the tops laid out again
+----------------------------------------------------
+
+The repairs change ``deskew_control``, ``search_scheduler``,
+``window_planner`` and the top's wiring of ``peak_select`` (the rules are in
+alignment steps 4 and 5, the scheduler's steps 1 and 4 and the planner's
+notes). They are a third patch (``eco/rejoin.patch``), applied after the
+reset and metal patches and before the grade's, so both products ship the
+same repaired RTL and the grade differs only in its two deskew values. No
+lane file changes, so each product keeps its lane: the 115 MHz product the
+1.4 lane and the grade its 2.0 lane, each rebuilt with its release checksum.
+
+A rejoin could instead keep the running lanes' samples and IF phase through
+the held mark. That needs ``elastic_read`` to tell a mark held in stop from
+one held in seek, which is a lane change, and a new layout of both lanes.
+We keep the lanes and keep the words around a release out of every window;
+the price is a refill of ``SNAP_LENGTH`` words after each release, which at
+the default 2 ms is a search delayed by one window.
+
+Each top is laid out again rather than changed in metal, since the repair
+adds 57 flip-flops (52 of them the planner's sampled inputs) where a spare
+group holds two:
+
+- The 115 MHz top is synthesized from the repaired RTL on the 1.4 lane's
+  views and laid out by the top's own stages, with the grade's two methods
+  (``flow/g115``): leaf clusters of seven sinks, and every pin where the 1.5
+  LEF has it (``flow/g115/reacq_top.pins.tcl``, written from that LEF). Its
+  spare cells and decaps go in as at the grade's top, in the strip and the
+  west margin and none in the lane column.
+- The grade's top is laid out by its own stages as at release 2.0.
+- A top that takes the 1.5 pin places also keeps the 1.5 outline, 3743.04
+  um high, since its north pins stand on that edge. The repaired netlist
+  would size the strip one row (grade) or two rows (115 MHz) higher, so
+  the strip keeps its 601.02 um and its utilization rises.
+
+The top's reset ECO of release 1.3, its spare insertion of 1.4 and its
+metal change of 1.5 no longer run: their scripts, change list and sign-off
+configurations stay in the tree and build at commit a999c6d. The reset and
+metal patches stay, because the RTL carries them.

@@ -1324,3 +1324,146 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      -
+   * - repair-before-15, repair-before-g140
+     - 1b62b18
+     - top
+     - the six repair cases on the RTL of release 1.5 at 8.695 ns and of release 2.0 at 7.142 ns: every case fails on its checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``repair.rst``
+   * - top-g140-1
+     - 1b62b18 with the repair uncommitted
+     - top
+     - the grade's top laid out again on a first form of the repair, whose freeze step did not yet check the search's stop; replaced
+     - +1.036
+     - 0
+     - +0.125
+     - 0
+     - 0
+     -
+     - ``repair.rst``
+   * - top-115-1, top-g140-2
+     - 169557f
+     - top
+     - both tops laid out again from the repaired RTL with the strip sized by the netlist: the dies came out 3750.60 and 3746.82 um high against 1.5's 3743.04, so the 1.5 pin places left the north edge; replaced (make checks on top-115-1 passed its own outline)
+     - +1.438, +0.763
+     - 0
+     - +0.113, +0.127
+     - 0
+     - 0
+     - 363,907, 362,651
+     - ``repair.rst``
+   * - top-115-2
+     - 169557f with the kept outline uncommitted
+     - top
+     - the 115 MHz top on the 1.5 outline (strip 601.02 um), then 37 spare groups (592 cells) and 24,053 decaps inserted, 24 strip nets moved
+     - +1.525
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 363,279
+     - ``repair.rst``
+   * - top-g140-3
+     - 169557f with the kept outline uncommitted
+     - top
+     - the grade's top on the 1.5 outline, then 36 spare groups (576 cells) and 24,492 decaps inserted, 10 strip nets moved
+     - +0.985
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 360,062
+     - ``repair.rst``
+   * - pins-115-1
+     - 169557f with the kept outline uncommitted
+     - top
+     - make pin-compare of top-115-2's LEF against release 1.5's (built on this machine from the tree of eb6943e, its GDS with the release-1.5 checksums): 112 lane and 380 top pins and both outlines equal
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``repair.rst``
+   * - repair-cases-15, repair-cases-g140, repair-netlist-15, repair-netlist-g140
+     - 169557f
+     - top
+     - the six repair cases on both products' repaired RTL and the five top cases on their final netlists (top-115-1, top-g140-2 with the lanes of release 1.5 and 2.0): every case passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``repair.rst``
+   * - signoff-2.1r-lane-15, signoff-2.1r-lane-g140
+     - 169557f
+     - lane
+     - reacq_lane_spares and reacq_lane_g140, each run whole on the rebuilt lanes (GDS with the release-1.5 and release-2.0 checksums): SIGNOFF PASS (31 checks each)
+     - +1.381, +0.824
+     - 0
+     - +0.078, +0.076
+     -
+     - 0
+     - 370,301, 371,830
+     - ``repair.rst``
+   * - signoff-2.1r-top-15
+     - 1dff255
+     - top
+     - reacq_top_repair run whole with --record on top-115-2: SIGNOFF PASS (31 checks, record written); chip-context drc passes
+     - +1.609
+     - 0
+     - +0.116
+     -
+     - 0
+     - 372,752
+     - ``repair.rst``
+   * - signoff-2.1r-top-g140
+     - 1dff255
+     - top
+     - reacq_top_g140 run whole with --record on top-g140-3: SIGNOFF PASS (31 checks, record written); chip-context drc passes
+     - +1.049
+     - 0
+     - +0.110
+     -
+     - 0
+     - 369,365
+     - ``repair.rst``
+   * - lists-2.1r-15, cases-2.1r-15
+     - 1dff255 to cb21b6f
+     - both
+     - the 115 MHz product's checks and its cases and bad inputs on the working build: every target passed but pin-table-current, whose table named the 1.5 views in its header; make pin-table wrote it again and it passed (a7a7df6); eco-rdc-top-netlist, which had run on the 1.3 ECO's netlist, passed again on the shipped top netlist; package 2.1 written
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``repair.rst``
+   * - lists-2.1r-g140
+     - cb21b6f
+     - both
+     - the grade's checks on the working build, with base-release building the 115 MHz product beside it: every target passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``repair.rst``
+   * - ci-2.1b
+     - 5ed4dfe
+     - both
+     - .ci/run on a clean clone with an empty HOME, beside the sign-off runs: 27 steps passed, 0 failed, 1,122 s (18 min 42 s; the repair steps new)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -135,8 +135,9 @@ Runs
      - 1, 5, 7
      - 30,000
    * - ``+test=align +seed=N`` (1, 2)
-     - Random phases and mark positions, marks up to 16 samples apart,
-       core reset released at a random point. Aligned within the run,
+     - Random phases and mark positions, marks up to 16 samples apart with
+       one pair exactly 16 apart, the later mark at the later lane clock
+       phase, core reset released at a random point. Aligned within the run,
        every lane on the same frame, no overflow or underflow, the whole
        run under 40,000 core cycles. Four one-dwell visits follow, each with
        the signal on another lane and a constant sample on the rest, so each
@@ -494,6 +495,14 @@ four states the mutant's register feeds back through its own grant and
 stays unknown; for that reason the four-state reset simulation fails on
 the same change, which is its bad input ``aiding_write_unreset``.
 
+The repaired RTL of release 2.1 draws mutant 13 at the top of both grades:
+``plan_doppler_base`` of ``window_planner`` loaded in every state, so
+``doppler_base`` is sampled late. The top's testbench writes no ``WINDOW``
+during a plan, so the sign-off check counts it. The planner's unit case
+``sampling`` catches it with its second set of values (``make
+repair-cases-broken``); with the first set alone, a late ``doppler_base``
+gives the widths of both new writes.
+
 Mutants of the lane, tested as the four lanes of the top: 27 of 30 are
 caught over all modules and 15 of 20 in control logic (2 others proved
 equivalent). No case reaches the survivors:
@@ -523,6 +532,49 @@ equivalent). No case reaches the survivors:
 - 106: ``dwell_start`` of ``code_generator`` without reset. It is 0 from
   the first edge in reset, and the registers that may load at that edge
   are loaded again at the next dwell start. The proof did not decide.
+
+Cases of the release 2.1 repairs
+--------------------------------
+
+Six cases check the rules of the rejoin, the seek watchdog and the planner.
+Each fails on the RTL of releases 1.5 and 2.0 and passes on both products'
+repaired RTL, each at its own core period and seek limit (``make
+repair-cases-before repair-cases``, with ``GRADE=g140`` for the grade), and
+the five top cases also pass on the final netlists of both levels (``make
+repair-cases-netlist``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench and case
+     - what it checks
+   * - ``directed_top_tb``, ``rejoin_dwells``
+     - lanes 0 and 1; lane 1 is reset just after its mark, the window is
+       frozen while it seeks and it rejoins during the 20 dwells. Every
+       record and handover comes from a lane that wrote the whole window,
+       with the strongest power among those lanes, and ``ho_valid`` and
+       ``ho_data`` are never unknown.
+   * - ``directed_top_tb``, ``rejoin_fill``
+     - as ``rejoin_dwells`` with a window of 64 words, and the search
+       enabled just after lane 1 rejoins.
+   * - ``directed_top_tb``, ``rejoin_running``
+     - lanes 0 to 2 run, lane 3 rejoins at a mark, and a search freezes a
+       window. Every word of the window, read from the snapshot memories,
+       equals the bench's own packing of the lane's 64 samples mixed with
+       one unbroken IF NCO phase (``IF_STEP`` 0x0D0A5000).
+   * - ``directed_top_tb``, ``nomark_rejoin``
+     - lane 3 sends no marks and ``lane_enable`` is written 0xF.
+       ``lane_nomark`` is set within the seek limit (and not before it),
+       and the running lanes are never put in stop again in the three frames
+       after.
+   * - ``directed_top_tb``, ``nomark_period``
+     - one lane sends no marks from core reset, ``FRAME_PERIOD`` stays at
+       32,736 for 12,000 cycles and is then written 1,024. The lane is
+       flagged within one limit of the write, and the other lanes align.
+   * - ``window_planner_tb``, ``sampling``
+     - ``WINDOW`` and ``GROWTH`` written 14 cycles apart at every offset
+       around a plan (73 plans); each plan equals the plan of the values
+       held at one instant.
 
 Limits
 ------
