@@ -1467,3 +1467,14 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      -
+   * - ci-2.1c
+     - 9c73143
+     - both
+     - .ci/run on a clean clone with an empty HOME, beside a sign-off run: 27 steps passed, 0 failed, 960 s (the broken copies of the repair cases new)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,8 +1,8 @@
 # Kotka-Reacq
 
 Kotka-Reacq is the reacquisition engine of a flight-safety GNSS receiver, in
-IHP SG13G2, in two speed grades: 115 MHz (release 1.5) and 140 MHz
-(release 2.0). Four antenna front-ends each deliver 2-bit I/Q samples
+IHP SG13G2, in two speed grades: 115 MHz (released as 1.5) and 140 MHz
+(released as 2.0), both prepared here for release 2.1. Four antenna front-ends each deliver 2-bit I/Q samples
 on their own clock. The block brings the four streams into one core clock
 through elastic buffers, aligns them on their 1 ms frame marks, keeps a 2 ms
 snapshot per antenna in SRAM, searches code phase and Doppler on all four
@@ -13,17 +13,66 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
 
-## Release 2.1, prepared and not yet run: the throughput measured exactly
+## Release 2.1, prepared and not yet run
 
-Release 2.1 has not been run. This tree prepares it: the testbench's
-workload figure is timed at the port, every dwell is checked to the cycle,
-each product's unit testbenches run on the RTL that it ships, and both
-products were signed off again on the working build with the new testbench
-and the release bars. No RTL and no layout changed, and the four GDS keep
-the checksums of runs release-2.0 and release-1.5.
+Release 2.1 has not been run. This tree prepares it for both products. It
+repairs five faults of the top's RTL that show at the block's ports, lays
+each product's top out again from the repaired RTL, and measures the
+throughput exactly. The lanes do not change: the 115 MHz product keeps the
+lane of release 1.5 and the 140 MHz grade the lane of release 2.0, each
+rebuilt from this tree with its release checksum, and both tops keep the
+outline and pins of release 1.5. The alignment simulation now puts one
+pair of lanes exactly 16 samples apart in every seed (see Alignment
+simulation).
 
-- The workload's figure `dwell_cycles` (commit e97ea39, the testbench's
-  only change) is the largest spacing, in core cycles, between the `irq`
+### The repairs
+
+| fault of releases 1.5 and 2.0 | rule of 2.1 | case |
+|---|---|---|
+| a lane that rejoins while a window is frozen, or just before, wins its records and handovers | only the lanes active at the freeze that stay active take part | `rejoin_dwells`, `rejoin_fill` |
+| at a rejoin the running lanes restart their packing and IF phase at the mark, and a window may hold that word | every release of lanes refills the window, so no window holds the mark's word or any word before it | `rejoin_running` |
+| a rejoining lane without marks is never flagged, and the running lanes stop at every frame | its seek time runs over its retries until it holds | `nomark_rejoin` |
+| `FRAME_PERIOD` lowered during a seek flags the lane about 2^21 cycles late | a lane at or past the limit is flagged | `nomark_period` |
+| a `WINDOW` or `GROWTH` write during a plan mixes fields of different writes | the planner takes its inputs in one cycle | `sampling` |
+
+Every case fails on the RTL of releases 1.5 and 2.0 and passes on both
+products' repaired RTL (runs repair-before-15, repair-before-g140,
+repair-cases-15, repair-cases-g140), and the five top cases pass on the
+final netlists of both products (repair-netlist-15, repair-netlist-g140;
+`runs/repair.rst`). The repair is a third patch, `eco/rejoin.patch`,
+applied after the reset and metal patches and before the grade's. It keeps
+the lanes as they are: a rejoin now releases the running lanes with the
+joining lane, and a search waits one window length after every release.
+Keeping the running lanes' samples through a rejoin would have changed the
+lanes.
+
+### Both tops laid out again
+
+Each product's top is synthesized from the repaired RTL and laid out again
+by its own stages, on its lane's views: the 115 MHz top with the grade's
+two methods (leaf clusters of seven, the 1.5 pin places) and on the 1.5
+outline, the grade's as at 2.0. Spare cells and decaps go into both tops'
+fill places as at the grade. The top's reset ECO, spare insertion and metal
+change of releases 1.3 to 1.5 no longer run; they build at commit a999c6d.
+
+| figure (runs) | 115 MHz top (top-115-2) | 140 MHz top (top-g140-3) |
+|---|---|---|
+| standard cells / cell area, finish stage | 20,075 / 363,279 um2 | 19,684 / 360,062 um2 |
+| worst setup / hold, functional, slow and fast (sign-off) | +1.609 / +0.116 ns | +1.049 / +0.110 ns |
+| spare groups (cells), decaps, strip nets moved | 37 (592), 24,053, 24 | 36 (576), 24,492, 10 |
+| outline and pins against release 1.5 | equal, 380 pins (pins-115-1, `make pin-places-check`) | equal to the 115 MHz top's (`make pin-compare`) |
+| sign-off (runs signoff-2.1r-*) | `reacq_top_repair` **SIGNOFF PASS** (31 checks) | `reacq_top_g140` **SIGNOFF PASS** (31 checks) |
+| chip-context drc of the top | pass | pass |
+| power on the workload, top with its lanes (typical) | 90.92 mW | 108.29 mW |
+| GDS sha256, lane / top | 6bd564b6... (release 1.5's lane) / e8dc764d... | 91cc4aef... (release 2.0's lane) / dfecea7b... |
+
+### The throughput measured exactly
+
+The testbench's workload figure is timed at the port, every dwell is
+checked to the cycle, and each product's unit testbenches run on the RTL
+that it ships.
+
+- The workload's figure `dwell_cycles` (commit e97ea39) is the largest spacing, in core cycles, between the `irq`
   rises of the ten pushes of the sustained search. Release 2.0's figure was
   a polled mean: on dwells of exactly 1,024 cycles it read 1,021 to 1,027
   with the core period, and on dwells of 1,025 it read 1,024 at 7.0 and
@@ -34,37 +83,31 @@ the checksums of runs release-2.0 and release-1.5.
   dwell-spacing`) checks every dwell to the cycle in both release lists.
 - `axi_regs_tb`, `result_queue_tb` and `search_scheduler_tb` now connect
   the metal patch's ports and check its rules, and `make unit-tests` reads
-  each product's shipped RTL (1.5: the reset and metal patches; 2.0: the
-  grade's patch as well).
+  each product's shipped RTL (the reset, metal and repair patches, and the
+  grade's own patch for the grade).
 
-| check (runs) | 1.5 (115 MHz) | 2.0 (140 MHz) |
+| check (runs) | 115 MHz product | 140 MHz grade |
 |---|---|---|
-| sign-off's workload figure (signoff-2.1-top-15, signoff-2.1-top-g140) | 1,024 at 8.695 ns | 1,024 at 7.142 ns |
-| `make dwell-figure`, RTL and final netlists at 7.0, 7.142, 8.0 and 8.695 ns (figure-15-1, figure-g140-1) | 1,024 at each | 1,024 at each |
-| copy with dwells of 1,025 cycles / with pushes 1,023 apart (`dwell-figure-cases`) | 1,026, goal missed / 1,024, goal met | the same |
+| sign-off's workload figure (signoff-2.1r-top-15, signoff-2.1r-top-g140) | 1,024 at 8.695 ns | 1,024 at 7.142 ns |
+| `make dwell-figure`, RTL and final netlists at 7.0, 7.142, 8.0 and 8.695 ns (lists-2.1r-15, lists-2.1r-g140) | 1,024 at each | 1,024 at each |
+| copy with dwells of 1,025 cycles / with pushes 1,023 apart (`dwell-figure-cases`, cases-2.1r-15, cases-2.1r-g140) | 1,026, goal missed / 1,024, goal met | the same |
 | scheduler monitor at 7.142 and 8.695 ns; copy with dwell 6 a cycle late | every dwell 1,024 cycles; fails on dwell 6 | the same |
-| unit testbenches on the shipped RTL (`make unit-tests`, lists-2.1-15, lists-2.1-g140) | 135 passed, 0 failed | 135 passed, 0 failed |
-| sign-off with the release bars, lane / top (signoff-2.1-*) | PASS (31 checks) / PASS (32 checks) | PASS (31 checks) / PASS (32 checks) |
-| chip-context drc of the top; the lane's extra DRC rules | pass; pass | pass; pass |
-| GDS sha256, lane / top | 6bd564b6... / 6c161983... (release-1.5) | 91cc4aef... / 846b4c05... (release-2.0) |
+| unit testbenches on the shipped RTL (`make unit-tests`) | 135 passed, 0 failed | 135 passed, 0 failed |
 
-The sign-off runs were made on the working build of commit 771a54b with
-the documentation of this landing uncommitted: `signoff run --only
-bench,power --record` for each configuration (`runs/signoff.csv` holds the
-new figures: 1,024 on all four, power within 0.001 mW), then each level in
-turn with `--release`. Both products' own checks, proofs, cases and bad
-inputs of the release lists passed on the same build (the grade's list
-without `base-release`, whose GDS checksums were compared with sha256sum). The
+Before the repairs both products were signed off
+once more on their released layouts with the new testbench and the release
+bars (runs signoff-2.1-*, commit 771a54b): every level passed. The
 testbench goes back into the lock from this copy before release 2.1 is run,
 so that the release's lock check compares it.
 
 ## Release 2.0: the 140 MHz grade
 
-This is release 2.0. It adds a second product: the same block with
-`core_clk` at 140 MHz (7.142 ns), laid out afresh from the 1.5 RTL with the
-grade's own patch, on the 1.5 outlines, pins and floorplans, so that a chip
-can take either grade in the same place. Release 1.5 stays the 115 MHz
-product and is built unchanged from this tree.
+Release 2.0 added a second product: the same block with `core_clk` at 140
+MHz (7.142 ns), laid out afresh from the 1.5 RTL with the grade's own
+patch, on the 1.5 outlines, pins and floorplans, so that a chip can take
+either grade in the same place. Release 1.5 stayed the 115 MHz product. On
+this tree both products carry the 2.1 repairs and tops (above); releases
+1.5 and 2.0 build at commit a999c6d.
 
 | | release 1.5 | release 2.0 |
 |---|---|---|
@@ -75,7 +118,7 @@ product and is built unchanged from this tree.
 | deskew window / seek limit | 72 cycles / 7.0625 x `FRAME_PERIOD` | 88 cycles / 8.625 x `FRAME_PERIOD` |
 | power on the workload, top with its lanes (sign-off, typ) | 90.58 mW | 108.19 mW |
 | outline, pins, floorplans | | the same as 1.5 (pin compare: equal) |
-| make targets | `make signoff-1.5`, `make GRADE= ...` in `build/` | `make signoff`, `make GRADE=g140 ...` in `build/g140/` |
+| make targets (this tree) | `make signoff-115`, `make ...` in `build/` | `make GRADE=g140 signoff`, `make GRADE=g140 ...` in `build/g140/` |
 | hand-off package | version 1.5 | version 2.0 |
 
 <img src="doc/images/reacq_top_g140.png" alt="top level layout of the 140 MHz grade" width="150"> <img src="doc/images/reacq_lane_g140.png" alt="lane partition layout of the 140 MHz grade" width="420">
@@ -178,25 +221,31 @@ each class is flat (`make path-classes`).
 
 ### Targets of the grade
 
+The grade on this tree: the lane of release 2.0 and the top laid out again
+in release 2.1 (run top-g140-3). Sign-off figures are from runs
+signoff-2.1r-lane-g140 and signoff-2.1r-top-g140, the others from the
+grade's list on the same build (lists-2.1r-g140).
+
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
 | die area, lane / top | 1,000,000 / 5,050,000 um2 | the 1.5 outlines (995,438 / 5,010,883 um2) | closed |
-| pins and outlines equal to 1.5's, both levels | no difference | 112 and 380 pins equal (`make pin-compare`) | closed |
-| dwell cycles per lane (bench workload) | <= 1,024 | 1,024 with the 2.1 testbench's figure (signoff-2.1-top-g140) and every dwell 1,024 cycles by the monitor (figure-g140-1); release-2.0's polled figure read 1,027 | closed on the working build; release run of 2.1 to come |
+| pins and outlines equal to 1.5's, both levels | no difference | 112 and 380 pins equal to the 115 MHz product's (`make pin-compare`), whose top is held to 1.5's by `make pin-places-check` | closed |
+| dwell cycles per lane (bench workload) | <= 1,024 | 1,024 (sign-off); every dwell 1,024 cycles by the monitor at 7.142 and 8.695 ns | closed |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
 | deskew at 140 MHz, marks 16 samples apart, first alignment and rejoin | aligned | pass on the grade, fail on 1.5 (`make grade-units`) | closed |
-| lane / top setup and hold, 3 corners, both modes | >= 0 | +0.824 / +0.076 ns; +1.038 / +0.101 ns | closed |
-| flat setup / hold, slow and fast, both modes | >= 0 | +0.752 / +0.082 ns worst | closed |
-| timing with fill in the extraction | >= 0 | +0.564 ns setup, +0.097 ns hold | closed |
-| lane / top strip utilization, spares counted | 56% within 2 points | 57.8% / 56.2% | closed |
+| repair cases at 7.142 ns | fail on 2.0, pass on 2.1 | 6 cases fail on the RTL of 2.0 and pass on the grade's RTL, 5 top cases pass on the final netlists; 2 broken copies fail | closed |
+| lane / top setup and hold, 3 corners, both modes | >= 0 | +0.824 / +0.076 ns; +1.049 / +0.110 ns | closed |
+| flat setup / hold, slow and fast, both modes | >= 0 | +0.752 / +0.055 ns worst | closed |
+| timing with fill in the extraction | >= 0 | +0.564 ns setup (lane and flat), +0.059 ns hold (flat) | closed |
+| lane / top strip utilization, spares counted | 56% within 2 points | 57.8% / 57.3% | closed |
 | Gray spread / bit delay into core_clk | 1.0 / 5.714 ns | 0.239 / 0.770 ns (lane), flat within | closed |
-| core_clk skew / insertion flat; lane_clk | 0.8 / 5.1 ns; 0.5 / 2.7 ns | 0.339 / 2.188 ns; 0.035 / 0.642 ns | closed |
-| clock-path transition | 0.32 ns | 150.2 ps | closed |
-| static IR drop, lane / top | 2.0% / 1.0% | 0.28% / 0.57% | closed |
-| spare cells within 150 um of every standard cell | 150 um | 149.1 / 149.8 um | closed |
-| coverage lines / branches; mutants all / control | 90%; 85% / 70% | lane 100 / 99.7%, top 98.2 / 97.5%; lane 90 / 80%, top 100 / 85% (survivors the same mutants as 1.5) | closed |
-| final netlists equal to the grade's RTL; the grade's RTL equal to 1.5 at 72 and 113 | proved | proved (`make equivalence-final`, `make grade-rtl-proof`) | closed |
-| sign-off with the release bars | SIGNOFF PASS | release-2.0: lane PASS, top all checks but the dwell goal; working build with the 2.1 testbench: lane and top PASS (signoff-2.1-lane-g140, signoff-2.1-top-g140) | closed on the working build; release run of 2.1 to come |
+| core_clk skew / insertion flat; lane_clk | 0.8 / 5.1 ns; 0.5 / 2.7 ns | 0.353 / 2.373 ns; 0.035 / 0.642 ns | closed |
+| clock-path transition | 0.32 ns | 155.4 ps | closed |
+| static IR drop, lane / top | 2.0% / 1.0% | 0.28% / 0.39% | closed |
+| spare cells within 150 um of every standard cell | 150 um | 149.1 / 149.9 um | closed |
+| coverage lines / branches; mutants all / control | 90%; 85% / 70% | lane 100 / 99.7%, top 98.3 / 97.5%; lane 90 / 80%, top 96.7 / 85% (survivors 13, 97, 111 and 113) | closed |
+| final netlists equal to the grade's RTL; the grade's RTL equal to the 115 MHz RTL at 72 and 113 | proved | proved (`make equivalence-final`, `make grade-rtl-proof`) | closed |
+| sign-off, lane and top | SIGNOFF PASS | lane PASS (31 checks); top PASS (31 checks); chip-context drc passes; not yet with the release bars | closed on the working build |
 
 Release 2.0 was built by run release-2.0: `make signoff
 SIGNOFF_FLAGS=--release RUN=release-2.0` on a clean checkout of commit
@@ -208,12 +257,12 @@ bench's figure (1,027), so **the grade's top is not signed off**; the
 chip-context drc of the grade's GDS passes every density rule. Every own
 check, proof, case and bad input of the grade passed in the same run,
 release 1.5 built from the same commit carried its GDS checksums, and `make
-package` wrote version 2.0 (the top's manifest records its FAIL). Both GDS
-equal the working build's, so the figures above are this run's
-(`runs/release_2_0.rst`, with four earlier attempts stopped on faults of
-the make rules). With the 2.1 testbench the grade's top passes with the
-release bars on the same layout (run signoff-2.1-top-g140, see release 2.1
-above).
+package` wrote version 2.0 (the top's manifest records its FAIL;
+`runs/release_2_0.rst`, with four earlier attempts stopped on faults of
+the make rules). With the 2.1 testbench that top passed with the release
+bars (run signoff-2.1-top-g140). Release 2.1 keeps the grade's lane, whose
+GDS this tree rebuilds with the release-2.0 checksum, and lays its top out
+again (above).
 
 ## Release 1.5
 
@@ -609,66 +658,65 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 
 ## Targets and measured results
 
-This table is release 1.5's (the 115 MHz grade); the 140 MHz grade's is
-under release 2.0 above. Figures are from run release-1.5 (commit dbd220f) unless a row names
-another run; earlier releases' figures are in
-the tables above where they differ. Sign-off's timing reads the database, which holds no fill; the rows on
-fill give the figures with the fill in the extraction. The specification states its targets at the slow corner (1.08 V,
-125 C). Where it names both corners, or where a figure is measured at both,
-the table gives slow and fast.
+This table is the 115 MHz product's on this tree: the lane of release 1.5
+(the 1.4 lane) and the top laid out again in release 2.1 (run top-115-2);
+the 140 MHz grade's is under release 2.0 below. Sign-off figures are from
+runs signoff-2.1r-lane-15 and signoff-2.1r-top-15, the others from the
+product's list on the same build (lists-2.1r-15), unless a row names
+another run. Sign-off's timing reads the database, which holds no fill; the
+rows on fill give the figures with the fill in the extraction. The
+specification states its targets at the slow corner (1.08 V, 125 C). Where
+it names both corners, or where a figure is measured at both, the table
+gives slow and fast.
 
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
 | die area, lane / top (locked goals) | 1,000,000 / 5,050,000 um2 | 995,438 / 5,010,883 um2 | closed |
+| outline and pins of the top equal to release 1.5's | no difference | equal, 380 pins (pins-115-1, `make pin-places-check`) | closed |
 | every shape inside its outline, GDS and LEF, both levels | none outside | none outside | closed |
-| cells of both levels | about 83,000 | 80,112 (77,584 of 1.3, the reset ECO's 11 included, and 2,528 spare cells: 480 in each of the four lanes, 608 at the top; 1.5 adds none) | closed |
-| own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,545 / 14,629 | measured |
-| dwell cycles per lane (bench workload) | <= 1,024 | 1,024; with the 2.1 testbench's figure 1,024 (signoff-2.1-top-15) and every dwell 1,024 cycles by the monitor (figure-15-1) | closed |
-| alignment simulation, five seeds | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,911 to 5,833, run ends by 28,813, ERROR 0 | closed |
+| own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,550 / 14,714 | measured |
+| placed cells, lane / top (sign-off's count, decaps and fill left out) | about 83,000 with four lanes | 20,474 / 20,693, 102,589 with four lanes (spare cells: 480 in each lane, 592 at the top) | measured |
+| dwell cycles per lane (bench workload) | <= 1,024 | 1,024 (sign-off); every dwell 1,024 cycles by the monitor at 7.142 and 8.695 ns | closed |
+| alignment simulation, five seeds, one lane pair 16 samples apart | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,919 to 5,865, run ends by 28,845, ERROR 0 | closed |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
+| repair cases: fail on 1.5, pass on the shipped RTL and final netlists | every case | 6 cases fail on 1.5 and pass on RTL, 5 top cases pass on the final netlists; 2 broken copies fail | closed |
 | lane setup / hold slack, 3 corners, both modes | >= 0 | +1.381 / +0.078 ns | closed |
-| top setup / hold slack, 3 corners, both modes | >= 0 | +1.747 / +0.117 ns | closed |
+| top setup / hold slack, 3 corners, both modes | >= 0 | +1.609 / +0.116 ns | closed |
 | clock-gating setup / hold, functional, every corner | >= 0 | within the setup and hold slack above | closed |
-| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.314 / +0.232 ns; +3.261 / +0.080 ns | closed |
+| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.314 / +0.232 ns; +3.288 / +0.080 ns | closed |
 | lane utilization | 56% | 57.6% (spares included) | closed (within 2 points) |
-| top strip utilization | 56% | 57.0% (spares included) | closed (within 2 points) |
+| top strip utilization | 56% | 57.8% (spares included; the strip keeps the 1.5 height) | closed (within 2 points) |
 | TopMetal1 corridor over lane 0 | 15% spare | 201 nets, 233 free tracks, 15.9% spare | closed |
-| data-slew misses after routing, before repair | none planned | 0 | closed |
 | Gray bus spread, write / read pointer, slow | <= 1.0 ns | 0.269 / 0.183 ns lane, 0.257 / 0.177 ns flat | closed |
-| Gray bus spread, write / read pointer, fast | <= 1.0 ns | 0.095 / 0.069 ns lane, 0.090 / 0.067 ns flat | closed |
-| Gray bit delay into core / lane clock, slow | < 6.95 / 24.4 ns | 0.760 / 1.020 ns lane, -0.154 / 2.142 ns flat | closed |
-| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.201 / 0.317 ns; 0.951 / 0.146 ns | closed |
-| core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.044 ns; within 0.036 ns | closed |
-| ctl_clk insertion, slow / fast | 5.1 ns | 2.193 ns; 0.934 ns | closed |
-| lane_clk insertion / skew per lane, slow / fast | 2.7 / 0.5 ns | 0.670 / 0.036 ns; 0.296 / 0.032 ns | closed |
-| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 175.5 / 137.7 / 114.0 ps (core: the result SRAM's clock pin, on the leaf that also clocks `spare_g07_flop_a` since 1.5; 140.7 ps at 1.4) | closed |
+| Gray bus spread, write / read pointer, fast | <= 1.0 ns | 0.095 / 0.070 ns lane, 0.089 / 0.067 ns flat | closed |
+| Gray bit delay into core / lane clock, slow | < 6.95 / 24.4 ns | 0.761 / 1.020 ns lane, -0.414 / 2.366 ns flat | closed |
+| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.445 / 0.288 ns; 1.043 / 0.166 ns | closed |
+| core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.048 ns; within 0.037 ns | closed |
+| ctl_clk insertion, slow / fast | 5.1 ns | 2.350 ns; 0.993 ns | closed |
+| lane_clk insertion / skew per lane, slow / fast | 2.7 / 0.5 ns | 0.653 to 0.671 / 0.036 ns; 0.290 to 0.296 / 0.032 ns | closed |
+| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 160.9 / 114.0 / 114.0 ps | closed |
 | data-pin transition, 3 corners | 1.263 ns | within, every pin | closed |
-| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.55% (0.39% at 1.3, the decaps' pin fingers in the analysis, `runs/ir_rise.rst`) | closed |
+| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.49% | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um | no line wider than 5 um | closed |
-| the kit's density rules, top in the chip's context | every rule | every rule passes with the decaps in (spares-top-chip-2); Activ 38.27% global, windows 37.54 to 39.13% | closed |
-| metal fill to the kit's filler rules, both levels | 1 to 5 um, 0.42 um spacing | checked on every piece by the fill step; the lane's GDS passes the extra filler rules | closed (top's own fill not judged by the extra rules) |
-| fill clear of clock nets and Gray pointer bits | 1.0 um | 1.0 um on their layer and the layers next to them, except 1.4's Metal4 fill over the 246 um clock branch to `spare_g07_flop_a` | open (held layers keep the 1.4 fill) |
-| slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.138 ns (-0.176) / +1.626 ns (-0.044) | closed |
-| fast hold with fill, lane and flat / top | >= 0 | +0.097 / +0.132 ns | closed |
-| core_clk skew flat, Gray spread, with fill, slow | 0.8 / 1.0 ns | 0.323 ns (+0.006); 0.260 / 0.179 ns flat (+0.003 at most) | closed |
-| coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.1% / 97.3% | closed |
-| mutants, all / control | 85% / 70% | lane 90% / 80%; top 100% / 85% (survivors as in 1.4) | closed |
+| the kit's density rules, top in the chip's context | every rule | every rule passes (signoff-2.1r-top-15-chip) | closed |
+| metal fill to the kit's filler rules, both levels | 1 to 5 um, 0.42 um spacing | checked on every piece by the fill step; the lane's GDS, the release 1.5 file, passed the extra filler rules in release-1.5 | closed (top's own fill not judged by the extra rules) |
+| fill clear of clock nets and Gray pointer bits | 1.0 um | 1.0 um on their layer and the layers next to them | closed |
+| slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.138 ns (-0.176) / +1.455 ns (-0.047) | closed |
+| fast hold with fill, lane and flat / top | >= 0 | +0.096 / +0.132 ns | closed |
+| core_clk skew flat, Gray spread, with fill, slow | 0.8 / 1.0 ns | 0.292 ns (+0.004); 0.259 / 0.180 ns flat (+0.003 at most) | closed |
+| coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.2% / 97.4% | closed |
+| mutants, all / control | 85% / 70% | lane 90% / 80%; top 96.7% / 85% (survivors 13, 96, 111 and 113) | closed |
 | scan shift on the gated final netlists, every chain | 19 chains | 19 chains shift | closed |
-| no control output, gated clock, clock pin or spare output unknown after reset, final netlists | none | none; spare outputs read: 480 in the lane, 2,528 in the top with its lanes | closed |
-| final netlists equal to the RTL | proved | lane (1.4) against the patched RTL; top (1.5) against the RTL with both patches, through synthesis | closed |
+| no control output, gated clock, clock pin or spare output unknown after reset, final netlists | none | none; spare outputs read: 480 in the lane, 2,512 in the top with its lanes | closed |
+| final netlists equal to the RTL | proved | lane (1.4) against the reset-patched RTL; top against the repaired RTL, through synthesis | closed |
 | no reset changes a register between two edges of its clock | no point | 0 register points; 1 memory point (satellite enables), open | open |
-| reset-domain cases, every cycle of a transfer, with injection | fail on 1.2, pass on 1.3 | top write, command, core and lane cases fail on the 1.2 RTL and pass on the patched RTL and the ECO netlists | closed |
-| ECO: no placed cell moved, cells and nets within the patch's counts | 0 moved; 0 / 11 cells, 4 / 57 nets | 0 moved; 0 / 11 cells, 4 / 57 nets (frozen check, release 1.3) | closed |
-| spare cells: every standard cell within 150 um of a group, lane / top | 150 um | 150.0 um / 149.9 um, 663 channel cells exempt by name | closed |
-| spare inputs on their group's tie net, outputs open, no signal net on a spare | every spare | 480 spares in 30 groups in the lane, 608 in 38 at the top (`make spare-check`) | closed |
-| insertion: no placed cell moved or removed, cells added and nets rerouted as derived | 0; 480 / 608 cells, 30 / 38 nets | 0; 480 / 608 cells, 30 / 38 nets (frozen check) | closed |
-| base layers of 1.3 and 1.4 differ only in added cells | every difference | in added cells and in fill split again beside them (`make base-layers`) | closed, with the fill allowance |
-| decoupling against switched capacitance, block | given | 2.77 nF against 0.547 nF (5.1 times) | measured |
-| metal change: no cell added, removed, moved or resized; nets rerouted as derived | 0; 18 nets | 0; 18 nets (frozen check, `reacq_top_metal`) | closed |
-| base layers of both levels and every top layer from Via3 up, fill included, equal to 1.4 | no difference | none on 27 layers at the top and 8 in the lane; the lane's GDS is the 1.4 file (`make gds-compare`) | closed |
-| release 1.5 cases: fail on the 1.4 RTL and netlists, pass on 1.5 | every case | 4 unit and 3 directed cases fail on 1.4 and pass on 1.5 RTL and final netlist | closed |
-| spare cells after the change: used ones listed, the rest tied, reach of the rest | 150 um | 6 used at the top, listed; reach of the unused 149.9 um (`make spare-check-metal`) | closed |
-| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, `reacq_lane_spares`); top PASS (32 checks, `reacq_top_metal`); chip-context drc passes | closed |
+| reset-domain cases, every cycle of a transfer, with injection | fail on 1.2, pass on 1.3 | top write, command, core and lane cases fail on the 1.2 RTL and pass on the reset-patched RTL and the final netlists | closed |
+| lane ECO: no placed cell moved, cells and nets within the patch's counts | 0 moved; 0 / 11 cells, 4 / 57 nets | 0 moved; as derived (frozen check, release 1.3) | closed |
+| spare cells: every standard cell within 150 um of a group, lane / top | 150 um | 150.0 um / 149.2 um, the top's lane column (672 cells) exempt | closed |
+| spare inputs on their group's tie net, outputs open, no signal net on a spare | every spare | 480 spares in 30 groups in the lane, 592 in 37 at the top (`make spare-check`) | closed |
+| insertion: no placed cell moved or removed, cells added and nets rerouted as derived, lane / top | 0; 480 / 592 cells; 30 / 37 to 61 nets | 0; 480 / 592 cells; 30 / 61 nets (frozen check) | closed |
+| release 1.5 cases: fail on the 1.4 RTL, pass on the shipped RTL and netlists | every case | 4 unit cases fail on 1.4; 4 unit and 3 directed cases pass on the shipped RTL and final netlists | closed |
+| sign-off, lane and top | SIGNOFF PASS | lane PASS (31 checks, `reacq_lane_spares`); top PASS (31 checks, `reacq_top_repair`); chip-context drc passes; not yet with the release bars | closed on the working build |
 
 ## The two deliverables of the specification
 
@@ -743,24 +791,29 @@ worst spreads are 0.257 / 0.177 ns at slow and 0.090 / 0.067 ns at fast
 
 `make sim-align` runs the top testbench's alignment run (`+test=align`) in
 the simulator at seeds 1 to 5 (`ALIGN_SEEDS`). The four lane clocks start at
-random phases within a lane clock period and at periods up to 50 ppm apart,
-and the lanes' first frame marks lie up to 16 samples apart. The run passes
-only if `STATUS.aligned` is set, every lane aligns on the same frame, the
-`ERROR` register (overflow and underflow flags of every lane) reads 0 after
-alignment and again after four dwells, and the run ends within 40,000 core
-cycles. Results of run release-1.2, the same as those of releases 1.1 and
-1.0, since the RTL is unchanged:
+random phases within a lane clock period and at periods up to 50 ppm apart.
+The lanes' first frame marks lie up to 16 samples apart: the lane whose
+clock edge for the earliest mark comes first takes offset 0, the one whose
+edge comes last takes 16, so two marks are exactly 16 samples apart with the
+later one at the later clock phase, and the other two lanes draw 0 to 16.
+The run passes only if `STATUS.aligned` is set, every lane aligns on the
+same frame, the `ERROR` register (overflow and underflow flags of every
+lane) reads 0 after alignment and again after four dwells, and the run
+ends within 40,000 core cycles. Results on the shipped RTL of the 115 MHz
+product (run lists-2.1r-15, commit a999c6d's testbench):
 
-| seed | lane clock first edge, lanes 0 to 3 (ns) | first mark, samples after the earliest, lanes 0 to 3 | aligned at core cycle | run ends at core cycle | ERROR after alignment / after the dwells | result |
-|---|---|---|---|---|---|---|
-| 1 | 22.521, 4.567, 14.967, 18.849 | 10, 3, 4, 0 | 1,911 | 25,343 | 0x000 / 0x000 | pass |
-| 2 | 2.518, 29.933, 9.109, 6.208 | 11, 0, 2, 3 | 2,553 | 25,531 | 0x000 / 0x000 | pass |
-| 3 | 13.787, 0.053, 13.220, 24.305 | 11, 2, 8, 0 | 2,087 | 25,519 | 0x000 / 0x000 | pass |
-| 4 | 26.765, 29.654, 8.352, 15.033 | 0, 6, 6, 4 | 5,833 | 28,813 | 0x000 / 0x000 | pass |
-| 5 | 22.367, 23.079, 8.320, 10.794 | 10, 8, 0, 8 | 3,457 | 26,435 | 0x000 / 0x000 | pass |
+| seed | lane clock first edge, lanes 0 to 3 (ns) | first mark, samples after the earliest, lanes 0 to 3 | 16 apart, early and late lane | aligned at core cycle | run ends at core cycle | ERROR after alignment / after the dwells | result |
+|---|---|---|---|---|---|---|---|
+| 1 | 22.521, 4.567, 14.967, 18.849 | 16, 0, 6, 2 | 1 and 0 | 1,919 | 25,365 | 0x000 / 0x000 | pass |
+| 2 | 2.518, 29.933, 9.109, 6.208 | 0, 16, 3, 4 | 0 and 1 | 2,569 | 25,547 | 0x000 / 0x000 | pass |
+| 3 | 13.787, 0.053, 13.220, 24.305 | 14, 0, 11, 16 | 1 and 3 | 2,095 | 25,531 | 0x000 / 0x000 | pass |
+| 4 | 26.765, 29.654, 8.352, 15.033 | 1, 16, 0, 5 | 2 and 1 | 5,865 | 28,845 | 0x000 / 0x000 | pass |
+| 5 | 22.367, 23.079, 8.320, 10.794 | 14, 16, 0, 12 | 2 and 1 | 3,465 | 26,445 | 0x000 / 0x000 | pass |
 
-`make sim-align-cases` shows the run failing on a deskew that releases the
-lanes on the first hold (underflow flagged, `ERROR` 0x010).
+The seeds keep the clock periods and phases of releases 1.0 to 2.0, whose
+draw reached at most 11 samples. `make sim-align-cases` shows the run
+failing on a deskew that releases the lanes on the first hold (underflow
+flagged, `ERROR` 0x010).
 
 ## Hand-off package
 
@@ -783,17 +836,46 @@ Release 2.0's package is the grade's (`make signoff`, in
 `build/g140/package`): the same files of the grade's layouts, its
 constraints from `constraints/g140`, and the pin compare of each level
 against the 1.5 LEF (`reacq_top.pin_compare.txt`, `reacq_lane.pin_compare.txt`)
-in place of the metal change's files. `make signoff-1.5` writes version 1.5
-as before.
+in place of the metal change's files.
+
+On this tree both products write version 2.1 (`make signoff-115` in
+`build/package`, `make GRADE=g140 signoff` in `build/g140/package`), with
+the files of the top laid out again in place of the metal change's: its
+GDS, views, netlist, constraints, scan chains, spare list and base-layer
+digest, and for the grade the pin compares. The packages of runs
+lists-2.1r-15 and lists-2.1r-g140 were written on the working build from
+sign-off runs without the release bars, so their manifests read "not a
+release run".
 
 ## Open items
 
 These are skipped, unmet or known weak, each with its reason:
 
-- Release 2.1 has not been run. Both products were signed off with the
-  new testbench and the release bars on the working build only; the
-  testbench is outside the lock until its copy is locked again, and the
-  release run from a clean checkout follows.
+- Release 2.1 has not been run. Both products' lanes and tops were signed
+  off on the working build (runs signoff-2.1r-*), without the release bars;
+  the testbench is outside the lock until its copy is locked again, and the
+  release run from a clean checkout with the release bars follows.
+- Release 2.1: a rejoin releases the running lanes with the joining lane,
+  which restart their packing and IF phase at the mark, and the search
+  refills its window after every release, so a rejoin delays a search by up
+  to one window length (2 ms at the default `SNAP_LENGTH`). Keeping the
+  running lanes' samples through a rejoin needs a lane change and new lane
+  layouts, which this release does not make.
+- Release 2.1: the `rejoin_running` case checks the window's words in the
+  snapshot memories' model and on lane pins, not at the block's ports; the
+  repair cases ran at seed 1 in the lists (seeds 2 to 6 once, by hand, with
+  the same verdicts).
+- Release 2.1: both tops keep the 1.5 outline, so their strips keep 601.02
+  um where the repaired netlist would ask one (grade) or two (115 MHz) rows
+  more; the 115 MHz strip reads 57.8%, within the 2 points.
+- Release 2.1: the sign-off's mutant check counts survivor 13 of the top
+  (`plan_doppler_base` loaded in every state), since it runs the top's
+  testbench alone; the planner's unit case `sampling` catches it (`make
+  repair-cases-broken`).
+- Release 2.1: the 115 MHz product's outline and pins are held to 1.5 by
+  `make pin-places-check` against the committed pin places; the compare of
+  the whole abstract with the 1.5 LEF ran once (run pins-115-1), since the
+  1.5 top is built only at commit a999c6d.
 - Release 2.1: the workload's figure is good to one core cycle a spacing,
   so one dwell a cycle long can read 1,024 (the late copy at 7.142 and
   8.0 ns), and a dwell that is too short is never flagged, since the
@@ -813,11 +895,11 @@ These are skipped, unmet or known weak, each with its reason:
   At 10 fs the lane keeps 24.997 ns and its edges stay 2.0 and 5.571 ns
   after core edges (run bench-precision-1, `make GRADE=g140
   bench-precision`).
-- Release 2.0: the top's spare insertion lets the router move other nets of
-  the strip (168) to reach the groups, where 1.4 moved none; the top's lane
-  column takes neither spares nor decaps (24,896 decaps at the top against
-  28,693 at 1.4). Spare share 2.81% at the top against 3.07%, at the same
-  reach.
+- Both tops' spare insertions let the router move other nets of the strip
+  to reach the groups (24 at 115 MHz, 10 at the grade), where 1.4 moved
+  none; the lane column takes neither spares nor decaps (24,053 and 24,492
+  decaps at the tops against 28,693 at 1.4). Spare share 2.95% and 2.92%
+  against 3.07% at 1.4, at the same reach.
 - Release 2.0: the lane's `lane_clk` spare clocks are 365 to 870 um from the
   nearest leaf with a free sink (the lane clock's tree stays in its 160 um
   region); only `core_clk` groups have a leaf within 2.1 um.
@@ -825,18 +907,11 @@ These are skipped, unmet or known weak, each with its reason:
   the equality of the grade's `reacq_top` with 1.5's at 72 and 113 rests on
   reading its two hunks (parameters passed to `u_deskew`); the proof covers
   `deskew_control`.
-- Release 1.5 keeps 1.4's fill on every layer from Via3 up, which the
-  metal change must hold, so the Metal4 fill over the new 246 um clock
-  branch to `spare_g07_flop_a` (Metal2 and Metal3) does not keep the fill
-  step's 1.0 um from clock nets; the timing with fill and the clock slew
-  check include that branch.
-- The top's static IR drop reads 0.55% since 1.4 (0.39% at 1.3, limit
-  1.0%). The grid, sources and load are unchanged; the analysis puts nodes
-  on the decaps' Metal1 pin fingers, which lengthens the channel rails that
-  are fed only from the corridor. A bare-rail estimate gives 0.52% in both
-  releases. No repair is needed; one would take every layer from TopVia2 to
-  Via1 (`runs/ir_rise.rst`, design review entry 61). Sign-off's analysis was
-  not run with the decaps left out.
+- The 115 MHz top's static IR drop reads 0.49% (limit 1.0%; 0.55% at 1.4
+  and 1.5, 0.39% at 1.3). The analysis puts nodes on the decaps' Metal1 pin
+  fingers, which lengthens the channel rails that are fed only from the
+  corridor (`runs/ir_rise.rst`, design review entry 61). Sign-off's
+  analysis was not run with the decaps left out.
 - A polling service that reads `RESULT_LO` and then `RESULT_HI` without the
   count can still take a record with its lower half read as 0; the software
   rule (count first) is stated for every release, and the hardware is not
@@ -845,10 +920,10 @@ These are skipped, unmet or known weak, each with its reason:
   no reference model, so detections are judged by tag, window and
   satellite only; the realignment comes about 1,290 cycles after the write
   at every seed tried.
-- The base-layer compare of 1.3 and 1.4 allows the fill split again beside
-  the added cells and shapes that an added cell draws past its box (the
-  kit's fill cells draw Activ and GatPoly inside their boxes). Between 1.4
-  and 1.5 the compare runs with no allowance and finds no difference.
+- The base-layer compares of 1.3 against 1.4 and of 1.4 against 1.5 ran at
+  those releases and build at commit a999c6d; release 2.1 lays the tops
+  out again, so they no longer apply. The 1.3 to 1.4 compare allowed the
+  fill split again beside the added cells.
 - The base-layer digest in the package is a hash over the GDS's cell
   hierarchy, so equal shapes in another arrangement of cells give another
   digest; a flat digest took about 200 s a top and was not used.
@@ -859,15 +934,16 @@ These are skipped, unmet or known weak, each with its reason:
 - The spare flip-flops are clocked by their group's tie net, so the frozen
   check names them under `except` (it counts every added flip-flop as a
   clock-tree change). The clock nets that a later change would use are
-  listed in the specification. Every lane group has a free `core_clk` leaf
-  within 150 um, but the one free `lane_clk` leaf lies further from 28 of
-  the 30 groups; at the top the nearest free `core_clk` leaf lies further
-  from 27 of 38 groups and `ctl_clk` has none, so such a change goes through
-  the group's clock buffer with one sink of a full leaf.
-- The top's channel cells (621 crossing-net repeaters, 6 core clock pin
-  buffers, 7 channel clock buffers and 29 antenna diodes) are exempt from
-  the spares' reach by name; groups in the channels made the router move 174
-  crossing nets.
+  listed in the specification (`doc/units/spare_clocks.rst` and
+  `spare_clocks_g140.rst`, written by `make spare-clocks` from each
+  product's layout). Every lane group of the 1.4 lane has a free `core_clk`
+  leaf within 150 um, but the one free `lane_clk` leaf lies further from 28
+  of the 30 groups. The tops are built with leaf clusters of seven, so every
+  ungated leaf keeps a free sink.
+- At both tops the lane column (the lanes and the channels up to the strip,
+  672 and 691 cells) is exempt from the spares' reach by box; groups in the
+  channels made the router move about 170 crossing nets (run
+  grade-build-6).
 - The spare check judges a decap against the wiring it was put into; the
   tie nets routed after the decaps (three pass within 0.18 um of a decap's
   box, not of its drawn metal) are judged by the router's check and the
@@ -910,9 +986,9 @@ These are skipped, unmet or known weak, each with its reason:
   same layout with different resistances; the views and the flat clock
   figures differ by that and by the port driver (`runs/views_latency.rst`).
   The integration notes say which figure the chip's tree balances against.
-- Mutants of the sign-off draw stay alive, the same in 1.4 and 1.5 (the
-  1.5 RTL draws the same mutants): in the lane 2, 6, 22, 91, 92, 103 and
-  105, at the top 96, 111 and 113 (control). By their change, lane 22 and
+- Mutants of the sign-off draw stay alive: in the lane 2, 6, 22, 91, 92,
+  103 and 105, at the top 13 (new with the repaired planner, see above),
+  96, 111 and 113 (control). By their change, lane 22 and
   top 111 and 113 are the mutants that `make mutant-proofs` proves equal to
   the RTL (lane-22, top-110 and top-112 of an earlier draw), and the lane's
   others match those with a reason in `runs/mutant_proofs.rst`. Top 96
@@ -981,61 +1057,67 @@ machine; outputs go to `build/`, which is not part of the repository.
 |---|---|
 | `make place` | lane synthesis, floorplan and placement |
 | `make handoff` | the lane's 1.2 layout, its reset ECO, its spare insertion, GDS (metal fill included), views and hand-off folder |
-| `make top-handoff` | the top's 1.2 layout on the 1.2 lane views, its reset ECO on the lane's 1.3 views, its spare insertion on the lane's 1.4 views, GDS (lanes merged in, metal fill included) and views |
+| `make top-handoff` | the 115 MHz top: synthesis of the repaired RTL on the 1.4 lane's views, its layout in `build/repair/reacq_top`, its spare insertion, GDS (lanes merged in, metal fill included) and views |
+| `make repair-source`, `make repair-synth`, `make repair-top` | the repaired copy of the sources (`build/repair/src`), the 115 MHz top's synthesis and its layout up to the finished database |
+| `make repair-cases-before`, `make repair-cases`, `make repair-cases-netlist` | the release 2.1 repair cases on the RTL of release 1.5 (2.0 with `GRADE=g140`), where they must fail, and on the shipped RTL and the final netlists, where they must pass |
+| `make lane-release` (and `-cases`) | the 115 MHz product's lane GDS held to the checksum of release 1.5 |
 | `make checks`, `make sims`, `make unit-tests` | the project's own checks and simulations, the alignment run at five seeds included |
 | `make equivalence-final`, `make mutant-proofs` | final netlists and mutant survivors proved against the RTL |
 | `make power`, `make fill-timing`, `make clock-mean` | power on the workload and idle windows, timing with the fill in the extraction, the mean clock arrival that the port budgets count from |
 | `make density-report` | each layer's global and 800 um window density of both levels, before and after fill |
 | `make package` | the hand-off package of both levels, after a sign-off run of both on the same layouts |
 | `make pin-table`, `make handover-trace` | the integration notes' pin table (`doc/pins.rst`) and handover example |
-| `make eco-source`, `make eco-lane`, `make eco-top` | the patched copy of the sources (`build/eco/src`), and each level's reset ECO on its routed 1.2 database |
+| `make eco-source`, `make eco-lane`, `make eco-top` | the patched copy of the sources (`build/eco/src`), and each level's reset ECO on its routed 1.2 database (the top's serves no product from 2.1) |
 | `make rdc-points`, `make eco-diff` | the reset-domain crossing points of the final netlists judged by `eco/rdc_dispositions.toml`, and what each ECO changed |
-| `make spares-lane`, `make spares-top`, `make gds-1.3` | each level's spare and decap insertion on its routed 1.3 database, and the 1.3 GDS beside 1.4 |
+| `make spares-lane`, `make spares-top`, `make gds-1.3` | the lane's spare and decap insertion on its routed 1.3 database, the 115 MHz top's on its finished database, and the 1.3 GDS |
 | `make spare-check`, `make spares-diff`, `make base-layers` (and `-cases`) | every spare and decap judged, what the insertion changed against 1.3, and the base layers of 1.3 against 1.4 |
 | `make spare-clocks`, `make decap-trial` | the clock nets for later spare flip-flops (the specification's table), and the decap trial |
 | `make eco-rdc-top`, `make eco-rdc-lane` (and `-1.2`, `-netlist`) | the reset-domain cases with metastability injection, on the patched RTL, the 1.2 RTL and the ECO netlists |
-| `make metal-top`, `make gds-1.4`, `make metal-paths` | the top's 1.5 metal change on its routed 1.4 database, the 1.4 top GDS beside 1.5, and the paths through the changed pins at each corner |
-| `make gds-compare`, `make spare-check-metal`, `make metal-eco-cases` (and `gds-compare-cases`) | 1.4 against 1.5 on the base layers and every layer from Via3 up, the spares after the change, and the stage's own checks on bad inputs |
-| `make metal-units`, `make metal-directed` (and `-1.4`, `metal-units-cases`) | the release 1.5 unit and directed cases on the 1.5 RTL and final netlists, and on 1.4 where they must fail |
+| `make metal-top`, `make gds-1.4`, `make metal-paths`, `make gds-compare`, `make spare-check-metal`, `make metal-eco-cases` | the top's 1.5 metal change on its routed 1.4 database and its own checks; they run at commit a999c6d, which builds the 1.4 top (from 2.1 the spare insertion's folder holds the top laid out again) |
+| `make metal-units`, `make metal-directed` (and `metal-units-1.4`, `metal-units-cases`) | the release 1.5 unit and directed cases on the shipped RTL and final netlists, and the unit cases on the 1.4 RTL, where they must fail; `metal-directed-1.4` reads the 1.4 netlists and runs at commit a999c6d |
 | `make ir-compare` | the top's IR figures of two sign-off runs compared (`runs/ir_rise.rst`) |
 | `make GRADE=g140 handoff top-handoff` | the 140 MHz grade of both levels in `build/g140`: synthesis, layout, spare insertion, GDS and views |
 | `make GRADE=g140 path-classes`, `make pin-compare` | the worst path of each class at the slow corner; each level's LEF against 1.5's |
 | `make grade-units`, `make grade-units-1.5`, `make grade-rtl-proof` (and `-cases`) | the deskew cases at 7.142 ns on the grade's and on the 1.5 RTL, and the grade's `deskew_control` proved equal to 1.5's at 72 and 113 |
 | `make mutant96-test`, `make mutant96-proof` (and `-cases`) | top mutant 96: the unit bench of the aiding port and store, and the proof that no top port shows it |
-| `make base-release` | release 1.5 built from this commit in `build/`, its GDS held to the checksums of run release-1.5 |
+| `make base-release` | the 115 MHz product built from this commit in `build/` beside the grade, with its 1.2 netlists, and its lane's GDS held to the checksum of release 1.5 |
 | `make dwell-figure`, `make dwell-spacing` (and `-cases`) | the workload's figure at 7.0, 7.142, 8.0 and 8.695 ns on the shipped RTL and final netlists against the locked goal, the scheduler monitor at 7.142 and 8.695 ns, and the broken copies each must catch; `GRADE=g140` for the grade |
 | `make dwell-figure-2.0`, `make GRADE=g140 bench-precision` | the 2.0 testbench's polled figure for the record; lane 0's period and phase in `test=lanes` at 1 ps and 10 fs |
 | `make unit-bench-cases` | one broken copy of the shipped RTL for each of `axi_regs_tb`, `result_queue_tb` and `search_scheduler_tb`, each of which must fail |
-| `make GRADE=g140 signoff` | the grade: its build, its sign-off on the lane and the top with the chip-context drc, release 1.5's build for the compares, and every own check of the grade; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff-1.5` | release 1.5: everything above the grade's rows, then its sign-off and every own check |
-| `make signoff` | both products, the grade first and then release 1.5, as a release signs them off |
+| `make GRADE=g140 signoff` | the grade: its build, its sign-off on the lane and the top with the chip-context drc, the 115 MHz product's build for the compares, and every own check of the grade; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-115` | the 115 MHz product: its build, its sign-off on the lane and the top, and every own check |
+| `make signoff` | both products, the grade first and then the 115 MHz product, as a release signs them off |
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci`; CI runs it from `.ci/run`. It applies the
-patches and runs the lane's 1.4 and the top's 1.5 configurations' lock,
-design, bench, coverage and mutant checks, the release 1.5 unit cases on
-the 1.4 and 1.5 RTL, the grade's deskew cases (on the 1.5 RTL at 7.142 ns,
-where they fail, and on the grade's) and the mutant 96 bench, the
+patches and runs the 115 MHz product's lane (1.4) and top (2.1)
+configurations' lock, design, bench, coverage and mutant checks, the
+release 1.5 unit cases on the 1.4 and the shipped RTL, the release 2.1
+repair cases (on the 1.5 RTL, where they fail, on both products' shipped
+RTL, and the broken copies), the grade's deskew cases (on the 1.5 RTL at
+7.142 ns, where they fail, and on the grade's) and the mutant 96 bench, the
 throughput checks at 7.142 ns on the grade's RTL (the workload's figure,
 its long and short copies, the scheduler monitor and its late copy), the
-unit tests on the 1.5 RTL with their broken copies, the alignment run, the
-1.2 flow through placement, and for the 140 MHz grade its configurations'
-lock, design and bench checks with the testbench at 7.142 ns and the early
-sign-off of its placed lane and of its top's synthesis (25 steps, 787 s on
-a clean checkout of 5fa69cd, run ci-2.1; 24 steps, 825 s at release 2.0,
-run ci-2.0b). The ECOs, the spare insertions, the
-metal change, the grade's layouts, their sign-offs, the reset-domain
-listing and cases, the spare checks, the compares, the directed runs and
-their bad inputs need the routed layouts and run only in `make signoff`
-(release 2.0) or `make signoff-1.5`.
+unit tests on the shipped RTL with their broken copies, the alignment run,
+the 1.2 lane's flow through placement, the early sign-off of the placed
+lane and of the repaired top's synthesis on it, and for the 140 MHz grade
+its configurations' lock, design and bench checks with the testbench at
+7.142 ns and the early sign-off of its placed lane and of its top's
+synthesis (27 steps, 960 s on a clean checkout of 9c73143 beside a sign-off run, run ci-2.1c; 25 steps, 787 s at the preparation of 2.1, run ci-2.1). The lane's ECO and spare insertion, the tops'
+layouts and spare insertions, their sign-offs, the reset-domain listing
+and cases, the spare checks, the compares, the directed runs and their bad
+inputs need the routed layouts and run only in `make signoff`,
+`make GRADE=g140 signoff` or `make signoff-115`.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command, is the project's sign-off; only
   `SIGNOFF PASS` counts as signed off. Its configuration is in `signoff/`:
-  release 1.5 is signed off by `reacq_lane_spares.toml` (the lane is its
-  1.4 result), `reacq_top_metal.toml` and `reacq_top_metal_chip.toml`; the
-  1.4, 1.3 and 1.2 configurations stay for their databases. `signoff/pending` holds the
+  the 115 MHz product is signed off by `reacq_lane_spares.toml` (the lane is
+  its 1.4 result), `reacq_top_repair.toml` and `reacq_top_repair_chip.toml`,
+  and the grade by `reacq_lane_g140.toml`, `reacq_top_g140.toml` and
+  `reacq_top_g140_chip.toml`; the 1.5, 1.4, 1.3 and 1.2 configurations
+  stay for their databases, which build at commit a999c6d. `signoff/pending` holds the
   project's own open item (the satellite memory's reset-domain point, keys
   rdc-points-top and rdc-points-flat); the sign-off command has none.
 - Synthesis, placement and routing, simulation and equivalence run through the
@@ -1048,12 +1130,12 @@ their bad inputs need the routed layouts and run only in `make signoff`
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels: `lane/`, `top/`, `common/` (wrappers) |
+| `rtl/` | SystemVerilog of both levels as at release 1.2: `lane/`, `top/`, `common/` (wrappers); the patches in `eco/` give the shipped RTL |
 | `model/`, `tb/` | bit-exact reference model and the self-checking top-level testbench |
 | `tests/` | unit testbenches, the project's own simulations, test inputs |
 | `constraints/` | SDC of each level in functional and shift mode, and the flat files |
-| `flow/` | layout stages of each level (floorplan to ECO and views), and `flow/eco/` for the reset ECO of 1.3 |
-| `eco/` | the 1.3 patch of the RTL, constraints and specification, the reset-domain point dispositions, and the reset-domain testbenches |
+| `flow/` | layout stages of each level (floorplan to ECO and views), the settings of each product's top (`flow/g115`, `flow/g140`), the spare insertion (`flow/spares`), and the reset ECO of 1.3 (`flow/eco`) and metal change of 1.5 (`flow/metal`) |
+| `eco/` | the patches of the RTL, constraints and specification (reset 1.3, metal 1.5, repair 2.1, and the 140 MHz grade's), the reset-domain point dispositions, and the reset-domain testbenches |
 | `scripts/` | the project's own checks, the hand-off package and the pin table |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, pin table |
