@@ -164,7 +164,18 @@ Each configuration was run whole, one at a time, on the working build of
 the layouts above: the lanes first, since the tops' level check reads their
 reports, and each top with ``--record``, since its figures are new (they
 stand in ``runs/signoff.csv``). The chip-context drc of each top ran beside
-its whole run. The release bars were not applied in these runs.
+its whole run. Each level then ran again with ``--release``, the lanes with
+their extra-rule drc beside (runs signoff-2.1r-rel-15, signoff-2.1r-rel-g140):
+
+.. code-block:: text
+
+   SIGNOFF PASS reacq_top_repair: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS reacq_top_g140: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS reacq_lane_spares: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS reacq_lane_g140: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed      (each lane, the kit's extra rules)
+
+The first whole runs:
 
 .. code-block:: text
 
@@ -230,7 +241,13 @@ passed again on the shipped netlist. Some figures of the two lists:
      - equal (``pin-places-check``, pins-115-1)
      - equal to the 115 MHz product's (``pin-compare``)
 
+The repair cases ran once more at seeds 2 to 5 (run repair-seeds-2.1,
+commit e587c3e): every case passes at each seed on both products' repaired
+RTL, and fails on the 1.5 RTL at each seed and on the 2.0 RTL at seeds 2
+and 3 (4 and 5 were not run there).
+
 What was not run: the release run of 2.1 from a clean checkout with the
-release bars and the lock, the lanes' extra-rule drc (the lanes' GDS are
-the released files, which passed it at their releases), and the repair cases
-at seeds other than 1 in the lists.
+lock comparing the testbench. A ``make -n signoff`` made to read the rules
+started the grade top's chip-context drc, since the sign-off recipe's lines
+run under ``-n``; it was stopped, and its earlier pass stands in
+signoff-2.1r-top-g140.

@@ -1478,3 +1478,25 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      -
+   * - repair-seeds-2.1
+     - e587c3e
+     - top
+     - the repair cases at seeds 2 to 5: every case passes on both products' repaired RTL at each seed, and fails on the 1.5 RTL at each seed and on the 2.0 RTL at seeds 2 and 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``repair.rst``
+   * - signoff-2.1r-rel-15, signoff-2.1r-rel-g140
+     - e587c3e
+     - both
+     - each level run again with --release on the same layouts, the lanes with their extra-rule drc beside: reacq_top_repair and reacq_top_g140 SIGNOFF PASS (32 checks each, record within 2%), reacq_lane_spares and reacq_lane_g140 SIGNOFF PASS (31 checks each); both lanes pass the kit's extra DRC rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``repair.rst``

@@ -61,7 +61,7 @@ change of releases 1.3 to 1.5 no longer run; they build at commit a999c6d.
 | worst setup / hold, functional, slow and fast (sign-off) | +1.609 / +0.116 ns | +1.049 / +0.110 ns |
 | spare groups (cells), decaps, strip nets moved | 37 (592), 24,053, 24 | 36 (576), 24,492, 10 |
 | outline and pins against release 1.5 | equal, 380 pins (pins-115-1, `make pin-places-check`) | equal to the 115 MHz top's (`make pin-compare`) |
-| sign-off (runs signoff-2.1r-*) | `reacq_top_repair` **SIGNOFF PASS** (31 checks) | `reacq_top_g140` **SIGNOFF PASS** (31 checks) |
+| sign-off, whole and then with the release bars (runs signoff-2.1r-*) | `reacq_top_repair` **SIGNOFF PASS** (31 checks; 32 with the release bars) | `reacq_top_g140` **SIGNOFF PASS** (31 checks; 32 with the release bars) |
 | chip-context drc of the top | pass | pass |
 | power on the workload, top with its lanes (typical) | 90.92 mW | 108.29 mW |
 | GDS sha256, lane / top | 6bd564b6... (release 1.5's lane) / e8dc764d... | 91cc4aef... (release 2.0's lane) / dfecea7b... |
@@ -245,7 +245,7 @@ grade's list on the same build (lists-2.1r-g140).
 | spare cells within 150 um of every standard cell | 150 um | 149.1 / 149.9 um | closed |
 | coverage lines / branches; mutants all / control | 90%; 85% / 70% | lane 100 / 99.7%, top 98.3 / 97.5%; lane 90 / 80%, top 96.7 / 85% (survivors 13, 97, 111 and 113) | closed |
 | final netlists equal to the grade's RTL; the grade's RTL equal to the 115 MHz RTL at 72 and 113 | proved | proved (`make equivalence-final`, `make grade-rtl-proof`) | closed |
-| sign-off, lane and top | SIGNOFF PASS | lane PASS (31 checks); top PASS (31 checks); chip-context drc passes; not yet with the release bars | closed on the working build |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks); top PASS (32 checks); chip-context drc and the lane's extra DRC rules pass (signoff-2.1r-rel-g140) | closed on the working build |
 
 Release 2.0 was built by run release-2.0: `make signoff
 SIGNOFF_FLAGS=--release RUN=release-2.0` on a clean checkout of commit
@@ -716,7 +716,7 @@ gives slow and fast.
 | spare inputs on their group's tie net, outputs open, no signal net on a spare | every spare | 480 spares in 30 groups in the lane, 592 in 37 at the top (`make spare-check`) | closed |
 | insertion: no placed cell moved or removed, cells added and nets rerouted as derived, lane / top | 0; 480 / 592 cells; 30 / 37 to 61 nets | 0; 480 / 592 cells; 30 / 61 nets (frozen check) | closed |
 | release 1.5 cases: fail on the 1.4 RTL, pass on the shipped RTL and netlists | every case | 4 unit cases fail on 1.4; 4 unit and 3 directed cases pass on the shipped RTL and final netlists | closed |
-| sign-off, lane and top | SIGNOFF PASS | lane PASS (31 checks, `reacq_lane_spares`); top PASS (31 checks, `reacq_top_repair`); chip-context drc passes; not yet with the release bars | closed on the working build |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, `reacq_lane_spares`); top PASS (32 checks, `reacq_top_repair`); chip-context drc and the lane's extra DRC rules pass (signoff-2.1r-rel-15) | closed on the working build |
 
 ## The two deliverables of the specification
 
@@ -852,9 +852,9 @@ release run".
 These are skipped, unmet or known weak, each with its reason:
 
 - Release 2.1 has not been run. Both products' lanes and tops were signed
-  off on the working build (runs signoff-2.1r-*), without the release bars;
-  the testbench is outside the lock until its copy is locked again, and the
-  release run from a clean checkout with the release bars follows.
+  off on the working build, whole and then with the release bars (runs
+  signoff-2.1r-*); the testbench is outside the lock until its copy is
+  locked again, and the release run from a clean checkout follows.
 - Release 2.1: a rejoin releases the running lanes with the joining lane,
   which restart their packing and IF phase at the mark, and the search
   refills its window after every release, so a rejoin delays a search by up
@@ -862,9 +862,11 @@ These are skipped, unmet or known weak, each with its reason:
   running lanes' samples through a rejoin needs a lane change and new lane
   layouts, which this release does not make.
 - Release 2.1: the `rejoin_running` case checks the window's words in the
-  snapshot memories' model and on lane pins, not at the block's ports; the
-  repair cases ran at seed 1 in the lists (seeds 2 to 6 once, by hand, with
-  the same verdicts).
+  snapshot memories' model and on lane pins, not at the block's ports. The
+  lists run the repair cases at seed 1; seeds 2 to 5 ran once with the same
+  verdicts (run repair-seeds-2.1: every case passes at each seed on both
+  products and fails on the 1.5 RTL at each seed and on the 2.0 RTL at
+  seeds 2 and 3).
 - Release 2.1: both tops keep the 1.5 outline, so their strips keep 601.02
   um where the repaired netlist would ask one (grade) or two (115 MHz) rows
   more; the 115 MHz strip reads 57.8%, within the 2 points.
@@ -872,6 +874,10 @@ These are skipped, unmet or known weak, each with its reason:
   (`plan_doppler_base` loaded in every state), since it runs the top's
   testbench alone; the planner's unit case `sampling` catches it (`make
   repair-cases-broken`).
+- `make -n signoff` is not a dry run: the sign-off recipe runs its
+  sub-makes and the drc-only runs beside them on lines that make executes
+  under `-n`, so it starts the chip-context drc of the grade's top (seen
+  once on this tree, and stopped). Use `make -n` on single targets.
 - Release 2.1: the 115 MHz product's outline and pins are held to 1.5 by
   `make pin-places-check` against the committed pin places; the compare of
   the whole abstract with the 1.5 LEF ran once (run pins-115-1), since the
