@@ -398,7 +398,7 @@ back what was written. Fields not listed read 0.
      - 0
      - absolute word number ``E`` (sample timestamp div 64) of the last word
        of the frozen window; its first sample has timestamp
-       ``64 * (E - SNAP_LENGTH + 1)``
+       ``64 * (E - L + 1)``, ``L`` being ``SNAP_LENGTH`` at the freeze
    * - 0x078
      - ``TIMESTAMP_START``
      - RW

@@ -95,9 +95,11 @@ Registers and the core
 - A register written over AXI changes its core copy two core cycles after
   the ``ctl_clk`` edge of the write. A read registered at the same ``ctl_clk``
   edge as a write to that register returns the old value.
-- The scheduler samples ``SCHED_MASK`` when it chooses a satellite,
-  ``WINDOW``, ``GROWTH`` and ``EPOCH_COUNT`` in the cycle in which it
-  starts a plan, and ``SNAP_LENGTH`` when it freezes the snapshot. Clearing
+- The scheduler samples ``SCHED_MASK`` in the cycle in which a choice of
+  satellite starts, ``WINDOW``, ``GROWTH`` and ``EPOCH_COUNT`` in the cycle
+  in which it starts a plan, and ``SNAP_LENGTH`` in the cycle in which it
+  freezes the snapshot. The fill wait before the freeze compares its count
+  with ``SNAP_LENGTH`` as it stands in each cycle. Clearing
   ``CONTROL.search_enable`` stops the commands at once, and the dwells
   already sent are completed.
 - ``IF_STEP``, ``QUANT`` and ``SNAP_LENGTH`` are sent to the lanes within a

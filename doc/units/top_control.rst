@@ -610,8 +610,14 @@ After core reset it starts from satellite 0. A satellite whose search stops
 in step 1 is chosen again when the search resumes. One whose search stops
 in a later step is skipped, and the scheduler goes on with the next
 satellite of ``SCHED_MASK``.
-``SCHED_MASK`` is read when the next satellite is chosen. For each satellite
-``s`` it runs these steps:
+``SCHED_MASK`` is sampled once for each choice of a satellite, in the cycle
+in which the choice starts, and the scheduler then passes over the
+satellites that the sampled value leaves out, one a cycle. A choice starts in
+the first cycle after core reset, or after the previous satellite's search
+has ended or stopped, in which ``search_enable`` is set, ``aligned`` is high
+with a lane active and ``SCHED_MASK`` is not zero. A value that reaches the
+core during a choice is read at the next choice. For each satellite ``s`` the
+scheduler runs these steps:
 
 1. Wait until the timestamp has crossed ``L`` word boundaries (``L`` =
    ``SNAP_LENGTH``, a word being 64 samples) since the last release of
@@ -629,7 +635,8 @@ satellite of ``SCHED_MASK``.
 3. Run the window planner with ``EPOCH_COUNT``, ``WINDOW`` and ``GROWTH`` as
    they are in the cycle in which it starts.
 4. Freeze: ``E = (timestamp div 64) + 2`` (26 bits), ``snap_end = E mod
-   1024``, ``snap_hold`` high, and ``SNAP_END = E``. Wait at least 8
+   1024``, ``snap_hold`` high, and ``SNAP_END = E``. ``L`` is sampled in
+   the same cycle, and steps 5 and 6 use that value. Wait at least 8
    cycles, and until ``st_frozen`` is high for every lane in
    ``lane_active``. If lanes are released after the wait of step 1 and
    before the freeze, the scheduler does not freeze and returns to step 1.
