@@ -409,6 +409,9 @@ include tests/grade_proof.mk
 # REPAIR CASES
 include tests/repair.mk
 
+# SAMPLING CASES
+include tests/sampling.mk
+
 # THROUGHPUT CASES
 include tests/dwell.mk
 include tests/precision.mk

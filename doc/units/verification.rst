@@ -576,6 +576,52 @@ repair-cases-netlist``).
        around a plan (73 plans); each plan equals the plan of the values
        held at one instant.
 
+Cases of the scheduler's sampled registers
+------------------------------------------
+
+Three cases check that the scheduler reads ``SCHED_MASK`` once for each
+choice of a satellite and ``SNAP_LENGTH`` in the freeze cycle. Each fails on
+its checks on the RTL of release 2.1 and passes on both products' shipped
+RTL, each at its own core period (``make sampling-cases-before
+sampling-cases``, with ``GRADE=g140`` for the grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench and case
+     - what it checks
+   * - ``directed_top_tb``, ``mask_choice``
+     - four lanes, ``SNAP_LENGTH`` 16, ``THRESHOLD`` 0 and ``WINDOW`` 0
+       (one dwell a visit), words 0 to 2 of satellites 0, 3, 10, 12 and 15
+       written and ``SCHED_MASK`` 0x8001, so the visits alternate between
+       0 and 15. Each record is read at its ``irq`` rise, and its satellite
+       field names the visit. In 19 trials ``SCHED_MASK`` is written 0x1409
+       from 12 cycles before to 24 cycles after the ``irq`` rise of
+       satellite 0's record, one ``ctl_clk`` cycle apart, and 0x8001 again
+       200 cycles later. The visit after satellite 0 must be 15 (old value)
+       or 3 (new value), every other visit must follow 0x8001, and the
+       trials must give both 15 and 3. The writes are timed from the rise
+       of ``st_cmd_free`` at lane 0's pins, where the dwell starts, because
+       the record follows it by a fixed number of cycles.
+   * - ``search_scheduler_tb``, ``mask_choice``
+     - ``sched_mask`` changed from an old to a new value at every cycle
+       from 3 cycles before to 18 cycles after the first cycle after
+       ``snap_hold`` falls (the choice's first cycle), for four pairs with
+       long scans, three after a visit of satellite 0 (0x8001 to 0x1409,
+       0x8001 to 0x0101, 0x0401 to 0x0011) and one after satellite 6
+       (0x0041 to 0x0C40). The satellite read from the store must be the
+       next one that the value in that first cycle gives. A satellite that
+       neither value gives fails ``single_value``, and the other value's
+       satellite fails ``choice_cycle``.
+   * - ``search_scheduler_tb``, ``window_length``
+     - 22 windows of 3 by 2 dwells, with ``snap_length`` moved between 16
+       and 32 in each, 1 to 400 cycles after the freeze or with beat 0 of
+       the first, second, fourth or last command. Every dwell's
+       ``ctx_window_start`` must be ``8 * (E - L + 1)`` modulo 2^29, with
+       ``E`` from ``snap_end_word`` and ``L`` the value in the freeze cycle,
+       and every code phase must follow from the centre phase of that
+       window start.
+
 Limits
 ------
 

@@ -1473,6 +1473,237 @@ module directed_top_tb;
     $display("%s: STATUS 0x%08h at cycle %0d", case_name, status, edge_count);
   endtask
 
+  // RUN: SCHED_MASK WRITTEN DURING A CHOICE
+  // One dwell a visit, and SCHED_MASK 0x8001 makes the visits take turns
+  // between satellites 0 and 15. Each visit pushes one record, which raises
+  // irq and is read at once, and its satellite field names the visit. The
+  // next choice starts within a few cycles of that rise, so each trial
+  // writes 0x1409 at an offset from the irq rise of satellite 0's record
+  // that moves by one ctl cycle a trial, from before the rise to past the
+  // longest scan, and writes 0x8001 back well after the choice.
+  //
+  // The command of a visit can wait in the lane's slot for up to some 500
+  // cycles, but the dwell starts when st_cmd_free rises at the lane pins and
+  // its record follows by a fixed number of cycles. The writes are therefore
+  // planned from that rise.
+  localparam bit [15:0] CHOICE_OLD = 16'h8001;
+  localparam bit [15:0] CHOICE_NEW = 16'h1409;
+  localparam int CHOICE_SATELLITES[5] = '{0, 3, 10, 12, 15};
+  localparam int CHOICE_FIRST = -12;    // write edge less the irq rise, core cycles
+  localparam int CHOICE_LAST = 24;
+  localparam int RESTORE_DELAY = 200;
+  localparam int VISIT_LIMIT = 20000;
+
+  longint irq_rises[$];
+  longint free_rises[$];
+  logic   irq_before = 1'b0;
+  logic   free_before = 1'b1;
+  int     irq_taken = 0;
+  int     commands_taken = 0;
+
+  always @(negedge core_clk) begin
+    if ((irq === 1'b1) && !irq_before) begin
+      irq_rises.push_back(edge_count);
+    end
+    irq_before = (irq === 1'b1);
+    if ((pin_cmd_free[0] === 1'b1) && !free_before) begin
+      free_rises.push_back(edge_count);
+    end
+    free_before = (pin_cmd_free[0] === 1'b1);
+  end
+
+  function automatic int next_satellite(input bit [15:0] mask, input int previous);
+    for (int step = 1; step <= 16; step++) begin
+      if (mask[(previous + step) % 16]) begin
+        return (previous + step) % 16;
+      end
+    end
+    return -1;
+  endfunction
+
+  // the record of the next visit, read at its irq rise
+  task automatic take_visit(output int satellite, output longint rise_edge);
+    bit [31:0] count;
+    bit [31:0] low;
+    bit [31:0] high;
+    longint start;
+    start = edge_count;
+    satellite = -1;
+    rise_edge = -1;
+    while ((irq_rises.size() <= irq_taken) && (edge_count < start + VISIT_LIMIT)) begin
+      core_cycles(1);
+    end
+    if (irq_rises.size() <= irq_taken) begin
+      fail("records", $sformatf("no irq rise %0d cycles after cycle %0d (irq %b)", VISIT_LIMIT, start, irq));
+      return;
+    end
+    rise_edge = irq_rises[irq_taken];
+    irq_taken++;
+    axi_read(RESULT_COUNT, count);
+    if (count != 1) begin
+      fail("records", $sformatf("RESULT_COUNT %0d at the irq rise of cycle %0d", count, rise_edge));
+    end
+    axi_read(RESULT_LO, low);
+    axi_read(RESULT_HI, high);
+    satellite = high[28:25];
+    if (high[24:19] != 6'(satellite + 1)) begin
+      fail("records", $sformatf("record of satellite %0d with PRN %0d", satellite, high[24:19]));
+    end
+  endtask
+
+  // the start of the next dwell, at the first rise of st_cmd_free after its command
+  task automatic take_dwell(output longint start_edge);
+    longint start;
+    longint command_edge;
+    start = edge_count;
+    start_edge = -1;
+    while ((commands.size() <= commands_taken) && (edge_count < start + VISIT_LIMIT)) begin
+      core_cycles(1);
+    end
+    if (commands.size() <= commands_taken) begin
+      fail("commands", $sformatf("no command %0d cycles after cycle %0d", VISIT_LIMIT, start));
+      return;
+    end
+    command_edge = commands[commands.size() - 1].at_edge;
+    commands_taken = commands.size();
+    while ((edge_count < command_edge + VISIT_LIMIT) && (start_edge < 0)) begin
+      foreach (free_rises[k]) begin
+        if ((start_edge < 0) && (free_rises[k] > command_edge)) begin
+          start_edge = free_rises[k];
+        end
+      end
+      core_cycles(1);
+    end
+    if (start_edge < 0) begin
+      fail("commands", $sformatf("st_cmd_free never rose after the command of cycle %0d", command_edge));
+    end
+  endtask
+
+  task automatic run_mask_choice();
+    bit [31:0] status;
+    bit [31:0] value;
+    longint call_edge;
+    longint write_edge;
+    longint write_lead;
+    longint dwell_edge;
+    longint rise_edge;
+    longint rise_delay;
+    longint zero_rise;
+    int previous;
+    int satellite;
+    int trials;
+    int mixed;
+    int outcomes[int];
+
+    reset_block();
+    write_register(SNAP_LENGTH, SNAP_WORDS);
+    write_register(FRAME_PERIOD, FRAME_SAMPLES);
+    write_register(THRESHOLD, 32'd0);
+    write_register(WINDOW, 32'd0);
+    write_register(GROWTH, 32'd0);
+    write_register(CONTROL, control_word(4'hF, 1'b0, 1'b0));
+    wait_aligned(status);
+    $display("%s: aligned at cycle %0d, lanes active %b", case_name, edge_count, status[3:0]);
+    foreach (CHOICE_SATELLITES[k]) begin
+      aid_satellite(CHOICE_SATELLITES[k], 400 * k + 123, 32'h0010_0000 * k, CHOICE_SATELLITES[k] + 1);
+    end
+
+    // from a call at an even edge to the write's edge
+    call_edge = edge_count + 1;
+    call_edge += call_edge % 2;
+    wait_edge(call_edge);
+    axi_write(SCHED_MASK, CHOICE_OLD, write_edge);
+    write_lead = write_edge - call_edge;
+    write_register(CONTROL, control_word(4'hF, 1'b1, 1'b0));
+
+    // satellite 0 first after core reset, then 15, and the delay from a
+    // dwell start to the irq rise of its record
+    take_dwell(dwell_edge);
+    take_visit(satellite, rise_edge);
+    if (satellite != 0) begin
+      fail("order", $sformatf("satellite %0d searched first after core reset", satellite));
+    end
+    rise_delay = rise_edge - dwell_edge;
+    previous = satellite;
+    take_dwell(dwell_edge);
+    take_visit(satellite, rise_edge);
+    if (satellite != next_satellite(CHOICE_OLD, previous)) begin
+      fail("order", $sformatf("satellite %0d after %0d with SCHED_MASK 0x%04h", satellite, previous, CHOICE_OLD));
+    end
+    previous = satellite;
+    $display("%s: write edge %0d cycles after the call, irq rise %0d and %0d cycles after the dwell start", case_name, write_lead,
+             rise_delay, rise_edge - dwell_edge);
+
+    trials = 0;
+    mixed = 0;
+    for (int offset = CHOICE_FIRST; offset <= CHOICE_LAST; offset += 2) begin
+      longint target;
+      int old_choice;
+      int new_choice;
+      string line;
+
+      // a visit of 0, chosen with the old value
+      while (next_satellite(CHOICE_OLD, previous) != 0) begin
+        take_dwell(dwell_edge);
+        take_visit(satellite, rise_edge);
+        if (satellite < 0) return;
+        if (satellite != next_satellite(CHOICE_OLD, previous)) begin
+          fail("order", $sformatf("satellite %0d after %0d with SCHED_MASK 0x%04h", satellite, previous, CHOICE_OLD));
+        end
+        previous = satellite;
+      end
+      take_dwell(dwell_edge);
+      if (dwell_edge < 0) return;
+
+      // the new value around the irq rise of its record
+      target = dwell_edge + rise_delay + offset;
+      target += 1 - (target % 2);
+      if (target - write_lead <= edge_count) begin
+        fail("bench_timing", $sformatf("write planned for cycle %0d at cycle %0d", target, edge_count));
+        return;
+      end
+      wait_edge(target - write_lead);
+      axi_write(SCHED_MASK, CHOICE_NEW, write_edge);
+      take_visit(satellite, zero_rise);
+      if (satellite < 0) return;
+      if (satellite != 0) begin
+        fail("order", $sformatf("satellite %0d where the visit of 0 was planned", satellite));
+      end
+      wait_edge(write_edge + RESTORE_DELAY);
+      write_register(SCHED_MASK, CHOICE_OLD);
+
+      // the next visit
+      take_dwell(dwell_edge);
+      take_visit(satellite, rise_edge);
+      if (satellite < 0) return;
+      old_choice = next_satellite(CHOICE_OLD, 0);
+      new_choice = next_satellite(CHOICE_NEW, 0);
+      trials++;
+      line = $sformatf("%s: SCHED_MASK 0x%04h written %0d cycles from the irq rise of satellite 0's record: satellite %0d next",
+                       case_name, CHOICE_NEW, write_edge - zero_rise, satellite);
+      if ((satellite != old_choice) && (satellite != new_choice)) begin
+        mixed++;
+        line = {line, " MIXED"};
+        fail("single_value", $sformatf("SCHED_MASK 0x%04h written over 0x%04h %0d cycles from the irq rise of satellite 0's record, satellite %0d next, where the old value gives %0d and the new %0d",
+             CHOICE_NEW, CHOICE_OLD, write_edge - zero_rise, satellite, old_choice, new_choice));
+      end else begin
+        outcomes[satellite] = 1;
+      end
+      $display("%s", line);
+      previous = satellite;
+    end
+
+    // the sweep must reach both sides of the choice
+    if (!outcomes.exists(next_satellite(CHOICE_OLD, 0)) || !outcomes.exists(next_satellite(CHOICE_NEW, 0))) begin
+      fail("sweep", $sformatf("the writes gave satellite %0d %s and satellite %0d %s", next_satellite(CHOICE_OLD, 0),
+           outcomes.exists(next_satellite(CHOICE_OLD, 0)) ? "next" : "never", next_satellite(CHOICE_NEW, 0),
+           outcomes.exists(next_satellite(CHOICE_NEW, 0)) ? "next" : "never"));
+    end
+    stop_search();
+    axi_read(ERROR, value);
+    $display("%s: %0d trials, %0d with a satellite that no single value gives, ERROR 0x%03h", case_name, trials, mixed, value);
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("epoch_gap=%d", epoch_gap));
@@ -1486,6 +1717,7 @@ module directed_top_tb;
       "rejoin_running": run_rejoin_running();
       "nomark_rejoin": run_nomark_rejoin();
       "nomark_period": run_nomark_period();
+      "mask_choice": run_mask_choice();
       default: $fatal(1, "FAIL directed_top_tb: unknown case %s", case_name);
     endcase
     foreach (window_list[w]) begin
@@ -1502,8 +1734,15 @@ module directed_top_tb;
     $finish;
   end
 
+  // The mask sweep runs about 50 visits of 5,000 to 7,000 cycles.
   initial begin
-    #(core_period() * 200000.0);
+    string name;
+    real cycles;
+    cycles = 200000.0;
+    if ($value$plusargs("case=%s", name) && (name == "mask_choice")) begin
+      cycles = 600000.0;
+    end
+    #(core_period() * cycles);
     $display("FAIL directed_top_tb %s: time-out at cycle %0d", case_name, edge_count);
     $finish;
   end

@@ -74,10 +74,41 @@ module search_scheduler_tb;
   int errors = 0;
   longint cycle = 0;
 
+  // CASE AND VERDICT
+  // With +case=NAME the bench runs that case alone, and each check that
+  // fails prints one line that starts with the case's name.
+  string case_name = "";
+  int    failed_checks = 0;
+  int    failures[string];
+
+  function automatic void fail(input string check_name, input string detail);
+    if (!failures.exists(check_name)) begin
+      failures[check_name] = 0;
+      failed_checks++;
+      $display("FAIL %s %s at cycle %0d: %s", case_name, check_name, cycle, detail);
+    end
+    failures[check_name]++;
+  endfunction
+
+  function automatic string check_label(input string name);
+    string label;
+    label = name;
+    for (int k = 0; k < label.len(); k++) begin
+      if (label[k] == " ") begin
+        label.putc(k, "_");
+      end
+    end
+    return label;
+  endfunction
+
   task automatic check(input string name, input longint seen, input longint expected);
     if (seen != expected) begin
-      $display("FAIL %s at cycle %0d: got %0d (%h) expected %0d (%h)", name, cycle, seen, seen, expected, expected);
-      errors++;
+      if (case_name != "") begin
+        fail(check_label(name), $sformatf("got %0d (%h) expected %0d (%h)", seen, seen, expected, expected));
+      end else begin
+        $display("FAIL %s at cycle %0d: got %0d (%h) expected %0d (%h)", name, cycle, seen, seen, expected, expected);
+        errors++;
+      end
     end
   endtask
 
@@ -191,6 +222,7 @@ module search_scheduler_tb;
     int     phase;
     longint doppler;
     int     tag;
+    longint window_start;
   } command_t;
 
   command_t    seen_commands[$];
@@ -202,6 +234,8 @@ module search_scheduler_tb;
   longint      release_word = -1;
   logic        hold_before = 1'b0;
   int          outstanding_model = 0;
+  logic [10:0] length_before;
+  longint      frozen_length = SNAP_WORDS;   // SNAP_LENGTH in the freeze cycle
 
   always @(posedge clk) begin
     if (cmd_valid) begin
@@ -213,16 +247,18 @@ module search_scheduler_tb;
         c.tag = beats[0][13:6];
         c.phase = beats[1][11:0];
         c.doppler = {beats[3], beats[2]};
+        c.window_start = -1;
         if (!ctx_valid) begin
           $display("FAIL no context with beat 3 at cycle %0d", cycle);
           errors++;
         end else begin
           c.sat = ctx_sat;
+          c.window_start = ctx_window_start;
           check("ctx prn", ctx_prn, c.prn);
           check("ctx phase", ctx_code_phase, c.phase);
           check("ctx doppler", ctx_doppler, c.doppler);
           check("ctx tag", ctx_tag, c.tag);
-          check("ctx window start", ctx_window_start, 8 * ((longint'(snap_end_word) - SNAP_WORDS + 1) & 64'h3FF_FFFF));
+          check("ctx window start", ctx_window_start, 8 * ((longint'(snap_end_word) - frozen_length + 1) & 64'h3FF_FFFF));
         end
         if (!snap_hold) begin
           $display("FAIL command without the snapshot frozen at cycle %0d", cycle);
@@ -241,12 +277,14 @@ module search_scheduler_tb;
       outstanding_model--;
     end
     timestamp_before <= timestamp;
+    length_before <= snap_length;
     if (snap_hold && !hold_before) begin
       hold_rise_word = timestamp_before[31:6];
+      frozen_length = length_before;
       if (release_word >= 0) begin
-        check("window after the refill", (longint'(snap_end_word) - SNAP_WORDS + 1) > release_word, 1);
+        check("window after the refill", (longint'(snap_end_word) - frozen_length + 1) > release_word, 1);
       end else begin
-        check("first window after alignment", (longint'(snap_end_word) - SNAP_WORDS + 1) >= 1, 1);
+        check("first window after alignment", (longint'(snap_end_word) - frozen_length + 1) >= 1, 1);
       end
       check("snap_end", snap_end, (hold_rise_word + 2) % 1024);
       check("SNAP_END", snap_end_word, hold_rise_word + 2);
@@ -361,6 +399,323 @@ module search_scheduler_tb;
     end
   end
 
+  // SCHEDULER SAMPLING CASES
+  // A choice starts in the cycle after snap_hold falls, and its satellite is
+  // seen at the store read of word 0. The freeze cycle is the one that
+  // raises snap_hold.
+  typedef struct {
+    longint at_cycle;
+    int     sat;
+    int     choice;    // index of its choice, -1 for the first after reset
+  } visit_t;
+
+  visit_t      visits[$];
+  longint      choice_cycles[$];
+  logic [15:0] choice_masks[$];
+  logic        hold_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (sched_read_valid && (sched_read_addr[1:0] == 2'd0)) begin
+      visit_t visit;
+      visit.at_cycle = cycle;
+      visit.sat = sched_read_addr[7:4];
+      visit.choice = choice_cycles.size() - 1;
+      visits.push_back(visit);
+    end
+    if (rst_n && hold_last && !snap_hold) begin
+      choice_cycles.push_back(cycle);
+      choice_masks.push_back(sched_mask);
+    end
+    hold_last <= snap_hold;
+  end
+
+  function automatic int next_satellite(input bit [15:0] mask, input int previous);
+    for (int step = 1; step <= 16; step++) begin
+      if (mask[(previous + step) % 16]) begin
+        return (previous + step) % 16;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_cycle(input longint target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  int visits_taken = 0;
+
+  task automatic next_visit(output visit_t visit, output bit seen);
+    longint start;
+    start = cycle;
+    while ((visits.size() <= visits_taken) && (cycle < start + 40000)) begin
+      @(negedge clk);
+    end
+    seen = visits.size() > visits_taken;
+    if (seen) begin
+      visit = visits[visits_taken];
+      visits_taken++;
+    end else begin
+      fail("visit", $sformatf("no store read of a satellite 40000 cycles after cycle %0d", start));
+    end
+  endtask
+
+  // SCHED_MASK CHANGED DURING A CHOICE
+  // Each pair's old value keeps the visits going between two satellites. At
+  // the end of a visit of MASK_FROM the mask takes the new value at every
+  // cycle offset from before the choice to past its longest scan, and the
+  // next visit must be the one that the value of the choice cycle gives. The
+  // old value is written back once that visit has read its words.
+  localparam int MASK_PAIRS = 4;
+  localparam bit [15:0] MASK_OLD [MASK_PAIRS] = '{16'h8001, 16'h8001, 16'h0401, 16'h0041};
+  localparam bit [15:0] MASK_NEW [MASK_PAIRS] = '{16'h1409, 16'h0101, 16'h0011, 16'h0C40};
+  localparam int MASK_FROM [MASK_PAIRS] = '{0, 0, 0, 6};
+  localparam int CHANGE_FIRST = -3;
+  localparam int CHANGE_LAST = 18;
+
+  task automatic run_mask_choice();
+    visit_t visit;
+    bit     seen;
+    longint report_cycle;
+    longint choice_delay;
+    int     previous;
+    int     trials;
+    int     mixed;
+
+    code_base = '0;
+    doppler_base = '0;
+    jerk = '0;
+    code_rate = '0;
+    for (int s = 0; s < 16; s++) begin
+      set_satellite(s, 97 * s + 11, 64'h0010_0000 * s, 990, s + 1);
+    end
+    sched_mask = MASK_OLD[0];
+    repeat (10) @(negedge clk);
+    search_enable = 1'b1;
+
+    // from the report of the first visit to the next choice
+    next_visit(visit, seen);
+    if (!seen) return;
+    check("first visit", visit.sat, 0);
+    previous = visit.sat;
+    while ((report_times.size() == 0) && (cycle < visit.at_cycle + 20000)) begin
+      @(negedge clk);
+    end
+    report_cycle = (report_times.size() > 0) ? report_times[0] : cycle;
+    next_visit(visit, seen);
+    if (!seen) return;
+    choice_delay = choice_cycles[visit.choice] - report_cycle;
+    $display("mask_choice: choice %0d cycles after the last dwell_done of the visit before", choice_delay);
+    previous = visit.sat;
+
+    trials = 0;
+    mixed = 0;
+    for (int pair = 0; pair < MASK_PAIRS; pair++) begin
+      bit [15:0] old_mask;
+      bit [15:0] new_mask;
+      int        from;
+      int        offsets[int];
+      old_mask = MASK_OLD[pair];
+      new_mask = MASK_NEW[pair];
+      from = MASK_FROM[pair];
+      sched_mask = old_mask;
+      for (int offset = CHANGE_FIRST; offset <= CHANGE_LAST; offset++) begin
+        longint change_cycle;
+        longint choice_cycle;
+        logic [15:0] sampled;
+        int old_choice;
+        int new_choice;
+        int exact;
+        string line;
+
+        // a visit of the pair's first satellite, chosen with the old value
+        do begin
+          next_visit(visit, seen);
+          if (!seen) return;
+          if (visit.sat != next_satellite(choice_masks[visit.choice], previous)) begin
+            fail("order", $sformatf("visit of satellite %0d after %0d with SCHED_MASK 0x%04h at its choice", visit.sat, previous,
+                 choice_masks[visit.choice]));
+          end
+          previous = visit.sat;
+        end while ((visit.sat != from) || (choice_masks[visit.choice] != old_mask));
+
+        // its one dwell reported, then the new value around the next choice
+        while ((report_times.size() == 0) && (cycle < visit.at_cycle + 20000)) begin
+          @(negedge clk);
+        end
+        if (report_times.size() == 0) begin
+          fail("visit", $sformatf("no report of satellite %0d", from));
+          return;
+        end
+        change_cycle = report_times[0] + choice_delay + offset;
+        if (change_cycle <= cycle) begin
+          fail("bench_timing", $sformatf("change planned for cycle %0d at cycle %0d", change_cycle, cycle));
+          return;
+        end
+        wait_cycle(change_cycle);
+        sched_mask = new_mask;
+        next_visit(visit, seen);
+        if (!seen) return;
+        sched_mask = old_mask;
+        choice_cycle = choice_cycles[visit.choice];
+        sampled = choice_masks[visit.choice];
+
+        old_choice = next_satellite(old_mask, from);
+        new_choice = next_satellite(new_mask, from);
+        exact = next_satellite(sampled, from);
+        trials++;
+        offsets[int'(change_cycle - choice_cycle)] = 1;
+        line = $sformatf("mask_choice: 0x%04h to 0x%04h after satellite %0d, new value %0d cycles from the choice start: satellite %0d",
+                         old_mask, new_mask, from, change_cycle - choice_cycle, visit.sat);
+        if ((visit.sat != old_choice) && (visit.sat != new_choice)) begin
+          mixed++;
+          fail("single_value", $sformatf("SCHED_MASK 0x%04h changed to 0x%04h %0d cycles after the choice start, satellite %0d chosen after %0d, where the old value gives %0d and the new %0d",
+               old_mask, new_mask, change_cycle - choice_cycle, visit.sat, from, old_choice, new_choice));
+          line = {line, " MIXED"};
+        end else if (visit.sat != exact) begin
+          fail("choice_cycle", $sformatf("SCHED_MASK 0x%04h changed to 0x%04h %0d cycles after the choice start, satellite %0d chosen after %0d, where the value of the choice cycle (0x%04h) gives %0d",
+               old_mask, new_mask, change_cycle - choice_cycle, visit.sat, from, sampled, exact));
+          line = {line, " WRONG INSTANT"};
+        end
+        $display("%s", line);
+        previous = visit.sat;
+      end
+
+      // offsets reached, each counted from the choice start
+      for (int offset = CHANGE_FIRST; offset <= CHANGE_LAST; offset++) begin
+        if (!offsets.exists(offset)) begin
+          fail("sweep", $sformatf("pair %0d: no trial with the change %0d cycles after the choice start", pair, offset));
+        end
+      end
+    end
+    $display("mask_choice: %0d trials, %0d with a satellite that no single value gives", trials, mixed);
+  endtask
+
+  // SNAP_LENGTH CHANGED AFTER THE FREEZE
+  // Satellites 0 and 5 take turns, each with 3 by 2 dwells. In each window
+  // SNAP_LENGTH moves between 16 and 32 words, either a number of cycles
+  // after the freeze or with beat 0 of one command. Every dwell must carry
+  // the window start of the length in the freeze cycle, and the code phases
+  // must follow from that start.
+  localparam int LENGTH_OTHER = 32;
+  localparam int LENGTH_TRIALS = 22;
+  // positive: cycles after the freeze; negative: beat 0 of that command
+  localparam int LENGTH_CHANGES [LENGTH_TRIALS] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 16, 24, 40, 64, 128, 256, 400,
+                                                    -1, -2, -4, -6};
+
+  task automatic run_window_length();
+    longint rise_cycle;
+    longint window_end;
+    longint length;
+    longint wc;
+    longint wd;
+    longint nc;
+    longint nd;
+    int     first_command;
+    int     wrong_start;
+    int     wrong_phase;
+
+    code_base = 12'd40;
+    doppler_base = 8'd12;
+    jerk = '0;
+    code_rate = '0;
+    wc = 40;
+    wd = 12;
+    nc = (2 * wc + 1 + 2 * HYPOTHESES - 1) / (2 * HYPOTHESES);
+    nd = (2 * wd + 1 + 15) / 16;
+    set_satellite(0, 100, 64'h0123_4567, 1000, 7);
+    set_satellite(5, 3000, 64'h7FFF_FF00, 990, 12);
+    sched_mask = 16'h0021;
+    repeat (10) @(negedge clk);
+    search_enable = 1'b1;
+    wrong_start = 0;
+    wrong_phase = 0;
+
+    for (int trial = 0; trial < LENGTH_TRIALS; trial++) begin
+      int     change;
+      longint change_cycle;
+      int     sat;
+      longint window_start;
+      longint centre;
+      longint start;
+
+      // freeze
+      start = cycle;
+      while (!snap_hold && (cycle < start + 40000)) begin
+        @(negedge clk);
+      end
+      if (!snap_hold) begin
+        fail("freeze", $sformatf("no freeze 40000 cycles after cycle %0d", start));
+        return;
+      end
+      rise_cycle = cycle - 1;
+      window_end = snap_end_word;
+      length = length_before;
+      first_command = seen_commands.size();
+      sat = (visits.size() > 0) ? visits[$].sat : -1;
+
+      // the change
+      change = LENGTH_CHANGES[trial];
+      if (change > 0) begin
+        wait_cycle(rise_cycle + change);
+      end else begin
+        int beats_seen;
+        beats_seen = 0;
+        while (snap_hold) begin
+          if (cmd_valid && (cmd_beat == 2'd0)) begin
+            beats_seen++;
+            if (beats_seen == -change) begin
+              break;
+            end
+          end
+          @(negedge clk);
+        end
+      end
+      change_cycle = cycle;
+      snap_length = (snap_length == 11'(SNAP_WORDS)) ? 11'(LENGTH_OTHER) : 11'(SNAP_WORDS);
+      snap_length_written = 1'b1;
+      @(negedge clk);
+      snap_length_written = 1'b0;
+
+      // the dwells of the window
+      while (snap_hold && (cycle < change_cycle + 40000)) begin
+        @(negedge clk);
+      end
+      if (snap_hold) begin
+        fail("window_ends", $sformatf("snap_hold still high 40000 cycles after cycle %0d", change_cycle));
+        return;
+      end
+      window_start = wrap(8 * (window_end - length + 1), 64'h2000_0000);
+      centre = wrap(longint'(words[16 * sat][11:0]) - window_start, 4092);
+      $display("window_length: satellite %0d, E %0d, L %0d, t_w %0d, SNAP_LENGTH %0d from %0d cycles after the freeze, %0d dwells",
+               sat, window_end, length, window_start, snap_length, change_cycle - rise_cycle, seen_commands.size() - first_command);
+      if (seen_commands.size() - first_command != nc * nd) begin
+        fail("dwells", $sformatf("%0d dwells in the window of satellite %0d, %0d by %0d planned", seen_commands.size() - first_command, sat, nc, nd));
+      end
+      for (int k = first_command; k < seen_commands.size(); k++) begin
+        longint i;
+        longint phase;
+        i = (k - first_command) % nc;
+        phase = wrap(centre - wc + 2 * HYPOTHESES * i, 4092);
+        if (seen_commands[k].sat != sat) begin
+          fail("context_satellite", $sformatf("ctx_sat %0d in the window of satellite %0d", seen_commands[k].sat, sat));
+        end
+        if (seen_commands[k].window_start != window_start) begin
+          wrong_start++;
+          fail("window_start", $sformatf("dwell %0d of satellite %0d: ctx_window_start %0d, where E %0d and L %0d in the freeze cycle give %0d (SNAP_LENGTH changed %0d cycles after the freeze)",
+               k - first_command, sat, seen_commands[k].window_start, window_end, length, window_start, change_cycle - rise_cycle));
+        end
+        if (seen_commands[k].phase != phase) begin
+          wrong_phase++;
+          fail("code_phase", $sformatf("dwell %0d of satellite %0d: code phase %0d, where t_w %0d gives %0d (SNAP_LENGTH changed %0d cycles after the freeze)",
+               k - first_command, sat, seen_commands[k].phase, window_start, phase, change_cycle - rise_cycle));
+        end
+      end
+    end
+    $display("window_length: %0d trials, %0d dwells with a wrong window start, %0d with a wrong code phase", LENGTH_TRIALS, wrong_start, wrong_phase);
+  endtask
+
   initial begin
     set_satellite(0, 100, 64'h0123_4567, 1000, 7);
     set_satellite(5, 0, 64'h7FFF_FF00, 990, 12);
@@ -368,6 +723,24 @@ module search_scheduler_tb;
     repeat (3) @(negedge clk);
     check("release_cfg_ready in reset", release_cfg_ready, 0);
     rst_n = 1'b1;
+
+    if ($value$plusargs("case=%s", case_name)) begin
+      case (case_name)
+        "mask_choice": run_mask_choice();
+        "window_length": run_window_length();
+        default: $fatal(1, "FAIL search_scheduler_tb: unknown case %s", case_name);
+      endcase
+      if (errors > 0) begin
+        fail("bench_checks", $sformatf("%0d failures printed above", errors));
+      end
+      $display("%s: %0d cycles", case_name, cycle);
+      if (failed_checks == 0) begin
+        $display("PASS search_scheduler_tb %s", case_name);
+      end else begin
+        $display("FAIL search_scheduler_tb %s: %0d checks failed", case_name, failed_checks);
+      end
+      $finish;
+    end
 
     // CONFIGURATION AFTER RESET
     repeat (8) @(negedge clk);
@@ -526,8 +899,13 @@ module search_scheduler_tb;
     $finish;
   end
 
+  // The mask sweep takes up to 1,000,000 cycles, so the cases get a longer limit.
   initial begin
-    #10000000;
+    if ($test$plusargs("case=")) begin
+      #50000000;
+    end else begin
+      #10000000;
+    end
     $fatal(1, "FAIL search_scheduler_tb: timeout");
   end
 
