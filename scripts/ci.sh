@@ -82,6 +82,12 @@ step metal_units make metal-units-1.4 metal-units metal-units-cases
 step repair_cases make repair-cases-before repair-cases repair-cases-broken
 step repair_cases_g140 make GRADE=g140 repair-cases repair-cases-broken
 
+# RELEASE 2.2 SAMPLING CASES
+# The cases of the scheduler's sampled registers fail on the RTL of release
+# 2.1 and pass on both products' RTL.
+step sampling_cases make sampling-cases-before sampling-cases
+step sampling_cases_g140 make GRADE=g140 sampling-cases-before sampling-cases
+
 # RELEASE 2.0 CASES
 # The deskew cases fail on the 1.5 RTL at the grade's period and pass on the
 # grade's RTL, and the mutant 96 bench catches its mutant.

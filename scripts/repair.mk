@@ -1,11 +1,13 @@
-# RELEASE 2.1 REPAIRS
+# RELEASE 2.1 AND 2.2 REPAIRS
 # The repairs of the window's lanes, the rejoin, the seek watchdog and the
-# planner are a third patch, applied after the reset and metal patches. Both
+# planner are a third patch, applied after the reset and metal patches, and
+# the scheduler's sampling of SCHED_MASK and SNAP_LENGTH a fourth. Both
 # products ship this RTL, and each product's top is laid out again from it.
 REPAIR_DIR := $(BUILD)/repair
 REPAIR_SRC := $(REPAIR_DIR)/src
 REPAIR_PATCH := eco/rejoin.patch
-REPAIR_PATCHES = $(ECO_PATCH) $(METAL_PATCH) $(REPAIR_PATCH)
+SAMPLING_PATCH := eco/sampling.patch
+REPAIR_PATCHES = $(ECO_PATCH) $(METAL_PATCH) $(REPAIR_PATCH) $(SAMPLING_PATCH)
 
 $(REPAIR_DIR)/src.sum: FORCE
 	$(call stamp,$(REPAIR_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),)
