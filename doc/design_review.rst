@@ -22,7 +22,8 @@ run. Entries 63 to 65 come from a review of the plan for release 2.0 (the
 2.1 (the throughput figure measured exactly). Entries 69 to 73 are faults
 of both products' released RTL seen at the top's ports (the rejoin, the
 seek watchdog and the planner), repaired in release 2.1, and entry 74 a gap
-of the alignment simulation. Each row holds a case that failed on the design as written, the fix now in the
+of the alignment simulation. Entry 75 is a fault of the scheduler's
+sampling seen at the ports of both products, changed in release 2.2. Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -768,3 +769,16 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        edge comes first takes 0 and the one whose edge comes last takes 16.
      - ``make sim-align``, five seeds; on a copy with a deskew window of 56
        cycles seeds 2 to 4 fail.
+   * - 75
+     - A ``SCHED_MASK`` write that reaches the core while the scheduler
+       chooses a satellite gives a satellite that neither value gives
+       (0x8001 to 0x1409 after satellite 0 chose 10 or 12, where 15 or 3 is
+       right), because the choice reads the register's core copy over up
+       to 16 cycles. A ``SNAP_LENGTH`` write after the freeze changes the
+       window start of the dwells still to come.
+     - medium
+     - The choice scans a copy of the mask taken in its first cycle, and
+       the window start uses the length taken in the freeze cycle.
+     - ``directed_top_tb`` case ``mask_choice`` on RTL and final netlists,
+       ``search_scheduler_tb`` cases ``mask_choice`` and
+       ``window_length`` (``make sampling-cases``).

@@ -1554,3 +1554,21 @@ The top's reset ECO of release 1.3, its spare insertion of 1.4 and its
 metal change of 1.5 no longer run: their scripts, change list and sign-off
 configurations stay in the tree and build at commit a999c6d. The reset and
 metal patches stay, because the RTL carries them.
+
+Release 2.2: the scheduler's sampled registers
+----------------------------------------------
+
+The scheduler takes ``SCHED_MASK`` in the cycle in which a choice of
+satellite starts and ``SNAP_LENGTH`` in the freeze cycle (the scheduler's
+notes and the collisions). Two registers hold the values, 27 flip-flops in
+all: the choice scans its own copy of the mask, and the window start, the
+centre phase and every dwell's context come from the length taken at the
+freeze. The change is a fourth patch (``eco/sampling.patch``), applied after
+the repairs of 2.1 and before the grade's, and no lane file changes.
+
+Each top is laid out again by its own stages with the settings, outline and
+pin places of 2.1, since the new registers would take 14 of the top's spare
+groups in a metal-only change, and a run of the top's stages takes about
+ten minutes. Spare cells and decaps then go in as at 2.1, so their groups
+and the strip nets that the router moves to reach them follow the new
+placement.

@@ -144,7 +144,7 @@ METAL_TOP_NETLIST := $(TOP_FINAL).v
 
 # HAND-OFF PACKAGE
 # The top's own files after the spare insertion, as at the grade.
-VERSION := 2.1
+VERSION := 2.2
 PACKAGE_CHECKS := scan-list spare-check base-layers-digest
 TOP_PACKAGE_FILES = \
 	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the spare insertion's DEF, the lane's GDS merged in" \
