@@ -110,7 +110,7 @@ extra_rules = false
 # in the north strip and the west margin, and no placed cell moves. The
 # 41 groups of sixteen cells add 656 cells, and their 41 tie nets are routed.
 # The router may move other nets of the strip to reach the groups: the
-# insertion reported 56, so at most 97 nets are rerouted. The spare
+# insertion reported 20, so at most 61 nets are rerouted. The spare
 # flip-flops' clock pins are on their group's tie net, so they join no tree,
 # but the check counts every added flip-flop as a change of the clock tree;
 # they are named under except.
@@ -135,4 +135,4 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 min = 41
-max = 97
+max = 61
