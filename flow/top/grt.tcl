@@ -88,26 +88,21 @@ foreach {layer adjustment} $layer_adjustments {
 # a lane through the margins, on lower layers. Each hop is held to TopMetal1
 # and Metal5 and to a length little over its pins' span, so that it stays on
 # its corridor track.
-foreach name [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] lane_hop_*] {
-    set box [[$block findNet $name] getTermBBox]
-    set_net_routing -layers $lane_hop_layers \
-        -max_length [expr {$lane_hop_stretch * ([$box dx] + [$box dy]) / $dbu + 20}] [get_nets $name]
-}
-
-# The clock tree's wires that cross a lane are held to the same length, so
-# that none is taken round a lane on the lower layers, where a hop of 800 um
-# would have many times the resistance and its buffer's input far more slew.
-# Over a lane only TopMetal1 is open anyway. Held to Metal5 in the channels
-# as well, the three clock wires over lane 0 sent 18 hops of one 115 MHz top
-# round that lane (sign-off slew up to 1.81 ns), and none when held by
-# length alone.
+# The clock tree's wires that cross a lane are held in the same way, so that
+# none is taken round a lane on the lower layers, where a hop of 800 um would
+# have many times the resistance and its buffer's input far more slew.
+set held_nets [lsearch -all -inline -glob [lmap net [$block getNets] {$net getName}] lane_hop_*]
 foreach lane [lmap cell [get_cells -filter "ref_name == $lane_cell" *] {$block findInst [get_full_name $cell]}] {
     foreach net [crossing_nets $lane] {
         if {[$net getSigType] eq "CLOCK"} {
-            set box [$net getTermBBox]
-            set_net_routing -max_length [expr {$lane_hop_stretch * ([$box dx] + [$box dy]) / $dbu + 20}] [get_nets [$net getName]]
+            lappend held_nets [$net getName]
         }
     }
+}
+foreach name [lsort -unique $held_nets] {
+    set box [[$block findNet $name] getTermBBox]
+    set_net_routing -layers $lane_hop_layers \
+        -max_length [expr {$lane_hop_stretch * ([$box dx] + [$box dy]) / $dbu + 20}] [get_nets $name]
 }
 
 # GLOBAL ROUTE

@@ -68,6 +68,24 @@ set lanes [lmap name [lsort [lmap cell [get_cells -filter "ref_name == $lane_cel
     $block findInst $name
 }]
 set tracks [[odb::dbStringProperty_find $block corridor_tracks] getValue]
+
+# The clock tree reaches every lane at its core_clk pin, so its wires over
+# the lanes run near that pin's x, and the hops leave the tracks nearest to
+# it free. With hops on those tracks the clock wires went 180 to 460 um
+# along the channels to a free one, and the hops that they pushed aside
+# went round a lane.
+set clock_box [[[lindex $lanes 0] findITerm core_clk] getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $dbu}]
+set by_distance [lsort -real -index 0 [lmap x $tracks {list [expr {abs($x - $clock_x)}] $x}]]
+set clock_tracks [lmap pair [lrange $by_distance 0 [expr {$clock_corridor_tracks - 1}]] {lindex $pair 1}]
+set hop_tracks {}
+foreach x $tracks {
+    if {$x ni $clock_tracks} {
+        lappend hop_tracks $x
+    }
+}
+puts [format "lane wires: %d tracks at %.2f to %.2f um kept for the clock tree" \
+    [llength $clock_tracks] [tcl::mathfunc::min {*}$clock_tracks] [tcl::mathfunc::max {*}$clock_tracks]]
 set repeater_master [[ord::get_db] findMaster $lane_repeater]
 set site [expr {round($site_width * $dbu)}]
 
@@ -168,25 +186,25 @@ dict for {net pins} $lane_pins {
 # tracks, but at most 1.3 tracks apart, so that the jogs in the channels stay
 # short.
 set count [llength $crossing]
-if {$count > [llength $tracks]} {
-    error "lane wires: $count nets cross lane 0, the corridor has [llength $tracks] free tracks"
+if {$count > [llength $hop_tracks]} {
+    error "lane wires: $count nets cross lane 0, the corridor has [llength $hop_tracks] free tracks beside the clock's"
 }
 set crossing [lsort -real -index 0 [lmap entry $crossing {
     set box [lindex $entry 3]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $entry
 }]]
-set step [expr {$count > 1 ? min(double([llength $tracks] - 1) / ($count - 1), 1.0 + 2 * $corridor_spare) : 1.0}]
+set step [expr {$count > 1 ? min(double([llength $hop_tracks] - 1) / ($count - 1), 1.0 + 2 * $corridor_spare) : 1.0}]
 set pin_middle [expr {([lindex $crossing 0 0] + [lindex $crossing end 0]) / 2.0}]
 set middle_track 0
-foreach x $tracks {
+foreach x $hop_tracks {
     if {$x < $pin_middle} { incr middle_track }
 }
-set first [expr {min(max($middle_track - $step * ($count - 1) / 2.0, 0), [llength $tracks] - 1 - $step * ($count - 1))}]
+set first [expr {min(max($middle_track - $step * ($count - 1) / 2.0, 0), [llength $hop_tracks] - 1 - $step * ($count - 1))}]
 set index 0
 set crossing [lmap item $crossing {
     set track [expr {round($first + $step * $index)}]
     incr index
-    concat [lindex $item 1] [list [lindex $tracks $track] $track]
+    concat [lindex $item 1] [list [lindex $hop_tracks $track] $track]
 }]
 
 set repeaters {}

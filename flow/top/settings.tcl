@@ -40,6 +40,7 @@ set topmetal1_wire 1.64
 set topmetal1_track_pitch 4.0
 set topmetal1_track_offset 2.0
 set corridor_spare 0.15
+set clock_corridor_tracks 16         ;# kept from the hops around the lanes' core_clk pin, 64 um
 
 # A net crosses a lane where it has a terminal north of the lane and another
 # south of it within the lane's width. A cell not yet placed counts as part
