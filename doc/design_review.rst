@@ -23,7 +23,8 @@ run. Entries 63 to 65 come from a review of the plan for release 2.0 (the
 of both products' released RTL seen at the top's ports (the rejoin, the
 seek watchdog and the planner), repaired in release 2.1, and entry 74 a gap
 of the alignment simulation. Entry 75 is a fault of the scheduler's
-sampling seen at the ports of both products, changed in release 2.2. Each row holds a case that failed on the design as written, the fix now in the
+sampling seen at the ports of both products, changed in release 2.2, and
+entry 76 a fault of the top's corridor plan found by its first layout. Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -782,3 +783,15 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
      - ``directed_top_tb`` case ``mask_choice`` on RTL and final netlists,
        ``search_scheduler_tb`` cases ``mask_choice`` and
        ``window_length`` (``make sampling-cases``).
+   * - 76
+     - The first 2.2 layout of the 115 MHz top sent 18 lane hops round lane
+       0, up to 3.1 mm on Metal2 to Metal5, and four repeater inputs broke
+       the slew limit at sign-off (1.808 ns). The clock tree's wires over
+       the lanes come down at the lanes' ``core_clk`` pin, where every
+       corridor track was planned for a hop.
+     - high
+     - The hops leave the 16 corridor tracks nearest that pin to the clock
+       wires, which stay held to Metal5 and TopMetal1 and their span's
+       length.
+     - Global routing's count of hops round a lane, sign-off's electrical
+       check and the own clock-slew check on both products' tops.

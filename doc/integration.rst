@@ -17,8 +17,9 @@ on speed grades gives what differs in the 140 MHz grade of release 2.0; the
 rest describes release 1.5, whose layouts are those of 1.4 with a change of the
 top's metal layers (see Errata). Release 2.1 keeps both grades' lanes and
 lays each top out again with the repaired RTL, on the same outline, pins and
-floorplan; where a table names a run of 1.5 or earlier, the README's tables
-give the figures of the 2.1 tops. Release 1.1 gated the clocks, widened the TopMetal1
+floorplan, and release 2.2 lays them out once more with the scheduler's
+sampling changed; where a table names a run of 1.5 or earlier, the README's
+tables give the figures of the 2.2 tops. Release 1.1 gated the clocks, widened the TopMetal1
 corridor over the lanes, kept every shape inside the block's outline and
 added metal fill; release 1.2 draws the fill to the kit's filler rules and
 judges the kit's density rules in the chip's context; release 1.3 changes the
@@ -1050,6 +1051,31 @@ In 2.1 a rejoin releases the running lanes with the joining lane, and no
 search window holds a word from before a release, so a search waits one
 window length after every rejoin. The lanes that take part in a window's
 dwells are those active when it was frozen that stay active.
+
+Release 2.1 has one fault of the scheduler's sampling in both grades, which
+release 2.2 changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault (release 2.1)
+     - trigger
+     - effect
+     - workaround
+   * - ``SCHED_MASK`` written during a choice
+     - a write that reaches the core while the scheduler chooses the next
+       satellite, in the first cycles after a satellite's search ends
+     - the next satellite can be one that neither value gives
+     - change ``SCHED_MASK`` with ``CONTROL.search_enable`` clear and
+       ``STATUS.search_busy`` low
+   * - ``SNAP_LENGTH`` written after a freeze
+     - a write between a freeze and the last command of a satellite
+     - the window start and code phases of the later dwells follow the new
+       length
+     - write it while ``STATUS.search_busy`` is low, as for every release
+
+In 2.2 the choice scans the mask taken in its first cycle, and the window
+start comes from the length taken in the freeze cycle.
 
 Metal fill and density
 ----------------------

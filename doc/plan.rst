@@ -1566,9 +1566,10 @@ centre phase and every dwell's context come from the length taken at the
 freeze. The change is a fourth patch (``eco/sampling.patch``), applied after
 the repairs of 2.1 and before the grade's, and no lane file changes.
 
-Each top is laid out again by its own stages with the settings, outline and
-pin places of 2.1, since the new registers would take 14 of the top's spare
+Each top is laid out again by its own stages with the outline and pin
+places of 2.1, since the new registers would take 14 of the top's spare
 groups in a metal-only change, and a run of the top's stages takes about
-ten minutes. Spare cells and decaps then go in as at 2.1, so their groups
+ten minutes. The lane hops now leave 16 corridor tracks at the lanes'
+``core_clk`` pin to the clock tree (top floorplan notes). Spare cells and decaps then go in as at 2.1, so their groups
 and the strip nets that the router moves to reach them follow the new
 placement.

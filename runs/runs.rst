@@ -1500,3 +1500,190 @@ macros. Figures from placement use placement wire estimates.
      - 0
      -
      - ``repair.rst``
+   * - sampling-before-15, sampling-before-g140
+     - 3e699c9
+     - top
+     - the three sampling cases on the RTL of release 2.1 at 8.695 and 7.142 ns, in a build folder of their own: each fails on its checks (top case: 6 of 19 write offsets give a mixed satellite at both products)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``sampling.rst``
+   * - sampling-cases-15, sampling-cases-g140
+     - 3e699c9 with the sampling patch uncommitted (bdbaf8a)
+     - top
+     - the three sampling cases on both products' RTL of 2.2: every case passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``sampling.rst``
+   * - top-115-3
+     - bdbaf8a
+     - top
+     - the 115 MHz top from the RTL of 2.2: 18 lane hops routed round a lane by global routing, 34 spare groups; replaced
+     - +1.617
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 363,174
+     - ``sampling.rst``
+   * - top-g140-4
+     - bdbaf8a
+     - top
+     - the grade's top from the RTL of 2.2, no hop round a lane; replaced with the flow change below before its sign-off ended
+     - +0.966
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 361,585
+     - ``sampling.rst``
+   * - signoff-2.2-top-15a
+     - bdbaf8a
+     - top
+     - reacq_top_repair whole on top-115-3: SIGNOFF FAIL, electrical (4 lane repeater inputs over the slew limit, up to 1.808 ns against 1.263 ns); 30 checks pass
+     - +1.692
+     - 0
+     - +0.115
+     -
+     - 0
+     - 371,780
+     - ``sampling.rst``
+   * - grt-hold-1 to -7
+     - bdbaf8a
+     - top
+     - global route of top-115-3's placement with the holds of the lane hops and clock wires changed one at a time (hops round a lane: 18 as laid out, 0 with the clock wires free or held by length, 22 held by layers, 41 and 66 with the hops' hold taken off)
+     -
+     -
+     -
+     - 0 to 2
+     -
+     -
+     - ``sampling.rst``
+   * - top-115-4, top-g140-5
+     - 69d550d
+     - top
+     - both tops with the clock wires over the lanes held by length alone: no hop round a lane; 36 and 41 spare groups; replaced
+     - +1.595, +0.964
+     - 0
+     - +0.121, +0.120
+     - 0
+     - 0
+     - 364,136, 361,452
+     - ``sampling.rst``
+   * - signoff-2.2-top-15b, lists-2.2-15b
+     - 69d550d
+     - top
+     - reacq_top_repair whole on top-115-4: SIGNOFF PASS (31 checks); the own checks then failed the clock-path transition (613 ps at clkbuf_5_0__f/A, the clock wire over lane 1 1,698 um long) and flat hold (-0.091 ns fast); list stopped
+     - +1.679
+     - 0
+     - +0.123
+     -
+     - 0
+     - 373,370
+     - ``sampling.rst``
+   * - grt-band-1, grt-band-2
+     - 69d550d with the band uncommitted (7429f0e)
+     - top
+     - placement, tree and global route of both tops with 8 and then 16 corridor tracks kept for the clock wires: no hop round a lane; with 16 the clock wires within 215 to 258 um of their pins and the largest estimated clock slew 0.129 / 0.131 ns
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``sampling.rst``
+   * - top-115-5, top-g140-6
+     - 7429f0e
+     - top
+     - both tops with 16 corridor tracks kept for the clock wires: no hop round a lane; 37 spare groups (592 cells, 70 strip nets moved) and 38 (608, 35)
+     - +1.775, +0.953
+     - 0
+     - +0.123, +0.118
+     - 0
+     - 0
+     - 364,197, 364,997
+     - ``sampling.rst``
+   * - signoff-2.2-top-15
+     - af626d3
+     - top
+     - reacq_top_repair whole with --record on top-115-5: SIGNOFF PASS (31 checks, record written); chip-context drc passes
+     - +1.846
+     - 0
+     - +0.126
+     -
+     - 0
+     - 373,720
+     - ``sampling.rst``
+   * - signoff-2.2-top-g140
+     - af626d3
+     - top
+     - reacq_top_g140 whole with --record on top-g140-6: 30 checks pass, SIGNOFF FAIL on levels (the grade lane's 2.1 report names the scheduler among its sources), record written; chip-context drc passes
+     - +0.961
+     - 0
+     - +0.133
+     -
+     - 0
+     - 374,744
+     - ``sampling.rst``
+   * - lists-2.2-15, cases-2.2-15
+     - af626d3
+     - both
+     - the 115 MHz product's checks, package 2.2 and its cases and bad inputs on the working build: every target passed, the sampling cases among them
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``sampling.rst``
+   * - lists-2.2-g140, cases-2.2-g140
+     - af626d3
+     - both
+     - the grade's checks, package 2.2 and its cases and bad inputs, base-release building the 115 MHz product beside it: every target passed but the top strip's utilization, 58.04% against 56% within 2 points (listed open)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``sampling.rst``
+   * - ci-2.2a, ci-2.2b
+     - 84f03a9, af626d3
+     - both
+     - .ci/run on clean clones with an empty HOME, beside sign-off runs: 29 steps passed, 0 failed, 1,143 s and 1,138 s (the sampling cases of both products new)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-2.2-rel-15
+     - af626d3
+     - top
+     - reacq_top_repair run again with --release on top-115-5: SIGNOFF PASS (32 checks, record within 2%)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``sampling.rst``
+   * - signoff-2.2-rel-g140
+     - af626d3
+     - both
+     - reacq_lane_g140 with --release on the 2.0 lane (its GDS unchanged): SIGNOFF PASS (31 checks); then reacq_top_g140 with --release on top-g140-6: SIGNOFF PASS (32 checks, record within 2%); package 2.2 of the grade written again from it
+     - +0.824, +0.961
+     - 0
+     - +0.076, +0.133
+     -
+     - 0
+     -
+     - ``sampling.rst``

@@ -213,6 +213,10 @@ places the other cells round them.
 - The nets take the tracks in the order of their pins, spread over a block
   of tracks centred on the pins, at most 1.3 tracks apart, so that the jogs
   in the channels stay short.
+- The 16 tracks nearest the lanes' ``core_clk`` pin (x 702 to 762 um) are
+  left to the clock tree, whose wires over the lanes come down there. With
+  hops on them, the clock wires of the first 2.2 layout pushed 18 hops round
+  lane 0 (top-115-3), so 217 tracks carry the 200 hops.
 - A net that joins two lanes or carries a constant is left to repair.
 - The hops between repeaters are held from repair until the ECO stage.
 

@@ -2,7 +2,7 @@
 
 Kotka-Reacq is the reacquisition engine of a flight-safety GNSS receiver, in
 IHP SG13G2, in two speed grades: 115 MHz (released as 1.5) and 140 MHz
-(released as 2.0), both prepared here for release 2.1. Four antenna front-ends each deliver 2-bit I/Q samples
+(released as 2.0), both prepared here for release 2.2. Four antenna front-ends each deliver 2-bit I/Q samples
 on their own clock. The block brings the four streams into one core clock
 through elastic buffers, aligns them on their 1 ms frame marks, keeps a 2 ms
 snapshot per antenna in SRAM, searches code phase and Doppler on all four
@@ -13,13 +13,14 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
 
-## Release 2.1, prepared and not yet run
+## Releases 2.1 and 2.2, prepared and not yet run
 
-Release 2.1 has not been run. This tree prepares it for both products. It
-repairs five faults of the top's RTL that show at the block's ports, lays
-each product's top out again from the repaired RTL, and measures the
-throughput exactly. The lanes do not change: the 115 MHz product keeps the
-lane of release 1.5 and the 140 MHz grade the lane of release 2.0, each
+Releases 2.1 and 2.2 have not been run. This tree prepares 2.2 for both
+products. Release 2.1 repairs five faults of the top's RTL that show at the
+block's ports and measures the throughput exactly; release 2.2 changes the
+scheduler's sampling of `SCHED_MASK` and `SNAP_LENGTH`, a sixth such fault.
+Each product's top is laid out again from the changed RTL. The lanes do not
+change: the 115 MHz product keeps the lane of release 1.5 and the 140 MHz grade the lane of release 2.0, each
 rebuilt from this tree with its release checksum, and both tops keep the
 outline and pins of release 1.5. The alignment simulation now puts one
 pair of lanes exactly 16 samples apart in every seed (see Alignment
@@ -27,44 +28,58 @@ simulation).
 
 ### The repairs
 
-| fault of releases 1.5 and 2.0 | rule of 2.1 | case |
-|---|---|---|
-| a lane that rejoins while a window is frozen, or just before, wins its records and handovers | only the lanes active at the freeze that stay active take part | `rejoin_dwells`, `rejoin_fill` |
-| at a rejoin the running lanes restart their packing and IF phase at the mark, and a window may hold that word | every release of lanes refills the window, so no window holds the mark's word or any word before it | `rejoin_running` |
-| a rejoining lane without marks is never flagged, and the running lanes stop at every frame | its seek time runs over its retries until it holds | `nomark_rejoin` |
-| `FRAME_PERIOD` lowered during a seek flags the lane about 2^21 cycles late | a lane at or past the limit is flagged | `nomark_period` |
-| a `WINDOW` or `GROWTH` write during a plan mixes fields of different writes | the planner takes its inputs in one cycle | `sampling` |
+| fault | seen in | rule now | case |
+|---|---|---|---|
+| a lane that rejoins while a window is frozen, or just before, wins its records and handovers | 1.5, 2.0 | only the lanes active at the freeze that stay active take part | `rejoin_dwells`, `rejoin_fill` |
+| at a rejoin the running lanes restart their packing and IF phase at the mark, and a window may hold that word | 1.5, 2.0 | every release of lanes refills the window, so no window holds the mark's word or any word before it | `rejoin_running` |
+| a rejoining lane without marks is never flagged, and the running lanes stop at every frame | 1.5, 2.0 | its seek time runs over its retries until it holds | `nomark_rejoin` |
+| `FRAME_PERIOD` lowered during a seek flags the lane about 2^21 cycles late | 1.5, 2.0 | a lane at or past the limit is flagged | `nomark_period` |
+| a `WINDOW` or `GROWTH` write during a plan mixes fields of different writes | 1.5, 2.0 | the planner takes its inputs in one cycle | `sampling` |
+| a `SCHED_MASK` write during the choice of a satellite gives one that neither value gives; a `SNAP_LENGTH` write after the freeze moves the window start of the dwells still to come | 2.1 | the choice scans the mask of its first cycle, and the window takes the length of the freeze cycle | `mask_choice`, `window_length` |
 
-Every case fails on the RTL of releases 1.5 and 2.0 and passes on both
-products' repaired RTL (runs repair-before-15, repair-before-g140,
-repair-cases-15, repair-cases-g140), and the five top cases pass on the
-final netlists of both products (repair-netlist-15, repair-netlist-g140;
-`runs/repair.rst`). The repair is a third patch, `eco/rejoin.patch`,
-applied after the reset and metal patches and before the grade's. It keeps
-the lanes as they are: a rejoin now releases the running lanes with the
+The six cases of 2.1 fail on the RTL of releases 1.5 and 2.0 and pass on
+both products' repaired RTL (runs repair-before-15, repair-before-g140,
+repair-cases-15, repair-cases-g140), and the top cases pass on the final
+netlists of both products (repair-netlist-15, repair-netlist-g140;
+`runs/repair.rst`). The three sampling cases fail on the RTL of release 2.1
+of both products and pass on the RTL of 2.2 (runs sampling-before-15,
+sampling-before-g140, sampling-cases-15, sampling-cases-g140), and the top
+case passes on both products' final netlists (lists-2.2-15, lists-2.2-g140;
+`runs/sampling.rst`). The repair of 2.1 is a third patch,
+`eco/rejoin.patch`, applied after the reset and metal patches, and the
+change of 2.2 a fourth, `eco/sampling.patch` (27 flip-flops), both before
+the grade's. The repair keeps the lanes as they are: a rejoin now releases the running lanes with the
 joining lane, and a search waits one window length after every release.
 Keeping the running lanes' samples through a rejoin would have changed the
 lanes.
 
 ### Both tops laid out again
 
-Each product's top is synthesized from the repaired RTL and laid out again
+Each product's top is synthesized from the RTL of 2.2 and laid out again
 by its own stages, on its lane's views: the 115 MHz top with the grade's
 two methods (leaf clusters of seven, the 1.5 pin places) and on the 1.5
 outline, the grade's as at 2.0. Spare cells and decaps go into both tops'
-fill places as at the grade. The top's reset ECO, spare insertion and metal
-change of releases 1.3 to 1.5 no longer run; they build at commit a999c6d.
+fill places as at the grade. The lane hops now leave the 16 corridor
+tracks around the lanes' `core_clk` pin to the clock tree's wires over the
+lanes: with hops on them, the first 2.2 layout sent 18 hops round a lane
+and failed sign-off on slew at four repeater inputs (top-115-3), and a
+layout with the clock wires held by length alone passed sign-off but not
+the own clock-slew and flat-hold checks (top-115-4; `runs/sampling.rst`).
+The layouts of 2.1 (top-115-2, top-g140-3) are replaced. The top's reset
+ECO, spare insertion and metal change of releases 1.3 to 1.5 no longer run;
+they build at commit a999c6d.
 
-| figure (runs) | 115 MHz top (top-115-2) | 140 MHz top (top-g140-3) |
+| figure (runs) | 115 MHz top (top-115-5) | 140 MHz top (top-g140-6) |
 |---|---|---|
-| standard cells / cell area, finish stage | 20,075 / 363,279 um2 | 19,684 / 360,062 um2 |
-| worst setup / hold, functional, slow and fast (sign-off) | +1.609 / +0.116 ns | +1.049 / +0.110 ns |
-| spare groups (cells), decaps, strip nets moved | 37 (592), 24,053, 24 | 36 (576), 24,492, 10 |
-| outline and pins against release 1.5 | equal, 380 pins (pins-115-1, `make pin-places-check`) | equal to the 115 MHz top's (`make pin-compare`) |
-| sign-off, whole and then with the release bars (runs signoff-2.1r-*) | `reacq_top_repair` **SIGNOFF PASS** (31 checks; 32 with the release bars) | `reacq_top_g140` **SIGNOFF PASS** (31 checks; 32 with the release bars) |
+| standard cells / cell area, finish stage | 19,987 / 364,197 um2 | 19,864 / 364,997 um2 |
+| lane hops routed round a lane, global route | 0 | 0 |
+| worst setup / hold, functional, slow and fast (sign-off) | +1.846 / +0.126 ns | +0.961 / +0.133 ns |
+| spare groups (cells), decaps, strip nets moved | 37 (592), 23,999, 70 | 38 (608), 23,906, 35 |
+| outline and pins against release 1.5 | equal, 380 pins (`make pin-places-check`) | equal to the 115 MHz top's (`make pin-compare`) |
+| sign-off, whole and then with the release bars (runs signoff-2.2-*) | `reacq_top_repair` **SIGNOFF PASS** (31 checks; 32 with the release bars) | `reacq_top_g140` **SIGNOFF PASS** with the release bars (32 checks), after its lane's new run; the whole run failed only the level check |
 | chip-context drc of the top | pass | pass |
-| power on the workload, top with its lanes (typical) | 90.92 mW | 108.29 mW |
-| GDS sha256, lane / top | 6bd564b6... (release 1.5's lane) / e8dc764d... | 91cc4aef... (release 2.0's lane) / dfecea7b... |
+| power on the workload, top with its lanes (typical) | 91.09 mW | 108.45 mW |
+| GDS sha256, lane / top | 6bd564b6... (release 1.5's lane) / 786d6dc3... | 91cc4aef... (release 2.0's lane) / 2b361dcd... |
 
 ### The throughput measured exactly
 
@@ -83,21 +98,21 @@ that it ships.
   dwell-spacing`) checks every dwell to the cycle in both release lists.
 - `axi_regs_tb`, `result_queue_tb` and `search_scheduler_tb` now connect
   the metal patch's ports and check its rules, and `make unit-tests` reads
-  each product's shipped RTL (the reset, metal and repair patches, and the
-  grade's own patch for the grade).
+  each product's shipped RTL (the reset, metal, repair and sampling
+  patches, and the grade's own patch for the grade).
 
 | check (runs) | 115 MHz product | 140 MHz grade |
 |---|---|---|
-| sign-off's workload figure (signoff-2.1r-top-15, signoff-2.1r-top-g140) | 1,024 at 8.695 ns | 1,024 at 7.142 ns |
-| `make dwell-figure`, RTL and final netlists at 7.0, 7.142, 8.0 and 8.695 ns (lists-2.1r-15, lists-2.1r-g140) | 1,024 at each | 1,024 at each |
-| copy with dwells of 1,025 cycles / with pushes 1,023 apart (`dwell-figure-cases`, cases-2.1r-15, cases-2.1r-g140) | 1,026, goal missed / 1,024, goal met | the same |
+| sign-off's workload figure (signoff-2.2-top-15, signoff-2.2-top-g140) | 1,024 at 8.695 ns | 1,024 at 7.142 ns |
+| `make dwell-figure`, RTL and final netlists at 7.0, 7.142, 8.0 and 8.695 ns (lists-2.2-15, lists-2.2-g140) | 1,024 at each | 1,024 at each |
+| copy with dwells of 1,025 cycles / with pushes 1,023 apart (`dwell-figure-cases`, cases-2.2-15, cases-2.2-g140) | 1,026, goal missed / 1,024, goal met | the same |
 | scheduler monitor at 7.142 and 8.695 ns; copy with dwell 6 a cycle late | every dwell 1,024 cycles; fails on dwell 6 | the same |
 | unit testbenches on the shipped RTL (`make unit-tests`) | 135 passed, 0 failed | 135 passed, 0 failed |
 
 Before the repairs both products were signed off
 once more on their released layouts with the new testbench and the release
 bars (runs signoff-2.1-*, commit 771a54b): every level passed. The
-testbench goes back into the lock from this copy before release 2.1 is run,
+testbench goes back into the lock from this copy before release 2.2 is run,
 so that the release's lock check compares it.
 
 ## Release 2.0: the 140 MHz grade
@@ -106,8 +121,8 @@ Release 2.0 added a second product: the same block with `core_clk` at 140
 MHz (7.142 ns), laid out afresh from the 1.5 RTL with the grade's own
 patch, on the 1.5 outlines, pins and floorplans, so that a chip can take
 either grade in the same place. Release 1.5 stayed the 115 MHz product. On
-this tree both products carry the 2.1 repairs and tops (above); releases
-1.5 and 2.0 build at commit a999c6d.
+this tree both products carry the 2.1 repairs, the 2.2 change and the 2.2
+tops (above); releases 1.5 and 2.0 build at commit a999c6d.
 
 | | release 1.5 | release 2.0 |
 |---|---|---|
@@ -169,8 +184,8 @@ What differs, and why:
   different sides of a core edge, on the 1.5 RTL as on the grade's (run
   bench-precision-1).
 
-The preparation of release 2.1 is commits e97ea39 to the commit that holds
-its run record; release 2.0 is commits b788230 to c76e86e (tools/ changes
+The preparation of release 2.2 is commits b616355 to the commit that holds
+its run record, that of release 2.1 commits e97ea39 to 0d8aa5b; release 2.0 is commits b788230 to c76e86e (tools/ changes
 in commits a08cfec and 4b321f1); release 1.5 is
 commits 022fa19 to 8d50a4f, release 1.4 99aeec1 to 9372432, release 1.3
 f37761c to 0dc3adb, release 1.2 e939f73 to 5e3d891, release 1.1 f141047 to
@@ -222,9 +237,10 @@ each class is flat (`make path-classes`).
 ### Targets of the grade
 
 The grade on this tree: the lane of release 2.0 and the top laid out again
-in release 2.1 (run top-g140-3). Sign-off figures are from runs
-signoff-2.1r-lane-g140 and signoff-2.1r-top-g140, the others from the
-grade's list on the same build (lists-2.1r-g140).
+in release 2.2 (run top-g140-6). Sign-off figures are from runs
+signoff-2.2-rel-g140 (the lane, whose GDS is the 2.0 file, and the top with
+the release bars) and signoff-2.2-top-g140, the others from the grade's
+list on the same build (lists-2.2-g140).
 
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
@@ -234,18 +250,19 @@ grade's list on the same build (lists-2.1r-g140).
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
 | deskew at 140 MHz, marks 16 samples apart, first alignment and rejoin | aligned | pass on the grade, fail on 1.5 (`make grade-units`) | closed |
 | repair cases at 7.142 ns | fail on 2.0, pass on 2.1 | 6 cases fail on the RTL of 2.0 and pass on the grade's RTL, 5 top cases pass on the final netlists; 2 broken copies fail | closed |
-| lane / top setup and hold, 3 corners, both modes | >= 0 | +0.824 / +0.076 ns; +1.049 / +0.110 ns | closed |
-| flat setup / hold, slow and fast, both modes | >= 0 | +0.752 / +0.055 ns worst | closed |
-| timing with fill in the extraction | >= 0 | +0.564 ns setup (lane and flat), +0.059 ns hold (flat) | closed |
-| lane / top strip utilization, spares counted | 56% within 2 points | 57.8% / 57.3% | closed |
+| sampling cases at 7.142 ns | fail on 2.1, pass on 2.2 | 3 cases fail on the grade's RTL of 2.1 and pass on its RTL of 2.2, the top case passes on the final netlists | closed |
+| lane / top setup and hold, 3 corners, both modes | >= 0 | +0.824 / +0.076 ns; +0.961 / +0.133 ns | closed |
+| flat setup / hold, slow and fast, both modes | >= 0 | +0.752 / +0.082 ns worst | closed |
+| timing with fill in the extraction | >= 0 | +0.564 ns setup (lane and flat), +0.090 ns hold (flat) | closed |
+| lane / top strip utilization, spares counted | 56% within 2 points | 57.8% / 58.0% (58.04%) | open: the top 0.04 points over |
 | Gray spread / bit delay into core_clk | 1.0 / 5.714 ns | 0.239 / 0.770 ns (lane), flat within | closed |
-| core_clk skew / insertion flat; lane_clk | 0.8 / 5.1 ns; 0.5 / 2.7 ns | 0.353 / 2.373 ns; 0.035 / 0.642 ns | closed |
-| clock-path transition | 0.32 ns | 155.4 ps | closed |
-| static IR drop, lane / top | 2.0% / 1.0% | 0.28% / 0.39% | closed |
-| spare cells within 150 um of every standard cell | 150 um | 149.1 / 149.9 um | closed |
+| core_clk skew / insertion flat; lane_clk | 0.8 / 5.1 ns; 0.5 / 2.7 ns | 0.371 / 2.202 ns; 0.035 / 0.642 ns | closed |
+| clock-path transition | 0.32 ns | 159.6 ps | closed |
+| static IR drop, lane / top | 2.0% / 1.0% | 0.28% / 0.74% | closed |
+| spare cells within 150 um of every standard cell | 150 um | 149.1 / 149.8 um | closed |
 | coverage lines / branches; mutants all / control | 90%; 85% / 70% | lane 100 / 99.7%, top 98.3 / 97.5%; lane 90 / 80%, top 96.7 / 85% (survivors 13, 97, 111 and 113) | closed |
 | final netlists equal to the grade's RTL; the grade's RTL equal to the 115 MHz RTL at 72 and 113 | proved | proved (`make equivalence-final`, `make grade-rtl-proof`) | closed |
-| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks); top PASS (32 checks); chip-context drc and the lane's extra DRC rules pass (signoff-2.1r-rel-g140) | closed on the working build |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, its GDS the 2.0 file); top PASS (32 checks); chip-context drc passes and the lane's extra DRC rules passed on the same GDS (signoff-2.2-rel-g140, signoff-2.2-top-g140, signoff-2.1r-rel-g140) | closed on the working build |
 
 Release 2.0 was built by run release-2.0: `make signoff
 SIGNOFF_FLAGS=--release RUN=release-2.0` on a clean checkout of commit
@@ -659,11 +676,11 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 ## Targets and measured results
 
 This table is the 115 MHz product's on this tree: the lane of release 1.5
-(the 1.4 lane) and the top laid out again in release 2.1 (run top-115-2);
+(the 1.4 lane) and the top laid out again in release 2.2 (run top-115-5);
 the 140 MHz grade's is under release 2.0 below. Sign-off figures are from
-runs signoff-2.1r-lane-15 and signoff-2.1r-top-15, the others from the
-product's list on the same build (lists-2.1r-15), unless a row names
-another run. Sign-off's timing reads the database, which holds no fill; the
+runs signoff-2.1r-lane-15 (the lane, unchanged since) and
+signoff-2.2-top-15, the others from the product's list on the same build
+(lists-2.2-15), unless a row names another run. Sign-off's timing reads the database, which holds no fill; the
 rows on fill give the figures with the fill in the extraction. The
 specification states its targets at the slow corner (1.08 V, 125 C). Where
 it names both corners, or where a figure is measured at both, the table
@@ -675,35 +692,36 @@ gives slow and fast.
 | outline and pins of the top equal to release 1.5's | no difference | equal, 380 pins (pins-115-1, `make pin-places-check`) | closed |
 | every shape inside its outline, GDS and LEF, both levels | none outside | none outside | closed |
 | own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,550 / 14,714 | measured |
-| placed cells, lane / top (sign-off's count, decaps and fill left out) | about 83,000 with four lanes | 20,474 / 20,693, 102,589 with four lanes (spare cells: 480 in each lane, 592 at the top) | measured |
+| placed cells, lane / top (sign-off's count, decaps and fill left out) | about 83,000 with four lanes | 20,474 / 20,579 (the top's from its spare insertion, run top-115-5), 102,475 with four lanes (spare cells: 480 in each lane, 592 at the top) | measured |
 | dwell cycles per lane (bench workload) | <= 1,024 | 1,024 (sign-off); every dwell 1,024 cycles by the monitor at 7.142 and 8.695 ns | closed |
-| alignment simulation, five seeds, one lane pair 16 samples apart | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,919 to 5,865, run ends by 28,845, ERROR 0 | closed |
+| alignment simulation, five seeds, one lane pair 16 samples apart | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,919 to 5,865, run ends by 28,845, ERROR 0 (lists-2.2-15) | closed |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
 | repair cases: fail on 1.5, pass on the shipped RTL and final netlists | every case | 6 cases fail on 1.5 and pass on RTL, 5 top cases pass on the final netlists; 2 broken copies fail | closed |
+| sampling cases: fail on 2.1, pass on the shipped RTL and final netlists | every case | 3 cases fail on 2.1 and pass on RTL (cases-2.2-15, lists-2.2-15), the top case passes on the final netlists | closed |
 | lane setup / hold slack, 3 corners, both modes | >= 0 | +1.381 / +0.078 ns | closed |
-| top setup / hold slack, 3 corners, both modes | >= 0 | +1.609 / +0.116 ns | closed |
+| top setup / hold slack, 3 corners, both modes | >= 0 | +1.846 / +0.126 ns | closed |
 | clock-gating setup / hold, functional, every corner | >= 0 | within the setup and hold slack above | closed |
-| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.314 / +0.232 ns; +3.288 / +0.080 ns | closed |
+| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.314 / +0.232 ns; +3.296 / +0.071 ns | closed |
 | lane utilization | 56% | 57.6% (spares included) | closed (within 2 points) |
-| top strip utilization | 56% | 57.8% (spares included; the strip keeps the 1.5 height) | closed (within 2 points) |
+| top strip utilization | 56% | 57.9% (spares included; the strip keeps the 1.5 height) | closed (within 2 points) |
 | TopMetal1 corridor over lane 0 | 15% spare | 201 nets, 233 free tracks, 15.9% spare | closed |
-| Gray bus spread, write / read pointer, slow | <= 1.0 ns | 0.269 / 0.183 ns lane, 0.257 / 0.177 ns flat | closed |
-| Gray bus spread, write / read pointer, fast | <= 1.0 ns | 0.095 / 0.070 ns lane, 0.089 / 0.067 ns flat | closed |
-| Gray bit delay into core / lane clock, slow | < 6.95 / 24.4 ns | 0.761 / 1.020 ns lane, -0.414 / 2.366 ns flat | closed |
-| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.445 / 0.288 ns; 1.043 / 0.166 ns | closed |
-| core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.048 ns; within 0.037 ns | closed |
-| ctl_clk insertion, slow / fast | 5.1 ns | 2.350 ns; 0.993 ns | closed |
+| Gray bus spread, write / read pointer, slow | <= 1.0 ns | 0.269 / 0.183 ns lane, 0.259 / 0.177 ns flat | closed |
+| Gray bus spread, write / read pointer, fast | <= 1.0 ns | 0.095 / 0.070 ns lane, 0.091 / 0.067 ns flat | closed |
+| Gray bit delay into core / lane clock, slow | < 6.95 / 24.4 ns | 0.761 / 1.020 ns lane, -0.215 / 2.167 ns flat | closed |
+| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.206 / 0.357 ns; 0.966 / 0.186 ns | closed |
+| core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.033 ns; within 0.016 ns | closed |
+| ctl_clk insertion, slow / fast | 5.1 ns | 2.125 ns; 0.903 ns | closed |
 | lane_clk insertion / skew per lane, slow / fast | 2.7 / 0.5 ns | 0.653 to 0.671 / 0.036 ns; 0.290 to 0.296 / 0.032 ns | closed |
-| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 160.9 / 114.0 / 114.0 ps | closed |
+| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 154.3 / 120.8 / 114.0 ps | closed |
 | data-pin transition, 3 corners | 1.263 ns | within, every pin | closed |
-| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.49% | closed |
+| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.36% | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um | no line wider than 5 um | closed |
-| the kit's density rules, top in the chip's context | every rule | every rule passes (signoff-2.1r-top-15-chip) | closed |
+| the kit's density rules, top in the chip's context | every rule | every rule passes (signoff-2.2-top-15-chip) | closed |
 | metal fill to the kit's filler rules, both levels | 1 to 5 um, 0.42 um spacing | checked on every piece by the fill step; the lane's GDS, the release 1.5 file, passed the extra filler rules in release-1.5 | closed (top's own fill not judged by the extra rules) |
 | fill clear of clock nets and Gray pointer bits | 1.0 um | 1.0 um on their layer and the layers next to them | closed |
-| slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.138 ns (-0.176) / +1.455 ns (-0.047) | closed |
-| fast hold with fill, lane and flat / top | >= 0 | +0.096 / +0.132 ns | closed |
-| core_clk skew flat, Gray spread, with fill, slow | 0.8 / 1.0 ns | 0.292 ns (+0.004); 0.259 / 0.180 ns flat (+0.003 at most) | closed |
+| slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.138 ns (-0.176) / +1.718 ns (-0.051) | closed |
+| fast hold with fill, lane and flat / top | >= 0 | +0.077 / +0.133 ns | closed |
+| core_clk skew flat, Gray spread, with fill, slow | 0.8 / 1.0 ns | 0.344 ns (-0.013); 0.261 / 0.180 ns flat (+0.003 at most) | closed |
 | coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.2% / 97.4% | closed |
 | mutants, all / control | 85% / 70% | lane 90% / 80%; top 96.7% / 85% (survivors 13, 96, 111 and 113) | closed |
 | scan shift on the gated final netlists, every chain | 19 chains | 19 chains shift | closed |
@@ -712,11 +730,11 @@ gives slow and fast.
 | no reset changes a register between two edges of its clock | no point | 0 register points; 1 memory point (satellite enables), open | open |
 | reset-domain cases, every cycle of a transfer, with injection | fail on 1.2, pass on 1.3 | top write, command, core and lane cases fail on the 1.2 RTL and pass on the reset-patched RTL and the final netlists | closed |
 | lane ECO: no placed cell moved, cells and nets within the patch's counts | 0 moved; 0 / 11 cells, 4 / 57 nets | 0 moved; as derived (frozen check, release 1.3) | closed |
-| spare cells: every standard cell within 150 um of a group, lane / top | 150 um | 150.0 um / 149.2 um, the top's lane column (672 cells) exempt | closed |
+| spare cells: every standard cell within 150 um of a group, lane / top | 150 um | 150.0 um / 149.7 um, the top's lane column (690 cells) exempt | closed |
 | spare inputs on their group's tie net, outputs open, no signal net on a spare | every spare | 480 spares in 30 groups in the lane, 592 in 37 at the top (`make spare-check`) | closed |
-| insertion: no placed cell moved or removed, cells added and nets rerouted as derived, lane / top | 0; 480 / 592 cells; 30 / 37 to 61 nets | 0; 480 / 592 cells; 30 / 61 nets (frozen check) | closed |
+| insertion: no placed cell moved or removed, cells added and nets rerouted as derived, lane / top | 0; 480 / 592 cells; 30 / 37 to 107 nets | 0; 480 / 592 cells; 30 / 68 nets (frozen check) | closed |
 | release 1.5 cases: fail on the 1.4 RTL, pass on the shipped RTL and netlists | every case | 4 unit cases fail on 1.4; 4 unit and 3 directed cases pass on the shipped RTL and final netlists | closed |
-| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, `reacq_lane_spares`); top PASS (32 checks, `reacq_top_repair`); chip-context drc and the lane's extra DRC rules pass (signoff-2.1r-rel-15) | closed on the working build |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, `reacq_lane_spares`, signoff-2.1r-rel-15, its GDS unchanged since); top PASS (32 checks, `reacq_top_repair`, signoff-2.2-rel-15); chip-context drc (signoff-2.2-top-15) and the lane's extra DRC rules pass | closed on the working build |
 
 ## The two deliverables of the specification
 
@@ -838,23 +856,48 @@ constraints from `constraints/g140`, and the pin compare of each level
 against the 1.5 LEF (`reacq_top.pin_compare.txt`, `reacq_lane.pin_compare.txt`)
 in place of the metal change's files.
 
-On this tree both products write version 2.1 (`make signoff-115` in
+On this tree both products write version 2.2 (`make signoff-115` in
 `build/package`, `make GRADE=g140 signoff` in `build/g140/package`), with
 the files of the top laid out again in place of the metal change's: its
 GDS, views, netlist, constraints, scan chains, spare list and base-layer
-digest, and for the grade the pin compares. The packages of runs
-lists-2.1r-15 and lists-2.1r-g140 were written on the working build from
-sign-off runs without the release bars, so their manifests read "not a
-release run".
+digest, and for the grade the pin compares. The packages were written on
+the working build (runs lists-2.2-15 and signoff-2.2-rel-g140). A manifest
+reads "release run" where its level's sign-off folder holds a run with the
+release bars: both grade levels and the 115 MHz lane. The 115 MHz top's
+package reads its whole run (signoff-2.2-top-15), since its run with the
+release bars went to a folder of its own, so its manifest reads "not a
+release run"; none of them comes from a release run of a clean checkout.
 
 ## Open items
 
 These are skipped, unmet or known weak, each with its reason:
 
-- Release 2.1 has not been run. Both products' lanes and tops were signed
-  off on the working build, whole and then with the release bars (runs
-  signoff-2.1r-*); the testbench is outside the lock until its copy is
-  locked again, and the release run from a clean checkout follows.
+- Releases 2.1 and 2.2 have not been run. Both products' tops of 2.2 were
+  signed off on the working build, whole and then with the release bars
+  (runs signoff-2.2-*), beside the lanes signed off in runs signoff-2.1r-*
+  (their GDS are unchanged); the testbench is outside the lock until its
+  copy is locked again, and the release run from a clean checkout follows.
+- Release 2.2: the top's `mask_choice` case times its writes from the rise
+  of `st_cmd_free` at lane 0's pins, inside the block, since the record
+  follows the dwell's start by a fixed number of cycles; the visits are
+  read from the records at the ports. It checks that one value of the mask
+  was used, not the cycle of the sample, which only the unit case sees.
+  The unit case `window_length` moves `SNAP_LENGTH` between 16 and 32 only,
+  and only after the freeze. The lists run the three cases at seed 1.
+- Release 2.2: the grade's top strip reads 58.04% against the 56% target
+  within 2 points, so its own utilization check fails and the grade's
+  release list stops on that one target (run lists-2.2-g140). The strip
+  keeps the 1.5 height for the 1.5 pin places, and 2.2 adds 27 flip-flops
+  and two spare groups to the 2.1 strip's 57.3%. Not mended in this
+  release; the 115 MHz strip reads 57.9%.
+- Release 2.2: the grade top's static IR drop reads 0.74% (limit 1.0%;
+  0.39% at 2.1), worst at clock buffers in the channel between the strip
+  and lane 0 near x 725 um; the 115 MHz top reads 0.36%. The cause was not
+  analysed.
+- Release 2.2: the corridor keeps its 16 tracks around the lanes'
+  `core_clk` pin free of hops for the clock tree's wires over the lanes;
+  nothing holds those wires to them, and the own clock-slew check and the
+  global route's count of hops round a lane are what show a miss.
 - Release 2.1: a rejoin releases the running lanes with the joining lane,
   which restart their packing and IF phase at the mark, and the search
   refills its window after every release, so a rejoin delays a search by up
@@ -902,9 +945,9 @@ These are skipped, unmet or known weak, each with its reason:
   after core edges (run bench-precision-1, `make GRADE=g140
   bench-precision`).
 - Both tops' spare insertions let the router move other nets of the strip
-  to reach the groups (24 at 115 MHz, 10 at the grade), where 1.4 moved
-  none; the lane column takes neither spares nor decaps (24,053 and 24,492
-  decaps at the tops against 28,693 at 1.4). Spare share 2.95% and 2.92%
+  to reach the groups (70 at 115 MHz, 35 at the grade), where 1.4 moved
+  none; the lane column takes neither spares nor decaps (23,999 and 23,906
+  decaps at the tops against 28,693 at 1.4). Spare share 2.96% and 3.06%
   against 3.07% at 1.4, at the same reach.
 - Release 2.0: the lane's `lane_clk` spare clocks are 365 to 870 um from the
   nearest leaf with a free sink (the lane clock's tree stays in its 160 um
@@ -913,8 +956,8 @@ These are skipped, unmet or known weak, each with its reason:
   the equality of the grade's `reacq_top` with 1.5's at 72 and 113 rests on
   reading its two hunks (parameters passed to `u_deskew`); the proof covers
   `deskew_control`.
-- The 115 MHz top's static IR drop reads 0.49% (limit 1.0%; 0.55% at 1.4
-  and 1.5, 0.39% at 1.3). The analysis puts nodes on the decaps' Metal1 pin
+- The 115 MHz top's static IR drop reads 0.36% (limit 1.0%; 0.49% at 2.1,
+  0.55% at 1.4 and 1.5, 0.39% at 1.3). The analysis puts nodes on the decaps' Metal1 pin
   fingers, which lengthens the channel rails that are fed only from the
   corridor (`runs/ir_rise.rst`, design review entry 61). Sign-off's
   analysis was not run with the decaps left out.
@@ -1066,6 +1109,7 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make top-handoff` | the 115 MHz top: synthesis of the repaired RTL on the 1.4 lane's views, its layout in `build/repair/reacq_top`, its spare insertion, GDS (lanes merged in, metal fill included) and views |
 | `make repair-source`, `make repair-synth`, `make repair-top` | the repaired copy of the sources (`build/repair/src`), the 115 MHz top's synthesis and its layout up to the finished database |
 | `make repair-cases-before`, `make repair-cases`, `make repair-cases-netlist` | the release 2.1 repair cases on the RTL of release 1.5 (2.0 with `GRADE=g140`), where they must fail, and on the shipped RTL and the final netlists, where they must pass |
+| `make sampling-cases-before`, `make sampling-cases`, `make sampling-cases-netlist` | the release 2.2 sampling cases on the RTL of release 2.1 (with `GRADE=g140`, the grade's), where they must fail, and on the shipped RTL and the final netlists, where they must pass |
 | `make lane-release` (and `-cases`) | the 115 MHz product's lane GDS held to the checksum of release 1.5 |
 | `make checks`, `make sims`, `make unit-tests` | the project's own checks and simulations, the alignment run at five seeds included |
 | `make equivalence-final`, `make mutant-proofs` | final netlists and mutant survivors proved against the RTL |
@@ -1096,11 +1140,12 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci`; CI runs it from `.ci/run`. It applies the
-patches and runs the 115 MHz product's lane (1.4) and top (2.1)
+patches and runs the 115 MHz product's lane (1.4) and top (2.2)
 configurations' lock, design, bench, coverage and mutant checks, the
 release 1.5 unit cases on the 1.4 and the shipped RTL, the release 2.1
 repair cases (on the 1.5 RTL, where they fail, on both products' shipped
-RTL, and the broken copies), the grade's deskew cases (on the 1.5 RTL at
+RTL, and the broken copies), the release 2.2 sampling cases (on both
+products' RTL of 2.1, where they fail, and on their shipped RTL), the grade's deskew cases (on the 1.5 RTL at
 7.142 ns, where they fail, and on the grade's) and the mutant 96 bench, the
 throughput checks at 7.142 ns on the grade's RTL (the workload's figure,
 its long and short copies, the scheduler monitor and its late copy), the
@@ -1109,7 +1154,7 @@ the 1.2 lane's flow through placement, the early sign-off of the placed
 lane and of the repaired top's synthesis on it, and for the 140 MHz grade
 its configurations' lock, design and bench checks with the testbench at
 7.142 ns and the early sign-off of its placed lane and of its top's
-synthesis (27 steps, 960 s on a clean checkout of 9c73143 beside a sign-off run, run ci-2.1c; 25 steps, 787 s at the preparation of 2.1, run ci-2.1). The lane's ECO and spare insertion, the tops'
+synthesis (29 steps, 1,138 s on a clean checkout of af626d3 beside sign-off runs, run ci-2.2b; 29 steps, 1,143 s on 84f03a9, run ci-2.2a; 27 steps, 960 s at 2.1, run ci-2.1c). The lane's ECO and spare insertion, the tops'
 layouts and spare insertions, their sign-offs, the reset-domain listing
 and cases, the spare checks, the compares, the directed runs and their bad
 inputs need the routed layouts and run only in `make signoff`,
@@ -1141,7 +1186,7 @@ inputs need the routed layouts and run only in `make signoff`,
 | `tests/` | unit testbenches, the project's own simulations, test inputs |
 | `constraints/` | SDC of each level in functional and shift mode, and the flat files |
 | `flow/` | layout stages of each level (floorplan to ECO and views), the settings of each product's top (`flow/g115`, `flow/g140`), the spare insertion (`flow/spares`), and the reset ECO of 1.3 (`flow/eco`) and metal change of 1.5 (`flow/metal`) |
-| `eco/` | the patches of the RTL, constraints and specification (reset 1.3, metal 1.5, repair 2.1, and the 140 MHz grade's), the reset-domain point dispositions, and the reset-domain testbenches |
+| `eco/` | the patches of the RTL, constraints and specification (reset 1.3, metal 1.5, repair 2.1, sampling 2.2, and the 140 MHz grade's), the reset-domain point dispositions, and the reset-domain testbenches |
 | `scripts/` | the project's own checks, the hand-off package and the pin table |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, pin table |
