@@ -1654,10 +1654,10 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``sampling.rst``
-   * - ci-2.2a, ci-2.2b
-     - 84f03a9, af626d3
+   * - ci-2.2a, ci-2.2b, ci-2.2c
+     - 84f03a9, af626d3, eaaad4c
      - both
-     - .ci/run on clean clones with an empty HOME, beside sign-off runs: 29 steps passed, 0 failed, 1,143 s and 1,138 s (the sampling cases of both products new)
+     - .ci/run on clean clones with an empty HOME: 29 steps passed, 0 failed each, 1,143 s and 1,138 s beside sign-off runs, 794 s alone (the sampling cases of both products new)
      -
      -
      -
