@@ -24,7 +24,10 @@ of both products' released RTL seen at the top's ports (the rejoin, the
 seek watchdog and the planner), repaired in release 2.1, and entry 74 a gap
 of the alignment simulation. Entry 75 is a fault of the scheduler's
 sampling seen at the ports of both products, changed in release 2.2, and
-entry 76 a fault of the top's corridor plan found by its first layout. Each row holds a case that failed on the design as written, the fix now in the
+entry 76 a fault of the top's corridor plan found by its first layout.
+Entry 77 is a fault of a stopped choice of satellite seen at the ports of
+both products, changed in release 2.3, and entry 78 the grade's strip
+utilization after the 2.2 layout. Each row holds a case that failed on the design as written, the fix now in the
 specification, and the test or run that must show the fix. Where the test column names a run of the
 testbench, the run is listed in the test plan (``units/verification.rst``).
 
@@ -795,3 +798,27 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
        length.
      - Global routing's count of hops round a lane, sign-off's electrical
        check and the own clock-slew check on both products' tops.
+   * - 77
+     - A clear of ``search_enable`` that reaches the core during a choice
+       of satellite, followed by a new ``SCHED_MASK``, gives a satellite
+       that neither value gives (0x8001 to 0xFFFE after satellite 0 chose
+       10 at 115 MHz and 9 at 140 MHz, where 1 or 15 is right), because
+       the stopped choice kept the satellite that its scan had reached and
+       the next choice scanned on from there with the new value.
+     - medium
+     - A stopped choice goes back to the satellite at which it started.
+     - ``directed_top_tb`` case ``choice_stop`` on RTL and final netlists,
+       ``search_scheduler_tb`` case ``choice_stop``
+       (``make choice-cases``).
+   * - 78
+     - The grade's top strip, which keeps the 1.5 height, reached 58.04%
+       with the 2.2 registers and spare groups, over the 56% target by more
+       than 2 points. Timing-driven placement kept 2,502 buffers that it
+       chose while the cells still overlapped (22,364 um2, top-g140-6), and
+       synthesis's 598 buffers stayed in the placed netlist.
+     - high
+     - Synthesis's buffers are taken out before the first placement, and
+       the timing-driven placement adds none; repair buffers the placed
+       nets.
+     - The own utilization check on both products' final tops, in each
+       release list.

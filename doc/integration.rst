@@ -17,9 +17,10 @@ on speed grades gives what differs in the 140 MHz grade of release 2.0; the
 rest describes release 1.5, whose layouts are those of 1.4 with a change of the
 top's metal layers (see Errata). Release 2.1 keeps both grades' lanes and
 lays each top out again with the repaired RTL, on the same outline, pins and
-floorplan, and release 2.2 lays them out once more with the scheduler's
-sampling changed; where a table names a run of 1.5 or earlier, the README's
-tables give the figures of the 2.2 tops. Release 1.1 gated the clocks, widened the TopMetal1
+floorplan, release 2.2 lays them out once more with the scheduler's
+sampling changed, and release 2.3 with a stopped choice of satellite
+changed; where a table names a run of 1.5 or earlier, the README's tables
+give the figures of the 2.3 tops. Release 1.1 gated the clocks, widened the TopMetal1
 corridor over the lanes, kept every shape inside the block's outline and
 added metal fill; release 1.2 draws the fill to the kit's filler rules and
 judges the kit's density rules in the chip's context; release 1.3 changes the
@@ -1066,8 +1067,8 @@ release 2.2 changes:
      - a write that reaches the core while the scheduler chooses the next
        satellite, in the first cycles after a satellite's search ends
      - the next satellite can be one that neither value gives
-     - change ``SCHED_MASK`` with ``CONTROL.search_enable`` clear and
-       ``STATUS.search_busy`` low
+     - write ``SCHED_MASK`` just after ``SNAP_END`` changes: a window is
+       then frozen, and no choice starts before its dwells are reported
    * - ``SNAP_LENGTH`` written after a freeze
      - a write between a freeze and the last command of a satellite
      - the window start and code phases of the later dwells follow the new
@@ -1076,6 +1077,32 @@ release 2.2 changes:
 
 In 2.2 the choice scans the mask taken in its first cycle, and the window
 start comes from the length taken in the freeze cycle.
+
+Releases 2.1 and 2.2 have one fault of a stopped choice in both grades,
+which release 2.3 changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault (releases 2.1 and 2.2)
+     - trigger
+     - effect
+     - workaround
+   * - a choice stopped by ``CONTROL.search_enable``
+     - a clear of ``search_enable``, or the lanes lost, reaching the core
+       while the scheduler chooses the next satellite (up to 16 core cycles
+       after a satellite's search ends), and a new ``SCHED_MASK`` before the
+       search resumes; a mask change made with ``search_enable`` clear meets
+       it when the clear lands in a choice
+     - the next choice goes on from the satellite that the stopped scan had
+       reached, so the next satellite can be one that neither value gives
+     - 2.2: write ``SCHED_MASK`` with ``search_enable`` set, since a value
+       that reaches the core during a choice is read at the next choice;
+       2.1: write it with ``search_enable`` set just after ``SNAP_END``
+       changes
+
+In 2.3 a stopped choice chooses no satellite, and the next choice starts
+from the satellite at which the stopped one started.
 
 Metal fill and density
 ----------------------

@@ -1573,3 +1573,26 @@ ten minutes. The lane hops now leave 16 corridor tracks at the lanes'
 ``core_clk`` pin to the clock tree (top floorplan notes). Spare cells and decaps then go in as at 2.1, so their groups
 and the strip nets that the router moves to reach them follow the new
 placement.
+
+Release 2.3: a stopped choice of satellite
+------------------------------------------
+
+The scheduler keeps the satellite at which a choice starts beside its copy of
+the mask, and a choice that stops, when ``search_enable`` falls or the lanes
+stop being ready, goes back to it, so that the next choice scans from the
+same satellite with one value of ``SCHED_MASK`` (the scheduler's notes and
+the collisions). Four flip-flops hold it. The change is a fifth patch
+(``eco/choice.patch``), applied after the sampling patch and before the
+grade's, and no lane file changes.
+
+The other steps of the scheduler that take a register once do not carry
+part of their progress into the next step: a plan takes its inputs when it
+starts and is never left, a freeze that is left is made again with a new
+length, and the fill wait takes no register once.
+
+Each top is laid out again by its own stages on the outline and pin places
+of 2.1. Placement now takes out synthesis's buffers before the first
+placement, and the timing-driven placement adds none (top floorplan notes),
+so that the grade's strip, which keeps the 1.5 height, holds its
+utilization with the four flip-flops and the 2.2 registers. Spare cells and
+decaps go in as at 2.2.

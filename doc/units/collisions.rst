@@ -101,7 +101,9 @@ Registers and the core
   freezes the snapshot. The fill wait before the freeze compares its count
   with ``SNAP_LENGTH`` as it stands in each cycle. Clearing
   ``CONTROL.search_enable`` stops the commands at once, and the dwells
-  already sent are completed.
+  already sent are completed. A clear that reaches the core during a choice
+  of satellite stops the choice, and the next choice starts from the
+  satellite at which the stopped one started.
 - ``IF_STEP``, ``QUANT`` and ``SNAP_LENGTH`` are sent to the lanes within a
   few cycles of a write, also during a dwell, which then gives an undefined
   result. Software changes them while ``STATUS.search_busy`` is low. The

@@ -613,10 +613,13 @@ satellite of ``SCHED_MASK``.
 ``SCHED_MASK`` is sampled once for each choice of a satellite, in the cycle
 in which the choice starts, and the scheduler then passes over the
 satellites that the sampled value leaves out, one a cycle. A choice starts in
-the first cycle after core reset, or after the previous satellite's search
-has ended or stopped, in which ``search_enable`` is set, ``aligned`` is high
-with a lane active and ``SCHED_MASK`` is not zero. A value that reaches the
-core during a choice is read at the next choice. For each satellite ``s`` the
+the first cycle after core reset, after the previous satellite's search has
+ended or stopped, or after a choice has stopped, in which ``search_enable``
+is set, ``aligned`` is high with a lane active and ``SCHED_MASK`` is not
+zero. A value that reaches the core during a choice is read at the next
+choice. A choice stops before it ends when ``search_enable`` falls or the
+lanes stop being ready; it chooses no satellite, and the next choice starts
+from the satellite at which the stopped one started. For each satellite ``s`` the
 scheduler runs these steps:
 
 1. Wait until the timestamp has crossed ``L`` word boundaries (``L`` =
