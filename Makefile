@@ -412,6 +412,9 @@ include tests/repair.mk
 # SAMPLING CASES
 include tests/sampling.mk
 
+# STOPPED CHOICE CASES
+include tests/choice.mk
+
 # THROUGHPUT CASES
 include tests/dwell.mk
 include tests/precision.mk
@@ -446,12 +449,12 @@ pictures: $(LANE_FINAL).gds $(TOP_FINAL).gds
 SIGNOFF_CHECKS ?= lane-release checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
     rdc-points spare-check spare-clocks path-classes pin-places-check metal-units metal-directed \
     eco-rdc-top eco-rdc-top-netlist eco-rdc-lane eco-rdc-lane-netlist dwell-figure dwell-spacing repair-cases repair-cases-netlist \
-    sampling-cases sampling-cases-netlist
+    sampling-cases sampling-cases-netlist choice-cases choice-cases-netlist
 SIGNOFF_CASES ?= scan-list-cases package-cases pin-table-current pin-table-current-cases pin-table-cases handover-trace \
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases \
     spare-check-cases sim-reset-spare-cases eco-rdc-top-1.2 eco-rdc-top-cases eco-rdc-lane-1.2 \
     metal-units-1.4 metal-units-cases path-classes-cases lane-release-cases pin-places-check-cases dwell-figure-cases \
-    dwell-spacing-cases unit-bench-cases repair-cases-before repair-cases-broken sampling-cases-before
+    dwell-spacing-cases unit-bench-cases repair-cases-before repair-cases-broken sampling-cases-before choice-cases-before
 SIGNOFF_INPUTS ?= $(ECO_DESIGNS) $(ECO_LANE)/synth.v $(REPAIR_DESIGNS) $(REPAIR_TOP)/synth.v
 
 define release_signoff

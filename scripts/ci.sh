@@ -88,6 +88,12 @@ step repair_cases_g140 make GRADE=g140 repair-cases repair-cases-broken
 step sampling_cases make sampling-cases-before sampling-cases
 step sampling_cases_g140 make GRADE=g140 sampling-cases-before sampling-cases
 
+# RELEASE 2.3 CHOICE CASES
+# The cases of a stopped choice of satellite fail on the RTL of release 2.2
+# and pass on both products' RTL.
+step choice_cases make choice-cases-before choice-cases
+step choice_cases_g140 make GRADE=g140 choice-cases-before choice-cases
+
 # RELEASE 2.0 CASES
 # The deskew cases fail on the 1.5 RTL at the grade's period and pass on the
 # grade's RTL, and the mutant 96 bench catches its mutant.

@@ -180,11 +180,11 @@ TOP_PACKAGE_FILES = \
 SIGNOFF_CHECKS := base-release checks sims unit-tests equivalence-final mutant-proofs power fill-timing density-report \
     rdc-points spare-check pin-compare path-classes spare-clocks grade-units grade-units-1.5 grade-units-115 grade-rtl-proof metal-units metal-directed \
     mutant96-test mutant96-proof dwell-figure dwell-spacing repair-cases repair-cases-netlist \
-    sampling-cases sampling-cases-netlist
+    sampling-cases sampling-cases-netlist choice-cases choice-cases-netlist
 SIGNOFF_CASES := scan-list-cases package-cases pin-table-cases handover-trace \
     fill-cases fill-timing-cases density-report-cases power-cases rdc-points-cases spare-check-cases \
     sim-reset-spare-cases pin-compare-cases path-classes-cases base-release-cases grade-rtl-proof-cases grade-units-cases mutant96-cases mutant96-proof-cases dwell-figure-cases dwell-spacing-cases \
-    unit-bench-cases repair-cases-before repair-cases-broken sampling-cases-before
+    unit-bench-cases repair-cases-before repair-cases-broken sampling-cases-before choice-cases-before
 # PIN PLACES
 # The top's pin places of release 1.5, written from its LEF for the grade's
 # floorplan and committed with their generator.

@@ -1704,6 +1704,188 @@ module directed_top_tb;
     $display("%s: %0d trials, %0d with a satellite that no single value gives, ERROR 0x%03h", case_name, trials, mixed, value);
   endtask
 
+  // RUN: A CHOICE STOPPED BY search_enable
+  // SCHED_MASK 0x8001 again makes the visits take turns between satellites
+  // 0 and 15 with one dwell each, and words 0 to 2 of all 16 satellites are
+  // written. Each trial clears search_enable at an offset from the irq rise
+  // of satellite 0's record, once for each offset that the ctl edges allow,
+  // waits for search_busy to fall, takes the record, writes 0xFFFE and sets
+  // search_enable again. A clear that lands in the choice after satellite 0
+  // stops it, and the next choice starts again from satellite 1, which the
+  // new value sets. A clear that lands after the choice stops the search of
+  // satellite 15 in step 1, and 15 is chosen again. Any other satellite
+  // comes from a scan that took both values. The old value is written back
+  // once the resumed choice is over.
+  localparam bit [15:0] STOP_OLD = 16'h8001;
+  localparam bit [15:0] STOP_NEW = 16'hFFFE;
+  localparam int STOP_FIRST = 0;      // clear's edge less the irq rise, core cycles
+  localparam int STOP_LAST = 24;
+  localparam int IDLE_LIMIT = 400;
+
+  task automatic run_choice_stop();
+    bit [31:0] status;
+    bit [31:0] value;
+    longint call_edge;
+    longint write_edge;
+    longint write_lead;
+    longint enable_edge;
+    longint dwell_edge;
+    longint rise_edge;
+    longint rise_delay;
+    longint zero_rise;
+    longint start;
+    int previous;
+    int satellite;
+    int offset;
+    int restart_choice;
+    int old_choice;
+    int trials;
+    int restarted;
+    int kept;
+    int wrong;
+    int last_restart;
+    int first_kept;
+    int offsets[int];
+
+    reset_block();
+    write_register(SNAP_LENGTH, SNAP_WORDS);
+    write_register(FRAME_PERIOD, FRAME_SAMPLES);
+    write_register(THRESHOLD, 32'd0);
+    write_register(WINDOW, 32'd0);
+    write_register(GROWTH, 32'd0);
+    write_register(CONTROL, control_word(4'hF, 1'b0, 1'b0));
+    wait_aligned(status);
+    $display("%s: aligned at cycle %0d, lanes active %b", case_name, edge_count, status[3:0]);
+    for (int s = 0; s < 16; s++) begin
+      aid_satellite(s, 200 * s + 123, 32'h0010_0000 * s, s + 1);
+    end
+
+    // from a call at an even edge to the write's edge
+    call_edge = edge_count + 1;
+    call_edge += call_edge % 2;
+    wait_edge(call_edge);
+    axi_write(SCHED_MASK, STOP_OLD, write_edge);
+    write_lead = write_edge - call_edge;
+    write_register(CONTROL, control_word(4'hF, 1'b1, 1'b0));
+
+    // satellite 0 first after core reset, then 15, and the delay from a
+    // dwell start to the irq rise of its record
+    take_dwell(dwell_edge);
+    take_visit(satellite, rise_edge);
+    if (satellite != 0) begin
+      fail("order", $sformatf("satellite %0d searched first after core reset", satellite));
+    end
+    rise_delay = rise_edge - dwell_edge;
+    previous = satellite;
+    take_dwell(dwell_edge);
+    take_visit(satellite, rise_edge);
+    if (satellite != next_satellite(STOP_OLD, previous)) begin
+      fail("order", $sformatf("satellite %0d after %0d with SCHED_MASK 0x%04h", satellite, previous, STOP_OLD));
+    end
+    previous = satellite;
+    $display("%s: write edge %0d cycles after the call, irq rise %0d and %0d cycles after the dwell start", case_name, write_lead,
+             rise_delay, rise_edge - dwell_edge);
+
+    old_choice = next_satellite(STOP_OLD, 0);
+    restart_choice = next_satellite(STOP_NEW, 0);
+    trials = 0;
+    restarted = 0;
+    kept = 0;
+    wrong = 0;
+    last_restart = STOP_FIRST - 1;
+    first_kept = STOP_LAST + 2;
+    offset = STOP_FIRST;
+    while (offset <= STOP_LAST) begin
+      longint target;
+      string line;
+
+      // a visit of 0, chosen with the old value
+      while (next_satellite(STOP_OLD, previous) != 0) begin
+        take_dwell(dwell_edge);
+        take_visit(satellite, rise_edge);
+        if (satellite < 0) return;
+        if (satellite != next_satellite(STOP_OLD, previous)) begin
+          fail("order", $sformatf("satellite %0d after %0d with SCHED_MASK 0x%04h", satellite, previous, STOP_OLD));
+        end
+        previous = satellite;
+      end
+      take_dwell(dwell_edge);
+      if (dwell_edge < 0) return;
+
+      // the clear at the offset from the irq rise of its record
+      target = dwell_edge + rise_delay + offset;
+      target += 1 - (target % 2);
+      offset = int'(target - dwell_edge - rise_delay) + 1;
+      if (target - write_lead <= edge_count) begin
+        fail("bench_timing", $sformatf("write planned for cycle %0d at cycle %0d", target, edge_count));
+        return;
+      end
+      wait_edge(target - write_lead);
+      axi_write(CONTROL, control_word(4'hF, 1'b0, 1'b0), write_edge);
+      start = edge_count;
+      do begin
+        axi_read(STATUS, status);
+      end while (status[15] && (edge_count < start + IDLE_LIMIT));
+      if (status[15]) begin
+        fail("busy_falls", $sformatf("STATUS.search_busy set %0d cycles after search_enable was cleared", edge_count - write_edge));
+      end
+
+      // satellite 0's record, then the new value and the search resumed
+      take_visit(satellite, zero_rise);
+      if (satellite < 0) return;
+      if (satellite != 0) begin
+        fail("order", $sformatf("satellite %0d where the visit of 0 was planned", satellite));
+      end
+      write_register(SCHED_MASK, STOP_NEW);
+      axi_write(CONTROL, control_word(4'hF, 1'b1, 1'b0), enable_edge);
+      wait_edge(enable_edge + RESTORE_DELAY);
+      write_register(SCHED_MASK, STOP_OLD);
+
+      // the next visit
+      take_dwell(dwell_edge);
+      take_visit(satellite, rise_edge);
+      if (satellite < 0) return;
+      trials++;
+      offsets[int'(write_edge - zero_rise)] = 1;
+      line = $sformatf("%s: search_enable cleared %0d cycles from the irq rise of satellite 0's record: satellite %0d next",
+                       case_name, write_edge - zero_rise, satellite);
+      if (satellite == restart_choice) begin
+        restarted++;
+        last_restart = (int'(write_edge - zero_rise) > last_restart) ? int'(write_edge - zero_rise) : last_restart;
+        line = {line, " (choice restarted)"};
+      end else if (satellite == old_choice) begin
+        kept++;
+        first_kept = (int'(write_edge - zero_rise) < first_kept) ? int'(write_edge - zero_rise) : first_kept;
+        line = {line, " (chosen again)"};
+      end else begin
+        wrong++;
+        line = {line, " MIXED"};
+        $error("clear at T+%0d: satellite %0d next, allowed %0d or %0d", write_edge - zero_rise, satellite, restart_choice, old_choice);
+        fail("stopped_choice", $sformatf("search_enable cleared %0d cycles from the irq rise of satellite 0's record, SCHED_MASK 0x%04h then 0x%04h: satellite %0d next, allowed %0d (choice restarted) or %0d (chosen again)",
+             write_edge - zero_rise, STOP_OLD, STOP_NEW, satellite, restart_choice, old_choice));
+      end
+      $display("%s", line);
+      previous = satellite;
+    end
+
+    // the clears must reach both sides of the choice's end, and a later
+    // clear never restarts it. The choice can start a cycle later from one
+    // visit to the next, so both outcomes may meet at one offset.
+    if ((restarted == 0) || (kept == 0)) begin
+      fail("sweep", $sformatf("%0d trials restarted the choice and %0d chose satellite %0d again", restarted, kept, old_choice));
+    end
+    if (last_restart > first_kept) begin
+      $error("clear at T+%0d restarted the choice, clear at T+%0d chose satellite %0d again", last_restart, first_kept, old_choice);
+      fail("outcome_order", $sformatf("a clear %0d cycles from the irq rise restarted the choice, and one at %0d chose satellite %0d again",
+           last_restart, first_kept, old_choice));
+    end
+    stop_search();
+    axi_read(ERROR, value);
+    $display("%s: %0d trials at %0d offsets, %0d restarted%s, %0d chosen again%s, %0d mixed, ERROR 0x%03h", case_name, trials,
+             offsets.num(), restarted, (restarted > 0) ? $sformatf(" (up to T+%0d)", last_restart) : "", kept,
+             (kept > 0) ? $sformatf(" (from T+%0d)", first_kept) : "", wrong, value);
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("epoch_gap=%d", epoch_gap));
@@ -1718,6 +1900,7 @@ module directed_top_tb;
       "nomark_rejoin": run_nomark_rejoin();
       "nomark_period": run_nomark_period();
       "mask_choice": run_mask_choice();
+      "choice_stop": run_choice_stop();
       default: $fatal(1, "FAIL directed_top_tb: unknown case %s", case_name);
     endcase
     foreach (window_list[w]) begin
@@ -1734,12 +1917,13 @@ module directed_top_tb;
     $finish;
   end
 
-  // The mask sweep runs about 50 visits of 5,000 to 7,000 cycles.
+  // The mask sweep and the stopped choices run about 50 visits of 5,000 to
+  // 7,000 cycles.
   initial begin
     string name;
     real cycles;
     cycles = 200000.0;
-    if ($value$plusargs("case=%s", name) && (name == "mask_choice")) begin
+    if ($value$plusargs("case=%s", name) && ((name == "mask_choice") || (name == "choice_stop"))) begin
       cycles = 600000.0;
     end
     #(core_period() * cycles);

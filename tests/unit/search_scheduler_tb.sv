@@ -298,8 +298,9 @@ module search_scheduler_tb;
   end
 
   // LOST WINDOW
-  // Set in the cycle after aligned is seen low with the window frozen, and
-  // cleared in the cycle after snap_hold falls.
+  // Set in the cycle after the lanes are seen not ready (aligned low or no
+  // lane active) with the window frozen, and cleared in the cycle after
+  // snap_hold falls.
   logic lost_expected = 1'b0;
   logic lost_wrong = 1'b0;
   int   lost_reports = 0;
@@ -323,7 +324,7 @@ module search_scheduler_tb;
         end
       end
     end
-    lost_expected <= snap_hold && (lost_expected || !aligned);
+    lost_expected <= snap_hold && (lost_expected || !aligned || (lane_active == 4'd0));
   end
 
   // EXPECTED COMMANDS
@@ -716,6 +717,209 @@ module search_scheduler_tb;
     $display("window_length: %0d trials, %0d dwells with a wrong window start, %0d with a wrong code phase", LENGTH_TRIALS, wrong_start, wrong_phase);
   endtask
 
+  // CHOICE STOPPED AND RESUMED
+  // Each pair's old value keeps the visits going between two satellites. At
+  // the end of a visit of STOP_FROM the next choice is stopped at every cycle
+  // offset from a few before its start to a few after its scan, by clearing
+  // search_enable, by aligned low or by lane_active 0. The new value is set
+  // once the scheduler is idle, and the search then resumes. A choice stopped
+  // in its scan chooses nothing, so the next one scans the new value from
+  // the satellite after STOP_FROM. A stop after the choice comes in the wait
+  // for the window, and the satellite chosen with the old value, which every
+  // new value here also sets, is chosen again.
+  //
+  // A choice that passes over n satellites takes offsets 0 to n. The cycle
+  // that takes the chosen satellite may be one more, so a stop at n + 1 may
+  // give either satellite.
+  localparam int STOP_PAIRS = 5;
+  localparam bit [15:0] STOP_OLD [STOP_PAIRS] = '{16'h8001, 16'h0401, 16'h0041, 16'h0081, 16'h1008};
+  localparam bit [15:0] STOP_NEW [STOP_PAIRS] = '{16'hFFFE, 16'h0605, 16'h0C41, 16'h2081, 16'h100B};
+  localparam int STOP_FROM [STOP_PAIRS] = '{0, 0, 6, 7, 12};
+  localparam int STOP_BEFORE = 3;
+  localparam int STOP_AFTER = 4;
+  localparam int STOP_IDLE_LIMIT = 20;
+  localparam int STOP_KINDS = 3;
+  localparam string STOP_NAMES [STOP_KINDS] = '{"search_enable clear", "aligned low", "lane_active 0"};
+
+  // the first satellite that the mask sets at or after the one given
+  function automatic int first_at(input bit [15:0] mask, input int start);
+    for (int step = 0; step < 16; step++) begin
+      if (mask[(start + step) % 16]) begin
+        return (start + step) % 16;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic stop_lanes(input int kind, input bit stopped);
+    case (kind)
+      0: search_enable = !stopped;
+      1: aligned = !stopped;
+      default: lane_active = stopped ? 4'b0000 : 4'b1011;
+    endcase
+  endtask
+
+  task automatic run_choice_stop();
+    visit_t visit;
+    bit     seen;
+    longint report_cycle;
+    longint choice_delay;
+    int     previous;
+    int     trials;
+    int     wrong;
+    int     restarted;
+    int     kept;
+    int     last_either;
+
+    code_base = '0;
+    doppler_base = '0;
+    jerk = '0;
+    code_rate = '0;
+    for (int s = 0; s < 16; s++) begin
+      set_satellite(s, 97 * s + 11, 64'h0010_0000 * s, 990, s + 1);
+    end
+    sched_mask = STOP_OLD[0];
+    repeat (10) @(negedge clk);
+    search_enable = 1'b1;
+
+    // from the report of the first visit to the next choice
+    next_visit(visit, seen);
+    if (!seen) return;
+    check("first visit", visit.sat, 0);
+    while ((report_times.size() == 0) && (cycle < visit.at_cycle + 20000)) begin
+      @(negedge clk);
+    end
+    report_cycle = (report_times.size() > 0) ? report_times[0] : cycle;
+    next_visit(visit, seen);
+    if (!seen) return;
+    choice_delay = choice_cycles[visit.choice] - report_cycle;
+    $display("choice_stop: choice %0d cycles after the last dwell_done of the visit before", choice_delay);
+    previous = visit.sat;
+
+    trials = 0;
+    wrong = 0;
+    restarted = 0;
+    kept = 0;
+    last_either = 0;
+    for (int kind = 0; kind < STOP_KINDS; kind++) begin
+      for (int pair = 0; pair < STOP_PAIRS; pair++) begin
+        bit [15:0] old_mask;
+        bit [15:0] new_mask;
+        int        from;
+        int        scan;
+        int        restart_choice;
+        int        old_choice;
+        int        outcomes[int];
+        old_mask = STOP_OLD[pair];
+        new_mask = STOP_NEW[pair];
+        from = STOP_FROM[pair];
+        old_choice = next_satellite(old_mask, from);
+        scan = (old_choice - from + 15) % 16;
+        restart_choice = first_at(new_mask, (from + 1) % 16);
+        sched_mask = old_mask;
+        for (int offset = -STOP_BEFORE; offset <= scan + 1 + STOP_AFTER; offset++) begin
+          longint start_cycle;
+          longint stop_cycle;
+          longint idle_cycle;
+          string  line;
+          string  stop;
+
+          // a visit of the pair's first satellite, chosen with the old value
+          do begin
+            next_visit(visit, seen);
+            if (!seen) return;
+            if (visit.sat != next_satellite(choice_masks[visit.choice], previous)) begin
+              fail("order", $sformatf("visit of satellite %0d after %0d with SCHED_MASK 0x%04h at its choice", visit.sat, previous,
+                   choice_masks[visit.choice]));
+            end
+            previous = visit.sat;
+          end while ((visit.sat != from) || (choice_masks[visit.choice] != old_mask));
+
+          // its one dwell reported, then the stop at the offset from the next choice start
+          while ((report_times.size() == 0) && (cycle < visit.at_cycle + 20000)) begin
+            @(negedge clk);
+          end
+          if (report_times.size() == 0) begin
+            fail("visit", $sformatf("no report of satellite %0d", from));
+            return;
+          end
+          start_cycle = report_times[0] + choice_delay;
+          stop_cycle = start_cycle + offset;
+          if (stop_cycle <= cycle) begin
+            fail("bench_timing", $sformatf("stop planned for cycle %0d at cycle %0d", stop_cycle, cycle));
+            return;
+          end
+          wait_cycle(stop_cycle);
+          stop_lanes(kind, 1'b1);
+          while (search_busy && (cycle < stop_cycle + STOP_IDLE_LIMIT)) begin
+            @(negedge clk);
+          end
+          idle_cycle = cycle;
+          if (search_busy) begin
+            fail("stop_idle", $sformatf("search_busy still high %0d cycles after %s", STOP_IDLE_LIMIT, STOP_NAMES[kind]));
+          end
+
+          // the new value while stopped, then the search resumed
+          repeat (2) @(negedge clk);
+          sched_mask = new_mask;
+          repeat (2) @(negedge clk);
+          stop_lanes(kind, 1'b0);
+          next_visit(visit, seen);
+          if (!seen) return;
+          sched_mask = old_mask;
+          trials++;
+          outcomes[offset] = 1;
+          stop = $sformatf("%s %0d cycles from the start of the choice after satellite %0d (0x%04h, %0d passed over), 0x%04h on resuming",
+                           STOP_NAMES[kind], offset, from, old_mask, scan, new_mask);
+          line = $sformatf("choice_stop: %s: satellite %0d, idle %0d cycles after the stop", stop, visit.sat, idle_cycle - stop_cycle);
+          if (visit.sat == restart_choice) begin
+            restarted++;
+          end else if (visit.sat == old_choice) begin
+            kept++;
+          end
+          if (offset <= scan) begin
+            if (visit.sat != restart_choice) begin
+              wrong++;
+              line = {line, " WRONG"};
+              $error("%s: satellite %0d next, where the restarted choice gives %0d", stop, visit.sat, restart_choice);
+              fail("restart", $sformatf("%s: satellite %0d next, where the restarted choice gives %0d", stop, visit.sat, restart_choice));
+            end
+          end else if (offset == scan + 1) begin
+            if ((visit.sat != restart_choice) && (visit.sat != old_choice)) begin
+              wrong++;
+              line = {line, " WRONG"};
+              $error("%s: satellite %0d next, allowed %0d or %0d", stop, visit.sat, restart_choice, old_choice);
+              fail("last_cycle", $sformatf("%s: satellite %0d next, allowed %0d (restarted) or %0d (chosen)", stop, visit.sat,
+                   restart_choice, old_choice));
+            end else begin
+              last_either += (visit.sat == old_choice) ? 1 : 0;
+            end
+          end else if (visit.sat != old_choice) begin
+            wrong++;
+            line = {line, " WRONG"};
+            $error("%s: satellite %0d next, where the satellite chosen before the stop is %0d", stop, visit.sat, old_choice);
+            fail("chosen_again", $sformatf("%s: satellite %0d next, where the satellite chosen before the stop is %0d", stop,
+                 visit.sat, old_choice));
+          end
+          $display("%s", line);
+          previous = visit.sat;
+        end
+
+        // offsets reached
+        for (int offset = -STOP_BEFORE; offset <= scan + 1 + STOP_AFTER; offset++) begin
+          if (!outcomes.exists(offset)) begin
+            fail("sweep", $sformatf("%s, pair %0d: no trial with the stop %0d cycles from the choice start", STOP_NAMES[kind], pair, offset));
+          end
+        end
+      end
+    end
+    $display("choice_stop: %0d trials, %0d restarted, %0d chosen again, %0d of the last-cycle stops chosen again, %0d wrong",
+             trials, restarted, kept, last_either, wrong);
+    if ((restarted == 0) || (kept == 0)) begin
+      fail("sweep", $sformatf("%0d trials restarted and %0d chose the satellite again", restarted, kept));
+    end
+  endtask
+
   initial begin
     set_satellite(0, 100, 64'h0123_4567, 1000, 7);
     set_satellite(5, 0, 64'h7FFF_FF00, 990, 12);
@@ -728,6 +932,7 @@ module search_scheduler_tb;
       case (case_name)
         "mask_choice": run_mask_choice();
         "window_length": run_window_length();
+        "choice_stop": run_choice_stop();
         default: $fatal(1, "FAIL search_scheduler_tb: unknown case %s", case_name);
       endcase
       if (errors > 0) begin
@@ -899,9 +1104,12 @@ module search_scheduler_tb;
     $finish;
   end
 
-  // The mask sweep takes up to 1,000,000 cycles, so the cases get a longer limit.
+  // The mask sweep takes up to 1,000,000 cycles and the stopped choices some
+  // 3,000,000, so the cases get a longer limit.
   initial begin
-    if ($test$plusargs("case=")) begin
+    if ($test$plusargs("case=choice_stop")) begin
+      #100000000;
+    end else if ($test$plusargs("case=")) begin
       #50000000;
     end else begin
       #10000000;
