@@ -157,7 +157,7 @@ PIN_COMPARE_TOP := $(TOP_HANDOFF)/$(TOP).lef
 RDC_BASE_BUILD := $(BASE_BUILD)
 PIN_COMPARE_BASE_LANE := $(BASE_BUILD)/spares/$(LANE)/views/$(LANE).lef
 PIN_COMPARE_BASE_TOP := $(BASE_BUILD)/spares/$(TOP)/views/$(TOP).lef
-VERSION := 2.2
+VERSION := 2.3
 
 # HAND-OFF PACKAGE
 # The grade's own files: its constraints, its spare list, its base-layer

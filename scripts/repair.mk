@@ -1,13 +1,15 @@
-# RELEASE 2.1 AND 2.2 REPAIRS
+# RELEASE 2.1 TO 2.3 REPAIRS
 # The repairs of the window's lanes, the rejoin, the seek watchdog and the
-# planner are a third patch, applied after the reset and metal patches, and
-# the scheduler's sampling of SCHED_MASK and SNAP_LENGTH a fourth. Both
-# products ship this RTL, and each product's top is laid out again from it.
+# planner are a third patch, applied after the reset and metal patches, the
+# scheduler's sampling of SCHED_MASK and SNAP_LENGTH a fourth, and the
+# restart of a choice of satellite that is left a fifth. Both products ship
+# this RTL, and each product's top is laid out again from it.
 REPAIR_DIR := $(BUILD)/repair
 REPAIR_SRC := $(REPAIR_DIR)/src
 REPAIR_PATCH := eco/rejoin.patch
 SAMPLING_PATCH := eco/sampling.patch
-REPAIR_PATCHES = $(ECO_PATCH) $(METAL_PATCH) $(REPAIR_PATCH) $(SAMPLING_PATCH)
+CHOICE_PATCH := eco/choice.patch
+REPAIR_PATCHES = $(ECO_PATCH) $(METAL_PATCH) $(REPAIR_PATCH) $(SAMPLING_PATCH) $(CHOICE_PATCH)
 
 $(REPAIR_DIR)/src.sum: FORCE
 	$(call stamp,$(REPAIR_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),)
@@ -144,7 +146,7 @@ METAL_TOP_NETLIST := $(TOP_FINAL).v
 
 # HAND-OFF PACKAGE
 # The top's own files after the spare insertion, as at the grade.
-VERSION := 2.2
+VERSION := 2.3
 PACKAGE_CHECKS := scan-list spare-check base-layers-digest
 TOP_PACKAGE_FILES = \
 	--file $(TOP).gds $(TOP_FINAL).gds "GDS streamed from the spare insertion's DEF, the lane's GDS merged in" \
