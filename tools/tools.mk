@@ -109,6 +109,10 @@ clock-mux-cases:
 # LAYOUT
 LAYOUT_TOOL := laypnr
 
+# Options of the layout tool's own that the top's stages take
+# (tools/layout_hooks.tcl); the lane's stages read none.
+TOP_LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call layout,script,log)
 define layout
 	$(LAYOUT_TOOL) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
