@@ -153,9 +153,9 @@ $(foreach stage,$(call level_stages,$(2)),$(call stage_rules,$(1),$(2),$(stage),
 endef
 
 $(eval $(call level_rules,$(LANE),lane))
-$(eval $(call level_rules,$(TOP),top,$(TOP_LANE_VIEWS),FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_slow.lib))
+$(eval $(call level_rules,$(TOP),top,$(TOP_LANE_VIEWS) $(TOP_LAYOUT_HOOKS),FLOW_LANE_LEF=$(TOP_LANE_DIR)/$(LANE).lef FLOW_LANE_LIB=$(TOP_LANE_DIR)/$(LANE)_slow.lib FLOW_HOOKS=$(TOP_LAYOUT_HOOKS)))
 ifeq ($(GRADE),)
-$(eval $(call level_rules,$(TOP),top,$(REPAIR_LANE_VIEWS) $(REPAIR_FLOW_INPUTS),$(REPAIR_FLOW_VARIABLES),$(REPAIR_TOP),$(SDC_DIR)))
+$(eval $(call level_rules,$(TOP),top,$(REPAIR_LANE_VIEWS) $(REPAIR_FLOW_INPUTS) $(TOP_LAYOUT_HOOKS),$(REPAIR_FLOW_VARIABLES) FLOW_HOOKS=$(TOP_LAYOUT_HOOKS),$(REPAIR_TOP),$(SDC_DIR)))
 endif
 
 synth: $(BUILD)/$(LANE)/synth.v

@@ -813,12 +813,10 @@ testbench, the run is listed in the test plan (``units/verification.rst``).
    * - 78
      - The grade's top strip, which keeps the 1.5 height, reached 58.04%
        with the 2.2 registers and spare groups, over the 56% target by more
-       than 2 points. Timing-driven placement kept 2,502 buffers that it
-       chose while the cells still overlapped (22,364 um2, top-g140-6), and
-       synthesis's 598 buffers stayed in the placed netlist.
+       than 2 points. The ECO's hold repair added 448 hold buffers where 68
+       ends were under the 0.1 ns margin (top-g140-6), since it also padded
+       ends that met it.
      - high
-     - Synthesis's buffers are taken out before the first placement, and
-       the timing-driven placement adds none; repair buffers the placed
-       nets.
+     - Hold repair pads only the ends under the margin.
      - The own utilization check on both products' final tops, in each
        release list.

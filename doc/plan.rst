@@ -1591,8 +1591,8 @@ starts and is never left, a freeze that is left is made again with a new
 length, and the fill wait takes no register once.
 
 Each top is laid out again by its own stages on the outline and pin places
-of 2.1. Placement now takes out synthesis's buffers before the first
-placement, and the timing-driven placement adds none (top floorplan notes),
-so that the grade's strip, which keeps the 1.5 height, holds its
-utilization with the four flip-flops and the 2.2 registers. Spare cells and
-decaps go in as at 2.2.
+of 2.1. Hold repair now pads only the ends that miss its 0.1 ns margin, and
+leaves those that meet it as they are (top floorplan notes), so that the
+grade's strip, which keeps the 1.5 height, holds its utilization with the
+four flip-flops and the 2.2 registers. Spare cells and decaps go in as at
+2.2.

@@ -387,7 +387,8 @@ Routing and finishing
   the repair sees the wires into and out of the lanes.
 - Timing is repaired after the tree, on placement estimates, and once more
   on the extracted routed layout in the ECO stage, at both corners and in
-  both modes. No repair runs on the global routes. The lane hops keep the
+  both modes. Hold repair pads the ends under its 0.1 ns margin and leaves
+  the others as they are. No repair runs on the global routes. The lane hops keep the
   repeaters that placement gave them until the ECO stage, which lifts their
   ``dont_touch`` and may buffer one that still misses a limit.
 - The ECO extracts and estimates with the kit's cut resistances (20 ohm for

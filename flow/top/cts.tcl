@@ -90,7 +90,7 @@ estimate_parasitics -placement
 # touched here.
 repair_design
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
 detailed_placement
 check_placement
 

@@ -25,7 +25,8 @@ puts [format "before the ECO: setup %.3f ns, hold %.3f ns" [worst_slack -max] [w
 
 # REPAIR
 # Hold is padded to 0.1 ns, which covers the fast corner's smaller wire
-# capacitance at sign-off and the SRAM inputs there. Only the nets whose
+# capacitance at sign-off and the SRAM inputs there; ends that already meet
+# it get nothing more. Only the nets whose
 # cells were added, resized or moved are routed again.
 global_route -start_incremental
 
@@ -92,7 +93,7 @@ foreach inst [$block getInsts] {
 puts "repair buffers on long wires upsized: $upsized"
 read_modes
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
 detailed_placement
 check_placement
 global_route -end_incremental

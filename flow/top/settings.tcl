@@ -185,6 +185,13 @@ set pin_places_height 3743.04
 # CLOCK TREE
 set clock_leaf_sinks 8               ;# the kit's fanout limit
 
+# REPAIR
+# Options of the layout tool's own for hold repair come from its hook file.
+set hold_repair_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_ROOT)/$::env(FLOW_HOOKS)
+}
+
 # SPEED GRADE
 # A grade's own settings follow the common ones and may change any of them.
 if {[info exists ::env(FLOW_GRADE)]} {
