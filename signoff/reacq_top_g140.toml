@@ -110,7 +110,7 @@ extra_rules = false
 # in the north strip and the west margin, and no placed cell moves. The
 # 38 groups of sixteen cells add 608 cells, and their 38 tie nets are routed.
 # The router may move other nets of the strip to reach the groups: the
-# insertion reported 35, so at most 73 nets are rerouted. The spare
+# insertion reported 10, so at most 48 nets are rerouted. The spare
 # flip-flops' clock pins are on their group's tie net, so they join no tree,
 # but the check counts every added flip-flop as a change of the clock tree;
 # they are named under except.
@@ -135,4 +135,4 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 min = 38
-max = 73
+max = 48

@@ -108,9 +108,9 @@ extra_rules = false
 # SPARE CELLS AND DECAPS
 # Spare cell groups and decaps go into clean fill places of the routed top,
 # in the north strip and the west margin, and no placed cell moves. The
-# 37 groups of sixteen cells add 592 cells, and their 37 tie nets are routed.
+# 36 groups of sixteen cells add 576 cells, and their 36 tie nets are routed.
 # The router may move other nets of the strip to reach the groups: the
-# insertion reported 70, so at most 107 nets are rerouted. The spare
+# insertion reported 35, so at most 71 nets are rerouted. The spare
 # flip-flops' clock pins are on their group's tie net, so they join no tree,
 # but the check counts every added flip-flop as a change of the clock tree;
 # they are named under except.
@@ -121,8 +121,8 @@ except = ["spare_g*_flop_*"]
 reason = "spare cells and decaps in the fill places of the routed top; the spare flip-flops are clocked by their group's tie-low net and join no clock tree"
 [[goal]]
 figure = "cells_added"
-min = 592
-max = 592
+min = 576
+max = 576
 
 [[goal]]
 figure = "cells_removed"
@@ -134,5 +134,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 37
-max = 107
+min = 36
+max = 71
