@@ -1687,3 +1687,157 @@ macros. Figures from placement use placement wire estimates.
      - 0
      -
      - ``sampling.rst``
+   * - choice-before-15, choice-before-g140
+     - 16461c8 with the choice patch uncommitted (d1d48ba)
+     - top
+     - the two choice cases on the RTL of release 2.2 at 8.695 and 7.142 ns, in a build folder of their own: each fails on its checks (top case: 9 and 11 of 20 trials mixed; unit case: 87 of 273)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``choice.rst``
+   * - choice-cases-15, choice-cases-g140
+     - 16461c8 with the choice patch uncommitted (d1d48ba)
+     - top
+     - the two choice cases on both products' RTL of 2.3: every case passes (top case: restarts up to 12 cycles after the irq rise, 15 chosen again from 14, 0 mixed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``choice.rst``
+   * - top-115-6
+     - d1d48ba with a placement trial uncommitted (not kept)
+     - top
+     - the 115 MHz top with synthesis's buffers taken out before placement and -keep_resize_below_overflow 0: strip 52.7% after placement, 58.03% at the end (274 more tie cells, 950 hold buffers); replaced
+     - +0.752 (ECO start)
+     - 0
+     - +0.028 (ECO start)
+     - 0
+     - 0
+     - 365,496
+     - ``choice.rst``
+   * - top-g140-7
+     - d1d48ba with the same trial uncommitted
+     - top
+     - the grade's top with the same placement: stopped in the spare plan, 25 standard cells beyond 150 um of every group; replaced
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``choice.rst``
+   * - hold-probe-1
+     - d1d48ba
+     - top
+     - the ECO's hold repair run again three times on top-115-6's routed database: 451 hold buffers (worst end 0.135 ns) as laid out and with no aim past the margin, 35 (0.101 ns) when only the ends under the margin are padded
+     -
+     -
+     - +0.101 to +0.135
+     -
+     -
+     -
+     - ``choice.rst``
+   * - top-115-7, top-g140-8
+     - 5b1987c (run on the same files before the commit)
+     - top
+     - both tops with hold repair padding only the ends under its margin: 37 and 21 hold buffers from the ECO, no hop round a lane; strip 57.0% and 57.7%; 36 spare groups (576 cells, 35 strip nets moved) and 38 (608, 10)
+     - +1.462, +1.069
+     - 0
+     - +0.080, +0.068
+     - 0
+     - 0
+     - 358,774, 363,172
+     - ``choice.rst``
+   * - signoff-2.3-top-15
+     - 762cc44
+     - top
+     - reacq_top_repair whole with --record on top-115-7: SIGNOFF PASS (31 checks, record written); chip-context drc passes
+     - +1.534
+     - 0
+     - +0.069
+     -
+     - 0
+     - 368,049
+     - ``choice.rst``
+   * - signoff-2.3-lane-g140
+     - 762cc44
+     - lane
+     - reacq_lane_g140 with --release on the 2.0 lane (its GDS unchanged), since its report names the scheduler's source among its inputs: SIGNOFF PASS (31 checks)
+     - +0.824
+     - 0
+     - +0.076
+     -
+     - 0
+     - 371,830
+     - ``choice.rst``
+   * - signoff-2.3-top-g140
+     - 762cc44
+     - top
+     - reacq_top_g140 whole with --record on top-g140-8: SIGNOFF PASS (31 checks, record written); chip-context drc passes
+     - +1.064
+     - 0
+     - +0.069
+     -
+     - 0
+     - 372,908
+     - ``choice.rst``
+   * - lists-2.3-15, cases-2.3-15
+     - 762cc44
+     - both
+     - the 115 MHz product's checks and its cases and bad inputs on the working build: every target passed, the choice cases among them; strip 57.0%
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``choice.rst``
+   * - signoff-2.3-rel-15
+     - 762cc44
+     - top
+     - reacq_top_repair run again with --release on top-115-7: SIGNOFF PASS (32 checks, record within 2%)
+     - +1.534
+     - 0
+     - +0.069
+     -
+     - 0
+     - 368,049
+     - ``choice.rst``
+   * - lists-2.3-g140, cases-2.3-g140
+     - 762cc44
+     - both
+     - the grade's checks and its cases and bad inputs, base-release building the 115 MHz product beside it: every target passed, the top strip's utilization at 57.7% and the choice cases among them; flat hold +0.035 ns (fast, at the ho_data ports)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``choice.rst``
+   * - signoff-2.3-rel-g140
+     - 762cc44
+     - top
+     - reacq_top_g140 run again with --release on top-g140-8: SIGNOFF PASS (32 checks, record within 2%)
+     - +1.064
+     - 0
+     - +0.069
+     -
+     - 0
+     - 372,908
+     - ``choice.rst``
+   * - package-2.3-15, package-2.3-g140
+     - 762cc44
+     - both
+     - make package of both products, version 2.3, from the tops' runs with the release bars: every manifest reads "release run"
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``choice.rst``

@@ -95,19 +95,19 @@ reacq_top_eco,timed_endpoints,16072
 reacq_top_eco,wire_length_um,1.51784e+06
 reacq_top_g140,bench_align_cycles,2507
 reacq_top_g140,bench_dwell_cycles,1024
-reacq_top_g140,cell_area_um2,374744
+reacq_top_g140,cell_area_um2,372908
 reacq_top_g140,core_area_um2,5.00111e+06
 reacq_top_g140,die_area_um2,5.01088e+06
-reacq_top_g140,excepted_endpoints,2996
+reacq_top_g140,excepted_endpoints,3002
 reacq_top_g140,exceptions,20
-reacq_top_g140,hold_slack_ns,0.132603
+reacq_top_g140,hold_slack_ns,0.069096
 reacq_top_g140,max_delays_ns,91.973
 reacq_top_g140,period_ns,7.142
-reacq_top_g140,power_mw,108.452
-reacq_top_g140,setup_slack_ns,0.960684
-reacq_top_g140,synth_cells,14585
-reacq_top_g140,timed_endpoints,16481
-reacq_top_g140,wire_length_um,1.57579e+06
+reacq_top_g140,power_mw,108.668
+reacq_top_g140,setup_slack_ns,1.06438
+reacq_top_g140,synth_cells,14621
+reacq_top_g140,timed_endpoints,16504
+reacq_top_g140,wire_length_um,1.59563e+06
 reacq_top_metal,bench_align_cycles,2059
 reacq_top_metal,bench_dwell_cycles,1024
 reacq_top_metal,cell_area_um2,368370
@@ -125,19 +125,19 @@ reacq_top_metal,timed_endpoints,16076
 reacq_top_metal,wire_length_um,1.52334e+06
 reacq_top_repair,bench_align_cycles,2067
 reacq_top_repair,bench_dwell_cycles,1024
-reacq_top_repair,cell_area_um2,373725
+reacq_top_repair,cell_area_um2,368049
 reacq_top_repair,core_area_um2,5.00111e+06
 reacq_top_repair,die_area_um2,5.01088e+06
-reacq_top_repair,excepted_endpoints,2970
+reacq_top_repair,excepted_endpoints,2976
 reacq_top_repair,exceptions,20
-reacq_top_repair,hold_slack_ns,0.125945
+reacq_top_repair,hold_slack_ns,0.069198
 reacq_top_repair,max_delays_ns,96.632
 reacq_top_repair,period_ns,8.695
-reacq_top_repair,power_mw,91.0878
-reacq_top_repair,setup_slack_ns,1.84558
-reacq_top_repair,synth_cells,14748
-reacq_top_repair,timed_endpoints,16435
-reacq_top_repair,wire_length_um,1.56095e+06
+reacq_top_repair,power_mw,90.9624
+reacq_top_repair,setup_slack_ns,1.53403
+reacq_top_repair,synth_cells,14733
+reacq_top_repair,timed_endpoints,16466
+reacq_top_repair,wire_length_um,1.52976e+06
 reacq_top_spares,bench_align_cycles,2059
 reacq_top_spares,bench_dwell_cycles,1024
 reacq_top_spares,cell_area_um2,368370

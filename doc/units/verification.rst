@@ -622,6 +622,47 @@ sampling-cases``, with ``GRADE=g140`` for the grade).
        and every code phase must follow from the centre phase of that
        window start.
 
+Cases of a stopped choice
+-------------------------
+
+Two cases check that a choice of satellite stopped by ``search_enable`` or
+the lanes' readiness chooses none, and that the next choice starts from the
+satellite at which the stopped one started. Each fails on its checks on the
+RTL of release 2.2 and passes on both products' shipped RTL, each at its own
+core period (``make choice-cases-before choice-cases``, with ``GRADE=g140``
+for the grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench and case
+     - what it checks
+   * - ``directed_top_tb``, ``choice_stop``
+     - four lanes, ``SNAP_LENGTH`` 16, ``THRESHOLD`` 0 and ``WINDOW`` 0,
+       words 0 to 2 of all 16 satellites written and ``SCHED_MASK``
+       0x8001. In each trial ``search_enable`` is cleared at an offset from
+       0 to 24 core cycles after the ``irq`` rise of satellite 0's record,
+       ``STATUS`` is read until ``search_busy`` is low, ``SCHED_MASK`` is
+       written 0xFFFE and ``search_enable`` set again, and 0x8001 is
+       written back 200 cycles later. The next visit must be 1 (the choice
+       started again) or 15 (chosen again after a stop in step 1), else
+       ``stopped_choice`` fails; the trials must give both (``sweep``), and
+       no clear may start the choice again after an earlier one gave 15
+       (``outcome_order``). The writes land on ``ctl_clk`` edges, so the
+       offsets are even.
+   * - ``search_scheduler_tb``, ``choice_stop``
+     - five pairs of an old and a new mask (0x8001 to 0xFFFE, 0x0401 to
+       0x0605, 0x0041 to 0x0C41 after satellite 6, 0x0081 to 0x2081 after
+       7, 0x1008 to 0x100B after 12, which wraps), each stopped by
+       ``search_enable``, by ``aligned`` and by ``lane_active`` at every
+       cycle from 3 before the choice's first cycle to 4 after its scan,
+       273 trials. A stop within the scan must give the first satellite
+       of the new mask from the one at which the choice started
+       (``restart``, ``last_cycle``), and a stop after it the satellite
+       that the old value chose (``chosen_again``); the cycle just after
+       the scan may give either. ``stop_idle`` and ``sweep`` check that
+       every kind of stop and both outcomes occur.
+
 Limits
 ------
 
@@ -665,6 +706,13 @@ Limits
 - ``wrap`` covers one wrap, and a freeze in the last two words
   before it, where ``E = (timestamp div 64) + 2`` wraps of itself, is not
   aimed at.
+- The ``choice_stop`` cases never leave out of the new mask a satellite
+  that was stopped in step 1, and write the new mask only while the
+  scheduler is idle. In the top case a single late trial that wrongly gives
+  1 would pass; only ``sweep`` and ``outcome_order`` catch a design that
+  passes over a satellite stopped in step 1, which the unit case catches
+  trial by trial. The unit bench runs on its own 10 ns clock, so it is the
+  same run for both products.
 
 Equivalence
 -----------

@@ -2,7 +2,7 @@
 
 Kotka-Reacq is the reacquisition engine of a flight-safety GNSS receiver, in
 IHP SG13G2, in two speed grades: 115 MHz (released as 1.5) and 140 MHz
-(released as 2.0), both prepared here for release 2.2. Four antenna front-ends each deliver 2-bit I/Q samples
+(released as 2.0), both prepared here for release 2.3. Four antenna front-ends each deliver 2-bit I/Q samples
 on their own clock. The block brings the four streams into one core clock
 through elastic buffers, aligns them on their 1 ms frame marks, keeps a 2 ms
 snapshot per antenna in SRAM, searches code phase and Doppler on all four
@@ -13,12 +13,13 @@ mm) holding four copies of a hardened lane partition (`reacq_lane`, 1.30 x
 
 <img src="doc/images/reacq_top.png" alt="top level layout" width="150"> <img src="doc/images/reacq_lane.png" alt="lane partition layout" width="420">
 
-## Releases 2.1 and 2.2, prepared and not yet run
+## Releases 2.1 to 2.3, prepared and not yet run
 
-Releases 2.1 and 2.2 have not been run. This tree prepares 2.2 for both
+Releases 2.1 to 2.3 have not been run. This tree prepares 2.3 for both
 products. Release 2.1 repairs five faults of the top's RTL that show at the
 block's ports and measures the throughput exactly; release 2.2 changes the
-scheduler's sampling of `SCHED_MASK` and `SNAP_LENGTH`, a sixth such fault.
+scheduler's sampling of `SCHED_MASK` and `SNAP_LENGTH`, a sixth such fault,
+and release 2.3 a choice of satellite that `search_enable` stops, a seventh.
 Each product's top is laid out again from the changed RTL. The lanes do not
 change: the 115 MHz product keeps the lane of release 1.5 and the 140 MHz grade the lane of release 2.0, each
 rebuilt from this tree with its release checksum, and both tops keep the
@@ -36,6 +37,7 @@ simulation).
 | `FRAME_PERIOD` lowered during a seek flags the lane about 2^21 cycles late | 1.5, 2.0 | a lane at or past the limit is flagged | `nomark_period` |
 | a `WINDOW` or `GROWTH` write during a plan mixes fields of different writes | 1.5, 2.0 | the planner takes its inputs in one cycle | `sampling` |
 | a `SCHED_MASK` write during the choice of a satellite gives one that neither value gives; a `SNAP_LENGTH` write after the freeze moves the window start of the dwells still to come | 2.1 | the choice scans the mask of its first cycle, and the window takes the length of the freeze cycle | `mask_choice`, `window_length` |
+| a choice of satellite stopped by `search_enable` or the lanes, then a new `SCHED_MASK`, gives one that neither value gives | 2.1, 2.2 | a stopped choice chooses none, and the next starts from the satellite at which it started | `choice_stop` (top and scheduler) |
 
 The six cases of 2.1 fail on the RTL of releases 1.5 and 2.0 and pass on
 both products' repaired RTL (runs repair-before-15, repair-before-g140,
@@ -45,41 +47,48 @@ netlists of both products (repair-netlist-15, repair-netlist-g140;
 of both products and pass on the RTL of 2.2 (runs sampling-before-15,
 sampling-before-g140, sampling-cases-15, sampling-cases-g140), and the top
 case passes on both products' final netlists (lists-2.2-15, lists-2.2-g140;
-`runs/sampling.rst`). The repair of 2.1 is a third patch,
-`eco/rejoin.patch`, applied after the reset and metal patches, and the
-change of 2.2 a fourth, `eco/sampling.patch` (27 flip-flops), both before
-the grade's. The repair keeps the lanes as they are: a rejoin now releases the running lanes with the
+`runs/sampling.rst`). The two choice cases fail on the RTL of release 2.2
+of both products and pass on the RTL of 2.3 (runs choice-before-15,
+choice-before-g140, choice-cases-15, choice-cases-g140), and the top case
+passes on both products' final netlists (lists-2.3-15, lists-2.3-g140;
+`runs/choice.rst`). The repair of 2.1 is a third patch,
+`eco/rejoin.patch`, applied after the reset and metal patches, the change
+of 2.2 a fourth, `eco/sampling.patch` (27 flip-flops), and the change of
+2.3 a fifth, `eco/choice.patch` (4 flip-flops), all before the grade's. The repair keeps the lanes as they are: a rejoin now releases the running lanes with the
 joining lane, and a search waits one window length after every release.
 Keeping the running lanes' samples through a rejoin would have changed the
 lanes.
 
 ### Both tops laid out again
 
-Each product's top is synthesized from the RTL of 2.2 and laid out again
+Each product's top is synthesized from the RTL of 2.3 and laid out again
 by its own stages, on its lane's views: the 115 MHz top with the grade's
 two methods (leaf clusters of seven, the 1.5 pin places) and on the 1.5
 outline, the grade's as at 2.0. Spare cells and decaps go into both tops'
-fill places as at the grade. The lane hops now leave the 16 corridor
-tracks around the lanes' `core_clk` pin to the clock tree's wires over the
-lanes: with hops on them, the first 2.2 layout sent 18 hops round a lane
-and failed sign-off on slew at four repeater inputs (top-115-3), and a
-layout with the clock wires held by length alone passed sign-off but not
-the own clock-slew and flat-hold checks (top-115-4; `runs/sampling.rst`).
-The layouts of 2.1 (top-115-2, top-g140-3) are replaced. The top's reset
+fill places as at the grade. The lane hops leave the 16 corridor tracks
+around the lanes' `core_clk` pin to the clock tree's wires over the lanes
+(2.2, `runs/sampling.rst`). Hold repair now pads only the ends under its
+0.1 ns margin: the 2.2 layouts' ECO had also padded ends that met it (448
+hold buffers for 68 ends at the grade), and the grade's strip, which keeps
+the 1.5 height, read 58.04%, over its target (`runs/choice.rst`). The
+layouts of 2.2 (top-115-5, top-g140-6) are replaced. The top's reset
 ECO, spare insertion and metal change of releases 1.3 to 1.5 no longer run;
 they build at commit a999c6d.
 
-| figure (runs) | 115 MHz top (top-115-5) | 140 MHz top (top-g140-6) |
+| figure (runs) | 115 MHz top (top-115-7) | 140 MHz top (top-g140-8) |
 |---|---|---|
-| standard cells / cell area, finish stage | 19,987 / 364,197 um2 | 19,864 / 364,997 um2 |
+| standard cells / cell area, finish stage | 19,380 / 358,774 um2 | 19,529 / 363,172 um2 |
+| strip utilization, spares counted (own check) | 57.0% (2.2: 57.9%) | 57.7% (2.2: 58.04%) |
+| hold buffers added by the ECO | 37 | 21 (2.2: 448) |
 | lane hops routed round a lane, global route | 0 | 0 |
-| worst setup / hold, functional, slow and fast (sign-off) | +1.846 / +0.126 ns | +0.961 / +0.133 ns |
-| spare groups (cells), decaps, strip nets moved | 37 (592), 23,999, 70 | 38 (608), 23,906, 35 |
+| worst setup / hold, functional, slow and fast (sign-off) | +1.534 / +0.069 ns | +1.064 / +0.069 ns |
+| spare groups (cells), decaps, strip nets moved | 36 (576), 24,365, 35 | 38 (608), 24,087, 10 |
 | outline and pins against release 1.5 | equal, 380 pins (`make pin-places-check`) | equal to the 115 MHz top's (`make pin-compare`) |
-| sign-off, whole and then with the release bars (runs signoff-2.2-*) | `reacq_top_repair` **SIGNOFF PASS** (31 checks; 32 with the release bars) | `reacq_top_g140` **SIGNOFF PASS** with the release bars (32 checks), after its lane's new run; the whole run failed only the level check |
+| sign-off, whole with the record and then with the release bars (runs signoff-2.3-*) | `reacq_top_repair` **SIGNOFF PASS** (31 checks; 32 with the release bars) | `reacq_top_g140` **SIGNOFF PASS** (31 checks; 32 with the release bars), after its lane's new run with the release bars (PASS, 31 checks) |
 | chip-context drc of the top | pass | pass |
-| power on the workload, top with its lanes (typical) | 91.09 mW | 108.45 mW |
-| GDS sha256, lane / top | 6bd564b6... (release 1.5's lane) / 786d6dc3... | 91cc4aef... (release 2.0's lane) / 2b361dcd... |
+| power on the workload, top with its lanes (typical) | 90.96 mW | 108.67 mW |
+| static IR drop (sign-off) | 0.30% | 0.33% (2.2: 0.74%) |
+| GDS sha256, lane / top | 6bd564b6... (release 1.5's lane) / daf5cdc3... | 91cc4aef... (release 2.0's lane) / 745857fe... |
 
 ### The throughput measured exactly
 
@@ -98,21 +107,21 @@ that it ships.
   dwell-spacing`) checks every dwell to the cycle in both release lists.
 - `axi_regs_tb`, `result_queue_tb` and `search_scheduler_tb` now connect
   the metal patch's ports and check its rules, and `make unit-tests` reads
-  each product's shipped RTL (the reset, metal, repair and sampling
+  each product's shipped RTL (the reset, metal, repair, sampling and choice
   patches, and the grade's own patch for the grade).
 
 | check (runs) | 115 MHz product | 140 MHz grade |
 |---|---|---|
-| sign-off's workload figure (signoff-2.2-top-15, signoff-2.2-top-g140) | 1,024 at 8.695 ns | 1,024 at 7.142 ns |
-| `make dwell-figure`, RTL and final netlists at 7.0, 7.142, 8.0 and 8.695 ns (lists-2.2-15, lists-2.2-g140) | 1,024 at each | 1,024 at each |
-| copy with dwells of 1,025 cycles / with pushes 1,023 apart (`dwell-figure-cases`, cases-2.2-15, cases-2.2-g140) | 1,026, goal missed / 1,024, goal met | the same |
+| sign-off's workload figure (signoff-2.3-top-15, signoff-2.3-top-g140) | 1,024 at 8.695 ns | 1,024 at 7.142 ns |
+| `make dwell-figure`, RTL and final netlists at 7.0, 7.142, 8.0 and 8.695 ns (lists-2.3-15, lists-2.3-g140) | 1,024 at each | 1,024 at each |
+| copy with dwells of 1,025 cycles / with pushes 1,023 apart (`dwell-figure-cases`, cases-2.3-15, cases-2.3-g140) | 1,026, goal missed / 1,024, goal met | the same |
 | scheduler monitor at 7.142 and 8.695 ns; copy with dwell 6 a cycle late | every dwell 1,024 cycles; fails on dwell 6 | the same |
 | unit testbenches on the shipped RTL (`make unit-tests`) | 135 passed, 0 failed | 135 passed, 0 failed |
 
 Before the repairs both products were signed off
 once more on their released layouts with the new testbench and the release
 bars (runs signoff-2.1-*, commit 771a54b): every level passed. The
-testbench goes back into the lock from this copy before release 2.2 is run,
+testbench goes back into the lock from this copy before release 2.3 is run,
 so that the release's lock check compares it.
 
 ## Release 2.0: the 140 MHz grade
@@ -121,8 +130,8 @@ Release 2.0 added a second product: the same block with `core_clk` at 140
 MHz (7.142 ns), laid out afresh from the 1.5 RTL with the grade's own
 patch, on the 1.5 outlines, pins and floorplans, so that a chip can take
 either grade in the same place. Release 1.5 stayed the 115 MHz product. On
-this tree both products carry the 2.1 repairs, the 2.2 change and the 2.2
-tops (above); releases 1.5 and 2.0 build at commit a999c6d.
+this tree both products carry the 2.1 repairs, the 2.2 and 2.3 changes
+and the 2.3 tops (above); releases 1.5 and 2.0 build at commit a999c6d.
 
 | | release 1.5 | release 2.0 |
 |---|---|---|
@@ -184,8 +193,9 @@ What differs, and why:
   different sides of a core edge, on the 1.5 RTL as on the grade's (run
   bench-precision-1).
 
-The preparation of release 2.2 is commits b616355 to the commit that holds
-its run record, that of release 2.1 commits e97ea39 to 0d8aa5b; release 2.0 is commits b788230 to c76e86e (tools/ changes
+The preparation of release 2.3 is commits 30062c4 to the commit that holds
+its run record, that of release 2.2 commits b616355 to f7ae1af, that of
+release 2.1 commits e97ea39 to 0d8aa5b; release 2.0 is commits b788230 to c76e86e (tools/ changes
 in commits a08cfec and 4b321f1); release 1.5 is
 commits 022fa19 to 8d50a4f, release 1.4 99aeec1 to 9372432, release 1.3
 f37761c to 0dc3adb, release 1.2 e939f73 to 5e3d891, release 1.1 f141047 to
@@ -237,10 +247,11 @@ each class is flat (`make path-classes`).
 ### Targets of the grade
 
 The grade on this tree: the lane of release 2.0 and the top laid out again
-in release 2.2 (run top-g140-6). Sign-off figures are from runs
-signoff-2.2-rel-g140 (the lane, whose GDS is the 2.0 file, and the top with
-the release bars) and signoff-2.2-top-g140, the others from the grade's
-list on the same build (lists-2.2-g140).
+in release 2.3 (run top-g140-8). Sign-off figures are from runs
+signoff-2.3-lane-g140 (the lane, whose GDS is the 2.0 file, with the release
+bars), signoff-2.3-rel-g140 (the top with the release bars) and
+signoff-2.3-top-g140, the others from the grade's list on the same build
+(lists-2.3-g140).
 
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
@@ -250,19 +261,20 @@ list on the same build (lists-2.2-g140).
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
 | deskew at 140 MHz, marks 16 samples apart, first alignment and rejoin | aligned | pass on the grade, fail on 1.5 (`make grade-units`) | closed |
 | repair cases at 7.142 ns | fail on 2.0, pass on 2.1 | 6 cases fail on the RTL of 2.0 and pass on the grade's RTL, 5 top cases pass on the final netlists; 2 broken copies fail | closed |
-| sampling cases at 7.142 ns | fail on 2.1, pass on 2.2 | 3 cases fail on the grade's RTL of 2.1 and pass on its RTL of 2.2, the top case passes on the final netlists | closed |
-| lane / top setup and hold, 3 corners, both modes | >= 0 | +0.824 / +0.076 ns; +0.961 / +0.133 ns | closed |
-| flat setup / hold, slow and fast, both modes | >= 0 | +0.752 / +0.082 ns worst | closed |
-| timing with fill in the extraction | >= 0 | +0.564 ns setup (lane and flat), +0.090 ns hold (flat) | closed |
-| lane / top strip utilization, spares counted | 56% within 2 points | 57.8% / 58.0% (58.04%) | open: the top 0.04 points over |
+| sampling cases at 7.142 ns | fail on 2.1, pass on 2.2 | 3 cases fail on the grade's RTL of 2.1 and pass on its RTL of 2.3, the top case passes on the final netlists | closed |
+| choice cases at 7.142 ns | fail on 2.2, pass on 2.3 | 2 cases fail on the grade's RTL of 2.2 and pass on its RTL of 2.3, the top case passes on the final netlists | closed |
+| lane / top setup and hold, 3 corners, both modes | >= 0 | +0.824 / +0.076 ns; +1.064 / +0.069 ns | closed |
+| flat setup / hold, slow and fast, both modes | >= 0 | +0.752 / +0.035 ns worst (hold at the `ho_data` ports, fast) | closed |
+| timing with fill in the extraction | >= 0 | +0.564 ns setup (lane and flat), +0.063 ns hold (flat) | closed |
+| lane / top strip utilization, spares counted | 56% within 2 points | 57.8% / 57.7% | closed (2.2: the top 58.04%) |
 | Gray spread / bit delay into core_clk | 1.0 / 5.714 ns | 0.239 / 0.770 ns (lane), flat within | closed |
-| core_clk skew / insertion flat; lane_clk | 0.8 / 5.1 ns; 0.5 / 2.7 ns | 0.371 / 2.202 ns; 0.035 / 0.642 ns | closed |
-| clock-path transition | 0.32 ns | 159.6 ps | closed |
-| static IR drop, lane / top | 2.0% / 1.0% | 0.28% / 0.74% | closed |
+| core_clk skew / insertion flat; lane_clk | 0.8 / 5.1 ns; 0.5 / 2.7 ns | 0.285 / 2.436 ns; 0.035 / 0.660 ns | closed |
+| clock-path transition | 0.32 ns | 156.1 ps | closed |
+| static IR drop, lane / top | 2.0% / 1.0% | 0.28% / 0.33% | closed |
 | spare cells within 150 um of every standard cell | 150 um | 149.1 / 149.8 um | closed |
 | coverage lines / branches; mutants all / control | 90%; 85% / 70% | lane 100 / 99.7%, top 98.3 / 97.5%; lane 90 / 80%, top 96.7 / 85% (survivors 13, 97, 111 and 113) | closed |
 | final netlists equal to the grade's RTL; the grade's RTL equal to the 115 MHz RTL at 72 and 113 | proved | proved (`make equivalence-final`, `make grade-rtl-proof`) | closed |
-| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, its GDS the 2.0 file); top PASS (32 checks); chip-context drc passes and the lane's extra DRC rules passed on the same GDS (signoff-2.2-rel-g140, signoff-2.2-top-g140, signoff-2.1r-rel-g140) | closed on the working build |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, its GDS the 2.0 file); top PASS (32 checks); chip-context drc passes and the lane's extra DRC rules passed on the same GDS (signoff-2.3-lane-g140, signoff-2.3-rel-g140, signoff-2.3-top-g140, signoff-2.1r-rel-g140) | closed on the working build |
 
 Release 2.0 was built by run release-2.0: `make signoff
 SIGNOFF_FLAGS=--release RUN=release-2.0` on a clean checkout of commit
@@ -676,11 +688,11 @@ gate. The top gates 1,760 of its 3,087 flip-flops.
 ## Targets and measured results
 
 This table is the 115 MHz product's on this tree: the lane of release 1.5
-(the 1.4 lane) and the top laid out again in release 2.2 (run top-115-5);
+(the 1.4 lane) and the top laid out again in release 2.3 (run top-115-7);
 the 140 MHz grade's is under release 2.0 below. Sign-off figures are from
 runs signoff-2.1r-lane-15 (the lane, unchanged since) and
-signoff-2.2-top-15, the others from the product's list on the same build
-(lists-2.2-15), unless a row names another run. Sign-off's timing reads the database, which holds no fill; the
+signoff-2.3-top-15, the others from the product's list on the same build
+(lists-2.3-15), unless a row names another run. Sign-off's timing reads the database, which holds no fill; the
 rows on fill give the figures with the fill in the extraction. The
 specification states its targets at the slow corner (1.08 V, 125 C). Where
 it names both corners, or where a figure is measured at both, the table
@@ -691,50 +703,51 @@ gives slow and fast.
 | die area, lane / top (locked goals) | 1,000,000 / 5,050,000 um2 | 995,438 / 5,010,883 um2 | closed |
 | outline and pins of the top equal to release 1.5's | no difference | equal, 380 pins (pins-115-1, `make pin-places-check`) | closed |
 | every shape inside its outline, GDS and LEF, both levels | none outside | none outside | closed |
-| own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,550 / 14,714 | measured |
-| placed cells, lane / top (sign-off's count, decaps and fill left out) | about 83,000 with four lanes | 20,474 / 20,579 (the top's from its spare insertion, run top-115-5), 102,475 with four lanes (spare cells: 480 in each lane, 592 at the top) | measured |
+| own cells, lane / top (synthesized) | plan 17,000 / 15,000 | 16,550 / 14,733 | measured |
+| placed cells, lane / top (sign-off's count, decaps and fill left out) | about 83,000 with four lanes | 20,474 / 19,992 (the top's from its spare insertion, run top-115-7), 101,888 with four lanes (spare cells: 480 in each lane, 576 at the top) | measured |
 | dwell cycles per lane (bench workload) | <= 1,024 | 1,024 (sign-off); every dwell 1,024 cycles by the monitor at 7.142 and 8.695 ns | closed |
-| alignment simulation, five seeds, one lane pair 16 samples apart | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,919 to 5,865, run ends by 28,845, ERROR 0 (lists-2.2-15) | closed |
+| alignment simulation, five seeds, one lane pair 16 samples apart | < 40,000 cycles, no overflow or underflow | aligned at cycle 1,919 to 5,865, run ends by 28,845, ERROR 0 (lists-2.3-15) | closed |
 | handover latency with a credit | <= 14 cycles | 11 cycles | closed |
 | repair cases: fail on 1.5, pass on the shipped RTL and final netlists | every case | 6 cases fail on 1.5 and pass on RTL, 5 top cases pass on the final netlists; 2 broken copies fail | closed |
-| sampling cases: fail on 2.1, pass on the shipped RTL and final netlists | every case | 3 cases fail on 2.1 and pass on RTL (cases-2.2-15, lists-2.2-15), the top case passes on the final netlists | closed |
+| sampling cases: fail on 2.1, pass on the shipped RTL and final netlists | every case | 3 cases fail on 2.1 and pass on RTL (cases-2.3-15, lists-2.3-15), the top case passes on the final netlists | closed |
+| choice cases: fail on 2.2, pass on the shipped RTL and final netlists | every case | 2 cases fail on 2.2 and pass on RTL (cases-2.3-15, lists-2.3-15), the top case passes on the final netlists | closed |
 | lane setup / hold slack, 3 corners, both modes | >= 0 | +1.381 / +0.078 ns | closed |
-| top setup / hold slack, 3 corners, both modes | >= 0 | +1.846 / +0.126 ns | closed |
+| top setup / hold slack, 3 corners, both modes | >= 0 | +1.534 / +0.069 ns | closed |
 | clock-gating setup / hold, functional, every corner | >= 0 | within the setup and hold slack above | closed |
-| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.314 / +0.232 ns; +3.296 / +0.071 ns | closed |
+| flat setup / hold across the hierarchy, slow / fast | >= 0 | +1.314 / +0.232 ns; +3.440 / +0.077 ns | closed |
 | lane utilization | 56% | 57.6% (spares included) | closed (within 2 points) |
-| top strip utilization | 56% | 57.9% (spares included; the strip keeps the 1.5 height) | closed (within 2 points) |
+| top strip utilization | 56% | 57.0% (spares included; the strip keeps the 1.5 height) | closed (within 2 points) |
 | TopMetal1 corridor over lane 0 | 15% spare | 201 nets, 233 free tracks, 15.9% spare | closed |
 | Gray bus spread, write / read pointer, slow | <= 1.0 ns | 0.269 / 0.183 ns lane, 0.259 / 0.177 ns flat | closed |
 | Gray bus spread, write / read pointer, fast | <= 1.0 ns | 0.095 / 0.070 ns lane, 0.091 / 0.067 ns flat | closed |
-| Gray bit delay into core / lane clock, slow | < 6.95 / 24.4 ns | 0.761 / 1.020 ns lane, -0.215 / 2.167 ns flat | closed |
-| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.206 / 0.357 ns; 0.966 / 0.186 ns | closed |
-| core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.033 ns; within 0.016 ns | closed |
-| ctl_clk insertion, slow / fast | 5.1 ns | 2.125 ns; 0.903 ns | closed |
+| Gray bit delay into core / lane clock, slow | < 6.95 / 24.4 ns | 0.761 / 1.020 ns lane, 0.054 / 1.893 ns flat | closed |
+| core_clk insertion / skew, flat, slow / fast | 5.1 / 0.8 ns | 2.016 / 0.352 ns; 0.856 / 0.130 ns | closed |
+| core_clk at the four lane pins, matched, slow / fast | within 0.2 ns | within 0.031 ns; within 0.021 ns | closed |
+| ctl_clk insertion, slow / fast | 5.1 ns | 2.124 ns; 0.896 ns | closed |
 | lane_clk insertion / skew per lane, slow / fast | 2.7 / 0.5 ns | 0.653 to 0.671 / 0.036 ns; 0.290 to 0.296 / 0.032 ns | closed |
-| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 154.3 / 120.8 / 114.0 ps | closed |
+| clock-path transition, core / ctl / lane clocks, slow | 0.32 ns | 142.5 / 113.1 / 114.0 ps | closed |
 | data-pin transition, 3 corners | 1.263 ns | within, every pin | closed |
-| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.36% | closed |
+| static IR drop, lane / top grid | 2.0% / 1.0% | 0.22% / 0.30% | closed |
 | TopMetal2 spacing (TM2.bR) | 5 um | no line wider than 5 um | closed |
-| the kit's density rules, top in the chip's context | every rule | every rule passes (signoff-2.2-top-15-chip) | closed |
+| the kit's density rules, top in the chip's context | every rule | every rule passes (signoff-2.3-top-15-chip) | closed |
 | metal fill to the kit's filler rules, both levels | 1 to 5 um, 0.42 um spacing | checked on every piece by the fill step; the lane's GDS, the release 1.5 file, passed the extra filler rules in release-1.5 | closed (top's own fill not judged by the extra rules) |
 | fill clear of clock nets and Gray pointer bits | 1.0 um | 1.0 um on their layer and the layers next to them | closed |
-| slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.138 ns (-0.176) / +1.718 ns (-0.051) | closed |
-| fast hold with fill, lane and flat / top | >= 0 | +0.077 / +0.133 ns | closed |
-| core_clk skew flat, Gray spread, with fill, slow | 0.8 / 1.0 ns | 0.344 ns (-0.013); 0.261 / 0.180 ns flat (+0.003 at most) | closed |
-| coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.2% / 97.4% | closed |
+| slow setup with fill in the extraction, lane and flat / top | >= 0 | +1.139 ns (-0.175) / +1.421 ns (-0.036) | closed |
+| fast hold with fill, lane and flat / top | >= 0 | +0.085 / +0.102 ns | closed |
+| core_clk skew flat, Gray spread, with fill, slow | 0.8 / 1.0 ns | 0.361 ns (+0.009); 0.261 / 0.180 ns flat (+0.003 at most) | closed |
+| coverage, lines / branches | 90% | lane 100% / 99.7%; top 98.1% / 97.4% | closed |
 | mutants, all / control | 85% / 70% | lane 90% / 80%; top 96.7% / 85% (survivors 13, 96, 111 and 113) | closed |
 | scan shift on the gated final netlists, every chain | 19 chains | 19 chains shift | closed |
-| no control output, gated clock, clock pin or spare output unknown after reset, final netlists | none | none; spare outputs read: 480 in the lane, 2,512 in the top with its lanes | closed |
+| no control output, gated clock, clock pin or spare output unknown after reset, final netlists | none | none; spare outputs read: 480 in the lane, 2,496 in the top with its lanes | closed |
 | final netlists equal to the RTL | proved | lane (1.4) against the reset-patched RTL; top against the repaired RTL, through synthesis | closed |
 | no reset changes a register between two edges of its clock | no point | 0 register points; 1 memory point (satellite enables), open | open |
 | reset-domain cases, every cycle of a transfer, with injection | fail on 1.2, pass on 1.3 | top write, command, core and lane cases fail on the 1.2 RTL and pass on the reset-patched RTL and the final netlists | closed |
 | lane ECO: no placed cell moved, cells and nets within the patch's counts | 0 moved; 0 / 11 cells, 4 / 57 nets | 0 moved; as derived (frozen check, release 1.3) | closed |
-| spare cells: every standard cell within 150 um of a group, lane / top | 150 um | 150.0 um / 149.7 um, the top's lane column (690 cells) exempt | closed |
-| spare inputs on their group's tie net, outputs open, no signal net on a spare | every spare | 480 spares in 30 groups in the lane, 592 in 37 at the top (`make spare-check`) | closed |
-| insertion: no placed cell moved or removed, cells added and nets rerouted as derived, lane / top | 0; 480 / 592 cells; 30 / 37 to 107 nets | 0; 480 / 592 cells; 30 / 68 nets (frozen check) | closed |
+| spare cells: every standard cell within 150 um of a group, lane / top | 150 um | 150.0 um / 149.8 um, the top's lane column (674 cells) exempt | closed |
+| spare inputs on their group's tie net, outputs open, no signal net on a spare | every spare | 480 spares in 30 groups in the lane, 576 in 36 at the top (`make spare-check`) | closed |
+| insertion: no placed cell moved or removed, cells added and nets rerouted as derived, lane / top | 0; 480 / 576 cells; 30 / 36 to 71 nets | 0; 480 / 576 cells; 30 / 71 nets (frozen check) | closed |
 | release 1.5 cases: fail on the 1.4 RTL, pass on the shipped RTL and netlists | every case | 4 unit cases fail on 1.4; 4 unit and 3 directed cases pass on the shipped RTL and final netlists | closed |
-| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, `reacq_lane_spares`, signoff-2.1r-rel-15, its GDS unchanged since); top PASS (32 checks, `reacq_top_repair`, signoff-2.2-rel-15); chip-context drc (signoff-2.2-top-15) and the lane's extra DRC rules pass | closed on the working build |
+| sign-off, lane and top, release bars | SIGNOFF PASS | lane PASS (31 checks, `reacq_lane_spares`, signoff-2.1r-rel-15, its GDS unchanged since); top PASS (32 checks, `reacq_top_repair`, signoff-2.3-rel-15); chip-context drc (signoff-2.3-top-15) and the lane's extra DRC rules pass | closed on the working build |
 
 ## The two deliverables of the specification
 
@@ -856,27 +869,40 @@ constraints from `constraints/g140`, and the pin compare of each level
 against the 1.5 LEF (`reacq_top.pin_compare.txt`, `reacq_lane.pin_compare.txt`)
 in place of the metal change's files.
 
-On this tree both products write version 2.2 (`make signoff-115` in
+On this tree both products write version 2.3 (`make signoff-115` in
 `build/package`, `make GRADE=g140 signoff` in `build/g140/package`), with
 the files of the top laid out again in place of the metal change's: its
 GDS, views, netlist, constraints, scan chains, spare list and base-layer
 digest, and for the grade the pin compares. The packages were written on
-the working build (runs lists-2.2-15 and signoff-2.2-rel-g140). A manifest
-reads "release run" where its level's sign-off folder holds a run with the
-release bars: both grade levels and the 115 MHz lane. The 115 MHz top's
-package reads its whole run (signoff-2.2-top-15), since its run with the
-release bars went to a folder of its own, so its manifest reads "not a
-release run"; none of them comes from a release run of a clean checkout.
+the working build from the tops' runs with the release bars
+(`SIGNOFF_TOP_OUT` set to their folders; runs package-2.3-15 and
+package-2.3-g140), so every manifest reads "release run"; none of them
+comes from a release run of a clean checkout.
 
 ## Open items
 
 These are skipped, unmet or known weak, each with its reason:
 
-- Releases 2.1 and 2.2 have not been run. Both products' tops of 2.2 were
-  signed off on the working build, whole and then with the release bars
-  (runs signoff-2.2-*), beside the lanes signed off in runs signoff-2.1r-*
+- Releases 2.1 to 2.3 have not been run. Both products' tops of 2.3 were
+  signed off on the working build, whole with the record and then with the
+  release bars (runs signoff-2.3-*), beside the 115 MHz lane signed off in
+  run signoff-2.1r-rel-15 and the grade's lane in signoff-2.3-lane-g140
   (their GDS are unchanged); the testbench is outside the lock until its
   copy is locked again, and the release run from a clean checkout follows.
+- Release 2.3: the `choice_stop` cases never leave out of the new mask a
+  satellite that was stopped in step 1, and write the new mask only while
+  the scheduler is idle. The top case clears `search_enable` on `ctl_clk`
+  edges, so its offsets are even, and a single late trial that wrongly
+  gave 1 would pass it; its `sweep` and `outcome_order` checks and the
+  unit case, trial by trial, catch a design that passes over a satellite
+  stopped in step 1. The lists run both cases at seed 1.
+- Release 2.3: hold repair now pads only the ends under its 0.1 ns
+  margin, so both tops' sign-off hold reads +0.069 ns at the fast corner
+  (2.2: +0.126 and +0.133 ns), the grade's own flat check reads +0.035 ns
+  at its `ho_data` output ports at the fast corner (2.2: +0.082 ns), and
+  the grade's strip reads 57.7%, 0.3 points inside its band. A change
+  that adds cells to the grade's strip can take it over again; the strip
+  keeps the 1.5 height for the 1.5 pin places.
 - Release 2.2: the top's `mask_choice` case times its writes from the rise
   of `st_cmd_free` at lane 0's pins, inside the block, since the record
   follows the dwell's start by a fixed number of cycles; the visits are
@@ -884,17 +910,11 @@ These are skipped, unmet or known weak, each with its reason:
   was used, not the cycle of the sample, which only the unit case sees.
   The unit case `window_length` moves `SNAP_LENGTH` between 16 and 32 only,
   and only after the freeze. The lists run the three cases at seed 1.
-- Release 2.2: the grade's top strip reads 58.04% against the 56% target
-  within 2 points, so its own utilization check fails and the grade's
-  release list stops on that one target (run lists-2.2-g140). The strip
-  keeps the 1.5 height for the 1.5 pin places, and 2.2 adds 27 flip-flops
-  and two spare groups to the 2.1 strip's 57.3%. Not mended in this
-  release; the 115 MHz strip reads 57.9%.
-- Release 2.2: the grade top's static IR drop reads 0.74% (limit 1.0%;
+- Release 2.2's grade top read a static IR drop of 0.74% (limit 1.0%;
   0.39% at 2.1), worst at clock buffers in the channel between the strip
-  and lane 0 near x 725 um; the 115 MHz top reads 0.36%. The cause was not
-  analysed.
-- Release 2.2: the corridor keeps its 16 tracks around the lanes'
+  and lane 0 near x 725 um; the 2.3 layout reads 0.33% and the 115 MHz
+  top 0.30%. The cause of the 2.2 figure was not analysed.
+- Releases 2.2 and 2.3: the corridor keeps its 16 tracks around the lanes'
   `core_clk` pin free of hops for the clock tree's wires over the lanes;
   nothing holds those wires to them, and the own clock-slew check and the
   global route's count of hops round a lane are what show a miss.
@@ -1110,6 +1130,7 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make repair-source`, `make repair-synth`, `make repair-top` | the repaired copy of the sources (`build/repair/src`), the 115 MHz top's synthesis and its layout up to the finished database |
 | `make repair-cases-before`, `make repair-cases`, `make repair-cases-netlist` | the release 2.1 repair cases on the RTL of release 1.5 (2.0 with `GRADE=g140`), where they must fail, and on the shipped RTL and the final netlists, where they must pass |
 | `make sampling-cases-before`, `make sampling-cases`, `make sampling-cases-netlist` | the release 2.2 sampling cases on the RTL of release 2.1 (with `GRADE=g140`, the grade's), where they must fail, and on the shipped RTL and the final netlists, where they must pass |
+| `make choice-cases-before`, `make choice-cases`, `make choice-cases-netlist` | the release 2.3 choice cases on the RTL of release 2.2 (with `GRADE=g140`, the grade's), where they must fail, and on the shipped RTL and the final netlists, where they must pass |
 | `make lane-release` (and `-cases`) | the 115 MHz product's lane GDS held to the checksum of release 1.5 |
 | `make checks`, `make sims`, `make unit-tests` | the project's own checks and simulations, the alignment run at five seeds included |
 | `make equivalence-final`, `make mutant-proofs` | final netlists and mutant survivors proved against the RTL |
@@ -1140,12 +1161,14 @@ machine; outputs go to `build/`, which is not part of the repository.
 | `make ci` | the test command: everything that CI runs |
 
 The test command is `make ci`; CI runs it from `.ci/run`. It applies the
-patches and runs the 115 MHz product's lane (1.4) and top (2.2)
+patches and runs the 115 MHz product's lane (1.4) and top (2.3)
 configurations' lock, design, bench, coverage and mutant checks, the
 release 1.5 unit cases on the 1.4 and the shipped RTL, the release 2.1
 repair cases (on the 1.5 RTL, where they fail, on both products' shipped
 RTL, and the broken copies), the release 2.2 sampling cases (on both
-products' RTL of 2.1, where they fail, and on their shipped RTL), the grade's deskew cases (on the 1.5 RTL at
+products' RTL of 2.1, where they fail, and on their shipped RTL), the
+release 2.3 choice cases (on both products' RTL of 2.2, where they fail,
+and on their shipped RTL), the grade's deskew cases (on the 1.5 RTL at
 7.142 ns, where they fail, and on the grade's) and the mutant 96 bench, the
 throughput checks at 7.142 ns on the grade's RTL (the workload's figure,
 its long and short copies, the scheduler monitor and its late copy), the
@@ -1154,7 +1177,7 @@ the 1.2 lane's flow through placement, the early sign-off of the placed
 lane and of the repaired top's synthesis on it, and for the 140 MHz grade
 its configurations' lock, design and bench checks with the testbench at
 7.142 ns and the early sign-off of its placed lane and of its top's
-synthesis (29 steps, 794 s on a clean checkout of eaaad4c, run ci-2.2c; 1,138 s and 1,143 s on af626d3 and 84f03a9 beside sign-off runs, runs ci-2.2b and ci-2.2a; 27 steps, 960 s at 2.1, run ci-2.1c). The lane's ECO and spare insertion, the tops'
+synthesis (CI of 2.3 below; 29 steps, 794 s on a clean checkout of eaaad4c at 2.2, run ci-2.2c; 1,138 s and 1,143 s on af626d3 and 84f03a9 beside sign-off runs, runs ci-2.2b and ci-2.2a; 27 steps, 960 s at 2.1, run ci-2.1c). The lane's ECO and spare insertion, the tops'
 layouts and spare insertions, their sign-offs, the reset-domain listing
 and cases, the spare checks, the compares, the directed runs and their bad
 inputs need the routed layouts and run only in `make signoff`,
@@ -1186,7 +1209,7 @@ inputs need the routed layouts and run only in `make signoff`,
 | `tests/` | unit testbenches, the project's own simulations, test inputs |
 | `constraints/` | SDC of each level in functional and shift mode, and the flat files |
 | `flow/` | layout stages of each level (floorplan to ECO and views), the settings of each product's top (`flow/g115`, `flow/g140`), the spare insertion (`flow/spares`), and the reset ECO of 1.3 (`flow/eco`) and metal change of 1.5 (`flow/metal`) |
-| `eco/` | the patches of the RTL, constraints and specification (reset 1.3, metal 1.5, repair 2.1, sampling 2.2, and the 140 MHz grade's), the reset-domain point dispositions, and the reset-domain testbenches |
+| `eco/` | the patches of the RTL, constraints and specification (reset 1.3, metal 1.5, repair 2.1, sampling 2.2, choice 2.3, and the 140 MHz grade's), the reset-domain point dispositions, and the reset-domain testbenches |
 | `scripts/` | the project's own checks, the hand-off package and the pin table |
 | `signoff/`, `designs/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes, pin table |
