@@ -30,11 +30,12 @@ at each freeze), not read in full.
 Cases first (runs choice-before-15, choice-before-g140)
 -------------------------------------------------------
 
-Two cases were written from the specification before the change (commit
-16461c8, ``tests/choice.mk``): ``directed_top_tb`` ``choice_stop`` and
-``search_scheduler_tb`` ``choice_stop`` (``units/verification.rst`` lists
-them). On the RTL of release 2.2 (every patch but the new one) each fails on
-its checks at 8.695 ns and at 7.142 ns (``make choice-cases-before``, and
+Two cases were written from the specification and committed before the
+change (commit 16461c8, ``tests/choice.mk``): ``directed_top_tb``
+``choice_stop`` and ``search_scheduler_tb`` ``choice_stop``
+(``units/verification.rst`` lists them). On the RTL of release 2.2 (every
+patch but the new one) each fails on its checks at 8.695 ns and at
+7.142 ns (``make choice-cases-before``, and
 with ``GRADE=g140``). From the 115 MHz run:
 
 .. code-block:: text

@@ -1841,3 +1841,14 @@ macros. Figures from placement use placement wire estimates.
      -
      -
      - ``choice.rst``
+   * - ci-2.3a
+     - 4e56710
+     - both
+     - .ci/run on a clean clone with an empty HOME: 31 steps passed, 0 failed, 776 s (the choice cases of both products new)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

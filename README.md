@@ -1177,7 +1177,7 @@ the 1.2 lane's flow through placement, the early sign-off of the placed
 lane and of the repaired top's synthesis on it, and for the 140 MHz grade
 its configurations' lock, design and bench checks with the testbench at
 7.142 ns and the early sign-off of its placed lane and of its top's
-synthesis (CI of 2.3 below; 29 steps, 794 s on a clean checkout of eaaad4c at 2.2, run ci-2.2c; 1,138 s and 1,143 s on af626d3 and 84f03a9 beside sign-off runs, runs ci-2.2b and ci-2.2a; 27 steps, 960 s at 2.1, run ci-2.1c). The lane's ECO and spare insertion, the tops'
+synthesis (31 steps, 776 s on a clean checkout of 4e56710 with an empty HOME, run ci-2.3a; 29 steps, 794 s on a clean checkout of eaaad4c at 2.2, run ci-2.2c; 1,138 s and 1,143 s on af626d3 and 84f03a9 beside sign-off runs, runs ci-2.2b and ci-2.2a; 27 steps, 960 s at 2.1, run ci-2.1c). The lane's ECO and spare insertion, the tops'
 layouts and spare insertions, their sign-offs, the reset-domain listing
 and cases, the spare checks, the compares, the directed runs and their bad
 inputs need the routed layouts and run only in `make signoff`,
